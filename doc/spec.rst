@@ -1,0 +1,869 @@
+==========================
+Windsock-PRA specification
+==========================
+
+1 Overview
+==========
+
+Windsock-PRA arbitrates refresh, host access and PIM all-bank commands for
+the eight channels of an HBM-PIM base die. Each channel has 32 banks in two
+pseudo-channels of 16. For every channel the block decodes the host command
+stream from the host-side PHY, keeps open-row state and timing counters for
+the 32 banks, schedules per-bank refresh and drives one row and one column
+command per cycle towards the TSVs. A lockstep PIM sequencer broadcasts
+all-bank commands to the eight channels, stops a running kernel at an
+instruction boundary when a channel must refresh, and a save engine moves
+each channel's PIM register state between the DRAM dies and on-die SRAM.
+
+The block is built in ASAP7 at 900 MHz (period 1111 ps) as two hardened
+levels. The partition ``channel`` serves one channel and is placed eight
+times, as ``channel_0`` to ``channel_7`` from west to east, along the north
+edge of the top ``windsock``. The top holds the PIM sequencer, the save
+engine, the configuration hub and the TSV port registers in a spine south of
+the partitions, together with all 11 SRAMs. Every name used here (modules,
+instances, clocks, resets, modes and port groups) is fixed, and the
+constraints, floorplan scripts and testbenches use the same names.
+
+The targets are listed in the following table. Timing targets apply at SS,
+0.63 V, 100 C with 5% OCV, and hold is also checked at FF.
+
+=====================================  ==========================================
+Item                                   Target
+=====================================  ==========================================
+``ck_ch0`` to ``ck_ch7``, ``pim_clk``  900 MHz (1111 ps), mutually asynchronous
+``scan_clk``                           100 MHz, scan shift only
+Setup and hold uncertainty             35 ps and 10 ps
+Unscheduled skew                       80 ps in a partition, 100 ps through the
+                                       hierarchy
+Scheduled offsets                      within 150 ps either way, each within
+                                       20 ps of plan
+Insertion delay before offsets         350 ps for ``ck_ch`` from the partition
+                                       pin, 600 ps for ``pim_clk`` from the top
+                                       root
+Hold buffers                           under 8% of cell area at each level
+SLVT cells                             at most 35% of cells
+Partition utilization                  62%
+Channels between partitions            at most 10 µm wide
+Static IR drop                         3% per rail, 1% partition and 2% top
+Host-to-TSV latency, uncontended       at most 5 ``ck_ch`` cycles (design: 4)
+General-register save or restore       at most 560 ``pim_clk`` cycles
+Size estimate                          24,000 cells per partition, 16,000 own
+                                       cells in the top
+=====================================  ==========================================
+
+2 Function
+==========
+
+2.1 Host path
+-------------
+
+A host command is a 56-bit word with a row half and a column half, whose
+fields are given in the Windsock-PRA interface, section 3. A command that
+arrives uncontended on ``host_cmd_chN`` in cycle n appears on
+``tsv_cmd_chN`` in cycle n+4, one cycle inside the limit of 5. The stages are
+shown in the following table.
+
+=====  ======================================================  ==============
+Cycle  Stage                                                   Register
+=====  ======================================================  ==============
+n+1    port register                                           ``host_port``
+n+2    decode into one-hot bank selects, class and candidate   ``host_port``
+       ready flags (head of the host queue)
+n+3    arbitration, bank state update, issue register          ``issue_loop``
+       (the partition's ``tsv_cmd``)
+n+4    TSV port register in the spine, drives ``tsv_cmd_chN``  top
+=====  ======================================================  ==============
+
+Four queue entries stand behind the decode register, which is the head of
+the queue. Mode-register writes to the reserved range 0x80 to 0xFF are
+intercepted at decode and never reach ``tsv_cmd``. The registered
+``host_stall`` output follows the queue so that no command is lost (the rule
+is given in the Windsock-PRA interface, section 8). Host commands issue in
+order. A command's row half issues before its column half or in the same
+cycle, and it never issues before the column half of the command ahead of
+it.
+
+2.2 Issue loop
+--------------
+
+The issue loop holds, in flops, the state of the 32 banks: open flag, open
+row, timing counters, ready flags, the refresh debt and a reopen mark. It
+also keeps the channel timing (tRRD, tFAW, tCCD, tWTR, tRTW). In every
+cycle it selects at most one row command and one column command among the
+sources in the following table, highest priority first.
+
+========  ===================================================================
+Priority  Source
+========  ===================================================================
+1         urgent refresh (a bank that owes 4 or more refreshes)
+2         PIM all-bank command from the command FIFO
+3         host command at the queue head
+4         register tap (``RRD`` and ``RWR`` of a save or restore)
+5         opportunistic refresh (owes 1 or more, bank closed, no reopen
+          mark, row-ready)
+========  ===================================================================
+
+The loop reads, decides and writes the state of all 32 banks in one
+``ck_ch`` cycle. Four rules keep this single cycle legal.
+
+* Ready flags are computed a cycle ahead from the counters and masked with
+  the previous cycle's grants. Two grants therefore never reach one bank in
+  consecutive cycles, and two ACTs never break tRRD in consecutive cycles.
+* A column grant blocks a row command to the same bank in the same cycle.
+* Every timing parameter is at least 2 cycles, which the configuration
+  registers enforce by storing smaller values as 2.
+* The arbiter selects with AND-OR of one-hot selects and ready flags, and a
+  grant loads the counters through enables.
+
+The loop must close on logic alone. Of the 1111 ps period, the 35 ps setup
+uncertainty, about 60 ps of clock to output and 25 ps of setup at SS leave
+about 990 ps, and the 5% late derate and local skew take a further 90 ps or
+so, which leaves about 900 ps of logic. An offset moves launch and capture
+of a self-loop alike, and the issue register is a port register, so neither
+the bank state nor the issue register takes a clock offset. Only the decode
+registers at n+2 may take an early offset. If that is not enough, a
+zero-offset output register is added after the issue register and the
+latency becomes 5, exactly the limit.
+
+When the partition itself closes a bank that the host holds open (the PRE
+of an urgent refresh, the PREA before an ACTAB, or the PREA of a quiesce
+window), it sets the bank's reopen mark. The next host column command to a
+marked bank first makes the partition issue an ACT of the recorded row,
+timed as a host row command, and then the column command. The host's view
+of open rows therefore never changes under refresh or PIM traffic.
+
+2.3 Refresh scheduling and debt
+-------------------------------
+
+Every REFI cycles (mode register 0x8C, 109 at reset) the next bank in
+round-robin order 0 to 31 owes one more refresh, so each bank accrues one
+refresh every 32 x REFI cycles (3,488 cycles, or 3.9 µs, at reset). A bank's
+debt lies between 0 and 8 and never exceeds 8. A REFPB clears one owed
+refresh, whether the scheduler or the host issued it. A bank that owes 1 or
+more is refreshed opportunistically when it is closed and idle, and one
+that owes 4 or more becomes urgent and takes the highest priority, with a
+PRE first if the host holds it open. With refresh disabled (POLICY bit 0)
+the partition neither accrues debt nor issues refresh.
+
+In PIM mode a bank holds the kernel's row, and the partition never closes
+it for refresh outside a quiesce window. An urgent refresh then goes ahead
+of an ACTAB that is waiting for closed banks, and otherwise the partition
+requests a window (section 2.5). A bank that reaches a debt of 4 in PIM mode
+has 4 x 32 x REFI cycles (13,952 at reset) before it would exceed 8, against
+a window that opens within one instruction and the drain of the command
+FIFO. With the reset timing values, the longest instruction (a COL of 256
+PIMAB at tCCD = 2) takes about 512 cycles.
+
+2.4 PIM mode
+------------
+
+A kernel of up to 32 instructions of 46 bits is written into the kernel
+store through global mode registers and started by KSTART. The sequencer
+expands each instruction into all-bank commands (ACTAB, PIMAB, PREAB, END)
+and sends a command to all eight channels in the same ``pim_clk`` cycle,
+only when every present channel has room, that is, when its count of sent
+minus completed commands is below FIFO_DEPTH. Completion counts are the
+credits, so no credit wire exists for commands. Each sent command is written
+to the 256x34 replay log. A sequence between two row activations is at most
+256 commands long.
+
+A partition is in PIM mode from its first all-bank command until it
+completes END. In PIM mode host commands wait in the queue and
+``host_stall`` follows the queue. Before an ACTAB the partition issues PREA
+if any bank is open. END issues PREA only if a bank is open and then leaves
+PIM mode. END and a PREAB that finds every bank closed complete without a
+DRAM command. Every spine command counts once in the completion count when
+it is done.
+
+2.5 Quiesce window
+------------------
+
+A partition in PIM mode requests a quiesce window when some bank owes 4 or
+more refreshes. The sequencer stops at the next instruction boundary, waits
+until every present channel has completed every sent command, and grants the
+window to all eight channels at once. During the window every channel
+precharges all its banks and issues every refresh that is due or postponed,
+and then releases. When every present channel has released, the sequencer
+replays the ACTAB of the open row from the replay log, only if the log shows
+a row open at the stop point, and continues at the interrupted entry.
+
+A request that meets the kernel's last instruction (END next) lets the
+kernel finish, and the window is then granted from idle. An idle sequencer
+grants a window as soon as no sent command is outstanding. The handshake and
+its phases are given in the Windsock-PRA interface, section 7.4.
+
+2.6 Save, restore and scalar transfers
+--------------------------------------
+
+A save of one channel moves its 32 kbit general-register image (128
+registers of 256 bits) into that channel's 256x128 general store. The
+register tap issues 128 register reads (RRD), at most one every four cycles,
+splits each 256-bit return into four 64-bit words, and the lane writes one
+128-bit entry for every two words. Read returns cannot be held back, so
+during a general save the lane accepts a word in every cycle and never
+withholds credit. A restore runs the other way, from the general store
+through the lane, a 4-entry skid buffer and the restore FIFO to the tap, and
+ends with the 128th register write (RWR) on ``tsv_cmd``.
+
+Each channel's eight 256-bit scalar registers occupy rows 8N to 8N+7 of the
+single 64x256 scalar store. They are saved and restored by a request of
+their own (32 words). The scalar port is granted to one channel for a whole
+scalar transfer before the tap's first read. The 560-cycle limit applies to
+the general-register image and is derived in section 4.5.
+
+2.7 Configuration
+-----------------
+
+Configuration arrives in-band as mode-register writes (MRW). Addresses 0x00
+to 0x7F are DRAM mode registers and pass to ``tsv_cmd`` unchanged.
+Addresses 0x80 to 0xBF are the partition's own registers (timing, refresh
+interval, RL, WL, policy, transfer and status clear). Addresses 0xC0 to 0xFF
+are global registers, which the partition forwards through the configuration
+FIFO to the top's configuration hub. The hub merges the eight channels'
+writes in round-robin order. The register map is given in the Windsock-PRA
+interface, section 4.
+
+3 Clocks, modes and resets
+==========================
+
+3.1 Clocks and modes
+--------------------
+
+The clocks are listed in the following table. Every SDC clock carries the
+name of its port.
+
+=================  ===========  ==========================================
+Clock              Period (ps)  Source and use
+=================  ===========  ==========================================
+``ck_ch0`` to 7    1111         forwarded by the host PHY, one per channel,
+                                clocks the partition's host side and the
+                                top's TSV port registers of that channel
+``pim_clk``        1111         base-die PLL, clocks the top and the far
+                                side of every crossing FIFO
+``scan_clk``       10,000       test port, scan shift only
+=================  ===========  ==========================================
+
+The ``ck_chN`` clocks are mesochronous and are timed as asynchronous to each
+other and to ``pim_clk``. No path joins two ``ck_ch`` domains. Crossings are
+bounded with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``, never with clock groups, because sign-off requires
+a bound on every crossing.
+
+Two modes are timed. In ``func`` the ``ck_ch*`` clocks and ``pim_clk`` run,
+with ``test_mode`` and ``scan_en`` held at 0 by case analysis. In ``shift``
+``scan_clk`` runs at 10 ns with both held at 1. The test clock muxes
+(wrapper ``clock_mux``) stand only at the top's roots, one for each
+``ck_chN`` and one for ``pim_clk``, and select ``scan_clk`` when
+``test_mode`` is 1. The partition has no ``scan_clk`` port. In ``shift`` its
+constraints define ``scan_clk`` on its ``ck_ch`` and ``pim_clk`` pins, so
+shift follows the functional trees and their skew budgets. Crossing
+exceptions are written on pins, so that they also cover ``shift``, where
+both sides of a crossing run on one clock. Capture is not a sign-off mode.
+
+3.2 Resets
+----------
+
+Every domain has its own active-low reset, asserted asynchronously, and its
+own reset synchronizer (wrapper ``reset_sync``). The synchronizer clears two
+flops asynchronously and retimes them through two more, so the logic sees an
+assertion at the second edge of its clock after the reset falls and runs
+again from the fifth edge after it rises. All other flops take the
+synchronized reset synchronously, so that every functional flop maps to a
+scan flop (no ASAP7 scan flop has an asynchronous reset). The clock must
+therefore run while the reset is low. In ``shift`` ``test_mode`` holds every
+synchronized reset inactive. Each side of the link between the top and a
+partition also sees the other side's reset through a ``reset_sync`` of its
+own clock.
+
+A reset of one domain affects that domain alone, as the following table
+shows.
+
+========================  =====================================================
+Reset asserted            Effect
+========================  =====================================================
+``rst_chN_n`` alone       Channel N holds ``host_stall`` high, drives NOP on
+                          ``tsv_cmd``, accepts no spine transfer and reports
+                          itself absent. Its bank state, refresh debt and mode
+                          registers return to their reset values. The top
+                          clears the channel's credits, sent and completed
+                          counts, lane N and any scalar-port grant to it, and
+                          ends a running kernel on all channels with an abort
+                          status. The other channels run on.
+``pim_rst_n`` alone       The top's ``pim_clk`` logic is reset (the TSV port
+                          registers run on). Every partition keeps host traffic
+                          and refresh running, clears its completion count and
+                          quiesce state, and leaves PIM mode as on an aborted
+                          END. It refuses saves, restores and forwarded writes
+                          and sets its PIM reset error flag for each.
+========================  =====================================================
+
+The link between the top and one partition is one reset unit. Each crossing
+FIFO flushes both halves while either side is in reset, and neither side
+accepts a transfer until both are out of reset. No port therefore accepts a
+transfer while the logic behind it is in reset. A partition reports itself
+present again (``spine_present``) only when both halves of every FIFO have
+left flush and its counts and quiesce state are zero. On that edge the top
+sets the channel's credits to their full value and its counts to zero, and
+it may send a command in the next ``pim_clk`` cycle.
+
+On leaving ``rst_ch_n`` the partition assumes every bank closed. Its first
+command on ``tsv_cmd`` is a PREA, so that the DRAM matches that state, and a
+host command that arrives in the first cycle after ``host_stall`` falls
+issues after it, with tRP.
+
+4 Crossings
+===========
+
+4.1 Crossing list
+-----------------
+
+Every crossing lies inside the partition. Every ``spine_*`` port between a
+partition and the top is therefore in the ``pim_clk`` domain, and the
+``tsv_*`` ports are in the channel's ``ck_ch`` domain on both sides. The
+crossings are listed in the following table.
+
+====================  ===============  ================  ==========================
+Crossing              Direction        Width             Scheme
+====================  ===============  ================  ==========================
+save FIFO             ck_ch to pim     64 data, 2 tag    Gray pointers, qualified
+                                                         data, depth FIFO_DEPTH
+restore FIFO          pim to ck_ch     64 data, 2 tag    same
+command FIFO          pim to ck_ch     20 (one command)  same
+configuration FIFO    ck_ch to pim     6 address,        Gray pointers, depth 4
+                                       16 data
+completion count      ck_ch to pim     5                 Gray count, ``sync_cell``
+quiesce request,      ck_ch to pim     1 each            level, ``sync_cell``
+done
+quiesce grant         pim to ck_ch     1                 level, ``sync_cell``
+transfer request      ck_ch to pim     1 toggle, 2 op    toggle, qualified op
+transfer done,        pim to ck_ch     1 each            toggle or level,
+scalar grant                                             ``sync_cell``
+presence              pim to ck_ch     1                 level, ``sync_cell``
+resets                into each                          ``reset_sync``
+                      domain
+====================  ===============  ================  ==========================
+
+Every crossing path is bounded to 500 ps with
+``set_max_delay -ignore_clock_latency`` and has
+``set_false_path -hold``. Half a period keeps the bits of a Gray pointer
+within one receiving cycle of each other, and it keeps each pointer inside
+one cycle of the receiving clock, which the loops below assume.
+
+4.2 Restore skid loop
+---------------------
+
+The lane's restore words enter a 4-entry ``pim_clk`` skid buffer at the
+partition's spine input, credited to the lane, which writes the restore FIFO
+whenever the FIFO has room. The boundary is then outside the FIFO's loop.
+The skid loop runs from the cycle a word is launched until the lane can
+launch another word on the credit that word returns, as counted in the
+following table.
+
+=====  ====================================================================
+Cycle  Event
+=====  ====================================================================
+0      word on ``spine_restore_*`` from the lane's launch register
+1      word held in the skid buffer
+2      word written into the FIFO, credit launch register set
+3      ``spine_restore_credit`` high, the lane's credit count updated at the
+       end of the cycle
+4      next word on the returned credit
+=====  ====================================================================
+
+The loop is 4 cycles, and 4 credits cover it, so the lane sends one word per
+cycle as long as the FIFO accepts one per cycle. A longer skid loop would
+need more entries, so the RTL must keep it at 4 cycles or less.
+
+4.3 FIFO loop
+-------------
+
+A crossing FIFO runs at one word per cycle only when its depth covers its
+loop, from a write until the writer can write that slot again. The write
+side updates its Gray pointer with the write. The read side synchronizes it
+in two stages, registers a valid flag and reads the head, which updates the
+read pointer. The write side synchronizes that pointer in two stages and
+writes the slot in the next cycle. With w1 and w2 the waits from a pointer's
+launch to the first receiving edge that takes it, the loop is
+
+  L = 1 (stage 2) + 1 (valid flag) + 1 (read) + 1 (stage 2) + 1 (write)
+  + w1 + w2 = 5 + w1 + w2 cycles.
+
+Each wait lies between 0 and 1 cycle when the first stage settles cleanly,
+and a first stage that resolves late at the worst phase adds one cycle. The
+500 ps bound keeps the two crossings from both missing an edge. The loop is
+therefore
+
+* 6 cycles when both first stages settle cleanly, because at equal
+  frequency the two waits add to one cycle,
+* 7 cycles when one first stage resolves late at the worst phase,
+* 8 cycles as the bound that takes each wait at a full cycle with one late
+  resolution, which also covers a small frequency offset between the
+  forwarded clock and the PLL.
+
+Depth 8 covers the whole range and sustains one word per cycle. Depth 4
+moves 4 words per loop, which is 4/6, about two thirds of a word per cycle,
+at the clean phase and 4/8 at the bound. Depth 16 gains nothing over 8.
+
+4.4 Save FIFO occupancy
+-----------------------
+
+During a general save the tap writes at most one word per ``ck_ch`` cycle
+(four words per read, at most one read every four cycles) and the read side
+pops every cycle it is not empty. A word is popped at most 5 cycles after it
+was written (stage 1 with a late resolution, stage 2, valid flag, read), so
+at most 5 words are unread at any time. The write side sees a slot free L
+cycles after writing it, so its own count of written and not yet freed
+words is at most the number of writes in L cycles, which is 8. At
+FIFO_DEPTH 8 the FIFO therefore never refuses a word during a general save.
+The testbench asserts both bounds (5 unread words, and a write-side count of
+at most 8) and that the tap's 12-word buffer never overflows.
+
+4.5 Save and restore cycle counts
+---------------------------------
+
+Both counts are in ``pim_clk`` cycles, taken at the top's pins. The save
+count runs from the XFER write on ``host_cmd_chN`` to the rise of
+``host_status_chN[3]``, and the restore count to the 128th RWR on
+``tsv_cmd_chN``. Every crossing is taken at its worst phase, so the sums are
+upper bounds. The save count is shown in the following table.
+
+========================================================  =======  =======
+Step                                                      Cycles   Cycle
+========================================================  =======  =======
+XFER on ``host_cmd_chN``                                           0
+port register, decode, transfer state, issue register,    5        5
+TSV port register: first RRD on ``tsv_cmd_chN``
+127 further reads, one every 4 cycles                     508      513
+read latency RL (16 at reset)                             16       529
+top's ``tsv_rdata`` register, tap capture                 2        531
+four words into the save FIFO                             4        535
+FIFO crossing to the ``spine_save_*`` launch register     5        540
+last entry written, ``spine_xfer_done`` pulse             1        541
+pulse to toggle, synchronizer with late resolution        4        545
+status register, ``host_status_chN[3]`` high              1        546
+========================================================  =======  =======
+
+A save takes at most 530 + RL cycles, 546 at RL = 16, which is 14 cycles
+under 560. RL up to 30 keeps the save within 560. The restore count is shown
+in the following table.
+
+========================================================  =======  =======
+Step                                                      Cycles   Cycle
+========================================================  =======  =======
+XFER on ``host_cmd_chN``                                           0
+port register, decode, transfer request toggle            3        3
+synchronizer with late resolution, ``spine_xfer_valid``   4        7
+general store read, first word on ``spine_restore_*``     2        9
+511 further words, one per cycle                          511      520
+skid buffer, FIFO write                                   2        522
+FIFO crossing with late resolution, valid flag, read      5        527
+RWR in the issue register                                 1        528
+TSV port register: 128th RWR on ``tsv_cmd_chN``           1        529
+========================================================  =======  =======
+
+A restore takes at most 529 cycles, 31 under 560. The general store read
+and the lane's launch register in that count rest on the typical-only SRAM
+view, so that step is an estimate. Both counts assume that no host column
+command and no PIM command competes for the column slots of the channel.
+Each competing column command can delay a register read or write by up to
+tCCD.
+
+At FIFO_DEPTH 4 both transfers run at about two thirds of a word per cycle,
+so 512 words take about 770 cycles and a transfer about 800 cycles, which is
+over the limit.
+
+4.6 FIFO_DEPTH
+--------------
+
+FIFO_DEPTH sizes the save, restore and command FIFOs. It may be 4, 8 or 16
+only, because Gray pointers need a power of two. The value is set in the
+package ``windsock_pkg`` and checked there by an elaboration-time assertion,
+which stops elaboration with an error for any other value. It is never
+overridden at instantiation. FIFO_DEPTH is 8, the smallest depth that keeps
+save and restore within 560 cycles. Depth 16 would add about 1,200 flops
+per partition (two 8 x 66-bit extensions and one 8 x 20-bit extension)
+without a gain in rate. The command credit rule (sent minus completed below
+FIFO_DEPTH) also keeps the outstanding count below 16, so the 5-bit Gray
+completion count never wraps past an uncompleted command.
+
+5 Interfaces and budgets
+========================
+
+5.1 Port budgets
+----------------
+
+The top's ports carry the budgets in the following table in ``func``. They
+count from the mean clock arrival at the registers, through
+``at_mean_arrival``. The top's only ``ck_chN`` registers are the TSV port
+registers, so they also give the reference for the host ports, and their
+tree is balanced to the partition's.
+
+===========================  =====  ============  ==============  ===================
+Ports                        Dir    Clock         Max / min (ps)  Driver, load
+===========================  =====  ============  ==============  ===================
+``host_cmd_chN[55:0]``       in     ``ck_chN``    445 / 30        BUFx4_ASAP7_75t_L
+``host_stall_chN``           out    ``ck_chN``    445 / 30        3 fF
+``host_status_chN[7:0]``     out    ``ck_chN``    445 / 30        3 fF
+``tsv_cmd_chN[55:0]``        out    ``ck_chN``    555 / 40        6 fF
+``tsv_rdata_chN[255:0]``     in     ``ck_chN``    555 / 30        BUFx4_ASAP7_75t_L
+``tsv_wdata_chN[255:0]``     out    ``ck_chN``    555 / 40        6 fF
+``pim_status[3:0]``          out    ``pim_clk``   445 / 30        3 fF
+``scan_in``                  in     ``scan_clk``  4000 / 30       BUFx4_ASAP7_75t_L
+``scan_out``                 out    ``scan_clk``  4000 / 30       3 fF
+every other port, clocks                                          BUFx4_ASAP7_75t_L,
+too                                                               3 fF
+===========================  =====  ============  ==============  ===================
+
+The scan ports are timed in ``shift`` only. The partition's host ports
+carry the same budgets as the top's, because they abut the top's north edge
+with no logic between. The budgets of ``host_status``, ``pim_status`` and the
+scan ports are the team's.
+
+5.2 Boundary budgets
+--------------------
+
+The partition's ``tsv_*`` and ``spine_*`` ports face registers of the top.
+The top times these paths through the partition's Liberty against its own
+tree, so the two levels' clock arrivals must match. The partition's mean
+arrival and the top's arrival at the registers on the other side of each
+boundary path must lie within 20 ps of each other at the slow and at the
+fast corner, as the flat-timing script measures.
+
+Each side's starting budget is half of what the period leaves after the
+setup uncertainty, the 20 ps level match and 30 ps of derate on the clock
+legs that the two levels do not share:
+
+  (1111 - 35 - 20 - 30) / 2 = 513 ps.
+
+In the partition's SDC this is a max delay of 1111 - 35 - 513 = 563 ps on
+every ``tsv_*`` and ``spine_*`` port, which leaves the partition 513 ps after
+its own uncertainty. Hold across the boundary needs 30 ps (10 ps uncertainty
+and the 20 ps level match), split as 15 ps on each side. It is written as a
+min input delay of 15 ps and a min output delay of -5 ps, so that with the
+10 ps hold uncertainty a partition output changes no earlier than 15 ps
+after its clock. These budgets are revised from placed timing.
+
+6 Clock plan
+============
+
+6.1 Trees
+---------
+
+The insertion-delay targets, before offsets, are given in the following
+table.
+
+================================================  ===============================
+Tree                                              Target
+================================================  ===============================
+``ck_ch`` in the partition, from its pin          at most 350 ps
+``pim_clk``, from the top root to every register  at most 600 ps
+``pim_clk`` inside the partition, from its pin    at most 200 ps of the 600 ps
+``ck_chN`` in the top, to the TSV port registers  the partition's mean arrival,
+                                                  within 20 ps
+================================================  ===============================
+
+Unscheduled skew is at most 80 ps within a partition and 100 ps through the
+hierarchy, for each clock. Trees use LVT buffers on M5 and M6, with double
+spacing on trunks. The ``pim_clk`` root is at the centre of the top's south
+edge, with a trunk along the spine. The test clock mux of ``ck_chN`` sits at
+the north end of a channel beside partition N, so that the partition's pin
+and the spine's TSV port registers of that channel hang on one root.
+
+6.2 Offsets
+-----------
+
+Planned offsets lie within 150 ps either way and each lands within 20 ps of
+plan. An offset made of cells or wire shrinks from the slow to the fast
+corner (a BUFx4 goes from about 43 ps to 25 ps), so every offset has a
+planned value at SS and at FF, and both are checked. A cell-built offset of
+more than about 46 ps drifts by more than 20 ps between the corners, which
+is why one value cannot serve both. Early offsets are made by taking clock
+pins from an earlier point of the tree, and late ones with
+``insert_buffer -load_pins`` after the tree, leaf net by leaf net. The first
+plan is given in the following table. The Windsock-PRA skew schedule keeps
+every register with its reason, planned offsets and routed arrivals.
+
+===============================  =======  ==============  ==============  ==========
+Group                            Level    SS (ps)         FF (ps)         Reason
+===============================  =======  ==============  ==============  ==========
+clock pins of the 11 SRAMs       top      -60 (estimate)  about -35       SRAM read
+                                                          (estimate)
+lane capture registers of        top      late, planned   late, planned   SRAM read
+scalar-store reads                        from placed     from placed
+                                          timing          timing
+decode registers at n+2          channel  early, planned  early, planned  issue loop
+                                          from placed     from placed
+                                          timing          timing
+===============================  =======  ==============  ==============  ==========
+
+The SRAM offset also takes most of the 50 ps macro hold (55 ps with the 10%
+derate on typical-only views). At FF about 26 ps to 46 ps of data delay
+remain to be added, so each SRAM input needs at most one hold buffer. These
+figures rest on the typical-only SRAM views and are estimates.
+
+Port registers, the issue register, bank state, FIFO storage and pointers,
+and synchronizers take no offset. A port register must stay near the mean
+arrival, because port budgets count from it and sign-off holds port
+registers within 5% of the period or 30 ps of it. The bank state and the
+issue register form a self-loop that an offset cannot help. FIFO storage,
+pointers and synchronizers are timed by bounds that ignore clock latency,
+so an offset there would move the real arrival without being seen, and it
+would cut the settling time between synchronizer stages.
+
+6.3 Scan order
+--------------
+
+Scan chains are ordered by offset group, from late to early. Each shift
+path then runs from a later clock to an earlier or equal one, and its hold
+is met with the offset in its favour. Where a chain must enter a later
+group, a lockup latch (DLLx1) is inserted at the entry. It holds the data
+for half a ``scan_clk`` period, which covers any offset within 150 ps.
+
+7 Floorplan
+===========
+
+7.1 Partition outline
+---------------------
+
+The partition is estimated at about 5,600 flops and 18,400 other cells.
+As SDFHx1 scan flops (0.36 µm²) the flops take about 2,000 µm², and the
+other cells at about 0.07 µm² each take about 1,300 µm², which makes
+3,300 µm² of cells after scan. At 62% utilization the outline needs
+3,300 / 0.62 = 5,320 µm², which is about 80 x 66.5 µm. The first outline is
+80 x 66.5 µm and is recomputed from the first synthesis, with the width
+held at 80 µm and the height following the measured area. The project's
+own floorplan check holds utilization to 62%.
+
+Data flows from north to south. ``host_port`` is placed at the north,
+``issue_loop`` and ``refresh_scheduler`` in the middle, and
+``register_tap``, the crossing FIFOs and ``spine_stage`` at the south, next
+to the pins they drive.
+
+7.2 Partition pins
+------------------
+
+The partition's pins are on two edges, as the following table shows.
+East and west edges carry no pins.
+
+=====  ===========================================================  =====  =========
+Edge   Pins                                                         Count  Layers
+=====  ===========================================================  =====  =========
+north  ``host_cmd`` 56, ``host_stall`` 1, ``host_status`` 8          65     M3, M5
+south  ``tsv_*`` 568, ``spine_*`` 194, scan 24, ``test_mode``,       792    M3, M5
+       ``scan_en``, ``pim_clk``, ``pim_rst_n``, ``ck_ch``,
+       ``rst_ch_n``
+=====  ===========================================================  =====  =========
+
+The 194 spine pins are 92 inputs and 102 outputs, as listed in the
+Windsock-PRA interface, section 2.1. South-edge pins follow the order of
+the top's TSV pins. ``ck_ch`` and ``rst_ch_n`` sit at the east end of the
+south edge, and ``pim_clk`` and ``pim_rst_n`` at its centre.
+
+The south edge is the densest. Its 792 pins on 80 µm are about 396 pins on
+each of M3 and M5, one every 202 nm. M3 has a 36 nm pitch and M5 a 48 nm
+pitch, so a pin takes about one M3 track in five or one M5 track in four,
+which leaves the tracks between pins for access from inside.
+
+7.3 Top outline
+---------------
+
+The die is about 675 x 171 µm. Its width is eight partitions of 80 µm and
+seven channels of 5 µm (8 x 80 + 7 x 5 = 675). Its height is 66.5 µm of
+partitions over a spine of about 105 µm. The general stores' height sets
+the spine's height: 84 µm of macro with a 4 µm halo above and below makes
+92 µm, the band of TSV port registers along the south edge takes about
+4.3 µm (568 SDFHx1 flops of 0.36 µm² in 80 µm at about 60% density), and
+about 9 µm remain for the lane logic's outputs and the buffering of the TSV
+nets.
+
+The spine is about a quarter used. Its 675 x 105 = 70,900 µm² hold about
+13,200 µm² of SRAM (eight general stores of 1,404 µm², the scalar store of
+1,556 µm², the replay log of 375 µm² and the kernel store of 68 µm²) and
+about 3,100 µm² of the top's own cells, 23% in all.
+
+Partitions sit flush with the north edge. The 5 µm channels, within the
+10 µm limit, carry ``ck_chN`` and ``rst_chN_n`` to the spine and stitch the
+power grid. The channel east of partition N holds the test clock mux of
+``ck_chN`` for N from 0 to 6, and the channel west of partition 7 holds the
+mux of ``ck_ch7`` as well.
+
+7.4 SRAM placement
+------------------
+
+Under each partition lie its general store, with its pins (left edge, M4)
+facing its lane logic and a 4 µm halo, and its TSV port registers in a band
+along the south edge. The scalar store, kernel store, replay log, sequencer
+and configuration hub sit at the centre of the spine, under ``channel_3``
+and ``channel_4``. TSV pins leave the south edge on M5 and M7 under their
+partition, 568 per partition, which is 284 on each layer or one every
+282 nm. ``pim_clk``, ``pim_rst_n``, ``pim_status`` and the test ports use
+the centre of the south edge.
+
+7.5 Routing layers
+------------------
+
+Routing layers are divided between the levels as shown in the following
+table.
+
+=========  ==========  =====================================================
+Level      Layers      Use
+=========  ==========  =====================================================
+partition  M1 to M6    signals on M2 to M6, M1 and M2 rails, M5 and M6
+                       straps, power pins on M6
+top        M2 to M7    signals, over the partitions on M7 only
+top        M8, M9      power mesh fed from bumps at a 40 µm pitch, given to
+                       sign-off as sources
+=========  ==========  =====================================================
+
+The macros obstruct M1 to M4, so the TSV nets cross the general stores on
+M5 and M7.
+
+8 Scan, power and size
+======================
+
+8.1 Scan
+--------
+
+Every functional flop becomes an SDFH scan flop (QN only, so chains invert)
+by the project's own script after the floorplan, and chains are stitched by
+placement after global placement. A chain holds one clock domain and at
+most 600 flops, and no chain ends on a synchronizer's first stage, so that
+no scan output is driven from a flop with an asynchronous functional input.
+Scan ports stand in the RTL, with outputs tied low until stitching, and are
+listed as inserted. Clock gates use ICGx with SE on ``scan_en``. The planned
+chains are given in the following table.
+
+=========  =======  ===========  =================  ==========
+Level      Chains   Domain       Flops (estimate)   Per chain
+=========  =======  ===========  =================  ==========
+channel    0-9      ``ck_ch``    about 4,500        about 450
+channel    10-11    ``pim_clk``  about 1,100        about 550
+windsock   96-103   ``ck_chN``   568 per channel    568
+windsock   104-111  ``pim_clk``  about 2,400        about 300
+=========  =======  ===========  =================  ==========
+
+8.2 Power
+---------
+
+The static IR drop of 3% per rail is divided as 1% in the partition and
+2% in the top. A partition's rails are fed from the top's mesh through its
+M6 pins, so a partition cell sees the top's drop at those pins plus the
+partition's own drop, and the two shares add up to the 3% limit. At the
+typical 0.7 V supply the shares are 7 mV and 14 mV. IR analysis takes 3 mW
+for each of the eight general stores and 1.5 mW for each of the three other
+SRAMs, 28.5 mW of macro power in the top.
+
+8.3 Hold buffers and threshold voltage
+--------------------------------------
+
+Hold buffers stay under 8% of cell area at each level, about 264 µm² in the
+partition and about 250 µm² in the top. The top's budget includes one hold
+buffer (HB1xp67, 0.058 µm²) for each of its 1,465 SRAM inputs, about
+85 µm². The 1,465 inputs are 138 for each general store (8 address, write
+and enable, 128 data), 264 for the scalar store, 53 for the kernel store and
+44 for the replay log. SLVT cells are at most 35% of cells at each level,
+and LVT is unrestricted.
+
+8.4 Size
+--------
+
+Sizes are given in the following table. The locked ``cells`` figure is a
+ceiling on the synthesized count at twice the estimate, because synthesis
+settings alone move the count by half. Sign-off allows 1.5 times the locked
+figure. The outline follows the measured cell area, not the ceiling.
+
+=====================  ================  ================  ===================
+Level                  Estimate (cells)  Locked ``cells``  Allowed by sign-off
+=====================  ================  ================  ===================
+channel                24,000            48,000            72,000
+windsock (own cells)   16,000            32,000            48,000
+=====================  ================  ================  ===================
+
+The top's own cells are estimated at about 3,100 µm². The 4,544 TSV port
+registers and about 2,400 ``pim_clk`` flops take about 2,500 µm², and about
+9,000 other cells take about 600 µm².
+
+9 Verification plan
+===================
+
+The specification and a SystemVerilog reference model come before the RTL.
+The checks are listed in the following table. At this revision every check
+is planned and none has run, so the figures in this specification that a
+run will measure are planned values.
+
+==================================  ==============================================
+Check                               Scope
+==================================  ==============================================
+sequencer model (``make model``)    Murphi model of the sequencer's messages with
+                                    two channels: commands, credits, completions,
+                                    quiesce windows, replay, kernel end,
+                                    ``rst_ch_n`` and ``pim_rst_n``. A message that
+                                    a state does not expect is an error. Checks
+                                    ownership, order, no ACT to an open bank after
+                                    a window, and deadlock.
+issue-loop model                    Murphi model of the issue loop cycle by cycle,
+(``make model``)                    with its bank table, the grant masking and the
+                                    column-blocks-row rule, at two banks and
+                                    timing values of 2 and 3.
+top testbench                       self-checking, written from this
+                                    specification, with a DRAM-side model that
+                                    checks every command's legality, refresh debt
+                                    at most 8 and refresh deadlines. Runs:
+                                    ``+test=workload``, ``window_mid_kernel``,
+                                    ``window_last_instruction``,
+                                    ``bank_conflict``, ``restore_worst_phase``,
+                                    ``channel_reset``, ``pim_reset``.
+partition testbench                 ``channel_tb``, the partition alone with a
+                                    spine model.
+sign-off                            ``signoff run`` on the partition and the top
+                                    configurations.
+scan shift simulation               a pattern shifted through every chain of both
+                                    levels.
+four-state simulation               Icarus, short, no control output unknown after
+                                    reset.
+flat timing                         ``scripts/flat_timing.tcl``, both levels
+                                    linked, SS and FF, both modes, with the level
+                                    mismatch reported.
+skew schedule                       ``scripts/skew_schedule.py``, planned against
+                                    routed offsets at SS and FF.
+hold buffer area                    ``scripts/hold_area.py``, at each level.
+floorplan and scan targets          ``scripts/check_floorplan.py``: utilization,
+                                    keep-outs, pin sides, macro orientation,
+                                    chains, routing layers.
+depth check                         ``make depth-check``, elaboration with
+                                    FIFO_DEPTH 12 must fail.
+==================================  ==============================================
+
+The workload run has all eight channels saving general and scalar registers
+at once, and prints ``FIGURE save_cycles``, ``FIGURE restore_cycles`` and
+``FIGURE host_latency_cycles``, which the top's goals bound at 560, 560 and
+5. It also gives the activity for power. Every test of a reset asserts it
+alone in mid-kernel and mid-save traffic and makes an access in the first
+cycle after it ends. A model that runs past five minutes is cut down, and
+this section will then say what it leaves out.
+
+10 Risks
+========
+
+The known risks are listed in the following table.
+
+==  ======================================  ======================================
+#   Risk                                    Handling
+==  ======================================  ======================================
+1   The issue loop reads, decides and       Logic only, about 900 ps at SS. The
+    writes 32 banks in one cycle at SS,     fallback is an output register and a
+    with no help from offsets.              latency of 5.
+2   SRAM reads across the spine, above all  SRAM clock offsets and late lane
+    scalar-store reads into the outer       capture registers, from placed timing
+    lanes.                                  (estimate).
+3   Offsets push hold onto FIFOs, scan      No offsets on those registers, scan
+    chains, SRAM inputs and port registers  order by offset group, one hold buffer
+    at FF, and offsets shrink between       per SRAM input, offsets planned at SS
+    corners.                                and FF.
+4   Save and restore loops against          Skid buffer, depth 8, cycle counts in
+    FIFO_DEPTH and the 560-cycle limit.     section 4.5, measured by the workload.
+5   The two levels' clock arrivals must     Flat-timing script at both corners.
+    match within 20 ps at both corners.
+6   Pin density on the partition's south    One pin per four or five tracks on M3
+    edge.                                   and M5.
+==  ======================================  ======================================
