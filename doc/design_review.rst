@@ -23,7 +23,8 @@ failed, with the change that closed it and the run that covers it.
      - A window is granted to all eight channels, and each precharges all
        banks and issues every due or postponed refresh before it releases.
        The row is replayed only if the log shows it open at the stop point.
-     - ``make model`` (sequencer model), ``+test=window_mid_kernel``
+     - ``make model`` (sequencer model), ``+test=window`` of the windsock
+       bench
    * - DR-2
      - A quiesce request meets the kernel's last instruction. The sequencer
        reopens a finished row and runs past the kernel's end into stale
@@ -31,7 +32,8 @@ failed, with the change that closed it and the run that covers it.
      - high
      - A request that meets the last instruction lets the kernel finish and
        is granted from idle.
-     - ``make model`` (sequencer model), ``+test=window_last_instruction``
+     - ``make model`` (sequencer model), ``+test=last_instruction`` of the
+       windsock bench
    * - DR-3
      - Read returns cannot be held back. A lane that withholds credit while
        eight lanes contend for the single-port scalar store overflows the
@@ -42,8 +44,8 @@ failed, with the change that closed it and the run that covers it.
        withholds credit. The scalar port is granted to one channel for a
        whole scalar transfer before the tap's first read. The save FIFO
        occupancy is bounded and asserted.
-     - ``+test=workload`` with all eight channels saving at once, its
-       overflow assertion and ``FIGURE save_cycles``
+     - ``+test=workload`` of the windsock bench with all eight channels
+       saving at once, its overflow assertion and ``FIGURE save_cycles``
    * - DR-4
      - Ready flags registered a cycle ahead miss the current grant. A
        refresh of bank 5 at cycle k and a host ACT to bank 5 at k+1 both
@@ -53,7 +55,8 @@ failed, with the change that closed it and the run that covers it.
      - Ready flags are masked with the previous cycle's grants, a column
        grant blocks a row command to its bank in the same cycle, and every
        timing parameter is at least 2 cycles.
-     - ``make model`` (issue-loop model), ``+test=bank_conflict``
+     - ``make model`` (issue-loop model), ``+test=bank_meet`` of the
+       windsock bench
    * - DR-5
      - The restore credit loop crosses the boundary in about 9 cycles, so
        depth 8 moves 8/9 of a word per cycle and a restore takes
@@ -63,7 +66,8 @@ failed, with the change that closed it and the run that covers it.
        with a credit loop of 4 cycles, takes the boundary out of the FIFO's
        loop, which is 6 to 8 cycles.
      - ``FIGURE restore_cycles`` of ``+test=workload`` against the goal in
-       ``signoff run signoff/windsock.toml``, ``+test=restore_worst_phase``
+       ``signoff run signoff/windsock.toml``, ``+test=phase`` of the
+       windsock bench
    * - DR-6
      - A depth of 9 meets 560 cycles, but Gray pointers modulo 18 wrap from
        11001 to 00000, three bits at once, and the synchronizer can return
@@ -82,8 +86,8 @@ failed, with the change that closed it and the run that covers it.
        top clears the channel's credits, counts, lane and scalar grant while
        it is absent, and presence returns only when everything is flushed
        and zero.
-     - ``+test=channel_reset``, ``+test=pim_reset``, ``make model``
-       (sequencer model with both resets)
+     - ``+test=channel_reset`` and ``+test=pim_reset`` of the windsock
+       bench, ``make model`` (sequencer model with both resets)
    * - DR-8
      - With test clock muxes inside the partitions, partition registers
        shift about 250 ps before the top's ``pim_clk`` registers, and
@@ -105,7 +109,8 @@ failed, with the change that closed it and the run that covers it.
        on logic, about 900 ps at SS, and only the n+2 decode registers may
        go early. The fallback is an output register and a latency of 5.
      - ``signoff run signoff/channel.toml`` (setup at SS and the clock check
-       on port registers), ``tb channel_tb`` for the latency of 4
+       on port registers), ``+test=host`` of the channel bench for the
+       latency of 4
    * - DR-10
      - Each side of a partition-to-top path got half of the period after
        uncertainty, which leaves nothing for the hierarchy skew or for
@@ -137,3 +142,95 @@ failed, with the change that closed it and the run that covers it.
        utilization to 62% of the measured area.
      - first synthesis cell counts against 24,000 and 16,000,
        ``scripts/check_floorplan.py``
+
+A second review of the architecture worked six more cases through it, and
+each of them failed as the architecture then stood. The following table
+gives each case with the change that closed it and the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - The host opens row 20 in bank 3, and a kernel precharges the bank
+       and opens row 100 before the host's read issues. The read names no
+       row, finds the bank open and returns row 100 while every DRAM rule
+       holds. Had a refresh closed the bank, the read would wait at the
+       queue head for good. A host ACT during a kernel likewise puts its
+       row under the next PIMAB.
+     - critical
+     - Host commands are held in PIM mode and during a window, an ACTAB is
+       preceded by a PREA, and the host's row is re-activated before its
+       next column command. A host command that waits in PIM mode waits
+       until END, and a PIMAB without a kernel row completes without a
+       command.
+     - ``+test=row_ownership`` of the windsock bench
+   * - DR-14
+     - A read waits in the queue behind a refresh of its bank while the
+       queue is not full, so ``host_stall`` stays low and the read issues
+       many cycles late. The controller, with no other feedback, samples
+       the data at the uncontended time and takes the wrong data.
+     - critical
+     - Every cycle on ``host_cmd`` is a slot, and ``host_stall`` is 1 for
+       exactly one cycle per cycle in which the head is held. The queue
+       only absorbs the stall's delay, and a command sent in cycle n
+       reaches ``tsv_cmd_chN`` in cycle n + 4 + S.
+     - ``+test=host_stall_exact`` of the channel bench, and the equation
+       checked on every host command of both benches
+   * - DR-15
+     - ``rst_ch0_n`` pulses while bank 3 has row 20 open and 8 refreshes
+       owed. The DRAM keeps both, but the partition forgets them. The host
+       then activates the open bank, and the scheduler may postpone bank 3
+       by 8 more intervals, 16 behind against a limit of 8, which a checker
+       reset with the channel does not see.
+     - critical
+     - After the reset the partition keeps ``host_stall`` high, waits 64
+       cycles, issues PREA, waits tRP and starts every bank with 8
+       refreshes owed, which it issues before it takes host traffic. The
+       testbench's DRAM-side model is not reset with the channel.
+     - ``+test=channel_reset_recovery`` of the channel bench
+   * - DR-16
+     - ``pim_rst_n`` falls just before a ``ck_ch0`` edge while an ACTAB
+       sits in the command FIFO. The asynchronous output of the reset
+       synchronizer lands in the setup window of running flops, so the
+       issue register takes the ACTAB while the bank state sees a flushed
+       FIFO, or ``rst_ch0_n`` clears only some bits of ``tsv_cmd``. Neither
+       zero-delay simulation nor static timing shows it.
+     - high
+     - The synchronizer's output passes through two more plain flops of the
+       receiving clock, and logic uses only the last one, for assertion and
+       release, so every flop of a domain sees the reset at the same edge.
+     - ``+test=reset_assert_retiming`` of the channel bench
+   * - DR-17
+     - Channel 2 saves while a kernel runs. The tap's 128 reads take about
+       512 cycles while PIMABs keep changing the registers, so the image
+       mixes old and new values. Host column commands also take tap slots,
+       and with one read every 4 cycles already filling the link, six lost
+       slots cost 24 cycles against a margin of under 20.
+     - critical
+     - A save or restore runs inside a window. The sequencer stops at an
+       instruction boundary and drains every channel, and the transferring
+       channel holds PIM and host commands until its last tap command, so
+       the tap issues one command every 4 cycles. The cycle counts start at
+       busy and are about 512 + RL + 15 for a save and 512 + 15 for a
+       restore.
+     - ``+test=transfer_window`` of the windsock bench
+   * - DR-18
+     - ``pim_rst_n`` pulses after the tap has taken two of a register's
+       four restore words. The partition clears only its counts and
+       quiesce state, so the next restore completes the old register and
+       every later register is shifted by 128 bits. After ``rst_ch0_n`` the
+       ``pim_clk`` skid buffer keeps up to four old words, which enter the
+       FIFO once the channel reports itself present.
+     - high
+     - Either reset also clears the skid buffer, the ``spine_stage`` valid
+       bits and the tap's transfer state, and the partition ignores returns
+       of reads issued before the reset. The channel is present only when
+       all of these are empty.
+     - ``+test=reset_mid_restore`` of the windsock bench

@@ -74,8 +74,12 @@ block relies on no phase or frequency relation between them. Each reset
 acts on its own domain and may be asserted and released in any order. The
 host must send no command from the cycle it asserts ``rst_chN_n``, because
 ``host_stall`` rises only when the reset reaches the logic, three edges
-later.
-After release it sends again once ``host_stall`` is 0. The port budgets
+later. After release ``host_stall`` stays at 1 while the partition brings
+the DRAM to a known state, about 340 cycles with the reset register values
+(Windsock-PRA specification, section 3.3), and every bank is closed when it
+falls. The host controller works out the issue cycle of each command, and
+so the return of each read, from ``host_stall`` alone (Windsock-PRA
+interface, section 8.1). The port budgets
 count from the mean clock arrival at the block's port registers, which lies
 about 350 ps after the ``ck_chN`` pin of the partition, and the PHY's and
 TSV drivers' clocks are aligned to it.
@@ -164,8 +168,9 @@ The integrator must not do any of the following.
   hold the block out of reset.
 * Stop a clock while its reset is low, or release a reset before its clock
   runs.
-* Send a host command while ``host_stall`` is 1, or from the cycle
-  ``rst_chN_n`` falls.
+* Send anything but NOP in a cycle that follows a cycle in which
+  ``host_stall`` is 1, or send a command from the cycle ``rst_chN_n``
+  falls.
 * Elaborate the RTL with another FIFO depth or override it at
   instantiation. The package accepts 4, 8 or 16 only and the views are built
   for 8.

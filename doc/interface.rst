@@ -47,8 +47,10 @@ Port                            Dir  Width  Clock        Reset  Meaning
 ``tsv_cmd``                     out  56     ck_ch        0      the issue register, 0 is NOP
 ``tsv_rdata``                   in   256    ck_ch               register read return
 ``tsv_wdata``                   out  256    ck_ch        0      registered register write data
-``spine_cmd_valid``             in   1      pim_clk             all-bank command valid
-``spine_cmd``                   in   20     pim_clk             all-bank command (section 7.1)
+``spine_cmd_valid``             in   1      pim_clk             all-bank command valid, one
+                                                                per channel
+``spine_cmd``                   in   20     pim_clk             all-bank command (section 7.1),
+                                                                shared by all channels
 ``spine_done_count``            out  5      pim_clk      0      Gray count of completed
                                                                 commands, modulo 32
 ``spine_quiesce_req``           out  1      pim_clk      0      window request
@@ -73,7 +75,8 @@ Port                            Dir  Width  Clock        Reset  Meaning
 ``spine_cfg_credit``            in   1      pim_clk             one pulse per word the hub took
 ==============================  ===  =====  ===========  =====  ==============================
 
-The spine has 92 input pins and 102 output pins.
+The spine has 92 input pins and 102 output pins. The partition ignores its
+spine inputs while ``spine_present`` is 0.
 
 2.2 Top ``windsock``
 --------------------
@@ -100,7 +103,7 @@ Port                            Dir  Width  Clock         Reset  Meaning
 ``tsv_cmd_chN``                 out  56     ck_chN        0      TSV port register of
                                                                  ``tsv_cmd``
 ``tsv_rdata_chN``               in   256    ck_chN               register read return
-``tsv_wdata_chN``               out  256    ck_chN        0      TSV port register of
+``tsv_wdata_chN``               out  256    ck_chN        none   TSV port register of
                                                                  ``tsv_wdata``
 ``pim_status``                  out  4      pim_clk       0      registered PIM status
                                                                  (section 6.2)
@@ -109,7 +112,10 @@ Port                            Dir  Width  Clock         Reset  Meaning
 ``host_stall_chN`` and ``host_status_chN`` come straight from the
 partition's registers. ``tsv_cmd_chN`` is one cycle behind the partition's
 ``tsv_cmd``, and ``tsv_rdata_chN`` reaches the partition one cycle late
-through the top's TSV port register.
+through the top's TSV port register. In the top only control flops and the
+TSV command port register take the reset, the latter as NOP. Data registers
+carry no reset, so ``tsv_wdata_chN`` takes the partition's ``tsv_wdata``
+one cycle after it.
 
 2.3 Scan chains
 ---------------
@@ -174,11 +180,15 @@ Address      Handling
 0xC0-0xFF    global registers, intercepted and forwarded to the top
 ===========  ===============================================================
 
-A partition register write takes effect when the MRW reaches the head of the
-host queue. Commands ahead of it are timed with the old value and commands
-behind it with the new one. A write to an unused partition address (0x92 to
-0xBF) is ignored. A global write to an unused address (0xC5 to 0xFF) is
-forwarded and ignored by the hub.
+Partition and global writes pass through the host queue like other
+commands and act when they reach its head. A partition write is consumed
+there in the same cycle, in PIM mode and during a window as well, so
+commands ahead of it are timed with the old value and commands behind it
+with the new one. A global write waits at the head for room in the
+configuration FIFO, and in PIM mode or a window it waits like any other
+host command. A write to an unused partition address (0x92 to 0xBF) is
+ignored. A global write to an unused address (0xC5 to 0xFF) is forwarded
+and ignored by the hub.
 
 4.2 Partition registers
 -----------------------
@@ -187,7 +197,9 @@ The partition registers are listed in the following table. Timing values are
 in ``ck_ch`` cycles between commands on ``tsv_cmd``. A timing value below 2
 is stored as 2, and a 6-bit field stores a value above 63 as 63. REFI stores
 a value above 4095 as 4095. The floor of 2 applies to REFI, RL and WL as
-well.
+well. The smallest supported REFI is 12. Smaller values are stored, but a
+window may then never end, because a window ends only when no bank owes a
+refresh (section 7.4).
 
 =======  =============  =====  =====  ==========================================
 Address  Name           Bits   Reset  Meaning
@@ -221,7 +233,8 @@ ACTAB is timed as an ACT of every bank, waits until every bank is closed and
 ready, and counts as one ACT in tFAW and tRRD. A PIMAB is timed as a RD of
 every bank. A PREA is timed as a PRE of every open bank. RRD and RWR use no
 bank and obey tCCD, tWTR and tRTW. A transfer uses the RL and WL values held
-when its XFER is accepted.
+when its XFER is accepted. RL, WL and tCCD also bound the save and restore
+times (Windsock-PRA specification, section 4.5).
 
 4.3 Global registers
 --------------------
@@ -238,8 +251,9 @@ Address  Name        Reset  Meaning
 0xC3     KDATA2      n/a    instruction bits [45:32] from data[13:0], writes
                             the entry at KADDR, then KADDR increments
                             modulo 32
-0xC4     KSTART      n/a    starts the kernel at entry 0, ignored while a
-                            kernel runs
+0xC4     KSTART      n/a    starts the kernel at entry 0, dropped while a
+                            kernel runs, held during a window granted
+                            from idle
 =======  ==========  =====  ================================================
 
 5 Kernel instructions
@@ -252,7 +266,7 @@ zero.
 ======  ======  ===========================================================
 Opcode  Name    Fields and commands
 ======  ======  ===========================================================
-0       END     sends END, and the kernel ends when every channel has
+0       END     sends END, and the kernel ends when every member has
                 completed it
 1       ACT     row [14:0], sends one ACTAB
 2       COL     operation [26:24], repeat [22:15], first column [6:0],
@@ -265,11 +279,19 @@ Opcode  Name    Fields and commands
 ======  ======  ===========================================================
 
 An instruction boundary lies between two instructions, never inside the
-repeats of a COL. Each LOOP instruction keeps its own pass count, so loops
-may nest, and a LOOP that falls through is armed again for its next
-arrival. A LOOP with count 0 falls through at once. A kernel may send at
-most 256 commands after an ACT before its next ACT. A kernel that sends a
-257th, or runs past entry 31 without END, is ended with an abort.
+repeats of a COL. The program counter wraps from entry 31 to entry 0.
+
+Loops nest on a stack of four levels (LOOP_LEVELS), which is cleared when a
+kernel starts. A LOOP whose entry matches the innermost level counts down
+on that level. Any other LOOP opens a new level and jumps, unless its count
+is 0 or all four levels are in use, in which case it falls through at once.
+A LOOP thus jumps to its target count times, then falls through and closes
+its level.
+
+A window can resume a kernel only while the ACTAB of its open row is still
+in the 256-entry replay log. A kernel must therefore send at most 255
+commands after an ACT before its next ACT, PRE or END. A COL of 256 PIMAB
+directly after an ACT breaks this rule.
 
 6 Status
 ========
@@ -284,9 +306,11 @@ clear write names them.
 ===  =================  ======  =================================================
 Bit  Name               Kind    Set by
 ===  =================  ======  =================================================
-0    present            live    link up, both halves out of reset
+0    present            live    link up (section 7.6)
 1    PIM mode           live    first all-bank command until END completes
-2    transfer busy      live    XFER accepted until the transfer ends
+2    transfer busy      live    from the cycle after the partition sees the
+                                window grant for an accepted XFER until the
+                                transfer ends
 3    transfer done      sticky  end of a transfer, cleared also when the next
                                 XFER is accepted
 4    PIM reset error    sticky  a save, restore or forwarded write refused while
@@ -299,8 +323,9 @@ Bit  Name               Kind    Set by
 7    refresh urgent     live    some bank owes 4 or more refreshes
 ===  =================  ======  =================================================
 
-A save ends when the lane has written the last entry (``spine_xfer_done``).
-A restore ends when the data of its last RWR is driven on ``tsv_wdata``.
+A save ends when the lane has reported ``spine_xfer_done`` and every save
+word has been pushed. A restore ends when the data of its last RWR is
+driven on ``tsv_wdata``.
 
 6.2 PIM status
 --------------
@@ -310,10 +335,10 @@ A restore ends when the data of its last RWR is driven on ``tsv_wdata``.
 ===  =================  =================================================
 Bit  Name               Meaning
 ===  =================  =================================================
-0    kernel running     KSTART taken until END completes in every present
-                        channel
+0    kernel running     KSTART taken until END completes in every member
 1    window open        ``spine_quiesce_grant`` high
-2    abort seen         sticky until the next KSTART
+2    abort seen         a member lost during a kernel, sticky until a
+                        kernel next starts
 3    reserved           0
 ===  =================  =================================================
 
@@ -323,9 +348,12 @@ Bit  Name               Meaning
 7.1 All-bank commands and completion count
 ------------------------------------------
 
-The sequencer sends an all-bank command by raising ``spine_cmd_valid`` for
-one ``pim_clk`` cycle to all eight partitions at once, with the word in the
-following table on ``spine_cmd``. Unused bits are zero.
+The channels present when KSTART is accepted are the kernel's members. The
+sequencer sends an all-bank command by raising ``spine_cmd_valid`` for one
+``pim_clk`` cycle to every member that is still present, with the word in
+the following table on ``spine_cmd``. One launch register drives
+``spine_cmd`` to all eight partitions, and each has its own valid. Unused
+bits are zero.
 
 =======  ==========  ============================================  ===========
 [19:18]  Kind        Fields                                        Issued as
@@ -338,46 +366,72 @@ following table on ``spine_cmd``. Unused bits are zero.
 =======  ==========  ============================================  ===========
 
 Each partition counts every spine command once when it is done, and shows
-the count modulo 32 in Gray code on ``spine_done_count``. The top keeps a
-sent count for each channel and sends a command only when every present
-channel has sent minus completed below FIFO_DEPTH. No other credit exists
-for commands.
+the count modulo 32 in Gray code on ``spine_done_count``. END and a PREAB
+that find every bank closed, and a PIMAB that finds no row of the kernel
+open, complete and are counted without a DRAM command. The top keeps a sent
+count for each channel, counts a command as sent in its launch cycle, and
+sends only when every present member has sent minus completed below
+FIFO_DEPTH, with no further margin. No other credit exists for commands.
+
+The top never raises ``spine_cmd_valid`` to a channel that it sees absent,
+and a partition accepts spine commands only while its own
+``spine_present`` is 1. A channel that returns during a kernel receives
+nothing until the next KSTART. When a member is lost, the top sets
+``pim_status[2]``, drops the channel from the members and sends END with
+abort to the remaining present members once they have room. A window that
+is open finishes first, and nothing is replayed.
 
 7.2 Launch, capture and credits
 -------------------------------
 
 Every spine output is driven from a launch register on the sending side
-(``spine_stage`` in the partition), and every spine input is captured
-directly by the receiving logic. A valid signal qualifies each word for one
-cycle. The restore and configuration paths use credits, each a one-cycle
-pulse that returns one slot. The lane starts with 4 restore credits (the
-partition's skid buffer) and the partition starts with 2 configuration
-credits (the hub's input). The save path has no credit, because the lane
-accepts a save word in every cycle.
+(``spine_stage`` in the partition). The partition captures every spine
+input directly in its logic, without an input register. The top does the
+same, except that ``spine_quiesce_req`` and ``spine_quiesce_done`` pass
+through one register stage, so the sequencer reacts to them one cycle
+late. A valid signal qualifies each word for one cycle. The restore and
+configuration paths use credits, each a one-cycle pulse that returns one
+slot. The lane starts with 4 restore credits (the partition's skid buffer)
+and the partition starts with 2 configuration credits (the hub's input).
+The save path has no credit, because the lane accepts a save word in every
+cycle.
 
 7.3 Transfers
 -------------
 
-An accepted XFER starts one transfer. The phases are listed in the following
-table.
+An accepted XFER requests a window (section 7.4), and the transfer runs
+inside it. An XFER that arrives while a transfer is waiting for its window
+or busy is ignored. The phases are listed in the following table.
 
 =====  ====================================================================
 Phase  Event
 =====  ====================================================================
-1      The partition holds the op and toggles a request bit in ``ck_ch``.
-       Its ``pim_clk`` side synchronizes the toggle and pulses
-       ``spine_xfer_valid`` for one cycle with ``spine_xfer_op``.
+1      The partition raises ``spine_quiesce_req``. In the cycle after it
+       sees ``spine_quiesce_grant`` it sets ``host_status[2]``, holds the
+       op and toggles a request bit in ``ck_ch``. Its ``pim_clk`` side
+       synchronizes the toggle and pulses ``spine_xfer_valid`` for one
+       cycle with ``spine_xfer_op``.
 2      For a scalar transfer the top raises ``spine_scalar_grant`` when the
        scalar port is free, and the tap waits for it before its first read
        or before taking restore words.
-3      Save: the tap issues 128 RRD (8 for scalar) and sends 512 words (32
-       for scalar) on ``spine_save_*``. Restore: the lane or scalar port
-       sends 512 (or 32) words on ``spine_restore_*`` against credits, and
-       the tap issues one RWR for every four words.
-4      The top pulses ``spine_xfer_done`` when the lane has written the last
-       save entry or sent the last restore word, and drops
-       ``spine_scalar_grant`` in the same cycle.
+3      Save: the tap issues 128 RRD (8 for scalar), one every 4 cycles, and
+       sends 512 words (32 for scalar) on ``spine_save_*``. Restore: the
+       lane or scalar port sends 512 (or 32) words on ``spine_restore_*``
+       against credits, and the tap issues one RWR for every four words,
+       one every max(4, WL) cycles. Host and PIM commands are held in the
+       channel until its last tap command.
+4      The top pulses ``spine_xfer_done`` and releases any scalar grant.
+       The partition raises ``spine_quiesce_done`` once its window work is
+       done and, for a save, it has seen ``spine_xfer_done``, or, for a
+       restore, its last RWR has issued.
 =====  ====================================================================
+
+The tap issues a read only while its 12-word buffer and the save FIFO have
+room for the read's four words. The room is counted without the reads in
+flight, which the save FIFO bound of the Windsock-PRA specification,
+section 4.4 allows. The tap keeps one pending restore line, which is why a
+WL above 4 slows a restore. The partition does not store the restore tag
+and counts words instead.
 
 Words go in register order, register 0 bits [63:0] first, then [127:64],
 [191:128] and [255:192], then register 1. General store entry k holds words
@@ -385,12 +439,35 @@ Words go in register order, register 0 bits [63:0] first, then [127:64],
 scalar register j of channel N. Tag bit 1 marks a scalar word and tag bit 0
 the last word of a transfer.
 
+The top's side of a transfer keeps the timing in the following table, in
+``pim_clk`` cycles.
+
+================================  ============================================
+Event                             Timing
+================================  ============================================
+general save, entry write         on each odd word, the word count reset by a
+                                  save request or by the word tagged last
+general save, done                ``spine_xfer_done`` one cycle after the
+                                  last word
+general restore, first word       on ``spine_restore_*`` 3 cycles after
+                                  ``spine_xfer_valid``
+general restore, done             ``spine_xfer_done`` with the last word
+scalar save, row write            one cycle after the row's fourth word
+scalar save, done                 ``spine_xfer_done`` one cycle after the
+                                  last row write
+scalar restore, done              ``spine_xfer_done`` with the last word, and
+                                  the scalar grant released
+================================  ============================================
+
+A lane ignores a second restore request while one runs. The scalar port
+keeps one pending request for each channel and drops a repeat while one is
+pending or granted. It grants in round-robin order with one idle cycle
+between grants.
+
 At the top's pins an RRD on ``tsv_cmd_chN`` in cycle t has its 256 bits on
 ``tsv_rdata_chN`` in cycle t+RL, and an RWR in cycle t has its data on
 ``tsv_wdata_chN`` in cycle t+WL. ``tsv_rdata`` is ignored in every other
-cycle, and ``tsv_wdata`` holds its last value between writes. The tap issues
-at most one RRD every four cycles, and only while its 12-word buffer and the
-save FIFO have room for the read's four words.
+cycle, and ``tsv_wdata`` holds its last value between writes.
 
 7.4 Quiesce window
 ------------------
@@ -401,76 +478,149 @@ of each partition.
 =====  ====================================================================
 Phase  Event
 =====  ====================================================================
-1      A partition in PIM mode with a bank that owes 4 or more raises
-       ``spine_quiesce_req``.
-2      The sequencer stops at the next instruction boundary, waits until
-       every present channel's completion count equals its sent count, and
-       raises ``spine_quiesce_grant`` to all eight.
-3      Each partition in the grant issues PREA if a bank is open, refreshes
-       every bank that owes until it owes nothing, then raises
-       ``spine_quiesce_done`` and drops ``spine_quiesce_req``.
+1      A partition raises ``spine_quiesce_req`` when it is in PIM mode and
+       a bank owes 4 or more, or when it has accepted an XFER.
+2      The sequencer stops before the instruction it has fetched but not
+       started, for any opcode except END. It waits until every present
+       channel's completion count equals its sent count, and raises
+       ``spine_quiesce_grant`` to all eight.
+3      Each partition in the grant, whether it asked or not, issues PREA if
+       a bank is open, refreshes every bank that owes, and runs its
+       transfer if it has one. When no bank owes, none is open and the
+       transfer is done (section 7.3), it raises ``spine_quiesce_done`` and
+       drops ``spine_quiesce_req``.
 4      When every present channel shows done, the top drops the grant. Each
-       partition drops done when it sees the grant low.
-5      The sequencer replays the ACTAB of the open row from the replay log,
-       only if a row was open at the stop point, and continues at the
+       partition drops done when it sees the grant low. The next grant
+       waits until every present channel's done is low.
+5      A request still pending gets a second window at once. Otherwise the
+       sequencer replays the ACTAB of the open row, only if the last logged
+       ACTAB was not followed by a PREAB or END, and continues at the
        interrupted entry.
 =====  ====================================================================
 
-A partition that did not request still takes part in phase 3. An idle
-sequencer grants a window as soon as no sent command is outstanding.
+Host commands are held in every partition for the whole window, also
+outside PIM mode. If END is the next instruction when a request arrives,
+END is sent, the sequencer goes idle, and the window is granted from idle.
+An idle sequencer grants a window as soon as no sent command is
+outstanding. Requests and done flags of absent channels are ignored.
 
 7.5 Configuration words
 -----------------------
 
-A global MRW is intercepted at decode and written into the partition's
-4-entry configuration FIFO. The ``pim_clk`` side sends it on
+A global MRW is written into the partition's 4-entry configuration FIFO
+when it reaches the head of the host queue. The ``pim_clk`` side sends it on
 ``spine_cfg_valid``, ``spine_cfg_addr`` and ``spine_cfg_data`` when it holds
-a credit, and the hub returns one ``spine_cfg_credit`` pulse for each word
-it takes.
+a credit. The hub applies one write per cycle and returns the
+``spine_cfg_credit`` pulse one cycle after it picks a word. A KDATA2 write
+reaches the kernel store two cycles after its word arrives, and an
+instruction fetch in the same cycle waits one cycle.
 
 7.6 Presence and reset
 ----------------------
 
-``spine_present`` is 1 when both resets are released, every FIFO is out of
-flush, and the completion count and quiesce state are zero. While it is 0
-the partition accepts no spine transfer and the top ignores the partition's
-spine outputs. On its rising edge the top sets the channel's restore
-credits to 4 and its sent and completed counts to zero, and it may send a
-command to the channel in the next ``pim_clk`` cycle.
+``spine_present`` is 1 only when both resets are released, every FIFO is
+out of flush, the completion count and quiesce state are zero, and the
+restore skid buffer, the ``spine_stage`` valid bits and the register tap's
+transfer state are empty. While it is 0 the partition ignores its spine
+inputs, and the top ignores the partition's spine outputs and holds the
+channel's restore credits at 4. On its rising edge the top sets the
+channel's sent and completed counts to zero, and it may send a command to
+the channel in the next ``pim_clk`` cycle.
 
 8 Host rules
 ============
 
-8.1 Stall
----------
+8.1 Stall and issue cycle
+-------------------------
 
-When ``host_stall`` is 1 in cycle n, the host sends NOP in cycle n+1 and
-later, until it sees 0. The partition raises ``host_stall`` when the
-commands held in the decode register and the queue, together with the one in
-the port register, number 3 or more. The host can send two more commands
-before it reacts to the stall, so at most 5 commands are held, which the
-decode register and the four queue entries take. No command is lost.
-Commands that are NOP in both halves are not counted. In
-PIM mode host commands stay in the queue, so ``host_stall`` rises once three
-commands wait. ``host_stall`` is 1 during ``rst_ch_n`` and falls in the first
-cycle after the partition leaves reset, and a command sent in the next cycle
-is accepted.
+Every cycle of ``host_cmd`` is a slot, a NOP included, except a cycle that
+follows a cycle in which ``host_stall`` was 1. The host sends NOP in such a
+cycle and the partition ignores it. Slots pass through the port register,
+the decode register and the queue in order, one per cycle. In every cycle
+the slot at the head of the queue is either consumed or held, as the
+following table shows.
+
+==============================================  ===========================
+Slot at the head                                Result
+==============================================  ===========================
+word with nothing to issue (NOP, partition      consumed in that cycle
+MRW to 0x80-0xBF, halves dropped as protocol
+errors)
+command whose halves have all issued            consumed in that cycle
+command not yet legal under the timing          held
+registers, waiting behind a forced refresh of
+its bank, or losing its slot to a source of
+higher priority
+host column command to a marked bank while the  held
+re-activation ACT goes ahead of it
+command whose row half has issued and whose     held
+column half has not
+any other command in PIM mode or during a       held until END or the end
+window                                          of the window
+global MRW while the configuration FIFO is      held
+full
+==============================================  ===========================
+
+``host_stall`` is 1 in cycle k+1 exactly when the head was held in cycle
+k. A command sent in cycle n therefore appears on ``tsv_cmd_chN`` in cycle
+
+  n + 4 + S,
+
+where S is the number of cycles with ``host_stall`` at 1 from cycle n+1 up
+to the cycle in which the command is on the partition's ``tsv_cmd``. With
+S = 0 this is the uncontended latency of 4. When the two
+halves of a command issue in different cycles, the equation gives the
+cycle of the column half, and the row half appears earlier. The host
+controller can thus work out when each read is issued and when its data
+returns, and the testbench checks the equation for every host command.
+
+Each held cycle removes the slot two cycles after it on the host side,
+and that gap reaches the queue three cycles after the held cycle. At most
+three slots therefore wait behind the head, and the four queue entries hold
+them with one to spare.
 
 8.2 Order and timing
 --------------------
 
 Host commands issue in order, with at most one row and one column command in
 a cycle. A command's row half issues before its column half or in the same
-cycle, and never before the column half of the command ahead of it. A
-column grant blocks a row command to the same bank in the same cycle. Every
-command on ``tsv_cmd`` obeys the timing values of section 4.2. An
+cycle, and never before the column half of the command ahead of it. When
+the halves cannot go together they issue in separate cycles, row first. A
+column grant blocks a row command to the same bank in the same cycle.
+Every command on ``tsv_cmd`` obeys the timing values of section 4.2. An
 uncontended host command on ``host_cmd_chN`` in cycle n is on
-``tsv_cmd_chN`` in cycle n+4.
+``tsv_cmd_chN`` in cycle n+4, which the workload run reports as
+``FIGURE host_latency_cycles``.
 
 A host MRW to 0x00-0x7F appears on ``tsv_cmd`` in order with the other
-commands. A host REFPB counts as a refresh of that bank and clears one owed
-refresh. On leaving ``rst_ch_n`` the partition issues one PREA before any
-other command.
+commands. It waits only for a free row slot, and no timing value applies
+to it. A host REFPB counts as a refresh of that bank and clears one owed
+refresh.
+
+8.3 After a channel reset
+-------------------------
+
+The DRAM is not reset with the channel, so after ``rst_ch_n`` the
+partition cannot know which rows are open, which commands are still
+running, or how many refreshes each bank has missed. It keeps
+``host_stall`` at 1 and drives the steps in the following table on
+``tsv_cmd`` before it takes host traffic.
+
+====  ======================================================================
+Step  Commands
+====  ======================================================================
+1     NOP for 64 cycles, longer than any time the timing registers can
+      hold, so that every command issued before the reset has finished
+2     PREA, then tRP
+3     8 REFPB to every bank, issued as forced refreshes
+4     ``host_stall`` falls
+====  ======================================================================
+
+No command of another source issues before step 2 ends. After step 2 every
+bank is closed, in the host's view as well, and no reopen mark is set. The
+first slot is the cycle after the first cycle in which ``host_stall`` is 0.
+The time this takes is derived in the Windsock-PRA specification,
+section 3.3.
 
 9 Requests that meet
 ====================
@@ -485,10 +635,11 @@ host commands is kept.
 ===================================  =========================================
 Case                                 Outcome
 ===================================  =========================================
-urgent refresh and host command on   The refresh goes first. If the host holds
+forced refresh and host command on   The refresh goes first. If the host holds
 one bank, same cycle                 the bank open, the partition issues PRE,
                                      marks the bank for reopening, then REFPB.
-                                     The host command follows after its timing.
+                                     Host column commands to the bank wait
+                                     while the refresh targets it.
 opportunistic refresh and host       The host command goes first.
 command on one bank
 refresh and host ACT of one bank in  The second waits for its timing (tRFCpb
@@ -497,6 +648,9 @@ consecutive cycles                   or tRC), because ready flags are masked
 host column command to a bank        The partition issues ACT of the recorded
 marked for reopening                 row, then the column command.
 host PRE to a marked bank            The mark is cleared and nothing is issued.
+host PREA                            Every bank that the host holds is closed
+                                     and every mark cleared. The PREA is
+                                     issued only if some bank is open.
 host PRE to a closed bank without a  Issued unchanged, the DRAM takes it as a
 mark                                 NOP.
 host ACT or REFPB to a bank that     Dropped, protocol error flag set.
@@ -514,21 +668,27 @@ closed in the host's view
 9.2 Host and PIM
 ----------------
 
-The outcomes of host and PIM traffic that meet are listed in the following
-table.
+Host and PIM commands never reach each other's rows. The outcomes of host
+and PIM traffic that meet are listed in the following table.
 
 ===================================  =========================================
 Case                                 Outcome
 ===================================  =========================================
 host command waiting when the first  The all-bank command goes first and the
-all-bank command arrives             partition enters PIM mode. Host commands,
-                                     MRWs included, wait until END completes.
+all-bank command arrives             partition enters PIM mode. Host
+                                     commands, DRAM and global MRWs included,
+                                     wait at the head until END completes.
+                                     Partition MRWs are consumed at once.
 banks open by the host at an ACTAB   The partition issues PREA first and marks
                                      those banks for reopening.
-host column command and tap command  The host command goes first.
-in one cycle
-PIM all-bank and tap command         The all-bank command goes first. The tap
-                                     uses the free column slots.
+host column command to a bank that   Waits until END, then the partition
+the kernel's PREA closed             re-activates the host's row before it.
+host ACT during a kernel             Waits until END, so no host row replaces
+                                     a kernel row.
+PIMAB with no row of the kernel      Completes and is counted without a DRAM
+open                                 command.
+refresh in PIM mode outside a        Only REFPB of a closed bank, never a PRE.
+window                               No opportunistic refresh.
 ===================================  =========================================
 
 9.3 Global writes and kernels
@@ -549,12 +709,16 @@ global writes from two channels      The hub takes them in round-robin order.
                                      undefined.
                                      Software loads a kernel from one channel.
 KSTART from two channels             The first that the hub takes starts the
-                                     kernel. The second is ignored if the
+                                     kernel. The second is dropped if the
                                      kernel still runs, or starts it again if
                                      it has ended.
-KSTART while a kernel runs           Ignored.
-KSTART while a channel is absent     No kernel starts and ``pim_status[2]`` is
-                                     set.
+KSTART while a kernel runs           Dropped.
+KSTART during a window granted from  Held, and the kernel starts after the
+idle                                 window.
+KSTART while a channel is absent     The kernel starts with the present
+                                     channels as members. The absent channel
+                                     gets none of its commands, also after it
+                                     returns.
 KADDR or KDATA write while a kernel  Applied. An entry that the kernel has not
 runs                                 yet fetched may run in its old or its new
                                      form (the order is free). A write and an
@@ -566,23 +730,28 @@ runs                                 yet fetched may run in its old or its new
 9.4 Windows
 -----------
 
-The outcomes of quiesce requests that meet other events are listed in the
+The outcomes of window requests that meet other events are listed in the
 following table.
 
 ===================================  =========================================
 Case                                 Outcome
 ===================================  =========================================
-quiesce request meets the kernel's   The kernel finishes with END, and the
+window request meets the kernel's    The kernel finishes with END, and the
 last instruction (END next)          window is granted from idle. Nothing is
                                      replayed.
 requests from several channels       One window serves them all. A request
-                                     raised after phase 3 gets a new window at
-                                     the next instruction boundary.
-quiesce request while idle           Granted once no sent command is
+                                     still pending when the window closes
+                                     gets a second window at once, before any
+                                     replay.
+window request while idle            Granted once no sent command is
                                      outstanding.
-channel absent during a window       The window completes with the present
-                                     channels, and the kernel then ends with
-                                     an abort, without replay.
+channel that did not request         Takes part in phase 3 and holds its host
+                                     commands until the window ends.
+channel absent during a window       Its request and done flag are ignored.
+                                     The window completes with the present
+                                     channels. If the channel was a member,
+                                     the kernel then ends with an abort,
+                                     without replay.
 ===================================  =========================================
 
 9.5 Transfers
@@ -594,18 +763,24 @@ table.
 ===================================  =========================================
 Case                                 Outcome
 ===================================  =========================================
-XFER while a transfer is busy        Ignored. The running transfer goes on and
-                                     no status bit changes.
-XFER in PIM mode                     Waits in the host queue until END
-                                     completes.
+XFER while a transfer waits for its  Ignored. The first transfer goes on and
+window or is busy                    no status bit changes.
+XFER in PIM mode                     Accepted at once. The kernel stops at the
+                                     next instruction boundary, the transfer
+                                     runs in the window, and the kernel
+                                     resumes after it.
+host or PIM command during a         Held until the channel's last tap
+transfer                             command, so the tap issues one command
+                                     every 4 cycles. Host commands then wait
+                                     for the end of the window.
 XFER while the link is absent        Refused, PIM reset error flag set.
 scalar transfers from several        The scalar port grants one channel at a
 channels                             time, in round-robin order from the
                                      channel after the last granted, for the
                                      whole transfer. The order between
                                      channels is free.
-general transfers in several         Each lane has its own store, and they run
-channels                             at once without waiting for each other.
+general transfers in several         One window serves them. Each lane has its
+channels                             own store, and they run at once.
 partition register write during a    Applied, but the transfer keeps the RL
 transfer                             and WL it started with.
 ===================================  =========================================
@@ -614,15 +789,25 @@ transfer                             and WL it started with.
 ----------
 
 The outcomes of a reset in the middle of a transfer or a kernel are listed
-in the following table.
+in the following table. Either reset also clears the partition's skid
+buffer, ``spine_stage`` valid bits and register tap transfer state, and the
+partition ignores the returns of reads issued before the reset.
 
 ===================================  =========================================
 Case                                 Outcome
 ===================================  =========================================
-``rst_chN_n`` during a kernel        The sequencer stops and sends END with
-                                     abort to the present channels, which
+reset asserted close to a clock      Every flop of the domain sees it at the
+edge                                 same edge, the third after the reset
+                                     falls, so no register takes part of a
+                                     command (Windsock-PRA specification,
+                                     section 3.2).
+``rst_chN_n`` with rows open or      The partition runs the steps of section
+refreshes owed                       8.3 before it takes host traffic.
+``rst_chN_n`` during a kernel        The top drops channel N from the members,
+                                     sets ``pim_status[2]`` and sends END with
+                                     abort to the remaining members, which
                                      leave PIM mode and set the kernel aborted
-                                     flag. ``pim_status[2]`` is set.
+                                     flag.
 ``rst_chN_n`` during a transfer      The transfer ends in channel N, lane N and
                                      any scalar grant to N are cleared, and a
                                      partly written save image is undefined.
@@ -631,12 +816,13 @@ Case                                 Outcome
                                      aborted END (PREA if a bank is open) and
                                      sets the kernel aborted flag.
 ``pim_rst_n`` during a transfer      The transfer ends without done and the
-                                     PIM reset error flag is set. Returns of
-                                     reads already issued are taken and
-                                     dropped. The save image, or the restored
-                                     register state, is undefined.
-access in the first cycle after a    Accepted. After ``rst_ch_n`` the first
-reset                                host command issues after the partition's
-                                     PREA. After presence returns the top may
-                                     send at once.
+                                     PIM reset error flag is set. The save
+                                     image, or the restored register state, is
+                                     undefined. No word of it is left in the
+                                     tap or the skid buffer, so the next
+                                     restore starts from its first word.
+access in the first cycle after a    Accepted. After ``rst_ch_n`` that is the
+reset                                first cycle after ``host_stall`` falls.
+                                     After presence returns the top may send
+                                     at once.
 ===================================  =========================================

@@ -12,8 +12,9 @@ stream from the host-side PHY, keeps open-row state and timing counters for
 the 32 banks, schedules per-bank refresh and drives one row and one column
 command per cycle towards the TSVs. A lockstep PIM sequencer broadcasts
 all-bank commands to the eight channels, stops a running kernel at an
-instruction boundary when a channel must refresh, and a save engine moves
-each channel's PIM register state between the DRAM dies and on-die SRAM.
+instruction boundary when a channel must refresh or move its registers,
+and a save engine moves each channel's PIM register state between the DRAM
+dies and on-die SRAM.
 
 The block is built in ASAP7 at 900 MHz (period 1111 ps) as two hardened
 levels. The partition ``channel`` serves one channel and is placed eight
@@ -75,13 +76,19 @@ n+4    TSV port register in the spine, drives ``tsv_cmd_chN``  top
 =====  ======================================================  ==============
 
 Four queue entries stand behind the decode register, which is the head of
-the queue. Mode-register writes to the reserved range 0x80 to 0xFF are
-intercepted at decode and never reach ``tsv_cmd``. The registered
-``host_stall`` output follows the queue so that no command is lost (the rule
-is given in the Windsock-PRA interface, section 8). Host commands issue in
-order. A command's row half issues before its column half or in the same
-cycle, and it never issues before the column half of the command ahead of
-it.
+the queue. Every cycle of ``host_cmd`` is a slot, a NOP included, and slots
+pass through the port register, the decode register and the queue in
+order, one per cycle. The registered ``host_stall`` output is 1 for exactly
+one cycle for each cycle in which the slot at the head could not be
+consumed. The host controller can therefore work out when each of its
+commands issues, and no command is lost. The rule and the issue-cycle
+equation are given in the Windsock-PRA interface, section 8.1.
+
+Host commands issue in order. A command's row half issues before its column
+half or in the same cycle, and it never issues before the column half of
+the command ahead of it. Mode-register writes to the reserved range 0x80 to
+0xFF act when they reach the head of the queue and never reach
+``tsv_cmd``.
 
 2.2 Issue loop
 --------------
@@ -95,7 +102,7 @@ sources in the following table, highest priority first.
 ========  ===================================================================
 Priority  Source
 ========  ===================================================================
-1         urgent refresh (a bank that owes 4 or more refreshes)
+1         forced refresh (a bank that owes 4 or more refreshes)
 2         PIM all-bank command from the command FIFO
 3         host command at the queue head
 4         register tap (``RRD`` and ``RWR`` of a save or restore)
@@ -111,7 +118,8 @@ The loop reads, decides and writes the state of all 32 banks in one
   consecutive cycles, and two ACTs never break tRRD in consecutive cycles.
 * A column grant blocks a row command to the same bank in the same cycle.
 * Every timing parameter is at least 2 cycles, which the configuration
-  registers enforce by storing smaller values as 2.
+  registers enforce by storing smaller values as 2. The registers hold each
+  value minus one, ready for the counter loads.
 * The arbiter selects with AND-OR of one-hot selects and ready flags, and a
   grant loads the counters through enables.
 
@@ -126,11 +134,21 @@ zero-offset output register is added after the issue register and the
 latency becomes 5, exactly the limit.
 
 When the partition itself closes a bank that the host holds open (the PRE
-of an urgent refresh, the PREA before an ACTAB, or the PREA of a quiesce
+of a forced refresh, the PREA before an ACTAB, or the PREA of a quiesce
 window), it sets the bank's reopen mark. The next host column command to a
 marked bank first makes the partition issue an ACT of the recorded row,
-timed as a host row command, and then the column command. The host's view
-of open rows therefore never changes under refresh or PIM traffic.
+timed as a host row command, and then the column command. A host PRE to a
+marked bank clears the mark and issues nothing. A host PREA closes every
+bank that the host holds, clears every mark, and issues only if some bank
+is open.
+
+Host and PIM commands never reach each other's rows. Host commands are held
+in PIM mode and during a window, an ACTAB is preceded by a PREA of any open
+bank, and re-activation restores the host's row before its next column
+command. A PIMAB that finds no row of the kernel open completes without a
+DRAM command. The host's view of open rows therefore never changes under
+refresh or PIM traffic, and a PIM command always works on a row that the
+kernel opened.
 
 2.3 Refresh scheduling and debt
 -------------------------------
@@ -141,75 +159,129 @@ refresh every 32 x REFI cycles (3,488 cycles, or 3.9 µs, at reset). A bank's
 debt lies between 0 and 8 and never exceeds 8. A REFPB clears one owed
 refresh, whether the scheduler or the host issued it. A bank that owes 1 or
 more is refreshed opportunistically when it is closed and idle, and one
-that owes 4 or more becomes urgent and takes the highest priority, with a
-PRE first if the host holds it open. With refresh disabled (POLICY bit 0)
-the partition neither accrues debt nor issues refresh.
+that owes 4 or more is forced and takes the highest priority, with a PRE
+first if the host holds it open. While a forced refresh targets a bank,
+host column commands to that bank wait. A forced refresh goes to the
+lowest-numbered forced bank that can go in that cycle, or else waits for
+the lowest-numbered forced bank. An opportunistic refresh takes the
+lowest-numbered eligible bank. With refresh disabled (POLICY bit 0) the
+partition neither accrues debt nor issues any refresh.
 
-In PIM mode a bank holds the kernel's row, and the partition never closes
-it for refresh outside a quiesce window. An urgent refresh then goes ahead
-of an ACTAB that is waiting for closed banks, and otherwise the partition
-requests a window (section 2.5). A bank that reaches a debt of 4 in PIM mode
-has 4 x 32 x REFI cycles (13,952 at reset) before it would exceed 8, against
-a window that opens within one instruction and the drain of the command
-FIFO. With the reset timing values, the longest instruction (a COL of 256
-PIMAB at tCCD = 2) takes about 512 cycles.
+In PIM mode a bank holds the kernel's row. Outside a window the partition
+then refreshes only closed banks with REFPB, never issues a PRE for
+refresh, and makes no opportunistic refresh, because host commands are
+held. A forced refresh goes ahead of an ACTAB that is waiting for closed
+banks, and otherwise the partition requests a window (section 2.5). A bank
+that reaches a debt of 4 in PIM mode has 4 x 32 x REFI cycles (13,952 at
+reset) before it would exceed 8, against a window that opens within one
+instruction and the drain of the command FIFO. With the reset timing
+values, the longest instruction (a COL of 256 PIMAB at tCCD = 2) takes
+about 512 cycles.
 
 2.4 PIM mode
 ------------
 
 A kernel of up to 32 instructions of 46 bits is written into the kernel
-store through global mode registers and started by KSTART. The sequencer
+store through global mode registers and started by KSTART. The channels
+present when KSTART is accepted are the kernel's members. The sequencer
 expands each instruction into all-bank commands (ACTAB, PIMAB, PREAB, END)
-and sends a command to all eight channels in the same ``pim_clk`` cycle,
-only when every present channel has room, that is, when its count of sent
-minus completed commands is below FIFO_DEPTH. Completion counts are the
-credits, so no credit wire exists for commands. Each sent command is written
-to the 256x34 replay log. A sequence between two row activations is at most
-256 commands long.
+and sends each command in one ``pim_clk`` cycle to every member that is
+still present, on a single launch register shared by the eight channels
+with a valid for each. It sends only when every such channel has room, that
+is, when its count of sent minus completed commands is below FIFO_DEPTH,
+and a command counts as sent in the cycle it is launched. Completion counts
+are the credits, so no credit wire exists for commands. A channel that
+returns during a kernel receives nothing until the next KSTART.
 
 A partition is in PIM mode from its first all-bank command until it
-completes END. In PIM mode host commands wait in the queue and
-``host_stall`` follows the queue. Before an ACTAB the partition issues PREA
-if any bank is open. END issues PREA only if a bank is open and then leaves
-PIM mode. END and a PREAB that finds every bank closed complete without a
-DRAM command. Every spine command counts once in the completion count when
-it is done.
+completes END. In PIM mode host commands wait at the head of the host
+queue until END. Before an ACTAB the partition issues PREA if any bank is
+open. END issues PREA only if a bank is open and then leaves PIM mode. END,
+and a PREAB that finds every bank closed, complete without a DRAM command.
+Every spine command counts once in the completion count when it is done.
+
+When a member is lost, because of its channel reset or an absent link, the
+sequencer sets ``pim_status[2]``, drops the channel from the members and
+sends END with abort to the remaining present members once they have room.
+A window that is open finishes first, and nothing is replayed.
 
 2.5 Quiesce window
 ------------------
 
-A partition in PIM mode requests a quiesce window when some bank owes 4 or
-more refreshes. The sequencer stops at the next instruction boundary, waits
-until every present channel has completed every sent command, and grants the
-window to all eight channels at once. During the window every channel
-precharges all its banks and issues every refresh that is due or postponed,
-and then releases. When every present channel has released, the sequencer
-replays the ACTAB of the open row from the replay log, only if the log shows
-a row open at the stop point, and continues at the interrupted entry.
+A partition requests a quiesce window when it is in PIM mode and some bank
+owes 4 or more refreshes, or when it has accepted an XFER (section 2.6). The
+sequencer stops before the instruction it has fetched but not started,
+LOOP and NOP included, waits until every present channel has completed
+every sent command, and grants the window to all eight channels at once. Every
+partition joins a granted window, whether it asked or not, and holds its
+host commands for the whole window, also outside PIM mode. Each one
+precharges its open banks, issues every refresh that it owes, runs its
+transfer if it has one, and releases the window when no bank owes, none is
+open and the transfer is done. A window therefore ends only if new debt
+arrives more slowly than the window clears it, which sets the smallest
+supported REFI (Windsock-PRA interface, section 4.2).
 
-A request that meets the kernel's last instruction (END next) lets the
-kernel finish, and the window is then granted from idle. An idle sequencer
-grants a window as soon as no sent command is outstanding. The handshake and
-its phases are given in the Windsock-PRA interface, section 7.4.
+When every present channel has released, a request that is still pending
+gets a second window at once. Otherwise the sequencer replays the kernel's
+open row and continues at the interrupted entry. It replays only if the
+last logged ACTAB was not followed by a PREAB or END, and it logs the
+replayed ACTAB again with the replay flag set. If END is the next
+instruction when a request arrives, END is sent, the kernel finishes, and
+the window is granted from idle. An idle sequencer grants a window as soon
+as no sent command is outstanding. Requests and done flags of absent
+channels are ignored, and the sequencer sees requests and done flags one
+cycle late through an input register. The handshake is given in the
+Windsock-PRA interface, section 7.4.
+
+Every sent command is written to the 256x34 replay log at its sent count
+modulo 256, in the word shown in the following table. A stop must come
+within 255 commands of the last ACTAB, or the ACTAB's entry has been
+overwritten, which limits the commands a kernel may send after an ACT
+(Windsock-PRA interface, section 5).
+
+=======  =====================================================
+Bits     Field
+=======  =====================================================
+[19:0]   all-bank command as sent on ``spine_cmd``
+[24:20]  kernel entry of the instruction
+[32:25]  target mask, the channels the command was sent to
+[33]     replay flag, set on a replayed ACTAB
+=======  =====================================================
 
 2.6 Save, restore and scalar transfers
 --------------------------------------
 
 A save of one channel moves its 32 kbit general-register image (128
-registers of 256 bits) into that channel's 256x128 general store. The
-register tap issues 128 register reads (RRD), at most one every four cycles,
-splits each 256-bit return into four 64-bit words, and the lane writes one
-128-bit entry for every two words. Read returns cannot be held back, so
-during a general save the lane accepts a word in every cycle and never
-withholds credit. A restore runs the other way, from the general store
-through the lane, a 4-entry skid buffer and the restore FIFO to the tap, and
-ends with the 128th register write (RWR) on ``tsv_cmd``.
+registers of 256 bits) into that channel's 256x128 general store, and a
+restore moves it back. Both run inside a window, so that no all-bank
+command changes the registers while they move and no other command takes
+the tap's column slots. An accepted XFER raises the window request, and the
+transfer starts in the cycle after the partition sees the grant, when
+``host_status[2]`` (busy) rises. From then until its last tap command the
+channel holds PIM and host commands, and the register tap issues exactly
+one command every four cycles. The precharge and refreshes of the window
+go on in the row slot at the same time.
+
+For a save the tap issues 128 register reads (RRD), splits each 256-bit
+return into four 64-bit words, and the lane writes one 128-bit entry for
+every two words. Read returns cannot be held back, so during a general
+save the lane accepts a word in every cycle and never withholds credit. A
+save is done when the lane has reported ``spine_xfer_done`` and every word
+has been pushed, and the partition then releases the window. A restore
+runs the other way, from the general store through the lane, a 4-entry
+skid buffer and the restore FIFO to the tap, and ends with the 128th
+register write (RWR) on ``tsv_cmd``, after which the partition releases
+the window. The tap keeps one pending register line, so it issues one RWR
+every max(4, WL) cycles. The lane uses the store's output register as its
+holding stage, which relies on the macro keeping ``rd_out`` while ``ce_in``
+is low.
 
 Each channel's eight 256-bit scalar registers occupy rows 8N to 8N+7 of the
 single 64x256 scalar store. They are saved and restored by a request of
 their own (32 words). The scalar port is granted to one channel for a whole
-scalar transfer before the tap's first read. The 560-cycle limit applies to
-the general-register image and is derived in section 4.5.
+scalar transfer before the tap's first read or first restore word. The
+560-cycle limit applies to the general-register image and is derived in
+section 4.5.
 
 2.7 Configuration
 -----------------
@@ -218,9 +290,11 @@ Configuration arrives in-band as mode-register writes (MRW). Addresses 0x00
 to 0x7F are DRAM mode registers and pass to ``tsv_cmd`` unchanged.
 Addresses 0x80 to 0xBF are the partition's own registers (timing, refresh
 interval, RL, WL, policy, transfer and status clear). Addresses 0xC0 to 0xFF
-are global registers, which the partition forwards through the configuration
-FIFO to the top's configuration hub. The hub merges the eight channels'
-writes in round-robin order. The register map is given in the Windsock-PRA
+are global registers, which the partition forwards through the
+configuration FIFO to the top's configuration hub. Both act when they reach
+the head of the host queue, and a global write waits there for room in the
+FIFO. The hub merges the eight channels' writes in round-robin order and
+applies one per cycle. The register map is given in the Windsock-PRA
 interface, section 4.
 
 3 Clocks, modes and resets
@@ -264,14 +338,24 @@ both sides of a crossing run on one clock. Capture is not a sign-off mode.
 ----------
 
 Every domain has its own active-low reset, asserted asynchronously, and its
-own reset synchronizer (wrapper ``reset_sync``). The synchronizer clears two
-flops asynchronously and retimes them through two more, so the logic sees an
-assertion at the second edge of its clock after the reset falls and runs
-again from the fifth edge after it rises. All other flops take the
-synchronized reset synchronously, so that every functional flop maps to a
-scan flop (no ASAP7 scan flop has an asynchronous reset). The clock must
-therefore run while the reset is low. In ``shift`` ``test_mode`` holds every
-synchronized reset inactive. Each side of the link between the top and a
+own reset synchronizer (wrapper ``reset_sync``). The top passes
+``rst_chN_n`` and ``pim_rst_n`` to the partitions unsynchronized, and each
+partition synchronizes them to its own clocks. The synchronizer clears two
+flops asynchronously and releases them synchronously, and passes their
+output through two further plain flops of the receiving clock, without an
+asynchronous reset. Logic uses only the last flop, for assertion and for
+release, because an assertion that reached the logic directly could fall
+inside the setup window of running flops, and the issue register could then
+take a command while the bank state took the reset. The logic therefore
+sees an assertion only at a clock edge, the third after the reset falls, and
+runs again from the fifth edge after it rises. ``test_mode`` is ORed in
+after the last flop, so in ``shift`` every synchronized reset is held
+inactive.
+
+Control flops take the synchronized reset synchronously, so that every
+functional flop maps to a scan flop (no ASAP7 scan flop has an asynchronous
+reset). The clock must therefore run while the reset is low. In the top,
+data registers carry no reset. Each side of the link between the top and a
 partition also sees the other side's reset through a ``reset_sync`` of its
 own clock.
 
@@ -283,33 +367,70 @@ Reset asserted            Effect
 ========================  =====================================================
 ``rst_chN_n`` alone       Channel N holds ``host_stall`` high, drives NOP on
                           ``tsv_cmd``, accepts no spine transfer and reports
-                          itself absent. Its bank state, refresh debt and mode
-                          registers return to their reset values. The top
-                          clears the channel's credits, sent and completed
-                          counts, lane N and any scalar-port grant to it, and
-                          ends a running kernel on all channels with an abort
-                          status. The other channels run on.
+                          itself absent. Its bank state, refresh debt, mode
+                          registers, register tap, skid buffer and
+                          ``spine_stage`` valid bits are cleared, and it then
+                          initializes the DRAM (section 3.3). The top holds
+                          the channel's restore credits at 4, clears its sent
+                          and completed counts, lane N and any scalar-port
+                          grant to it, and drops the channel from a running
+                          kernel, which it ends with an aborted END. The
+                          other channels run on.
 ``pim_rst_n`` alone       The top's ``pim_clk`` logic is reset (the TSV port
                           registers run on). Every partition keeps host traffic
-                          and refresh running, clears its completion count and
-                          quiesce state, and leaves PIM mode as on an aborted
-                          END. It refuses saves, restores and forwarded writes
-                          and sets its PIM reset error flag for each.
+                          and refresh running, clears its completion count,
+                          quiesce state, skid buffer, ``spine_stage`` valid
+                          bits and register tap transfer state. A partition
+                          in PIM mode leaves it as on an aborted END and sets
+                          its kernel aborted flag. Saves, restores and
+                          forwarded writes are refused, and each sets the PIM
+                          reset error flag.
 ========================  =====================================================
 
-The link between the top and one partition is one reset unit. Each crossing
-FIFO flushes both halves while either side is in reset, and neither side
-accepts a transfer until both are out of reset. No port therefore accepts a
-transfer while the logic behind it is in reset. A partition reports itself
-present again (``spine_present``) only when both halves of every FIFO have
-left flush and its counts and quiesce state are zero. On that edge the top
-sets the channel's credits to their full value and its counts to zero, and
-it may send a command in the next ``pim_clk`` cycle.
+After either reset the partition ignores the returns of reads that were
+issued before it. The link between the top and one partition is one reset
+unit. Each crossing FIFO flushes both halves while either side is in reset,
+and neither side accepts a transfer until both are out of reset. No port
+therefore accepts a transfer while the logic behind it is in reset. A
+partition reports itself present again (``spine_present``) only when both
+halves of every FIFO have left flush, its counts and quiesce state are
+zero, and its skid buffer, ``spine_stage`` valid bits and tap transfer
+state are empty, so that no word of an earlier transfer can enter a FIFO
+ahead of the next one. On that edge the top sets the channel's credits to
+their full value and its counts to zero, and it may send a command in the
+next ``pim_clk`` cycle.
 
-On leaving ``rst_ch_n`` the partition assumes every bank closed. Its first
-command on ``tsv_cmd`` is a PREA, so that the DRAM matches that state, and a
-host command that arrives in the first cycle after ``host_stall`` falls
-issues after it, with tRP.
+3.3 Channel initialization
+--------------------------
+
+The DRAM is not reset with the channel. After ``rst_ch_n`` the partition
+keeps ``host_stall`` at 1, waits 64 cycles so that any command issued
+before the reset has finished (the longest time the 6-bit timing registers
+can hold), issues PREA, waits tRP, and starts every bank with 8 refreshes
+owed. It issues these as forced refreshes and then lets ``host_stall``
+fall. The debt of 8 assumes the worst that a bank may have owed at the
+reset. A bank that owed less receives refreshes it did not need, which do
+no harm. The sequence on ``tsv_cmd`` is given in the Windsock-PRA
+interface, section 8.3.
+
+With the reset register values ``host_stall`` falls about 340 cycles after
+``rst_ch_n`` rises, as the following table shows. The forced refreshes
+sweep banks 0 to 31 in consecutive cycles, and each bank is ready again
+after tRFCpb = 32 cycles, just as its turn comes round, so the 256 REFPB
+take 256 cycles.
+
+==========================================  =======  =======
+Step                                        Cycles   Cycle
+==========================================  =======  =======
+``rst_ch_n`` rises                                   0
+synchronizer release                        4        4
+wait before the PREA                        64       68
+PREA to the first REFPB (tRP)               14       82
+256 REFPB, one per cycle                    256      338
+==========================================  =======  =======
+
+The DRAM keeps accruing refreshes through the reset, so a long
+``rst_chN_n`` uses up the margin that a bank has left below 8.
 
 4 Crossings
 ===========
@@ -414,59 +535,67 @@ was written (stage 1 with a late resolution, stage 2, valid flag, read), so
 at most 5 words are unread at any time. The write side sees a slot free L
 cycles after writing it, so its own count of written and not yet freed
 words is at most the number of writes in L cycles, which is 8. At
-FIFO_DEPTH 8 the FIFO therefore never refuses a word during a general save.
-The testbench asserts both bounds (5 unread words, and a write-side count of
-at most 8) and that the tap's 12-word buffer never overflows.
+FIFO_DEPTH 8 the FIFO therefore never refuses a word during a general save,
+and the tap may count its room for a read without the reads in flight. The
+testbench asserts both bounds (5 unread words, and a write-side count of at
+most 8) and that the tap's 12-word buffer never overflows.
 
 4.5 Save and restore cycle counts
 ---------------------------------
 
-Both counts are in ``pim_clk`` cycles, taken at the top's pins. The save
-count runs from the XFER write on ``host_cmd_chN`` to the rise of
-``host_status_chN[3]``, and the restore count to the 128th RWR on
-``tsv_cmd_chN``. Every crossing is taken at its worst phase, so the sums are
-upper bounds. The save count is shown in the following table.
+Both counts are in ``pim_clk`` cycles, taken at the top's pins, and start
+in the cycle in which ``host_status_chN[2]`` (busy) rises. The save count
+(``FIGURE save_cycles``) ends when ``host_status_chN[3]`` (done) rises, and
+the restore count (``FIGURE restore_cycles``) at the 128th RWR on
+``tsv_cmd_chN``. The wait from the XFER write to busy depends on the
+kernel and the window, and it is reported separately without a limit.
+Nothing competes with the tap inside the window, so its 128 commands take
+128 x 4 = 512 cycles, and the rest of each count is pipeline and crossing.
+Every crossing is taken at its worst phase, so the sums are upper bounds.
+The save count is shown in the following table.
 
 ========================================================  =======  =======
 Step                                                      Cycles   Cycle
 ========================================================  =======  =======
-XFER on ``host_cmd_chN``                                           0
-port register, decode, transfer state, issue register,    5        5
-TSV port register: first RRD on ``tsv_cmd_chN``
-127 further reads, one every 4 cycles                     508      513
-read latency RL (16 at reset)                             16       529
-top's ``tsv_rdata`` register, tap capture                 2        531
-four words into the save FIFO                             4        535
-FIFO crossing to the ``spine_save_*`` launch register     5        540
-last entry written, ``spine_xfer_done`` pulse             1        541
-pulse to toggle, synchronizer with late resolution        4        545
-status register, ``host_status_chN[3]`` high              1        546
+busy on ``host_status_chN[2]``, transfer state set                 0
+issue register, TSV port register: first RRD on           2        2
+``tsv_cmd_chN``
+127 further reads, one every 4 cycles                     508      510
+read latency RL (16 at reset)                             16       526
+top's ``tsv_rdata`` register, tap capture                 2        528
+four words into the save FIFO                             4        532
+FIFO crossing to the ``spine_save_*`` launch register     5        537
+last entry written, ``spine_xfer_done`` pulse             1        538
+pulse to toggle, synchronizer with late resolution        4        542
+status register, ``host_status_chN[3]`` high              1        543
 ========================================================  =======  =======
 
-A save takes at most 530 + RL cycles, 546 at RL = 16, which is 14 cycles
-under 560. RL up to 30 keeps the save within 560. The restore count is shown
-in the following table.
+A save takes at most 527 + RL cycles, which is 512 + RL + 15, and 543 at
+RL = 16, 17 cycles under 560. RL up to 33 keeps the save within 560. The
+restore count is shown in the following table.
 
 ========================================================  =======  =======
 Step                                                      Cycles   Cycle
 ========================================================  =======  =======
-XFER on ``host_cmd_chN``                                           0
-port register, decode, transfer request toggle            3        3
-synchronizer with late resolution, ``spine_xfer_valid``   4        7
-general store read, first word on ``spine_restore_*``     2        9
-511 further words, one per cycle                          511      520
-skid buffer, FIFO write                                   2        522
-FIFO crossing with late resolution, valid flag, read      5        527
-RWR in the issue register                                 1        528
-TSV port register: 128th RWR on ``tsv_cmd_chN``           1        529
+busy on ``host_status_chN[2]``, transfer request toggle            0
+synchronizer with late resolution, ``spine_xfer_valid``   4        4
+general store read, first word on ``spine_restore_*``     3        7
+511 further words, one per cycle                          511      518
+skid buffer, FIFO write                                   2        520
+FIFO crossing with late resolution, valid flag, read      5        525
+RWR in the issue register                                 1        526
+TSV port register: 128th RWR on ``tsv_cmd_chN``           1        527
 ========================================================  =======  =======
 
-A restore takes at most 529 cycles, 31 under 560. The general store read
-and the lane's launch register in that count rest on the typical-only SRAM
-view, so that step is an estimate. Both counts assume that no host column
-command and no PIM command competes for the column slots of the channel.
-Each competing column command can delay a register read or write by up to
-tCCD.
+A restore takes at most 527 cycles, which is 512 + 15, 33 under 560. The
+tap's own pace gives the same figure. Its first RWR reaches
+``tsv_cmd_chN`` in cycle 19, four words after the first word is read from
+the FIFO, and 127 more at one every 4 cycles end in cycle
+19 + 508 = 527. The tap issues one RWR every max(4, WL) cycles, so each
+cycle of WL above 4 adds 127 cycles, and the restore meets 560 only for WL
+up to 4 (4 at reset). Both counts also assume tCCD of 4 or less (2 at
+reset). The general store read and the lane's launch register rest on the
+typical-only SRAM view, so those steps are estimates.
 
 At FIFO_DEPTH 4 both transfers run at about two thirds of a word per cycle,
 so 512 words take about 770 cycles and a transfer about 800 cycles, which is
@@ -808,13 +937,23 @@ issue-loop model                    Murphi model of the issue loop cycle by cycl
 top testbench                       self-checking, written from this
                                     specification, with a DRAM-side model that
                                     checks every command's legality, refresh debt
-                                    at most 8 and refresh deadlines. Runs:
-                                    ``+test=workload``, ``window_mid_kernel``,
-                                    ``window_last_instruction``,
-                                    ``bank_conflict``, ``restore_worst_phase``,
-                                    ``channel_reset``, ``pim_reset``.
+                                    at most 8 and refresh deadlines, and that is
+                                    not reset with a channel. Runs:
+                                    ``+test=workload``, ``window``,
+                                    ``last_instruction``, ``bank_meet``,
+                                    ``phase``, ``channel_reset``, ``pim_reset``,
+                                    ``global_writes``, ``status``, and the
+                                    planned ``transfer_window``,
+                                    ``reset_mid_restore`` and ``row_ownership``.
 partition testbench                 ``channel_tb``, the partition alone with a
-                                    spine model.
+                                    spine model and the same DRAM-side model.
+                                    Runs: ``+test=host``, ``stall``, ``mrw``,
+                                    ``refresh``, ``contend``, ``pim``,
+                                    ``quiesce``, ``save``, ``scalar``,
+                                    ``chreset``, ``pimreset``, and the planned
+                                    ``host_stall_exact``,
+                                    ``channel_reset_recovery`` and
+                                    ``reset_assert_retiming``.
 sign-off                            ``signoff run`` on the partition and the top
                                     configurations.
 scan shift simulation               a pattern shifted through every chain of both
@@ -834,22 +973,25 @@ depth check                         ``make depth-check``, elaboration with
                                     FIFO_DEPTH 12 must fail.
 ==================================  ==============================================
 
-The workload run has all eight channels saving general and scalar registers
-at once, and prints ``FIGURE save_cycles``, ``FIGURE restore_cycles`` and
+Both testbenches check the issue-cycle equation of the Windsock-PRA
+interface, section 8.1 for every host command. The workload run has all
+eight channels saving general and scalar registers at once, and prints
+``FIGURE save_cycles``, ``FIGURE restore_cycles`` and
 ``FIGURE host_latency_cycles``, which the top's goals bound at 560, 560 and
-5. It also gives the activity for power. Every test of a reset asserts it
-alone in mid-kernel and mid-save traffic and makes an access in the first
-cycle after it ends. A model that runs past five minutes is cut down, and
-this section will then say what it leaves out.
+5, together with the window wait of each transfer. It also gives the
+activity for power. Every test of a reset asserts it alone in mid-kernel
+and mid-save traffic and makes an access in the first cycle after it ends.
+A model that runs past five minutes is cut down, and this section will then
+say what it leaves out.
 
 10 Risks
 ========
 
 The known risks are listed in the following table.
 
-==  ======================================  ======================================
-#   Risk                                    Handling
-==  ======================================  ======================================
+=== ======================================  ======================================
+No. Risk                                    Handling
+=== ======================================  ======================================
 1   The issue loop reads, decides and       Logic only, about 900 ps at SS. The
     writes 32 banks in one cycle at SS,     fallback is an output register and a
     with no help from offsets.              latency of 5.
@@ -860,10 +1002,11 @@ The known risks are listed in the following table.
     chains, SRAM inputs and port registers  order by offset group, one hold buffer
     at FF, and offsets shrink between       per SRAM input, offsets planned at SS
     corners.                                and FF.
-4   Save and restore loops against          Skid buffer, depth 8, cycle counts in
-    FIFO_DEPTH and the 560-cycle limit.     section 4.5, measured by the workload.
+4   Save and restore loops against          Skid buffer, depth 8, transfers inside
+    FIFO_DEPTH and the 560-cycle limit.     a window, cycle counts in section 4.5,
+                                            measured by the workload.
 5   The two levels' clock arrivals must     Flat-timing script at both corners.
     match within 20 ps at both corners.
 6   Pin density on the partition's south    One pin per four or five tracks on M3
     edge.                                   and M5.
-==  ======================================  ======================================
+=== ======================================  ======================================
