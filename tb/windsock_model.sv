@@ -178,6 +178,7 @@ package windsock_model;
     int           column;
     int           op;
     bit           first;
+    bit           silent;
     int           entry;
   } kernel_item_t;
 
@@ -194,14 +195,17 @@ package windsock_model;
   endfunction
 
   // A LOOP re-arms its count when it falls through, so an outer loop can
-  // run an inner one again.
+  // run an inner one again. A PIMAB with no row of the kernel open
+  // completes without a DRAM command and is marked silent.
   function automatic kernel_list_t expand(kernel_program_t kernel);
     kernel_list_t list;
     int pc;
     int left [32];
+    bit row_open;
     for (int i = 0; i < 32; i++)
       left[i] = -1;
     pc = 0;
+    row_open = 0;
     while (list.size() < 20000) begin
       logic [45:0]  word;
       kernel_item_t item;
@@ -211,6 +215,7 @@ package windsock_model;
       item.column = 0;
       item.op    = 0;
       item.first = 0;
+      item.silent = 0;
       case (word[45:43])
         KOP_END: begin
           item.kind = K_END;
@@ -221,11 +226,13 @@ package windsock_model;
           item.kind = K_ACTAB;
           item.row  = int'(word[14:0]);
           list.push_back(item);
+          row_open = 1;
           pc++;
         end
         KOP_COL: begin
-          item.kind = K_PIMAB;
-          item.op   = int'(word[26:24]);
+          item.kind   = K_PIMAB;
+          item.op     = int'(word[26:24]);
+          item.silent = !row_open;
           for (int r = 0; r <= int'(word[22:15]); r++) begin
             item.column = (int'(word[6:0]) + r) % 128;
             item.first  = (r == 0);
@@ -236,6 +243,7 @@ package windsock_model;
         KOP_PRE: begin
           item.kind = K_PREAB;
           list.push_back(item);
+          row_open = 0;
           pc++;
         end
         KOP_LOOP: begin
@@ -264,9 +272,11 @@ package windsock_model;
 
   typedef struct {
     bit          is_row;
+    bit          last;
     logic [27:0] half;
     int          command_number;
     longint      sent;
+    longint      stalls;
   } host_item_t;
 
   function automatic string half_text(bit is_row, logic [27:0] half);
@@ -312,8 +322,20 @@ package windsock_model;
     int           reactivations;
     int           meeting_window;
 
+    // Issue-cycle equation
+    longint       stall_total;
+    bit           relaxed;
+    int           delays [int];
+    int           delayed;
+    int           longest_delay;
+
+    // Window state, set by the bench every cycle
+    bit           window_settled;
+    bit           transfer_busy;
+
     // Bank state seen on tsv_cmd
     bit           dram_open [32];
+    int           dram_row  [32];
     bit           kernel_rows;
 
     // Kernel
@@ -337,6 +359,7 @@ package windsock_model;
     longint       last_rrd;
     longint       last_rwr;
     int           rrd_gap_min;
+    int           rwr_gap_max;
     logic [255:0] general_image [128];
     logic [255:0] scalar_image  [8];
     logic [255:0] pending_image [128];
@@ -356,6 +379,12 @@ package windsock_model;
       scalar_valid  = 0;
       write_latency = 4;
       meeting_window = 36;
+      stall_total    = 0;
+      relaxed        = 0;
+      delayed        = 0;
+      longest_delay  = 0;
+      window_settled = 0;
+      transfer_busy  = 0;
       reset_link();
       active       = 0;
       aborted      = 0;
@@ -369,6 +398,7 @@ package windsock_model;
         host_open[b]     = 0;
         host_row[b]      = 0;
         dram_open[b]     = 0;
+        dram_row[b]      = 0;
         refresh_close[b] = 0;
         refresh_time[b]  = -100000;
       end
@@ -395,13 +425,16 @@ package windsock_model;
       col_half = cmd[55:28];
       item.command_number = command_number;
       item.sent     = cycle;
+      item.stalls   = stall_total;
       if (row_half[27:25] != ROW_NOP && !(row_half[27:25] == ROW_MRW && row_half[24])) begin
         item.is_row = 1;
+        item.last   = (col_half[27:25] == COL_NOP);
         item.half   = row_half;
         expected.push_back(item);
       end
       if (col_half[27:25] != COL_NOP) begin
         item.is_row = 0;
+        item.last   = 1;
         item.half   = col_half;
         expected.push_back(item);
       end
@@ -410,6 +443,59 @@ package windsock_model;
 
     function int host_pending();
       return expected.size();
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Issue-cycle equation
+    // ------------------------------------------------------------------
+
+    // A command sent in cycle n issues on tsv_cmd_chN in cycle n + 4 + S,
+    // where S counts the cycles m with n <= m <= issue - 1 in which
+    // host_stall was 1. The send cycle n counts, because a stall in cycle n
+    // reports a hold in cycle n - 1, which still delays the slot sent in n.
+    // stall_total holds the stall cycles up to the cycle before the one
+    // being observed.
+    function void stall_seen(logic stall);
+      if (stall === 1'b1)
+        stall_total++;
+    endfunction
+
+    function longint due(host_item_t item);
+      return item.sent + 4 + (stall_total - item.stalls);
+    endfunction
+
+    function string host_issued(longint now);
+      host_item_t item;
+      int         delay;
+      item = expected.pop_front();
+      host_apply(item);
+      if (!item.last)
+        return "";
+      delay = int'(stall_total - item.stalls);
+      delays[item.command_number] = delay;
+      if (delay > 0)
+        delayed++;
+      if (delay > longest_delay)
+        longest_delay = delay;
+      if (!relaxed && due(item) != now)
+        return $sformatf("host command %0d (%s) sent in cycle %0d issued in cycle %0d, the equation gives %0d (S = %0d)",
+                         item.command_number, half_text(item.is_row, item.half), item.sent, now, due(item), delay);
+      return "";
+    endfunction
+
+    function string overdue(longint now);
+      if (relaxed)
+        return "";
+      foreach (expected[i]) begin
+        if (expected[i].last) begin
+          if (due(expected[i]) <= now)
+            return $sformatf("host command %0d (%s) sent in cycle %0d not issued in cycle %0d as the equation gives (S = %0d)",
+                             expected[i].command_number, half_text(expected[i].is_row, expected[i].half),
+                             expected[i].sent, due(expected[i]), stall_total - expected[i].stalls);
+          break;
+        end
+      end
+      return "";
     endfunction
 
     // Apply a consumed host half to the host view
@@ -482,7 +568,7 @@ package windsock_model;
 
     function int next_hard();
       for (int j = index; j < items.size(); j++)
-        if (items[j].kind == K_ACTAB || items[j].kind == K_PIMAB)
+        if (items[j].kind == K_ACTAB || (items[j].kind == K_PIMAB && !items[j].silent))
           return j;
       return -1;
     endfunction
@@ -591,7 +677,9 @@ package windsock_model;
       xfer_next   = 0;
       xfer_cut    = 0;
       last_rrd    = -100000;
+      last_rwr    = -100000;
       rrd_gap_min = 1000;
+      rwr_gap_max = 0;
       restored    = 0;
       xfer_count  = (op == XFER_GENERAL_SAVE || op == XFER_GENERAL_RESTORE) ? 128 : 8;
       if (op == XFER_GENERAL_SAVE)
@@ -644,12 +732,15 @@ package windsock_model;
         return $sformatf("register access to index %0d, expected %0d", index, xfer_next);
       xfer_next++;
       if (op == COL_RRD) begin
-        if (cycle - last_rrd < 4)
-          return $sformatf("RRD %0d cycles after the previous one, at most one every 4", cycle - last_rrd);
+        if (xfer_next > 1 && cycle - last_rrd != 4)
+          return $sformatf("RRD %0d cycles after the previous one, the window leaves the tap one every 4",
+                           cycle - last_rrd);
         if (cycle - last_rrd < rrd_gap_min)
           rrd_gap_min = int'(cycle - last_rrd);
         last_rrd = cycle;
       end else begin
+        if (xfer_next > 1 && cycle - last_rwr > rwr_gap_max)
+          rwr_gap_max = int'(cycle - last_rwr);
         if (scalar ? !scalar_valid : !general_valid)
           return "restore with no completed save to compare";
         last_rwr = cycle;
@@ -694,11 +785,13 @@ package windsock_model;
       return $sformatf("%s (host command %0d sent in cycle %0d)", text, expected[0].command_number, expected[0].sent);
     endfunction
 
-    function string host_check(logic [55:0] cmd, bit pim_mode);
+    function string host_check(logic [55:0] cmd, bit pim_mode, bit is_row);
       if (pim_mode)
         return $sformatf("host command %h issued in PIM mode", cmd);
       if (kernel_rows)
         return $sformatf("host command %h issued while the kernel's row is open", cmd);
+      if (window_settled && (!is_row || !transfer_busy))
+        return $sformatf("host %s %h issued during a window", is_row ? "row command" : "column command", cmd);
       return "";
     endfunction
 
@@ -707,18 +800,26 @@ package windsock_model;
       logic [2:0]  op;
       int          bank;
       bit          host;
+      longint      now;
       string       message;
       half = cmd[27:0];
       op   = half[27:25];
       bank = int'(half[24:20]);
+      now  = cycle - 1;
       host = (op != ROW_NOP) && next_is(0, 1, half);
 
-      // PREA and REFPB are also the partition's own commands around a kernel
-      if (host && (op == ROW_PREA || op == ROW_REFPB) && (pim_mode || (pim_now && kernel_busy())))
+      // The last half of a host command issues exactly in its computed
+      // cycle, so a matching PREA or REFPB in another cycle is the
+      // partition's own. A row half with a column half behind it has no
+      // cycle of its own, and PREA and REFPB around a kernel are then taken
+      // as the partition's.
+      if (host && !relaxed && expected[0].last)
+        host = (due(expected[0]) == now);
+      else if (host && (op == ROW_PREA || op == ROW_REFPB) && (pim_mode || (pim_now && kernel_busy())))
         host = 0;
 
       if (host) begin
-        message = host_check(cmd, pim_mode);
+        message = host_check(cmd, pim_mode, 1);
         if (message != "")
           return message;
       end
@@ -732,13 +833,14 @@ package windsock_model;
             if (!(host_open[bank] && !dram_open[bank] && host_row[bank] == int'(half[19:5])
                   && reopen_allowed(bank)))
               return $sformatf("unexpected %s, expected %s", half_text(1, half), expected_text());
-            message = host_check(cmd, pim_mode);
+            message = host_check(cmd, pim_mode, 1);
             if (message != "")
               return message;
             reactivations++;
           end else if (cycle - refresh_time[bank] <= meeting_window)
             refresh_meetings++;
           dram_open[bank] = 1;
+          dram_row[bank]  = int'(half[19:5]);
         end
         ROW_PRE: begin
           if (!host) begin
@@ -770,15 +872,20 @@ package windsock_model;
           message = kernel_actab(int'(half[19:5]));
           if (message != "")
             return message;
-          for (int b = 0; b < 32; b++)
+          for (int b = 0; b < 32; b++) begin
             dram_open[b] = 1;
+            dram_row[b]  = int'(half[19:5]);
+          end
           kernel_rows = 1;
         end
         default: return $sformatf("reserved row opcode %0d on tsv_cmd", op);
       endcase
 
-      if (host)
-        host_apply(expected.pop_front());
+      if (host) begin
+        message = host_issued(now);
+        if (message != "")
+          return message;
+      end
       skip_silent();
       return "";
     endfunction
@@ -786,24 +893,38 @@ package windsock_model;
     function string col_half_seen(logic [55:0] cmd, longint cycle, bit pim_mode);
       logic [27:0] half;
       logic [2:0]  op;
+      int          bank;
       string       message;
       half = cmd[55:28];
       op   = half[27:25];
+      bank = int'(half[24:20]);
 
       case (op)
         COL_NOP: ;
         COL_RD, COL_WR: begin
           if (!next_is(0, 0, half))
             return $sformatf("host %s on tsv_cmd, expected %s", half_text(0, half), expected_text());
-          message = host_check(cmd, pim_mode);
+          message = host_check(cmd, pim_mode, 0);
           if (message != "")
             return message;
-          void'(expected.pop_front());
+          if (!dram_open[bank] || dram_row[bank] != host_row[bank])
+            return $sformatf("host %s reaches row %h (open %b), the host opened row %h", half_text(0, half),
+                             dram_row[bank], dram_open[bank], host_row[bank]);
+          message = host_issued(cycle - 1);
+          if (message != "")
+            return message;
         end
         COL_PIMAB: begin
+          if (window_settled)
+            return $sformatf("PIMAB column %0d during a window", half[19:13]);
+          if (!kernel_rows)
+            return $sformatf("PIMAB column %0d with no row of the kernel open", half[19:13]);
           message = kernel_pimab(int'(half[19:13]), int'(half[12:10]), cycle);
           if (message != "")
             return message;
+          for (int b = 0; b < 32; b++)
+            if (!dram_open[b] || dram_row[b] != row)
+              return $sformatf("PIMAB reaches row %h of bank %0d, the kernel opened row %h", dram_row[b], b, row);
         end
         COL_RRD, COL_RWR: begin
           message = register_access(op, int'(half[12:10]), int'(half[19:13]), cycle);
@@ -830,6 +951,8 @@ package windsock_model;
         if (message == "")
           message = col_half_seen(cmd, cycle, pim_mode);
       end
+      if (message == "")
+        message = overdue(cycle - 1);
       return message;
     endfunction
 

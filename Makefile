@@ -1,0 +1,65 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off entry points
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+THREADS      ?= 4
+BUILD        := build
+SIGNOFF      := signoff
+
+export FLOW_HOME PDK_ROOT
+
+.PHONY: all lint bench model depth-check ci early signoff views clean-build
+
+all: views
+
+# ----------------------------------------------------------------------------
+# RTL checks
+# ----------------------------------------------------------------------------
+
+PKG          := rtl/windsock_pkg.sv
+CHANNEL_RTL   = $(PKG) $(filter-out $(PKG),$(wildcard rtl/*.sv))
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module windsock $(CHANNEL_RTL) sim/*.v
+
+# FIFO_DEPTH 12 must stop elaboration, so this target passes only when yosys fails on it.
+depth-check:
+	mkdir -p $(BUILD)/depth_check
+	sed 's/checked_depth(8)/checked_depth(12)/' $(PKG) > $(BUILD)/depth_check/windsock_pkg.sv
+	grep -q 'checked_depth(12)' $(BUILD)/depth_check/windsock_pkg.sv
+	if yosys -p "read_slang $(BUILD)/depth_check/windsock_pkg.sv rtl/async_fifo.sv rtl/sync_cell.sv rtl/reset_sync.sv; hierarchy -top async_fifo" \
+	    > $(BUILD)/depth_check/yosys.log 2>&1; then \
+	  echo "depth-check: FIFO_DEPTH 12 elaborated"; exit 1; \
+	fi
+	grep -q 'FIFO_DEPTH must be 4, 8 or 16' $(BUILD)/depth_check/yosys.log
+	echo "depth-check: FIFO_DEPTH 12 refused"
+
+# ----------------------------------------------------------------------------
+# Model checking
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -f model/Makefile model
+
+# ----------------------------------------------------------------------------
+# Benches through sign-off
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) run signoff/channel.toml --only lock,design,bench --out $(BUILD)/signoff/channel.bench
+	$(SIGNOFF) run signoff/windsock.toml --only lock,design,bench --out $(BUILD)/signoff/windsock.bench
+
+# ----------------------------------------------------------------------------
+# Four-state check: no control output unknown after reset (Icarus)
+# ----------------------------------------------------------------------------
+
+TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/windsock.json'))['files']))")
+
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	iverilog -g2012 -o $(BUILD)/xcheck/rtl.vvp -s windsock_xcheck_tb $(TOP_RTL) sim/*.v tests/xcheck/windsock_xcheck_tb.v
+	vvp -n $(BUILD)/xcheck/rtl.vvp | tee $(BUILD)/xcheck/rtl.log
+	grep -q '^XCHECK PASS' $(BUILD)/xcheck/rtl.log

@@ -1,0 +1,1725 @@
+// ============================================================================
+// windsock_tb.sv
+// Self-checking top-level testbench of windsock
+// ============================================================================
+
+module windsock_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import windsock_model::*;
+
+  localparam real DRIVE_DELAY = 0.1;
+  localparam int  SAVE_LIMIT  = 560;
+  localparam int  RESET_TAIL  = 6;
+
+  localparam int  PREA_EARLIEST = 64;
+  localparam int  PREA_LATEST   = 76;
+  localparam int  STARTUP_DEBT  = 8;
+
+  localparam int  STARTUP_NONE    = 0;
+  localparam int  STARTUP_WAIT    = 1;
+  localparam int  STARTUP_REFRESH = 2;
+
+  localparam int  TAG_NONE    = 0;
+  localparam int  TAG_PROBE   = 1;
+  localparam int  TAG_KSTART  = 2;
+  localparam int  TAG_MARK    = 3;
+  localparam int  TAG_XFER    = 8;
+
+  localparam bit [1:0] DROP_ROW = 2'b01;
+  localparam bit [1:0] DROP_COL = 2'b10;
+
+  // --------------------------------------------------------------------------
+  // Run options
+  // --------------------------------------------------------------------------
+
+  string test;
+  int    seed;
+  int    trace;
+  real   period;
+  bit    worst_phase;
+
+  // --------------------------------------------------------------------------
+  // Design ports
+  // --------------------------------------------------------------------------
+
+  logic [7:0]   ck_ch;
+  logic [7:0]   rst_ch_n;
+  logic         pim_clk;
+  logic         pim_rst_n;
+  logic         scan_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [111:0] scan_in;
+  logic [111:0] scan_out;
+  logic [55:0]  host_cmd    [8];
+  logic         host_stall  [8];
+  logic [7:0]   host_status [8];
+  logic [55:0]  tsv_cmd     [8];
+  logic [255:0] tsv_rdata   [8];
+  logic [255:0] tsv_wdata   [8];
+  logic [3:0]   pim_status;
+
+  windsock dut (
+    .ck_ch0          (ck_ch[0]),
+    .ck_ch1          (ck_ch[1]),
+    .ck_ch2          (ck_ch[2]),
+    .ck_ch3          (ck_ch[3]),
+    .ck_ch4          (ck_ch[4]),
+    .ck_ch5          (ck_ch[5]),
+    .ck_ch6          (ck_ch[6]),
+    .ck_ch7          (ck_ch[7]),
+    .rst_ch0_n       (rst_ch_n[0]),
+    .rst_ch1_n       (rst_ch_n[1]),
+    .rst_ch2_n       (rst_ch_n[2]),
+    .rst_ch3_n       (rst_ch_n[3]),
+    .rst_ch4_n       (rst_ch_n[4]),
+    .rst_ch5_n       (rst_ch_n[5]),
+    .rst_ch6_n       (rst_ch_n[6]),
+    .rst_ch7_n       (rst_ch_n[7]),
+    .pim_clk         (pim_clk),
+    .pim_rst_n       (pim_rst_n),
+    .scan_clk        (scan_clk),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .host_cmd_ch0    (host_cmd[0]),
+    .host_stall_ch0  (host_stall[0]),
+    .host_status_ch0 (host_status[0]),
+    .tsv_cmd_ch0     (tsv_cmd[0]),
+    .tsv_rdata_ch0   (tsv_rdata[0]),
+    .tsv_wdata_ch0   (tsv_wdata[0]),
+    .host_cmd_ch1    (host_cmd[1]),
+    .host_stall_ch1  (host_stall[1]),
+    .host_status_ch1 (host_status[1]),
+    .tsv_cmd_ch1     (tsv_cmd[1]),
+    .tsv_rdata_ch1   (tsv_rdata[1]),
+    .tsv_wdata_ch1   (tsv_wdata[1]),
+    .host_cmd_ch2    (host_cmd[2]),
+    .host_stall_ch2  (host_stall[2]),
+    .host_status_ch2 (host_status[2]),
+    .tsv_cmd_ch2     (tsv_cmd[2]),
+    .tsv_rdata_ch2   (tsv_rdata[2]),
+    .tsv_wdata_ch2   (tsv_wdata[2]),
+    .host_cmd_ch3    (host_cmd[3]),
+    .host_stall_ch3  (host_stall[3]),
+    .host_status_ch3 (host_status[3]),
+    .tsv_cmd_ch3     (tsv_cmd[3]),
+    .tsv_rdata_ch3   (tsv_rdata[3]),
+    .tsv_wdata_ch3   (tsv_wdata[3]),
+    .host_cmd_ch4    (host_cmd[4]),
+    .host_stall_ch4  (host_stall[4]),
+    .host_status_ch4 (host_status[4]),
+    .tsv_cmd_ch4     (tsv_cmd[4]),
+    .tsv_rdata_ch4   (tsv_rdata[4]),
+    .tsv_wdata_ch4   (tsv_wdata[4]),
+    .host_cmd_ch5    (host_cmd[5]),
+    .host_stall_ch5  (host_stall[5]),
+    .host_status_ch5 (host_status[5]),
+    .tsv_cmd_ch5     (tsv_cmd[5]),
+    .tsv_rdata_ch5   (tsv_rdata[5]),
+    .tsv_wdata_ch5   (tsv_wdata[5]),
+    .host_cmd_ch6    (host_cmd[6]),
+    .host_stall_ch6  (host_stall[6]),
+    .host_status_ch6 (host_status[6]),
+    .tsv_cmd_ch6     (tsv_cmd[6]),
+    .tsv_rdata_ch6   (tsv_rdata[6]),
+    .tsv_wdata_ch6   (tsv_wdata[6]),
+    .host_cmd_ch7    (host_cmd[7]),
+    .host_stall_ch7  (host_stall[7]),
+    .host_status_ch7 (host_status[7]),
+    .tsv_cmd_ch7     (tsv_cmd[7]),
+    .tsv_rdata_ch7   (tsv_rdata[7]),
+    .tsv_wdata_ch7   (tsv_wdata[7]),
+    .pim_status      (pim_status)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    logic [55:0] cmd;
+    bit   [1:0]  drop;
+    int          tag;
+  } script_t;
+
+  channel_checker model [8];
+
+  longint       cycle        [8];
+  longint       pim_cycle;
+  bit           started;
+  timing_t      timing_now   [8];
+  timing_t      timing_next  [8];
+  longint       timing_apply [8];
+  logic         fill         [8];
+  logic [31:0]  fill_seed    [8];
+  logic [255:0] dram_general [8][128];
+  logic [255:0] dram_scalar  [8][8];
+  int           dram_errors  [8];
+  logic [31:0]  dram_banks   [8];
+
+  script_t      script       [8][$];
+  logic [55:0]  host_next    [8];
+  bit           traffic      [8];
+  bit           columns      [8];
+  bit           closed_page  [8];
+  bit           hold_open    [8];
+  int           traffic_rate;
+  int           bank_limit;
+  int           max_open;
+  bit           gen_open     [8][32];
+  int           close_next   [8];
+  int           pair_state   [8];
+  int           pairs_sent   [8];
+  bit           in_reset     [8];
+  int           reset_cycles [8];
+  longint       release_cycle [8];
+  longint       first_after_reset [8];
+  logic [7:0]   status_seen  [8];
+  logic [7:0]   window_samples [8];
+  int           startup_state [8];
+  longint       startup_prea  [8];
+  int           startup_refreshes [8][32];
+  int           startup_span  [8];
+  int           prea_delay    [8];
+  longint       stall_fall    [8];
+  int           marked_command [8];
+  logic         busy_last    [8];
+  logic [3:0]   pim_history  [8];
+  logic         done_last    [8];
+
+  longint       probe_sent    [8];
+  int           host_latency  [8];
+
+  int           xfer_op       [8];
+  bit           xfer_refusable [8];
+  bit           xfer_done_seen [8];
+  bit           xfer_finished [8];
+  bit           xfer_counted  [8];
+  longint       xfer_start_pim [8];
+  longint       xfer_busy_pim [8];
+  bit           xfer_waiting  [8];
+  int           window_wait_max;
+  int           save_cycles   [8];
+  int           restore_cycles [8];
+  int           save_max;
+  int           restore_max;
+  int           latency_max;
+
+  kernel_list_t pending_kernel;
+  bit           kernel_armed;
+  bit           window_open;
+  bit           window_last;
+  bit           kernel_running;
+  bit           kernel_last;
+  int           windows;
+  int           windows_in_kernel;
+  int           windows_after_kernel;
+  logic [3:0]   pim_seen;
+  logic [3:0]   pim_last;
+  int           urgent_age;
+  bit           urgent_in_last;
+
+  // --------------------------------------------------------------------------
+  // Failure
+  // --------------------------------------------------------------------------
+
+  // $finish lets the calling process run on to its next wait, so nothing
+  // after a failure may report a pass or a figure.
+  bit failed;
+
+  function automatic void fail(string message);
+    if (!failed)
+      $display("BENCH FAIL %s: %s (%.3f ns)", test, message, $realtime);
+    failed = 1;
+    $finish;
+  endfunction
+
+  function automatic void fail_channel(int n, string message);
+    if (!failed)
+      $display("BENCH FAIL %s ch%0d cycle %0d: %s (%.3f ns)", test, n, cycle[n], message, $realtime);
+    failed = 1;
+    $finish;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  // All nine clocks come from one process so that edges at the same time
+  // fall in one evaluation, which the worst-phase run relies on.
+  function automatic void read_options();
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 1.111;
+    worst_phase = (test == "phase");
+    if (!$value$plusargs("trace=%d", trace))
+      trace = -1;
+  endfunction
+
+  initial begin : clocks
+    real next_edge [9];
+    real soonest;
+    ck_ch    = '0;
+    pim_clk  = 1'b0;
+    scan_clk = 1'b0;
+    read_options();
+    for (int i = 0; i < 8; i++)
+      next_edge[i] = period / 2.0 + (worst_phase ? 0.0 : 0.061 + 0.131 * i);
+    next_edge[8] = period / 2.0;
+    forever begin
+      soonest = next_edge[0];
+      for (int i = 1; i < 9; i++)
+        if (next_edge[i] < soonest)
+          soonest = next_edge[i];
+      #(soonest - $realtime);
+      for (int i = 0; i < 9; i++) begin
+        if (next_edge[i] <= soonest + 0.0005) begin
+          if (i < 8)
+            ck_ch[i] = ~ck_ch[i];
+          else
+            pim_clk = ~pim_clk;
+          next_edge[i] += period / 2.0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Host model
+  // --------------------------------------------------------------------------
+
+  function automatic int pick_bank(int n, bit open);
+    int candidates [$];
+    for (int b = 0; b < bank_limit; b++)
+      if (gen_open[n][b] == open)
+        candidates.push_back(b);
+    if (candidates.size() == 0)
+      return -1;
+    return candidates[$urandom_range(candidates.size() - 1)];
+  endfunction
+
+  function automatic int open_count(int n);
+    int count = 0;
+    for (int b = 0; b < bank_limit; b++)
+      count += gen_open[n][b];
+    return count;
+  endfunction
+
+  function automatic logic [55:0] random_command(int n);
+    int pick;
+    int bank;
+    int other;
+    if (pair_state[n] > 0) begin
+      bank = pick_bank(n, 0);
+      if (bank >= 0) begin
+        pair_state[n] = (pair_state[n] == 1) ? 2 : 0;
+        if (pair_state[n] == 0)
+          pairs_sent[n]++;
+        return command(act(bank, $urandom_range(32767)), 28'd0);
+      end
+      pair_state[n] = 0;
+    end
+    if (close_next[n] >= 0) begin
+      bank = close_next[n];
+      close_next[n] = -1;
+      if (gen_open[n][bank])
+        return command(pre(bank), 28'd0);
+    end
+
+    pick = $urandom_range(99);
+    if (pick < 30 && open_count(n) < max_open) begin
+      bank = pick_bank(n, 0);
+      if (bank >= 0)
+        return command(act(bank, $urandom_range(32767)), 28'd0);
+    end
+    if (pick < 62 && columns[n]) begin
+      bank = pick_bank(n, 1);
+      if (bank >= 0) begin
+        if (closed_page[n])
+          close_next[n] = bank;
+        if (pick < 50)
+          return command(28'd0, rd(bank, $urandom_range(127)));
+        return command(28'd0, wr(bank, $urandom_range(127)));
+      end
+    end
+    if (pick < 70 && columns[n] && open_count(n) < max_open) begin
+      bank  = pick_bank(n, 0);
+      other = pick_bank(n, 1);
+      if (bank >= 0 && other >= 0) begin
+        if (closed_page[n])
+          close_next[n] = other;
+        return command(act(bank, $urandom_range(32767)), rd(other, $urandom_range(127)));
+      end
+    end
+    if (pick < 85 && !hold_open[n]) begin
+      bank = pick_bank(n, 1);
+      if (bank >= 0)
+        return command(pre(bank), 28'd0);
+    end
+    if (pick < 91) begin
+      bank = pick_bank(n, 0);
+      if (bank >= 0)
+        return command(refpb(bank), 28'd0);
+    end
+    if (pick < 97)
+      return command(mrw($urandom_range(127), $urandom_range(65535)), 28'd0);
+    if (open_count(n) > 0 && !hold_open[n])
+      return command(prea(), 28'd0);
+    return '0;
+  endfunction
+
+  // Effective register values follow the stored-value rules, and a timing
+  // change is checked at the looser of old and new for a few cycles because
+  // the partition applies it when the MRW reaches its queue head.
+  function automatic void register_written(int n, int address, int data);
+    timing_t t;
+    t = timing_next[n];
+    case (address)
+      MR_TRCD: t.rcd = stored_timing(data);
+      MR_TRP:  t.rp  = stored_timing(data);
+      MR_TRAS: t.ras = stored_timing(data);
+      MR_TRC:  t.rc  = stored_timing(data);
+      MR_TRRD: t.rrd = stored_timing(data);
+      MR_TFAW: t.faw = stored_timing(data);
+      MR_TCCD: t.ccd = stored_timing(data);
+      MR_TWTR: t.wtr = stored_timing(data);
+      MR_TRTW: t.rtw = stored_timing(data);
+      MR_TRTP: t.rtp = stored_timing(data);
+      MR_TWR:  t.wr  = stored_timing(data);
+      MR_TRFC: t.rfc = stored_timing(data);
+      MR_REFI: t.refi = stored_interval(data);
+      MR_RL:   t.rl  = stored_timing(data);
+      MR_WL:   t.wl  = stored_timing(data);
+      default: return;
+    endcase
+    timing_next[n] = t;
+    timing_now[n].rcd = (t.rcd < timing_now[n].rcd) ? t.rcd : timing_now[n].rcd;
+    timing_now[n].rp  = (t.rp  < timing_now[n].rp)  ? t.rp  : timing_now[n].rp;
+    timing_now[n].ras = (t.ras < timing_now[n].ras) ? t.ras : timing_now[n].ras;
+    timing_now[n].rc  = (t.rc  < timing_now[n].rc)  ? t.rc  : timing_now[n].rc;
+    timing_now[n].rrd = (t.rrd < timing_now[n].rrd) ? t.rrd : timing_now[n].rrd;
+    timing_now[n].faw = (t.faw < timing_now[n].faw) ? t.faw : timing_now[n].faw;
+    timing_now[n].ccd = (t.ccd < timing_now[n].ccd) ? t.ccd : timing_now[n].ccd;
+    timing_now[n].wtr = (t.wtr < timing_now[n].wtr) ? t.wtr : timing_now[n].wtr;
+    timing_now[n].rtw = (t.rtw < timing_now[n].rtw) ? t.rtw : timing_now[n].rtw;
+    timing_now[n].rtp = (t.rtp < timing_now[n].rtp) ? t.rtp : timing_now[n].rtp;
+    timing_now[n].wr  = (t.wr  < timing_now[n].wr)  ? t.wr  : timing_now[n].wr;
+    timing_now[n].rfc = (t.rfc < timing_now[n].rfc) ? t.rfc : timing_now[n].rfc;
+    timing_now[n].refi = t.refi;
+    timing_now[n].rl   = t.rl;
+    timing_now[n].wl   = t.wl;
+    timing_apply[n] = cycle[n] + 12;
+    model[n].write_latency  = t.wl;
+    model[n].meeting_window = t.rfc + 4;
+  endfunction
+
+  // Bookkeeping for a word the host drives in this cycle
+  function automatic void host_issue(int n, script_t item);
+    logic [55:0] cmd;
+    logic [55:0] kept;
+    int          address;
+    int          data;
+    cmd  = item.cmd;
+    kept = cmd;
+    if (item.drop[0])
+      kept[27:0] = '0;
+    if (item.drop[1])
+      kept[55:28] = '0;
+    if (kept != '0)
+      model[n].host_sent(kept, cycle[n]);
+    if (first_after_reset[n] < 0 && cmd != '0)
+      first_after_reset[n] = cycle[n];
+
+    case (kept[27:25])
+      ROW_ACT:  gen_open[n][kept[24:20]] = 1;
+      ROW_PRE:  gen_open[n][kept[24:20]] = 0;
+      ROW_PREA: for (int b = 0; b < 32; b++) gen_open[n][b] = 0;
+      ROW_MRW: begin
+        address = int'(kept[24:17]);
+        data    = int'(kept[16:1]);
+        register_written(n, address, data);
+      end
+      default: ;
+    endcase
+
+    if (item.tag == TAG_PROBE)
+      probe_sent[n] = cycle[n];
+    if (item.tag == TAG_MARK)
+      marked_command[n] = model[n].command_number - 1;
+    if (item.tag == TAG_KSTART && pending_kernel.size() > 0 && !kernel_armed) begin
+      kernel_armed = 1;
+      for (int m = 0; m < 8; m++)
+        if (!in_reset[m])
+          model[m].kernel_start(pending_kernel);
+    end
+    if (item.tag >= TAG_XFER) begin
+      xfer_op[n]        = item.tag - TAG_XFER;
+      xfer_done_seen[n] = 0;
+      xfer_finished[n]  = 0;
+      xfer_counted[n]   = 0;
+      xfer_start_pim[n] = pim_cycle;
+      xfer_busy_pim[n]  = -1;
+      xfer_waiting[n]   = 1;
+      model[n].transfer_start(xfer_op[n], dram_general[n], dram_scalar[n]);
+    end
+  endfunction
+
+  function automatic logic [55:0] host_step(int n, logic stall);
+    script_t item;
+    if (stall)
+      return '0;
+    if (script[n].size() > 0) begin
+      item = script[n].pop_front();
+      host_issue(n, item);
+      return item.cmd;
+    end
+    if (traffic[n] && $urandom_range(99) < traffic_rate) begin
+      item.cmd  = random_command(n);
+      item.drop = 2'b00;
+      item.tag  = TAG_NONE;
+      host_issue(n, item);
+      return item.cmd;
+    end
+    return '0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Transfer bookkeeping
+  // --------------------------------------------------------------------------
+
+  // Save and restore times count from busy, and the window wait before it
+  function automatic void transfer_monitor(int n);
+    bit save;
+    bit general;
+    if (xfer_op[n] < 0)
+      return;
+    save    = (xfer_op[n] == XFER_GENERAL_SAVE || xfer_op[n] == XFER_SCALAR_SAVE);
+    general = (xfer_op[n] == XFER_GENERAL_SAVE || xfer_op[n] == XFER_GENERAL_RESTORE);
+
+    if (host_status[n][ST_BUSY] && !busy_last[n] && xfer_busy_pim[n] < 0) begin
+      xfer_busy_pim[n] = pim_cycle;
+      xfer_waiting[n]  = 0;
+      if (!window_open)
+        fail_channel(n, "transfer busy rose with no window open");
+      if (general && pim_cycle - xfer_start_pim[n] > window_wait_max)
+        window_wait_max = int'(pim_cycle - xfer_start_pim[n]);
+    end
+    if (model[n].xfer_next > 0 && xfer_busy_pim[n] < 0)
+      fail_channel(n, "register tap command before transfer busy");
+
+    if (host_status[n][ST_DONE] && !done_last[n] && !xfer_done_seen[n]) begin
+      xfer_done_seen[n] = 1;
+      if (save) begin
+        if (!model[n].transfer_accesses_done())
+          fail_channel(n, $sformatf("transfer done after %0d of %0d register reads",
+                                    model[n].xfer_next, model[n].xfer_count));
+        model[n].transfer_done();
+        if (general)
+          transfer_time(n, 1, int'(pim_cycle - xfer_busy_pim[n]));
+      end
+    end
+
+    if (!save && !xfer_counted[n] && model[n].transfer_accesses_done()) begin
+      xfer_counted[n] = 1;
+      if (general)
+        transfer_time(n, 0, int'(pim_cycle - xfer_busy_pim[n]));
+    end
+
+    if (xfer_done_seen[n] && model[n].transfer_accesses_done() && model[n].capture_due.size() == 0)
+      xfer_finished[n] = 1;
+  endfunction
+
+  // The limit holds at the reset RL and WL only
+  function automatic void transfer_time(int n, bit save, int span);
+    if (save && span > save_cycles[n])
+      save_cycles[n] = span;
+    if (!save && span > restore_cycles[n])
+      restore_cycles[n] = span;
+    if (span > SAVE_LIMIT && timing_now[n].rl == 16 && timing_now[n].wl <= 4)
+      fail_channel(n, $sformatf("general %s took %0d cycles from busy, limit %0d", save ? "save" : "restore",
+                                span, SAVE_LIMIT));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Channel initialization after rst_ch_n
+  // --------------------------------------------------------------------------
+
+  function automatic void startup_monitor(int n);
+    longint      now;
+    int          since;
+    logic [27:0] row_half;
+    if (startup_state[n] == STARTUP_NONE)
+      return;
+    now      = cycle[n] - 1;
+    since    = int'(cycle[n] - release_cycle[n]);
+    row_half = tsv_cmd[n][27:0];
+
+    if (tsv_cmd[n] != '0) begin
+      if (startup_state[n] == STARTUP_WAIT) begin
+        if (row_half[27:25] != ROW_PREA || tsv_cmd[n][55:28] != '0)
+          fail_channel(n, $sformatf("%s | %s after rst_ch_n before the PREA", half_text(1, row_half),
+                                    half_text(0, tsv_cmd[n][55:28])));
+        if (since < PREA_EARLIEST || since > PREA_LATEST)
+          fail_channel(n, $sformatf("PREA %0d cycles after rst_ch_n rose, expected %0d to %0d", since,
+                                    PREA_EARLIEST, PREA_LATEST));
+        prea_delay[n]    = since;
+        startup_prea[n]  = now;
+        startup_state[n] = STARTUP_REFRESH;
+      end else begin
+        if (row_half[27:25] != ROW_REFPB || tsv_cmd[n][55:28] != '0)
+          fail_channel(n, $sformatf("%s | %s during the refreshes after rst_ch_n", half_text(1, row_half),
+                                    half_text(0, tsv_cmd[n][55:28])));
+        if (now - startup_prea[n] < timing_now[n].rp)
+          fail_channel(n, $sformatf("REFPB %0d cycles after the start-up PREA, tRP %0d", now - startup_prea[n],
+                                    timing_now[n].rp));
+        startup_refreshes[n][row_half[24:20]]++;
+      end
+    end
+
+    if (host_stall[n] === 1'b0) begin
+      if (startup_state[n] != STARTUP_REFRESH)
+        fail_channel(n, "host_stall fell after rst_ch_n before the PREA");
+      for (int b = 0; b < 32; b++)
+        if (startup_refreshes[n][b] < STARTUP_DEBT)
+          fail_channel(n, $sformatf("host_stall fell after rst_ch_n with %0d refreshes of bank %0d, needs %0d",
+                                    startup_refreshes[n][b], b, STARTUP_DEBT));
+      startup_span[n]  = since;
+      stall_fall[n]    = cycle[n];
+      startup_state[n] = STARTUP_NONE;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Channels
+  // --------------------------------------------------------------------------
+
+  for (genvar n = 0; n < 8; n++) begin : lane
+
+    dram_model #(
+      .CHANNEL     (n),
+      .DRIVE_DELAY (DRIVE_DELAY)
+    ) u_dram (
+      .clock             (ck_ch[n]),
+      .reset_n           (rst_ch_n[n]),
+      .tsv_cmd           (tsv_cmd[n]),
+      .tsv_wdata         (tsv_wdata[n]),
+      .tsv_rdata         (tsv_rdata[n]),
+      .t_rcd             (6'(timing_now[n].rcd)),
+      .t_rp              (6'(timing_now[n].rp)),
+      .t_ras             (6'(timing_now[n].ras)),
+      .t_rc              (6'(timing_now[n].rc)),
+      .t_rrd             (6'(timing_now[n].rrd)),
+      .t_faw             (6'(timing_now[n].faw)),
+      .t_ccd             (6'(timing_now[n].ccd)),
+      .t_wtr             (6'(timing_now[n].wtr)),
+      .t_rtw             (6'(timing_now[n].rtw)),
+      .t_rtp             (6'(timing_now[n].rtp)),
+      .t_wr              (6'(timing_now[n].wr)),
+      .t_rfc             (6'(timing_now[n].rfc)),
+      .refresh_interval  (12'(timing_now[n].refi)),
+      .read_latency      (6'(timing_now[n].rl)),
+      .write_latency     (6'(timing_now[n].wl)),
+      .refresh_check     (1'b1),
+      .fill              (fill[n]),
+      .fill_seed         (fill_seed[n]),
+      .bank_open         (dram_banks[n]),
+      .open_row          (),
+      .general_registers (dram_general[n]),
+      .scalar_registers  (dram_scalar[n]),
+      .read_event        (),
+      .read_file         (),
+      .read_index        (),
+      .write_event       (),
+      .write_file        (),
+      .write_index       (),
+      .write_data        (),
+      .cycle             (),
+      .errors            (dram_errors[n])
+    );
+
+    always @(posedge ck_ch[n]) begin
+      string message;
+      cycle[n]++;
+      window_samples[n] = {window_samples[n][6:0], window_open};
+
+      if (!rst_ch_n[n]) begin
+        in_reset[n] = 1;
+        reset_cycles[n]++;
+        host_next[n] = '0;
+        startup_state[n] = STARTUP_NONE;
+        if (started && reset_cycles[n] > 4) begin
+          if (host_stall[n] !== 1'b1)
+            fail_channel(n, "host_stall not high during rst_ch_n");
+          if (host_status[n][ST_PRESENT] !== 1'b0)
+            fail_channel(n, "channel reports present during rst_ch_n");
+        end
+
+        // Until the reset reaches the issue register the partition runs on,
+        // and whatever it issues must still be a whole, expected command.
+        if (started && reset_cycles[n] <= RESET_TAIL) begin
+          model[n].relaxed = 1;
+          message = model[n].observe(tsv_cmd[n], cycle[n], window_open, &pim_history[n], pim_history[n][0]);
+          if (message != "")
+            fail_channel(n, $sformatf("%s, %0d cycles into rst_ch%0d_n", message, reset_cycles[n], n));
+        end
+      end else begin
+        if (in_reset[n]) begin
+          in_reset[n]     = 0;
+          reset_cycles[n] = 0;
+          release_cycle[n] = cycle[n];
+          first_after_reset[n] = -1;
+          model[n].reset_link();
+          model[n].relaxed = 0;
+          model[n].write_latency = timing_next[n].wl;
+          for (int b = 0; b < 32; b++) begin
+            gen_open[n][b] = 0;
+            startup_refreshes[n][b] = 0;
+          end
+          close_next[n] = -1;
+          startup_state[n] = STARTUP_WAIT;
+          startup_prea[n]  = -1;
+        end
+
+        if (started && $isunknown({host_stall[n], host_status[n]}))
+          fail_channel(n, $sformatf("unknown bits on host_stall %b or host_status %b", host_stall[n], host_status[n]));
+
+        if (cycle[n] == timing_apply[n])
+          timing_now[n] = timing_next[n];
+
+        pim_history[n] = {pim_history[n][2:0], host_status[n][ST_PIM_MODE]};
+        status_seen[n] |= host_status[n];
+
+        if (probe_sent[n] >= 0 && tsv_cmd[n][27:25] == ROW_MRW && tsv_cmd[n][24:17] == 8'h05) begin
+          host_latency[n] = int'(cycle[n] - 1 - probe_sent[n]);
+          probe_sent[n]   = -1;
+        end
+
+        if (trace == n && (tsv_cmd[n] != '0 || host_cmd[n] != '0))
+          $display("trace ch%0d %0d: host %s | %s   tsv %s | %s   stall %b status %b", n, cycle[n],
+                   half_text(1, host_cmd[n][27:0]), half_text(0, host_cmd[n][55:28]),
+                   half_text(1, tsv_cmd[n][27:0]), half_text(0, tsv_cmd[n][55:28]), host_stall[n], host_status[n]);
+
+        startup_monitor(n);
+
+        model[n].window_settled = (window_samples[n] == 8'hFF);
+        model[n].transfer_busy  = host_status[n][ST_BUSY];
+        message = model[n].observe(tsv_cmd[n], cycle[n], window_open, &pim_history[n], pim_history[n][0]);
+        if (message != "")
+          fail_channel(n, message);
+        message = model[n].write_capture(cycle[n], tsv_wdata[n]);
+        if (message != "")
+          fail_channel(n, message);
+
+        if (host_status[n][ST_URGENT] && model[n].first_pimab >= 0 && model[n].kernel_busy())
+          urgent_in_last = 1;
+
+        transfer_monitor(n);
+        done_last[n] = host_status[n][ST_DONE];
+        busy_last[n] = host_status[n][ST_BUSY];
+      end
+
+      model[n].stall_seen(host_stall[n]);
+      if (!in_reset[n])
+        host_next[n] = host_step(n, host_stall[n]);
+    end
+
+    always @(posedge ck_ch[n]) begin
+      #(DRIVE_DELAY);
+      host_cmd[n] = host_next[n];
+      if (fill[n] && cycle[n] > 0)
+        fill[n] = 1'b0;
+    end
+
+  end
+
+  // --------------------------------------------------------------------------
+  // PIM side monitor
+  // --------------------------------------------------------------------------
+
+  always @(posedge pim_clk) begin
+    pim_cycle++;
+    if (started && $isunknown(pim_status))
+      fail($sformatf("unknown bits on pim_status %b", pim_status));
+    if (pim_status[3] === 1'b1)
+      fail("pim_status[3] is reserved and must read 0");
+    pim_seen |= pim_status;
+    if (trace >= 0 && pim_status !== pim_last)
+      $display("trace pim %0d: pim_status %b, urgent %b%b%b%b%b%b%b%b", pim_cycle, pim_status,
+               host_status[7][7], host_status[6][7], host_status[5][7], host_status[4][7],
+               host_status[3][7], host_status[2][7], host_status[1][7], host_status[0][7]);
+    pim_last = pim_status;
+
+    window_last    = window_open;
+    kernel_last    = kernel_running;
+    window_open    = pim_status[1];
+    kernel_running = pim_status[0];
+    urgent_age = (host_status[0][7] | host_status[1][7] | host_status[2][7] | host_status[3][7] |
+                  host_status[4][7] | host_status[5][7] | host_status[6][7] | host_status[7][7]) ? 0 : urgent_age + 1;
+
+    // A window is granted only for a request, and the requesting bank stays
+    // urgent until the window refreshes it, or the XFER waits for it.
+    if (window_open && !window_last) begin
+      bit transfer_waits = 0;
+      for (int n = 0; n < 8; n++)
+        transfer_waits |= xfer_waiting[n];
+      if (urgent_age > 8 && !transfer_waits)
+        fail($sformatf("window opened with no urgent bank and no waiting XFER for %0d cycles", urgent_age));
+      windows++;
+      if (kernel_running)
+        windows_in_kernel++;
+      else if (kernel_armed)
+        windows_after_kernel++;
+    end
+
+    for (int n = 0; n < 8; n++)
+      if (dram_errors[n] > 0)
+        fail($sformatf("DRAM model of channel %0d reported %0d errors", n, dram_errors[n]));
+  end
+
+  // --------------------------------------------------------------------------
+  // Test steps
+  // --------------------------------------------------------------------------
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge pim_clk);
+  endtask
+
+  task automatic send(int n, logic [55:0] cmd, bit [1:0] drop = 2'b00, int tag = TAG_NONE);
+    script_t item;
+    item.cmd  = cmd;
+    item.drop = drop;
+    item.tag  = tag;
+    script[n].push_back(item);
+  endtask
+
+  task automatic write_register(int n, int address, int data, int tag = TAG_NONE);
+    send(n, command(mrw(address, data), 28'd0), 2'b00, tag);
+  endtask
+
+  task automatic wait_sent(int n, int limit = 2000);
+    for (int i = 0; i < limit; i++) begin
+      if (script[n].size() == 0)
+        return;
+      @(posedge ck_ch[n]);
+    end
+    fail_channel(n, $sformatf("host could not send its commands in %0d cycles (stalled), waiting on tsv_cmd for %s",
+                              limit, model[n].expected_text()));
+  endtask
+
+  task automatic wait_status(int n, int index, logic value, int limit, string what);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge ck_ch[n]);
+      if (host_status[n][index] === value)
+        return;
+    end
+    fail_channel(n, $sformatf("host_status[%0d] not %b within %0d cycles: %s", index, value, limit, what));
+  endtask
+
+  task automatic wait_pim_status(int index, logic value, int limit, string what);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge pim_clk);
+      if (pim_status[index] === value)
+        return;
+    end
+    fail($sformatf("pim_status[%0d] not %b within %0d cycles: %s", index, value, limit, what));
+  endtask
+
+  task automatic bring_up();
+    rst_ch_n  = '0;
+    pim_rst_n = 1'b0;
+    wait_cycles(12);
+    #(DRIVE_DELAY);
+    rst_ch_n  = '1;
+    pim_rst_n = 1'b1;
+    wait_cycles(8);
+    started = 1;
+    for (int n = 0; n < 8; n++)
+      wait_status(n, ST_PRESENT, 1'b1, 300, "channel present after reset");
+  endtask
+
+  task automatic program_timing(int n, timing_t t);
+    write_register(n, MR_TRCD, t.rcd);
+    write_register(n, MR_TRP,  t.rp);
+    write_register(n, MR_TRAS, t.ras);
+    write_register(n, MR_TRC,  t.rc);
+    write_register(n, MR_TRRD, t.rrd);
+    write_register(n, MR_TFAW, t.faw);
+    write_register(n, MR_TCCD, t.ccd);
+    write_register(n, MR_TWTR, t.wtr);
+    write_register(n, MR_TRTW, t.rtw);
+    write_register(n, MR_TRTP, t.rtp);
+    write_register(n, MR_TWR,  t.wr);
+    write_register(n, MR_TRFC, t.rfc);
+    write_register(n, MR_REFI, t.refi);
+    write_register(n, MR_RL,   t.rl);
+    write_register(n, MR_WL,   t.wl);
+  endtask
+
+  task automatic configure(timing_t t);
+    for (int n = 0; n < 8; n++)
+      program_timing(n, t);
+    for (int n = 0; n < 8; n++)
+      wait_sent(n);
+    wait_cycles(20);
+  endtask
+
+  task automatic load_kernel(int n, kernel_program_t kernel, int entries);
+    write_register(n, GR_KADDR, 0);
+    for (int e = 0; e < entries; e++) begin
+      write_register(n, GR_KDATA0, int'(kernel[e][15:0]));
+      write_register(n, GR_KDATA1, int'(kernel[e][31:16]));
+      write_register(n, GR_KDATA2, int'(kernel[e][45:32]));
+    end
+    wait_sent(n, 4000);
+    wait_cycles(40);
+  endtask
+
+  task automatic start_kernel(int n, kernel_program_t kernel);
+    pending_kernel = expand(kernel);
+    kernel_armed   = 0;
+    write_register(n, GR_KSTART, 0, TAG_KSTART);
+    wait_sent(n);
+  endtask
+
+  task automatic wait_kernel(int limit, bit allow_abort = 0);
+    wait_pim_status(0, 1'b1, 400, "kernel running after KSTART");
+    wait_pim_status(0, 1'b0, limit, "kernel finished");
+    wait_cycles(40);
+    for (int n = 0; n < 8; n++) begin
+      if (!in_reset[n] && !model[n].aborted && !allow_abort && !model[n].kernel_complete())
+        fail_channel(n, $sformatf("kernel ended with commands missing: %s", model[n].kernel_remaining()));
+    end
+  endtask
+
+  task automatic finish_kernel();
+    for (int n = 0; n < 8; n++)
+      model[n].kernel_finish();
+    pending_kernel.delete();
+  endtask
+
+  task automatic transfer(int n, int op);
+    xfer_finished[n] = 0;
+    write_register(n, MR_CLEAR, 1 << ST_DONE);
+    write_register(n, MR_XFER, op, TAG_XFER + op);
+  endtask
+
+  task automatic wait_transfer(int n, int limit = 1500);
+    wait_sent(n);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge ck_ch[n]);
+      if (xfer_finished[n])
+        break;
+    end
+    if (!xfer_finished[n])
+      fail_channel(n, $sformatf("transfer %0d not finished in %0d cycles (%0d of %0d accesses, done %0b)",
+                                xfer_op[n], limit, model[n].xfer_next, model[n].xfer_count, xfer_done_seen[n]));
+    if (xfer_op[n] == XFER_GENERAL_RESTORE) begin
+      for (int i = 0; i < 128; i++)
+        if (dram_general[n][i] !== model[n].general_image[i])
+          fail_channel(n, $sformatf("general register %0d after restore differs from the saved image", i));
+    end
+    if (xfer_op[n] == XFER_SCALAR_RESTORE) begin
+      for (int i = 0; i < 8; i++)
+        if (dram_scalar[n][i] !== model[n].scalar_image[i])
+          fail_channel(n, $sformatf("scalar register %0d after restore differs from the saved image", i));
+    end
+    xfer_op[n] = -1;
+    model[n].xfer_op = -1;
+  endtask
+
+  // A transfer that a reset may refuse either finishes or ends with the PIM
+  // reset error flag and busy low, and must never hang.
+  task automatic wait_transfer_or_refusal(int n, int limit, output bit refused);
+    refused = 0;
+    wait_sent(n);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge ck_ch[n]);
+      if (xfer_finished[n])
+        break;
+      if (host_status[n][ST_PIM_RST] && !host_status[n][ST_BUSY] && i > 40) begin
+        refused = 1;
+        break;
+      end
+    end
+    if (!xfer_finished[n] && !refused)
+      fail_channel(n, "transfer neither finished nor refused");
+    if (refused && host_status[n][ST_DONE])
+      fail_channel(n, "refused transfer reports done");
+    xfer_op[n] = -1;
+    xfer_waiting[n] = 0;
+    model[n].xfer_op = -1;
+  endtask
+
+  task automatic transfer_pair(int n, int first, int second);
+    transfer(n, first);
+    wait_transfer(n);
+    if (second >= 0) begin
+      transfer(n, second);
+      wait_transfer(n);
+    end
+  endtask
+
+  // Even channels run one order and odd channels the other, all at once
+  task automatic transfer_all(int even_first, int even_second, int odd_first, int odd_second);
+    fork
+      transfer_pair(0, even_first, even_second);
+      transfer_pair(1, odd_first,  odd_second);
+      transfer_pair(2, even_first, even_second);
+      transfer_pair(3, odd_first,  odd_second);
+      transfer_pair(4, even_first, even_second);
+      transfer_pair(5, odd_first,  odd_second);
+      transfer_pair(6, even_first, even_second);
+      transfer_pair(7, odd_first,  odd_second);
+    join
+  endtask
+
+  task automatic scramble(int n, int value);
+    @(posedge ck_ch[n]);
+    #(DRIVE_DELAY / 2);
+    fill_seed[n] = 32'(value);
+    fill[n]      = 1'b1;
+    @(posedge ck_ch[n]);
+    @(posedge ck_ch[n]);
+  endtask
+
+  task automatic clear_status(int n, int mask);
+    write_register(n, MR_CLEAR, mask);
+    wait_sent(n);
+    repeat (8) @(posedge ck_ch[n]);
+  endtask
+
+  task automatic set_traffic(bit on, int rate, bit with_columns);
+    traffic_rate = rate;
+    for (int n = 0; n < 8; n++) begin
+      traffic[n] = on;
+      columns[n] = with_columns;
+    end
+  endtask
+
+  task automatic drain(int limit = 3000);
+    for (int n = 0; n < 8; n++)
+      traffic[n] = 0;
+    for (int n = 0; n < 8; n++)
+      wait_sent(n, limit);
+    for (int i = 0; i < limit; i++) begin
+      bit empty = 1;
+      @(posedge pim_clk);
+      for (int n = 0; n < 8; n++)
+        if (model[n].host_pending() > 0)
+          empty = 0;
+      if (empty)
+        return;
+    end
+    for (int n = 0; n < 8; n++)
+      if (model[n].host_pending() > 0)
+        fail_channel(n, $sformatf("%0d host halves never issued, next %s", model[n].host_pending(),
+                                  model[n].expected_text()));
+  endtask
+
+  task automatic pass();
+    drain();
+    wait_cycles(50);
+    for (int n = 0; n < 8; n++)
+      if (dram_errors[n] > 0)
+        fail($sformatf("DRAM model of channel %0d reported errors", n));
+    if (failed)
+      return;
+    $display("run %s: %0d windows (%0d in a kernel), %0d cycles", test, windows, windows_in_kernel, pim_cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Channel reset: the bench forgets what the partition loses with it
+  // The offset places the falling edge anywhere in the ck_chN cycle
+  task automatic reset_channel(int n, int low_cycles, real offset = DRIVE_DELAY);
+    @(posedge ck_ch[n]);
+    #(offset);
+    rst_ch_n[n] = 1'b0;
+    for (int m = 0; m < 8; m++)
+      if (m != n)
+        model[m].kernel_abort();
+    model[n].kernel_finish();
+    model[n].transfer_cut();
+    xfer_op[n]     = -1;
+    xfer_waiting[n] = 0;
+    timing_now[n]  = reset_timing();
+    timing_next[n] = reset_timing();
+    script[n].delete();
+    repeat (low_cycles) @(posedge ck_ch[n]);
+    #(DRIVE_DELAY);
+    rst_ch_n[n] = 1'b1;
+  endtask
+
+  // A reference channel puts the falling edge at an offset from its ck_ch
+  task automatic reset_pim(int low_cycles, int reference = -1, real offset = DRIVE_DELAY);
+    if (reference < 0)
+      @(posedge pim_clk);
+    else
+      @(posedge ck_ch[reference]);
+    #(offset);
+    pim_rst_n = 1'b0;
+    for (int m = 0; m < 8; m++) begin
+      model[m].kernel_abort();
+      model[m].transfer_cut();
+    end
+    repeat (low_cycles) @(posedge pim_clk);
+    #(DRIVE_DELAY);
+    pim_rst_n = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Kernels
+  // --------------------------------------------------------------------------
+
+  function automatic kernel_program_t blank_kernel();
+    kernel_program_t kernel;
+    for (int e = 0; e < 32; e++)
+      kernel[e] = k_nop();
+    return kernel;
+  endfunction
+
+  function automatic kernel_program_t workload_kernel();
+    kernel_program_t kernel = blank_kernel();
+    kernel[0] = k_act('h1234);
+    kernel[1] = k_col(1, 0, 31);
+    kernel[2] = k_col(2, 120, 15);
+    kernel[3] = k_pre();
+    kernel[4] = k_act('h0567);
+    kernel[5] = k_col(3, 64, 63);
+    kernel[6] = k_loop(5, 2);
+    kernel[7] = k_pre();
+    kernel[8] = k_end();
+    return kernel;
+  endfunction
+
+  // Two rows per pass and a PRE, so windows land with a row open and closed
+  function automatic kernel_program_t window_kernel();
+    kernel_program_t kernel = blank_kernel();
+    kernel[0] = k_act('h0AAA);
+    kernel[1] = k_col(1, 0, 63);
+    kernel[2] = k_act('h0BBB);
+    kernel[3] = k_col(2, 17, 31);
+    kernel[4] = k_pre();
+    kernel[5] = k_nop();
+    kernel[6] = k_loop(0, 5);
+    kernel[7] = k_end();
+    return kernel;
+  endfunction
+
+  function automatic kernel_program_t long_kernel(int row);
+    kernel_program_t kernel = blank_kernel();
+    kernel[0] = k_act(row);
+    kernel[1] = k_col(1, 0, 127);
+    kernel[2] = k_loop(1, 5);
+    kernel[3] = k_pre();
+    kernel[4] = k_end();
+    return kernel;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    kernel_program_t kernel;
+    configure(reset_timing());
+
+    for (int n = 0; n < 8; n++)
+      write_register(n, 'h05, 'h1000 + n, TAG_PROBE);
+    wait_cycles(30);
+    for (int n = 0; n < 8; n++) begin
+      if (host_latency[n] < 0)
+        fail_channel(n, "latency probe never reached tsv_cmd");
+      if (host_latency[n] > latency_max)
+        latency_max = host_latency[n];
+    end
+    $display("workload: uncontended host latency %0d cycles, worst over channels", latency_max);
+
+    set_traffic(1, 30, 1);
+    wait_cycles(150);
+    kernel = workload_kernel();
+    load_kernel(0, kernel, 9);
+    start_kernel(3, kernel);
+    wait_kernel(3000);
+    finish_kernel();
+
+    // Both counts assume no competing column commands, so the host keeps
+    // to row commands while registers move.
+    set_traffic(1, 20, 0);
+    wait_cycles(60);
+    transfer_all(XFER_GENERAL_SAVE, XFER_SCALAR_SAVE, XFER_SCALAR_SAVE, XFER_GENERAL_SAVE);
+
+    for (int n = 0; n < 8; n++)
+      scramble(n, seed * 16 + n + 1);
+
+    transfer_all(XFER_GENERAL_RESTORE, XFER_SCALAR_RESTORE, XFER_SCALAR_RESTORE, XFER_GENERAL_RESTORE);
+
+    set_traffic(1, 40, 1);
+    wait_cycles(400);
+    drain();
+    report_figures();
+    pass();
+  endtask
+
+  task automatic report_figures();
+    if (failed)
+      return;
+    for (int n = 0; n < 8; n++) begin
+      if (save_cycles[n] > save_max)
+        save_max = save_cycles[n];
+      if (restore_cycles[n] > restore_max)
+        restore_max = restore_cycles[n];
+    end
+    $display("FIGURE save_cycles %0d", save_max);
+    $display("FIGURE restore_cycles %0d", restore_max);
+    if (latency_max >= 0)
+      $display("FIGURE host_latency_cycles %0d", latency_max);
+  endtask
+
+  task automatic run_window();
+    timing_t t = reset_timing();
+    kernel_program_t kernel;
+    t.refi = 5;
+    configure(t);
+    set_traffic(1, 30, 1);
+    wait_cycles(200);
+    kernel = window_kernel();
+    load_kernel(0, kernel, 8);
+    start_kernel(0, kernel);
+    wait_kernel(6000);
+    if (windows_in_kernel == 0)
+      fail("no quiesce window opened during the kernel");
+    if (model[0].replays == 0)
+      fail("no window met an open row, so no replay was checked");
+    for (int n = 0; n < 8; n++)
+      if (model[n].replays != model[0].replays)
+        fail_channel(n, $sformatf("%0d replays, channel 0 had %0d", model[n].replays, model[0].replays));
+    $display("window: %0d windows in the kernel, %0d replays, %0d reactivations on ch0",
+             windows_in_kernel, model[0].replays, model[0].reactivations);
+    finish_kernel();
+    wait_cycles(300);
+    pass();
+  endtask
+
+  task automatic run_last_instruction();
+    timing_t t = reset_timing();
+    kernel_program_t kernel = blank_kernel();
+    t.refi = 4;
+    configure(t);
+    kernel[0] = k_act('h0BBB);
+    kernel[1] = k_col(4, 3, 255);
+    kernel[2] = k_end();
+    kernel[3] = k_act('h7777);
+    kernel[4] = k_col(7, 0, 10);
+    kernel[5] = k_pre();
+    kernel[6] = k_loop(3, 2);
+    kernel[7] = k_act('h6666);
+    load_kernel(0, kernel, 8);
+    wait_cycles(400);
+    start_kernel(0, kernel);
+    wait_kernel(3000);
+    if (!urgent_in_last)
+      fail("no bank became urgent during the kernel's last instruction");
+    if (windows_in_kernel != 0)
+      fail("a window opened inside the kernel's last instruction");
+    wait_pim_status(1, 1'b1, 400, "window granted from idle after END");
+    wait_cycles(300);
+    for (int n = 0; n < 8; n++)
+      if (model[n].replays != 0)
+        fail_channel(n, "ACTAB replayed after the kernel's last instruction");
+    finish_kernel();
+    set_traffic(1, 30, 1);
+    wait_cycles(300);
+    pass();
+  endtask
+
+  task automatic run_bank_meet();
+    timing_t t;
+    t.rcd = 2; t.rp = 2;  t.ras = 4; t.rc = 6; t.rrd = 0; t.faw = 8;
+    t.ccd = 2; t.wtr = 2; t.rtw = 2; t.rtp = 2; t.wr = 2; t.rfc = 4;
+    t.refi = 2; t.rl = 16; t.wl = 4;
+    configure(t);
+    bank_limit = 6;
+    max_open   = 4;
+    // Channels 6 and 7 never close a row, so urgent refreshes must reopen them
+    for (int n = 0; n < 8; n++) begin
+      closed_page[n] = (n < 4);
+      hold_open[n]   = (n >= 6);
+    end
+    set_traffic(1, 80, 1);
+    for (int round = 0; round < 40; round++) begin
+      wait_cycles(60);
+      for (int n = 0; n < 8; n++)
+        if (pair_state[n] == 0)
+          pair_state[n] = 1;
+    end
+    begin
+      int meetings = 0;
+      int pairs = 0;
+      int reopened = 0;
+      for (int n = 0; n < 8; n++) begin
+        meetings += model[n].refresh_meetings;
+        pairs    += pairs_sent[n];
+        reopened += model[n].reactivations;
+      end
+      $display("bank_meet: %0d host ACTs met a refresh, %0d ACT pairs, %0d reactivations", meetings, pairs, reopened);
+      if (meetings == 0)
+        fail("no host ACT met a refresh of its bank");
+      if (pairs == 0)
+        fail("no ACT pair in consecutive cycles was sent");
+      if (reopened == 0)
+        fail("no transparent reactivation happened");
+    end
+    pass();
+  endtask
+
+  task automatic run_phase();
+    configure(reset_timing());
+    transfer_all(XFER_GENERAL_SAVE, -1, XFER_GENERAL_SAVE, -1);
+    transfer_all(XFER_SCALAR_SAVE, -1, XFER_SCALAR_SAVE, -1);
+    for (int n = 0; n < 8; n++)
+      scramble(n, seed * 16 + n + 100);
+    transfer_all(XFER_GENERAL_RESTORE, -1, XFER_GENERAL_RESTORE, -1);
+    transfer_all(XFER_SCALAR_RESTORE, -1, XFER_SCALAR_RESTORE, -1);
+    for (int n = 0; n < 8; n++) begin
+      if (save_cycles[n] > SAVE_LIMIT)
+        fail_channel(n, $sformatf("save took %0d cycles at the worst phase, limit %0d", save_cycles[n], SAVE_LIMIT));
+      if (restore_cycles[n] > SAVE_LIMIT)
+        fail_channel(n, $sformatf("restore took %0d cycles at the worst phase, limit %0d", restore_cycles[n], SAVE_LIMIT));
+    end
+    latency_max = -1;
+    report_figures();
+    pass();
+  endtask
+
+  task automatic run_channel_reset();
+    timing_t t = reset_timing();
+    kernel_program_t kernel;
+    bit refused;
+    t.refi = 4;
+    configure(t);
+    set_traffic(1, 25, 1);
+
+    // Mid-kernel
+    kernel = long_kernel('h0CCC);
+    load_kernel(0, kernel, 5);
+    start_kernel(0, kernel);
+    wait_pim_status(0, 1'b1, 400, "kernel running");
+    wait_cycles(300);
+    // A KSTART that reaches the hub while channel 2 is absent starts nothing
+    fork
+      reset_channel(2, 150);
+      begin
+        traffic[0] = 0;
+        wait_pim_status(2, 1'b1, 100, "abort seen after rst_ch2_n");
+        write_register(0, GR_KSTART, 0);
+        wait_sent(0);
+        if (rst_ch_n[2])
+          fail("KSTART was not sent while channel 2 was in reset");
+        traffic[0] = 1;
+      end
+    join
+    send(2, command(act(9, 'h1357), 28'd0));
+    program_timing(2, t);
+    wait_pim_status(2, 1'b1, 200, "abort seen after rst_ch2_n");
+    wait_pim_status(0, 1'b0, 400, "kernel ended after rst_ch2_n");
+    for (int n = 0; n < 8; n++)
+      if (n != 2)
+        wait_status(n, ST_ABORTED, 1'b1, 200, "kernel aborted flag after rst_ch2_n");
+    wait_status(2, ST_PRESENT, 1'b1, 300, "channel 2 present again");
+    if (first_after_reset[2] - release_cycle[2] > 8)
+      fail_channel(2, $sformatf("first command after release sent %0d cycles late", first_after_reset[2] - release_cycle[2]));
+    finish_kernel();
+    for (int n = 0; n < 8; n++)
+      clear_status(n, 'hFF);
+
+    // Credits and windows after the reset
+    kernel = long_kernel('h0DDD);
+    load_kernel(1, kernel, 5);
+    start_kernel(1, kernel);
+    wait_kernel(4000);
+    if (windows_in_kernel == 0)
+      fail("no window in the kernel after rst_ch2_n");
+    finish_kernel();
+
+    // Mid-save, with the scalar port contended
+    set_traffic(1, 20, 0);
+    transfer(2, XFER_SCALAR_SAVE);
+    transfer(3, XFER_SCALAR_SAVE);
+    transfer(5, XFER_GENERAL_SAVE);
+    for (int i = 0; i < 600 && model[2].xfer_next < 2; i++)
+      @(posedge ck_ch[2]);
+    reset_channel(2, 40);
+    wait_transfer(3);
+    wait_transfer(5);
+    wait_status(2, ST_PRESENT, 1'b1, 300, "channel 2 present after the second reset");
+    if (host_status[2][ST_BUSY] || host_status[2][ST_DONE])
+      fail_channel(2, "busy or done set after rst_ch_n");
+
+    transfer(6, XFER_GENERAL_SAVE);
+    for (int i = 0; i < 600 && model[6].xfer_next < 40; i++)
+      @(posedge ck_ch[6]);
+    reset_channel(6, 40);
+    wait_status(6, ST_PRESENT, 1'b1, 300, "channel 6 present after reset");
+    repeat (6) @(posedge ck_ch[6]);
+    if (host_status[6][ST_BUSY] || host_status[6][ST_DONE])
+      fail_channel(6, "busy or done set after rst_ch_n");
+    program_timing(6, t);
+    program_timing(2, t);
+    wait_cycles(40);
+
+    // Full transfers on the reset channels
+    fork
+      begin transfer(2, XFER_GENERAL_SAVE); wait_transfer(2); transfer(2, XFER_SCALAR_SAVE); wait_transfer(2); end
+      begin transfer(6, XFER_SCALAR_SAVE); wait_transfer(6); transfer(6, XFER_GENERAL_SAVE); wait_transfer(6); end
+    join
+    scramble(2, seed + 77);
+    scramble(6, seed + 78);
+    fork
+      begin transfer(2, XFER_GENERAL_RESTORE); wait_transfer(2); transfer(2, XFER_SCALAR_RESTORE); wait_transfer(2); end
+      begin transfer(6, XFER_SCALAR_RESTORE); wait_transfer(6); transfer(6, XFER_GENERAL_RESTORE); wait_transfer(6); end
+    join
+    set_traffic(1, 30, 1);
+    wait_cycles(200);
+    pass();
+  endtask
+
+  task automatic run_pim_reset();
+    timing_t t = reset_timing();
+    kernel_program_t kernel;
+    bit refused;
+    bit scalar_busy;
+    t.refi = 4;
+    configure(t);
+    set_traffic(1, 25, 1);
+
+    // Mid-kernel
+    kernel = long_kernel('h0EEE);
+    load_kernel(0, kernel, 5);
+    start_kernel(0, kernel);
+    wait_pim_status(0, 1'b1, 400, "kernel running");
+    wait_cycles(300);
+    reset_pim(40);
+    transfer(0, XFER_GENERAL_SAVE);
+    write_register(1, GR_KADDR, 5);
+    for (int n = 0; n < 8; n++) begin
+      wait_status(n, ST_ABORTED, 1'b1, 200, "kernel aborted flag after pim_rst_n in PIM mode");
+      wait_status(n, ST_PIM_MODE, 1'b0, 200, "PIM mode left after pim_rst_n");
+    end
+    wait_transfer_or_refusal(0, 1500, refused);
+    $display("pim_reset: transfer in the first cycle after release %s", refused ? "refused" : "completed");
+    finish_kernel();
+    for (int n = 0; n < 8; n++)
+      clear_status(n, 'hFF);
+
+    // Mid-save
+    set_traffic(1, 20, 0);
+    transfer(3, XFER_GENERAL_SAVE);
+    transfer(4, XFER_SCALAR_SAVE);
+    for (int i = 0; i < 600 && model[3].xfer_next < 30; i++)
+      @(posedge ck_ch[3]);
+    scalar_busy = host_status[4][ST_BUSY];
+    reset_pim(40);
+    wait_status(3, ST_PIM_RST, 1'b1, 300, "PIM reset error after pim_rst_n in a save");
+    if (scalar_busy)
+      wait_status(4, ST_PIM_RST, 1'b1, 300, "PIM reset error after pim_rst_n in a scalar save");
+    wait_status(3, ST_BUSY, 1'b0, 300, "transfer busy cleared after pim_rst_n");
+    wait_status(4, ST_BUSY, 1'b0, 300, "transfer busy cleared after pim_rst_n");
+    repeat (10) @(posedge ck_ch[3]);
+    if (host_status[3][ST_DONE])
+      fail_channel(3, "save cut by pim_rst_n reports done");
+    xfer_op[3] = -1;
+    xfer_op[4] = -1;
+    model[3].xfer_op = -1;
+    model[4].xfer_op = -1;
+    wait_cycles(100);
+
+    fork
+      begin transfer(3, XFER_GENERAL_SAVE); wait_transfer(3); end
+      begin transfer(4, XFER_SCALAR_SAVE); wait_transfer(4); end
+    join
+    scramble(3, seed + 33);
+    scramble(4, seed + 44);
+    fork
+      begin transfer(3, XFER_GENERAL_RESTORE); wait_transfer(3); end
+      begin transfer(4, XFER_SCALAR_RESTORE); wait_transfer(4); end
+    join
+
+    // Forwarded writes, credits and windows after the reset
+    set_traffic(1, 25, 1);
+    kernel = long_kernel('h0FFF);
+    load_kernel(1, kernel, 5);
+    start_kernel(1, kernel);
+    wait_kernel(4000);
+    if (windows_in_kernel == 0)
+      fail("no window in the kernel after pim_rst_n");
+    finish_kernel();
+    pass();
+  endtask
+
+  task automatic run_global_writes();
+    kernel_program_t kernel = blank_kernel();
+    logic [45:0] column_word;
+    configure(reset_timing());
+    set_traffic(1, 20, 1);
+
+    column_word = k_col(5, 10, 3);
+    write_register(0, GR_KADDR, 0);
+    write_register(0, GR_KDATA0, 'h0EEE);
+    write_register(0, GR_KDATA1, 0);
+    write_register(0, GR_KDATA2, int'(k_act('h0EEE) >> 32));
+    for (int e = 1; e < 32; e++) begin
+      write_register(0, GR_KDATA0, int'(column_word[15:0]));
+      write_register(0, GR_KDATA1, int'(column_word[31:16]));
+      write_register(0, GR_KDATA2, int'(column_word[45:32]));
+    end
+    write_register(0, GR_KADDR, 1);
+    wait_sent(0, 4000);
+    wait_cycles(60);
+
+    // Each channel's KDATA2 writes the common staging into the next entry,
+    // so the result is the same for any order between channels.
+    for (int n = 0; n < 8; n++)
+      for (int i = 0; i < 3; i++)
+        write_register(n, GR_KDATA2, int'(column_word[45:32]));
+    for (int n = 0; n < 8; n++)
+      wait_sent(n);
+    wait_cycles(300);
+    write_register(0, GR_KDATA0, int'(k_pre() & 'hFFFF));
+    write_register(0, GR_KDATA1, 0);
+    write_register(0, GR_KDATA2, int'(k_pre() >> 32));
+    write_register(0, GR_KDATA0, 0);
+    write_register(0, GR_KDATA1, 0);
+    write_register(0, GR_KDATA2, int'(k_end() >> 32));
+    wait_sent(0);
+    wait_cycles(60);
+
+    kernel[0] = k_act('h0EEE);
+    for (int e = 1; e <= 24; e++)
+      kernel[e] = column_word;
+    kernel[25] = k_pre();
+    kernel[26] = k_end();
+    // A KSTART held behind host commands in PIM mode would legally start
+    // the kernel again after END, so every queue is empty first.
+    drain();
+    pending_kernel = expand(kernel);
+    kernel_armed   = 0;
+    for (int n = 0; n < 8; n++)
+      write_register(n, GR_KSTART, 0, TAG_KSTART);
+    wait_kernel(2000);
+    finish_kernel();
+    wait_cycles(400);
+    if (windows_in_kernel != 0)
+      fail("unexpected window at the reset refresh interval");
+    pass();
+  endtask
+
+  task automatic run_status();
+    timing_t t = reset_timing();
+    kernel_program_t kernel = blank_kernel();
+    bit refused;
+    t.rl = 20; t.wl = 7; t.faw = 100; t.rrd = 1; t.refi = 1; t.rfc = 4;
+    configure(t);
+    for (int n = 0; n < 8; n++)
+      if (!host_status[n][ST_PRESENT])
+        fail_channel(n, "not present after configuration");
+    for (int n = 0; n < 8; n++)
+      closed_page[n] = (n % 2 == 0);
+    set_traffic(1, 15, 1);
+    wait_cycles(200);
+
+    // Protocol errors, each dropped and flagged
+    traffic[1] = 0;
+    wait_cycles(40);
+    send(1, command(prea(), 28'd0));
+    wait_sent(1);
+    begin
+      logic [55:0] words [$];
+      bit   [1:0]  drops [$];
+      words.push_back(command(actab('h0123), 28'd0));                                drops.push_back(DROP_ROW);
+      words.push_back(command(28'd0, column_op(COL_PIMAB, 0, 5, 1)));                drops.push_back(DROP_COL);
+      words.push_back(command(28'd0, column_op(COL_RRD, 0, 3, 0)));                  drops.push_back(DROP_COL);
+      words.push_back(command(28'd0, column_op(COL_RWR, 0, 3, 1)));                  drops.push_back(DROP_COL);
+      words.push_back(command({ROW_RSVD, 25'd0}, 28'd0));                            drops.push_back(DROP_ROW);
+      words.push_back(command(28'd0, column_op(COL_RSVD, 0, 0, 0)));                 drops.push_back(DROP_COL);
+      words.push_back(command(act(20, 'h0444), column_op(COL_PIMAB, 0, 9, 2)));      drops.push_back(DROP_COL);
+      words.push_back(command(act(20, 'h0555), 28'd0));                              drops.push_back(DROP_ROW);
+      words.push_back(command(refpb(20), 28'd0));                                    drops.push_back(DROP_ROW);
+      for (int i = 0; i < words.size(); i++) begin
+        send(1, words[i], drops[i]);
+        wait_sent(1);
+        wait_status(1, ST_PROTOCOL, 1'b1, 20, $sformatf("protocol error for word %0d", i));
+        clear_status(1, 1 << ST_PROTOCOL);
+        if (host_status[1][ST_PROTOCOL])
+          fail_channel(1, "protocol error flag not cleared by STATUS clear");
+      end
+      send(1, command(pre(20), 28'd0));
+      wait_sent(1);
+    end
+    traffic[1] = 1;
+
+    // Busy, done and an XFER ignored while busy, at RL 20 and WL 7
+    set_traffic(1, 10, 0);
+    transfer(2, XFER_GENERAL_SAVE);
+    wait_sent(2);
+    wait_status(2, ST_BUSY, 1'b1, 20, "transfer busy after XFER");
+    repeat (100) @(posedge ck_ch[2]);
+    write_register(2, MR_XFER, XFER_SCALAR_SAVE);
+    wait_transfer(2);
+    repeat (4) @(posedge ck_ch[2]);
+    if (host_status[2][ST_BUSY] || !host_status[2][ST_DONE])
+      fail_channel(2, "busy or done wrong after a save");
+    transfer(2, XFER_SCALAR_SAVE);
+    wait_transfer(2);
+    scramble(2, seed + 9);
+    transfer(2, XFER_GENERAL_RESTORE);
+    wait_transfer(2);
+    transfer(2, XFER_SCALAR_RESTORE);
+    wait_transfer(2);
+    clear_status(2, 1 << ST_DONE);
+    if (host_status[2][ST_DONE])
+      fail_channel(2, "done not cleared by STATUS clear");
+
+    // Transfers and forwarded writes refused while the link is absent
+    @(posedge pim_clk);
+    #(DRIVE_DELAY);
+    pim_rst_n = 1'b0;
+    wait_cycles(10);
+    write_register(5, MR_XFER, XFER_GENERAL_SAVE);
+    write_register(6, GR_KADDR, 3);
+    wait_status(5, ST_PIM_RST, 1'b1, 40, "PIM reset error for an XFER during pim_rst_n");
+    wait_status(6, ST_PIM_RST, 1'b1, 40, "PIM reset error for a forwarded write during pim_rst_n");
+    wait_cycles(30);
+    #(DRIVE_DELAY);
+    pim_rst_n = 1'b1;
+    wait_cycles(60);
+    for (int n = 0; n < 8; n++)
+      if (host_status[n][ST_ABORTED])
+        fail_channel(n, "kernel aborted flag after pim_rst_n outside PIM mode");
+    clear_status(5, 1 << ST_PIM_RST);
+    clear_status(6, 1 << ST_PIM_RST);
+    if (host_status[5][ST_PIM_RST] || host_status[6][ST_PIM_RST])
+      fail("PIM reset error flag not cleared by STATUS clear");
+
+    // A kernel that runs past entry 31 ends with an abort
+    kernel[0] = k_act('h0F0F);
+    kernel[1] = k_col(6, 100, 7);
+    kernel[2] = k_pre();
+    load_kernel(0, kernel, 32);
+    start_kernel(0, kernel);
+    wait_kernel(1000, 1);
+    wait_pim_status(2, 1'b1, 100, "abort seen for a kernel without END");
+    for (int n = 0; n < 8; n++)
+      wait_status(n, ST_ABORTED, 1'b1, 100, "kernel aborted flag for a kernel without END");
+    finish_kernel();
+
+    if (!status_seen[0][ST_PRESENT] || !status_seen[0][ST_PIM_MODE])
+      fail("present or PIM mode never seen");
+    pass();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin
+    read_options();
+    void'($urandom(seed));
+
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    rst_ch_n  = '0;
+    pim_rst_n = 1'b0;
+    pim_cycle = 0;
+    started   = 0;
+    traffic_rate = 0;
+    bank_limit   = 32;
+    max_open     = 12;
+    save_max     = 0;
+    restore_max  = 0;
+    latency_max  = 0;
+    kernel_armed = 0;
+    failed       = 0;
+    window_open  = 0;
+    window_last  = 0;
+    kernel_running = 0;
+    kernel_last  = 0;
+    windows      = 0;
+    windows_in_kernel    = 0;
+    windows_after_kernel = 0;
+    pim_seen     = '0;
+    pim_last     = '0;
+    urgent_age   = 1000;
+    urgent_in_last = 0;
+    for (int n = 0; n < 8; n++) begin
+      model[n]        = new(n);
+      cycle[n]          = 0;
+      timing_now[n]     = reset_timing();
+      timing_next[n]    = reset_timing();
+      timing_apply[n]   = -1;
+      fill[n]           = 1'b0;
+      fill_seed[n]      = '0;
+      host_cmd[n]       = '0;
+      host_next[n]      = '0;
+      traffic[n]        = 0;
+      columns[n]        = 1;
+      closed_page[n]    = 0;
+      hold_open[n]      = 0;
+      close_next[n]     = -1;
+      pair_state[n]     = 0;
+      pairs_sent[n]     = 0;
+      in_reset[n]       = 1;
+      reset_cycles[n]   = 0;
+      release_cycle[n]  = 0;
+      first_after_reset[n] = 0;
+      status_seen[n]    = '0;
+      pim_history[n]    = '0;
+      done_last[n]      = 0;
+      probe_sent[n]     = -1;
+      host_latency[n]   = -1;
+      xfer_op[n]        = -1;
+      xfer_refusable[n] = 0;
+      xfer_done_seen[n] = 0;
+      xfer_finished[n]  = 0;
+      xfer_counted[n]   = 0;
+      save_cycles[n]    = 0;
+      restore_cycles[n] = 0;
+      for (int b = 0; b < 32; b++)
+        gen_open[n][b] = 0;
+    end
+
+    bring_up();
+    for (int n = 0; n < 8; n++)
+      scramble(n, seed * 16 + n + 1000);
+
+    case (test)
+      "workload":         run_workload();
+      "window":           run_window();
+      "last_instruction": run_last_instruction();
+      "bank_meet":        run_bank_meet();
+      "phase":            run_phase();
+      "channel_reset":    run_channel_reset();
+      "pim_reset":        run_pim_reset();
+      "global_writes":    run_global_writes();
+      "status":           run_status();
+      default:            fail($sformatf("unknown test %s", test));
+    endcase
+  end
+
+  // Watchdog
+  initial begin
+    read_options();
+    #(period * 30000);
+    fail("watchdog: run did not finish in 30000 cycles");
+  end
+
+endmodule
