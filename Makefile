@@ -11,7 +11,7 @@ SIGNOFF      := signoff
 
 export FLOW_HOME PDK_ROOT
 
-.PHONY: all lint bench model depth-check ci early signoff views clean-build
+.PHONY: all lint bench model depth-check xcheck ci ci-function ci-flow ci-early ci-checks
 
 all: views
 
@@ -20,10 +20,10 @@ all: views
 # ----------------------------------------------------------------------------
 
 PKG          := rtl/windsock_pkg.sv
-CHANNEL_RTL   = $(PKG) $(filter-out $(PKG),$(wildcard rtl/*.sv))
+ALL_RTL       = $(PKG) $(filter-out $(PKG),$(wildcard rtl/*.sv))
 
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module windsock $(CHANNEL_RTL) sim/*.v
+	verilator --lint-only -Wall -Wno-fatal --top-module windsock $(ALL_RTL) sim/*.v
 
 # FIFO_DEPTH 12 must stop elaboration, so this target passes only when yosys fails on it.
 depth-check:
@@ -63,3 +63,35 @@ xcheck:
 	iverilog -g2012 -o $(BUILD)/xcheck/rtl.vvp -s windsock_xcheck_tb $(TOP_RTL) sim/*.v tests/xcheck/windsock_xcheck_tb.v
 	vvp -n $(BUILD)/xcheck/rtl.vvp | tee $(BUILD)/xcheck/rtl.log
 	grep -q '^XCHECK PASS' $(BUILD)/xcheck/rtl.log
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CHANNEL_PLACED  = build/channel/results/asap7/channel/base/3_place.odb
+WINDSOCK_SYNTH  = build/windsock/results/asap7/windsock/base/1_synth.v
+
+ci: ci-function ci-flow ci-early ci-checks
+
+ci-function:
+	$(SIGNOFF) run signoff/channel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/channel.ci
+	$(SIGNOFF) run signoff/windsock.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/windsock.ci
+
+# The partition through placement, then its early abstract for the top's synthesis
+ci-flow:
+	$(MAKE) channel-place channel-early
+	$(MAKE) windsock-synth
+
+ci-early:
+	$(SIGNOFF) run signoff/channel.toml --early $(CHANNEL_PLACED)
+	$(SIGNOFF) run signoff/windsock.toml --early $(WINDSOCK_SYNTH)
+
+ci-checks: depth-check xcheck check-floorplan-channel
+
+# ----------------------------------------------------------------------------
+# Flows and own checks
+# ----------------------------------------------------------------------------
+
+include flow/channel.mk
+include flow/windsock.mk
+include scripts/checks.mk

@@ -7,7 +7,7 @@ include = "signoff/channel.limits.toml"
 design  = "designs/channel.json"
 
 [files]
-synth = "build/channel/results/asap7/channel/base/1_synth.v"
+synth = "build/channel/results/asap7/channel/base/1_2_yosys.v"
 odb   = "build/channel/results/asap7/channel/base/6_final.odb"
 gds   = "build/channel/results/asap7/channel/base/6_final.gds"
 
@@ -22,3 +22,108 @@ sdc  = ["constraints/channel_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/channel_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition boundary
+# ----------------------------------------------------------------------------
+
+# A register path between partition and top keeps (1111 - 35 - 20 - 30) / 2
+# = 513 ps on each side, so 563 ps lie outside the partition.
+[[timing.port]]
+name      = "tsv_rdata"
+modes     = ["func"]
+input_ns  = [0.030, 0.563]
+driver    = "BUFx4_ASAP7_75t_L"
+against   = "mean"
+
+[[timing.port]]
+name      = "tsv_cmd"
+modes     = ["func"]
+output_ns = [0.0, 0.563]
+load_ff   = 6.0
+against   = "mean"
+
+[[timing.port]]
+name      = "tsv_wdata"
+modes     = ["func"]
+output_ns = [0.0, 0.563]
+load_ff   = 6.0
+against   = "mean"
+
+[[timing.port]]
+name      = "host_status"
+modes     = ["func"]
+output_ns = [0.030, 0.445]
+load_ff   = 3.0
+against   = "mean"
+
+[[timing.port]]
+name      = "spine_*"
+modes     = ["func"]
+input_ns  = [0.030, 0.563]
+output_ns = [0.0, 0.563]
+against   = "mean"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.030, 0.563]
+output_ns = [0.0, 0.563]
+against   = "mean"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.030, 0.563]
+output_ns = [0.0, 0.563]
+against   = "mean"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ch_n", "pim_rst_n"]
+modes  = ["func"]
+reason = "both resets are asserted asynchronously and reach only reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spine_scalar_grant", "spine_quiesce_grant"]
+reason = "level handshakes from the top's pim_clk registers into ck_ch"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_command_fifo.read_binary[3]", "u_command_fifo.read_gray", "u_command_fifo.write_gray",
+          "u_config_fifo.read_gray", "u_config_fifo.write_binary[2]", "u_config_fifo.write_gray",
+          "u_save_fifo.read_binary[3]", "u_save_fifo.read_gray", "u_save_fifo.write_gray",
+          "u_restore_fifo.read_binary[3]", "u_restore_fifo.read_gray", "u_restore_fifo.write_gray"]
+reason = "Gray pointers of the crossing FIFOs; the top bit of each binary pointer equals its Gray bit and synthesis merges them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pim_control.done_count_q[4]", "u_pim_control.done_gray", "u_pim_control.quiesce_done",
+          "u_pim_control.quiesce_request", "u_register_tap.xfer_toggle", "u_spine_stage.lane_done_toggle",
+          "u_spine_stage.spine_present", "u_channel_config.link_flag"]
+reason = "Gray completion count, level handshakes and toggles between ck_ch and pim_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_save_fifo.storage", "u_config_fifo.storage", "u_restore_fifo.storage", "u_command_fifo.storage"]
+reason = "FIFO words read only at addresses that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_tap.xfer_op"]
+reason = "transfer operation held stable while its request toggle crosses"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and chains are stitched after global placement"

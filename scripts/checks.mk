@@ -1,0 +1,131 @@
+# ============================================================================
+# checks.mk
+# Project checks beyond the sign-off command
+# ============================================================================
+
+BUILD            ?= build
+THREADS          ?= 4
+CHECKS           := $(BUILD)/checks
+OPENROAD_RUN     := openroad -no_init -threads $(THREADS) -exit
+STA_RUN          := sta -no_init -threads $(THREADS) -exit
+
+CHANNEL_RESULTS  := $(BUILD)/channel/results/asap7/channel/base
+WINDSOCK_RESULTS := $(BUILD)/windsock/results/asap7/windsock/base
+CHANNEL_SIGNOFF  ?= $(BUILD)/signoff/channel
+WINDSOCK_SIGNOFF ?= $(BUILD)/signoff/windsock
+SLOW_SPEF        ?= SS.spef
+FAST_SPEF        ?= FF.spef
+
+CHANNEL_NETLIST  ?= $(CHANNEL_SIGNOFF)/layout/final.v
+WINDSOCK_NETLIST ?= $(WINDSOCK_SIGNOFF)/layout/final.v
+
+# The tree checks take the final database when it exists, with sign-off's
+# parasitics, and the tree database with estimated ones before that.
+CHANNEL_CLOCK_ODB  ?= $(firstword $(wildcard $(CHANNEL_RESULTS)/6_final.odb) $(CHANNEL_RESULTS)/4_cts.odb)
+WINDSOCK_CLOCK_ODB ?= $(firstword $(wildcard $(WINDSOCK_RESULTS)/6_final.odb) $(WINDSOCK_RESULTS)/4_cts.odb)
+clock_spef = $(if $(filter %/6_final.odb,$(1)),$(2)/parasitics/$(3))
+
+SRAM_LIBS         = $(foreach name,fakeram_256x128 fakeram7_64x256 fakeram_32x46 fakeram7_256x34, \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+CHANNEL_VIEW_DIR ?= channel
+
+.PHONY: check-floorplan-channel check-floorplan-windsock scan-shift-channel scan-shift-windsock \
+        clock-targets-channel clock-targets-windsock flat-timing skew-schedule
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets on the placed database
+# ----------------------------------------------------------------------------
+
+check-floorplan-channel:
+	mkdir -p $(CHECKS)
+	LEVEL=channel ODB=$(CHANNEL_RESULTS)/3_place.odb FLOW_CONFIG=flow/channel/config.mk \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_channel.log 2>&1 || status=1; \
+	grep -E '^(CHECK|  |floorplan check)' $(CHECKS)/floorplan_channel.log; exit $${status:-0}
+
+check-floorplan-windsock:
+	mkdir -p $(CHECKS)
+	LEVEL=windsock ODB=$(WINDSOCK_RESULTS)/3_place.odb FLOW_CONFIG=flow/windsock/config.mk \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_windsock.log 2>&1 || status=1; \
+	grep -E '^(CHECK|  |floorplan check)' $(CHECKS)/floorplan_windsock.log; exit $${status:-0}
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+SCAN_SHIFT = python3 scripts/scan_shift.py --cells $(CHECKS)/scan_shift/cells --set test_mode=1 --set scan_en=1
+
+scan-shift-channel:
+	$(SCAN_SHIFT) $(CHANNEL_NETLIST) --top channel --work $(CHECKS)/scan_shift/channel \
+	  --shift-clock ck_ch --shift-clock pim_clk --set rst_ch_n=1 --set pim_rst_n=1
+
+scan-shift-windsock:
+	$(SCAN_SHIFT) $(WINDSOCK_NETLIST) $(CHANNEL_NETLIST) --top windsock --work $(CHECKS)/scan_shift/windsock \
+	  --shift-clock scan_clk --set 'rst_ch*_n=1' --set pim_rst_n=1 $(addprefix --sram ,$(wildcard sim/*.v))
+
+# ----------------------------------------------------------------------------
+# Clock tree, cell mix and outline targets
+# ----------------------------------------------------------------------------
+
+# One session per corner. Both corners run before the target fails.
+clock_targets = LEVEL=$(1) CORNER=$(2) ODB=$(3) SPEF=$(call clock_spef,$(3),$(4),$(5)) \
+  SDC=constraints/$(1)_func.sdc RC_FILE=flow/$(1)/parasitics.tcl SKEW_PLAN=flow/skew_plan.csv $(6) \
+  $(OPENROAD_RUN) scripts/clock_targets.tcl > $(CHECKS)/clock_targets_$(1)_$(2).log 2>&1 || status=1; \
+  grep -E '^(TARGET|clock targets)' $(CHECKS)/clock_targets_$(1)_$(2).log;
+
+top_clock_libs = EXTRA_LIBS="$(SRAM_LIBS) $(CHANNEL_VIEW_DIR)/channel_$(1).lib" \
+  PARTITION_REPORT=$(CHECKS)/clock_targets_channel_$(1).log
+
+clock-targets-channel:
+	mkdir -p $(CHECKS)
+	$(call clock_targets,channel,slow,$(CHANNEL_CLOCK_ODB),$(CHANNEL_SIGNOFF),$(SLOW_SPEF)) \
+	$(call clock_targets,channel,fast,$(CHANNEL_CLOCK_ODB),$(CHANNEL_SIGNOFF),$(FAST_SPEF)) \
+	exit $${status:-0}
+
+clock-targets-windsock:
+	mkdir -p $(CHECKS)
+	$(call clock_targets,windsock,slow,$(WINDSOCK_CLOCK_ODB),$(WINDSOCK_SIGNOFF),$(SLOW_SPEF),$(call top_clock_libs,slow)) \
+	$(call clock_targets,windsock,fast,$(WINDSOCK_CLOCK_ODB),$(WINDSOCK_SIGNOFF),$(FAST_SPEF),$(call top_clock_libs,fast)) \
+	exit $${status:-0}
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+flat-timing:
+	mkdir -p $(CHECKS)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    spef=$$( [ $$corner = slow ] && echo $(SLOW_SPEF) || echo $(FAST_SPEF)); \
+	    CORNER=$$corner MODE=$$mode SDC=constraints/windsock_$$mode.sdc \
+	      TOP_NETLIST=$(WINDSOCK_NETLIST) CHANNEL_NETLIST=$(CHANNEL_NETLIST) \
+	      TOP_SPEF=$(WINDSOCK_SIGNOFF)/parasitics/$$spef CHANNEL_SPEF=$(CHANNEL_SIGNOFF)/parasitics/$$spef \
+	      $(STA_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FLAT|flat timing)' $(CHECKS)/flat_timing_$${mode}_$$corner.log; \
+	  done; \
+	done; exit $${status:-0}
+
+# ----------------------------------------------------------------------------
+# Skew schedule
+# ----------------------------------------------------------------------------
+
+# Both levels are measured on their final databases, and the datasheet is
+# written even when one fails, so that it shows the miss.
+skew-schedule:
+	mkdir -p $(CHECKS)/skew_schedule
+	rm -f $(CHECKS)/skew_schedule/*.txt
+	STEP=measure LEVEL=channel ODB=$(CHANNEL_RESULTS)/6_final.odb SDC=constraints/channel_func.sdc \
+	  RC_FILE=flow/channel/parasitics.tcl SKEW_PLAN=flow/skew_plan.csv \
+	  SPEF_SLOW=$(CHANNEL_SIGNOFF)/parasitics/$(SLOW_SPEF) SPEF_FAST=$(CHANNEL_SIGNOFF)/parasitics/$(FAST_SPEF) \
+	  RESULT=$(CHECKS)/skew_schedule/channel.txt \
+	  $(OPENROAD_RUN) scripts/skew_schedule.tcl > $(CHECKS)/skew_schedule/channel.log 2>&1 || status=1; \
+	STEP=measure LEVEL=windsock ODB=$(WINDSOCK_RESULTS)/6_final.odb SDC=constraints/windsock_func.sdc \
+	  RC_FILE=flow/windsock/parasitics.tcl SKEW_PLAN=flow/skew_plan.csv \
+	  SPEF_SLOW=$(WINDSOCK_SIGNOFF)/parasitics/$(SLOW_SPEF) SPEF_FAST=$(WINDSOCK_SIGNOFF)/parasitics/$(FAST_SPEF) \
+	  EXTRA_LIBS_SLOW="$(SRAM_LIBS) $(CHANNEL_VIEW_DIR)/channel_slow.lib" \
+	  EXTRA_LIBS_FAST="$(SRAM_LIBS) $(CHANNEL_VIEW_DIR)/channel_fast.lib" \
+	  RESULT=$(CHECKS)/skew_schedule/windsock.txt \
+	  $(OPENROAD_RUN) scripts/skew_schedule.tcl > $(CHECKS)/skew_schedule/windsock.log 2>&1 || status=1; \
+	STEP=document SKEW_PLAN=flow/skew_plan.csv DOC=doc/skew_schedule.rst \
+	  RESULTS="$(CHECKS)/skew_schedule/channel.txt $(CHECKS)/skew_schedule/windsock.txt" \
+	  $(OPENROAD_RUN) scripts/skew_schedule.tcl > $(CHECKS)/skew_schedule/document.log 2>&1 || status=1; \
+	grep -hE '^skew schedule' $(CHECKS)/skew_schedule/*.log; exit $${status:-0}

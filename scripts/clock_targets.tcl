@@ -1,0 +1,222 @@
+# ============================================================================
+# clock_targets.tcl
+# Tree, threshold-voltage, hold-buffer and outline targets
+# ============================================================================
+
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/clock_common.tcl
+
+set level    $::env(LEVEL)
+set corner   $::env(CORNER)
+set database $::env(ODB)
+set spef     [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set failures 0
+
+proc target {name value limit verdict} {
+  global failures
+  if {$verdict ne "PASS"} { incr failures }
+  puts [format "TARGET %-34s %10s %10s %s" $name $value $limit $verdict]
+}
+
+proc at_most {name value limit {digits 1}} {
+  if {$value eq ""} {
+    target $name - $limit FAIL
+  } else {
+    target $name [format %.${digits}f $value] $limit [expr {$value <= $limit ? "PASS" : "FAIL"}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+set limits [dict create \
+  ck_ch_insertion_ps          350 \
+  pim_clk_insertion_ps        600 \
+  pim_clk_partition_ps        200 \
+  channel_skew_ps              80 \
+  top_skew_ps                 100 \
+  slvt_share_pct               35 \
+  hold_buffer_share_pct         8 \
+  utilization_pct              62 \
+  utilization_band_pct          1 \
+  channel_width_um             10]
+if {[info exists ::env(LIMIT_OVERRIDE)]} {
+  dict for {key value} $::env(LIMIT_OVERRIDE) { dict set limits $key $value }
+}
+
+# ----------------------------------------------------------------------------
+# Design and timing
+# ----------------------------------------------------------------------------
+
+set extra_libs [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}]
+read_corner_libraries $corner $extra_libs
+read_db $database
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+puts "clock targets: $level $corner, [file tail $database], parasitics [load_parasitics $spef $::env(RC_FILE)]"
+
+set plan [read_skew_plan $::env(SKEW_PLAN) $level]
+
+# ----------------------------------------------------------------------------
+# Insertion delay and unscheduled skew
+# ----------------------------------------------------------------------------
+
+proc port_arrival_ps {port clock} {
+  set times [pin_arrivals_ps [sta::get_port_pin [get_ports $port]] $clock]
+  expr {[dict size $times] ? [lindex $times 1] : ""}
+}
+
+if {[catch {clock_arrivals} arrivals]} {
+  puts "clock targets: no clock arrivals: $arrivals"
+  set arrivals {}
+}
+set tree {}
+foreach clock [lsort [dict keys $arrivals]] {
+  # A clock with no arrival at its port counts from its source, which can
+  # only overstate the insertion delay.
+  set start [port_arrival_ps $clock $clock]
+  if {$start eq ""} { set start 0.0 }
+  set zero {}
+  dict for {pin times} [dict get $arrivals $clock] {
+    set time [lindex $times 1]
+    set row [plan_row_of $plan $pin $clock]
+    if {$row ne "" && [planned_offset $row $corner] != 0} continue
+    lappend zero [expr {$time - $start}]
+  }
+  if {[llength $zero] == 0} continue
+  dict set tree $clock [list [tcl::mathfunc::min {*}$zero] [tcl::mathfunc::max {*}$zero] [llength $zero] $start]
+  puts [format "clock targets: %-8s %6d registers, from the pin %7.1f to %7.1f ps, mean %7.1f ps" \
+    $clock [llength $zero] [tcl::mathfunc::min {*}$zero] [tcl::mathfunc::max {*}$zero] [mean $zero]]
+}
+
+proc tree_figure {clock index} {
+  upvar 1 tree tree
+  if {![dict exists $tree $clock]} { return "" }
+  lindex [dict get $tree $clock] $index
+}
+
+proc tree_skew {clock} {
+  upvar 1 tree tree
+  if {![dict exists $tree $clock]} { return "" }
+  lassign [dict get $tree $clock] low high
+  expr {$high - $low}
+}
+
+if {$level eq "channel"} {
+  at_most ck_ch.insertion_ps   [tree_figure ck_ch 1]   [dict get $limits ck_ch_insertion_ps]
+  at_most pim_clk.partition_ps [tree_figure pim_clk 1] [dict get $limits pim_clk_partition_ps]
+  at_most ck_ch.skew_ps        [tree_skew ck_ch]       [dict get $limits channel_skew_ps]
+  at_most pim_clk.skew_ps      [tree_skew pim_clk]     [dict get $limits channel_skew_ps]
+} else {
+  # The partition is a macro here. Its pim_clk registers arrive the
+  # partition's own insertion delay after its pin, taken from the partition's
+  # run of this script at the same corner.
+  set inside ""
+  if {[info exists ::env(PARTITION_REPORT)] && [file exists $::env(PARTITION_REPORT)]} {
+    set report [open $::env(PARTITION_REPORT)]
+    regexp {TARGET pim_clk.partition_ps\s+([-0-9.]+)} [read $report] -> inside
+    close $report
+  }
+  set latest [tree_figure pim_clk 1]
+  set root [port_arrival_ps pim_clk pim_clk]
+  if {$root eq ""} { set root 0.0 }
+  set partition_pins [get_pins -quiet channel_*/pim_clk]
+  if {[llength $partition_pins] != 8} { set latest "" }
+  foreach pin $partition_pins {
+    set time [lindex [pin_arrivals_ps $pin pim_clk] 1]
+    if {$time eq "" || $inside eq "" || $latest eq ""} { set latest ""; break }
+    set latest [expr {max($latest, $time - $root + $inside)}]
+  }
+  if {$inside eq ""} { puts "clock targets: no partition figure for pim_clk, PARTITION_REPORT not read" }
+  at_most pim_clk.insertion_ps $latest [dict get $limits pim_clk_insertion_ps]
+  foreach clock [lsort [dict keys $tree]] {
+    at_most $clock.skew_ps [tree_skew $clock] [dict get $limits top_skew_ps]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cell mix
+# ----------------------------------------------------------------------------
+
+proc master_area {master} {
+  upvar #0 dbu dbu
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Well taps, fillers, decaps and endcaps carry no logic and stay out of
+# every share. Hold buffers are the instances that repair_timing names
+# hold<N>.
+set cells       0
+set slvt        0
+set cell_area   0.0
+set hold_area   0.0
+set hold_count  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+  incr cells
+  set area [master_area $master]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *_SL [$master getName]]} { incr slvt }
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "clock targets: %d cells, %.1f um2, %d SLVT, %d hold buffers of %.1f um2" \
+  $cells $cell_area $slvt $hold_count $hold_area]
+
+if {$cells == 0} {
+  target slvt_share_pct - [dict get $limits slvt_share_pct] FAIL
+  target hold_buffer_share_pct - [dict get $limits hold_buffer_share_pct] FAIL
+} else {
+  at_most slvt_share_pct        [expr {100.0 * $slvt / $cells}]          [dict get $limits slvt_share_pct] 2
+  at_most hold_buffer_share_pct [expr {100.0 * $hold_area / $cell_area}] [dict get $limits hold_buffer_share_pct] 2
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+if {$level eq "channel"} {
+  # Utilization is the cell area over the partition's outline, as the
+  # specification sizes it. The core figure is printed beside it only to
+  # compare with the floorplan hook, which sizes the core.
+  set die  [$block getDieArea]
+  set core [$block getCoreArea]
+  set outline_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+  set core_area    [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set utilization  [expr {100.0 * $cell_area / $outline_area}]
+  puts [format "clock targets: outline %.1f um2, core %.1f um2, %.2f%% of the core" \
+    $outline_area $core_area [expr {100.0 * $cell_area / $core_area}]]
+  set aim  [dict get $limits utilization_pct]
+  set band [dict get $limits utilization_band_pct]
+  target utilization_pct [format %.2f $utilization] "$aim+-$band" \
+    [expr {abs($utilization - $aim) <= $band ? "PASS" : "FAIL"}]
+} else {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "channel"} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box xMax]]
+  }
+  set widest ""
+  set boxes [lsort -integer -index 0 $boxes]
+  for {set i 1} {$i < [llength $boxes]} {incr i} {
+    set gap [expr {double([lindex $boxes $i 0] - [lindex $boxes [expr {$i - 1}] 1]) / $dbu}]
+    set widest [expr {$widest eq "" ? $gap : max($widest, $gap)}]
+  }
+  if {[llength $boxes] != 8} { set widest "" }
+  at_most channel_width_um $widest [dict get $limits channel_width_um] 3
+}
+
+if {$failures} {
+  puts "clock targets: FAIL ($failures)"
+  exit 1
+}
+puts "clock targets: PASS"
