@@ -34,49 +34,42 @@ name      = "tsv_rdata"
 modes     = ["func"]
 input_ns  = [0.030, 0.563]
 driver    = "BUFx4_ASAP7_75t_L"
-against   = "mean"
 
 [[timing.port]]
 name      = "tsv_cmd"
 modes     = ["func"]
 output_ns = [0.0, 0.563]
 load_ff   = 6.0
-against   = "mean"
 
 [[timing.port]]
 name      = "tsv_wdata"
 modes     = ["func"]
 output_ns = [0.0, 0.563]
 load_ff   = 6.0
-against   = "mean"
 
 [[timing.port]]
 name      = "host_status"
 modes     = ["func"]
 output_ns = [0.030, 0.445]
 load_ff   = 3.0
-against   = "mean"
 
 [[timing.port]]
 name      = "spine_*"
 modes     = ["func"]
 input_ns  = [0.030, 0.563]
 output_ns = [0.0, 0.563]
-against   = "mean"
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.030, 0.563]
 output_ns = [0.0, 0.563]
-against   = "mean"
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.030, 0.563]
 output_ns = [0.0, 0.563]
-against   = "mean"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -127,3 +120,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["tsv_cmd[0]", "tsv_cmd[28]", "tsv_cmd[29]", "tsv_cmd[30]", "tsv_cmd[31]", "tsv_cmd[32]",
+          "tsv_cmd[33]", "tsv_cmd[34]", "tsv_cmd[35]", "tsv_cmd[36]", "tsv_cmd[37]"]
+reason = "reserved fields of the command word, driven to zero on every command"
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_cmd[0]", "host_cmd[28]", "host_cmd[29]", "host_cmd[30]", "host_cmd[31]", "host_cmd[32]",
+          "host_cmd[33]", "host_cmd[34]", "host_cmd[35]", "host_cmd[36]", "host_cmd[37]", "host_cmd[38]",
+          "host_cmd[39]", "host_cmd[40]"]
+reason = "reserved fields of the host command word, and the function field that only all-bank and register commands use"
+
+[[allow]]
+what   = "unread_input"
+names  = ["spine_cmd[15]", "spine_cmd[16]", "spine_cmd[17]", "spine_restore_tag"]
+reason = "unused bits of the all-bank command word; restore words are counted, so their tag is not stored"

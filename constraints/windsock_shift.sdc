@@ -1,0 +1,96 @@
+# ============================================================================
+# windsock_shift.sdc
+# Scan shift mode constraints of the windsock top
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set period      10000
+set channels    8
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# scan_clk reaches every register through the root muxes, so shift runs on
+# the functional trees and their skew.
+create_clock -name scan_clk -period $period [get_ports scan_clk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Shift mode: every root mux selects scan_clk
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: scan flops capture SI
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late  1.05
+set_timing_derate -net_delay  -early 0.95
+set_timing_derate -net_delay  -late  1.05
+
+# The SRAM views are typical only, so their delays carry 10% either way.
+foreach sram {fakeram_256x128 fakeram7_64x256 fakeram_32x46 fakeram7_256x34} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$sram]
+    set_timing_derate -cell_delay -late  1.10 [get_lib_cells */$sram]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+set_load 3 [all_outputs]
+set_load 6 [get_ports {tsv_cmd_ch*[*] tsv_wdata_ch*[*]}]
+
+# ----------------------------------------------------------------------------
+# scan_clk: scan ports
+# ----------------------------------------------------------------------------
+
+set reference [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$reference -max 2000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$reference -min 30   [get_ports {scan_in[*]}]
+set_output_delay {*}$reference -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$reference -min 40   [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# scan_clk: host, TSV and status ports
+# ----------------------------------------------------------------------------
+
+# The port registers keep their D-pin checks in shift, and the functional
+# budgets are kept so that hold at these ports matches the functional mode.
+for {set n 0} {$n < $channels} {incr n} {
+    set inputs  [get_ports "host_cmd_ch$n\[*\] tsv_rdata_ch$n\[*\]"]
+    set outputs [get_ports "host_stall_ch$n host_status_ch$n\[*\] tsv_cmd_ch$n\[*\] tsv_wdata_ch$n\[*\]"]
+
+    set_input_delay  {*}$reference -max 555 $inputs
+    set_input_delay  {*}$reference -min 30  $inputs
+    set_output_delay {*}$reference -max 555 $outputs
+    set_output_delay {*}$reference -min 40  $outputs
+}
+
+set_output_delay {*}$reference -max 555 [get_ports {pim_status[*]}]
+set_output_delay {*}$reference -min 40  [get_ports {pim_status[*]}]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# Resets are asserted asynchronously and released through reset_sync. The
+# input delay only gives each port a clock, and the bound is the functional
+# period, which shift also meets.
+set resets [get_ports {rst_ch*_n pim_rst_n}]
+set_input_delay -clock scan_clk 0 $resets
+set_max_delay 1111 -ignore_clock_latency -from $resets
+# Asynchronous assertion has no hold relation to scan_clk
+set_false_path -hold -from $resets

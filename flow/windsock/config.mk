@@ -1,0 +1,154 @@
+# ============================================================================
+# config.mk
+# ORFS settings of the windsock top
+# ============================================================================
+
+WINDSOCK_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+WINDSOCK_SRC  := $(abspath $(WINDSOCK_FLOW)/../..)
+COMMON_FLOW   := $(WINDSOCK_SRC)/flow/common
+
+export DESIGN_NAME             = windsock
+export DESIGN_NICKNAME         = windsock
+export PLATFORM                = asap7
+export NUM_CORES               = 4
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+CHANNEL_VIEWS                 ?= $(WINDSOCK_SRC)/channel
+export CHANNEL_LEF             = $(CHANNEL_VIEWS)/channel.lef
+export CHANNEL_SLOW_LIB        = $(CHANNEL_VIEWS)/channel_slow.lib
+export CHANNEL_FAST_LIB        = $(CHANNEL_VIEWS)/channel_fast.lib
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT            = LVT RVT
+
+SRAM_NAMES                     = fakeram_256x128 fakeram7_64x256 fakeram_32x46 fakeram7_256x34
+SRAM_LEFS                      = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS                      = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LEFS         = $(SRAM_LEFS) $(CHANNEL_LEF)
+export ADDITIONAL_LIBS         = $(SRAM_LIBS) $(CHANNEL_SLOW_LIB)
+
+# The SRAMs have one typical view, read at both corners and derated in the SDC.
+export CORNER                  = WC
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CHANNEL_SLOW_LIB)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CHANNEL_FAST_LIB)
+
+export LAYER_PARASITICS_FILE   = $(WINDSOCK_FLOW)/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND      = slang
+export VERILOG_FILES          ?= $(WINDSOCK_SRC)/rtl/windsock_pkg.sv \
+                                  $(filter-out %/windsock_pkg.sv,$(wildcard $(WINDSOCK_SRC)/rtl/*.sv))
+export SDC_FILE                = $(WINDSOCK_SRC)/constraints/windsock_func.sdc
+export FLOW_SDC_FILE           = $(SDC_FILE)
+export WINDSOCK_CONSTRAINTS    = $(WINDSOCK_SRC)/constraints
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+
+# Each test clock mux keeps cells of its own. Flattened, synthesis shares
+# the scan_clk gating among all nine roots.
+export SYNTH_KEEP_MODULES      = clock_mux$$windsock.u_pim_clock_mux \
+                                  $(foreach n,0 1 2 3 4 5 6 7,clock_mux$$windsock.channel_root[$(n)].u_clock_mux)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Eight partitions in a row, flush with the north edge, with channels between
+# them. Each partition pitch is a multiple of 0.432 um, the common step of the
+# M3 and M5 tracks and the placement site, so partition pins land on the
+# top's tracks. The spine height is a multiple of 8.64 um for the same reason
+# with rows, M4 and M6.
+export CHANNEL_GAP_MIN_UM      = 5.0
+export SPINE_HEIGHT_UM         = 103.68
+CHANNEL_SIZE                  := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(CHANNEL_LEF) 2>/dev/null)
+export DIE_AREA               := $(shell echo $(CHANNEL_SIZE) | awk -v gap=$(CHANNEL_GAP_MIN_UM) \
+                                   -v spine=$(SPINE_HEIGHT_UM) '{ step = 0.432; \
+                                   pitch = step * int(($$1 + gap) / step + 0.999999); \
+                                   printf "0 0 %.3f %.3f", 7 * pitch + $$1, spine + $$2 }')
+export CORE_AREA               = $(DIE_AREA)
+
+export FOOTPRINT_TCL           = $(WINDSOCK_FLOW)/floorplan.tcl
+export COMMON_FLOW
+export WINDSOCK_FLOW
+export POST_FLOORPLAN_TCL      = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL     = $(WINDSOCK_FLOW)/macro_place.tcl
+export TAPCELL_TCL             = $(WINDSOCK_FLOW)/tapcell.tcl
+export PDN_TCL                 = $(WINDSOCK_FLOW)/pdn.tcl
+
+export GENERAL_STORE_HALO_UM   = 4
+export MACRO_PLACE_HALO        = 2 2
+export MACRO_ROWS_HALO_X       = 1
+export MACRO_ROWS_HALO_Y       = 1
+export TSV_BAND_HEIGHT_UM      = 8.64
+export BUMP_PITCH_UM           = 40
+export POWER_SOURCES_FILE      = $(WORK_HOME)/power_sources.toml
+
+export SCAN_ENABLE_PORT        = scan_en
+
+# Signals route on M2 to M7, and M8 and M9 carry only the power mesh.
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export MIN_CLK_ROUTING_LAYER   = M5
+export FASTROUTE_TCL           = $(WINDSOCK_FLOW)/fastroute.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY           = 0.60
+
+# At 4% utilization the routability mode met no target and reverted to its
+# first snapshot four times, so congestion is judged at global routing.
+export GPL_ROUTABILITY_DRIVEN  = 0
+export DONT_BUFFER_PORTS       = 1
+export PRE_GLOBAL_PLACE_TCL    = $(WINDSOCK_FLOW)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL   = $(WINDSOCK_FLOW)/post_global_place.tcl
+
+# Chain k of the top is ck_chk for k below 8, and pim_clk flops fill the rest.
+export SCAN_CHAINS             = 16
+export SCAN_MAX_LENGTH         = 600
+export SCAN_IN_PORT            = scan_in
+export SCAN_OUT_PORT           = scan_out
+export SCAN_PORT_OFFSET        = 96
+export SCAN_CLOCK_PORTS        = ck_ch0 ck_ch1 ck_ch2 ck_ch3 ck_ch4 ck_ch5 ck_ch6 ck_ch7 pim_clk
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE        = 20
+export CTS_CLUSTER_DIAMETER    = 30
+export PRE_CTS_TCL             = $(WINDSOCK_FLOW)/cts.tcl
+
+# Offsets, planned at the slow corner, in ps. The partition's insertion
+# delays from its pins come with its abstract.
+export SRAM_CLOCK_OFFSET_PS    = -60
+export CHANNEL_CK_ARRIVAL_PS  ?= 250
+export CHANNEL_PIM_ARRIVAL_PS ?= 150
+
+# Repair after the tree runs in the hook, once the SDC has been read again
+# with the tree built, so port budgets count from the mean arrival.
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(WINDSOCK_FLOW)/post_cts.tcl
+
+# The margin covers the flow's single extraction against sign-off's
+# per-corner parasitics, and the block-versus-flat spread at the boundary.
+export HOLD_SLACK_MARGIN       = 15
+export SETUP_SLACK_MARGIN      = 0
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS     = 1
