@@ -260,8 +260,7 @@ package windsock_model;
         default:
           pc++;
       endcase
-      if (pc > 31)
-        return list;
+      pc = pc % 32;
     end
     return list;
   endfunction
@@ -656,16 +655,19 @@ package windsock_model;
         end
         return "";
       end
-      if (index < items.size() && (items[index].kind == K_PREAB || items[index].kind == K_END)) begin
-        index++;
+      j = index;
+      while (j < items.size() && items[j].kind == K_PIMAB && items[j].silent)
+        j++;
+      if (j < items.size() && (items[j].kind == K_PREAB || items[j].kind == K_END)) begin
+        index = j + 1;
         row_open = 0;
         return "";
       end
-      if (aborted || index >= items.size())
+      if (aborted || j >= items.size())
         return "";
-      if (items[index].kind == K_ACTAB)
+      if (items[j].kind == K_ACTAB)
         return "";
-      return $sformatf("PREA outside a window before %s", item_text(items[index]));
+      return $sformatf("PREA outside a window before %s", item_text(items[j]));
     endfunction
 
     // ------------------------------------------------------------------
@@ -690,10 +692,24 @@ package windsock_model;
           pending_image[i] = scalar[i];
     endfunction
 
-    // A reset may cut a running transfer short, so later accesses are free
-    // of the count but must still be in order and carry the right data.
+    // A save reads the registers as they are when the window opens
+    function void transfer_snapshot(logic [255:0] general [128], logic [255:0] scalar [8]);
+      if (xfer_op == XFER_GENERAL_SAVE)
+        for (int i = 0; i < 128; i++)
+          pending_image[i] = general[i];
+      if (xfer_op == XFER_SCALAR_SAVE)
+        for (int i = 0; i < 8; i++)
+          pending_image[i] = scalar[i];
+    endfunction
+
+    // A reset may cut a running transfer short. Later accesses must still
+    // be in order, but the registers a cut restore writes are undefined, so
+    // the data of its writes still in flight is not compared.
     function void transfer_cut();
       xfer_cut = 1;
+      capture_due.delete();
+      capture_file.delete();
+      capture_index.delete();
     endfunction
 
     function void transfer_done();
@@ -744,9 +760,11 @@ package windsock_model;
         if (scalar ? !scalar_valid : !general_valid)
           return "restore with no completed save to compare";
         last_rwr = cycle;
-        capture_due.push_back(cycle + write_latency);
-        capture_file.push_back(file);
-        capture_index.push_back(index);
+        if (!xfer_cut) begin
+          capture_due.push_back(cycle + write_latency);
+          capture_file.push_back(file);
+          capture_index.push_back(index);
+        end
       end
       return "";
     endfunction
@@ -790,8 +808,10 @@ package windsock_model;
         return $sformatf("host command %h issued in PIM mode", cmd);
       if (kernel_rows)
         return $sformatf("host command %h issued while the kernel's row is open", cmd);
-      if (window_settled && (!is_row || !transfer_busy))
-        return $sformatf("host %s %h issued during a window", is_row ? "row command" : "column command", cmd);
+      if (window_settled && !is_row)
+        return $sformatf("host column command %h issued during a window", cmd);
+      if (window_settled && !transfer_busy)
+        return $sformatf("host row command %h issued during a window", cmd);
       return "";
     endfunction
 

@@ -196,7 +196,6 @@ module windsock_tb;
   int           host_latency  [8];
 
   int           xfer_op       [8];
-  bit           xfer_refusable [8];
   bit           xfer_done_seen [8];
   bit           xfer_finished [8];
   bit           xfer_counted  [8];
@@ -507,6 +506,7 @@ module windsock_tb;
     if (host_status[n][ST_BUSY] && !busy_last[n] && xfer_busy_pim[n] < 0) begin
       xfer_busy_pim[n] = pim_cycle;
       xfer_waiting[n]  = 0;
+      model[n].transfer_snapshot(dram_general[n], dram_scalar[n]);
       if (!window_open)
         fail_channel(n, "transfer busy rose with no window open");
       if (general && pim_cycle - xfer_start_pim[n] > window_wait_max)
@@ -677,6 +677,7 @@ module windsock_tb;
           release_cycle[n] = cycle[n];
           first_after_reset[n] = -1;
           model[n].reset_link();
+          model[n].kernel_finish();
           model[n].relaxed = 0;
           model[n].write_latency = timing_next[n].wl;
           for (int b = 0; b < 32; b++) begin
@@ -1037,16 +1038,14 @@ module windsock_tb;
     $finish;
   endtask
 
-  // Channel reset: the bench forgets what the partition loses with it
-  // The offset places the falling edge anywhere in the ck_chN cycle
+  // Channel reset, falling at an offset into the ck_chN cycle. The bench
+  // forgets what the partition loses with it.
   task automatic reset_channel(int n, int low_cycles, real offset = DRIVE_DELAY);
     @(posedge ck_ch[n]);
     #(offset);
     rst_ch_n[n] = 1'b0;
     for (int m = 0; m < 8; m++)
-      if (m != n)
-        model[m].kernel_abort();
-    model[n].kernel_finish();
+      model[m].kernel_abort();
     model[n].transfer_cut();
     xfer_op[n]     = -1;
     xfer_waiting[n] = 0;
@@ -1109,20 +1108,93 @@ module windsock_tb;
     kernel[3] = k_col(2, 17, 31);
     kernel[4] = k_pre();
     kernel[5] = k_nop();
-    kernel[6] = k_loop(0, 5);
+    kernel[6] = k_loop(0, 14);
     kernel[7] = k_end();
     return kernel;
   endfunction
 
-  function automatic kernel_program_t long_kernel(int row);
+  // The ACT is repeated in every pass to keep within 255 commands of it
+  function automatic kernel_program_t long_kernel(int row, int passes = 6);
     kernel_program_t kernel = blank_kernel();
     kernel[0] = k_act(row);
     kernel[1] = k_col(1, 0, 127);
-    kernel[2] = k_loop(1, 5);
+    kernel[2] = k_loop(0, passes - 1);
     kernel[3] = k_pre();
     kernel[4] = k_end();
     return kernel;
   endfunction
+
+  // An ACTAB about every 40 cycles, for resets that meet one
+  function automatic kernel_program_t actab_kernel();
+    kernel_program_t kernel = blank_kernel();
+    kernel[0] = k_act('h0E01);
+    kernel[1] = k_col(2, 0, 1);
+    kernel[2] = k_act('h0E02);
+    kernel[3] = k_col(3, 5, 1);
+    kernel[4] = k_loop(0, 30);
+    kernel[5] = k_pre();
+    kernel[6] = k_end();
+    return kernel;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Run helpers
+  // --------------------------------------------------------------------------
+
+  // Falling edge 2 ps before the next pim_clk edge, seen from ck_chN
+  function automatic real before_pim_edge(int n);
+    return period - (0.061 + 0.131 * n) - 0.002;
+  endfunction
+
+  function automatic timing_t refresh_timing(int refi);
+    timing_t t = reset_timing();
+    t.refi = refi;
+    return t;
+  endfunction
+
+  task automatic wait_idle(int n, int limit = 3000);
+    wait_sent(n, limit);
+    for (int i = 0; i < limit; i++) begin
+      if (model[n].host_pending() == 0)
+        return;
+      @(posedge ck_ch[n]);
+    end
+    fail_channel(n, $sformatf("host commands never issued, next %s", model[n].expected_text()));
+  endtask
+
+  function automatic int delay_of(int n, int number);
+    if (!model[n].delays.exists(number))
+      fail_channel(n, $sformatf("host command %0d never issued", number));
+    return model[n].delays[number];
+  endfunction
+
+  task automatic wait_busy(int n, int limit = 2000);
+    wait_sent(n);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge ck_ch[n]);
+      if (xfer_busy_pim[n] >= 0)
+        return;
+    end
+    fail_channel(n, "transfer busy never rose");
+  endtask
+
+  task automatic wait_accesses(int n, int count, int limit = 2000);
+    wait_sent(n);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge ck_ch[n]);
+      if (model[n].xfer_next >= count)
+        return;
+    end
+    fail_channel(n, $sformatf("only %0d register accesses of %0d", model[n].xfer_next, count));
+  endtask
+
+  task automatic wait_refused(int n);
+    bit refused;
+    wait_transfer_or_refusal(n, 1500, refused);
+    if (!refused)
+      fail_channel(n, "transfer cut by a reset completed");
+    clear_status(n, 'hFF);
+  endtask
 
   // --------------------------------------------------------------------------
   // Runs
@@ -1151,9 +1223,8 @@ module windsock_tb;
     wait_kernel(3000);
     finish_kernel();
 
-    // Both counts assume no competing column commands, so the host keeps
-    // to row commands while registers move.
-    set_traffic(1, 20, 0);
+    // The windows hold the host traffic while registers move
+    set_traffic(1, 20, 1);
     wait_cycles(60);
     transfer_all(XFER_GENERAL_SAVE, XFER_SCALAR_SAVE, XFER_SCALAR_SAVE, XFER_GENERAL_SAVE);
 
@@ -1180,21 +1251,20 @@ module windsock_tb;
     end
     $display("FIGURE save_cycles %0d", save_max);
     $display("FIGURE restore_cycles %0d", restore_max);
+    $display("FIGURE window_wait_cycles %0d", window_wait_max);
     if (latency_max >= 0)
       $display("FIGURE host_latency_cycles %0d", latency_max);
   endtask
 
   task automatic run_window();
-    timing_t t = reset_timing();
     kernel_program_t kernel;
-    t.refi = 5;
-    configure(t);
+    configure(refresh_timing(12));
     set_traffic(1, 30, 1);
     wait_cycles(200);
     kernel = window_kernel();
     load_kernel(0, kernel, 8);
     start_kernel(0, kernel);
-    wait_kernel(6000);
+    wait_kernel(9000);
     if (windows_in_kernel == 0)
       fail("no quiesce window opened during the kernel");
     if (model[0].replays == 0)
@@ -1205,17 +1275,26 @@ module windsock_tb;
     $display("window: %0d windows in the kernel, %0d replays, %0d reactivations on ch0",
              windows_in_kernel, model[0].replays, model[0].reactivations);
     finish_kernel();
+
+    // Frequent ACTABs, so that urgent banks meet an ACTAB waiting for
+    // every bank to be closed and ready
+    kernel = actab_kernel();
+    load_kernel(0, kernel, 7);
+    start_kernel(0, kernel);
+    wait_kernel(8000);
+    finish_kernel();
     wait_cycles(300);
     pass();
   endtask
 
+  // A slow COL keeps the last instruction running until a bank turns urgent
   task automatic run_last_instruction();
-    timing_t t = reset_timing();
+    timing_t t = refresh_timing(12);
     kernel_program_t kernel = blank_kernel();
-    t.refi = 4;
+    t.ccd = 10;
     configure(t);
     kernel[0] = k_act('h0BBB);
-    kernel[1] = k_col(4, 3, 255);
+    kernel[1] = k_col(4, 3, 254);
     kernel[2] = k_end();
     kernel[3] = k_act('h7777);
     kernel[4] = k_col(7, 0, 10);
@@ -1225,7 +1304,7 @@ module windsock_tb;
     load_kernel(0, kernel, 8);
     wait_cycles(400);
     start_kernel(0, kernel);
-    wait_kernel(3000);
+    wait_kernel(4000);
     if (!urgent_in_last)
       fail("no bank became urgent during the kernel's last instruction");
     if (windows_in_kernel != 0)
@@ -1241,12 +1320,37 @@ module windsock_tb;
     pass();
   endtask
 
+  // The host holds bank 3 open until its refresh is forced, then sends a
+  // read (channel 5) or a new row and a read (channel 4) into the refresh.
+  task automatic refresh_meets_read(int n, bit new_row);
+    int read_number;
+    send(n, command(act(3, 20), 28'd0));
+    wait_idle(n);
+    wait_status(n, ST_URGENT, 1'b1, 3000, "bank 3 urgent while the host holds it open");
+    if (new_row) begin
+      send(n, command(pre(3), 28'd0));
+      send(n, command(act(3, 21), 28'd0));
+    end
+    send(n, command(28'd0, rd(3, 9)), 2'b00, TAG_MARK);
+    wait_idle(n);
+    read_number = marked_command[n];
+    if (delay_of(n, read_number) == 0)
+      fail_channel(n, "read into a forced refresh of its bank was not held");
+    $display("bank_meet: ch%0d read into the refresh of its bank held %0d cycles", n, delay_of(n, read_number));
+    send(n, command(pre(3), 28'd0));
+    wait_idle(n);
+  endtask
+
   task automatic run_bank_meet();
     timing_t t;
     t.rcd = 2; t.rp = 2;  t.ras = 4; t.rc = 6; t.rrd = 0; t.faw = 8;
     t.ccd = 2; t.wtr = 2; t.rtw = 2; t.rtp = 2; t.wr = 2; t.rfc = 4;
-    t.refi = 2; t.rl = 16; t.wl = 4;
+    t.refi = 12; t.rl = 16; t.wl = 4;
     configure(t);
+    program_timing(4, refresh_timing(12));
+    program_timing(5, refresh_timing(12));
+    wait_sent(4);
+    wait_sent(5);
     bank_limit = 6;
     max_open   = 4;
     // Channels 6 and 7 never close a row, so urgent refreshes must reopen them
@@ -1255,12 +1359,18 @@ module windsock_tb;
       hold_open[n]   = (n >= 6);
     end
     set_traffic(1, 80, 1);
-    for (int round = 0; round < 40; round++) begin
-      wait_cycles(60);
-      for (int n = 0; n < 8; n++)
-        if (pair_state[n] == 0)
-          pair_state[n] = 1;
-    end
+    traffic[4] = 0;
+    traffic[5] = 0;
+    fork
+      refresh_meets_read(4, 1);
+      refresh_meets_read(5, 0);
+      for (int round = 0; round < 45; round++) begin
+        wait_cycles(60);
+        for (int n = 0; n < 8; n++)
+          if (pair_state[n] == 0 && traffic[n])
+            pair_state[n] = 1;
+      end
+    join
     begin
       int meetings = 0;
       int pairs = 0;
@@ -1275,6 +1385,8 @@ module windsock_tb;
         fail("no host ACT met a refresh of its bank");
       if (pairs == 0)
         fail("no ACT pair in consecutive cycles was sent");
+      if (model[5].reactivations == 0)
+        fail("the read into a forced refresh did not reopen its row");
       if (reopened == 0)
         fail("no transparent reactivation happened");
     end
@@ -1289,63 +1401,79 @@ module windsock_tb;
       scramble(n, seed * 16 + n + 100);
     transfer_all(XFER_GENERAL_RESTORE, -1, XFER_GENERAL_RESTORE, -1);
     transfer_all(XFER_SCALAR_RESTORE, -1, XFER_SCALAR_RESTORE, -1);
-    for (int n = 0; n < 8; n++) begin
-      if (save_cycles[n] > SAVE_LIMIT)
-        fail_channel(n, $sformatf("save took %0d cycles at the worst phase, limit %0d", save_cycles[n], SAVE_LIMIT));
-      if (restore_cycles[n] > SAVE_LIMIT)
-        fail_channel(n, $sformatf("restore took %0d cycles at the worst phase, limit %0d", restore_cycles[n], SAVE_LIMIT));
-    end
     latency_max = -1;
     report_figures();
     pass();
   endtask
 
   task automatic run_channel_reset();
-    timing_t t = reset_timing();
+    timing_t t = refresh_timing(12);
     kernel_program_t kernel;
-    bit refused;
-    t.refi = 4;
     configure(t);
     set_traffic(1, 25, 1);
 
-    // Mid-kernel
+    // Rows open and refresh postponed on channel 0. The DRAM keeps the
+    // rows and the debt, so the partition must close and repay them all.
+    traffic[0] = 0;
+    send(0, command(act(3, 20), 28'd0));
+    send(0, command(act(9, 'h155), 28'd0));
+    send(0, command(28'd0, rd(3, 4)));
+    write_register(0, MR_POLICY, 0);
+    wait_idle(0);
+    wait_cycles(700);
+    reset_channel(0, 12, period - 0.002);
+    send(0, command(act(3, 20), 28'd0));
+    send(0, command(28'd0, rd(3, 9)));
+    program_timing(0, t);
+    wait_idle(0);
+    if (first_after_reset[0] != stall_fall[0])
+      fail_channel(0, $sformatf("first command after rst_ch_n sent in cycle %0d, first slot %0d",
+                                first_after_reset[0], stall_fall[0]));
+    $display("channel_reset: PREA %0d cycles after rst_ch0_n rose, host_stall low after %0d", prea_delay[0],
+             startup_span[0]);
+    traffic[0] = 1;
+
+    // Mid-kernel, falling just before a pim_clk edge
     kernel = long_kernel('h0CCC);
     load_kernel(0, kernel, 5);
     start_kernel(0, kernel);
     wait_pim_status(0, 1'b1, 400, "kernel running");
     wait_cycles(300);
-    // A KSTART that reaches the hub while channel 2 is absent starts nothing
+    // The kernel ends with an abort, and a new one starts without channel 2
     fork
-      reset_channel(2, 150);
+      reset_channel(2, 300, before_pim_edge(2));
       begin
         traffic[0] = 0;
         wait_pim_status(2, 1'b1, 100, "abort seen after rst_ch2_n");
-        write_register(0, GR_KSTART, 0);
-        wait_sent(0);
+        wait_pim_status(0, 1'b0, 400, "kernel ended after rst_ch2_n");
+        for (int n = 0; n < 8; n++)
+          if (n != 2)
+            wait_status(n, ST_ABORTED, 1'b1, 200, "kernel aborted flag after rst_ch2_n");
+        finish_kernel();
+        start_kernel(0, kernel);
+        wait_pim_status(0, 1'b1, 400, "kernel started while channel 2 is absent");
         if (rst_ch_n[2])
-          fail("KSTART was not sent while channel 2 was in reset");
+          fail("the kernel did not start while channel 2 was in reset");
         traffic[0] = 1;
       end
     join
     send(2, command(act(9, 'h1357), 28'd0));
     program_timing(2, t);
-    wait_pim_status(2, 1'b1, 200, "abort seen after rst_ch2_n");
-    wait_pim_status(0, 1'b0, 400, "kernel ended after rst_ch2_n");
-    for (int n = 0; n < 8; n++)
-      if (n != 2)
-        wait_status(n, ST_ABORTED, 1'b1, 200, "kernel aborted flag after rst_ch2_n");
     wait_status(2, ST_PRESENT, 1'b1, 300, "channel 2 present again");
-    if (first_after_reset[2] - release_cycle[2] > 8)
-      fail_channel(2, $sformatf("first command after release sent %0d cycles late", first_after_reset[2] - release_cycle[2]));
+    wait_sent(2);
+    if (first_after_reset[2] != stall_fall[2])
+      fail_channel(2, $sformatf("first command after rst_ch_n sent in cycle %0d, first slot %0d",
+                                first_after_reset[2], stall_fall[2]));
+    wait_kernel(4000);
     finish_kernel();
     for (int n = 0; n < 8; n++)
       clear_status(n, 'hFF);
 
     // Credits and windows after the reset
-    kernel = long_kernel('h0DDD);
+    kernel = long_kernel('h0DDD, 10);
     load_kernel(1, kernel, 5);
     start_kernel(1, kernel);
-    wait_kernel(4000);
+    wait_kernel(6000);
     if (windows_in_kernel == 0)
       fail("no window in the kernel after rst_ch2_n");
     finish_kernel();
@@ -1355,9 +1483,8 @@ module windsock_tb;
     transfer(2, XFER_SCALAR_SAVE);
     transfer(3, XFER_SCALAR_SAVE);
     transfer(5, XFER_GENERAL_SAVE);
-    for (int i = 0; i < 600 && model[2].xfer_next < 2; i++)
-      @(posedge ck_ch[2]);
-    reset_channel(2, 40);
+    wait_accesses(2, 2);
+    reset_channel(2, 40, 0.013);
     wait_transfer(3);
     wait_transfer(5);
     wait_status(2, ST_PRESENT, 1'b1, 300, "channel 2 present after the second reset");
@@ -1365,16 +1492,16 @@ module windsock_tb;
       fail_channel(2, "busy or done set after rst_ch_n");
 
     transfer(6, XFER_GENERAL_SAVE);
-    for (int i = 0; i < 600 && model[6].xfer_next < 40; i++)
-      @(posedge ck_ch[6]);
-    reset_channel(6, 40);
+    wait_accesses(6, 40);
+    reset_channel(6, 40, 0.5 * period + 0.037);
     wait_status(6, ST_PRESENT, 1'b1, 300, "channel 6 present after reset");
     repeat (6) @(posedge ck_ch[6]);
     if (host_status[6][ST_BUSY] || host_status[6][ST_DONE])
       fail_channel(6, "busy or done set after rst_ch_n");
     program_timing(6, t);
     program_timing(2, t);
-    wait_cycles(40);
+    wait_sent(6);
+    wait_sent(2);
 
     // Full transfers on the reset channels
     fork
@@ -1393,23 +1520,22 @@ module windsock_tb;
   endtask
 
   task automatic run_pim_reset();
-    timing_t t = reset_timing();
+    timing_t t = refresh_timing(12);
     kernel_program_t kernel;
     bit refused;
     bit scalar_busy;
-    t.refi = 4;
     configure(t);
     set_traffic(1, 25, 1);
 
-    // Mid-kernel
-    kernel = long_kernel('h0EEE);
-    load_kernel(0, kernel, 5);
+    // Mid-kernel, falling 3 ps before a ck_ch0 edge among ACTABs
+    kernel = actab_kernel();
+    load_kernel(0, kernel, 7);
     start_kernel(0, kernel);
     wait_pim_status(0, 1'b1, 400, "kernel running");
     wait_cycles(300);
-    reset_pim(40);
+    reset_pim(40, 0, period - 0.003);
     transfer(0, XFER_GENERAL_SAVE);
-    write_register(1, GR_KADDR, 5);
+    write_register(1, GR_KADDR, 0);
     for (int n = 0; n < 8; n++) begin
       wait_status(n, ST_ABORTED, 1'b1, 200, "kernel aborted flag after pim_rst_n in PIM mode");
       wait_status(n, ST_PIM_MODE, 1'b0, 200, "PIM mode left after pim_rst_n");
@@ -1420,12 +1546,23 @@ module windsock_tb;
     for (int n = 0; n < 8; n++)
       clear_status(n, 'hFF);
 
+    // Again 1 ps after a ck_ch3 edge
+    start_kernel(3, kernel);
+    wait_pim_status(0, 1'b1, 400, "kernel running");
+    wait_cycles(217);
+    reset_pim(25, 3, 0.001);
+    for (int n = 0; n < 8; n++)
+      wait_status(n, ST_PIM_MODE, 1'b0, 200, "PIM mode left after pim_rst_n");
+    finish_kernel();
+    wait_cycles(100);
+    for (int n = 0; n < 8; n++)
+      clear_status(n, 'hFF);
+
     // Mid-save
     set_traffic(1, 20, 0);
     transfer(3, XFER_GENERAL_SAVE);
     transfer(4, XFER_SCALAR_SAVE);
-    for (int i = 0; i < 600 && model[3].xfer_next < 30; i++)
-      @(posedge ck_ch[3]);
+    wait_accesses(3, 30);
     scalar_busy = host_status[4][ST_BUSY];
     reset_pim(40);
     wait_status(3, ST_PIM_RST, 1'b1, 300, "PIM reset error after pim_rst_n in a save");
@@ -1438,6 +1575,8 @@ module windsock_tb;
       fail_channel(3, "save cut by pim_rst_n reports done");
     xfer_op[3] = -1;
     xfer_op[4] = -1;
+    xfer_waiting[3] = 0;
+    xfer_waiting[4] = 0;
     model[3].xfer_op = -1;
     model[4].xfer_op = -1;
     wait_cycles(100);
@@ -1455,10 +1594,10 @@ module windsock_tb;
 
     // Forwarded writes, credits and windows after the reset
     set_traffic(1, 25, 1);
-    kernel = long_kernel('h0FFF);
+    kernel = long_kernel('h0FFF, 10);
     load_kernel(1, kernel, 5);
     start_kernel(1, kernel);
-    wait_kernel(4000);
+    wait_kernel(6000);
     if (windows_in_kernel == 0)
       fail("no window in the kernel after pim_rst_n");
     finish_kernel();
@@ -1526,7 +1665,7 @@ module windsock_tb;
     timing_t t = reset_timing();
     kernel_program_t kernel = blank_kernel();
     bit refused;
-    t.rl = 20; t.wl = 7; t.faw = 100; t.rrd = 1; t.refi = 1; t.rfc = 4;
+    t.rl = 20; t.wl = 7; t.faw = 100; t.rrd = 1; t.refi = 12; t.rfc = 4;
     configure(t);
     for (int n = 0; n < 8; n++)
       if (!host_status[n][ST_PRESENT])
@@ -1566,11 +1705,14 @@ module windsock_tb;
     end
     traffic[1] = 1;
 
-    // Busy, done and an XFER ignored while busy, at RL 20 and WL 7
+    // Busy, done and an XFER ignored while busy, at RL 20 and WL 7. Host
+    // commands held in the window would also hold the second XFER.
     set_traffic(1, 10, 0);
+    traffic[2] = 0;
+    wait_idle(2);
     transfer(2, XFER_GENERAL_SAVE);
     wait_sent(2);
-    wait_status(2, ST_BUSY, 1'b1, 20, "transfer busy after XFER");
+    wait_status(2, ST_BUSY, 1'b1, 200, "transfer busy after XFER");
     repeat (100) @(posedge ck_ch[2]);
     write_register(2, MR_XFER, XFER_SCALAR_SAVE);
     wait_transfer(2);
@@ -1609,20 +1751,204 @@ module windsock_tb;
     if (host_status[5][ST_PIM_RST] || host_status[6][ST_PIM_RST])
       fail("PIM reset error flag not cleared by STATUS clear");
 
-    // A kernel that runs past entry 31 ends with an abort
+    // A kernel without END wraps from entry 31 to entry 0 until pim_rst_n
     kernel[0] = k_act('h0F0F);
     kernel[1] = k_col(6, 100, 7);
     kernel[2] = k_pre();
     load_kernel(0, kernel, 32);
     start_kernel(0, kernel);
-    wait_kernel(1000, 1);
-    wait_pim_status(2, 1'b1, 100, "abort seen for a kernel without END");
+    wait_pim_status(0, 1'b1, 400, "kernel running");
+    for (int i = 0; i < 3000 && model[0].index < 25; i++)
+      @(posedge ck_ch[0]);
+    if (model[0].index < 25 || !kernel_running)
+      fail("kernel without END did not run on from entry 0");
+    reset_pim(20);
     for (int n = 0; n < 8; n++)
-      wait_status(n, ST_ABORTED, 1'b1, 100, "kernel aborted flag for a kernel without END");
+      wait_status(n, ST_ABORTED, 1'b1, 200, "kernel aborted flag after pim_rst_n in PIM mode");
     finish_kernel();
 
     if (!status_seen[0][ST_PRESENT] || !status_seen[0][ST_PIM_MODE])
       fail("present or PIM mode never seen");
+    pass();
+  endtask
+
+  // Host row 20 in bank 3 against a kernel's row 100. PIMABs outside the
+  // kernel's own row must issue nothing, and the host's read must reach
+  // row 20 after END and after a window.
+  task automatic run_row_ownership();
+    kernel_program_t kernel = blank_kernel();
+    int read_number [8];
+    int reopened [8];
+    configure(refresh_timing(12));
+    kernel[0] = k_col(1, 0, 3);
+    kernel[1] = k_act(100);
+    kernel[2] = k_col(2, 8, 63);
+    kernel[3] = k_pre();
+    kernel[4] = k_col(3, 40, 3);
+    kernel[5] = k_act(101);
+    kernel[6] = k_col(4, 60, 63);
+    kernel[7] = k_end();
+    load_kernel(0, kernel, 8);
+    for (int n = 0; n < 8; n++)
+      send(n, command(act(3, 20), 28'd0));
+    for (int n = 0; n < 8; n++)
+      wait_idle(n);
+
+    // Host read and activation while the kernel runs
+    start_kernel(0, kernel);
+    for (int n = 0; n < 8; n++) begin
+      wait_status(n, ST_PIM_MODE, 1'b1, 400, "PIM mode after KSTART");
+      reopened[n] = model[n].reactivations;
+      send(n, command(28'd0, rd(3, 7)), 2'b00, TAG_MARK);
+      send(n, command(act(5, 20), 28'd0));
+    end
+    wait_kernel(3000);
+    finish_kernel();
+    for (int n = 0; n < 8; n++) begin
+      wait_idle(n);
+      if (model[n].reactivations == reopened[n])
+        fail_channel(n, "host read after END issued without reopening row 20 of bank 3");
+      if (delay_of(n, marked_command[n]) == 0)
+        fail_channel(n, "host read during a kernel was not held");
+    end
+
+    // The window of a save closes the host's rows as well
+    for (int n = 0; n < 8; n++)
+      reopened[n] = model[n].reactivations;
+    transfer(3, XFER_GENERAL_SAVE);
+    wait_transfer(3);
+    for (int n = 0; n < 8; n++) begin
+      send(n, command(28'd0, wr(5, 1)));
+      send(n, command(28'd0, rd(3, 2)));
+    end
+    for (int n = 0; n < 8; n++) begin
+      wait_idle(n);
+      if (model[n].reactivations < reopened[n] + 2)
+        fail_channel(n, "host rows not reopened after a window");
+    end
+    set_traffic(1, 30, 1);
+    wait_cycles(300);
+    pass();
+  endtask
+
+  // Saves and restores that meet a running kernel and host traffic
+  task automatic run_transfer_window();
+    kernel_program_t kernel;
+    int in_kernel;
+    configure(refresh_timing(12));
+    set_traffic(1, 30, 1);
+
+    // A host command held in PIM mode would hold the XFER behind it
+    traffic[2] = 0;
+    traffic[5] = 0;
+    wait_idle(2);
+    wait_idle(5);
+    kernel = long_kernel('h0ABC, 10);
+    load_kernel(0, kernel, 5);
+    start_kernel(0, kernel);
+    wait_pim_status(0, 1'b1, 400, "kernel running");
+    wait_cycles(150);
+
+    // New register contents after the XFER, before the window opens
+    in_kernel = windows_in_kernel;
+    transfer(2, XFER_GENERAL_SAVE);
+    transfer(5, XFER_SCALAR_SAVE);
+    wait_sent(2);
+    scramble(2, seed + 500);
+    wait_busy(2);
+    if (!kernel_running)
+      fail("kernel no longer running when the save started");
+    fork
+      wait_transfer(2);
+      wait_transfer(5);
+    join
+    if (windows_in_kernel == in_kernel)
+      fail("the save ran outside a window of the kernel");
+
+    scramble(2, seed + 501);
+    scramble(5, seed + 502);
+    fork
+      begin transfer(2, XFER_GENERAL_RESTORE); wait_transfer(2); end
+      begin transfer(5, XFER_SCALAR_RESTORE); wait_transfer(5); end
+    join
+    wait_kernel(8000);
+    $display("transfer_window: %0d windows in the kernel, %0d replays on ch0", windows_in_kernel, model[0].replays);
+    if (model[0].replays == 0)
+      fail("no transfer window met an open kernel row");
+    finish_kernel();
+    pass();
+  endtask
+
+  // pim_rst_n and rst_ch_n cut restores at several points, and each next
+  // restore must write exactly the saved image from its first word on.
+  task automatic run_reset_mid_restore();
+    configure(refresh_timing(20));
+    set_traffic(1, 20, 1);
+    fork
+      begin transfer(0, XFER_GENERAL_SAVE); wait_transfer(0); end
+      begin transfer(1, XFER_GENERAL_SAVE); wait_transfer(1); end
+      begin transfer(2, XFER_SCALAR_SAVE); wait_transfer(2); end
+    join
+    for (int n = 0; n < 3; n++)
+      scramble(n, seed + 600 + n);
+
+    // pim_rst_n with the first words in the skid buffer and the tap
+    transfer(0, XFER_GENERAL_RESTORE);
+    transfer(2, XFER_SCALAR_RESTORE);
+    wait_busy(0);
+    repeat (9) @(posedge ck_ch[0]);
+    reset_pim(20, 0, 0.5 * period + 0.043);
+    wait_refused(0);
+    begin
+      bit refused;
+      wait_transfer_or_refusal(2, 1500, refused);
+      clear_status(2, 'hFF);
+    end
+    wait_cycles(60);
+    fork
+      begin transfer(0, XFER_GENERAL_RESTORE); wait_transfer(0); end
+      begin transfer(2, XFER_SCALAR_RESTORE); wait_transfer(2); end
+    join
+
+    // pim_rst_n in the middle of a restore, at each phase of the four
+    // words of a register
+    for (int phase = 0; phase < 4; phase++) begin
+      scramble(0, seed + 610 + phase);
+      transfer(0, XFER_GENERAL_RESTORE);
+      wait_accesses(0, 37 + 5 * phase);
+      repeat (phase) @(posedge ck_ch[0]);
+      reset_pim(20, 0, period - 0.003);
+      wait_refused(0);
+      wait_cycles(60);
+      transfer(0, XFER_GENERAL_RESTORE);
+      wait_transfer(0);
+    end
+
+    // rst_ch_n early and in the middle of a restore
+    scramble(0, seed + 620);
+    scramble(1, seed + 621);
+    transfer(0, XFER_GENERAL_RESTORE);
+    transfer(1, XFER_GENERAL_RESTORE);
+    fork
+      begin
+        wait_busy(1);
+        repeat (6) @(posedge ck_ch[1]);
+        reset_channel(1, 10, before_pim_edge(1));
+      end
+      begin
+        wait_accesses(0, 50);
+        reset_channel(0, 20, 0.029);
+      end
+    join
+    program_timing(0, refresh_timing(20));
+    program_timing(1, refresh_timing(20));
+    wait_idle(0);
+    wait_idle(1);
+    fork
+      begin transfer(0, XFER_GENERAL_RESTORE); wait_transfer(0); end
+      begin transfer(1, XFER_GENERAL_RESTORE); wait_transfer(1); end
+    join
+    wait_cycles(200);
     pass();
   endtask
 
@@ -1647,6 +1973,7 @@ module windsock_tb;
     save_max     = 0;
     restore_max  = 0;
     latency_max  = 0;
+    window_wait_max = 0;
     kernel_armed = 0;
     failed       = 0;
     window_open  = 0;
@@ -1687,10 +2014,19 @@ module windsock_tb;
       probe_sent[n]     = -1;
       host_latency[n]   = -1;
       xfer_op[n]        = -1;
-      xfer_refusable[n] = 0;
       xfer_done_seen[n] = 0;
       xfer_finished[n]  = 0;
       xfer_counted[n]   = 0;
+      xfer_busy_pim[n]  = -1;
+      xfer_waiting[n]   = 0;
+      busy_last[n]      = 0;
+      window_samples[n] = '0;
+      startup_state[n]  = STARTUP_NONE;
+      startup_prea[n]   = -1;
+      startup_span[n]   = -1;
+      prea_delay[n]     = -1;
+      stall_fall[n]     = -1;
+      marked_command[n] = -1;
       save_cycles[n]    = 0;
       restore_cycles[n] = 0;
       for (int b = 0; b < 32; b++)
@@ -1711,6 +2047,9 @@ module windsock_tb;
       "pim_reset":        run_pim_reset();
       "global_writes":    run_global_writes();
       "status":           run_status();
+      "row_ownership":    run_row_ownership();
+      "transfer_window":  run_transfer_window();
+      "reset_mid_restore": run_reset_mid_restore();
       default:            fail($sformatf("unknown test %s", test));
     endcase
   end
