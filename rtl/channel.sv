@@ -151,7 +151,7 @@ module channel
   logic [2:0]                    pim_function;
   logic                          pim_done;
   logic                          window;
-  logic                          window_open;
+  logic                          window_active;
   logic                          host_hold;
   logic                          column_hold;
   logic                          quiesce_request;
@@ -165,6 +165,7 @@ module channel
   logic [BANK_BITS-1:0]          refresh_index;
   logic [BANKS-1:0]              refresh_done;
   logic                          refresh_urgent;
+  logic [BANKS-1:0]              bank_urgent;
   logic                          any_owed;
   logic                          startup;
   logic [BANKS-1:0]              bank_open;
@@ -297,6 +298,7 @@ module channel
     .refresh_force  (refresh_force),
     .refresh_target (refresh_target),
     .refresh_index  (refresh_index),
+    .bank_urgent    (bank_urgent),
     .refresh_done   (refresh_done),
     .tap_read       (tap_read),
     .tap_write      (tap_write),
@@ -315,6 +317,7 @@ module channel
     .refi_load      (refi_load),
     .refresh_enable (refresh_enable),
     .pim_mode       (pim_mode),
+    .pim_actab      (pim_actab),
     .window         (window),
     .host_hold      (host_hold),
     .bank_open      (bank_open),
@@ -326,6 +329,7 @@ module channel
     .target_force   (refresh_force),
     .target         (refresh_target),
     .target_index   (refresh_index),
+    .bank_urgent    (bank_urgent),
     .urgent         (refresh_urgent),
     .any_owed       (any_owed),
     .startup        (startup)
@@ -351,7 +355,7 @@ module channel
     .any_owed            (any_owed),
     .bank_open           (bank_open),
     .window              (window),
-    .window_open         (window_open),
+    .window_active       (window_active),
     .host_hold           (host_hold),
     .column_hold         (column_hold),
     .transfer_pending    (transfer_pending),
@@ -375,7 +379,7 @@ module channel
     .transfer_busy      (transfer_busy),
     .transfer_done      (transfer_done),
     .pim_error          (transfer_error),
-    .window_open        (window_open),
+    .window_active      (window_active),
     .transfer_pending   (transfer_pending),
     .transfer_release   (transfer_release),
     .transfer_hold      (transfer_hold),

@@ -55,6 +55,7 @@ module issue_loop
   input  logic                    refresh_force,
   input  logic [BANKS-1:0]        refresh_target,
   input  logic [BANK_BITS-1:0]    refresh_index,
+  input  logic [BANKS-1:0]        bank_urgent,
   output logic [BANKS-1:0]        refresh_done,
 
   input  logic                    tap_read,
@@ -147,10 +148,12 @@ module issue_loop
   logic                  col_reopen;
   logic                  col_ready;
   logic                  col_act_ready;
+  logic                  col_urgent;
   logic                  target_open;
   logic                  target_reopen;
   logic                  target_act_ready;
   logic                  target_pre_ready;
+  logic                  target_urgent;
   logic                  any_open;
   logic                  all_open;
   logic                  kernel_row_q;
@@ -170,11 +173,13 @@ module issue_loop
   assign col_reopen    = |(host_col_bank & reopen_q);
   assign col_ready     = |(host_col_bank & col_ready_q);
   assign col_act_ready = |(host_col_bank & act_ready_q);
+  assign col_urgent    = |(host_col_bank & bank_urgent);
 
   assign target_open      = |(refresh_target & open_q);
   assign target_reopen    = |(refresh_target & reopen_q);
   assign target_act_ready = |(refresh_target & act_ready_q);
   assign target_pre_ready = |(refresh_target & pre_ready_q);
+  assign target_urgent    = |(refresh_target & bank_urgent);
 
   assign any_open      = |open_q;
   assign all_open      = &open_q;
@@ -228,8 +233,14 @@ module issue_loop
   // match.
   assign boot_hold    = boot_hold_q;
   assign boot_prea    = boot_hold_q & boot_count_q == '0;
+
+  // A window closes its banks with one PREA, so a refresh PRE of a single
+  // bank is kept out of it even while the PREA waits for tRAS. The target
+  // is a cycle old and may still carry the force of a window that has just
+  // ended, so the bank itself must be urgent for a PRE.
   assign window_prea  = window & any_open & all_pre_ready;
-  assign forced_pre   = refresh_valid & refresh_force & ~pim_mode & target_open & target_pre_ready;
+  assign forced_pre   = refresh_valid & refresh_force & ~pim_mode & ~window & target_open & target_pre_ready &
+                        target_urgent;
   assign forced_refpb = refresh_valid & refresh_force & ~target_open & target_act_ready;
   assign forced_busy  = boot_hold | window_prea | forced_pre | forced_refpb;
   assign row_pending  = host_row_act | host_row_pre | host_row_prea | host_row_refpb | host_row_mrw |
@@ -248,9 +259,11 @@ module issue_loop
   assign host_refpb       = host_row_refpb & ~row_held & row_act_ready;
   assign host_refpb_error = host_row_refpb & row_held;
 
-  // Transparent re-activation of a bank the partition closed under the host
+  // Transparent re-activation of a bank the partition closed under the host.
+  // A bank closed for a forced refresh waits for its REFPB, because the
+  // scheduler may meanwhile have turned to another forced bank that is ready.
   assign host_reopen = (host_col_rd | host_col_wr) & ~row_pending & col_held & col_reopen & col_act_ready &
-                       act_slot_ready & ~target_conflict;
+                       act_slot_ready & ~target_conflict & ~col_urgent;
 
   assign host_row_ready = host_act | host_pre | host_prea | host_refpb | host_row_mrw;
   assign host_row_go    = ~host_hold & ~forced_busy & (host_row_ready | host_reopen);

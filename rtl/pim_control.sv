@@ -30,7 +30,7 @@ module pim_control
   input  logic                       any_owed,
   input  logic [BANKS-1:0]           bank_open,
   output logic                       window,
-  output logic                       window_open,
+  output logic                       window_active,
   output logic                       host_hold,
   output logic                       column_hold,
 
@@ -158,6 +158,7 @@ module pim_control
   logic flushed_q;
   logic done_q;
   logic grant_seen;
+  logic window_open;
   logic work_done;
   logic window_close;
 
@@ -204,13 +205,14 @@ module pim_control
     end
   end
 
+  // Host commands wait until the grant falls, which may be long after this
+  // partition is done when another channel runs a transfer. Refresh stays
+  // forced for as long, so the wait leaves no debt behind it.
   assign quiesce_request = request_q;
   assign quiesce_done    = done_q;
-  assign window          = window_q & ~flushed_q;
-  assign host_hold       = pim_mode_q | (window_q & ~flushed_q);
-
-  // A transfer owns the column slots until its last register command, so
-  // the tap issues one command every four cycles. Host row commands may go.
-  assign column_hold     = pim_mode_q | (window_q & ~flushed_q) | transfer_hold;
+  assign window          = window_q | done_q;
+  assign window_active   = window_q | window_open;
+  assign host_hold       = pim_mode_q | window_q | done_q;
+  assign column_hold     = pim_mode_q | window_q | done_q | transfer_hold;
 
 endmodule

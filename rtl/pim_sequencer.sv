@@ -46,6 +46,7 @@ module pim_sequencer
 
   logic [3:0]                                 state_q;
   logic                                       running_q;
+  logic                                       ending_q;
   logic                                       start_pending_q;
   logic                                       abort_pending_q;
   logic                                       abort_seen_q;
@@ -379,16 +380,24 @@ module pim_sequencer
     end
   end
 
-  // A start that arrives while a kernel runs is dropped
+  // A start that arrives while a kernel runs is dropped. The kernel counts
+  // as running until every member has completed its END.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       start_pending_q <= 1'b0;
       running_q       <= 1'b0;
+      ending_q        <= 1'b0;
       abort_pending_q <= 1'b0;
       abort_seen_q    <= 1'b0;
       member_q        <= '0;
     end else begin
-      start_pending_q <= (start_pending_q | (kernel_start & ~running_q)) & ~start_now;
+      start_pending_q <= (start_pending_q | (kernel_start & ~running_q & ~ending_q)) & ~start_now;
+      if (kernel_end) begin
+        ending_q <= 1'b1;
+      end else if (drained_all) begin
+        ending_q <= 1'b0;
+      end
+
       if (start_now) begin
         running_q       <= 1'b1;
         abort_pending_q <= 1'b0;
@@ -551,6 +560,6 @@ module pim_sequencer
   // Status
   // ------------------------------------------------------------------
 
-  assign status = {1'b0, abort_seen_q, grant_q, running_q};
+  assign status = {1'b0, abort_seen_q, grant_q, running_q | ending_q};
 
 endmodule

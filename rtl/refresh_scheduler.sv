@@ -12,6 +12,7 @@ module refresh_scheduler
   input  logic [REFI_BITS-1:0]   refi_load,
   input  logic                   refresh_enable,
   input  logic                   pim_mode,
+  input  logic                   pim_actab,
   input  logic                   window,
   input  logic                   host_hold,
 
@@ -25,6 +26,7 @@ module refresh_scheduler
   output logic                   target_force,
   output logic [BANKS-1:0]       target,
   output logic [BANK_BITS-1:0]   target_index,
+  output logic [BANKS-1:0]       bank_urgent,
   output logic                   urgent,
   output logic                   any_owed,
   output logic                   startup
@@ -92,8 +94,9 @@ module refresh_scheduler
     end
   end
 
-  assign urgent   = |owes_urgent;
-  assign any_owed = |owes;
+  assign bank_urgent = owes_urgent & {BANKS{refresh_enable}};
+  assign urgent      = |owes_urgent;
+  assign any_owed    = |owes;
 
   // ------------------------------------------------------------------
   // Start-up
@@ -117,6 +120,9 @@ module refresh_scheduler
   // ------------------------------------------------------------------
 
   logic [BANKS-1:0] refreshable;
+  logic [BANKS-1:0] ahead_q;
+  logic [BANKS-1:0] urgent_set;
+  logic             actab_waits;
   logic [BANKS-1:0] forced_set;
   logic [BANKS-1:0] forced_ready;
   logic [BANKS-1:0] spare_set;
@@ -126,9 +132,26 @@ module refresh_scheduler
   logic             force_now;
   logic             found;
 
-  assign refreshable  = (~bank_open & bank_act_ready) | (bank_open & bank_pre_ready & {BANKS{~pim_mode}});
+  // An ACTAB waits for every bank to be ready, and at REFI below tRFCpb a
+  // new REFPB would always hold one bank back. Only the banks that were
+  // urgent when the ACTAB arrived go ahead of it, each once. Banks that turn
+  // urgent later are left to the window that they request.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      ahead_q <= '0;
+    end else if (pim_actab) begin
+      ahead_q <= ahead_q & ~refresh_done;
+    end else begin
+      ahead_q <= owes_urgent;
+    end
+  end
+
+  assign actab_waits  = pim_mode & pim_actab & ~window & ~startup_q;
+  assign urgent_set   = actab_waits ? (owes_urgent & ahead_q) : owes_urgent;
+
+  assign refreshable  = (~bank_open & bank_act_ready) | (bank_open & bank_pre_ready & {BANKS{~pim_mode & ~window}});
   assign force_now    = urgent | window | startup_q;
-  assign forced_set   = (window | startup_q) ? owes : owes_urgent;
+  assign forced_set   = (window | startup_q) ? owes : urgent_set;
   assign forced_ready = forced_set & refreshable & ~target;
   assign spare_set    = owes & ~bank_open & ~bank_reopen & bank_act_ready & ~target & {BANKS{~host_hold}};
 

@@ -18,7 +18,7 @@ module register_tap
   output logic                          transfer_done,
   output logic                          pim_error,
 
-  input  logic                          window_open,
+  input  logic                          window_active,
   output logic                          transfer_pending,
   output logic                          transfer_release,
   output logic                          transfer_hold,
@@ -84,11 +84,13 @@ module register_tap
   assign scalar  = op_q[1];
   assign restore = op_q[0];
 
-  // An accepted XFER waits for the next window and starts when it opens
+  // An accepted XFER starts in the window the partition is already in,
+  // because that window cannot close while a transfer waits. Otherwise it
+  // waits for the next one.
   assign accept   = transfer_request & ~waiting_q & ~active_q & link_up & ~pim_reset;
   assign refused  = transfer_request & ~waiting_q & ~active_q & ~(link_up & ~pim_reset);
   assign abort    = (waiting_q | active_q) & pim_reset;
-  assign start    = waiting_q & window_open & ~pim_reset;
+  assign start    = waiting_q & window_active & ~pim_reset;
 
   assign transfer_begin   = accept;
   assign transfer_busy    = start | active_q;
@@ -176,9 +178,9 @@ module register_tap
   logic                    read_grant;
   logic                    write_grant;
 
-  assign read_request  = active_q & ~restore & issue_left_q != '0 & gap_q & space_ready_q &
+  assign read_request  = active_q & ~restore & ~pim_reset & issue_left_q != '0 & gap_q & space_ready_q &
                          scalar_ready;
-  assign write_request = active_q & restore & issue_left_q != '0 & assembly_full_q &
+  assign write_request = active_q & restore & ~pim_reset & issue_left_q != '0 & assembly_full_q &
                          (~pending_busy_q | write_pipe_q[0]);
 
   assign read_grant  = granted & ~restore;
@@ -310,27 +312,44 @@ module register_tap
   assign restore_pop = active_q & restore & pop_left_q != '0 & ~restore_empty & scalar_ready &
                        (~assembly_full_q | write_grant);
 
+  // Each word slot is written under its own compare. Yosys (read_slang)
+  // misreads an indexed part-select on the left-hand side here.
   always_ff @(posedge clock) begin
-    if (restore_pop) begin
-      assembly_q[assembly_word_q*WORD_BITS +: WORD_BITS] <= restore_data;
+    for (int word = 0; word < WORDS_PER_LINE; word++) begin
+      if (restore_pop && assembly_word_q == 2'(word)) begin
+        assembly_q[word*WORD_BITS +: WORD_BITS] <= restore_data;
+      end
     end
     if (write_grant) begin
       pending_q <= assembly_q;
     end
   end
 
+  // An RWR already on tsv_cmd owes the DRAM its data WL cycles later, so
+  // the data stage runs on through a pim_rst_n and only rst_ch_n clears it.
   always_ff @(posedge clock) begin
-    if (!reset_n || pim_reset) begin
-      write_issued_q  <= 1'b0;
-      write_pipe_q    <= '0;
-      assembly_word_q <= '0;
-      assembly_full_q <= 1'b0;
-      pending_busy_q  <= 1'b0;
-      pop_left_q      <= '0;
+    if (!reset_n) begin
+      write_issued_q <= 1'b0;
+      write_pipe_q   <= '0;
+      pending_busy_q <= 1'b0;
     end else begin
       write_issued_q <= write_grant;
       write_pipe_q   <= (write_pipe_q >> 1) | (write_issued_q ? write_entry : '0);
 
+      if (write_grant) begin
+        pending_busy_q <= 1'b1;
+      end else if (write_pipe_q[0]) begin
+        pending_busy_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || pim_reset) begin
+      assembly_word_q <= '0;
+      assembly_full_q <= 1'b0;
+      pop_left_q      <= '0;
+    end else begin
       if (restore_pop) begin
         assembly_word_q <= assembly_word_q + 1'b1;
       end
@@ -339,12 +358,6 @@ module register_tap
         assembly_full_q <= 1'b1;
       end else if (write_grant) begin
         assembly_full_q <= 1'b0;
-      end
-
-      if (write_grant) begin
-        pending_busy_q <= 1'b1;
-      end else if (write_pipe_q[0]) begin
-        pending_busy_q <= 1'b0;
       end
 
       if (start) begin
