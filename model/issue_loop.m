@@ -6,7 +6,7 @@
 const
   BANKS       : 2;
   HOST_DEPTH  : 2;
-  T_RCD       : 2;
+  T_RCD       : 3;
   T_RP        : 2;
   T_RAS       : 3;
   T_RTP       : 2;
@@ -17,9 +17,11 @@ const
   OWED_URGENT : 2;
   REFI        : 4;
   PIM_ROW     : 1;
-  HOST_LIMIT  : 15;
-  PIM_LIMIT   : 15;
-  WINDOW_LIMIT : 15;
+
+  -- smallest waiting bounds that hold at these timing values
+  HOST_LIMIT   : 7;
+  PIM_LIMIT    : 10;
+  WINDOW_LIMIT : 10;
 
 type
   bank_t      : 0 .. BANKS - 1;
@@ -29,8 +31,7 @@ type
   slot_t      : 0 .. HOST_DEPTH - 1;
   fill_t      : 0 .. HOST_DEPTH;
   refi_t      : 0 .. REFI - 1;
-  act_age_t   : 1 .. T_RAS;
-  short_age_t : 1 .. 2;
+  age_t       : 1 .. 3;
   host_wait_t   : 0 .. HOST_LIMIT;
   pim_wait_t    : 0 .. PIM_LIMIT;
   window_wait_t : 0 .. WINDOW_LIMIT;
@@ -77,9 +78,9 @@ type
   dram_bank_t : record
     open      : boolean;
     row       : row_t;
-    act_age   : act_age_t;
-    close_age : short_age_t;
-    col_age   : short_age_t;
+    act_age   : age_t;
+    close_age : age_t;
+    col_age   : age_t;
   end;
 
 var
@@ -110,14 +111,14 @@ var
   replay_due    : boolean;
 
   dram          : array [bank_t] of dram_bank_t;
-  dram_act_age  : short_age_t;
-  dram_col_age  : short_age_t;
+  dram_act_age  : age_t;
+  dram_col_age  : age_t;
   host_wait     : host_wait_t;
   pim_wait      : pim_wait_t;
   window_wait   : window_wait_t;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Common functions
 -- ----------------------------------------------------------------------------
 
 function count_down(value : timer_t) : timer_t;
@@ -125,14 +126,10 @@ begin
   if value = 0 then return 0; else return value - 1; end;
 end;
 
-function age_up(value : short_age_t) : short_age_t;
+-- ages saturate at the largest parameter they are checked against
+function age_up(value : age_t; limit : age_t) : age_t;
 begin
-  if value = 2 then return 2; else return value + 1; end;
-end;
-
-function act_age_up(value : act_age_t) : act_age_t;
-begin
-  if value = T_RAS then return T_RAS; else return value + 1; end;
+  if value >= limit then return limit; else return value + 1; end;
 end;
 
 function any_open() : boolean;
@@ -259,12 +256,12 @@ begin
 
   -- ages
   for b : bank_t do
-    dram[b].act_age   := act_age_up(dram[b].act_age);
-    dram[b].close_age := age_up(dram[b].close_age);
-    dram[b].col_age   := age_up(dram[b].col_age);
+    dram[b].act_age   := age_up(dram[b].act_age, T_RAS);
+    dram[b].close_age := age_up(dram[b].close_age, T_RP);
+    dram[b].col_age   := age_up(dram[b].col_age, T_RTP);
   end;
-  dram_act_age := age_up(dram_act_age);
-  dram_col_age := age_up(dram_col_age);
+  dram_act_age := age_up(dram_act_age, T_RRD);
+  dram_col_age := age_up(dram_col_age, T_CCD);
 
   for b : bank_t do
     if col_touches(col_kind, col_bank, b) then
@@ -278,7 +275,7 @@ begin
         dram[b].act_age := 1;
       case R_ACTAB :
         dram[b].open    := true;
-        dram[b].row     := PIM_ROW;
+        dram[b].row     := row_value;
         dram[b].act_age := 1;
       case R_PRE, R_PREA :
         if dram[b].open then
@@ -474,6 +471,25 @@ begin
     end;
   end;
 
+  -- Coverage
+  cover "ready flag masked by last cycle's grant"
+    exists b : bank_t do (bank[b].act_ready | bank[b].pre_ready | bank[b].col_ready) & bank[b].granted end;
+  cover "tRRD ready flag masked" rrd_ready & act_granted;
+  cover "row and column grant in one cycle" row_kind != R_NONE & col_kind != C_NONE;
+  cover "host halves issue together" col_kind = C_RD & !head_row_done;
+  cover "refresh meets the host on one bank"
+    row_kind = R_REF & head_valid
+    & ((head.row_op != H_NOP & head.row_bank = row_bank) | (head.col_op = H_RD & head.col_bank = row_bank));
+  cover "refresh precharges a host row" row_kind = R_PRE & source = SRC_REFRESH;
+  cover "marked bank reactivated" row_kind = R_ACT & source = SRC_REOPEN;
+  cover "host PRE clears a mark" clear_mark;
+  cover "PREA before ACTAB marks host rows"
+    row_kind = R_PREA & pim_cmd = P_ACTAB & exists b : bank_t do bank[b].open & !bank[b].pim_owned end;
+  cover "replayed ACTAB after a window" row_kind = R_ACTAB & kernel != K_COL;
+  cover "window outside PIM mode" quiesce = Q_WINDOW & !pim_mode;
+  cover "host read held for an urgent refresh"
+    head_valid & head_row_done & head.col_op = H_RD & refresh_urgent(head.col_bank);
+
   -- DRAM-side checks
   dram_cycle(row_kind, row_bank, row_value, col_kind, col_bank, col_row);
 
@@ -551,6 +567,9 @@ begin
   if head_valid then
     row_half := head_row_done | clear_mark
               | ((row_kind = R_ACT | row_kind = R_PRE) & source = SRC_HOST);
+    if col_kind = C_RD then
+      assert row_half "host column half before its row half";
+    end;
     retire   := row_half & (head.col_op = H_NONE | col_kind = C_RD);
     if retire then
       for slot : slot_t do
@@ -744,8 +763,8 @@ begin
     undefine dram[b];
     dram[b].open      := false;
     dram[b].act_age   := T_RAS;
-    dram[b].close_age := 2;
-    dram[b].col_age   := 2;
+    dram[b].close_age := T_RP;
+    dram[b].col_age   := T_RTP;
 
     undefine host_view[b];
     host_view[b].open := false;
@@ -756,8 +775,8 @@ begin
   ccd_ready    := true;
   act_granted  := false;
   col_granted  := false;
-  dram_act_age := 2;
-  dram_col_age := 2;
+  dram_act_age := T_RRD;
+  dram_col_age := T_CCD;
 
   undefine host_queue;
   host_fill := 0;
@@ -793,7 +812,3 @@ ruleset in_row_op : host_row_op_t; in_row_bank : bank_t; in_row : row_t;
     clock(in_row_op, in_row_bank, in_row, in_col_op, in_col_bank, pim_input);
   end;
 end;
-
--- ----------------------------------------------------------------------------
--- Properties
--- ----------------------------------------------------------------------------

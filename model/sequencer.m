@@ -101,7 +101,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Common functions
 -- ----------------------------------------------------------------------------
 
 function flushing(c : channel_t) : boolean;
@@ -591,6 +591,9 @@ ruleset c : channel_t do
   end;
 end;
 
+-- Both halves of each command FIFO flush here in one step. That holds only
+-- while the reset reaches each half before a pointer written after it can
+-- pass the two synchroniser stages.
 rule "assert pim_rst_n"
   !pim_reset & reset_budget > 0
 ==>
