@@ -2,9 +2,14 @@
 Windsock-PRA design review
 ============================
 
+1 First review
+==============
+
 The architecture was reviewed by working concrete cases through it before
 design work began, and each finding in the following table is a case that
-failed, with the change that closed it and the run that covers it.
+failed, with the change that closed it and the run that covers it. Runs
+named ``+test=`` belong to the top testbench unless the partition
+testbench is named.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +28,7 @@ failed, with the change that closed it and the run that covers it.
      - A window is granted to all eight channels, and each precharges all
        banks and issues every due or postponed refresh before it releases.
        The row is replayed only if the log shows it open at the stop point.
-     - ``make model`` (sequencer model), ``+test=window`` of the windsock
-       bench
+     - ``make model`` (sequencer model), ``+test=window``
    * - DR-2
      - A quiesce request meets the kernel's last instruction. The sequencer
        reopens a finished row and runs past the kernel's end into stale
@@ -32,8 +36,7 @@ failed, with the change that closed it and the run that covers it.
      - high
      - A request that meets the last instruction lets the kernel finish and
        is granted from idle.
-     - ``make model`` (sequencer model), ``+test=last_instruction`` of the
-       windsock bench
+     - ``make model`` (sequencer model), ``+test=last_instruction``
    * - DR-3
      - Read returns cannot be held back. A lane that withholds credit while
        eight lanes contend for the single-port scalar store overflows the
@@ -44,8 +47,9 @@ failed, with the change that closed it and the run that covers it.
        withholds credit. The scalar port is granted to one channel for a
        whole scalar transfer before the tap's first read. The save FIFO
        occupancy is bounded and asserted.
-     - ``+test=workload`` of the windsock bench with all eight channels
-       saving at once, its overflow assertion and ``FIGURE save_cycles``
+     - ``+test=workload`` with all eight channels saving at once, its
+       overflow assertion and ``FIGURE save_cycles``, ``+test=save`` and
+       ``scalar`` of the partition testbench
    * - DR-4
      - Ready flags registered a cycle ahead miss the current grant. A
        refresh of bank 5 at cycle k and a host ACT to bank 5 at k+1 both
@@ -55,8 +59,8 @@ failed, with the change that closed it and the run that covers it.
      - Ready flags are masked with the previous cycle's grants, a column
        grant blocks a row command to its bank in the same cycle, and every
        timing parameter is at least 2 cycles.
-     - ``make model`` (issue-loop model), ``+test=bank_meet`` of the
-       windsock bench
+     - ``make model`` (issue-loop model), ``+test=bank_meet``,
+       ``+test=contend`` of the partition testbench
    * - DR-5
      - The restore credit loop crosses the boundary in about 9 cycles, so
        depth 8 moves 8/9 of a word per cycle and a restore takes
@@ -65,9 +69,8 @@ failed, with the change that closed it and the run that covers it.
      - A 4-entry ``pim_clk`` skid buffer at the partition's spine input,
        with a credit loop of 4 cycles, takes the boundary out of the FIFO's
        loop, which is 6 to 8 cycles.
-     - ``FIGURE restore_cycles`` of ``+test=workload`` against the goal in
-       ``signoff run signoff/windsock.toml``, ``+test=phase`` of the
-       windsock bench
+     - ``FIGURE restore_cycles`` of ``+test=workload`` against the goal
+       in the top's sign-off run, ``+test=phase``
    * - DR-6
      - A depth of 9 meets 560 cycles, but Gray pointers modulo 18 wrap from
        11001 to 00000, three bits at once, and the synchronizer can return
@@ -86,8 +89,9 @@ failed, with the change that closed it and the run that covers it.
        top clears the channel's credits, counts, lane and scalar grant while
        it is absent, and presence returns only when everything is flushed
        and zero.
-     - ``+test=channel_reset`` and ``+test=pim_reset`` of the windsock
-       bench, ``make model`` (sequencer model with both resets)
+     - ``+test=channel_reset`` and ``pim_reset``, ``+test=chreset`` and
+       ``pimreset`` of the partition testbench, ``make model`` (sequencer
+       model with both resets)
    * - DR-8
      - With test clock muxes inside the partitions, partition registers
        shift about 250 ps before the top's ``pim_clk`` registers, and
@@ -98,8 +102,9 @@ failed, with the change that closed it and the run that covers it.
        ``scan_clk`` port, and its ``shift`` constraints define ``scan_clk``
        on its ``ck_ch`` and ``pim_clk`` pins. Crossing exceptions are
        written on pins.
-     - ``signoff run signoff/channel.toml`` and ``signoff/windsock.toml`` in
-       ``shift``, ``scripts/flat_timing.tcl`` in ``shift`` at FF
+     - sign-off runs of both levels in ``shift``,
+       ``scripts/flat_timing.tcl`` in ``shift`` at FF,
+       ``scripts/scan_shift.py``
    * - DR-9
      - Offsets on the issue loop's state gain nothing in a self-loop, and
        the issue register drives ``tsv_cmd``, where port registers must
@@ -108,8 +113,8 @@ failed, with the change that closed it and the run that covers it.
      - No offset on the bank state or the issue register. The loop closes
        on logic, about 900 ps at SS, and only the n+2 decode registers may
        go early. The fallback is an output register and a latency of 5.
-     - ``signoff run signoff/channel.toml`` (setup at SS and the clock check
-       on port registers), ``+test=host`` of the channel bench for the
+     - sign-off run of the partition (setup at SS and the clock check on
+       port registers), ``+test=host`` of the partition testbench for the
        latency of 4
    * - DR-10
      - Each side of a partition-to-top path got half of the period after
@@ -129,8 +134,8 @@ failed, with the change that closed it and the run that covers it.
      - medium
      - Every offset has planned values at SS and FF, both checked, and the
        top's hold budget includes one hold buffer per SRAM input.
-     - ``scripts/skew_schedule.py`` at SS and FF, ``scripts/hold_area.py``
-       at each level
+     - ``scripts/skew_schedule.tcl`` at SS and FF,
+       ``scripts/clock_targets.tcl`` (hold buffer area) at each level
    * - DR-12
      - The locked cell counts are twice the estimates (48,000 and 32,000),
        so sign-off's size check passes a netlist far larger than the
@@ -138,10 +143,13 @@ failed, with the change that closed it and the run that covers it.
      - medium
      - None. The locked figure is a ceiling, because synthesis settings
        alone move the count by half. The estimates of 24,000 and 16,000
-       size the outline and FIFO_DEPTH, and the floorplan check holds
-       utilization to 62% of the measured area.
-     - first synthesis cell counts against 24,000 and 16,000,
-       ``scripts/check_floorplan.py``
+       size the outline and FIFO_DEPTH, and utilization is held to
+       62% ± 1% of the measured area after scan replacement.
+     - ``scripts/check_floorplan.tcl``, ``scripts/clock_targets.tcl``,
+       sign-off runs of both levels
+
+2 Second review
+===============
 
 A second review of the architecture worked six more cases through it, and
 each of them failed as the architecture then stood. The following table
@@ -170,7 +178,7 @@ it.
        next column command. A host command that waits in PIM mode waits
        until END, and a PIMAB without a kernel row completes without a
        command.
-     - ``+test=row_ownership`` of the windsock bench
+     - ``+test=row_ownership``
    * - DR-14
      - A read waits in the queue behind a refresh of its bank while the
        queue is not full, so ``host_stall`` stays low and the read issues
@@ -181,8 +189,9 @@ it.
        exactly one cycle per cycle in which the head is held. The queue
        only absorbs the stall's delay, and a command sent in cycle n
        reaches ``tsv_cmd_chN`` in cycle n + 4 + S.
-     - ``+test=host_stall_exact`` of the channel bench, and the equation
-       checked on every host command of both benches
+     - ``+test=bank_meet``, and every top testbench run through the
+       issue-cycle check on each host command, ``+test=stall`` of the
+       partition testbench
    * - DR-15
      - ``rst_ch0_n`` pulses while bank 3 has row 20 open and 8 refreshes
        owed. The DRAM keeps both, but the partition forgets them. The host
@@ -194,7 +203,7 @@ it.
        cycles, issues PREA, waits tRP and starts every bank with 8
        refreshes owed, which it issues before it takes host traffic. The
        testbench's DRAM-side model is not reset with the channel.
-     - ``+test=channel_reset_recovery`` of the channel bench
+     - ``+test=channel_reset``
    * - DR-16
      - ``pim_rst_n`` falls just before a ``ck_ch0`` edge while an ACTAB
        sits in the command FIFO. The asynchronous output of the reset
@@ -206,7 +215,7 @@ it.
      - The synchronizer's output passes through two more plain flops of the
        receiving clock, and logic uses only the last one, for assertion and
        release, so every flop of a domain sees the reset at the same edge.
-     - ``+test=reset_assert_retiming`` of the channel bench
+     - ``+test=channel_reset`` and ``pim_reset``
    * - DR-17
      - Channel 2 saves while a kernel runs. The tap's 128 reads take about
        512 cycles while PIMABs keep changing the registers, so the image
@@ -216,11 +225,10 @@ it.
      - critical
      - A save or restore runs inside a window. The sequencer stops at an
        instruction boundary and drains every channel, and the transferring
-       channel holds PIM and host commands until its last tap command, so
-       the tap issues one command every 4 cycles. The cycle counts start at
-       busy and are about 512 + RL + 15 for a save and 512 + 15 for a
-       restore.
-     - ``+test=transfer_window`` of the windsock bench
+       channel takes no PIM command until its last tap command. Host
+       commands are held in every channel for the whole window, so the tap
+       issues one command every 4 cycles. The cycle counts start at busy.
+     - ``+test=transfer_window``
    * - DR-18
      - ``pim_rst_n`` pulses after the tap has taken two of a register's
        four restore words. The partition clears only its counts and
@@ -233,4 +241,29 @@ it.
        bits and the tap's transfer state, and the partition ignores returns
        of reads issued before the reset. The channel is present only when
        all of these are empty.
-     - ``+test=reset_mid_restore`` of the windsock bench
+     - ``+test=reset_mid_restore``
+
+3 Later changes
+===============
+
+One change to the architecture was made during the design. It is given in
+the following table with its reason and the runs that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 33 25
+
+   * - Id
+     - Change
+     - Reason
+     - Covered by
+   * - DR-19
+     - The top's sequencer takes ``spine_quiesce_req`` and
+       ``spine_quiesce_done`` through one register, although the top
+       otherwise captures every spine input directly in logic.
+     - The request and done flags of eight partitions cross the spine
+       before the sequencer combines them, and the register takes that
+       distance off the sequencer's logic. Both are levels of a four-phase
+       handshake, so the register adds one cycle of latency and changes no
+       outcome.
+     - ``+test=window``, ``+test=last_instruction``

@@ -251,9 +251,9 @@ Address  Name        Reset  Meaning
 0xC3     KDATA2      n/a    instruction bits [45:32] from data[13:0], writes
                             the entry at KADDR, then KADDR increments
                             modulo 32
-0xC4     KSTART      n/a    starts the kernel at entry 0, dropped while a
-                            kernel runs, held during a window granted
-                            from idle
+0xC4     KSTART      n/a    starts the kernel at entry 0, dropped while
+                            ``pim_status[0]`` is 1, held during a window
+                            granted from idle
 =======  ==========  =====  ================================================
 
 5 Kernel instructions
@@ -279,7 +279,8 @@ Opcode  Name    Fields and commands
 ======  ======  ===========================================================
 
 An instruction boundary lies between two instructions, never inside the
-repeats of a COL. The program counter wraps from entry 31 to entry 0.
+repeats of a COL. The program counter wraps from entry 31 to entry 0, so a
+kernel without END runs until ``pim_rst_n``.
 
 Loops nest on a stack of four levels (LOOP_LEVELS), which is cleared when a
 kernel starts. A LOOP whose entry matches the innermost level counts down
@@ -291,7 +292,8 @@ its level.
 A window can resume a kernel only while the ACTAB of its open row is still
 in the 256-entry replay log. A kernel must therefore send at most 255
 commands after an ACT before its next ACT, PRE or END. A COL of 256 PIMAB
-directly after an ACT breaks this rule.
+directly after an ACT breaks this rule. No hardware check enforces the
+limit.
 
 6 Status
 ========
@@ -308,9 +310,8 @@ Bit  Name               Kind    Set by
 ===  =================  ======  =================================================
 0    present            live    link up (section 7.6)
 1    PIM mode           live    first all-bank command until END completes
-2    transfer busy      live    from the cycle after the partition sees the
-                                window grant for an accepted XFER until the
-                                transfer ends
+2    transfer busy      live    from the cycle after the transfer starts
+                                (section 7.3) until it ends
 3    transfer done      sticky  end of a transfer, cleared also when the next
                                 XFER is accepted
 4    PIM reset error    sticky  a save, restore or forwarded write refused while
@@ -406,9 +407,12 @@ or busy is ignored. The phases are listed in the following table.
 =====  ====================================================================
 Phase  Event
 =====  ====================================================================
-1      The partition raises ``spine_quiesce_req``. In the cycle after it
-       sees ``spine_quiesce_grant`` it sets ``host_status[2]``, holds the
-       op and toggles a request bit in ``ck_ch``. Its ``pim_clk`` side
+1      An XFER accepted while the partition is in a window (grant seen,
+       done not yet raised) starts at once. Any other accepted XFER raises
+       ``spine_quiesce_req`` and starts in the cycle in which the
+       partition sees ``spine_quiesce_grant``. At the start the partition
+       holds the op and toggles a request bit in ``ck_ch``, and
+       ``host_status[2]`` rises in the next cycle. Its ``pim_clk`` side
        synchronizes the toggle and pulses ``spine_xfer_valid`` for one
        cycle with ``spine_xfer_op``.
 2      For a scalar transfer the top raises ``spine_scalar_grant`` when the
@@ -418,8 +422,9 @@ Phase  Event
        sends 512 words (32 for scalar) on ``spine_save_*``. Restore: the
        lane or scalar port sends 512 (or 32) words on ``spine_restore_*``
        against credits, and the tap issues one RWR for every four words,
-       one every max(4, WL) cycles. Host and PIM commands are held in the
-       channel until its last tap command.
+       one every max(4, WL) cycles. The channel takes no PIM command until
+       its last tap command, and host commands are held in every channel
+       for the whole window (section 7.4).
 4      The top pulses ``spine_xfer_done`` and releases any scalar grant.
        The partition raises ``spine_quiesce_done`` once its window work is
        done and, for a save, it has seen ``spine_xfer_done``, or, for a
@@ -498,8 +503,10 @@ Phase  Event
        interrupted entry.
 =====  ====================================================================
 
-Host commands are held in every partition for the whole window, also
-outside PIM mode. If END is the next instruction when a request arrives,
+Every partition holds its host commands, row and column, from the cycle
+after it sees the grant until it sees the grant fall, also outside PIM
+mode, and keeps its refresh forced for that whole time. Inside the window
+only the window's PREA closes banks. If END is the next instruction when a request arrives,
 END is sent, the sequencer goes idle, and the window is granted from idle.
 An idle sequencer grants a window as soon as no sent command is
 outstanding. Requests and done flags of absent channels are ignored.
@@ -525,7 +532,11 @@ transfer state are empty. While it is 0 the partition ignores its spine
 inputs, and the top ignores the partition's spine outputs and holds the
 channel's restore credits at 4. On its rising edge the top sets the
 channel's sent and completed counts to zero, and it may send a command to
-the channel in the next ``pim_clk`` cycle.
+the channel in the next ``pim_clk`` cycle. Presence does not wait for the
+steps of section 8.3. A channel can therefore be present while its
+``host_stall`` is still 1 after ``rst_ch_n``, and a KSTART then makes it a
+member. The kernel's commands and any window wait in the partition until
+the steps end.
 
 8 Host rules
 ============
@@ -555,8 +566,9 @@ host column command to a marked bank while the  held
 re-activation ACT goes ahead of it
 command whose row half has issued and whose     held
 column half has not
-any other command in PIM mode or during a       held until END or the end
-window                                          of the window
+any other command in PIM mode or during a       held until END, or until
+window                                          the partition sees the
+                                                grant fall
 global MRW while the configuration FIFO is      held
 full
 ==============================================  ===========================
@@ -566,18 +578,19 @@ k. A command sent in cycle n therefore appears on ``tsv_cmd_chN`` in cycle
 
   n + 4 + S,
 
-where S is the number of cycles with ``host_stall`` at 1 from cycle n+1 up
-to the cycle in which the command is on the partition's ``tsv_cmd``. With
+where S is the number of cycles m with ``host_stall_chN`` at 1, counted
+from m = n up to the cycle before the command is on ``tsv_cmd_chN``. The
+send cycle n counts, because a stall seen in cycle n reports a hold that
+delays every slot behind the head, the one sent in cycle n included. With
 S = 0 this is the uncontended latency of 4. When the two
 halves of a command issue in different cycles, the equation gives the
 cycle of the column half, and the row half appears earlier. The host
 controller can thus work out when each read is issued and when its data
 returns, and the testbench checks the equation for every host command.
 
-Each held cycle removes the slot two cycles after it on the host side,
-and that gap reaches the queue three cycles after the held cycle. At most
-three slots therefore wait behind the head, and the four queue entries hold
-them with one to spare.
+After a hold in cycle k the host sends its first NOP in cycle k+2, so the
+three slots sent in cycles k-1, k and k+1 are already on their way behind
+the head. The four queue entries hold them with one to spare.
 
 8.2 Order and timing
 --------------------
@@ -638,15 +651,20 @@ Case                                 Outcome
 forced refresh and host command on   The refresh goes first. If the host holds
 one bank, same cycle                 the bank open, the partition issues PRE,
                                      marks the bank for reopening, then REFPB.
-                                     Host column commands to the bank wait
-                                     while the refresh targets it.
+                                     A refresh PRE goes only to a bank that is
+                                     urgent in that cycle, and never in PIM
+                                     mode or inside a window. Host column
+                                     commands to the bank wait while the
+                                     refresh targets it.
 opportunistic refresh and host       The host command goes first.
 command on one bank
 refresh and host ACT of one bank in  The second waits for its timing (tRFCpb
 consecutive cycles                   or tRC), because ready flags are masked
                                      with the previous cycle's grants.
 host column command to a bank        The partition issues ACT of the recorded
-marked for reopening                 row, then the column command.
+marked for reopening                 row, then the column command. The ACT
+                                     waits while the bank owes 4 or more
+                                     refreshes, so its REFPB comes first.
 host PRE to a marked bank            The mark is cleared and nothing is issued.
 host PREA                            Every bank that the host holds is closed
                                      and every mark cleared. The PREA is
@@ -689,6 +707,10 @@ PIMAB with no row of the kernel      Completes and is counted without a DRAM
 open                                 command.
 refresh in PIM mode outside a        Only REFPB of a closed bank, never a PRE.
 window                               No opportunistic refresh.
+banks turn urgent while an ACTAB     Each bank that was urgent when the ACTAB
+waits for closed banks               arrived gets one REFPB ahead of it. A bank
+                                     that turns urgent later waits for the
+                                     window that it requests, after the ACTAB.
 ===================================  =========================================
 
 9.3 Global writes and kernels
@@ -712,13 +734,23 @@ KSTART from two channels             The first that the hub takes starts the
                                      kernel. The second is dropped if the
                                      kernel still runs, or starts it again if
                                      it has ended.
-KSTART while a kernel runs           Dropped.
+KSTART while a kernel runs           Dropped, also after END is sent and
+                                     until every member has completed it
+                                     (``pim_status[0]`` at 1).
 KSTART during a window granted from  Held, and the kernel starts after the
 idle                                 window.
 KSTART while a channel is absent     The kernel starts with the present
                                      channels as members. The absent channel
                                      gets none of its commands, also after it
                                      returns.
+KSTART while a channel is present    The channel is a member. The kernel and
+but still in the steps of            its windows wait until the steps end.
+section 8.3
+kernel without END                   Runs on through the wrap from entry 31 to
+                                     entry 0 until ``pim_rst_n``.
+more than 255 commands after an ACT  Not supported and not checked. The ACTAB
+                                     may no longer be in the replay log when a
+                                     window stops the kernel.
 KADDR or KDATA write while a kernel  Applied. An entry that the kernel has not
 runs                                 yet fetched may run in its old or its new
                                      form (the order is free). A write and an
@@ -746,7 +778,11 @@ requests from several channels       One window serves them all. A request
 window request while idle            Granted once no sent command is
                                      outstanding.
 channel that did not request         Takes part in phase 3 and holds its host
-                                     commands until the window ends.
+                                     commands until it sees the grant fall.
+windows back to back                 Host commands stay held through all of
+                                     them, and so does an XFER queued behind
+                                     them. The wait from XFER to busy has no
+                                     bound.
 channel absent during a window       Its request and done flag are ignored.
                                      The window completes with the present
                                      channels. If the channel was a member,
@@ -765,14 +801,21 @@ Case                                 Outcome
 ===================================  =========================================
 XFER while a transfer waits for its  Ignored. The first transfer goes on and
 window or is busy                    no status bit changes.
+XFER accepted in a window, before    Starts in that window.
+the partition has raised done
+XFER accepted after the partition    Waits for the next window.
+has raised done, or outside a
+window
 XFER in PIM mode                     Accepted at once. The kernel stops at the
                                      next instruction boundary, the transfer
                                      runs in the window, and the kernel
                                      resumes after it.
-host or PIM command during a         Held until the channel's last tap
-transfer                             command, so the tap issues one command
-                                     every 4 cycles. Host commands then wait
-                                     for the end of the window.
+host command during a transfer       Held, row and column, in every channel
+                                     until the partition sees the grant fall.
+                                     No host command issues during a transfer.
+PIM command during a transfer        None is taken until the channel's last
+                                     tap command, so the tap issues one
+                                     command every 4 cycles.
 XFER while the link is absent        Refused, PIM reset error flag set.
 scalar transfers from several        The scalar port grants one channel at a
 channels                             time, in round-robin order from the
@@ -816,7 +859,11 @@ refreshes owed                       8.3 before it takes host traffic.
                                      aborted END (PREA if a bank is open) and
                                      sets the kernel aborted flag.
 ``pim_rst_n`` during a transfer      The transfer ends without done and the
-                                     PIM reset error flag is set. The save
+                                     PIM reset error flag is set. No tap
+                                     command issues once the partition sees
+                                     the reset, but an RWR already on
+                                     ``tsv_cmd`` still gets its data on
+                                     ``tsv_wdata`` WL cycles later. The save
                                      image, or the restored register state, is
                                      undefined. No word of it is left in the
                                      tap or the skid buffer, so the next
@@ -824,5 +871,7 @@ refreshes owed                       8.3 before it takes host traffic.
 access in the first cycle after a    Accepted. After ``rst_ch_n`` that is the
 reset                                first cycle after ``host_stall`` falls.
                                      After presence returns the top may send
-                                     at once.
+                                     at once, and after ``rst_ch_n`` the
+                                     commands wait in the partition until the
+                                     steps of section 8.3 end.
 ===================================  =========================================

@@ -43,7 +43,7 @@ Insertion delay before offsets         350 ps for ``ck_ch`` from the partition
                                        root
 Hold buffers                           under 8% of cell area at each level
 SLVT cells                             at most 35% of cells
-Partition utilization                  62%
+Partition utilization                  62% ± 1% at the floorplan
 Channels between partitions            at most 10 µm wide
 Static IR drop                         3% per rail, 1% partition and 2% top
 Host-to-TSV latency, uncontended       at most 5 ``ck_ch`` cycles (design: 4)
@@ -137,8 +137,9 @@ When the partition itself closes a bank that the host holds open (the PRE
 of a forced refresh, the PREA before an ACTAB, or the PREA of a quiesce
 window), it sets the bank's reopen mark. The next host column command to a
 marked bank first makes the partition issue an ACT of the recorded row,
-timed as a host row command, and then the column command. A host PRE to a
-marked bank clears the mark and issues nothing. A host PREA closes every
+timed as a host row command, and then the column command. The ACT waits
+while the bank owes 4 or more refreshes, so the bank's REFPB always comes
+first. A host PRE to a marked bank clears the mark and issues nothing. A host PREA closes every
 bank that the host holds, clears every mark, and issues only if some bank
 is open.
 
@@ -160,7 +161,8 @@ debt lies between 0 and 8 and never exceeds 8. A REFPB clears one owed
 refresh, whether the scheduler or the host issued it. A bank that owes 1 or
 more is refreshed opportunistically when it is closed and idle, and one
 that owes 4 or more is forced and takes the highest priority, with a PRE
-first if the host holds it open. While a forced refresh targets a bank,
+first if the host holds it open. A refresh PRE goes only to a bank that is
+urgent in that cycle. While a forced refresh targets a bank,
 host column commands to that bank wait. A forced refresh goes to the
 lowest-numbered forced bank that can go in that cycle, or else waits for
 the lowest-numbered forced bank. An opportunistic refresh takes the
@@ -170,8 +172,11 @@ partition neither accrues debt nor issues any refresh.
 In PIM mode a bank holds the kernel's row. Outside a window the partition
 then refreshes only closed banks with REFPB, never issues a PRE for
 refresh, and makes no opportunistic refresh, because host commands are
-held. A forced refresh goes ahead of an ACTAB that is waiting for closed
-banks, and otherwise the partition requests a window (section 2.5). A bank
+held. An ACTAB that waits for closed and ready banks lets one REFPB go
+ahead of it for each bank that was urgent when the ACTAB arrived. A bank
+that turns urgent while the ACTAB waits is left to the window that it
+requests (section 2.5). At a REFI below tRFCpb a new REFPB would otherwise
+always keep one bank busy, and the ACTAB would never issue. A bank
 that reaches a debt of 4 in PIM mode has 4 x 32 x REFI cycles (13,952 at
 reset) before it would exceed 8, against a window that opens within one
 instruction and the drain of the command FIFO. With the reset timing
@@ -193,6 +198,12 @@ and a command counts as sent in the cycle it is launched. Completion counts
 are the credits, so no credit wire exists for commands. A channel that
 returns during a kernel receives nothing until the next KSTART.
 
+A kernel runs from the accepted KSTART until every member has completed
+END, and ``pim_status[0]`` is 1 for that whole time. A KSTART in that time
+is dropped. The limit on the commands that a kernel may send after an ACT
+and the wrap of the program counter are given in the Windsock-PRA
+interface, section 5.
+
 A partition is in PIM mode from its first all-bank command until it
 completes END. In PIM mode host commands wait at the head of the host
 queue until END. Before an ACTAB the partition issues PREA if any bank is
@@ -212,12 +223,18 @@ A partition requests a quiesce window when it is in PIM mode and some bank
 owes 4 or more refreshes, or when it has accepted an XFER (section 2.6). The
 sequencer stops before the instruction it has fetched but not started,
 LOOP and NOP included, waits until every present channel has completed
-every sent command, and grants the window to all eight channels at once. Every
-partition joins a granted window, whether it asked or not, and holds its
-host commands for the whole window, also outside PIM mode. Each one
-precharges its open banks, issues every refresh that it owes, runs its
-transfer if it has one, and releases the window when no bank owes, none is
-open and the transfer is done. A window therefore ends only if new debt
+every sent command, and grants the window to all eight channels at once.
+
+Every partition joins a granted window, whether it asked or not, also
+outside PIM mode. It holds host commands, row and column, from the cycle
+after it sees the grant until it sees the grant fall, and its refresh stays
+forced for that whole time, so that no debt is left when host traffic
+resumes. A partition that finishes early therefore waits for the slowest
+one, and a transfer in one channel holds the host in all eight. Each
+partition closes its open banks with one PREA, which is the only command
+that closes a bank inside a window, issues every refresh that it owes, runs
+its transfer if it has one, and raises done when no bank owes, none is open
+and the transfer is done. A window therefore ends only if new debt
 arrives more slowly than the window clears it, which sets the smallest
 supported REFI (Windsock-PRA interface, section 4.2).
 
@@ -234,9 +251,8 @@ cycle late through an input register. The handshake is given in the
 Windsock-PRA interface, section 7.4.
 
 Every sent command is written to the 256x34 replay log at its sent count
-modulo 256, in the word shown in the following table. A stop must come
-within 255 commands of the last ACTAB, or the ACTAB's entry has been
-overwritten, which limits the commands a kernel may send after an ACT
+modulo 256, in the word shown in the following table. The log's 256
+entries limit the commands that a kernel may send after an ACT
 (Windsock-PRA interface, section 5).
 
 =======  =====================================================
@@ -255,10 +271,14 @@ A save of one channel moves its 32 kbit general-register image (128
 registers of 256 bits) into that channel's 256x128 general store, and a
 restore moves it back. Both run inside a window, so that no all-bank
 command changes the registers while they move and no other command takes
-the tap's column slots. An accepted XFER raises the window request, and the
-transfer starts in the cycle after the partition sees the grant, when
-``host_status[2]`` (busy) rises. From then until its last tap command the
-channel holds PIM and host commands, and the register tap issues exactly
+the tap's column slots. An XFER that is accepted while the partition is in
+a window, after it has seen the grant and before it has raised done,
+starts in that window. Any other accepted XFER raises the window request
+and starts in the cycle in which the partition sees the next grant. Busy
+(``host_status[2]``) rises in the cycle after the start. An XFER that
+arrives while another transfer waits or runs is ignored. Host commands are
+held for the whole window (section 2.5), and until its last tap command
+the channel also takes no PIM command, so the register tap issues exactly
 one command every four cycles. The precharge and refreshes of the window
 go on in the row slot at the same time.
 
@@ -399,6 +419,11 @@ state are empty, so that no word of an earlier transfer can enter a FIFO
 ahead of the next one. On that edge the top sets the channel's credits to
 their full value and its counts to zero, and it may send a command in the
 next ``pim_clk`` cycle.
+
+Presence does not wait for the DRAM start-up of section 3.3, so after
+``rst_ch_n`` a channel reports itself present about 340 cycles before its
+``host_stall`` falls. A KSTART in that time makes the channel a member, and
+the kernel and its windows wait until the start-up ends.
 
 3.3 Channel initialization
 --------------------------
@@ -547,10 +572,12 @@ Both counts are in ``pim_clk`` cycles, taken at the top's pins, and start
 in the cycle in which ``host_status_chN[2]`` (busy) rises. The save count
 (``FIGURE save_cycles``) ends when ``host_status_chN[3]`` (done) rises, and
 the restore count (``FIGURE restore_cycles``) at the 128th RWR on
-``tsv_cmd_chN``. The wait from the XFER write to busy depends on the
-kernel and the window, and it is reported separately without a limit.
-Nothing competes with the tap inside the window, so its 128 commands take
-128 x 4 = 512 cycles, and the rest of each count is pipeline and crossing.
+``tsv_cmd_chN``. The wait from the XFER write to busy has no bound,
+because host commands ahead of the XFER in the host queue can be held
+through windows that follow each other. It is reported separately
+(``FIGURE window_wait_cycles``) without a limit. Inside the window only a
+host command of the start cycle can compete with the tap (see below), so
+its 128 commands take 128 x 4 = 512 cycles, and the rest of each count is pipeline and crossing.
 Every crossing is taken at its worst phase, so the sums are upper bounds.
 The save count is shown in the following table.
 
@@ -570,9 +597,15 @@ pulse to toggle, synchronizer with late resolution        4        542
 status register, ``host_status_chN[3]`` high              1        543
 ========================================================  =======  =======
 
-A save takes at most 527 + RL cycles, which is 512 + RL + 15, and 543 at
-RL = 16, 17 cycles under 560. RL up to 33 keeps the save within 560. The
-restore count is shown in the following table.
+The table assumes that the first RRD follows busy by two cycles. Host
+commands are held only from the cycle after the partition sees the grant,
+while the transfer starts in the cycle in which it sees it, so a host WR
+can still issue in the start cycle. The first RRD then waits for tWTR, up
+to tWTR - 1 cycles longer than the table shows. A save therefore takes at
+most 527 + RL + (tWTR - 1) cycles, which is 550 at the reset values of
+RL = 16 and tWTR = 8, 10 cycles under 560. At the reset tWTR, RL up to 26
+keeps the save within 560. The restore count is shown in the following
+table.
 
 ========================================================  =======  =======
 Step                                                      Cycles   Cycle
@@ -601,6 +634,20 @@ At FIFO_DEPTH 4 both transfers run at about two thirds of a word per cycle,
 so 512 words take about 770 cycles and a transfer about 800 cycles, which is
 over the limit.
 
+The figures measured by the testbenches are given in the following table.
+Every figure is the largest over all transfers of the run, in which all
+eight channels save and restore general and scalar registers at once.
+
+========================  =============  =========================  ==============  =======
+Figure                    Derived bound  Top testbench,             Sign-off run    Limit
+                                         ``+test=workload``         of the bench
+========================  =============  =========================  ==============  =======
+``save_cycles``           550            546                        545             560
+``restore_cycles``        527            523                        523             560
+``host_latency_cycles``   4              4                          4               5
+``window_wait_cycles``    none           reported                   reported        none
+========================  =============  =========================  ==============  =======
+
 4.6 FIFO_DEPTH
 --------------
 
@@ -608,10 +655,22 @@ FIFO_DEPTH sizes the save, restore and command FIFOs. It may be 4, 8 or 16
 only, because Gray pointers need a power of two. The value is set in the
 package ``windsock_pkg`` and checked there by an elaboration-time assertion,
 which stops elaboration with an error for any other value. It is never
-overridden at instantiation. FIFO_DEPTH is 8, the smallest depth that keeps
-save and restore within 560 cycles. Depth 16 would add about 1,200 flops
-per partition (two 8 x 66-bit extensions and one 8 x 20-bit extension)
-without a gain in rate. The command credit rule (sent minus completed below
+overridden at instantiation.
+
+FIFO_DEPTH is 8. Depth 4 cannot keep save and restore within 560 cycles
+(section 4.5). Depths 8 and 16 were compared at the first synthesis of the
+partition, in two runs of a plain Yosys and ABC mapping at SS that differed
+only in FIFO_DEPTH, with the results in the following table.
+
+==========  ======  ==========
+FIFO_DEPTH  Cells   Area (µm²)
+==========  ======  ==========
+8           28,156  3,843
+16          33,302  4,573
+==========  ======  ==========
+
+Depth 16 costs 5,146 cells and 730 µm² more without a gain in rate, so the
+depth is 8. The command credit rule (sent minus completed below
 FIFO_DEPTH) also keeps the outstanding count below 16, so the 5-bit Gray
 completion count never wraps past an uncompleted command.
 
@@ -760,8 +819,11 @@ other cells at about 0.07 µm² each take about 1,300 µm², which makes
 3,300 µm² of cells after scan. At 62% utilization the outline needs
 3,300 / 0.62 = 5,320 µm², which is about 80 x 66.5 µm. The first outline is
 80 x 66.5 µm and is recomputed from the first synthesis, with the width
-held at 80 µm and the height following the measured area. The project's
-own floorplan check holds utilization to 62%.
+held at 80 µm and the height following the measured area.
+
+Utilization is the standard-cell area after scan replacement over the core
+area at the floorplan, and it is held to 62% ± 1%. The figure after hold
+repair and the clock tree is reported as well.
 
 Data flows from north to south. ``host_port`` is placed at the north,
 ``issue_loop`` and ``refresh_scheduler`` in the middle, and
@@ -915,10 +977,8 @@ registers and about 2,400 ``pim_clk`` flops take about 2,500 µm², and about
 9 Verification plan
 ===================
 
-The specification and a SystemVerilog reference model come before the RTL.
-The checks are listed in the following table. At this revision every check
-is planned and none has run, so the figures in this specification that a
-run will measure are planned values.
+The checks are listed in the following table. Figures that a run measures
+are given with the run that made them (section 4.5).
 
 ==================================  ==============================================
 Check                               Scope
@@ -934,55 +994,54 @@ issue-loop model                    Murphi model of the issue loop cycle by cycl
 (``make model``)                    with its bank table, the grant masking and the
                                     column-blocks-row rule, at two banks and
                                     timing values of 2 and 3.
-top testbench                       self-checking, written from this
-                                    specification, with a DRAM-side model that
-                                    checks every command's legality, refresh debt
-                                    at most 8 and refresh deadlines, and that is
-                                    not reset with a channel. Runs:
-                                    ``+test=workload``, ``window``,
-                                    ``last_instruction``, ``bank_meet``,
-                                    ``phase``, ``channel_reset``, ``pim_reset``,
-                                    ``global_writes``, ``status``, and the
-                                    planned ``transfer_window``,
-                                    ``reset_mid_restore`` and ``row_ownership``.
+top testbench                       ``windsock_tb``, self-checking, with a
+                                    DRAM-side model that checks every command's
+                                    legality, refresh debt at most 8 and refresh
+                                    deadlines, and that is not reset with a
+                                    channel. Runs: ``+test=workload``,
+                                    ``window``, ``last_instruction``,
+                                    ``bank_meet``, ``phase``, ``channel_reset``,
+                                    ``pim_reset``, ``global_writes``, ``status``,
+                                    ``row_ownership``, ``transfer_window`` and
+                                    ``reset_mid_restore``.
 partition testbench                 ``channel_tb``, the partition alone with a
                                     spine model and the same DRAM-side model.
                                     Runs: ``+test=host``, ``stall``, ``mrw``,
                                     ``refresh``, ``contend``, ``pim``,
                                     ``quiesce``, ``save``, ``scalar``,
-                                    ``chreset``, ``pimreset``, and the planned
-                                    ``host_stall_exact``,
-                                    ``channel_reset_recovery`` and
-                                    ``reset_assert_retiming``.
-sign-off                            ``signoff run`` on the partition and the top
-                                    configurations.
-scan shift simulation               a pattern shifted through every chain of both
-                                    levels.
-four-state simulation               Icarus, short, no control output unknown after
-                                    reset.
+                                    ``chreset`` and ``pimreset``.
+sign-off                            ``signoff run`` on the partition and the top,
+                                    each with a run of its testbench.
+four-state simulation               ``make xcheck``, Icarus, no control output
+                                    unknown after reset.
+depth check                         ``make depth-check``, elaboration with
+                                    FIFO_DEPTH 12 must fail.
+scan shift simulation               ``scripts/scan_shift.py``, a pattern shifted
+                                    through every chain of both levels.
 flat timing                         ``scripts/flat_timing.tcl``, both levels
                                     linked, SS and FF, both modes, with the level
                                     mismatch reported.
-skew schedule                       ``scripts/skew_schedule.py``, planned against
-                                    routed offsets at SS and FF.
-hold buffer area                    ``scripts/hold_area.py``, at each level.
-floorplan and scan targets          ``scripts/check_floorplan.py``: utilization,
+skew schedule                       ``scripts/skew_schedule.tcl``, routed offsets
+                                    against the plan at SS and FF.
+clock and size targets              ``scripts/clock_targets.tcl``, at each level:
+                                    insertion delay, skew, hold buffer area, SLVT
+                                    share and utilization.
+floorplan and scan targets          ``scripts/check_floorplan.tcl``: utilization,
                                     keep-outs, pin sides, macro orientation,
                                     chains, routing layers.
-depth check                         ``make depth-check``, elaboration with
-                                    FIFO_DEPTH 12 must fail.
 ==================================  ==============================================
 
-Both testbenches check the issue-cycle equation of the Windsock-PRA
-interface, section 8.1 for every host command. The workload run has all
-eight channels saving general and scalar registers at once, and prints
-``FIGURE save_cycles``, ``FIGURE restore_cycles`` and
-``FIGURE host_latency_cycles``, which the top's goals bound at 560, 560 and
-5, together with the window wait of each transfer. It also gives the
-activity for power. Every test of a reset asserts it alone in mid-kernel
+The top testbench checks the issue-cycle equation of the Windsock-PRA
+interface, section 8.1, for every host command, and the partition
+testbench checks that selected host commands issue in their first legal
+cycle. The workload run has all eight channels saving and restoring
+general and scalar registers at once and prints the figures of section
+4.5. The top's sign-off goals bound ``save_cycles``, ``restore_cycles`` and
+``host_latency_cycles`` at 560, 560 and 5. The run also gives the activity
+for power. Every test of a reset asserts it alone in mid-kernel
 and mid-save traffic and makes an access in the first cycle after it ends.
-A model that runs past five minutes is cut down, and this section will then
-say what it leaves out.
+What the two models leave out is listed in Model checking of the sequencer
+protocol and the issue loop, sections 2.3 and 3.3.
 
 10 Risks
 ========
