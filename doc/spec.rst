@@ -648,7 +648,21 @@ Figure                    Derived bound  Top testbench,             Sign-off run
 ``window_wait_cycles``    none           reported                   reported        none
 ========================  =============  =========================  ==============  =======
 
-4.6 FIFO_DEPTH
+4.6 Crossing exceptions in scan shift
+-------------------------------------
+
+The crossing exceptions are written on pins, so they also apply in the
+``shift`` mode, where ``scan_clk`` clocks both sides of every crossing. There
+the hold false paths to the synchronizer first stages and from the FIFO
+storage to the read side lie inside one clock. They are safe because
+``scan_en`` is 1 in that mode (by case analysis and at the pins), so every
+SDFH flop captures its ``SI`` pin and never its ``D`` pin. The paths that
+these exceptions end on are therefore never sampled while shifting. The shift
+paths themselves (``QN`` to the next ``SI``) carry no exception and keep their
+hold checks, and the scan shift simulation clocks a pattern through every
+chain.
+
+4.7 FIFO_DEPTH
 --------------
 
 FIFO_DEPTH sizes the save, restore and command FIFOs. It may be 4, 8 or 16

@@ -68,7 +68,7 @@ $(CHANNEL_RUN)/stage.floorplan: $(CHANNEL_RUN)/stage.constraints $(SETTINGS)/flo
 	touch $@
 
 $(CHANNEL_RUN)/stage.place: $(CHANNEL_RUN)/stage.floorplan $(SETTINGS)/placement.mk \
-                            $(COMMON)/scan_stitch.tcl
+                            $(COMMON)/scan_stitch.tcl $(COMMON)/supplies.tcl
 	$(CHANNEL_ORFS) do-place
 	touch $@
 

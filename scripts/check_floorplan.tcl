@@ -6,6 +6,7 @@
 source [file dirname [file dirname [file normalize [info script]]]]/flow/common/scan_cells.tcl
 
 set level    $::env(LEVEL)
+set only     [expr {[info exists ::env(ONLY)] ? $::env(ONLY) : ""}]
 set failures 0
 
 read_db $::env(ODB)
@@ -39,22 +40,28 @@ proc flow_setting {name} {
 # Utilization
 # ----------------------------------------------------------------------------
 
-# The partition's cell area over its outline, taps and fillers left out.
-if {$level eq "channel"} {
+# The partition's standard-cell area after scan replacement over its core,
+# taps and fillers left out. It is judged on the floorplan database, before
+# placement adds buffers.
+if {$level eq "channel" && $only ne "rest"} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set core    [$block getCoreArea]
-  set outline [expr {[um [$die dx]] * [um [$die dy]]}]
-  set utilization [expr {100.0 * $cell_area / $outline}]
+  set core      [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set utilization [expr {100.0 * $cell_area / $core_area}]
   set aim [flow_setting CHANNEL_UTILIZATION]
-  puts [format "floorplan check: %.1f um2 of cells, %.2f%% of the core" $cell_area \
-    [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]]
-  check utilization [format "%.2f%% of the %.1f um2 outline, target %s+-1%%" $utilization $outline $aim] \
+  puts [format "floorplan check: %.1f um2 of cells in a %.1f um2 core" $cell_area $core_area]
+  check utilization [format "%.2f%% of the core, target %s+-1%%" $utilization $aim] \
     [expr {$aim ne "" && abs($utilization - $aim) <= 1.0}]
+}
+
+if {$only eq "utilization"} {
+  puts "floorplan check: [expr {$failures ? "FAIL" : "PASS"}] ($failures)"
+  exit [expr {$failures ? 1 : 0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -338,6 +345,21 @@ foreach inst [$block getInsts] {
 }
 check scan_coverage "$chains chains, $partition_chains through partitions, $loose flops outside" \
   [expr {$chains > 0 && $loose == 0}]
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} { lappend floating "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+foreach name [lrange $floating 0 9] { puts "  floating: $name" }
+check supplies "[llength $floating] supply pins without a net" [expr {[llength $floating] == 0}]
 
 if {$failures} {
   puts "floorplan check: FAIL ($failures)"

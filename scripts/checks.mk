@@ -38,9 +38,12 @@ CHANNEL_VIEW_DIR ?= channel
 
 check-floorplan-channel:
 	mkdir -p $(CHECKS)
-	LEVEL=channel ODB=$(CHANNEL_RESULTS)/3_place.odb FLOW_CONFIG=flow/channel/config.mk \
+	LEVEL=channel ODB=$(CHANNEL_RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/channel/config.mk ONLY=utilization \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(CHECKS)/utilization_channel.log 2>&1 || status=1; \
+	LEVEL=channel ODB=$(CHANNEL_RESULTS)/3_place.odb FLOW_CONFIG=flow/channel/config.mk ONLY=rest \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_channel.log 2>&1 || status=1; \
-	grep -E '^(CHECK|  |floorplan check)' $(CHECKS)/floorplan_channel.log; exit $${status:-0}
+	grep -hE '^(CHECK|  |floorplan check)' $(CHECKS)/utilization_channel.log $(CHECKS)/floorplan_channel.log; \
+	exit $${status:-0}
 
 check-floorplan-windsock:
 	mkdir -p $(CHECKS)

@@ -78,6 +78,10 @@ export MIN_CLK_ROUTING_LAYER   = M5
 export PLACE_DENSITY           = 0.66
 export POST_GLOBAL_PLACE_TCL   = $(COMMON_FLOW)/scan_stitch.tcl
 
+# Placement repair adds buffers after the grid was connected, so their supply
+# pins are joined before the placed database is written.
+export POST_DETAIL_PLACE_TCL   = $(COMMON_FLOW)/supplies.tcl
+
 # Chains hold one clock domain and 600 flops at most. The decode registers of
 # cycle n+2 may take an early clock offset, so they come last in ck_ch's chains.
 export SCAN_CHAINS             = 12
