@@ -69,7 +69,7 @@ xcheck:
 # ----------------------------------------------------------------------------
 
 CHANNEL_PLACED  = build/channel/results/asap7/channel/base/3_place.odb
-WINDSOCK_SYNTH  = build/windsock/results/asap7/windsock/base/1_synth.v
+WINDSOCK_SYNTH  = build/windsock/results/asap7/windsock/base/1_2_yosys.v
 
 ci: ci-function ci-flow ci-early ci-checks
 
@@ -84,7 +84,7 @@ ci-flow:
 
 ci-early:
 	$(SIGNOFF) run signoff/channel.toml --early $(CHANNEL_PLACED)
-	$(SIGNOFF) run signoff/windsock.toml --early $(WINDSOCK_SYNTH)
+	$(SIGNOFF) run signoff/windsock.toml --early $(WINDSOCK_SYNTH) -D views=build/channel/early
 
 ci-checks: depth-check xcheck check-floorplan-channel
 

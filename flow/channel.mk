@@ -99,6 +99,8 @@ channel_view = $(CHANNEL_ORFS) run RUN_SCRIPT=$(abspath $(HOOKS))/views.tcl \
 $(CHANNEL_RUN)/stage.views: $(CHANNEL_RUN)/stage.final $(HOOKS)/views.tcl
 	$(call channel_view,$(CHANNEL_RUN)/6_final.odb,slow,$(CHANNEL_VIEWS),1)
 	$(call channel_view,$(CHANNEL_RUN)/6_final.odb,fast,$(CHANNEL_VIEWS),1)
+	$(call channel_view,$(CHANNEL_RUN)/6_final.odb,typical,$(CHANNEL_VIEWS),1) \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
 	cp $(CHANNEL_RUN)/6_final.gds $(CHANNEL_VIEWS)/channel.gds
 	cp constraints/channel_func.sdc constraints/channel_shift.sdc \
 	   constraints/channel_crossings.sdc constraints/clock_domains.tcl $(CHANNEL_VIEWS)/
@@ -109,4 +111,6 @@ $(CHANNEL_RUN)/stage.views: $(CHANNEL_RUN)/stage.final $(HOOKS)/views.tcl
 $(CHANNEL_RUN)/stage.early: $(CHANNEL_RUN)/stage.place $(HOOKS)/views.tcl
 	$(call channel_view,$(CHANNEL_RUN)/3_place.odb,slow,$(CHANNEL_EARLY),0)
 	$(call channel_view,$(CHANNEL_RUN)/3_place.odb,fast,$(CHANNEL_EARLY),0)
+	$(call channel_view,$(CHANNEL_RUN)/3_place.odb,typical,$(CHANNEL_EARLY),0) \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
 	touch $@

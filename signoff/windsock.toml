@@ -7,8 +7,12 @@ include  = ["signoff/windsock.limits.toml", "signoff/windsock_sources.toml"]
 design   = "designs/windsock.json"
 patience = 4
 
+# The partition's hand-off views; CI points this at the early abstract.
+[vars]
+views = "build/channel/views"
+
 [files]
-synth = "build/windsock/results/asap7/windsock/base/1_synth.v"
+synth = "build/windsock/results/asap7/windsock/base/1_2_yosys.v"
 odb   = "build/windsock/results/asap7/windsock/base/6_final.odb"
 gds   = "build/windsock/results/asap7/windsock/base/6_final.gds"
 
@@ -25,14 +29,70 @@ name = "shift"
 sdc  = ["constraints/windsock_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "host_status_ch*"
+modes     = ["func"]
+output_ns = [0.030, 0.445]
+load_ff   = 3.0
+
+[[timing.port]]
+name      = "pim_status"
+modes     = ["func"]
+output_ns = [0.030, 0.445]
+load_ff   = 3.0
+
+# Scan ports hold still in functional operation, and scan_clk is only a
+# static input there, behind the root muxes.
+[[timing.port]]
+name      = "scan_in"
+modes     = ["func"]
+input_ns  = [0.030, 0.100]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["func"]
+output_ns = [0.030, 0.100]
+
+[[timing.port]]
+name      = "scan_clk"
+modes     = ["func"]
+input_ns  = [0.030, 0.100]
+
+# In shift the functional clock ports are static inputs behind the root
+# muxes, and the scan ports get the tester's 2 ns at 10 ns.
+[[timing.port]]
+name      = "ck_ch*"
+modes     = ["shift"]
+input_ns  = [0.030, 0.100]
+
+[[timing.port]]
+name      = "pim_clk"
+modes     = ["shift"]
+input_ns  = [0.030, 0.100]
+
+[[timing.port]]
+name      = "scan_in"
+modes     = ["shift"]
+input_ns  = [0.030, 2.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.030, 0.555]
+output_ns = [0.040, 0.555]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
 [[macro]]
 name = "channel"
-lef  = "build/channel/views/channel.lef"
-gds  = "build/channel/views/channel.gds"
-lib  = { slow = "build/channel/views/channel_slow.lib", fast = "build/channel/views/channel_fast.lib" }
+lef  = "$views/channel.lef"
+gds  = "$views/channel.gds"
+lib  = { slow = "$views/channel_slow.lib", typical = "$views/channel_typical.lib", fast = "$views/channel_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
