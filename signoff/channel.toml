@@ -142,3 +142,15 @@ reason = "reserved fields of the host command word, and the function field that 
 what   = "unread_input"
 names  = ["spine_cmd[15]", "spine_cmd[16]", "spine_cmd[17]", "spine_restore_tag"]
 reason = "unused bits of the all-bank command word; restore words are counted, so their tag is not stored"
+
+# ----------------------------------------------------------------------------
+# Own checks as planted faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "partition_routes_m7"
+patch   = "tests/faults/partition_routes_m7.patch"
+command = "make check-floorplan-channel"
+says    = "CHECK routing_layers               flow M2 M7, planned M2 M6"
+needs   = ["build/channel/results/asap7/channel/base/2_floorplan.odb",
+           "build/channel/results/asap7/channel/base/3_place.odb"]

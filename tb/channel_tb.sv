@@ -165,6 +165,8 @@ module channel_tb;
   int           dram_errors;
   logic         dram_fill = 1'b0;
   logic         refresh_check = 1'b0;
+  logic [5:0]   dram_read_latency;
+  logic [5:0]   dram_write_latency;
 
   dram_model dram (
     .clock             (ck_ch),
@@ -185,8 +187,8 @@ module channel_tb;
     .t_wr              (6'(regs[R_TWR])),
     .t_rfc             (6'(regs[R_TRFC])),
     .refresh_interval  (12'(regs[R_REFI])),
-    .read_latency      (6'(regs[R_RL])),
-    .write_latency     (6'(regs[R_WL])),
+    .read_latency      (dram_read_latency),
+    .write_latency     (dram_write_latency),
     .refresh_check     (refresh_check),
     .fill              (dram_fill),
     .fill_seed         (32'(seed)),
@@ -379,6 +381,7 @@ module channel_tb;
     longint      sent;
     bit          latency;
     bit          exact;
+    bit          twin;
   } item_t;
 
   item_t       items [$];
@@ -391,6 +394,35 @@ module channel_tb;
   int          protocol_drops  = 0;
   int          grant_age       = 0;
   longint      window_issue    = 0;
+  int          equation_checks = 0;
+
+  // Stalls counted up to each cycle, for the issue-cycle equation
+  longint      stall_prefix [longint];
+  longint      stall_total     = 0;
+
+  always @(posedge ck_ch) begin
+    if (host_stall === 1'b1)
+      stall_total++;
+    stall_prefix[cyc] = stall_total;
+  end
+
+  // Stalls in the cycles after one cycle up to another. The entry of the
+  // current cycle may not be written yet, so its stall is read at the port.
+  function automatic longint stalls_between(longint after, longint upto);
+    longint through;
+    if (upto <= after)
+      return 0;
+    through = upto < cyc ? stall_prefix[upto] : stall_prefix[cyc - 1] + (host_stall === 1'b1 ? 1 : 0);
+    return through - stall_prefix[after];
+  endfunction
+
+  // A command sent in cycle n issues in n + 3 + S at the partition. S counts
+  // the stall of cycle n as well, because a word sent while host_stall is 1
+  // stands behind the held head that the stall reports, and only the gap of
+  // cycle n + 1 takes that cycle back.
+  function automatic longint host_due(item_t item, longint at);
+    return item.sent + 3 + stalls_between(item.sent - 1, at);
+  endfunction
 
   logic [21:0] cfg_expect [$];
   int          cfg_forwarded   = 0;
@@ -405,12 +437,19 @@ module channel_tb;
   longint      last_rrd_cycle  = 0;
   int          xfer_refused    = 0;
   int          xfer_words      = 0;
+  int          xfer_rl         = 16;
+  int          xfer_wl         = 4;
+
+  // A transfer keeps the RL and WL held when its XFER was accepted
+  assign dram_read_latency  = 6'(xfer_running ? xfer_rl : regs[R_RL]);
+  assign dram_write_latency = 6'(xfer_running ? xfer_wl : regs[R_WL]);
 
   task automatic intake(host_word_t next, longint sent);
     logic [27:0] row_half = next.word[27:0];
     logic [27:0] col_half = next.word[55:28];
     logic [2:0]  row_op   = row_half[27:25];
     logic [2:0]  col_op   = col_half[27:25];
+    bit          twin     = col_op inside {COL_RD, COL_WR};
     int          bank;
     int          address;
     int          data;
@@ -427,15 +466,15 @@ module channel_tb;
           dropped = 1;
           protocol_drops++;
         end else
-          items.push_back('{row_half, 0, sent, next.latency, next.exact});
+          items.push_back('{row_half, 0, sent, next.latency, next.exact, twin});
       end
       ROW_PRE, ROW_PREA, ROW_REFPB:
-        items.push_back('{row_half, 0, sent, next.latency, next.exact});
+        items.push_back('{row_half, 0, sent, next.latency, next.exact, twin});
       ROW_MRW: begin
         address = row_half[24:17];
         data    = row_half[16:1];
         if (address < 'h80)
-          items.push_back('{row_half, 0, sent, next.latency, next.exact});
+          items.push_back('{row_half, 0, sent, next.latency, next.exact, twin});
         else if (address == MR_XFER) begin
           xfer_words++;
           if (pim_rst_n !== 1'b1)
@@ -444,6 +483,8 @@ module channel_tb;
             xfer_running = 1;
             xfer_kind    = 2'(data);
             xfer_start   = sent;
+            xfer_rl      = regs[R_RL];
+            xfer_wl      = regs[R_WL];
             rrd_next     = 0;
             rwr_next     = 0;
           end
@@ -459,7 +500,7 @@ module channel_tb;
       COL_NOP: ;
       // Row first is allowed, so a two-half word times its row half alone
       COL_RD, COL_WR:
-        items.push_back('{col_half, 1, sent, next.latency && row_op == ROW_NOP, next.exact && row_op == ROW_NOP});
+        items.push_back('{col_half, 1, sent, next.latency && row_op == ROW_NOP, next.exact && row_op == ROW_NOP, 0});
       default: protocol_drops++;
     endcase
 
@@ -885,30 +926,41 @@ module channel_tb;
   endfunction
 
   task automatic take_item(item_t item, longint earliest);
+    string  name = item.column ? col_name(item.half[27:25]) : row_name(item.half[27:25]);
     longint expected;
     if (pim_active)
-      fail($sformatf("host command %s issued in PIM mode",
-                     item.column ? col_name(item.half[27:25]) : row_name(item.half[27:25])));
+      fail($sformatf("host command %s issued in PIM mode", name));
     if (item.latency) begin
       latency_checks++;
       if (cyc - item.sent != 3)
-        fail($sformatf("host %s latency %0d cycles, expected 3 (4 at the top's pins)",
-                       item.column ? col_name(item.half[27:25]) : row_name(item.half[27:25]),
-                       cyc - item.sent));
+        fail($sformatf("host %s latency %0d cycles, expected 3 (4 at the top's pins)", name, cyc - item.sent));
     end
     if (item.exact) begin
       exact_checks++;
       expected = latest(item.sent + 3, latest(earliest, last_item_issue + 1));
       if (cyc != expected)
-        fail($sformatf("host %s issued at %0d, first legal cycle %0d",
-                       item.column ? col_name(item.half[27:25]) : row_name(item.half[27:25]),
-                       cyc, expected));
+        fail($sformatf("host %s issued at %0d, first legal cycle %0d", name, cyc, expected));
     end
+
+    // Issue cycle from the stall equation, which a row half may beat
+    expected = host_due(item, cyc);
+    equation_checks++;
+    if (item.twin ? cyc > expected : cyc != expected)
+      fail($sformatf("host %s sent at %0d issued at %0d, the stall count gives %0d", name, item.sent, cyc,
+                     expected));
+
     if (spine_quiesce_grant === 1'b1 && grant_age > 4 && spine_quiesce_done !== 1'b1 && window_issue == 0)
       window_issue = cyc;
     last_item_issue = cyc;
     items_issued++;
   endtask
+
+  // A refresh PRE or REFPB of the bank that the waiting host command names
+  // is told apart by the stall count, which has not yet reached the host's.
+  // A row half that shares its word with a column half may go early.
+  function automatic bit host_turn(item_t item);
+    return item.twin || host_due(item, cyc) == cyc;
+  endfunction
 
   task automatic match_row(logic [27:0] half);
     int     bank     = half[24:20];
@@ -937,7 +989,7 @@ module channel_tb;
       end
 
       ROW_PRE: begin
-        if (items.size() != 0 && !items[0].column && items[0].half == half) begin
+        if (items.size() != 0 && !items[0].column && items[0].half == half && host_turn(items[0])) begin
           take_item(items.pop_front(), earliest);
           host_view_apply(half);
         end else if (!host_open[bank] || reopen[bank])
@@ -976,7 +1028,7 @@ module channel_tb;
       end
 
       ROW_REFPB: begin
-        if (items.size() != 0 && !items[0].column && items[0].half == half) begin
+        if (items.size() != 0 && !items[0].column && items[0].half == half && host_turn(items[0])) begin
           take_item(items.pop_front(), earliest);
           refresh_done(bank, 1);
         end else
@@ -1081,8 +1133,9 @@ module channel_tb;
       fail($sformatf("RRD of register file %0d", half[12:10]));
     if (host_status[ST_XFER_BUSY] !== 1'b1 && rrd_next > 2)
       fail("status shows no transfer during a save");
-    if (rrd_next > 0 && cyc - last_rrd_cycle != 4)
-      fail($sformatf("RRD %0d cycles after the previous one, the tap issues one every 4", cyc - last_rrd_cycle));
+    if (rrd_next > 0 && cyc - last_rrd_cycle != latest(4, regs[R_TCCD]))
+      fail($sformatf("RRD %0d cycles after the previous one, the tap issues one every %0d", cyc - last_rrd_cycle,
+                     latest(4, regs[R_TCCD])));
     rrd_next++;
     last_rrd_cycle = cyc;
   endtask
@@ -1096,7 +1149,7 @@ module channel_tb;
       fail($sformatf("RWR of register %0d, expected %0d", half[19:13], rwr_next));
     if (half[12:10] > REGFILE_SCALAR)
       fail($sformatf("RWR of register file %0d", half[12:10]));
-    if (rwr_next > 0 && cyc - last_rwr_cycle < (regs[R_WL] > 4 ? regs[R_WL] : 4))
+    if (rwr_next > 0 && cyc - last_rwr_cycle < (xfer_wl > 4 ? xfer_wl : 4))
       fail($sformatf("RWR %0d cycles after the previous one", cyc - last_rwr_cycle));
     rwr_next++;
     last_rwr_cycle = cyc;
@@ -1109,9 +1162,40 @@ module channel_tb;
   int reset_age      = 0;
   bit init_prea_seen = 0;
 
+  // A host command waiting at the head although the DRAM would take it. A
+  // forced refresh of its bank holds it until the refresh PRE meets tRAS,
+  // about 20 cycles at the reset values.
+  localparam int LEGAL_WAIT_LIMIT = 40;
+
+  int legal_wait     = 0;
+  int legal_wait_max = 0;
+
+  function automatic bit head_legal();
+    logic [27:0] half;
+    logic [27:0] reopen_act = '0;
+    int          bank;
+    if (items.size() == 0 || cyc < items[0].sent + 3 || host_due(items[0], cyc - 1) != cyc)
+      return 0;
+    half = items[0].half;
+    bank = half[24:20];
+    if (items[0].column) begin
+      reopen_act[27:25] = ROW_ACT;
+      reopen_act[24:20] = 5'(bank);
+      if (reopen[bank])
+        return !dram_open[bank] && cyc >= row_earliest(reopen_act);
+      return dram_open[bank] && cyc >= col_earliest(half);
+    end
+    case (half[27:25])
+      ROW_ACT, ROW_REFPB: return !dram_open[bank] && cyc >= row_earliest(half);
+      default:            return cyc >= row_earliest(half);
+    endcase
+  endfunction
+
   always @(posedge ck_ch) begin
     logic [27:0] row_half;
     logic [27:0] col_half;
+    bit          legal;
+    int          issued_before;
 
     // Commands still leaving the top after pim_rst_n fell may be flushed
     while (top_side.sent_log.size() != 0)
@@ -1129,6 +1213,9 @@ module channel_tb;
           fail($sformatf("command %h on tsv_cmd %0d cycles into rst_ch_n", tsv_cmd, reset_age));
         if (host_stall !== 1'b1)
           fail($sformatf("host_stall low %0d cycles into rst_ch_n", reset_age));
+        if (host_status !== 8'h00 || tsv_wdata !== '0)
+          fail($sformatf("host_status %b or tsv_wdata not at reset value %0d cycles into rst_ch_n", host_status,
+                         reset_age));
       end
     end else if (checking) begin
       reset_age = 0;
@@ -1152,12 +1239,17 @@ module channel_tb;
         refresh_tick();
         pim_silent();
         skip_silent();
+        legal         = head_legal() && host_status[ST_PIM_MODE] !== 1'b1;
+        issued_before = items_issued;
         dram_row_check(row_half);
         dram_col_check(col_half, row_half);
         match_row(row_half);
         dram_row_update(row_half);
         match_col(col_half);
         dram_col_update(col_half);
+        legal_wait = legal && items_issued == issued_before ? legal_wait + 1 : 0;
+        if (legal_wait > legal_wait_max)
+          legal_wait_max = legal_wait;
       end
     end
   end
@@ -1197,6 +1289,8 @@ module channel_tb;
   int     owed_recent = 0;
   int     idle_age    = 0;
   int     absent_age  = 0;
+  int     busy_rises  = 0;
+  bit     busy_before = 0;
 
   always @(posedge ck_ch) begin
     if (rst_ch_n === 1'b1 && checking && !$isunknown(host_status)) begin
@@ -1233,6 +1327,11 @@ module channel_tb;
         absent_age = 0;
       if (absent_age > 6 && host_status[ST_PRESENT] !== 1'b0)
         fail("present shown while pim_rst_n is low");
+
+      // Transfers started
+      if (host_status[ST_XFER_BUSY] && !busy_before)
+        busy_rises++;
+      busy_before = host_status[ST_XFER_BUSY];
     end
   end
 
@@ -1273,8 +1372,11 @@ module channel_tb;
       end
     end
     link_up = 1;
+
+    // Initialization pays the 8 refreshes owed at reset, and at most one
+    // slot per bank on top, because it ends well inside 32 intervals.
     for (int b = 0; b < bank_count; b++)
-      if (init_refs[b] < OWED_MAX)
+      if (init_refs[b] < OWED_MAX || init_refs[b] > OWED_MAX + 1)
         fail($sformatf("bank %0d refreshed %0d times before host_stall fell", b, init_refs[b]));
     $display("channel_tb: link up %0d cycles after rst_ch_n rose", cyc - release_cycle);
   endtask
@@ -1494,6 +1596,39 @@ module channel_tb;
     finish_transfer(kind, timed, limit);
   endtask
 
+  // A general restore left running part way through a register
+  task automatic start_cut_restore();
+    int target = xfer_words + 1;
+    int cut    = 20 + $urandom_range(20);
+    if (host_status[ST_XFER_DONE])
+      clear_status(1 << ST_XFER_DONE);
+    load_image(0);
+    start_transfer(XFER_GENERAL_RESTORE);
+    while (xfer_words < target)
+      @(posedge ck_ch);
+    while (rwr_next < cut)
+      @(posedge ck_ch);
+    cycles($urandom_range(3));
+  endtask
+
+  // RL or WL written while a transfer runs, which keeps the values it began with
+  task automatic change_latency(int kind, int index, int value);
+    int old    = regs[index];
+    int target = xfer_words + 1;
+    if (host_status[ST_XFER_DONE])
+      clear_status(1 << ST_XFER_DONE);
+    if (kind[0])
+      load_image(kind[1]);
+    start_transfer(kind);
+    while (xfer_words < target)
+      @(posedge ck_ch);
+    while (rrd_next + rwr_next < 24)
+      @(posedge ck_ch);
+    write_register(index, value);
+    finish_transfer(kind, 0);
+    write_register(index, old);
+  endtask
+
   task automatic finish_transfer(int kind, bit timed, int limit = 3000);
     longint start;
     int     waited = 0;
@@ -1523,6 +1658,8 @@ module channel_tb;
     cycles(3);
     if (host_status[ST_XFER_BUSY] !== 1'b0)
       fail("transfer busy still shown three cycles after done");
+    if (top_side.xfer_requests != busy_rises)
+      fail($sformatf("%0d transfer requests on the spine for %0d transfers", top_side.xfer_requests, busy_rises));
     if (!kind[0]) begin
       save_cycles = int'(cyc - start);
       if (rrd_next != regs_count)
@@ -1539,8 +1676,11 @@ module channel_tb;
       $display("channel_tb: %s restore in %0d cycles", scalar ? "scalar" : "general", restore_cycles);
     end
     xfer_running = 0;
-    cycles(regs[R_WL] + 4);
+    cycles(xfer_wl + 4);
     check_image(scalar);
+    if (kind[0] && top_side.restore_credits != SKID_DEPTH)
+      fail($sformatf("lane holds %0d restore credits after a restore, expected %0d",
+                     top_side.restore_credits, SKID_DEPTH));
   endtask
 
   task automatic load_image(bit scalar);
@@ -1608,10 +1748,22 @@ module channel_tb;
   // Spine-side checks
   // ==================================================================
 
-  int  absent_pim_age = 0;
-  bit  req_before     = 0;
-  bit  done_before    = 0;
-  int  done_rises     = 0;
+  int      absent_pim_age = 0;
+  bit      req_before     = 0;
+  bit      done_before    = 0;
+  int      done_rises     = 0;
+  realtime reset_fall     = -1;
+  realtime last_pim_edge  = -1;
+  bit      reset_on_edge  = 0;
+
+  always @(negedge rst_ch_n or negedge pim_rst_n)
+    reset_fall = $realtime;
+
+  function automatic bit spine_outputs_reset();
+    return {spine_done_count, spine_quiesce_req, spine_quiesce_done, spine_present, spine_xfer_valid,
+            spine_xfer_op, spine_save_valid, spine_save_data, spine_save_tag, spine_restore_credit,
+            spine_cfg_valid, spine_cfg_addr, spine_cfg_data} === '0;
+  endfunction
 
   always @(posedge pim_clk) begin
     if (checking) begin
@@ -1621,6 +1773,16 @@ module channel_tb;
         absent_pim_age = 0;
       if (absent_pim_age > 6 && spine_present !== 1'b0)
         fail("spine_present high while a reset is asserted");
+
+      // Every pim_clk output takes its reset value at the third edge after
+      // either reset falls. A fall on an edge may count that edge or not.
+      if (absent_pim_age == 0)
+        reset_on_edge = 0;
+      else if (reset_fall == $realtime || reset_fall == last_pim_edge)
+        reset_on_edge = 1;
+      last_pim_edge = $realtime;
+      if (absent_pim_age > (reset_on_edge ? 4 : 3) && !spine_outputs_reset())
+        fail($sformatf("spine outputs not at their reset values %0d pim_clk edges into a reset", absent_pim_age));
 
       if (spine_present === 1'b1) begin
         if (spine_quiesce_req && !req_before && refresh_synced && !xfer_running
@@ -1915,6 +2077,23 @@ module channel_tb;
     close_all();
   endtask
 
+  // Every bank, in random order, with tRP alone holding back its next ACT
+  task automatic precharge_sweep(int trp);
+    int order [$];
+    int old = regs[R_TRP];
+    write_register(R_TRP, trp);
+    for (int b = 0; b < bank_count; b++) begin
+      host_send(act_word(b, 'h300 + b));
+      gen_open[b] = 1;
+      order.push_back(b);
+    end
+    order.shuffle();
+    foreach (order[i])
+      pair(pre_word(order[i]), act_word(order[i], 'h600 + order[i]), i == 0 ? regs[R_TRAS] + 4 : 4);
+    close_all();
+    write_register(R_TRP, old);
+  endtask
+
   task automatic run_mrw();
     int wide_values [12] = '{'h100, 64, 'h7F, 'hFFFF, 40, 200, 70, 63, 'h3F, 'h1000, 99, 'h8000};
     int values      [12];
@@ -1944,6 +2123,8 @@ module channel_tb;
     if (cfg_expect.size() != 0)
       fail($sformatf("%0d forwarded writes missing", cfg_expect.size()));
     top_side.cfg_delay_max = 1;
+
+    precharge_sweep(40);
 
     // Timing registers, including the clamps at 2 and 63
     for (int set = 0; set < 4; set++) begin
@@ -2043,6 +2224,8 @@ module channel_tb;
 
   task automatic run_pim();
     int start_aborts;
+    int actabs_before;
+    int reopens_before;
 
     write_register(R_REFI, 4095);
     quiet(150);
@@ -2088,6 +2271,43 @@ module channel_tb;
     expect_status(ST_ABORTED, 1, "kernel aborted");
     if (kernel_aborts != start_aborts + 1)
       fail("aborted END not seen");
+
+    // A gap after a PREAB keeps PIM mode until the real END
+    open_host_banks(2);
+    actabs_before = actab_matched;
+    top_side.push_act('h0888);
+    top_side.push_col(2, 1, 4);
+    top_side.push_pre();
+    wait (actab_matched > actabs_before);
+    touch_open_banks();
+    drain_pim();
+    cycles(40);
+    if (host_status[ST_PIM_MODE] !== 1'b1)
+      fail("PIM mode left before END");
+    top_side.push_act('h0999);
+    top_side.push_col(8, 2, 4);
+    top_side.push_end(0);
+    drain_pim();
+    drain_host();
+    if (actab_matched != actabs_before + 2)
+      fail("second ACTAB of the kernel not issued");
+    close_all();
+
+    // Every bank held by the host, closed by a kernel and re-opened
+    reopens_before = reopen_acts;
+    for (int b = 0; b < bank_count; b++) begin
+      host_send(act_word(b, 'h1000 + 97 * b));
+      gen_open[b] = 1;
+    end
+    drain_host();
+    kernel(1, 3, 1);
+    drain_pim();
+    touch_open_banks();
+    drain_host();
+    if (reopen_acts != reopens_before + BANKS)
+      fail($sformatf("%0d re-activations after the kernel, %0d banks were open", reopen_acts - reopens_before,
+                     BANKS));
+    close_all();
 
     // Command FIFO full
     write_register(R_TCCD, 9);
@@ -2201,6 +2421,16 @@ module channel_tb;
     cycles(2);
     traffic_on = 1;
     close_all();
+
+    // Reads paced by tCCD above 4, with gaps between their words
+    write_register(R_TCCD, 9);
+    run_transfer(XFER_GENERAL_SAVE, 0);
+    write_register(R_TCCD, 2);
+
+    // Latencies written under a running transfer
+    change_latency(XFER_GENERAL_SAVE, R_RL, 24);
+    change_latency(XFER_GENERAL_RESTORE, R_WL, 9);
+    change_latency(XFER_GENERAL_RESTORE, R_WL, 2);
   endtask
 
   task automatic run_scalar();
@@ -2254,6 +2484,14 @@ module channel_tb;
     resync_refresh(60);
     wait_refresh_sync(400);
     run_transfer(XFER_GENERAL_SAVE, 1);
+
+    // Mid-restore, then a restore that must be exact
+    start_cut_restore();
+    channel_reset(30);
+    wait_link();
+    resync_refresh(60);
+    wait_refresh_sync(400);
+    run_transfer(XFER_GENERAL_RESTORE, 1);
   endtask
 
   task automatic run_pimreset();
@@ -2269,7 +2507,8 @@ module channel_tb;
     touch_open_banks();
     pim_reset_begin();
     cycles(10);
-    issued = items_issued;
+    issued         = items_issued;
+    legal_wait_max = 0;
     fork
       background_traffic(60, 2);
     join_none
@@ -2281,8 +2520,11 @@ module channel_tb;
     expect_status(ST_ABORTED, 1, "kernel aborted by pim_rst_n");
     if (host_status[ST_PRESENT] !== 1'b0 || host_status[ST_PIM_MODE] !== 1'b0)
       fail($sformatf("status %b during pim_rst_n", host_status));
-    if (items_issued - issued < 10)
-      fail("host traffic stopped during pim_rst_n");
+    $display("channel_tb: %0d host commands in pim_rst_n, longest wait of a legal command %0d cycles",
+             items_issued - issued, legal_wait_max);
+    if (items_issued == issued || legal_wait_max > LEGAL_WAIT_LIMIT)
+      fail($sformatf("host traffic stopped during pim_rst_n: %0d commands issued, a legal one waited %0d cycles",
+                     items_issued - issued, legal_wait_max));
     if (xfer_refused != refused + 1)
       fail("refused transfer not recorded");
     traffic_on = 0;
@@ -2318,6 +2560,19 @@ module channel_tb;
       @(posedge ck_ch);
     run_transfer(XFER_GENERAL_SAVE, 1);
     run_transfer(XFER_GENERAL_RESTORE, 0);
+
+    // Mid-restore, then a restore that must be exact
+    clear_status(1 << ST_PIM_RESET);
+    start_cut_restore();
+    pim_reset_begin();
+    cycles(12);
+    xfer_running = 0;
+    cycles(40);
+    expect_status(ST_PIM_RESET, 1, "PIM reset error after a restore");
+    pim_reset_end();
+    while (host_status[ST_PRESENT] !== 1'b1)
+      @(posedge ck_ch);
+    run_transfer(XFER_GENERAL_RESTORE, 1);
   endtask
 
   // ==================================================================
@@ -2334,8 +2589,9 @@ module channel_tb;
       fail($sformatf("%0d forwarded writes never reached the hub", cfg_expect.size()));
     $display("channel_tb: %0d host words, %0d host commands issued, %0d re-activations, %0d silent PREs",
              host_words, items_issued, reopen_acts, silent_pres);
-    $display("channel_tb: %0d latency and %0d first-legal-cycle checks, %0d protocol drops, max owed %0d",
-             latency_checks, exact_checks, protocol_drops, max_owed_seen);
+    $display("channel_tb: %0d latency, %0d first-legal-cycle and %0d stall-count checks, %0d protocol drops",
+             latency_checks, exact_checks, equation_checks, protocol_drops);
+    $display("channel_tb: max owed %0d", max_owed_seen);
     $display("channel_tb: %0d all-bank commands matched, %0d windows, %0d replays, %0d forwarded writes",
              pim_matched, top_side.windows, top_side.replays, cfg_forwarded);
     foreach (command_count[name])

@@ -113,6 +113,7 @@ module dram_model #(
   logic   debt_reported [32];
 
   logic   reset_seen;
+  logic   reset_acted;
   logic   running;
   logic   slots_on;
   int     reset_cycles;
@@ -453,6 +454,7 @@ module dram_model #(
     cycle        = 0;
     errors       = 0;
     reset_seen   = 1'b0;
+    reset_acted  = 1'b0;
     running      = 1'b0;
     slots_on     = 1'b0;
     reset_cycles = 0;
@@ -504,6 +506,8 @@ module dram_model #(
       running    = 1'b0;
       prea_owed  = 1'b1;
       reset_cycles++;
+      if (reset_cycles > RESET_NOP_WAIT)
+        reset_acted = 1'b1;
     end else begin
       reset_cycles = 0;
       run_cycles++;
@@ -512,14 +516,15 @@ module dram_model #(
     // The DRAM keeps its rows and its refresh debt through a controller
     // reset, so commands are checked in reset as well and the debt is
     // never cleared. Commands may still issue until the reset reaches the
-    // issue register.
+    // issue register. Before the first reset has reached it, the issue
+    // register holds whatever the flops woke up with, so nothing is judged.
     if (slots_on)
       refresh_slots();
 
     if (!reset_n && reset_cycles > RESET_NOP_WAIT) begin
       if (tsv_cmd != '0)
         fail($sformatf("tsv_cmd %h during reset, expected NOP", tsv_cmd));
-    end else if (reset_seen) begin
+    end else if (reset_acted) begin
       if ($isunknown(tsv_cmd))
         fail($sformatf("unknown bits on tsv_cmd %h", tsv_cmd));
 

@@ -319,6 +319,7 @@ module spine_model
   int            done_wait       = 0;
   logic [63:0]   low_word;
   bit            xfer_seen       = 0;
+  logic [1:0]    op_seen         = '0;
 
   function automatic logic [63:0] image_word(bit scalar, int index);
     if (scalar)
@@ -336,7 +337,13 @@ module spine_model
       restore_credits = SKID_DEPTH;
       done_wait       = 0;
       xfer_seen       = 0;
+      op_seen         = xfer_op;
     end else begin
+
+      // The op is loaded with its request and held until the next one
+      if (!xfer_valid && xfer_op !== op_seen)
+        fail($sformatf("transfer op moved %0d -> %0d without a request", op_seen, xfer_op));
+      op_seen = xfer_op;
 
       // Request pulse
       if (xfer_valid && xfer_seen)
