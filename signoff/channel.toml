@@ -88,11 +88,8 @@ reason = "level handshakes from the top's pim_clk registers into ck_ch"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_command_fifo.read_binary[3]", "u_command_fifo.read_gray", "u_command_fifo.write_gray",
-          "u_config_fifo.read_gray", "u_config_fifo.write_binary[2]", "u_config_fifo.write_gray",
-          "u_save_fifo.read_binary[3]", "u_save_fifo.read_gray", "u_save_fifo.write_gray",
-          "u_restore_fifo.read_binary[3]", "u_restore_fifo.read_gray", "u_restore_fifo.write_gray"]
-reason = "Gray pointers of the crossing FIFOs; the top bit of each binary pointer equals its Gray bit and synthesis merges them"
+from   = ["u_*_fifo.read_gray", "u_*_fifo.write_gray", "u_*_fifo.*_binary*"]
+reason = "Gray pointers of the crossing FIFOs; the top bit of each binary pointer equals its Gray bit, and synthesis keeps either name for the merged register"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,40 @@
+==========================
+Windsock-PRA run table
+==========================
+
+1 Runs
+======
+
+Each run of either level that reached a stage is listed in the following
+table. Timing is at the slow corner for setup and the fast corner for hold,
+in the functional mode, from the flow's own sessions unless the row names a
+sign-off run. A dash means that the stage was not reached. Areas are
+standard-cell areas without fill.
+
+=====  ========  =================  ============  =========  =====  ==========  ========  ======  =================
+Run    Level     RTL                Stage         WNS (ps)   TNS    Hold (ps)   Overflow  DRC     Area (um2)
+=====  ========  =================  ============  =========  =====  ==========  ========  ======  =================
+S1     channel   register stand-in  clock tree    +68.7      0      +15.0       --        --      --
+R1     channel   first complete     placement     +8.7       0      +35.5       --        --      5,111 after scan
+R2     channel   00:58 snapshot     clock tree    +11.5      0      +15.0       --        --      5,100 after scan
+R3     channel   00:58 snapshot     final         +11.7      0      +12.4       0         0       5,195 (63.6%)
+R4     channel   01:25 snapshot     clock tree    +2.2       0      +15.0       --        --      4,704 after scan
+R5     channel   02:08 snapshot     final         +12.8      0      +9.9        0         0       4,940 (64.6%)
+R6     channel   frozen             R6_STAGE      R6_WNS     R6_TNS R6_HOLD     R6_OVF    R6_DRC  R6_AREA
+R2     windsock  early abstract     placement     diverged   --     --          --        --      --
+R3     windsock  early abstract     placement     crashed    --     --          --        --      --
+R7     windsock  early abstract     placement     -33.4      -33.4  -322.5      --        --      4,747
+=====  ========  =================  ============  =========  =====  ==========  ========  ======  =================
+
+R3 of the partition was also signed off as a trial (``build/signoff/channel.trial``),
+with setup +11.7 ps and hold +12.4 ps as sign-off timed them.
+
+2 Records
+=========
+
+The runs that decided something have a record each:
+
+* ``channel_first_synthesis.rst``: R1, the outline and the FIFO depth.
+* ``channel_scan_exceptions.rst``: S1, scan replacement and crossing exceptions.
+* ``channel_trial_signoff.rst``: R2 and R3, pin placement, hold repair and the trial sign-off.
+* ``windsock_placement.rst``: R2 and R3 of the top, TSV band fences and scan port names.
