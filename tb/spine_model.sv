@@ -145,6 +145,18 @@ module spine_model
   logic [14:0]   open_row      = '0;
   bit            replay_row    = 0;
   bit            was_present   = 0;
+
+  // From a random start the spine outputs mean nothing until a reset has
+  // reached them, which always drops spine_present first.
+  bit            armed         = 0;
+  logic          link_up;
+
+  always @(posedge pim_clk) begin
+    if (present === 1'b0)
+      armed <= 1'b1;
+  end
+
+  assign link_up = armed & (present === 1'b1);
   logic [4:0]    last_gray     = '0;
   bit            req_seen      = 0;
   bit            last_boundary = 1;
@@ -185,7 +197,7 @@ module spine_model
     pim_cycle++;
     cmd_valid <= 1'b0;
 
-    if (present !== 1'b1) begin
+    if (!link_up) begin
       was_present    = 0;
       quiesce_grant <= 1'b0;
       pending.delete();
@@ -331,7 +343,7 @@ module spine_model
     xfer_done     <= 1'b0;
     restore_valid <= 1'b0;
 
-    if (present !== 1'b1) begin
+    if (!link_up) begin
       lane_state      = LANE_IDLE;
       scalar_grant   <= 1'b0;
       restore_credits = SKID_DEPTH;
@@ -434,7 +446,7 @@ module spine_model
   always @(posedge pim_clk) begin
     cfg_credit <= 1'b0;
 
-    if (present !== 1'b1) begin
+    if (!link_up) begin
       cfg_outstanding = 0;
       credit_timer.delete();
     end else begin
