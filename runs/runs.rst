@@ -20,14 +20,14 @@ R2     channel   00:58 snapshot     clock tree    +11.5      0      +15.0       
 R3     channel   00:58 snapshot     final         +11.7      0      +12.4       0         0       5,195 (63.6%)
 R4     channel   01:25 snapshot     clock tree    +2.2       0      +15.0       --        --      4,704 after scan
 R5     channel   02:08 snapshot     final         +12.8      0      +9.9        0         0       4,940 (64.6%)
-R6     channel   frozen             R6_STAGE      R6_WNS     R6_TNS R6_HOLD     R6_OVF    R6_DRC  R6_AREA
+R6     channel   frozen             final         +27.8      0      +6.9        0         0       4,971 (64.8%)
 R2     windsock  early abstract     placement     diverged   --     --          --        --      --
 R3     windsock  early abstract     placement     crashed    --     --          --        --      --
 R7     windsock  early abstract     placement     -33.4      -33.4  -322.5      --        --      4,747
 =====  ========  =================  ============  =========  =====  ==========  ========  ======  =================
 
-R3 of the partition was also signed off as a trial (``build/signoff/channel.trial``),
-with setup +11.7 ps and hold +12.4 ps as sign-off timed them.
+R3 of the partition was also signed off as a trial, with setup +11.7 ps and
+hold +12.4 ps as sign-off timed them. R6 figures are sign-off's.
 
 2 Records
 =========
