@@ -11,7 +11,7 @@ SIGNOFF      := signoff
 
 export FLOW_HOME PDK_ROOT
 
-.PHONY: all lint bench model depth-check xcheck ci ci-function ci-flow ci-early ci-checks
+.PHONY: all lint bench model depth-check xcheck ci ci-function ci-flow ci-early ci-checks views signoff
 
 all: views
 
@@ -74,8 +74,8 @@ WINDSOCK_SYNTH  = build/windsock/results/asap7/windsock/base/1_2_yosys.v
 ci: ci-function ci-flow ci-early ci-checks
 
 ci-function:
-	$(SIGNOFF) run signoff/channel.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/channel.ci
-	$(SIGNOFF) run signoff/windsock.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/windsock.ci
+	$(SIGNOFF) run signoff/channel.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/channel.ci
+	$(SIGNOFF) run signoff/windsock.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/windsock.ci
 
 # The partition through placement, then its early abstract for the top's synthesis
 ci-flow:
@@ -87,6 +87,27 @@ ci-early:
 	$(SIGNOFF) run signoff/windsock.toml --early $(WINDSOCK_SYNTH) -D views=build/channel/early
 
 ci-checks: depth-check xcheck check-floorplan-channel
+
+# ----------------------------------------------------------------------------
+# Hand-off views and sign-off
+# ----------------------------------------------------------------------------
+
+views:
+	$(MAKE) channel-views
+	$(MAKE) windsock-views CHANNEL_VIEWS=build/channel/views
+
+# Both levels from RTL to GDS, both whole sign-off runs, then the project's
+# own checks. A failing step does not stop the later ones, so one run lists
+# every miss; the target fails if any step failed.
+signoff: views
+	status=0; \
+	$(SIGNOFF) run signoff/channel.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/windsock.toml -j $(THREADS) || status=1; \
+	for check in xcheck depth-check check-floorplan-channel scan-shift-channel scan-shift-windsock \
+	             clock-targets-channel clock-targets-windsock flat-timing skew-schedule; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Flows and own checks
