@@ -827,13 +827,15 @@ for half a ``scan_clk`` period, which covers any offset within 150 ps.
 7.1 Partition outline
 ---------------------
 
-The partition is estimated at about 5,600 flops and 18,400 other cells.
-As SDFHx1 scan flops (0.36 µm²) the flops take about 2,000 µm², and the
-other cells at about 0.07 µm² each take about 1,300 µm², which makes
-3,300 µm² of cells after scan. At 62% utilization the outline needs
-3,300 / 0.62 = 5,320 µm², which is about 80 x 66.5 µm. The first outline is
-80 x 66.5 µm and is recomputed from the first synthesis, with the width
-held at 80 µm and the height following the measured area.
+The partition was first estimated at about 5,600 flops and 18,400 other
+cells. As SDFHx1 scan flops (0.36 µm²) the flops take about 2,000 µm², and
+the other cells at about 0.07 µm² each take about 1,300 µm², which makes
+3,300 µm² of cells after scan and a first outline of 3,300 / 0.62 =
+5,320 µm², about 80 x 66.5 µm. The outline is recomputed from each
+synthesis, with the width held at 80 µm and the height following the
+measured area. The frozen RTL has 6,155 flops and 4,733 µm² of cells after
+scan replacement (run R6), so the core needs 4,733 / 0.62 = 7,634 µm² and
+the outline is 80.00 x 101.52 µm.
 
 Utilization is the standard-cell area after scan replacement over the core
 area at the floorplan, and it is held to 62% ± 1%. The figure after hold
@@ -872,16 +874,16 @@ which leaves the tracks between pins for access from inside.
 7.3 Top outline
 ---------------
 
-The die is about 675 x 171 µm. Its width is eight partitions of 80 µm and
-seven channels of 5 µm (8 x 80 + 7 x 5 = 675). Its height is 66.5 µm of
-partitions over a spine of about 105 µm. The general stores' height sets
-the spine's height: 84 µm of macro with a 4 µm halo above and below makes
-92 µm, the band of TSV port registers along the south edge takes about
-4.3 µm (568 SDFHx1 flops of 0.36 µm² in 80 µm at about 60% density), and
-about 9 µm remain for the lane logic's outputs and the buffering of the TSV
-nets.
+The die is 675.7 x 205.2 µm (run R12 of the top). Its width is eight
+partitions of 80 µm and seven channels of about 5.1 µm, which the placement
+grid of 0.432 µm sets. Its height is the partition's 101.5 µm over a spine
+of 103.7 µm. The general stores' height sets the spine's height: 84 µm of
+macro with a 4 µm halo above and below makes 92 µm, the band of TSV port
+registers along the south edge takes 8.64 µm, and the rest is left for the
+lane logic's outputs and the buffering of the TSV nets. The first estimate,
+with a partition 66.5 µm high, was 675 x 171 µm.
 
-The spine is about a quarter used. Its 675 x 105 = 70,900 µm² hold about
+The spine is about a quarter used. Its 675.7 x 103.7 = 70,070 µm² hold about
 13,200 µm² of SRAM (eight general stores of 1,404 µm², the scalar store of
 1,556 µm², the replay log of 375 µm² and the kernel store of 68 µm²) and
 about 3,100 µm² of the top's own cells, 23% in all.
