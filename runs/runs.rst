@@ -24,6 +24,9 @@ R6     channel   frozen             final         +27.8      0      +6.9        
 R2     windsock  early abstract     placement     diverged   --     --          --        --      --
 R3     windsock  early abstract     placement     crashed    --     --          --        --      --
 R7     windsock  early abstract     placement     -33.4      -33.4  -322.5      --        --      4,747
+R10    windsock  R5 views           placement     -42.5      -110.3 -12.9       --        --      --
+R12    windsock  R5 views           placement     +11.2      0      -12.3       --        --      --
+R14    windsock  frozen views       clock tree    +1.7       0      +5.3        --        --      --
 =====  ========  =================  ============  =========  =====  ==========  ========  ======  =================
 
 R3 of the partition was also signed off as a trial, with setup +11.7 ps and
@@ -32,9 +35,12 @@ hold +12.4 ps as sign-off timed them. R6 figures are sign-off's.
 2 Records
 =========
 
-The runs that decided something have a record each:
+The runs that decided something have a record each, in this folder:
 
 * ``channel_first_synthesis.rst``: R1, the outline and the FIFO depth.
 * ``channel_scan_exceptions.rst``: S1, scan replacement and crossing exceptions.
 * ``channel_trial_signoff.rst``: R2 and R3, pin placement, hold repair and the trial sign-off.
 * ``windsock_placement.rst``: R2 and R3 of the top, TSV band fences and scan port names.
+* ``windsock_clock_tree.rst``: R6 to R14 of the top, clock arrivals, views and offsets.
+* ``channel_mutants.rst``: the partition bench against the mutant check.
+* ``channel_signoff.rst``: R6, the sign-off of the frozen partition.

@@ -1,0 +1,73 @@
+=================================================
+Run record: windsock, clock arrivals and offsets
+=================================================
+
+1 Arrivals read from scan data
+==============================
+
+The first clock trees of the top (runs R6 and R7) seemed to meet their
+targets while the partitions' ``pim_clk`` pins arrived up to 245 ps late
+(``channel_7``: 535.6 ps against 290.8 ps). The balancing hook took the
+latest rising arrival at a pin over every path tag. The flow leaves
+``test_mode`` free so that shift paths get hold repair, so ``scan_clk``
+reached every tree through the root muxes as unclocked data. At the output
+of the ``ck_ch0`` mux the slow corner showed::
+
+  520.9  slow ^max unclocked
+   28.9  slow ^max ck_ch0 ^ (clock prop)
+
+The hook now reads only paths tagged with the clock's own name, at each
+corner, midway between early and late as sign-off does, and balances both
+corners.
+
+2 Partition views and constraints
+=================================
+
+On the routed partition views the top's Liberty kept setup arcs from
+``spine_scalar_grant`` and ``spine_quiesce_grant`` to ``ck_ch``. Both pins
+enter a synchronizer, so the functional SDC bounds them with
+``set_max_delay 1111 -ignore_clock_latency``. Eleven reserved ``tsv_cmd``
+bits have no arc in the views, because the partition ties them low. The
+top's synthesis no longer reads the partition's RTL, which had restarted
+the top from synthesis on an edit inside the partition.
+
+3 Trees and offsets
+===================
+
+Run R14 built the trees on the views of the frozen partition. Each
+``ck_chN`` pin of a partition gets its own buffer, and delay cells go ahead
+of whichever side is early on the mean of the two corners. The partitions'
+``pim_clk`` pins hang on a trunk of their own, and the register tree takes
+six buffers at its root. Each SRAM has a driver beside the nearest trunk
+buffer and delay cells at its pin. The arrivals against their targets are
+given in the following table (estimated wires).
+
+=====================  ===================  =====================  =====
+Group                  Target SS / FF (ps)  Arrival SS / FF (ps)   Cells
+=====================  ===================  =====================  =====
+ck_chN TSV registers   pin + 155 / + 95     -12 to +1 / +6 to +11  0-2
+pim_clk registers      472.2 / 288.5        reference              6
+channel_0/pim_clk      355.2 / 219.5        364.8 / 243.0          1
+channel_1..7/pim_clk   355.2 / 219.5        -7 to +10 / -12 to +8  2-10
+kernel store clock     430.0 / 271.7        475.8 / 274.9          12
+lane 7 store clock     380.6 / 232.2        400.9 / 253.2          1
+other SRAM clocks      -60 / -35 offset     within 18 ps           1-11
+=====================  ===================  =====================  =====
+
+Three groups lie outside the 20 ps tolerance: ``channel_0/pim_clk`` at the
+fast corner (+23.5 ps), the kernel store (+45.8 ps at the slow corner, where
+the batch of delay cells overshot) and the lane 7 store (+20 ps). After
+repair at both corners with estimated wires, setup was +1.7 ps and hold
++5.3 ps, with 7,545 hold buffers, most of them on the scan-in pins of the
+TSV port chains.
+
+4 Faults on the way
+===================
+
+An unbuffering move left a load pin on the wrong net
+(``[ERROR ODB-1200] InsertBufferBeforeLoads``), so buffer removal is off
+(``SKIP_BUFFER_REMOVAL = 1``). Hold repair first found 6,703 endpoints
+down to -369 ps at ``channel_3/scan_in[10]`` and ran out of buffers
+(RSZ-0060): the scan ports kept the delays of the ideal edge because the
+hook read the SDC while the partition pins were off their trees. The SDC is
+now read again once every pin is on its tree.
