@@ -11,23 +11,23 @@ in the functional mode, from the flow's own sessions unless the row names a
 sign-off run. A dash means that the stage was not reached. Areas are
 standard-cell areas without fill.
 
-=====  ========  =================  ============  =========  =====  ==========  ========  ======  =================
-Run    Level     RTL                Stage         WNS (ps)   TNS    Hold (ps)   Overflow  DRC     Area (um2)
-=====  ========  =================  ============  =========  =====  ==========  ========  ======  =================
-S1     channel   register stand-in  clock tree    +68.7      0      +15.0       --        --      --
-R1     channel   first complete     placement     +8.7       0      +35.5       --        --      5,111 after scan
-R2     channel   00:58 snapshot     clock tree    +11.5      0      +15.0       --        --      5,100 after scan
-R3     channel   00:58 snapshot     final         +11.7      0      +12.4       0         0       5,195 (63.6%)
-R4     channel   01:25 snapshot     clock tree    +2.2       0      +15.0       --        --      4,704 after scan
-R5     channel   02:08 snapshot     final         +12.8      0      +9.9        0         0       4,940 (64.6%)
-R6     channel   frozen             final         +27.8      0      +6.9        0         0       4,971 (64.8%)
-R2     windsock  early abstract     placement     diverged   --     --          --        --      --
-R3     windsock  early abstract     placement     crashed    --     --          --        --      --
-R7     windsock  early abstract     placement     -33.4      -33.4  -322.5      --        --      4,747
-R10    windsock  R5 views           placement     -42.5      -110.3 -12.9       --        --      --
-R12    windsock  R5 views           placement     +11.2      0      -12.3       --        --      --
-R14    windsock  frozen views       clock tree    +1.7       0      +5.3        --        --      --
-=====  ========  =================  ============  =========  =====  ==========  ========  ======  =================
+===  ========  =================  ==========  ========  ======  =========  ========  ===  ================
+Run  Level     RTL                Stage       WNS (ps)  TNS     Hold (ps)  Overflow  DRC  Area (um2)
+===  ========  =================  ==========  ========  ======  =========  ========  ===  ================
+S1   channel   register stand-in  clock tree  +68.7     0       +15.0      --        --   --
+R1   channel   first complete     placement   +8.7      0       +35.5      --        --   5,111 after scan
+R2   channel   00:58 snapshot     clock tree  +11.5     0       +15.0      --        --   5,100 after scan
+R3   channel   00:58 snapshot     final       +11.7     0       +12.4      0         0    5,195 (63.6%)
+R4   channel   01:25 snapshot     clock tree  +2.2      0       +15.0      --        --   4,704 after scan
+R5   channel   02:08 snapshot     final       +12.8     0       +9.9       0         0    4,940 (64.6%)
+R6   channel   frozen             final       +27.8     0       +6.9       0         0    4,971 (64.8%)
+R2   windsock  early abstract     placement   diverged  --      --         --        --   --
+R3   windsock  early abstract     placement   crashed   --      --         --        --   --
+R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
+R10  windsock  R5 views           placement   -42.5     -110.3  -12.9      --        --   --
+R12  windsock  R5 views           placement   +11.2     0       -12.3      --        --   --
+R14  windsock  frozen views       clock tree  +1.7      0       +5.3       --        --   --
+===  ========  =================  ==========  ========  ======  =========  ========  ===  ================
 
 R3 of the partition was also signed off as a trial, with setup +11.7 ps and
 hold +12.4 ps as sign-off timed them. R6 figures are sign-off's.
