@@ -40,6 +40,10 @@ if {![info exists ::env(WINDSOCK_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports test_mode]
     # Functional mode: scan flops capture D
     set_case_analysis 0 [get_ports scan_en]
+    # scan_clk is static here and the muxes block it. It keeps the scan
+    # ports' small budget so that every input has one.
+    set_input_delay -clock pim_clk -max 100 [get_ports scan_clk]
+    set_input_delay -clock pim_clk -min 30  [get_ports scan_clk]
 }
 
 # ----------------------------------------------------------------------------
@@ -183,3 +187,39 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
         set_output_delay {*}$reference -min 30  $port
     }
 }
+
+# ----------------------------------------------------------------------------
+# Partition boundary
+# ----------------------------------------------------------------------------
+
+# Outputs of a bus with no timing arc in the partition's Liberty. A flat
+# netlist has no such pins.
+proc untimed_partition_outputs {bus} {
+    set pins {}
+    foreach cell [get_cells -filter "ref_name == channel" *] {
+        set lib_cell [lindex [get_lib_cells -quiet -of_objects $cell] 0]
+        if {$lib_cell eq ""} continue
+        set timed {}
+        foreach arc_set [$lib_cell timing_arc_sets] {
+            if {[$arc_set to] ne "NULL"} { dict set timed [[$arc_set to] name] 1 }
+        }
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set name [get_property $pin lib_pin_name]
+            if {[regsub {\[\d+\]$} $name {}] eq $bus && ![dict exists $timed $name]} { lappend pins $pin }
+        }
+    }
+    return $pins
+}
+
+set tied_bits [untimed_partition_outputs tsv_cmd]
+if {[llength $tied_bits]} {
+    # The partition ties the reserved bits of tsv_cmd low, so they have no
+    # arc and their TSV port registers would have no data arrival.
+    set_case_analysis 0 $tied_bits
+}
+
+set grants [require grants [get_pins {channel_*/spine_scalar_grant channel_*/spine_quiesce_grant}]]
+# Both grants enter a ck_ch synchronizer in the partition, so the path from
+# the top's pim_clk register is a crossing. The partition's model has no
+# hold check on them.
+set_max_delay $period -ignore_clock_latency -to $grants

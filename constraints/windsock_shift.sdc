@@ -82,6 +82,11 @@ for {set n 0} {$n < $channels} {incr n} {
 set_output_delay {*}$reference -max 555 [get_ports {pim_status[*]}]
 set_output_delay {*}$reference -min 40  [get_ports {pim_status[*]}]
 
+# The muxes block the functional clocks in shift. They keep a small budget
+# so that every input has one.
+set_input_delay -clock scan_clk -max 100 [get_ports {ck_ch* pim_clk}]
+set_input_delay -clock scan_clk -min 30  [get_ports {ck_ch* pim_clk}]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
@@ -94,3 +99,33 @@ set_input_delay -clock scan_clk 0 $resets
 set_max_delay 1111 -ignore_clock_latency -from $resets
 # Asynchronous assertion has no hold relation to scan_clk
 set_false_path -hold -from $resets
+
+# ----------------------------------------------------------------------------
+# Partition boundary
+# ----------------------------------------------------------------------------
+
+# Outputs of a bus with no timing arc in the partition's Liberty. A flat
+# netlist has no such pins.
+proc untimed_partition_outputs {bus} {
+    set pins {}
+    foreach cell [get_cells -filter "ref_name == channel" *] {
+        set lib_cell [lindex [get_lib_cells -quiet -of_objects $cell] 0]
+        if {$lib_cell eq ""} continue
+        set timed {}
+        foreach arc_set [$lib_cell timing_arc_sets] {
+            if {[$arc_set to] ne "NULL"} { dict set timed [[$arc_set to] name] 1 }
+        }
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set name [get_property $pin lib_pin_name]
+            if {[regsub {\[\d+\]$} $name {}] eq $bus && ![dict exists $timed $name]} { lappend pins $pin }
+        }
+    }
+    return $pins
+}
+
+set tied_bits [untimed_partition_outputs tsv_cmd]
+if {[llength $tied_bits]} {
+    # The partition ties the reserved bits of tsv_cmd low, so they have no
+    # arc and their TSV port registers would have no data arrival.
+    set_case_analysis 0 $tied_bits
+}

@@ -10,7 +10,7 @@ WINDSOCK_VIEWS    := $(WINDSOCK_WORK)/views
 WINDSOCK_THREADS  ?= 4
 
 # The partition's final views, or its early abstract until those exist.
-CHANNEL_VIEWS     ?= $(firstword $(wildcard build/channel/final) build/channel/early)
+CHANNEL_VIEWS     ?= $(if $(wildcard build/channel/views/channel.lef),build/channel/views,build/channel/early)
 
 # DFFHQx4 has no scan twin. The platform resets DONT_USE_CELLS when it is
 # read, so the list reaches ORFS on its command line.
@@ -24,7 +24,7 @@ WINDSOCK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   WINDSOCK_SCAN_FREE=1
 
 .PHONY: windsock-src windsock-synth windsock-floorplan windsock-place windsock-cts \
-        windsock-route windsock-final windsock-views
+        windsock-grt windsock-route windsock-final windsock-views
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -47,8 +47,10 @@ windsock-src:
 windsock-synth: windsock-src
 	$(WINDSOCK_ORFS) synth
 
+# The bump sources follow the die, which follows the partition's outline.
 windsock-floorplan: windsock-synth
 	$(WINDSOCK_ORFS) floorplan
+	cp $(WINDSOCK_WORK)/power_sources.toml signoff/windsock_sources.toml
 
 windsock-place: windsock-floorplan
 	$(WINDSOCK_ORFS) place
@@ -56,7 +58,12 @@ windsock-place: windsock-floorplan
 windsock-cts: windsock-place
 	$(WINDSOCK_ORFS) cts
 
-windsock-route: windsock-cts
+# Global routing stands alone, so that overflow and timing are judged
+# before detailed routing starts.
+windsock-grt: windsock-cts
+	$(WINDSOCK_ORFS) grt
+
+windsock-route: windsock-grt
 	$(WINDSOCK_ORFS) route
 
 windsock-final: windsock-route

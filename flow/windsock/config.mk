@@ -47,8 +47,13 @@ export LAYER_PARASITICS_FILE   = $(WINDSOCK_FLOW)/parasitics.tcl
 # ----------------------------------------------------------------------------
 
 export SYNTH_HDL_FRONTEND      = slang
+# The partition comes in as a black box from its Liberty, so its own RTL is
+# left out and an edit inside it does not redo the top from synthesis.
+CHANNEL_RTL                    = channel async_fifo channel_config host_port issue_loop pim_control \
+                                  refresh_scheduler register_tap restore_skid spine_stage sync_cell
 export VERILOG_FILES          ?= $(WINDSOCK_SRC)/rtl/windsock_pkg.sv \
-                                  $(filter-out %/windsock_pkg.sv,$(wildcard $(WINDSOCK_SRC)/rtl/*.sv))
+                                  $(filter-out %/windsock_pkg.sv $(foreach name,$(CHANNEL_RTL),%/$(name).sv), \
+                                    $(wildcard $(WINDSOCK_SRC)/rtl/*.sv))
 export SDC_FILE                = $(WINDSOCK_SRC)/constraints/windsock_func.sdc
 export FLOW_SDC_FILE           = $(SDC_FILE)
 export WINDSOCK_CONSTRAINTS    = $(WINDSOCK_SRC)/constraints
@@ -130,12 +135,14 @@ export CTS_BUF_LIST            = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASA
 export CTS_CLUSTER_SIZE        = 20
 export CTS_CLUSTER_DIAMETER    = 30
 export PRE_CTS_TCL             = $(WINDSOCK_FLOW)/cts.tcl
+export CTS_SNAPSHOTS           = 1
 
-# Offsets, planned at the slow corner, in ps. The partition's insertion
-# delays from its pins come with its abstract.
-export SRAM_CLOCK_OFFSET_PS    = -60
-export CHANNEL_CK_ARRIVAL_PS  ?= 250
-export CHANNEL_PIM_ARRIVAL_PS ?= 150
+# Slow and fast corner values in ps. The partition's mean latencies from its
+# pins are measured on its final database with the SPEF of its views
+# (scripts/clock_targets.tcl), and change with every new set of views.
+export SRAM_CLOCK_OFFSET_PS    = -60 -35
+export CHANNEL_CK_LATENCY_PS  ?= 155 95
+export CHANNEL_PIM_LATENCY_PS ?= 117 69
 
 # Repair after the tree runs in the hook, once the SDC has been read again
 # with the tree built, so port budgets count from the mean arrival.
@@ -146,6 +153,11 @@ export POST_CTS_TCL            = $(WINDSOCK_FLOW)/post_cts.tcl
 # per-corner parasitics, and the block-versus-flat spread at the boundary.
 export HOLD_SLACK_MARGIN       = 15
 export SETUP_SLACK_MARGIN      = 0
+
+# Buffer removal is skipped: after an unbuffer move, repair_timing stopped
+# in CTS with ODB-1200 (InsertBufferBeforeLoads: load pin _33050_/SN not
+# connected), an OpenROAD fault.
+export SKIP_BUFFER_REMOVAL     = 1
 
 # ----------------------------------------------------------------------------
 # Routing and finishing

@@ -34,9 +34,12 @@ set partition_width  [$partition_master getWidth]
 set partition_height [$partition_master getHeight]
 set partition_pitch  [expr {($die_width - $partition_width) / 7}]
 
+# The partition brings ck_ch and rst_ch_n on its east edge. The last one is
+# flush with the east edge of the die, where those pins cannot be reached,
+# so it is mirrored to face channel 6.
 foreach inst $partitions {
     set n [regsub {\D*} [$inst getName] {}]
-    $inst setOrient R0
+    $inst setOrient [expr {$n == 7 ? "MY" : "R0"}]
     $inst setLocation [expr {$n * $partition_pitch}] [expr {$die_top - $partition_height}]
     $inst setPlacementStatus FIRM
     puts "windsock: [$inst getName] at [um [expr {$n * $partition_pitch}]] [um [expr {$die_top - $partition_height}]]"

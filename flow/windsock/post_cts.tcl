@@ -7,63 +7,73 @@
 # share is global.
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
-set ::delay_cell BUFx2_ASAP7_75t_L
-
-# A partition clock pin is driven by a buffer of its own beside it, since
-# its pin load is that of its whole tree. Its arrival is read at that
-# buffer's input: the early abstract carries its untimed tree as pin
-# capacitance, and the buffer's own delay is part of the partition's.
-set ::partition_driver BUFx12f_ASAP7_75t_L
+set ::delay_cell  BUFx2_ASAP7_75t_L
+set ::driver_cell BUFx4_ASAP7_75t_L
+set ::trunk_cell  BUFx16f_ASAP7_75t_L
+set ::corners     {slow fast}
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Arrival procedures
+# Latency procedures
 # ----------------------------------------------------------------------------
 
-# Latest rising arrival at a pin over the loaded corners, in ps.
-proc arrival_ps {pin} {
+# Rising-edge latency of a clock at a pin in one corner, in ps, midway
+# between early and late as sign-off counts it. Only paths tagged with the
+# clock itself count: test_mode is free in the flow, so scan_clk reaches
+# every tree through the root muxes as unclocked data and arrives far later.
+proc latency_ps {pin clock corner} {
     sta::worst_slack_cmd max
     set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]
-    set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set time [[$paths next] arrival]
-        if {$latest eq "" || $time > $latest} {
-            set latest $time
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner path_clock]
+                && $path_corner eq $corner && $path_clock eq $clock} {
+                lappend times [sta::time_sta_ui [$path arrival]]
+            }
         }
+        $paths finish
     }
-    $paths finish
-    if {$latest eq ""} {
-        error "no clock arrival at $pin"
+    if {![llength $times]} {
+        error "no $clock latency at $pin in the $corner corner"
     }
-    return [expr {[sta::time_sta_ui $latest]}]
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
 
-# Macro clock pins hold no arrival of their own, so theirs is read at the
-# output that drives them.
-proc load_arrival_ps {iterm} {
-    return [arrival_ps [iterm_name [net_driver [$iterm getNet]]]]
+# Latencies in every corner, as a list in the order of ::corners.
+proc latencies_ps {pin clock} {
+    return [lmap corner $::corners {latency_ps $pin $clock $corner}]
 }
 
-proc mean_arrival_ps {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [arrival_ps $pin]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
+proc mean_latencies_ps {pins clock} {
+    set means {}
+    foreach corner $::corners {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [latency_ps $pin $clock $corner]}]
         }
+        lappend means [expr {$sum / [llength $pins]}]
     }
-    error "[$net getName] has no driver"
+    return $means
 }
+
+# Latency minus target in every corner, and their mean.
+proc errors_ps {times targets} {
+    return [lmap time $times target $targets {expr {$time - $target}}]
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# ----------------------------------------------------------------------------
+# Netlist procedures
+# ----------------------------------------------------------------------------
 
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -74,7 +84,17 @@ proc iterm_xy {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Clock pins of the standard-cell registers on a net's tree.
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Clock pins of the standard-cell registers of a clock.
 proc register_clock_pins {clock} {
     set pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -86,30 +106,10 @@ proc register_clock_pins {clock} {
     return $pins
 }
 
-# Every net of a clock's tree with the output pin that drives it.
-proc tree_drivers {root_net} {
-    set found {}
-    set queue [list $root_net]
-    while {[llength $queue]} {
-        set net   [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} continue
-            set output [$inst findITerm Y]
-            if {[$output getNet] ne "NULL"} {
-                lappend found $output
-                lappend queue [$output getNet]
-            }
-        }
-    }
-    return $found
-}
-
-# A buffer ahead of some loads of one net, made in the database: after the
-# pins are moved by hand, insert_buffer stops with EST-0104.
-proc buffer_before {loads cell name} {
+# A buffer ahead of some loads of one net, made in the database: after pins
+# are moved by hand, insert_buffer stops with EST-0104. It is placed at the
+# given point, or at the first load.
+proc buffer_before {loads cell name {point ""} {estimate 1}} {
     set block [ord::get_db_block]
     set net   [[lindex $loads 0] getNet]
     set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
@@ -120,68 +120,34 @@ proc buffer_before {loads cell name} {
     }
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $out
-    lassign [iterm_xy [lindex $loads 0]] x y
+    if {$point eq ""} {
+        set point [iterm_xy [lindex $loads 0]]
+    }
+    lassign $point x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
-    estimate_parasitics -placement
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
     return $inst
 }
 
-# Put a held pin on the tree net whose driver arrives closest below the
-# target within reach, then add delay cells until the pin is within 10 ps.
-proc hang {iterm root_net target reach {driver ""}} {
-    lassign [iterm_xy $iterm] x y
-    set best ""
-    foreach candidate [concat [list [net_driver $root_net]] [tree_drivers $root_net]] {
-        lassign [iterm_xy $candidate] dx dy
-        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($::dbu)}]
-        if {$distance > $reach} continue
-        set time [arrival_ps [iterm_name $candidate]]
-        if {$time > $target} continue
-        if {$best eq "" || $time > [lindex $best 0]} {
-            set best [list $time $candidate]
-        }
-    }
-    if {$best eq ""} {
-        set best [list 0 [net_driver $root_net]]
-    }
-    $iterm connect [[lindex $best 1] getNet]
-    set name  [iterm_name $iterm]
-    set tag   [string map {/ _ . _ [ _ ] _ \\ {}} $name]
-    set point $iterm
-    if {$driver ne ""} {
-        set point [[buffer_before [list $iterm] $driver clock_driver_$tag] findITerm A]
-    }
-    set count 0
-    while {[load_arrival_ps $point] < $target - 10 && $count < 12} {
-        buffer_before [list $point] $::delay_cell clock_delay_${tag}_$count
-        incr count
-    }
-    return [list $name [format %.1f $target] [format %.1f [load_arrival_ps $point]] $count]
+# A buffer on a net, driving a new net at a point.
+proc buffer_from {net cell name point} {
+    set block [ord::get_db_block]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set out   [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    lassign $point x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $out
 }
 
-# Delay a register tree behind its root by cells ahead of the given loads.
-proc delay_tree {loads target pins} {
-    set count 0
-    while {[mean_arrival_ps $pins] < $target - 10 && $count < 16} {
-        set net [[lindex $loads 0] getNet]
-        buffer_before $loads $::delay_cell clock_delay_[string map {[ _ ] _ \\ {}} [$net getName]]_$count
-        incr count
-    }
-    return $count
-}
-
-set ::report [open $::env(REPORTS_DIR)/4_clock_offsets.txt w]
-puts $::report [format "%-44s %10s %10s %6s" pin target_ps arrival_ps cells]
-
-proc record {line} {
-    puts $::report [format "%-44s %10s %10s %6s" {*}$line]
-    puts "windsock: [join $line { }]"
-}
-
-proc held_iterm {inst pin} {
-    set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]
-    return $iterm
+proc tag_of {name} {
+    return [string map {/ _ . _ [ _ ] _ \\ {}} $name]
 }
 
 # The net behind the root buffer that stands beside each mux.
@@ -189,61 +155,208 @@ proc root_net_of {clock} {
     return [[[[ord::get_db_block] findInst clock_root_$clock] findITerm Y] getNet]
 }
 
+proc held_iterm {inst pin} {
+    return [[[ord::get_db_block] findInst $inst] findITerm $pin]
+}
+
 # ----------------------------------------------------------------------------
-# ck_chN: partition pin at the root, TSV registers matched to it
+# Report
 # ----------------------------------------------------------------------------
 
-# The partition's own ck_ch registers arrive its insertion delay after its
-# pin. The pin goes on the mux output, and the TSV port registers' tree is
-# delayed at its root until their mean arrival matches.
-set ck_internal $::env(CHANNEL_CK_ARRIVAL_PS)
-for {set n 0} {$n < 8} {incr n} {
-    set root [root_net_of ck_ch$n]
-    set pins  [register_clock_pins ck_ch$n]
-    set loads {}
-    foreach iterm [$root getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+set ::report [open $::env(REPORTS_DIR)/4_clock_offsets.txt w]
+puts $::report [format "%-36s %9s %9s %9s %9s %6s" pin target_ss arrival_ss target_ff arrival_ff cells]
+
+proc record {name targets times count} {
+    set line [format "%-36s %9.1f %9.1f %9.1f %9.1f %6d" $name \
+        [lindex $targets 0] [lindex $times 0] [lindex $targets 1] [lindex $times 1] $count]
+    puts $::report $line
+    puts "windsock: $line"
+}
+
+# Delay cells ahead of a pin until its latency is within half a cell of its
+# targets, on the mean of the corners. After the first cell the rest of the
+# estimated count goes in at once, because each estimate of the parasitics
+# takes seconds.
+proc pad_pin {iterm clock targets} {
+    set name  [iterm_name $iterm]
+    set error [mean_of [errors_ps [latencies_ps $name $clock] $targets]]
+    set step  ""
+    set count 0
+    while {$error < -6 && $count < 16} {
+        set add 1
+        if {$step ne "" && $step > 1} {
+            set add [expr {max(1, min(16 - $count, int(round(-$error / $step))))}]
+        }
+        for {set k 0} {$k < $add} {incr k} {
+            buffer_before [list $iterm] $::delay_cell clock_delay_[tag_of $name]_$count "" 0
+            incr count
+        }
+        estimate_parasitics -placement
+        set before $error
+        set error  [mean_of [errors_ps [latencies_ps $name $clock] $targets]]
+        set step   [expr {($error - $before) / $add}]
     }
-    set pin [held_iterm channel_$n ck_ch]
-    $pin connect $root
-    set driver [buffer_before [list $pin] $::partition_driver clock_driver_channel_${n}_ck_ch]
-    set target [expr {[load_arrival_ps [$driver findITerm A]] + $ck_internal}]
-    set count  [delay_tree $loads $target $pins]
-    record [list "ck_ch$n registers" [format %.1f $target] [format %.1f [mean_arrival_ps $pins]] $count]
+    return $count
 }
 
 # ----------------------------------------------------------------------------
-# pim_clk: partitions and SRAMs on the register tree
+# ck_chN: partition pin and TSV registers on one root
 # ----------------------------------------------------------------------------
 
-set pim_root  [root_net_of pim_clk]
-set pim_pins  [register_clock_pins pim_clk]
-set pim_mean  [mean_arrival_ps $pim_pins]
-record [list "pim_clk registers" [format %.1f $pim_mean] [format %.1f $pim_mean] 0]
-
-# The partition's spine registers arrive its insertion delay after its pin.
-set pim_internal $::env(CHANNEL_PIM_ARRIVAL_PS)
+# The partition's registers arrive its own mean latency after its ck_ch pin,
+# and the top's TSV port registers must arrive with them in both corners.
+# The pin gets a driver of its own at the pin, and delay cells go ahead of
+# whichever side is early.
+set ck_internal $::env(CHANNEL_CK_LATENCY_PS)
 for {set n 0} {$n < 8} {incr n} {
-    record [hang [held_iterm channel_$n pim_clk] $pim_root [expr {$pim_mean - $pim_internal}] 60 $::partition_driver]
+    set clock ck_ch$n
+    set root  [root_net_of $clock]
+    set pins  [register_clock_pins $clock]
+    set loads [net_loads $root]
+    set pin   [held_iterm channel_$n ck_ch]
+    $pin connect [buffer_from $root $::driver_cell clock_driver_channel_${n}_ck_ch [iterm_xy $pin]]
+    estimate_parasitics -placement
+
+    set count 0
+    while {$count < 16} {
+        set pin_times [latencies_ps channel_$n/ck_ch $clock]
+        set targets   [lmap time $pin_times internal $ck_internal {expr {$time + $internal}}]
+        set error     [mean_of [errors_ps [mean_latencies_ps $pins $clock] $targets]]
+        if {$error < -6} {
+            buffer_before $loads $::delay_cell clock_delay_${clock}_tree_$count
+        } elseif {$error > 6} {
+            buffer_before [list $pin] $::delay_cell clock_delay_channel_${n}_ck_ch_$count
+        } else {
+            break
+        }
+        incr count
+    }
+    set pin_times [latencies_ps channel_$n/ck_ch $clock]
+    record "$clock registers" [lmap time $pin_times internal $ck_internal {expr {$time + $internal}}] \
+        [mean_latencies_ps $pins $clock] $count
+    record "channel_$n/ck_ch" $pin_times $pin_times 0
 }
+
+# ----------------------------------------------------------------------------
+# pim_clk: partition branch
+# ----------------------------------------------------------------------------
+
+# The partitions' pim_clk pins hang on a trunk of their own along the top of
+# the spine. A branch buffer beside the root drives a split buffer straight
+# above it, and from there one chain runs west and one east, with a buffer
+# under each partition's pin that drives the pin and the next buffer out.
+# On the register tree the far partitions came 245 ps late.
+set pim_root       [root_net_of pim_clk]
+set pim_pins       [register_clock_pins pim_clk]
+set register_loads [net_loads $pim_root]
+set pim_internal   $::env(CHANNEL_PIM_LATENCY_PS)
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spine_top  [[[$block findInst channel_0] getBBox] yMin]
+lassign [iterm_xy [[$block findInst clock_root_pim_clk] findITerm Y]] root_x root_y
+set branch_net [buffer_from $pim_root $::trunk_cell clock_branch_pim_clk [list $root_x $root_y]]
+set split_net  [buffer_from $branch_net $::trunk_cell clock_split_pim_clk \
+                   [list $root_x [expr {$spine_top - 2 * $row_height}]]]
+
+foreach order {{3 2 1 0} {4 5 6 7}} {
+    set feed $split_net
+    foreach n $order {
+        set pin [held_iterm channel_$n pim_clk]
+        lassign [iterm_xy $pin] x y
+        set feed [buffer_from $feed $::trunk_cell clock_trunk_pim_clk_$n [list $x [expr {$y - 2 * $row_height}]]]
+        $pin connect $feed
+    }
+}
+estimate_parasitics -placement
+
+# The trunk's far ends cannot come early enough for the register tree as
+# built, so the register tree is delayed at its root until the latest
+# partition is on target. The nearer partitions are then padded.
+proc pim_targets {pins internal} {
+    set means [mean_latencies_ps $pins pim_clk]
+    return [lmap mean $means inside $internal {expr {$mean - $inside}}]
+}
+
+proc latest_partition_error {targets} {
+    set latest ""
+    for {set n 0} {$n < 8} {incr n} {
+        set error [mean_of [errors_ps [latencies_ps channel_$n/pim_clk pim_clk] $targets]]
+        if {$latest eq "" || $error > $latest} {
+            set latest $error
+        }
+    }
+    return $latest
+}
+
+set count 0
+set pim_targets [pim_targets $pim_pins $pim_internal]
+while {[latest_partition_error $pim_targets] > 6 && $count < 8} {
+    buffer_before $register_loads $::delay_cell clock_delay_pim_clk_tree_$count
+    set pim_targets [pim_targets $pim_pins $pim_internal]
+    incr count
+}
+set pim_mean [mean_latencies_ps $pim_pins pim_clk]
+record "pim_clk registers" $pim_mean $pim_mean $count
+
+for {set n 0} {$n < 8} {incr n} {
+    set pin   [held_iterm channel_$n pim_clk]
+    set count [pad_pin $pin pim_clk $pim_targets]
+    record "channel_$n/pim_clk" $pim_targets [latencies_ps channel_$n/pim_clk pim_clk] $count
+}
+
+# ----------------------------------------------------------------------------
+# pim_clk: SRAMs off the trunk
+# ----------------------------------------------------------------------------
 
 # Each SRAM is clocked early against the registers that capture its read
-# data, which also takes most of its 50 ps hold.
+# data, which also takes most of its 50 ps hold. Its clock comes from the
+# partition trunk buffer nearest to it, through a driver of its own beside
+# that buffer, and delay cells at the pin bring it to target. Hung on the
+# register tree's leaf nets, the pin's load and wire made the lane stores 35
+# to 150 ps late, and a search over the tree took minutes a store.
 set sram_offset $::env(SRAM_CLOCK_OFFSET_PS)
-foreach held $::windsock_held {
-    lassign $held inst pin net
-    if {$pin ne "clk"} continue
+set trunk {}
+for {set n 0} {$n < 8} {incr n} {
+    lappend trunk [[$block findInst clock_trunk_pim_clk_$n] findITerm Y]
+}
+
+# The SRAM clock pins that cts.tcl held off the trees are those left
+# without a net.
+set srams {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm clk]
+    if {[[$inst getMaster] isBlock] && $iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        lappend srams [$inst getName]
+    }
+}
+
+foreach inst $srams {
     set captures {}
     foreach bit [get_pins $inst/rd_out*] {
-        foreach end [all_fanout -from $bit -endpoints_only -flat] {
+        foreach end [get_fanout -from $bit -flat -endpoints_only] {
             set capture [sta::sta_to_db_inst [$end instance]]
             if {[[$capture getMaster] isBlock] || [$capture findITerm CLK] eq "NULL"} continue
             lappend captures [iterm_name [$capture findITerm CLK]]
         }
         if {[llength $captures] > 64} break
     }
-    set local [expr {[llength $captures] ? [mean_arrival_ps [lsort -unique $captures]] : $pim_mean}]
-    record [hang [held_iterm $inst clk] $pim_root [expr {$local + $sram_offset}] 80]
+    set local   [expr {[llength $captures] ? [mean_latencies_ps [lsort -unique $captures] pim_clk] : $pim_mean}]
+    set targets [lmap time $local offset $sram_offset {expr {$time + $offset}}]
+    set iterm   [held_iterm $inst clk]
+    lassign [iterm_xy $iterm] x y
+
+    set source ""
+    foreach driver $trunk {
+        set distance [expr {abs([lindex [iterm_xy $driver] 0] - $x)}]
+        if {$source eq "" || $distance < [lindex $source 0]} {
+            set source [list $distance $driver]
+        }
+    }
+    set source [lindex $source 1]
+    $iterm connect [buffer_from [$source getNet] $::trunk_cell clock_driver_[tag_of $inst] [iterm_xy $source]]
+    estimate_parasitics -placement
+    set count [pad_pin $iterm pim_clk $targets]
+    record "$inst/clk" $targets [latencies_ps "$inst/clk" pim_clk] $count
 }
 
 close $::report
@@ -251,6 +364,12 @@ close $::report
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# A scan port takes its clock from the partition pin that its chain reaches,
+# and those pins were held off until now. Read before them, the ports kept
+# the placement's delays from the ideal edge, which put 373 ps of false hold
+# on channel_3/scan_in[10].
+source $::env(FLOW_SDC_FILE)
 
 global_connect
 estimate_parasitics -placement

@@ -6,30 +6,66 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ----------------------------------------------------------------------------
+# Rows around the SRAM halos
+# ----------------------------------------------------------------------------
+
+# The SRAM halos are placement blockages wider than the rows' macro halo.
+# Rows are cut at their edges before the taps go in, so that every segment
+# gets endcaps and taps of its own. Taps left inside a halo would leave the
+# rows beside it untapped.
+set min_width [expr {2 * $dbu}]
+set cut 0
+foreach row [$block getRows] {
+    set box   [$row getBBox]
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area yMax] <= [$box yMin] || [$area yMin] >= [$box yMax]} continue
+        set kept {}
+        foreach span $spans {
+            lassign $span low high
+            if {[$area xMax] <= $low || [$area xMin] >= $high} {
+                lappend kept $span
+                continue
+            }
+            if {[$area xMin] > $low}  { lappend kept [list $low [$area xMin]] }
+            if {[$area xMax] < $high} { lappend kept [list [$area xMax] $high] }
+        }
+        set spans $kept
+    }
+    if {$spans eq [list [list [$box xMin] [$box xMax]]]} continue
+
+    set site   [$row getSite]
+    set step   [$site getWidth]
+    set origin [$box xMin]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set y      [$box yMin]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach span $spans {
+        lassign $span low high
+        set low   [expr {$origin + $step * int(ceil(($low - $origin) / double($step)))}]
+        set sites [expr {($high - $low) / $step}]
+        if {$sites * $step < $min_width} continue
+        odb::dbRow_create $block ${name}_$part $site $low $y $orient HORIZONTAL $sites $step
+        incr part
+    }
+    incr cut
+}
+puts "windsock: $cut rows cut at SRAM halos"
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
 tapcell \
     -distance         25 \
     -tapcell_master   $::env(TAP_CELL_NAME) \
     -endcap_master    $::env(TAP_CELL_NAME) \
     -halo_width_x     $::env(MACRO_ROWS_HALO_X) \
     -halo_width_y     $::env(MACRO_ROWS_HALO_Y)
-
-# The SRAM halos are placement blockages wider than the rows' macro halo,
-# and tapcell puts taps and endcaps in them too. No cell can be placed
-# there, so those go.
-set tap_master $::env(TAP_CELL_NAME)
-set removed 0
-foreach blockage [$block getBlockages] {
-    set area [$blockage getBBox]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $tap_master} continue
-        set box [$inst getBBox]
-        if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
-            odb::dbInst_destroy $inst
-            incr removed
-        }
-    }
-}
-puts "windsock: $removed taps and endcaps removed from SRAM halos"
 
 # ----------------------------------------------------------------------------
 # Test clock muxes
@@ -83,6 +119,27 @@ proc place_root_mux {port} {
     $inst setLocation $left [$box yMin]
     $inst setPlacementStatus FIRM
     puts "windsock: [$inst getName] for $port at [expr {$left / double([$block getDbUnitsPerMicron])}]"
+
+    # The mux's other gates go beside it. Left to the placer, they landed
+    # in the next channel, and their nets crossed the partitions, where
+    # no horizontal track is free.
+    set prefix [string range [$inst getName] 0 [string last / [$inst getName]]]
+    set right  [expr {$left + $width + $site}]
+    set lower  [expr {$left - $site}]
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [string first $prefix [$other getName]] != 0} continue
+        set size [[$other getMaster] getWidth]
+        if {$right + $size <= [$box xMax] - 2 * $site} {
+            set spot  $right
+            set right [expr {$right + $size + $site}]
+        } else {
+            set spot  [expr {$lower - $size}]
+            set lower [expr {$spot - $site}]
+        }
+        $other setOrient [$row getOrient]
+        $other setLocation $spot [$box yMin]
+        $other setPlacementStatus FIRM
+    }
 }
 
 for {set n 0} {$n < 8} {incr n} {
