@@ -42,5 +42,6 @@ The runs that decided something have a record each, in this folder:
 * ``channel_trial_signoff.rst``: R2 and R3, pin placement, hold repair and the trial sign-off.
 * ``windsock_placement.rst``: R2 and R3 of the top, TSV band fences and scan port names.
 * ``windsock_clock_tree.rst``: R6 to R14 of the top, clock arrivals, views and offsets.
+* ``windsock_global_route.rst``: run 7 of the top, overflow at the partitions' edges.
 * ``channel_mutants.rst``: the partition bench against the mutant check.
 * ``channel_signoff.rst``: R6, the sign-off of the frozen partition.
