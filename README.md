@@ -27,10 +27,10 @@ typical-only timing views are estimates.
 | setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +27.8 ps | open, see section 3 | `signoff run` |
 | hold slack at FF and SS, 10 ps uncertainty | 0 | +6.9 ps | open | `signoff run` |
 | port budgets and port-register skew | as locked | pass (port skew 35 ps) | open | `signoff run` |
-| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition | 161 / 123 ps (SS) | open | `make clock-targets-channel` |
+| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 161 / 123 ps (SS) | about 472 ps (tree stage, estimated wires) | `make clock-targets-channel`, top run 6 |
 | unscheduled skew | 80 ps partition, 100 ps hierarchy | 13.5 / 43.5 ps (SS) | open | `make clock-targets-channel` |
-| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | open | `make skew-schedule` |
-| hold buffers | under 8% of cell area | 3.7% | open | `make clock-targets-channel` |
+| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | SRAMs -60/-35 ps; three groups 20 to 46 ps off at the tree stage | top run 6, `make skew-schedule` not run |
+| hold buffers | under 8% of cell area | 3.7% | 10.2% at the tree stage (missed) | `make clock-targets-channel`, top run 6 |
 | SLVT cells | at most 35% | 0% | open | `make clock-targets-channel` |
 | partition utilization at the floorplan | 62% ± 1 | 61.9% (64.3% after repair) | | `make check-floorplan-channel` |
 | channels between partitions | at most 10 µm | | 5.1 µm (placed) | `make check-floorplan-windsock` |
@@ -87,7 +87,10 @@ partition is therefore not yet signed off.
 
 The top `windsock` has been synthesized, floorplanned, placed and given its
 clock trees on the partition's frozen views; its routing and its whole
-sign-off run are not done. Its bench passes all twelve runs with the locked
+sign-off run are not done. Its global routing overflowed at the
+partitions' edges (run record of the top's global route); the floorplan was
+mended and the top was placed again. At the tree stage its hold buffers took
+10.2% of cell area, over the 8% target. Its bench passes all twelve runs with the locked
 goals met, but its mutant check catches 22 of 30 (at least 26 are needed),
 which `signoff/pending` lists. The flat timing across the hierarchy, the
 skew schedule of the SRAM clock offsets, the top's scan shift simulation
