@@ -80,7 +80,7 @@ ci-function:
 # The partition through placement, then its early abstract for the top's synthesis
 ci-flow:
 	$(MAKE) channel-place channel-early
-	$(MAKE) windsock-synth
+	$(MAKE) windsock-synth PARTITION_VIEWS=build/channel/early
 
 ci-early:
 	$(SIGNOFF) run signoff/channel.toml --early $(CHANNEL_PLACED)
@@ -94,7 +94,7 @@ ci-checks: depth-check xcheck check-floorplan-channel
 
 views:
 	$(MAKE) channel-views
-	$(MAKE) windsock-views CHANNEL_VIEWS=build/channel/views
+	$(MAKE) windsock-views PARTITION_VIEWS=build/channel/views
 
 # Both levels from RTL to GDS, both whole sign-off runs, then the project's
 # own checks. A failing step does not stop the later ones, so one run lists

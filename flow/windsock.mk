@@ -10,7 +10,7 @@ WINDSOCK_VIEWS    := $(WINDSOCK_WORK)/views
 WINDSOCK_THREADS  ?= 4
 
 # The partition's final views, or its early abstract until those exist.
-CHANNEL_VIEWS     ?= $(if $(wildcard build/channel/views/channel.lef),build/channel/views,build/channel/early)
+PARTITION_VIEWS   ?= $(if $(wildcard build/channel/views/channel.lef),build/channel/views,build/channel/early)
 
 # DFFHQx4 has no scan twin. The platform resets DONT_USE_CELLS when it is
 # read, so the list reaches ORFS on its command line.
@@ -37,8 +37,8 @@ windsock-src:
 	mkdir -p $(WINDSOCK_SRC)/flow $(WINDSOCK_SRC)/channel
 	rsync -rc --delete rtl constraints $(WINDSOCK_SRC)/
 	rsync -rc --delete flow/windsock flow/common $(WINDSOCK_SRC)/flow/
-	rsync -c $(CHANNEL_VIEWS)/channel.lef $(CHANNEL_VIEWS)/channel_slow.lib \
-	         $(CHANNEL_VIEWS)/channel_fast.lib $(WINDSOCK_SRC)/channel/
+	rsync -c $(PARTITION_VIEWS)/channel.lef $(PARTITION_VIEWS)/channel_slow.lib \
+	         $(PARTITION_VIEWS)/channel_fast.lib $(WINDSOCK_SRC)/channel/
 
 # ----------------------------------------------------------------------------
 # Stages
