@@ -17,6 +17,8 @@ module windsock_tb;
   localparam int  PREA_EARLIEST = 64;
   localparam int  PREA_LATEST   = 76;
   localparam int  STARTUP_DEBT  = 8;
+  localparam int  FLOOD_WRITES  = 40;
+  localparam int  FLOOD_SPREAD  = 32;
 
   localparam int  STARTUP_NONE    = 0;
   localparam int  STARTUP_WAIT    = 1;
@@ -191,6 +193,11 @@ module windsock_tb;
   logic         busy_last    [8];
   logic [3:0]   pim_history  [8];
   logic         done_last    [8];
+
+  int           refreshes_seen [8][32];
+  int           host_refreshes [8][32];
+  int           releases      [8];
+  longint       flood_end     [8];
 
   longint       probe_sent    [8];
   int           host_latency  [8];
@@ -441,6 +448,7 @@ module windsock_tb;
       ROW_ACT:  gen_open[n][kept[24:20]] = 1;
       ROW_PRE:  gen_open[n][kept[24:20]] = 0;
       ROW_PREA: for (int b = 0; b < 32; b++) gen_open[n][b] = 0;
+      ROW_REFPB: host_refreshes[n][kept[24:20]]++;
       ROW_MRW: begin
         address = int'(kept[24:17]);
         data    = int'(kept[16:1]);
@@ -598,6 +606,23 @@ module windsock_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Refresh count
+  // --------------------------------------------------------------------------
+
+  // The partition owes a bank one refresh per slot and the whole start-up
+  // debt after each release. The DRAM's early slot stream bounds the slots,
+  // and the host may add REFPBs of its own.
+  function automatic void refresh_seen(int n, int bank, int slots);
+    int allowed;
+    refreshes_seen[n][bank]++;
+    allowed = STARTUP_DEBT * releases[n] + slots + host_refreshes[n][bank] + 2;
+    if (refreshes_seen[n][bank] > allowed)
+      fail_channel(n, $sformatf("REFPB %0d to bank %0d, at most %0d owed (%0d slots, %0d releases, %0d from the host)",
+                                refreshes_seen[n][bank], bank, allowed, slots, releases[n],
+                                host_refreshes[n][bank]));
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Channels
   // --------------------------------------------------------------------------
 
@@ -650,6 +675,9 @@ module windsock_tb;
       cycle[n]++;
       window_samples[n] = {window_samples[n][6:0], window_open};
 
+      if (started && tsv_cmd[n][27:25] === ROW_REFPB && !$isunknown(tsv_cmd[n][24:20]))
+        refresh_seen(n, int'(tsv_cmd[n][24:20]), u_dram.possible_ticks[tsv_cmd[n][24:20]]);
+
       if (!rst_ch_n[n]) begin
         in_reset[n] = 1;
         reset_cycles[n]++;
@@ -674,6 +702,7 @@ module windsock_tb;
         if (in_reset[n]) begin
           in_reset[n]     = 0;
           reset_cycles[n] = 0;
+          releases[n]++;
           release_cycle[n] = cycle[n];
           first_after_reset[n] = -1;
           model[n].reset_link();
@@ -1196,6 +1225,118 @@ module windsock_tb;
     clear_status(n, 'hFF);
   endtask
 
+  // A tRC above 63 holds 63, checked on bank 0. Each PRE then follows the
+  // command that it waits for in the next host slot, on every bank, so the
+  // DRAM model sees it at the first cycle that tRAS, tRTP or tWR allows.
+  task automatic timing_edges(int n, int rc);
+    write_register(n, MR_TRC, 64 + 9 * n);
+    send(n, command(act(0, 'h0321), 28'd0));
+    send(n, command(pre(0), 28'd0));
+    send(n, command(act(0, 'h0322), 28'd0));
+    send(n, command(pre(0), 28'd0));
+    for (int b = 1; b < 32; b++) begin
+      send(n, command(act(b, 'h0321), 28'd0));
+      send(n, command(pre(b), 28'd0));
+    end
+    wait_idle(n, 4000);
+
+    for (int b = 0; b < 32; b++)
+      send(n, command(act(b, 'h0323), 28'd0));
+    wait_idle(n, 4000);
+    repeat (40) @(posedge ck_ch[n]);
+    for (int b = 0; b < 32; b++) begin
+      send(n, command(28'd0, rd(b, 5)));
+      send(n, command(pre(b), 28'd0));
+    end
+    wait_idle(n, 4000);
+
+    for (int b = 0; b < 32; b++)
+      send(n, command(act(b, 'h0324), 28'd0));
+    wait_idle(n, 4000);
+    repeat (40) @(posedge ck_ch[n]);
+    for (int b = 0; b < 32; b++) begin
+      send(n, command(28'd0, wr(b, 6)));
+      send(n, command(pre(b), 28'd0));
+    end
+    write_register(n, MR_TRC, rc);
+    wait_idle(n, 4000);
+  endtask
+
+  // pim_rst_n falls as soon as done shows, and the store must already
+  // hold the last entry, which the restore then compares
+  task automatic save_then_reset(int n, int op);
+    transfer(n, op);
+    wait_busy(n);
+    for (int i = 0; i < 3000 && host_status[n][ST_DONE] !== 1'b1; i++) begin
+      @(posedge ck_ch[n]);
+      #(DRIVE_DELAY);
+    end
+    if (host_status[n][ST_DONE] !== 1'b1)
+      fail_channel(n, "save never reported done");
+    pim_rst_n = 1'b0;
+    @(posedge ck_ch[n]);
+    #(DRIVE_DELAY);
+    if (!xfer_done_seen[n])
+      fail_channel(n, "save done not seen by the transfer monitor");
+    for (int m = 0; m < 8; m++) begin
+      model[m].kernel_abort();
+      model[m].transfer_cut();
+    end
+    wait_cycles(20);
+    #(DRIVE_DELAY);
+    pim_rst_n = 1'b1;
+    xfer_op[n]       = -1;
+    xfer_waiting[n]  = 0;
+    model[n].xfer_op = -1;
+    wait_cycles(60);
+    clear_status(n, 'hFF);
+  endtask
+
+  task automatic flood_channel(int n, int writes);
+    for (int i = 0; i < writes; i++)
+      write_register(n, GR_KDATA1, i);
+    wait_sent(n, 4000);
+    flood_end[n] = pim_cycle;
+  endtask
+
+  // Every channel sends global writes back to back, more than the hub can
+  // apply. Round-robin merging serves each waiting channel once in eight
+  // hub cycles, so the last writes of all channels leave within a few
+  // rounds of each other.
+  task automatic hub_flood(int writes, int spread_limit);
+    longint first;
+    longint last;
+    for (int n = 0; n < 8; n++)
+      traffic[n] = 0;
+    for (int n = 0; n < 8; n++)
+      wait_idle(n);
+    wait_cycles(20);
+    fork
+      flood_channel(0, writes);
+      flood_channel(1, writes);
+      flood_channel(2, writes);
+      flood_channel(3, writes);
+      flood_channel(4, writes);
+      flood_channel(5, writes);
+      flood_channel(6, writes);
+      flood_channel(7, writes);
+    join
+    first = flood_end[0];
+    last  = flood_end[0];
+    for (int n = 1; n < 8; n++) begin
+      if (flood_end[n] < first)
+        first = flood_end[n];
+      if (flood_end[n] > last)
+        last = flood_end[n];
+    end
+    $display("hub flood: %0d writes per channel, ends %0d %0d %0d %0d %0d %0d %0d %0d", writes,
+             flood_end[0], flood_end[1], flood_end[2], flood_end[3], flood_end[4], flood_end[5],
+             flood_end[6], flood_end[7]);
+    if (last - first > spread_limit)
+      fail($sformatf("global writes of one channel ended %0d cycles after another's, limit %0d", last - first,
+                     spread_limit));
+  endtask
+
   // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
@@ -1610,6 +1751,8 @@ module windsock_tb;
     configure(reset_timing());
     set_traffic(1, 20, 1);
 
+    hub_flood(FLOOD_WRITES, FLOOD_SPREAD);
+
     column_word = k_col(5, 10, 3);
     write_register(0, GR_KADDR, 0);
     write_register(0, GR_KDATA0, 'h0EEE);
@@ -1769,6 +1912,26 @@ module windsock_tb;
 
     if (!status_seen[0][ST_PRESENT] || !status_seen[0][ST_PIM_MODE])
       fail("present or PIM mode never seen");
+
+    // Timing edges on every channel
+    for (int n = 0; n < 8; n++)
+      traffic[n] = 0;
+    for (int n = 0; n < 8; n++) begin
+      wait_idle(n);
+      for (int b = 0; b < 32; b++)
+        if (gen_open[n][b])
+          send(n, command(pre(b), 28'd0));
+    end
+    fork
+      timing_edges(0, t.rc);
+      timing_edges(1, t.rc);
+      timing_edges(2, t.rc);
+      timing_edges(3, t.rc);
+      timing_edges(4, t.rc);
+      timing_edges(5, t.rc);
+      timing_edges(6, t.rc);
+      timing_edges(7, t.rc);
+    join
     pass();
   endtask
 
@@ -1948,6 +2111,18 @@ module windsock_tb;
       begin transfer(0, XFER_GENERAL_RESTORE); wait_transfer(0); end
       begin transfer(1, XFER_GENERAL_RESTORE); wait_transfer(1); end
     join
+
+    // pim_rst_n as soon as a save reports done, scalar and general in turn
+    for (int i = 0; i < 4; i++) begin
+      int n       = 3 * i % 8;
+      int save    = (i % 2 == 0) ? XFER_SCALAR_SAVE : XFER_GENERAL_SAVE;
+      int restore = (i % 2 == 0) ? XFER_SCALAR_RESTORE : XFER_GENERAL_RESTORE;
+      scramble(n, seed + 630 + i);
+      save_then_reset(n, save);
+      scramble(n, seed + 640 + i);
+      transfer(n, restore);
+      wait_transfer(n);
+    end
     wait_cycles(200);
     pass();
   endtask
@@ -2029,8 +2204,13 @@ module windsock_tb;
       marked_command[n] = -1;
       save_cycles[n]    = 0;
       restore_cycles[n] = 0;
-      for (int b = 0; b < 32; b++)
-        gen_open[n][b] = 0;
+      releases[n]       = 0;
+      flood_end[n]      = -1;
+      for (int b = 0; b < 32; b++) begin
+        gen_open[n][b]       = 0;
+        refreshes_seen[n][b] = 0;
+        host_refreshes[n][b] = 0;
+      end
     end
 
     bring_up();
