@@ -50,3 +50,17 @@ The run passed 24 checks and failed three:
   4,052 supply pins of placement buffers on no net. The partition flow now
   joins them after detailed placement (``flow/common/supplies.tcl``), and run
   R7 repeats the flow from placement with that step.
+
+4 Run R7: sign-off passed
+=========================
+
+Run R7 repeated the partition flow from placement with the supply step, on
+the same frozen RTL, and the whole sign-off run
+(``signoff run signoff/channel.toml -j 8 --record``) ended with::
+
+  SIGNOFF PASS channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, record
+
+Its figures equal those of R6 in section 2 (setup +27.8 ps, hold +6.9 ps,
+IR drop 0.25%, 33,907 synthesized cells), and its hand-off views equal R6's
+but for the order of two arcs in the fast Liberty. The planted fault of the
+floorplan check (routing on M7) failed that check as required.

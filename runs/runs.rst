@@ -21,6 +21,7 @@ R3   channel   00:58 snapshot     final       +11.7     0       +12.4      0    
 R4   channel   01:25 snapshot     clock tree  +2.2      0       +15.0      --        --   4,704 after scan
 R5   channel   02:08 snapshot     final       +12.8     0       +9.9       0         0    4,940 (64.6%)
 R6   channel   frozen             final       +27.8     0       +6.9       0         0    4,971 (64.8%)
+R7   channel   frozen             final       +27.8     0       +6.9       0         0    4,971 (64.8%)
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
@@ -30,7 +31,7 @@ R14  windsock  frozen views       clock tree  +1.7      0       +5.3       --   
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ================
 
 R3 of the partition was also signed off as a trial, with setup +11.7 ps and
-hold +12.4 ps as sign-off timed them. R6 figures are sign-off's.
+hold +12.4 ps as sign-off timed them. R6 and R7 figures are sign-off's; R7 gave SIGNOFF PASS.
 
 2 Records
 =========
@@ -44,4 +45,4 @@ The runs that decided something have a record each, in this folder:
 * ``windsock_clock_tree.rst``: R6 to R14 of the top, clock arrivals, views and offsets.
 * ``windsock_global_route.rst``: run 7 of the top, overflow at the partitions' edges.
 * ``channel_mutants.rst``: the partition bench against the mutant check.
-* ``channel_signoff.rst``: R6, the sign-off of the frozen partition.
+* ``channel_signoff.rst``: R6 and R7, the sign-off of the frozen partition.

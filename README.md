@@ -13,8 +13,9 @@ partition `channel`, placed eight times along the north edge, and the top
 
 ![channel partition, routed](runs/channel.png)
 
-The design is **not signed off**. The partition reaches SIGNOFF OPEN with
-the items of `signoff/pending`; the top is listed under section 3.
+The design is **not signed off**. The partition `channel` gives SIGNOFF PASS
+(run R7); the top `windsock` is placed with its clock trees but not routed,
+as section 3 says.
 
 ## 1. Targets and results
 
@@ -22,7 +23,7 @@ The following table gives each target of the specification with the measured
 figure and the run that produced it. Figures that rest on the SRAMs'
 typical-only timing views are estimates.
 
-| target | limit | `channel` (run R6) | `windsock` | source |
+| target | limit | `channel` (runs R6, R7) | `windsock` | source |
 |---|---|---|---|---|
 | setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +27.8 ps | open, see section 3 | `signoff run` |
 | hold slack at FF and SS, 10 ps uncertainty | 0 | +6.9 ps | open | `signoff run` |
@@ -77,13 +78,11 @@ The RTL is frozen at commit 4543477 ("RTL fixes found by the benches").
 Since then an RTL change needs a reason from a report, a review finding or a
 failing test; none has been made.
 
-The partition `channel` was taken from the frozen RTL to GDS (run R6) and
-signed off whole. It passed 24 checks, and the three that failed were
-mended afterwards (crossing names, the bench's spine model from a random
-start, and the supply pins of placement buffers). The crossing and
-gate-level checks then passed alone; run R7 repeats the flow from placement
-with the supply step, and its whole sign-off run is still to come. The
-partition is therefore not yet signed off.
+The partition `channel` was taken from the frozen RTL to GDS and signed off
+whole. Run R6 passed 24 checks; the three that failed were mended (crossing
+names, the bench's spine model from a random start, and the supply pins of
+placement buffers), and run R7, which repeated the flow from placement, gave
+SIGNOFF PASS with every check passed or not applicable.
 
 The top `windsock` has been synthesized, floorplanned, placed and given its
 clock trees on the partition's frozen views; its routing and its whole
