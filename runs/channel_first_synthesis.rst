@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run record: channel, first synthesis and outline
-===============================================
+================================================
 
 1 Run
 =====
@@ -18,13 +18,13 @@ Yosys and ABC mapping to LVT cells at the slow corner (``abc -D 1111``), run
 twice with only ``FIFO_DEPTH`` changed. The results are given in the following
 table.
 
-==========  ======  ===========  ====================================
-FIFO depth  Cells   Area (um2)   Save and restore against 560 cycles
-==========  ======  ===========  ====================================
-4           n/a     n/a          fails: about two thirds of the rate
-8           28,156  3,843        meets (543 and 527 planned)
-16          33,302  4,573        meets
-==========  ======  ===========  ====================================
+==========  ======  ==========  ===================================
+FIFO depth  Cells   Area (um2)  Save and restore against 560 cycles
+==========  ======  ==========  ===================================
+4           n/a     n/a         fails: about two thirds of the rate
+8           28,156  3,843       meets (543 and 527 planned)
+16          33,302  4,573       meets
+==========  ======  ==========  ===================================
 
 Depth 8 is the depth nearest the estimate among those that keep both
 transfers within 560 cycles, so ``FIFO_DEPTH`` stays 8. Depth 4 was not

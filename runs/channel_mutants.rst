@@ -1,6 +1,6 @@
-==========================================
+=========================================
 Run record: channel, mutants of the bench
-==========================================
+=========================================
 
 1 Runs
 ======
@@ -20,20 +20,20 @@ tap, which was rewritten as one compare per word slot.
 Each survivor got a better test, and the design was left as it was. The
 results are given in the following table.
 
-====================================================  =================================================
-Survivor                                              Test that now catches it
-====================================================  =================================================
-save FIFO read-pointer synchronizer bit stuck at 0    save at tCCD 9, busy to done within 560 cycles
-transfer toggle seen as a new request every cycle     spine model: one request per busy rise
-PREAB taken as END                                    PREAB, a 40-cycle gap with waiting host reads,
-                                                      then a second ACTAB
-recorded host rows written for the wrong bank         32 host rows closed by a kernel, each re-activated
-                                                      on its own row
-tRP counter bit 5                                     tRP 40, PRE to ACT on all 32 banks, tRP binding
-skid buffer not cleared by a reset                    reset values of every pim_clk output from the
-                                                      third edge of either reset
-write latency latched at the wrong time               WL changed to 9 and to 2 during a restore
-====================================================  =================================================
+==================================================  ==================================================
+Survivor                                            Test that now catches it
+==================================================  ==================================================
+save FIFO read-pointer synchronizer bit stuck at 0  save at tCCD 9, busy to done within 560 cycles
+transfer toggle seen as a new request every cycle   spine model: one request per busy rise
+PREAB taken as END                                  PREAB, a 40-cycle gap with waiting host reads,
+                                                    then a second ACTAB
+recorded host rows written for the wrong bank       32 host rows closed by a kernel, each re-activated
+                                                    on its own row
+tRP counter bit 5                                   tRP 40, PRE to ACT on all 32 banks, tRP binding
+skid buffer not cleared by a reset                  reset values of every pim_clk output from the
+                                                    third edge of either reset
+write latency latched at the wrong time             WL changed to 9 and to 2 during a restore
+==================================================  ==================================================
 
 The final run (``build/signoff/channel.mut3``) caught 26 of 30 over all
 modules and 17 of 20 in control logic.
@@ -45,17 +45,17 @@ The survivors that remain are listed in the following table with the reason
 that no legal stimulus shows them. Each of the first three was also tried as
 a hand-made copy of the RTL, which passed every run.
 
-============================================  ====================================================
-Survivor                                      Reason
-============================================  ====================================================
-word-slot compare bit stuck in the tap        adds a write of word 0 or 1 into slot 2 or 3, which
-                                              the real word always overwrites before the line is
-                                              used
-rp_q reset changed (four draws)               nothing reads rp_q during the 64-cycle start-up
-                                              hold, and the start-up PREA reloads all 32 counters
-boot hold term of the opportunistic refresh   during start-up every bank owes 8, so the forced
-                                              target always wins
-save FIFO full flag stuck at 0                the lane never holds back a word, so at the
-                                              specified clock rates the FIFO is never full when
-                                              written
-============================================  ====================================================
+===========================================  ===================================================
+Survivor                                     Reason
+===========================================  ===================================================
+word-slot compare bit stuck in the tap       adds a write of word 0 or 1 into slot 2 or 3, which
+                                             the real word always overwrites before the line is
+                                             used
+rp_q reset changed (four draws)              nothing reads rp_q during the 64-cycle start-up
+                                             hold, and the start-up PREA reloads all 32 counters
+boot hold term of the opportunistic refresh  during start-up every bank owes 8, so the forced
+                                             target always wins
+save FIFO full flag stuck at 0               the lane never holds back a word, so at the
+                                             specified clock rates the FIFO is never full when
+                                             written
+===========================================  ===================================================

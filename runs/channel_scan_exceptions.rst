@@ -1,6 +1,6 @@
-==============================================================
+=============================================================
 Run record: channel, scan replacement and crossing exceptions
-==============================================================
+=============================================================
 
 1 Run
 =====
@@ -35,11 +35,11 @@ instead of writing a blanket exception.
 After the fix the stand-in ran to routing. The results are given in the
 following table.
 
-=====================  ============================
-Item                   Result
-=====================  ============================
-Chains                 ck_ch 8 x 174, pim_clk 4 x 179
-Mean clock arrival     ck_ch 137 ps SS, 81 ps FF
-Setup after CTS repair +68.7 ps, no failing endpoint
-Hold after CTS repair  +15 ps (the flow's margin)
-=====================  ============================
+======================  ==============================
+Item                    Result
+======================  ==============================
+Chains                  ck_ch 8 x 174, pim_clk 4 x 179
+Mean clock arrival      ck_ch 137 ps SS, 81 ps FF
+Setup after CTS repair  +68.7 ps, no failing endpoint
+Hold after CTS repair   +15 ps (the flow's margin)
+======================  ==============================

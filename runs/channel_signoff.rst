@@ -1,6 +1,6 @@
-==========================================
+===============================================
 Run record: channel, sign-off of the frozen RTL
-==========================================
+===============================================
 
 1 Run
 =====
@@ -16,22 +16,22 @@ replacement.
 
 The main figures of the run are given in the following table.
 
-========================  ==================  =====================
-Figure                    Result              Limit
-========================  ==================  =====================
-setup slack (func, SS)    +27.8 ps            0
-hold slack (func, FF)     +6.9 ps             0
-setup slack (shift, SS)   +288.1 ps           0
-clock latency (ck_ch, SS) 155 ps              350 ps (own check)
-clock latency (pim_clk)   117 ps SS, 69 ps FF 200 ps (own check)
-port skew                 35 ps               30 ps or 5% of 1111
-clock slew (TT)           30.4 ps             60 ps
-power (workload)          10.8 mW             none
-static IR drop            0.25% (1.7 mV)      1% of the partition
-router and DRC markers    0 and 0             0
-synthesized cells         33,907              72,000 (1.5 x 48,000)
-line and branch coverage  99.5% and 99.6%     90%
-========================  ==================  =====================
+=========================  ===================  =====================
+Figure                     Result               Limit
+=========================  ===================  =====================
+setup slack (func, SS)     +27.8 ps             0
+hold slack (func, FF)      +6.9 ps              0
+setup slack (shift, SS)    +288.1 ps            0
+clock latency (ck_ch, SS)  155 ps               350 ps (own check)
+clock latency (pim_clk)    117 ps SS, 69 ps FF  200 ps (own check)
+port skew                  35 ps                30 ps or 5% of 1111
+clock slew (TT)            30.4 ps              60 ps
+power (workload)           10.8 mW              none
+static IR drop             0.25% (1.7 mV)       1% of the partition
+router and DRC markers     0 and 0              0
+synthesized cells          33,907               72,000 (1.5 x 48,000)
+line and branch coverage   99.5% and 99.6%      90%
+=========================  ===================  =====================
 
 3 Failures and fixes
 ====================

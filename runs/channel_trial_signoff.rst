@@ -1,6 +1,6 @@
-=========================================================
+=======================================================
 Run record: channel, first routed database and sign-off
-=========================================================
+=======================================================
 
 1 Run
 =====
@@ -16,18 +16,18 @@ RTL were expected to fail.
 
 The physical checks passed. The results are given in the following table.
 
-==================  =========================================================
-Check               Result
-==================  =========================================================
-slack               36 of 36: setup +11.7 ps (func, SS), hold +12.4 ps (FF)
-clocks              13 of 13: latency 162 ps, port skew 77 ps, slew 29 ps
-electrical          13 of 13
-sdc, constrained    21 of 21, 19 of 19
-routing, drc, lvs   0 router violations, 0 DRC markers beyond stock rules
-placement, grid     4 of 4, 7 of 7; utilization 63.6%
-equiv, crossings    5 of 5, 8 of 8
-coverage            99.5% of lines, 99.6% of branches
-==================  =========================================================
+=================  =======================================================
+Check              Result
+=================  =======================================================
+slack              36 of 36: setup +11.7 ps (func, SS), hold +12.4 ps (FF)
+clocks             13 of 13: latency 162 ps, port skew 77 ps, slew 29 ps
+electrical         13 of 13
+sdc, constrained   21 of 21, 19 of 19
+routing, drc, lvs  0 router violations, 0 DRC markers beyond stock rules
+placement, grid    4 of 4, 7 of 7; utilization 63.6%
+equiv, crossings   5 of 5, 8 of 8
+coverage           99.5% of lines, 99.6% of branches
+=================  =======================================================
 
 The failures were these:
 

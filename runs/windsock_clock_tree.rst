@@ -1,6 +1,6 @@
-=================================================
+================================================
 Run record: windsock, clock arrivals and offsets
-=================================================
+================================================
 
 1 Arrivals read from scan data
 ==============================
@@ -42,17 +42,17 @@ six buffers at its root. Each SRAM has a driver beside the nearest trunk
 buffer and delay cells at its pin. The arrivals against their targets are
 given in the following table (estimated wires).
 
-=====================  ===================  =====================  =====
-Group                  Target SS / FF (ps)  Arrival SS / FF (ps)   Cells
-=====================  ===================  =====================  =====
-ck_chN TSV registers   pin + 155 / + 95     -12 to +1 / +6 to +11  0-2
-pim_clk registers      472.2 / 288.5        reference              6
-channel_0/pim_clk      355.2 / 219.5        364.8 / 243.0          1
-channel_1..7/pim_clk   355.2 / 219.5        -7 to +10 / -12 to +8  2-10
-kernel store clock     430.0 / 271.7        475.8 / 274.9          12
-lane 7 store clock     380.6 / 232.2        400.9 / 253.2          1
-other SRAM clocks      -60 / -35 offset     within 18 ps           1-11
-=====================  ===================  =====================  =====
+====================  ===================  =====================  =====
+Group                 Target SS / FF (ps)  Arrival SS / FF (ps)   Cells
+====================  ===================  =====================  =====
+ck_chN TSV registers  pin + 155 / + 95     -12 to +1 / +6 to +11  0-2
+pim_clk registers     472.2 / 288.5        reference              6
+channel_0/pim_clk     355.2 / 219.5        364.8 / 243.0          1
+channel_1..7/pim_clk  355.2 / 219.5        -7 to +10 / -12 to +8  2-10
+kernel store clock    430.0 / 271.7        475.8 / 274.9          12
+lane 7 store clock    380.6 / 232.2        400.9 / 253.2          1
+other SRAM clocks     -60 / -35 offset     within 18 ps           1-11
+====================  ===================  =====================  =====
 
 Three groups lie outside the 20 ps tolerance: ``channel_0/pim_clk`` at the
 fast corner (+23.5 ps), the kernel store (+45.8 ps at the slow corner, where

@@ -1,6 +1,6 @@
-================================================
+===========================================
 Run record: windsock, global route overflow
-================================================
+===========================================
 
 1 Symptom
 =========
@@ -10,15 +10,15 @@ Extra iterations brought the overflow from 1,962 entries to 1,121 by
 iteration 15, all on eight nets, and the run was stopped at iteration 17.
 The nets are given in the following table, taken from the router's report.
 
-================================================  =======  ===============================
-Net                                               Entries  Where
-================================================  =======  ===============================
-``rst_ch7_n``                                     146      ``channel_7/rst_ch_n``, east edge
-``clock_driver_channel_7_ck_ch_net``              144      ``channel_7/ck_ch``, east edge
-three nets of the test clock muxes                139      along the north row, y = 204 um
-two nets of the test clock muxes                  138      the same
-``channel_root[0].u_clock_mux/_1_``               138      gates at x = 82 and 166.6 um
-================================================  =======  ===============================
+====================================  =======  =================================
+Net                                   Entries  Where
+====================================  =======  =================================
+``rst_ch7_n``                         146      ``channel_7/rst_ch_n``, east edge
+``clock_driver_channel_7_ck_ch_net``  144      ``channel_7/ck_ch``, east edge
+three nets of the test clock muxes    139      along the north row, y = 204 um
+two nets of the test clock muxes      138      the same
+``channel_root[0].u_clock_mux/_1_``   138      gates at x = 82 and 166.6 um
+====================================  =======  =================================
 
 Every entry is ``Horizontal congestion, capacity:0`` over a partition,
 whose abstract blocks M2 to M6.

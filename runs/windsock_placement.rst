@@ -1,6 +1,6 @@
-===========================================================
+=========================================================
 Run record: windsock, TSV band fences and scan port names
-===========================================================
+=========================================================
 
 1 Fences stopped global placement
 =================================
