@@ -1557,7 +1557,7 @@ module channel_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Status helpers
+  // Status tasks
   // ------------------------------------------------------------------
 
   task automatic expect_status(int bit_index, bit value, string what, int limit = 12);

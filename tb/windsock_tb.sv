@@ -1167,7 +1167,7 @@ module windsock_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Run helpers
+  // Run tasks
   // --------------------------------------------------------------------------
 
   // Falling edge 2 ps before the next pim_clk edge, seen from ck_chN
