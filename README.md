@@ -11,7 +11,9 @@ SRAM. The design is built in ASAP7 at 900 MHz as two hardened levels: the
 partition `channel`, placed eight times along the north edge, and the top
 `windsock`, whose spine holds the sequencer, the save engine and all 11 SRAMs.
 
-![channel partition, routed](runs/channel.png)
+![channel partition, routed (run R7)](runs/channel.png)
+
+![windsock top, placed (run 8 of the top): partitions north, SRAMs and TSV port bands in the spine](runs/windsock.png)
 
 The design is **not signed off**. The partition `channel` gives SIGNOFF PASS
 (run R7); the top `windsock` is placed with its clock trees but not routed,
@@ -89,17 +91,21 @@ clock trees on the partition's frozen views; its routing and its whole
 sign-off run are not done. Its global routing overflowed at the
 partitions' edges (run record of the top's global route); the floorplan was
 mended and the top was placed again. At the tree stage its hold buffers took
-10.2% of cell area, over the 8% target. Its bench passes all twelve runs with the locked
-goals met, and its mutant check catches 27 of 30. The flat timing across the hierarchy, the
+10.2% of cell area, over the 8% target. Its bench passes all twelve runs
+with the locked goals met, and its mutant check catches 27 of 30. The flat
+timing across the hierarchy, the
 skew schedule of the SRAM clock offsets, the top's scan shift simulation
 and the top's clock targets need the routed top and have not run.
-The Windsock-PRA skew schedule still holds the partition's figures from its
-clock tree stage only.
+The Windsock-PRA skew schedule holds the routed partition's figures (run R7)
+and none yet for the top's SRAM offsets.
 
 Known weaknesses are these. The kernel's limit of 255 commands after one ACT
 is a rule for kernel writers, which no hardware check enforces. The wait
 from an XFER to its window has no bound. The typical-only timing views of
-the SRAMs make every top figure that rests on them an estimate.
+the SRAMs make every top figure that rests on them an estimate. The top
+bench's twelve runs took 27 s together on a quiet machine and 41.5 s of wall
+time on a loaded one, against the 40 s that sign-off asks for. Open items
+with their figures stand in `signoff/pending`.
 
 ## 4. Repository
 
