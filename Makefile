@@ -74,8 +74,8 @@ WINDSOCK_SYNTH  = build/windsock/results/asap7/windsock/base/1_2_yosys.v
 ci: ci-function ci-flow ci-early ci-checks
 
 ci-function:
-	$(SIGNOFF) run signoff/channel.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/channel.ci
-	$(SIGNOFF) run signoff/windsock.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/windsock.ci
+	$(SIGNOFF) run signoff/channel.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/channel.ci
+	$(SIGNOFF) run signoff/windsock.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/windsock.ci
 
 # The partition through placement, then its early abstract for the top's synthesis
 ci-flow:

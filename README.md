@@ -60,7 +60,7 @@ runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off checks of both benches with mutants, the partition's
+It runs the sign-off checks of both benches with coverage and mutants, the partition's
 flow through placement with its early abstract, the top's synthesis,
 `signoff run --early` on both levels, and the project's floorplan, FIFO-depth
 and four-state checks. Other targets:
