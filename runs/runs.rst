@@ -1,6 +1,6 @@
-==========================
+======================
 Windsock-PRA run table
-==========================
+======================
 
 1 Runs
 ======
@@ -11,9 +11,9 @@ in the functional mode, from the flow's own sessions unless the row names a
 sign-off run. A dash means that the stage was not reached. Areas are
 standard-cell areas without fill.
 
-===  ========  =================  ==========  ========  ======  =========  ========  ===  ================
+===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 Run  Level     RTL                Stage       WNS (ps)  TNS     Hold (ps)  Overflow  DRC  Area (um2)
-===  ========  =================  ==========  ========  ======  =========  ========  ===  ================
+===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 S1   channel   register stand-in  clock tree  +68.7     0       +15.0      --        --   --
 R1   channel   first complete     placement   +8.7      0       +35.5      --        --   5,111 after scan
 R2   channel   00:58 snapshot     clock tree  +11.5     0       +15.0      --        --   5,100 after scan
@@ -28,7 +28,9 @@ R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --   
 R10  windsock  R5 views           placement   -42.5     -110.3  -12.9      --        --   --
 R12  windsock  R5 views           placement   +11.2     0       -12.3      --        --   --
 R14  windsock  frozen views       clock tree  +1.7      0       +5.3       --        --   --
-===  ========  =================  ==========  ========  ======  =========  ========  ===  ================
+R15  windsock  frozen views       global rt.  --        --      --         1,121     --   --
+R16  windsock  frozen views       placement   --        --      --         --        --   5,406 (tree stage)
+===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 R3 of the partition was also signed off as a trial, with setup +11.7 ps and
 hold +12.4 ps as sign-off timed them. R6 and R7 figures are sign-off's; R7 gave SIGNOFF PASS.

@@ -16,8 +16,7 @@ partition `channel`, placed eight times along the north edge, and the top
 ![windsock top, placed (run 8 of the top): partitions north, SRAMs and TSV port bands in the spine](runs/windsock.png)
 
 The design is **not signed off**. The partition `channel` gives SIGNOFF PASS
-(run R7); the top `windsock` is placed with its clock trees but not routed,
-as section 3 says.
+(run R7); the top `windsock` is placed but not routed, as section 3 says.
 
 ## 1. Targets and results
 
@@ -87,10 +86,11 @@ placement buffers), and run R7, which repeated the flow from placement, gave
 SIGNOFF PASS with every check passed or not applicable.
 
 The top `windsock` has been synthesized, floorplanned, placed and given its
-clock trees on the partition's frozen views; its routing and its whole
-sign-off run are not done. Its global routing overflowed at the
+clock trees on the partition's frozen views (run 6); its routing and its
+whole sign-off run are not done. Its global routing overflowed at the
 partitions' edges (run record of the top's global route); the floorplan was
-mended and the top was placed again. At the tree stage its hold buffers took
+mended and the top was placed again (run 8), and the clock tree run on that
+floorplan was stopped before it finished. At the tree stage its hold buffers took
 10.2% of cell area, over the 8% target. Its bench passes all twelve runs
 with the locked goals met, and its mutant check catches 27 of 30. The flat
 timing across the hierarchy, the
