@@ -32,6 +32,10 @@ R15  windsock  frozen views       global rt.  --        --      --         1,121
 R16  windsock  frozen views       placement   --        --      --         --        --   5,406 (tree stage)
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
+The top's rows R14, R15 and R16 are the flow runs that the records and the
+README call run 6 (clock tree), run 7 (global route) and run 8 (placement on
+the mended floorplan).
+
 R3 of the partition was also signed off as a trial, with setup +11.7 ps and
 hold +12.4 ps as sign-off timed them. R6 and R7 figures are sign-off's; R7 gave SIGNOFF PASS.
 
