@@ -8,6 +8,9 @@ WINDSOCK_SRC      := $(WINDSOCK_WORK)/src
 WINDSOCK_RESULTS  := $(WINDSOCK_WORK)/results/asap7/windsock/base
 WINDSOCK_VIEWS    := $(WINDSOCK_WORK)/views
 WINDSOCK_THREADS  ?= 4
+# Routing and finishing run on 8 threads; each stage keeps its own count
+# so that a rebuild repeats it exactly.
+WINDSOCK_ROUTE_THREADS ?= 8
 
 # The partition's final views, or its early abstract until those exist.
 PARTITION_VIEWS   ?= $(if $(wildcard build/channel/views/channel.lef),build/channel/views,build/channel/early)
@@ -24,7 +27,7 @@ WINDSOCK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                   WINDSOCK_SCAN_FREE=1
 
 .PHONY: windsock-src windsock-synth windsock-floorplan windsock-place windsock-cts \
-        windsock-grt windsock-route windsock-final windsock-views
+        windsock-grt windsock-route windsock-final windsock-eco windsock-views
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -39,6 +42,7 @@ windsock-src:
 	rsync -rc --delete flow/windsock flow/common $(WINDSOCK_SRC)/flow/
 	rsync -c $(PARTITION_VIEWS)/channel.lef $(PARTITION_VIEWS)/channel_slow.lib \
 	         $(PARTITION_VIEWS)/channel_fast.lib $(WINDSOCK_SRC)/channel/
+	if [ -f $(PARTITION_VIEWS)/channel.gds ]; then rsync -c $(PARTITION_VIEWS)/channel.gds $(WINDSOCK_SRC)/channel/; fi
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -61,13 +65,38 @@ windsock-cts: windsock-place
 # Global routing stands alone, so that overflow and timing are judged
 # before detailed routing starts.
 windsock-grt: windsock-cts
-	$(WINDSOCK_ORFS) grt
+	$(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) grt
 
 windsock-route: windsock-grt
-	$(WINDSOCK_ORFS) route
+	$(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) route
 
 windsock-final: windsock-route
-	$(WINDSOCK_ORFS) finish
+	$(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) finish
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# The last timing misses are mended on the routed database by a script, and
+# the result is the eco variant, which sign-off reads. The stage is redone
+# when the final database or the script changes in content.
+WINDSOCK_ECO_RESULTS := $(WINDSOCK_WORK)/results/asap7/windsock/eco
+WINDSOCK_ECO_HOLD_MARGIN ?= 5
+
+windsock-eco: windsock-final
+	mkdir -p $(WINDSOCK_ECO_RESULTS) $(WINDSOCK_WORK)/logs/asap7/windsock/eco $(WINDSOCK_WORK)/reports/asap7/windsock/eco
+	cd $(WINDSOCK_WORK) && sha1sum results/asap7/windsock/base/6_final.odb src/flow/windsock/eco.tcl \
+	  > eco_inputs.new
+	if ! cmp -s $(WINDSOCK_WORK)/eco_inputs.new $(WINDSOCK_WORK)/eco_inputs \
+	   || [ ! -f $(WINDSOCK_ECO_RESULTS)/6_final.gds ]; then \
+	  rm -f $(WINDSOCK_ECO_RESULTS)/6_* && \
+	  $(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SOURCE=$(WINDSOCK_RESULTS) ECO_HOLD_MARGIN=$(WINDSOCK_ECO_HOLD_MARGIN) && \
+	  cp $(WINDSOCK_ECO_RESULTS)/6_1_fill.sdc $(WINDSOCK_ECO_RESULTS)/6_final.sdc && \
+	  $(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  mv $(WINDSOCK_WORK)/eco_inputs.new $(WINDSOCK_WORK)/eco_inputs; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -75,9 +104,9 @@ windsock-final: windsock-route
 
 # Each corner is written in a session of its own, because with both loaded
 # the fast Liberty would take the slow clock-to-output.
-windsock-views: windsock-final
+windsock-views: windsock-eco
 	mkdir -p $(WINDSOCK_VIEWS)
 	for corner in slow fast; do \
-	  $(WINDSOCK_ORFS) run RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/views.tcl \
+	  $(WINDSOCK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/views.tcl \
 	    WINDSOCK_VIEW_CORNER=$$corner WINDSOCK_VIEWS=$(WINDSOCK_VIEWS) || exit 1; \
 	done

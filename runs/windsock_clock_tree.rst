@@ -71,3 +71,72 @@ down to -369 ps at ``channel_3/scan_in[10]`` and ran out of buffers
 (RSZ-0060): the scan ports kept the delays of the ideal edge because the
 hook read the SDC while the partition pins were off their trees. The SDC is
 now read again once every pin is on its tree.
+
+5 The balancing loops on the mended floorplan (R17)
+===================================================
+
+On the mended floorplan (run R16, placement) the ``ck_ch`` pin of
+``channel_0`` read 255.0 ps at the slow corner against 93.6 to 134.0 ps for
+the others, and its TSV registers had used all 16 delay cells. The loop
+added a cell on whichever side was early on the mean of the corners and
+stopped only inside a 6 ps band. A cell moves the error by 14 to 30 ps, more
+than the band, so the loop swung between the pin and the tree for sixteen
+cells. The hook now keeps a cell only if it makes the worse corner's error
+smaller, and takes it out again otherwise.
+
+The SRAM clocks were targeted at the mean of the registers that capture
+their read data, while the skew plan and ``make skew-schedule`` count each
+offset from the mean of every zero-offset ``pim_clk`` register. With the
+pre-repair database of R16 that put the lane 6 store 30 ps outside its plan
+although it met its local target. The hook now targets the plan's own
+reference. The delay cells at a pin go in as a batch counted from the first
+cell's step in each corner and are then added or taken out one at a time
+while the worse corner improves; the kernel store's batch had overshot by
+45.8 ps in R14.
+
+Run R17 (flow as above, hold margin 15 ps) gave the following arrivals
+(estimated wires, ps, slow / fast).
+
+=======================  ===================  =====================  =====
+Group                    Target SS / FF       Arrival SS / FF        Cells
+=======================  ===================  =====================  =====
+ck_chN TSV registers     pin + 155 / + 95     -3 to +9 / +9 to +20   0
+pim_clk registers        453.8 / 277.9        reference              5
+channelN/pim_clk         336.8 / 208.9        -9 to +11 / -11 to +16  0-10
+SRAM clocks              393.8 / 242.9        -5 to +16 / -14 to +11  2-10
+=======================  ===================  =====================  =====
+
+Every SRAM clock lies within 16 ps of its plan in both corners. The TSV
+registers of a channel reach the partition's mean within 9 ps at the slow
+corner and 11 to 20 ps late at the fast one: their tree from the pin is
+mostly wire, which does not shrink with the corner as the partition's
+buffered tree does.
+
+6 Hold buffers (R17, R18)
+=========================
+
+Hold repair in R17 met 6,116 endpoints and inserted 7,639 BUFx2 (556.9 of
+5,390.1 um2, 10.3%; ``make clock-targets-windsock`` on its tree database).
+The endpoints that the buffers feed, counted on that database, are given in
+the following table.
+
+=========================================  =========
+Endpoints fed by hold buffers              Count
+=========================================  =========
+scan-in of the TSV port registers          2,445
+scan-in of the spine's registers           1,100
+TSV read-data registers (D)                  900
+SRAM write-data and address pins             241
+=========================================  =========
+
+Before repair the TSV read-data registers missed hold by 15 to 18 ps at the
+slow corner: the 30 ps minimum input delay counts from the mean arrival of
+the channel's TSV registers, and the registers later than the mean (the
+tree's skew is up to 84 ps, ``ck_ch5``) lose that much. The scan-in hops
+are flop to neighbouring flop, where the flop's own clock-to-output nearly
+covers the hold time, and most of them lay inside the 15 ps margin rather
+than below zero. Freeing the kit's HB1xp67 hold buffer for the repair
+changed nothing: the resizer kept BUFx2.
+
+Run R18 repeats R17 with a hold margin of 5 ps; the misses that sign-off's
+extraction then finds are left to the scripted ECO on the routed database.

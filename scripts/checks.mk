@@ -11,6 +11,8 @@ STA_RUN          := sta -no_init -threads $(THREADS) -exit
 
 CHANNEL_RESULTS  := $(BUILD)/channel/results/asap7/channel/base
 WINDSOCK_RESULTS := $(BUILD)/windsock/results/asap7/windsock/base
+# The top is signed off after its timing ECO, in the eco variant.
+WINDSOCK_FINAL   := $(BUILD)/windsock/results/asap7/windsock/eco
 CHANNEL_SIGNOFF  ?= $(BUILD)/signoff/channel
 WINDSOCK_SIGNOFF ?= $(BUILD)/signoff/windsock
 SLOW_SPEF        ?= SS.spef
@@ -22,12 +24,12 @@ WINDSOCK_NETLIST ?= $(WINDSOCK_SIGNOFF)/layout/final.v
 # The tree checks take the final database when it exists, with sign-off's
 # parasitics, and the tree database with estimated ones before that.
 CHANNEL_CLOCK_ODB  ?= $(firstword $(wildcard $(CHANNEL_RESULTS)/6_final.odb) $(CHANNEL_RESULTS)/4_cts.odb)
-WINDSOCK_CLOCK_ODB ?= $(firstword $(wildcard $(WINDSOCK_RESULTS)/6_final.odb) $(WINDSOCK_RESULTS)/4_cts.odb)
+WINDSOCK_CLOCK_ODB ?= $(firstword $(wildcard $(WINDSOCK_FINAL)/6_final.odb) $(WINDSOCK_RESULTS)/4_cts.odb)
 clock_spef = $(if $(filter %/6_final.odb,$(1)),$(2)/parasitics/$(3))
 
 SRAM_LIBS         = $(foreach name,fakeram_256x128 fakeram7_64x256 fakeram_32x46 fakeram7_256x34, \
                       $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
-CHANNEL_VIEW_DIR ?= channel
+CHANNEL_VIEW_DIR ?= $(BUILD)/channel/views
 
 .PHONY: check-floorplan-channel check-floorplan-windsock scan-shift-channel scan-shift-windsock \
         clock-targets-channel clock-targets-windsock flat-timing skew-schedule
@@ -121,7 +123,7 @@ skew-schedule:
 	  SPEF_SLOW=$(CHANNEL_SIGNOFF)/parasitics/$(SLOW_SPEF) SPEF_FAST=$(CHANNEL_SIGNOFF)/parasitics/$(FAST_SPEF) \
 	  RESULT=$(CHECKS)/skew_schedule/channel.txt \
 	  $(OPENROAD_RUN) scripts/skew_schedule.tcl > $(CHECKS)/skew_schedule/channel.log 2>&1 || status=1; \
-	STEP=measure LEVEL=windsock ODB=$(WINDSOCK_RESULTS)/6_final.odb SDC=constraints/windsock_func.sdc \
+	STEP=measure LEVEL=windsock ODB=$(WINDSOCK_FINAL)/6_final.odb SDC=constraints/windsock_func.sdc \
 	  RC_FILE=flow/windsock/parasitics.tcl SKEW_PLAN=flow/skew_plan.csv \
 	  SPEF_SLOW=$(WINDSOCK_SIGNOFF)/parasitics/$(SLOW_SPEF) SPEF_FAST=$(WINDSOCK_SIGNOFF)/parasitics/$(FAST_SPEF) \
 	  EXTRA_LIBS_SLOW="$(SRAM_LIBS) $(CHANNEL_VIEW_DIR)/channel_slow.lib" \

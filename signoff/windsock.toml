@@ -13,8 +13,9 @@ views = "build/channel/views"
 
 [files]
 synth = "build/windsock/results/asap7/windsock/base/1_2_yosys.v"
-odb   = "build/windsock/results/asap7/windsock/base/6_final.odb"
-gds   = "build/windsock/results/asap7/windsock/base/6_final.gds"
+# The routed top after the scripted timing ECO (the eco variant).
+odb   = "build/windsock/results/asap7/windsock/eco/6_final.odb"
+gds   = "build/windsock/results/asap7/windsock/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

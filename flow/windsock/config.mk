@@ -20,6 +20,9 @@ CHANNEL_VIEWS                 ?= $(WINDSOCK_SRC)/channel
 export CHANNEL_LEF             = $(CHANNEL_VIEWS)/channel.lef
 export CHANNEL_SLOW_LIB        = $(CHANNEL_VIEWS)/channel_slow.lib
 export CHANNEL_FAST_LIB        = $(CHANNEL_VIEWS)/channel_fast.lib
+# The partition's layout joins the top's GDS; the SRAMs stay empty cells,
+# as the platform allows for fakeram.
+export ADDITIONAL_GDS          = $(CHANNEL_VIEWS)/channel.gds
 
 # ----------------------------------------------------------------------------
 # Libraries and corners
@@ -149,9 +152,14 @@ export CHANNEL_PIM_LATENCY_PS ?= 117 69
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(WINDSOCK_FLOW)/post_cts.tcl
 
-# The margin covers the flow's single extraction against sign-off's
-# per-corner parasitics, and the block-versus-flat spread at the boundary.
-export HOLD_SLACK_MARGIN       = 15
+# Run R17 met 6,116 hold endpoints at a margin of 15 ps and took 7,639
+# buffers (10.3% of cell area, against 8%): 3,500 of them on scan-in pins,
+# where a flop's own clock-to-output nearly covers the hold time, and 900
+# on TSV read-data registers later than their tree's mean, which the 30 ps
+# minimum input delay counts from. Short scan hops gain little from a wide
+# margin, so it is 5 ps, and the few boundary paths that sign-off's
+# per-corner extraction finds short are mended by the ECO stage.
+export HOLD_SLACK_MARGIN       = 5
 export SETUP_SLACK_MARGIN      = 0
 
 # Buffer removal is skipped: after an unbuffer move, repair_timing stopped

@@ -173,30 +173,88 @@ proc record {name targets times count} {
     puts "windsock: $line"
 }
 
-# Delay cells ahead of a pin until its latency is within half a cell of its
-# targets, on the mean of the corners. After the first cell the rest of the
-# estimated count goes in at once, because each estimate of the parasitics
-# takes seconds.
-proc pad_pin {iterm clock targets} {
-    set name  [iterm_name $iterm]
-    set error [mean_of [errors_ps [latencies_ps $name $clock] $targets]]
-    set step  ""
-    set count 0
-    while {$error < -6 && $count < 16} {
-        set add 1
-        if {$step ne "" && $step > 1} {
-            set add [expr {max(1, min(16 - $count, int(round(-$error / $step))))}]
+# The worst of the corner errors, which the plan tolerance applies to.
+proc worst_of {errors} {
+    set worst 0.0
+    foreach error $errors {
+        if {abs($error) > abs($worst)} {
+            set worst $error
         }
-        for {set k 0} {$k < $add} {incr k} {
-            buffer_before [list $iterm] $::delay_cell clock_delay_[tag_of $name]_$count "" 0
-            incr count
-        }
-        estimate_parasitics -placement
-        set before $error
-        set error  [mean_of [errors_ps [latencies_ps $name $clock] $targets]]
-        set step   [expr {($error - $before) / $add}]
     }
-    return $count
+    return $worst
+}
+
+# Takes out a cell that buffer_before made: its loads go back to its input.
+proc unbuffer {inst} {
+    set in  [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    foreach iterm [net_loads $out] {
+        $iterm connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    estimate_parasitics -placement
+}
+
+# Delay cells ahead of a pin until the worse of its corner errors is as
+# small as whole cells make it. The first cell measures the step in each
+# corner, the count that minimizes the worse error goes in at once, because
+# each estimate of the parasitics takes seconds, and single cells are then
+# added or taken out while that improves the worse error. A cell shrinks
+# more at the fast corner than a wire does, so the corners can't both be
+# met exactly.
+proc pad_pin {iterm clock targets} {
+    set name   [iterm_name $iterm]
+    set errors [errors_ps [latencies_ps $name $clock] $targets]
+    set cells  {}
+    if {[worst_of $errors] > -6} {
+        return 0
+    }
+    lappend cells [buffer_before [list $iterm] $::delay_cell clock_delay_[tag_of $name]_0]
+    set next   1
+    set after  [errors_ps [latencies_ps $name $clock] $targets]
+    set steps  [lmap a $after b $errors {expr {max(1.0, $a - $b)}}]
+    set best   [list 1 [expr {abs([worst_of $after])}]]
+    for {set n 2} {$n <= 16} {incr n} {
+        set worst [expr {abs([worst_of [lmap a $after s $steps {expr {$a + ($n - 1) * $s}}]])}]
+        if {$worst < [lindex $best 1]} {
+            set best [list $n $worst]
+        }
+    }
+    for {set k 1} {$k < [lindex $best 0]} {incr k} {
+        lappend cells [buffer_before [list $iterm] $::delay_cell clock_delay_[tag_of $name]_$next "" 0]
+        incr next
+    }
+    estimate_parasitics -placement
+    set errors [errors_ps [latencies_ps $name $clock] $targets]
+    while {1} {
+        set worst [worst_of $errors]
+        if {$worst > 0 && [llength $cells] > 0} {
+            # Late: the outermost cell, nearest the pin, comes out.
+            set last [lindex $cells end]
+            unbuffer $last
+            set trial [errors_ps [latencies_ps $name $clock] $targets]
+            if {abs([worst_of $trial]) < abs($worst)} {
+                set cells  [lrange $cells 0 end-1]
+                set errors $trial
+                continue
+            }
+            lappend cells [buffer_before [list $iterm] $::delay_cell clock_delay_[tag_of $name]_$next]
+            incr next
+        } elseif {$worst < 0 && [llength $cells] < 16} {
+            set cell [buffer_before [list $iterm] $::delay_cell clock_delay_[tag_of $name]_$next]
+            incr next
+            set trial [errors_ps [latencies_ps $name $clock] $targets]
+            if {abs([worst_of $trial]) < abs($worst)} {
+                lappend cells $cell
+                set errors $trial
+                continue
+            }
+            unbuffer $cell
+        }
+        break
+    }
+    return [llength $cells]
 }
 
 # ----------------------------------------------------------------------------
@@ -206,7 +264,15 @@ proc pad_pin {iterm clock targets} {
 # The partition's registers arrive its own mean latency after its ck_ch pin,
 # and the top's TSV port registers must arrive with them in both corners.
 # The pin gets a driver of its own at the pin, and delay cells go ahead of
-# whichever side is early.
+# whichever side is early on the mean of the corners. A cell stays only if
+# it makes the worse corner's error smaller: run R16 swung between the two
+# sides for sixteen cells and left the pin of channel_0 120 ps late.
+proc ck_errors {n clock pins internal} {
+    set pin_times [latencies_ps channel_$n/ck_ch $clock]
+    set targets   [lmap time $pin_times inside $internal {expr {$time + $inside}}]
+    return [errors_ps [mean_latencies_ps $pins $clock] $targets]
+}
+
 set ck_internal $::env(CHANNEL_CK_LATENCY_PS)
 for {set n 0} {$n < 8} {incr n} {
     set clock ck_ch$n
@@ -217,18 +283,20 @@ for {set n 0} {$n < 8} {incr n} {
     $pin connect [buffer_from $root $::driver_cell clock_driver_channel_${n}_ck_ch [iterm_xy $pin]]
     estimate_parasitics -placement
 
-    set count 0
-    while {$count < 16} {
-        set pin_times [latencies_ps channel_$n/ck_ch $clock]
-        set targets   [lmap time $pin_times internal $ck_internal {expr {$time + $internal}}]
-        set error     [mean_of [errors_ps [mean_latencies_ps $pins $clock] $targets]]
-        if {$error < -6} {
-            buffer_before $loads $::delay_cell clock_delay_${clock}_tree_$count
-        } elseif {$error > 6} {
-            buffer_before [list $pin] $::delay_cell clock_delay_channel_${n}_ck_ch_$count
+    set count  0
+    set errors [ck_errors $n $clock $pins $ck_internal]
+    while {abs([worst_of $errors]) > 6 && $count < 16} {
+        if {[mean_of $errors] < 0} {
+            set cell [buffer_before $loads $::delay_cell clock_delay_${clock}_tree_$count]
         } else {
+            set cell [buffer_before [list $pin] $::delay_cell clock_delay_channel_${n}_ck_ch_$count]
+        }
+        set next [ck_errors $n $clock $pins $ck_internal]
+        if {abs([worst_of $next]) >= abs([worst_of $errors])} {
+            unbuffer $cell
             break
         }
+        set errors $next
         incr count
     }
     set pin_times [latencies_ps channel_$n/ck_ch $clock]
@@ -308,8 +376,8 @@ for {set n 0} {$n < 8} {incr n} {
 # pim_clk: SRAMs off the trunk
 # ----------------------------------------------------------------------------
 
-# Each SRAM is clocked early against the registers that capture its read
-# data, which also takes most of its 50 ps hold. Its clock comes from the
+# Each SRAM is clocked early against the mean of the pim_clk registers, as
+# the skew plan counts its offset, which also takes most of its 50 ps hold. Its clock comes from the
 # partition trunk buffer nearest to it, through a driver of its own beside
 # that buffer, and delay cells at the pin bring it to target. Hung on the
 # register tree's leaf nets, the pin's load and wire made the lane stores 35
@@ -331,17 +399,7 @@ foreach inst [$block getInsts] {
 }
 
 foreach inst $srams {
-    set captures {}
-    foreach bit [get_pins $inst/rd_out*] {
-        foreach end [get_fanout -from $bit -flat -endpoints_only] {
-            set capture [sta::sta_to_db_inst [$end instance]]
-            if {[[$capture getMaster] isBlock] || [$capture findITerm CLK] eq "NULL"} continue
-            lappend captures [iterm_name [$capture findITerm CLK]]
-        }
-        if {[llength $captures] > 64} break
-    }
-    set local   [expr {[llength $captures] ? [mean_latencies_ps [lsort -unique $captures] pim_clk] : $pim_mean}]
-    set targets [lmap time $local offset $sram_offset {expr {$time + $offset}}]
+    set targets [lmap time $pim_mean offset $sram_offset {expr {$time + $offset}}]
     set iterm   [held_iterm $inst clk]
     lassign [iterm_xy $iterm] x y
 
@@ -374,6 +432,9 @@ source $::env(FLOW_SDC_FILE)
 global_connect
 estimate_parasitics -placement
 report_clock_skew
+
+# The hold endpoints that repair meets, by group, for the run's record.
+report_checks -path_delay min -format end -group_path_count 40
 repair_timing_helper
 detailed_placement
 check_placement -verbose
