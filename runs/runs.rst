@@ -30,11 +30,28 @@ R12  windsock  R5 views           placement   +11.2     0       -12.3      --   
 R14  windsock  frozen views       clock tree  +1.7      0       +5.3       --        --   --
 R15  windsock  frozen views       global rt.  --        --      --         1,121     --   --
 R16  windsock  frozen views       placement   --        --      --         --        --   5,406 (tree stage)
+R17  windsock  frozen views       clock tree  n/k       n/k     n/k        --        --   5,390
+R18  windsock  frozen views       global rt.  n/k       n/k     n/k        stopped   --   5,003 (tree stage)
+R19  windsock  early abstract     clock tree  stopped   --      -3,938     --        --   --
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
 README call run 6 (clock tree), run 7 (global route) and run 8 (placement on
 the mended floorplan).
+
+R17 and R18 are the top's tree runs with hold margins of 15 and 5 ps
+(record: the top's clock tree, sections 5 and 6); their timing figures
+were not kept, shown as n/k. R18's global route stopped at pin access on
+the mirrored ``channel_7`` (record: the top's global route, section 4).
+
+R19 placed the top on the floorplan without the mirror, from the early
+abstract of a new partition placement, to try the floorplan while the
+partition was routed. Placement passed; the tree stage stopped with
+``[ERROR RSZ-0060] Max buffer count reached`` after 10,071 hold buffers.
+The early abstract, written with ideal clocks, gives the ``ck_ch`` pins a
+latency of 4,248 ps at SS, so the tree's partition targets and the hold
+figures of that run (-3,938 ps at ``channel_4/host_cmd[17]``) mean
+nothing for the final views, and the run was not taken further.
 
 R3 of the partition was also signed off as a trial, with setup +11.7 ps and
 hold +12.4 ps as sign-off timed them. R6 and R7 figures are sign-off's; R7 gave SIGNOFF PASS.

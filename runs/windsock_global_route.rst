@@ -45,3 +45,28 @@ diagnosed yet. Global routing, detailed routing and the final stage on the
 new floorplan have not run. The hold-buffer share of run 6 was 10.2% of
 cell area (7,545 buffers, 550 of 5,406 um2), against 8% in the
 specification, most of them on the scan-in pins of the TSV port chains.
+
+4 Mirrored partition: no access point (R18)
+===========================================
+
+R18 took the tree database of the mirrored floorplan into global
+routing, which stopped at pin access with::
+
+  [ERROR DRT-0073] No access point for channel_7/host_cmd[0].
+
+The partition's north pins sit on M3 (42 pins, at offsets p of 9 nm
+mod 36 nm from its west edge) and M5 (23 pins, 12 nm mod 48 nm), the
+offsets of the platform's M3 and M5 tracks. At R0 such a pin lands on a
+top track when the partition's west edge x0 is a multiple of both
+steps, as n times the pitch, a multiple of 0.432 um, is. Mirrored,
+the pin lands at x0 + W - p, with W = 80 um: on M5 x0 + W must then be
+24 nm mod 48 nm, and on M3 18 nm mod 36 nm. The first makes
+x0 + W a multiple of 12 nm and the second leaves 6 nm over, so no
+position of a mirrored ``channel_7`` serves both layers.
+
+The mirror is gone. Every partition is placed at R0 at n times the
+pitch, and the die ends one channel east of ``channel_7``: its width is
+eight pitches, 8 x 85.104 = 680.832 um, where it was 7 x 85.104 + 80 =
+675.728 um. The channel east of ``channel_7`` carries its ``ck_ch7`` and
+``rst_ch7_n`` as the others carry theirs. The results of the top on this
+floorplan are in the run table from R19 on.

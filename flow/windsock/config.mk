@@ -71,18 +71,21 @@ export SYNTH_KEEP_MODULES      = clock_mux$$windsock.u_pim_clock_mux \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Eight partitions in a row, flush with the north edge, with channels between
-# them. Each partition pitch is a multiple of 0.432 um, the common step of the
-# M3 and M5 tracks and the placement site, so partition pins land on the
-# top's tracks. The spine height is a multiple of 8.64 um for the same reason
-# with rows, M4 and M6.
+# Eight partitions in a row, flush with the north edge, with a channel east
+# of each. The partition brings ck_ch and rst_ch_n on its east edge, so the
+# last partition keeps a channel between it and the die's edge too; mirrored
+# instead (run R16), its north pins on M3 and M5 could not both land on the
+# top's tracks, and pin access failed (DRT-0073, R18). Each partition pitch
+# is a multiple of 0.432 um, the common step of the M3 and M5 tracks and the
+# placement site, so partition pins land on the top's tracks. The spine
+# height is a multiple of 8.64 um for the same reason with rows, M4 and M6.
 export CHANNEL_GAP_MIN_UM      = 5.0
 export SPINE_HEIGHT_UM         = 103.68
 CHANNEL_SIZE                  := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(CHANNEL_LEF) 2>/dev/null)
-export DIE_AREA               := $(shell echo $(CHANNEL_SIZE) | awk -v gap=$(CHANNEL_GAP_MIN_UM) \
-                                   -v spine=$(SPINE_HEIGHT_UM) '{ step = 0.432; \
-                                   pitch = step * int(($$1 + gap) / step + 0.999999); \
-                                   printf "0 0 %.3f %.3f", 7 * pitch + $$1, spine + $$2 }')
+export PARTITION_PITCH_UM     := $(shell echo $(CHANNEL_SIZE) | awk -v gap=$(CHANNEL_GAP_MIN_UM) \
+                                   '{ step = 0.432; printf "%.3f", step * int(($$1 + gap) / step + 0.999999) }')
+export DIE_AREA               := $(shell echo $(CHANNEL_SIZE) | awk -v pitch=$(PARTITION_PITCH_UM) \
+                                   -v spine=$(SPINE_HEIGHT_UM) '{ printf "0 0 %.3f %.3f", 8 * pitch, spine + $$2 }')
 export CORE_AREA               = $(DIE_AREA)
 
 export FOOTPRINT_TCL           = $(WINDSOCK_FLOW)/floorplan.tcl

@@ -32,14 +32,13 @@ if {[llength $partitions] != 8} {
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width  [$partition_master getWidth]
 set partition_height [$partition_master getHeight]
-set partition_pitch  [expr {($die_width - $partition_width) / 7}]
+set partition_pitch  [expr {round($::env(PARTITION_PITCH_UM) * $dbu)}]
 
-# The partition brings ck_ch and rst_ch_n on its east edge. The last one is
-# flush with the east edge of the die, where those pins cannot be reached,
-# so it is mirrored to face channel 6.
+# The partition brings ck_ch and rst_ch_n on its east edge, which faces the
+# channel east of it; the die ends one channel east of the last partition.
 foreach inst $partitions {
     set n [regsub {\D*} [$inst getName] {}]
-    $inst setOrient [expr {$n == 7 ? "MY" : "R0"}]
+    $inst setOrient R0
     $inst setLocation [expr {$n * $partition_pitch}] [expr {$die_top - $partition_height}]
     $inst setPlacementStatus FIRM
     puts "windsock: [$inst getName] at [um [expr {$n * $partition_pitch}]] [um [expr {$die_top - $partition_height}]]"
@@ -138,8 +137,7 @@ foreach inst $partitions {
 
 # ck_chN and rst_chN_n enter at the north end of the channel on the side of
 # the partition's ck_ch pin, where the test clock mux of ck_chN is placed.
-# The outer partitions have one channel only, so a channel can carry two
-# clocks, side by side.
+# A channel that two partitions face carries both clocks, side by side.
 set partition_step [um $partition_pitch]
 set partition_span [um $partition_width]
 set gap_width      [expr {$partition_step - $partition_span}]
@@ -148,7 +146,7 @@ foreach inst $partitions {
     set n [regsub {\D*} [$inst getName] {}]
     lassign [pin_shape $inst ck_ch] layer x
     set west [expr {$n * $partition_step}]
-    if {($x - $west < $partition_span / 2 && $n > 0) || $n == 7} {
+    if {$x - $west < $partition_span / 2 && $n > 0} {
         dict lappend gaps [expr {$n - 1}] $n
     } else {
         dict lappend gaps $n $n

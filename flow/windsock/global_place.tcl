@@ -77,7 +77,7 @@ foreach inst [$block getInsts] {
         set slot_width [[$inst getMaster] getWidth]
     }
 }
-set slot_step   [expr {([[$block getDieArea] xMax] - $slot_width) / 7}]
+set slot_step   [expr {round($::env(PARTITION_PITCH_UM) * [$block getDbUnitsPerMicron])}]
 set band_height [expr {round($::env(TSV_BAND_HEIGHT_UM) * $dbu)}]
 set columns     16
 set gap         1

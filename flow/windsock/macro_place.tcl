@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
         set spine_top  [expr {[[$inst getBBox] yMin] / double($dbu)}]
     }
 }
-set slot_step [expr {($die_width - $slot_width) / 7}]
+set slot_step $::env(PARTITION_PITCH_UM)
 set centre    [expr {$die_width / 2}]
 
 proc masters_of {name} {
