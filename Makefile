@@ -103,7 +103,7 @@ signoff: views
 	status=0; \
 	$(SIGNOFF) run signoff/channel.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/windsock.toml -j $(THREADS) || status=1; \
-	for check in xcheck depth-check check-floorplan-channel scan-shift-channel scan-shift-windsock \
+	for check in xcheck depth-check check-floorplan-channel check-floorplan-windsock scan-shift-channel scan-shift-windsock \
 	             clock-targets-channel clock-targets-windsock flat-timing skew-schedule; do \
 	  $(MAKE) $$check || status=1; \
 	done; \

@@ -33,6 +33,7 @@ R16  windsock  frozen views       placement   --        --      --         --   
 R17  windsock  frozen views       clock tree  n/k       n/k     n/k        --        --   5,390
 R18  windsock  frozen views       global rt.  n/k       n/k     n/k        stopped   --   5,003 (tree stage)
 R19  windsock  early abstract     clock tree  stopped   --      -3,938     --        --   --
+R20  windsock  frozen views       det. route  +4.9      0       +5.0       0         920  n/k
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -53,19 +54,26 @@ latency of 4,248 ps at SS, so the tree's partition targets and the hold
 figures of that run (-3,938 ps at ``channel_4/host_cmd[17]``) mean
 nothing for the final views, and the run was not taken further.
 
+R20 is the first top run on the floorplan without the mirror. Its timing
+figures are those of global routing after the stage's repair; detailed
+routing was stopped in its 14th iteration with 920 markers, all at the
+south edge (record: the top's detailed routing).
+
 R3 of the partition was also signed off as a trial, with setup +11.7 ps and
 hold +12.4 ps as sign-off timed them. R6 and R7 figures are sign-off's; R7 gave SIGNOFF PASS.
 
 2 Records
 =========
 
-The runs that decided something have a record each, in this folder:
+The runs that decided something have a record each, in this folder, by
+title:
 
-* ``channel_first_synthesis.rst``: R1, the outline and the FIFO depth.
-* ``channel_scan_exceptions.rst``: S1, scan replacement and crossing exceptions.
-* ``channel_trial_signoff.rst``: R2 and R3, pin placement, hold repair and the trial sign-off.
-* ``windsock_placement.rst``: R2 and R3 of the top, TSV band fences and scan port names.
-* ``windsock_clock_tree.rst``: R6 to R14 of the top, clock arrivals, views and offsets.
-* ``windsock_global_route.rst``: run 7 of the top, overflow at the partitions' edges.
-* ``channel_mutants.rst``: the partition bench against the mutant check.
-* ``channel_signoff.rst``: R6 and R7, the sign-off of the frozen partition.
+* *Run record: channel, first synthesis and outline*: R1, the outline and the FIFO depth.
+* *Run record: channel, scan replacement and crossing exceptions*: S1, scan replacement and crossing exceptions.
+* *Run record: channel, first routed database and sign-off*: R2 and R3, pin placement, hold repair and the trial sign-off.
+* *Run record: windsock, TSV band fences and scan port names*: R2 and R3 of the top, TSV band fences and scan port names.
+* *Run record: windsock, clock arrivals and offsets*: R6 to R14 of the top, clock arrivals, views and offsets.
+* *Run record: windsock, global route overflow*: run 7 of the top, overflow at the partitions' edges.
+* *Run record: channel, mutants of the bench*: the partition bench against the mutant check.
+* *Run record: channel, sign-off of the frozen RTL*: R6 and R7, the sign-off of the frozen partition.
+* *Run record: windsock, detailed routing at the TSV pins*: R20 of the top, markers at the TSV pins.

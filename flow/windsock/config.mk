@@ -125,6 +125,12 @@ export DONT_BUFFER_PORTS       = 1
 export PRE_GLOBAL_PLACE_TCL    = $(WINDSOCK_FLOW)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL   = $(WINDSOCK_FLOW)/post_global_place.tcl
 
+# Placement repair adds buffers after the grid was connected, so their supply
+# pins are joined before the placed database is written, as in the
+# partition. R20 was placed before this step, and its placed database leaves
+# 24,446 supply pins on no net; the final report joins them.
+export POST_DETAIL_PLACE_TCL   = $(COMMON_FLOW)/supplies.tcl
+
 # Chain k of the top is ck_chk for k below 8, and pim_clk flops fill the rest.
 export SCAN_CHAINS             = 16
 export SCAN_MAX_LENGTH         = 600

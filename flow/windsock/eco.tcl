@@ -24,14 +24,38 @@ read_spef  $::env(RESULTS_DIR)/eco_source.spef
 
 set block [ord::get_db_block]
 
+# Worst setup and hold slack of each corner, from the worst path of each.
+proc worst_slack_ps {corner delay} {
+    set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        error "eco: no $delay path in the $corner corner"
+    }
+    # The property is in the user time unit, which the SDC sets to ps.
+    return [get_property [lindex $paths 0] slack]
+}
+
 proc report_state {label} {
     foreach corner {slow fast} {
         puts [format "eco: %-6s %-4s setup %8.1f ps  hold %8.1f ps" $label $corner \
-            [expr {[sta::worst_slack_corner [sta::find_corner $corner] max] * 1e12}] \
-            [expr {[sta::worst_slack_corner [sta::find_corner $corner] min] * 1e12}]]
+            [worst_slack_ps $corner max] [worst_slack_ps $corner min]]
     }
 }
 report_state before
+
+# With every corner's setup slack at 0 or more and hold slack at the margin
+# or more there is nothing to mend, and the routed database passes through.
+set clean 1
+foreach corner {slow fast} {
+    if {[worst_slack_ps $corner max] < 0 || [worst_slack_ps $corner min] < $::env(ECO_HOLD_MARGIN)} {
+        set clean 0
+    }
+}
+if {$clean} {
+    puts "eco: no setup miss and no hold slack under $::env(ECO_HOLD_MARGIN) ps; the database passes unchanged"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair
