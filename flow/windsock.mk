@@ -8,9 +8,9 @@ WINDSOCK_SRC      := $(WINDSOCK_WORK)/src
 WINDSOCK_RESULTS  := $(WINDSOCK_WORK)/results/asap7/windsock/base
 WINDSOCK_VIEWS    := $(WINDSOCK_WORK)/views
 WINDSOCK_THREADS  ?= 4
-# Routing and finishing run on 8 threads; each stage keeps its own count
+# Routing and finishing run on 14 threads; each stage keeps its own count
 # so that a rebuild repeats it exactly.
-WINDSOCK_ROUTE_THREADS ?= 8
+WINDSOCK_ROUTE_THREADS ?= 14
 
 # The partition's final views, or its early abstract until those exist.
 PARTITION_VIEWS   ?= $(if $(wildcard build/channel/views/channel.lef),build/channel/views,build/channel/early)
@@ -79,7 +79,8 @@ windsock-final: windsock-route
 
 # The last timing misses are mended on the routed database by a script, and
 # the result is the eco variant, which sign-off reads. The stage is redone
-# when the final database or the script changes in content.
+# when the final database or the script changes in content. A database
+# with nothing to mend is taken over with its GDS as it is.
 WINDSOCK_ECO_RESULTS := $(WINDSOCK_WORK)/results/asap7/windsock/eco
 WINDSOCK_ECO_HOLD_MARGIN ?= 5
 
@@ -94,7 +95,12 @@ windsock-eco: windsock-final
 	    RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_SOURCE=$(WINDSOCK_RESULTS) ECO_HOLD_MARGIN=$(WINDSOCK_ECO_HOLD_MARGIN) && \
 	  cp $(WINDSOCK_ECO_RESULTS)/6_1_fill.sdc $(WINDSOCK_ECO_RESULTS)/6_final.sdc && \
-	  $(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  if grep -q '^eco: .*passes unchanged' $(WINDSOCK_WORK)/logs/asap7/windsock/eco/6_0_eco.log; then \
+	    cp $(WINDSOCK_RESULTS)/6_final.odb $(WINDSOCK_RESULTS)/6_final.gds $(WINDSOCK_RESULTS)/6_final.v \
+	       $(WINDSOCK_RESULTS)/6_final.def $(WINDSOCK_ECO_RESULTS)/; \
+	  else \
+	    $(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) FLOW_VARIANT=eco do-6_report do-gds; \
+	  fi && \
 	  mv $(WINDSOCK_WORK)/eco_inputs.new $(WINDSOCK_WORK)/eco_inputs; \
 	fi
 

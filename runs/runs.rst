@@ -22,6 +22,7 @@ R4   channel   01:25 snapshot     clock tree  +2.2      0       +15.0      --   
 R5   channel   02:08 snapshot     final       +12.8     0       +9.9       0         0    4,940 (64.6%)
 R6   channel   frozen             final       +27.8     0       +6.9       0         0    4,971 (64.8%)
 R7   channel   frozen             final       +27.8     0       +6.9       0         0    4,971 (64.8%)
+R8   channel   frozen             final       +27.8     0       +6.9       0         0    4,971 (64.8%)
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
@@ -60,7 +61,10 @@ routing was stopped in its 14th iteration with 920 markers, all at the
 south edge (record: the top's detailed routing).
 
 R3 of the partition was also signed off as a trial, with setup +11.7 ps and
-hold +12.4 ps as sign-off timed them. R6 and R7 figures are sign-off's; R7 gave SIGNOFF PASS.
+hold +12.4 ps as sign-off timed them. R6, R7 and R8 figures are sign-off's; R7 gave SIGNOFF PASS. R8 repeated the
+partition's flow from synthesis on a new build machine, at the same 4
+threads, and its whole sign-off run gave SIGNOFF PASS again with 28 checks
+passed (the record check among them) and the same figures.
 
 2 Records
 =========

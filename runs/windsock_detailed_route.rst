@@ -53,3 +53,31 @@ The core grid's M6 straps start one pitch later (offset 5.913 um in place
 of 0.513 um), which takes out the pair at the south edge and leaves every
 other strap where it was. The band under 5.9 um keeps its M1/M2 rails and
 M5 and M7 straps. R21 repeats the top from the floorplan with this grid.
+
+4 Result (R21)
+==============
+
+R21 repeated the top from the floorplan with the new grid; its tree and
+global routing came out as R20's (no overflow, setup +4.0 ps and hold
++5.0 ps after the stage's repair, 239 hold buffers). Detailed routing on
+8 threads then counted 15,284, 1,141, 641, 39, 12, 9, 9 and 0 markers in
+its successive iterations and ended clean about 48 minutes after it
+started.
+
+The stage then stopped with ``Error: detail_route.tcl, 79 Design has
+unrouted nets.`` before it wrote its database. The 520 nets between a
+host port and its partition's host pin have no wire: the floorplan puts
+each port on the partition's pin, on the same layer, so the two shapes
+overlap at the north edge and the router has nothing to lay. A run on
+R21's global-route database found those 520 pairs and no other net
+short of a wire apart from the ones that detailed routing lays.
+
+5 Fix (R22)
+===========
+
+A hook after detailed routing gives each such net one segment inside
+the overlap of its two shapes, on their layer, so no metal is added
+outside them; any other net without a wire is listed and the database is
+kept before the flow's check. R22 routes R21's global-route database
+again with the hook, on 14 threads in place of 8, since nothing else ran
+beside it.

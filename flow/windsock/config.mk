@@ -181,3 +181,8 @@ export SKIP_BUFFER_REMOVAL     = 1
 # ----------------------------------------------------------------------------
 
 export SKIP_REPORT_METRICS     = 1
+
+# Host ports overlap their partitions' pins, so the router lays no wire on
+# those 520 nets and the flow's check counted them unrouted (R21). Each gets
+# a segment inside the overlap before that check.
+export POST_DETAIL_ROUTE_TCL   = $(WINDSOCK_FLOW)/post_route.tcl
