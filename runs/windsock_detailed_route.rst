@@ -68,9 +68,10 @@ The stage then stopped with ``Error: detail_route.tcl, 79 Design has
 unrouted nets.`` before it wrote its database. The 520 nets between a
 host port and its partition's host pin have no wire: the floorplan puts
 each port on the partition's pin, on the same layer, so the two shapes
-overlap at the north edge and the router has nothing to lay. A run on
-R21's global-route database found those 520 pairs and no other net
-short of a wire apart from the ones that detailed routing lays.
+overlap at the north edge and the router has nothing to lay. The hook
+below, run on R21's global-route database, found 520 such pairs. The
+check names no nets, and R21's routed database was not written, so
+whether other nets lacked a wire is not known from R21.
 
 5 Fix (R22)
 ===========
