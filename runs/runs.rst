@@ -35,6 +35,7 @@ R17  windsock  frozen views       clock tree  n/k       n/k     n/k        --   
 R18  windsock  frozen views       global rt.  n/k       n/k     n/k        stopped   --   5,003 (tree stage)
 R19  windsock  early abstract     clock tree  stopped   --      -3,938     --        --   --
 R20  windsock  frozen views       det. route  +4.9      0       +5.0       0         920  n/k
+R21  windsock  frozen views       det. route  +4.0      0       +5.0       0         0    n/k
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -59,6 +60,12 @@ R20 is the first top run on the floorplan without the mirror. Its timing
 figures are those of global routing after the stage's repair; detailed
 routing was stopped in its 14th iteration with 920 markers, all at the
 south edge (record: the top's detailed routing).
+
+R21 repeated the top from the floorplan with the south M6 straps moved;
+its timing figures are again those of global routing. Detailed routing
+ended with no marker, and the stage then stopped at the flow's check for
+unrouted nets before it wrote its database (record: the top's detailed
+routing, sections 4 and 5).
 
 R3 of the partition was also signed off as a trial, with setup +11.7 ps and
 hold +12.4 ps as sign-off timed them. R6, R7 and R8 figures are sign-off's; R7 gave SIGNOFF PASS. R8 repeated the

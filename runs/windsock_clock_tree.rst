@@ -140,3 +140,29 @@ changed nothing: the resizer kept BUFx2.
 
 Run R18 repeats R17 with a hold margin of 5 ps; the misses that sign-off's
 extraction then finds are left to the scripted ECO on the routed database.
+
+7 The tree of R20 and R21
+=========================
+
+R20 and R21 built the same tree on the floorplan without the mirror
+(their post-tree tables are equal line for line). Against the flow's
+targets, with estimated wires, the tree stage reported:
+
+=================================  ===============  ===============
+Group                              SS, ps           FF, ps
+=================================  ===============  ===============
+TSV-stage ``ck_chN`` registers     -13.1 to +7.0    +10.6 to +20.1
+partitions' ``pim_clk`` pins       -24.6 to +10.3   -10.5 to +9.0
+SRAM clock pins (offset -60/-35)   -7.2 to +16.4    -13.3 to +10.0
+``pim_clk`` registers, mean        471.9            287.5
+=================================  ===============  ===============
+
+The TSV-stage figures are each group's mean against the mean arrival
+inside its partition, which the view gives at the ``ck_ch`` pin plus the
+partition's own tree. ``ck_ch4`` lies +20.1 ps late at FF, over the 20 ps
+that DR-10 allows between the levels. The top's ``ck_ch`` trees are
+mostly wire, whose delay falls less from SS to FF than that of the
+partition's buffered tree, so every TSV group is later at FF than at SS
+against its partition. The hold repair of the tree stage found 2,339
+endpoints and inserted 2,890 buffers, and global routing's repair 239
+more. Routed figures are in the sign-off records.

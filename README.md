@@ -83,29 +83,26 @@ The partition `channel` was taken from the frozen RTL to GDS and signed off
 whole. Run R6 passed 24 checks; the three that failed were mended (crossing
 names, the bench's spine model from a random start, and the supply pins of
 placement buffers), and run R7, which repeated the flow from placement, gave
-SIGNOFF PASS with every check passed or not applicable.
+SIGNOFF PASS with every check passed or not applicable. R8 rebuilt the
+partition from synthesis on a new build machine and gave SIGNOFF PASS again
+with the same figures; the partition's own checks (clock targets, scan
+shift through its 12 chains, floorplan) pass on it.
 
-The top `windsock` has been synthesized, floorplanned, placed and given its
-clock trees on the partition's frozen views (run 6); its routing and its
-whole sign-off run are not done. Its global routing overflowed at the
-partitions' edges (run record of the top's global route); the floorplan was
-mended and the top was placed again (run 8), and the clock tree run on that
-floorplan was stopped before it finished. At the tree stage its hold buffers took
-10.2% of cell area, over the 8% target. Its bench passes all twelve runs
-with the locked goals met, and its mutant check catches 27 of 30. The flat
-timing across the hierarchy, the
-skew schedule of the SRAM clock offsets, the top's scan shift simulation
-and the top's clock targets need the routed top and have not run.
-The Windsock-PRA skew schedule holds the routed partition's figures (run R7)
-and none yet for the top's SRAM offsets.
+@TOP_STATUS@
 
 Known weaknesses are these. The kernel's limit of 255 commands after one ACT
 is a rule for kernel writers, which no hardware check enforces. The wait
 from an XFER to its window has no bound. The typical-only timing views of
-the SRAMs make every top figure that rests on them an estimate. The top
-bench's twelve runs took 27 s together on a quiet machine and 41.5 s of wall
-time on a loaded one, against the 40 s that sign-off asks for. Open items
-with their figures stand in `signoff/pending`.
+the SRAMs make every top figure that rests on them an estimate. The top's
+`ck_ch` trees are mostly wire, so the TSV-stage registers arrive up to
++20.1 ps after their partition's registers at FF at the tree stage, at the
+edge of the 20 ps that DR-10 allows. The flow redoes an ORFS stage when its
+input database, RTL or constraints change in content, but not when only a
+hook script or a setting of a later stage changes; such a change needs the
+stage's results removed by hand. The top bench's twelve runs took 27 s
+together on a quiet machine and 41.5 s on a loaded one, against the 40 s
+that sign-off asks for; in this session's sign-off runs the bench check,
+compilation included, took 120 s beside a routing job and passed. Open items with their figures stand in `signoff/pending`.
 
 ## 4. Repository
 
