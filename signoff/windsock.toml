@@ -9,13 +9,16 @@ patience = 4
 
 # The partition's hand-off views; CI points this at the early abstract.
 [vars]
-views = "build/channel/views"
+views  = "build/channel/views"
+# The flow variant signed off: eco, after the scripted timing ECO, or base
+# for the routed database before it.
+result = "eco"
 
 [files]
 synth = "build/windsock/results/asap7/windsock/base/1_2_yosys.v"
 # The routed top after the scripted timing ECO (the eco variant).
-odb   = "build/windsock/results/asap7/windsock/eco/6_final.odb"
-gds   = "build/windsock/results/asap7/windsock/eco/6_final.gds"
+odb   = "build/windsock/results/asap7/windsock/$result/6_final.odb"
+gds   = "build/windsock/results/asap7/windsock/$result/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

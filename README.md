@@ -13,7 +13,7 @@ partition `channel`, placed eight times along the north edge, and the top
 
 ![channel partition, routed (run R7)](runs/channel.png)
 
-![windsock top, placed (run 8 of the top): partitions north, SRAMs and TSV port bands in the spine](runs/windsock.png)
+![windsock top, routed (run R22): metals M2 to M7, partitions north, the spine south; drawn by scripts/layout_picture.py](runs/windsock.png)
 
 The design is **not signed off**. The partition `channel` gives SIGNOFF PASS
 (run R7); the top `windsock` is placed but not routed, as section 3 says.
