@@ -109,8 +109,10 @@ set_false_path -hold -from $resets
 proc untimed_partition_outputs {bus} {
     set pins {}
     foreach cell [get_cells -filter "ref_name == channel" *] {
+        # In a flat netlist the partition is a hierarchical instance, and sta
+        # gives its library cell as NULL.
         set lib_cell [lindex [get_lib_cells -quiet -of_objects $cell] 0]
-        if {$lib_cell eq ""} continue
+        if {$lib_cell eq "" || $lib_cell eq "NULL"} continue
         set timed {}
         foreach arc_set [$lib_cell timing_arc_sets] {
             if {[$arc_set to] ne "NULL"} { dict set timed [[$arc_set to] name] 1 }

@@ -114,9 +114,11 @@ windsock-eco: windsock-final
 
 # Each corner is written in a session of its own, because with both loaded
 # the fast Liberty would take the slow clock-to-output.
-windsock-views: windsock-eco
+# They are written from the routed database, since the ECO stage is not yet
+# usable (R22).
+windsock-views: windsock-final
 	mkdir -p $(WINDSOCK_VIEWS)
 	for corner in slow fast; do \
-	  $(WINDSOCK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/views.tcl \
+	  $(WINDSOCK_ORFS) run RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/views.tcl \
 	    WINDSOCK_VIEW_CORNER=$$corner WINDSOCK_VIEWS=$(WINDSOCK_VIEWS) || exit 1; \
 	done

@@ -36,6 +36,7 @@ R18  windsock  frozen views       global rt.  n/k       n/k     n/k        stopp
 R19  windsock  early abstract     clock tree  stopped   --      -3,938     --        --   --
 R20  windsock  frozen views       det. route  +4.9      0       +5.0       0         920  n/k
 R21  windsock  frozen views       det. route  +4.0      0       +5.0       0         0    n/k
+R22  windsock  frozen views       final       -35.2     -347.1  -40.1      0         0    5,090
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -67,6 +68,12 @@ ended with no marker, and the stage then stopped at the flow's check for
 unrouted nets before it wrote its database (record: the top's detailed
 routing, sections 4 and 5).
 
+R22 routed R21's global-route database again with the hook that wires
+the host nets joined by abutment, and reached GDS. Its figures are
+sign-off's, from the whole run on the routed database before any ECO; the
+DRC column gives the router's markers (record: the top's first
+sign-off).
+
 R3 of the partition was also signed off as a trial, with setup +11.7 ps and
 hold +12.4 ps as sign-off timed them. R6, R7 and R8 figures are sign-off's; R7 gave SIGNOFF PASS. R8 repeated the
 partition's flow from synthesis on a new build machine, at the same 4
@@ -87,4 +94,5 @@ title:
 * *Run record: windsock, global route overflow*: run 7 of the top, overflow at the partitions' edges.
 * *Run record: channel, mutants of the bench*: the partition bench against the mutant check.
 * *Run record: channel, sign-off of the frozen RTL*: R6 and R7, the sign-off of the frozen partition.
-* *Run record: windsock, detailed routing at the TSV pins*: R20 of the top, markers at the TSV pins.
+* *Run record: windsock, detailed routing at the TSV pins*: R20 and R21 of the top, markers at the TSV pins and the abutting host nets.
+* *Run record: windsock, first sign-off of the routed top*: R22, the south rails, the ECO and the sign-off's misses.

@@ -11,8 +11,9 @@ STA_RUN          := sta -no_init -threads $(THREADS) -exit
 
 CHANNEL_RESULTS  := $(BUILD)/channel/results/asap7/channel/base
 WINDSOCK_RESULTS := $(BUILD)/windsock/results/asap7/windsock/base
-# The top is signed off after its timing ECO, in the eco variant.
-WINDSOCK_FINAL   := $(BUILD)/windsock/results/asap7/windsock/eco
+# The top's routed database (base variant); the ECO variant is not signed
+# off while its stage breaks the routing (R22).
+WINDSOCK_FINAL   := $(BUILD)/windsock/results/asap7/windsock/base
 CHANNEL_SIGNOFF  ?= $(BUILD)/signoff/channel
 WINDSOCK_SIGNOFF ?= $(BUILD)/signoff/windsock
 SLOW_SPEF        ?= SS.spef

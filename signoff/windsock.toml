@@ -10,13 +10,14 @@ patience = 4
 # The partition's hand-off views; CI points this at the early abstract.
 [vars]
 views  = "build/channel/views"
-# The flow variant signed off: eco, after the scripted timing ECO, or base
-# for the routed database before it.
-result = "eco"
+# The flow variant signed off: base, the routed database, or eco, after the
+# scripted timing ECO. The ECO of R22 broke the routing (run record of the
+# top's sign-off), so base is signed off.
+result = "base"
 
 [files]
 synth = "build/windsock/results/asap7/windsock/base/1_2_yosys.v"
-# The routed top after the scripted timing ECO (the eco variant).
+# The routed top, of the variant that [vars] result names.
 odb   = "build/windsock/results/asap7/windsock/$result/6_final.odb"
 gds   = "build/windsock/results/asap7/windsock/$result/6_final.gds"
 
@@ -113,6 +114,20 @@ model = ["sim/fakeram_32x46.v"]
 [[macro]]
 name  = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.v"]
+
+# ----------------------------------------------------------------------------
+# Scan inserted by the flow
+# ----------------------------------------------------------------------------
+
+# The flow turns the top's flops into scan flops after the floorplan and
+# stitches its own chains (scan_in/scan_out 96 to 111) after global
+# placement, so the layout is compared with the synthesised netlist in
+# functional operation. The partitions' chains pass through their own ports.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and the top's chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
 # Own checks as planted faults

@@ -16,7 +16,8 @@ partition `channel`, placed eight times along the north edge, and the top
 ![windsock top, routed (run R22): metals M2 to M7, partitions north, the spine south; drawn by scripts/layout_picture.py](runs/windsock.png)
 
 The design is **not signed off**. The partition `channel` gives SIGNOFF PASS
-(run R7); the top `windsock` is placed but not routed, as section 3 says.
+(runs R7 and R8); the top `windsock` is routed to GDS (run R22) and its whole
+sign-off run fails on the items in `signoff/pending`, as section 3 says.
 
 ## 1. Targets and results
 
@@ -24,26 +25,26 @@ The following table gives each target of the specification with the measured
 figure and the run that produced it. Figures that rest on the SRAMs'
 typical-only timing views are estimates.
 
-| target | limit | `channel` (runs R6, R7) | `windsock` | source |
+| target | limit | `channel` (runs R6 to R8) | `windsock` (run R22, routed, before any ECO) | source |
 |---|---|---|---|---|
-| setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +27.8 ps | open, see section 3 | `signoff run` |
-| hold slack at FF and SS, 10 ps uncertainty | 0 | +6.9 ps | open | `signoff run` |
-| port budgets and port-register skew | as locked | pass (port skew 35 ps) | open | `signoff run` |
-| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 161 / 123 ps (SS) | about 472 ps (tree stage, estimated wires) | `make clock-targets-channel`, top run 6 |
-| unscheduled skew | 80 ps partition, 100 ps hierarchy | 13.5 / 43.5 ps (SS) | open | `make clock-targets-channel` |
-| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | SRAMs -60/-35 ps; three groups 20 to 46 ps off at the tree stage | top run 6, `make skew-schedule` not run |
-| hold buffers | under 8% of cell area | 3.7% | 10.2% at the tree stage (missed) | `make clock-targets-channel`, top run 6 |
-| SLVT cells | at most 35% | 0% | open | `make clock-targets-channel` |
+| setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +27.8 ps | -35.2 ps (34 endpoints), missed | `signoff run` |
+| hold slack at FF and SS, 10 ps uncertainty | 0 | +6.9 ps | -40.1 ps at FF in func, -369 ps at SS in shift, missed | `signoff run` |
+| port budgets and port-register skew | as locked | pass (port skew 35 ps) | static clock inputs' budgets missed (check sdc) | `signoff run` |
+| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 161 / 123 ps (SS) | pim_clk 511.9 ps (SS), 322.5 ps (FF) | `make clock-targets-channel`, `make clock-targets-windsock` |
+| unscheduled skew | 80 ps partition, 100 ps hierarchy | 13.5 / 43.5 ps (SS) | 17.2 to 57.7 ps ck_chN, 64.6 ps pim_clk (SS) | same |
+| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | SRAMs -60/-35 ps; routed figures in the skew schedule if `make skew-schedule` finished | `make skew-schedule` |
+| hold buffers | under 8% of cell area | 3.7% | 4.48% (3,129 buffers, 228.1 um2) | clock targets |
+| SLVT cells | at most 35% | 0% | 0% | clock targets |
 | partition utilization at the floorplan | 62% ± 1 | 61.9% (64.3% after repair) | | `make check-floorplan-channel` |
-| channels between partitions | at most 10 µm | | 5.1 µm (placed) | `make check-floorplan-windsock` |
-| static IR drop | 1% partition, 2% top | 0.25% | open | `signoff run` |
-| DRC, LVS, routing | no marker | 0, pass, 0 | open | `signoff run` |
+| channels between partitions | at most 10 µm | | 5.104 µm | `make check-floorplan-windsock`, clock targets |
+| static IR drop | 1% partition, 2% top | 0.25% | 33.9% at the south row, VSS in pieces, missed | `signoff run` |
+| DRC, LVS, routing | no marker | 0, pass, 0 | router 0 markers; LVS 8 shorts; drc see `signoff/pending` | `signoff run` |
 | save and restore of the general registers | 560 pim_clk cycles | | 545 and 523 cycles | top bench, `+test=workload` |
 | host-to-TSV latency, uncontended | 5 cycles | | 4 cycles | top bench |
-| synthesized cells | 48,000 and 32,000 (sign-off allows 1.5 x) | 33,907 | 23,146 (own cells, placement run R12) | `signoff run`, synthesis |
+| synthesized cells | 48,000 and 32,000 (sign-off allows 1.5 x) | 33,907 | 23,127 (own cells) | `signoff run` |
 | coverage | 90% of lines and branches | 99.5%, 99.6% | pass | `signoff run` |
 | mutants caught | 26 of 30, 14 of 20 | 26, 17 | 27, 15 | `signoff run` |
-| scan shift through every chain | all chains | 12 chains pass | open | `make scan-shift-channel` |
+| scan shift through every chain | all chains | 12 chains pass | see `signoff/pending` | `make scan-shift-channel`, `make scan-shift-windsock` |
 
 ## 2. Building and testing
 
@@ -88,7 +89,22 @@ partition from synthesis on a new build machine and gave SIGNOFF PASS again
 with the same figures; the partition's own checks (clock targets, scan
 shift through its 12 chains, floorplan) pass on it.
 
-@TOP_STATUS@
+The top `windsock` was taken to GDS on the partition's frozen views. R20
+moved the last partition out of its mirror (pin access had failed on it),
+R21 moved the first M6 straps off the south edge, where detailed routing
+had stalled at 920 markers, and R22 routed clean (no router marker) once
+the 520 host nets whose port overlaps the partition's pin got a wire. The
+whole sign-off run of R22's routed database, in both modes, fails on the
+rows of `signoff/pending`. The largest are the grid: the south row's rails
+have lost their vias, so VSS is in pieces and VDD drops 33.9% there, which
+needs a core inset and a new run from the floorplan; timing before any
+ECO (setup -35.2 ps, hold -40.1 ps at FF, shift hold on the TSV inputs);
+eight LVS shorts between two host command bits of each partition; and
+configuration that the top never had (its crossing list, the
+`[[inserted]]` entry, written after this run). The scripted timing ECO
+broke the routing on its first use and is not used; its cause is not
+found. The top's clock targets pass with sign-off's parasitics. The run
+record of the top's first sign-off gives every figure and cause.
 
 Known weaknesses are these. The kernel's limit of 255 commands after one ACT
 is a rule for kernel writers, which no hardware check enforces. The wait
