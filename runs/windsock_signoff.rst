@@ -88,3 +88,22 @@ the routed database with sign-off's parasitics: ``pim_clk`` insertion
 57.7 ps within the ``ck_chN`` trees and 64.6 ps in ``pim_clk`` at SS
 (limit 100), hold buffers 3,129 of 228.1 um2, 4.48% of the cell area
 (limit 8%), no SLVT cell, and channels of 5.104 um.
+
+The scan shift simulation of the top's final netlist (``make
+scan-shift-windsock`` on R22's ``6_final.v`` with the partition's
+sign-off netlist) shifted 698 cycles through 112 chains and 56,036
+flops and passed.
+
+The skew schedule (``make skew-schedule``) fails on the top: the eleven
+SRAM clock offsets came out at -34.1 to +2.8 ps at SS and -19.4 to
++10.1 ps at FF, against plans of -60 and -35 ps (DR-11 allows 20 ps).
+At the tree stage, with estimated wires, they lay within 16 ps of plan,
+so the routed wires of the ``pim_clk`` tree move its registers' mean by
+more than they move the SRAM branches.
+
+Flat timing across the hierarchy (``make flat-timing`` on R22's netlist
+and sign-off's parasitics of both levels) fails in the functional mode
+at SS: boundary setup -31.9 ps and hold -12.1 ps, and the two levels'
+``pim_clk`` registers apart by up to 50.0 ps (``ck_chN`` up to 26.5 ps)
+against the 20 ps of DR-10. At FF the boundary passes (setup +426.4 ps,
+hold +5.0 ps) but ``pim_clk`` is apart by up to 40.9 ps.

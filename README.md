@@ -30,6 +30,7 @@ typical-only timing views are estimates.
 | setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +27.8 ps | -35.2 ps (34 endpoints), missed | `signoff run` |
 | hold slack at FF and SS, 10 ps uncertainty | 0 | +6.9 ps | -40.1 ps at FF in func, -369 ps at SS in shift, missed | `signoff run` |
 | port budgets and port-register skew | as locked | pass (port skew 35 ps) | static clock inputs' budgets missed (check sdc) | `signoff run` |
+| level clock mismatch (DR-10), flat timing across the hierarchy | 20 ps; slack 0 | | func SS: setup -31.9 ps, hold -12.1 ps, mismatch up to 50.0 ps (pim_clk) and 26.5 ps (ck_ch5); func FF: setup +426.4, hold +5.0, mismatch up to 40.9 ps | `make flat-timing` |
 | insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 161 / 123 ps (SS) | pim_clk 511.9 ps (SS), 322.5 ps (FF) | `make clock-targets-channel`, `make clock-targets-windsock` |
 | unscheduled skew | 80 ps partition, 100 ps hierarchy | 13.5 / 43.5 ps (SS) | 17.2 to 57.7 ps ck_chN, 64.6 ps pim_clk (SS) | same |
 | scheduled offsets | within 150 ps, within 20 ps of plan | none planned | SRAMs -60/-35 ps; routed figures in the skew schedule if `make skew-schedule` finished | `make skew-schedule` |
@@ -44,7 +45,7 @@ typical-only timing views are estimates.
 | synthesized cells | 48,000 and 32,000 (sign-off allows 1.5 x) | 33,907 | 23,127 (own cells) | `signoff run` |
 | coverage | 90% of lines and branches | 99.5%, 99.6% | pass | `signoff run` |
 | mutants caught | 26 of 30, 14 of 20 | 26, 17 | 27, 15 | `signoff run` |
-| scan shift through every chain | all chains | 12 chains pass | see `signoff/pending` | `make scan-shift-channel`, `make scan-shift-windsock` |
+| scan shift through every chain | all chains | 12 chains pass | 112 chains, 56,036 flops, pass (R22 final netlist) | `make scan-shift-channel`, `make scan-shift-windsock` |
 
 ## 2. Building and testing
 
