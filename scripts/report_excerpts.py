@@ -3,16 +3,17 @@
 # Worst path of each group from sign-off timing reports
 # ============================================================================
 
-# Usage: python3 scripts/report_excerpts.py LEVEL RUN_NAME
-# Reads build/signoff/LEVEL/timing/MODE/CORNER/{setup,hold}.rpt and writes
-# runs/excerpts/LEVEL_MODE_CORNER_{setup,hold}.txt.
+# Usage: python3 scripts/report_excerpts.py LEVEL RUN_NAME [SIGNOFF_FOLDER]
+# Reads SIGNOFF_FOLDER/timing/MODE/CORNER/{setup,hold}.rpt, by default
+# build/signoff/LEVEL, and writes runs/excerpts/LEVEL_MODE_CORNER_{setup,hold}.txt.
 
 import pathlib
 import re
 import sys
 
 level, run_name = sys.argv[1], sys.argv[2]
-source = pathlib.Path("build/signoff") / level / "timing"
+folder = pathlib.Path(sys.argv[3]) if len(sys.argv) > 3 else pathlib.Path("build/signoff") / level
+source = folder / "timing"
 target = pathlib.Path("runs/excerpts")
 target.mkdir(parents=True, exist_ok=True)
 
