@@ -106,4 +106,6 @@ and sign-off's parasitics of both levels) fails in the functional mode
 at SS: boundary setup -31.9 ps and hold -12.1 ps, and the two levels'
 ``pim_clk`` registers apart by up to 50.0 ps (``ck_chN`` up to 26.5 ps)
 against the 20 ps of DR-10. At FF the boundary passes (setup +426.4 ps,
-hold +5.0 ps) but ``pim_clk`` is apart by up to 40.9 ps.
+hold +5.0 ps) but ``pim_clk`` is apart by up to 40.9 ps. In the shift mode
+at SS the boundary's setup passes (+362.7 ps) and its hold misses by
+-321.6 ps.
