@@ -108,4 +108,4 @@ at SS: boundary setup -31.9 ps and hold -12.1 ps, and the two levels'
 against the 20 ps of DR-10. At FF the boundary passes (setup +426.4 ps,
 hold +5.0 ps) but ``pim_clk`` is apart by up to 40.9 ps. In the shift mode
 at SS the boundary's setup passes (+362.7 ps) and its hold misses by
--321.6 ps.
+-321.6 ps, and at FF by -234.6 ps.
