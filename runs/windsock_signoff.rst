@@ -64,8 +64,11 @@ sdc            static clock inputs: input delays -0.42 to -0.52 ns against
                the mean clock arrival at SS
 =============  ============================================================
 
-The checks that the run had not finished when this record was written
-are named in the run table's notes.
+Passed: lock, design, size, placement, parasitics, corners, power,
+bench, coverage, exceptions, constrained, routing and macros; not
+applicable: frozen, rebuilt and antenna. When this record was written
+the run's drc, mutants, levels, goals, faults and record checks had not
+finished, after 22 minutes of drc; their outcome is not in this record.
 
 4 The timing ECO
 ================

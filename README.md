@@ -39,7 +39,7 @@ typical-only timing views are estimates.
 | partition utilization at the floorplan | 62% ± 1 | 61.9% (64.3% after repair) | | `make check-floorplan-channel` |
 | channels between partitions | at most 10 µm | | 5.104 µm | `make check-floorplan-windsock`, clock targets |
 | static IR drop | 1% partition, 2% top | 0.25% | 33.9% at the south row, VSS in pieces, missed | `signoff run` |
-| DRC, LVS, routing | no marker | 0, pass, 0 | router 0 markers; LVS 8 shorts; drc see `signoff/pending` | `signoff run` |
+| DRC, LVS, routing | no marker | 0, pass, 0 | router 0 markers and routing check pass; LVS 8 shorts; the drc check had not finished when this was written | `signoff run` |
 | save and restore of the general registers | 560 pim_clk cycles | | 545 and 523 cycles | top bench, `+test=workload` |
 | host-to-TSV latency, uncontended | 5 cycles | | 4 cycles | top bench |
 | synthesized cells | 48,000 and 32,000 (sign-off allows 1.5 x) | 33,907 | 23,127 (own cells) | `signoff run` |
@@ -105,7 +105,10 @@ configuration that the top never had (its crossing list, the
 `[[inserted]]` entry, written after this run). The scripted timing ECO
 broke the routing on its first use and is not used; its cause is not
 found. The top's clock targets pass with sign-off's parasitics. The run
-record of the top's first sign-off gives every figure and cause.
+record of the top's first sign-off gives every figure and cause. Its drc,
+mutants, faults and record checks had not finished when this README was
+written, and `make signoff` has not been run end to end from a clean
+checkout since the top reached GDS.
 
 Known weaknesses are these. The kernel's limit of 255 commands after one ACT
 is a rule for kernel writers, which no hardware check enforces. The wait
