@@ -121,8 +121,8 @@ input database, RTL or constraints change in content, but not when only a
 hook script or a setting of a later stage changes; such a change needs the
 stage's results removed by hand. The top bench's twelve runs took 27 s
 together on a quiet machine and 41.5 s on a loaded one, against the 40 s
-that sign-off asks for; in the top's sign-off runs beside R22 the bench check,
-compilation included, took 120 s beside a routing job and passed. Open items with their figures stand in `signoff/pending`.
+that sign-off asks for; in the top's sign-off runs of R22 the bench check,
+compilation included, took 120 s beside other jobs and passed. Open items with their figures stand in `signoff/pending`.
 
 ## 4. Repository
 
