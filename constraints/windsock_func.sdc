@@ -40,10 +40,6 @@ if {![info exists ::env(WINDSOCK_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports test_mode]
     # Functional mode: scan flops capture D
     set_case_analysis 0 [get_ports scan_en]
-    # scan_clk is static here and the muxes block it. It keeps the scan
-    # ports' small budget so that every input has one.
-    set_input_delay -clock pim_clk -max 100 [get_ports scan_clk]
-    set_input_delay -clock pim_clk -min 30  [get_ports scan_clk]
 }
 
 # ----------------------------------------------------------------------------
@@ -112,6 +108,14 @@ set reference [at_mean_arrival pim_clk]
 dict set references pim_clk $reference
 set_output_delay {*}$reference -max 445 [get_ports {pim_status[*]}]
 set_output_delay {*}$reference -min 30  [get_ports {pim_status[*]}]
+
+# scan_clk is static in this mode and the root muxes block it. It keeps the
+# scan ports' small budget, counted like every other budget from the mean
+# arrival at the pim_clk registers, so that every input has one.
+if {![info exists ::env(WINDSOCK_SCAN_FREE)]} {
+    set_input_delay {*}$reference -max 100 [get_ports scan_clk]
+    set_input_delay {*}$reference -min 30  [get_ports scan_clk]
+}
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -83,9 +83,9 @@ set_output_delay {*}$reference -max 555 [get_ports {pim_status[*]}]
 set_output_delay {*}$reference -min 40  [get_ports {pim_status[*]}]
 
 # The muxes block the functional clocks in shift. They keep a small budget
-# so that every input has one.
-set_input_delay -clock scan_clk -max 100 [get_ports {ck_ch* pim_clk}]
-set_input_delay -clock scan_clk -min 30  [get_ports {ck_ch* pim_clk}]
+# from the mean arrival, as the other ports do, so that every input has one.
+set_input_delay  {*}$reference -max 100 [get_ports {ck_ch* pim_clk}]
+set_input_delay  {*}$reference -min 30  [get_ports {ck_ch* pim_clk}]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -86,7 +86,14 @@ export PARTITION_PITCH_UM     := $(shell echo $(CHANNEL_SIZE) | awk -v gap=$(CHA
                                    '{ step = 0.432; printf "%.3f", step * int(($$1 + gap) / step + 0.999999) }')
 export DIE_AREA               := $(shell echo $(CHANNEL_SIZE) | awk -v pitch=$(PARTITION_PITCH_UM) \
                                    -v spine=$(SPINE_HEIGHT_UM) '{ printf "0 0 %.3f %.3f", 8 * pitch, spine + $$2 }')
-export CORE_AREA               = $(DIE_AREA)
+# The core starts four rows above the south edge. With the core on the die
+# edge (R22), the TSV pins on M3 and M5 at that edge kept pdngen's M2-M5 via
+# stacks off the two southmost rails, whose M5 straps were then trimmed to
+# the third rail: VSS was cut off at 1,002 pins and VDD dropped 33.9%. Four
+# rows keep the rails' order and the SRAMs and partitions on whole rows.
+export CORE_SOUTH_INSET_UM     = 1.08
+export CORE_AREA              := $(shell echo $(DIE_AREA) | awk -v inset=$(CORE_SOUTH_INSET_UM) \
+                                   '{ printf "%s %.3f %s %s", $$1, $$2 + inset, $$3, $$4 }')
 
 export FOOTPRINT_TCL           = $(WINDSOCK_FLOW)/floorplan.tcl
 export COMMON_FLOW

@@ -8,6 +8,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set die_width  [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
+# Offsets count from the core's edge, which lies above the die's, so the
+# horizontal straps are placed from the die's edge through this.
+set core_south [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 
 # ----------------------------------------------------------------------------
 # Supplies
@@ -46,14 +49,14 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-# The first M6 pair stands 5.9 um from the south edge. At 0.37 um (R20) it
+# The first M6 pair stands 5.913 um from the die's south edge. At 0.37 um (R20) it
 # lay just north of the TSV pins' ends, and the router left about 920
 # spacing, end-of-line and short markers there between those pins' wires and
 # VDD or VSS on M5 to M7 (5_route_drc.rpt-10).
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 5.913
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset [expr {5.913 - $core_south}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_step / 2 - $strap_width}] \
-    -pitch $strap_step -offset 4.0
+    -pitch $strap_step -offset [expr {4.0 - $core_south}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_step / 2 - $strap_width}] \
     -pitch $strap_step -offset $m9_offset
 
