@@ -71,9 +71,8 @@ proc track_x {layer x} {
     return [expr {$origin + round(($x - $origin) / $step) * $step}]
 }
 
-proc put_pin {name layer x edge} {
+proc put_pin {name layer x edge {depth 0.300}} {
     set width [dict get {M3 0.018 M5 0.024 M7 0.032} $layer]
-    set depth 0.300
     set top   [um [[[ord::get_db_block] getDieArea] yMax]]
     set x     [track_x $layer $x]
     set y     [expr {$edge eq "north" ? $top - $depth / 2 : $depth / 2}]
@@ -116,12 +115,15 @@ foreach inst $partitions {
         if {$layer ni {M3 M5 M7} || $high < [um $die_top] - 0.01} {
             set abut 0
         }
-        lappend shapes [list $port $layer $x $low]
+        lappend shapes [list $port $layer $x $low $high]
     }
+    # An abutting port is exactly as deep as the partition's pin. Deeper
+    # (R22), it reached the partition's own wires under an unread pin, and
+    # LVS found host_cmd_chN[36] shorted to host_cmd_chN[42].
     if {$abut} {
         foreach shape $shapes {
-            lassign $shape port layer x
-            put_pin $port $layer $x north
+            lassign $shape port layer x low high
+            put_pin $port $layer $x north [expr {$high - $low}]
         }
         continue
     }
