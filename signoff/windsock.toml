@@ -130,6 +130,45 @@ stage  = "layout"
 reason = "flops become scan flops after the floorplan and the top's chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["pim_rst_n"]
+to     = ["u_pim_reset_sync.stage1", "u_pim_reset_sync.stage2"]
+reason = "asserted asynchronously and released through the pim_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ch*_n"]
+to     = ["channel_root[*].u_reset_sync.stage1", "channel_root[*].u_reset_sync.stage2"]
+reason = "asserted asynchronously and released through each ck_chN reset synchronizer"
+
+# The partition is a black box here. Its own sign-off proves that these
+# pins reach only reset synchronizers and two-flop synchronizers inside it.
+[[crossing]]
+scheme = "other"
+from   = ["rst_ch*_n", "pim_rst_n"]
+to     = ["channel_*.rst_ch_n", "channel_*.pim_rst_n"]
+reason = "resets into the partition, which synchronizes each in its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_save_engine.u_scalar_port.scalar_grant", "u_pim_sequencer.quiesce_grant"]
+to     = ["channel_*.spine_scalar_grant", "channel_*.spine_quiesce_grant"]
+reason = "level handshakes from pim_clk registers, synchronized into ck_ch inside the partition"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["pim_status[3]"]
+reason = "reserved status bit, driven to zero (interface specification, PIM status)"
+
+# ----------------------------------------------------------------------------
 # Own checks as planted faults
 # ----------------------------------------------------------------------------
 
