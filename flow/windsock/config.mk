@@ -183,6 +183,8 @@ export SETUP_SLACK_MARGIN      = 0
 # connected), an OpenROAD fault.
 export SKIP_BUFFER_REMOVAL     = 1
 
+export PRE_GLOBAL_ROUTE_TCL    = $(WINDSOCK_FLOW)/pre_global_route.tcl
+
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
