@@ -17,6 +17,7 @@ module channel_tb;
   real     period_ns     = 1.111;
   real     pim_period_ns = 1.111;
   real     pim_phase_ns  = 0.0;
+  real     pim_hold_ns   = 0.0;
   int      pim_ppm       = 0;
   longint  max_cycles    = 20000;
   bit      trace         = 0;
@@ -40,7 +41,13 @@ module channel_tb;
       forever #(period_ns / 2.0) ck_ch = ~ck_ch;
       begin
         #(pim_phase_ns);
-        forever #(pim_period_ns / 2.0) pim_clk = ~pim_clk;
+        forever begin
+          #(pim_period_ns / 2.0) pim_clk = ~pim_clk;
+          if (!pim_clk && pim_hold_ns > 0.0) begin
+            #(pim_hold_ns);
+            pim_hold_ns = 0.0;
+          end
+        end
       end
     join_none
   end
@@ -1629,6 +1636,24 @@ module channel_tb;
     write_register(index, old);
   endtask
 
+  // pim_clk held low for some cycles in mid-save. The lane takes no words,
+  // so the save FIFO fills and the tap must wait for room; the store image
+  // must still match the DRAM. Keep the hold under about 12 cycles: beyond
+  // that the reads already in flight overrun the tap's buffer, which a lane
+  // taking a word every cycle never allows.
+  task automatic held_lane_save(int held_cycles);
+    int target = xfer_words + 1;
+    if (host_status[ST_XFER_DONE])
+      clear_status(1 << ST_XFER_DONE);
+    start_transfer(XFER_GENERAL_SAVE);
+    while (xfer_words < target)
+      @(posedge ck_ch);
+    while (rrd_next < 40)
+      @(posedge ck_ch);
+    pim_hold_ns = held_cycles * pim_period_ns;
+    finish_transfer(XFER_GENERAL_SAVE, 0);
+  endtask
+
   task automatic finish_transfer(int kind, bit timed, int limit = 3000);
     longint start;
     int     waited = 0;
@@ -2426,6 +2451,9 @@ module channel_tb;
     write_register(R_TCCD, 9);
     run_transfer(XFER_GENERAL_SAVE, 0);
     write_register(R_TCCD, 2);
+
+    // Lane stalled part way through a save
+    held_lane_save(8);
 
     // Latencies written under a running transfer
     change_latency(XFER_GENERAL_SAVE, R_RL, 24);

@@ -796,7 +796,9 @@ module windsock_tb;
 
     // A window is granted only for a request, and the requesting bank stays
     // urgent until the window refreshes it, or the XFER waits for it.
-    if (window_open && !window_last) begin
+    // Count windows only once started: until the reset reaches the sequencer
+    // on the third pim_clk edge, pim_status shows its flops' power-up values.
+    if (started && window_open && !window_last) begin
       bit transfer_waits = 0;
       for (int n = 0; n < 8; n++)
         transfer_waits |= xfer_waiting[n];
@@ -1228,7 +1230,7 @@ module windsock_tb;
   // A tRC above 63 holds 63, checked on bank 0. Each PRE then follows the
   // command that it waits for in the next host slot, on every bank, so the
   // DRAM model sees it at the first cycle that tRAS, tRTP or tWR allows.
-  task automatic timing_edges(int n, int rc);
+  task automatic timing_edges(int n, int rc, int rrd);
     write_register(n, MR_TRC, 64 + 9 * n);
     send(n, command(act(0, 'h0321), 28'd0));
     send(n, command(pre(0), 28'd0));
@@ -1259,6 +1261,18 @@ module windsock_tb;
       send(n, command(pre(b), 28'd0));
     end
     write_register(n, MR_TRC, rc);
+    wait_idle(n, 4000);
+
+    // A tRRD above its reset value spaces ACTs in consecutive slots. The
+    // write is left to take effect before the first ACT.
+    write_register(n, MR_TRRD, 9);
+    wait_idle(n);
+    repeat (16) @(posedge ck_ch[n]);
+    for (int b = 0; b < 4; b++)
+      send(n, command(act(b, 'h0325), 28'd0));
+    for (int b = 0; b < 4; b++)
+      send(n, command(pre(b), 28'd0));
+    write_register(n, MR_TRRD, rrd);
     wait_idle(n, 4000);
   endtask
 
@@ -1478,6 +1492,56 @@ module windsock_tb;
     if (delay_of(n, read_number) == 0)
       fail_channel(n, "read into a forced refresh of its bank was not held");
     $display("bank_meet: ch%0d read into the refresh of its bank held %0d cycles", n, delay_of(n, read_number));
+
+    // The next forced refresh closes bank 3 under the host again. A PREA
+    // with no bank open then issues nothing, yet it releases bank 3, so a
+    // new ACT of it is no protocol error.
+    wait_status(n, ST_URGENT, 1'b1, 3000, "bank 3 urgent again while the host holds it open");
+    for (int i = 0; i < 200 && dram_banks[n][3]; i++)
+      @(posedge ck_ch[n]);
+    if (dram_banks[n][3])
+      fail_channel(n, "forced refresh did not close bank 3");
+    send(n, command(prea(), 28'd0));
+    send(n, command(act(3, 22), 28'd0));
+    send(n, command(28'd0, rd(3, 10)));
+    wait_idle(n);
+    if (host_status[n][ST_PROTOCOL])
+      fail_channel(n, "ACT after a PREA with every bank closed flagged as a protocol error");
+    send(n, command(pre(3), 28'd0));
+    wait_idle(n);
+  endtask
+
+  // Reads to bank 3 every tRTP cycles while its refresh turns forced. The
+  // refresh PRE would be legal in the cycle of the next read, so the read
+  // must wait for it rather than share the cycle or push the PRE back.
+  // Bank 3 needs up to four refresh rounds of 32 x REFI cycles to turn
+  // urgent, hence the long stream.
+  task automatic reads_into_refresh(int n);
+    int     reopened = model[n].reactivations;
+    int     held     = 0;
+    int     column   = 0;
+    int     first;
+    longint give_up;
+    send(n, command(act(3, 30), 28'd0));
+    wait_idle(n);
+    first   = model[n].command_number;
+    give_up = cycle[n] + 5 * 32 * timing_now[n].refi;
+    while (model[n].reactivations == reopened && cycle[n] < give_up) begin
+      send(n, command(28'd0, rd(3, column)));
+      column = (column + 1) % 128;
+      repeat (timing_now[n].rtp - 1)
+        send(n, '0);
+      wait_sent(n);
+    end
+    wait_idle(n);
+    if (model[n].reactivations == reopened)
+      fail_channel(n, "read stream never met a forced refresh of its bank");
+    for (int c = first; c < model[n].command_number; c++)
+      if (model[n].delays.exists(c) && model[n].delays[c] > 0)
+        held++;
+    if (held == 0)
+      fail_channel(n, "no read of the stream waited for the forced refresh");
+    $display("bank_meet: ch%0d read stream met a forced refresh, %0d reads held", n, held);
     send(n, command(pre(3), 28'd0));
     wait_idle(n);
   endtask
@@ -1500,9 +1564,11 @@ module windsock_tb;
       hold_open[n]   = (n >= 6);
     end
     set_traffic(1, 80, 1);
+    traffic[1] = 0;
     traffic[4] = 0;
     traffic[5] = 0;
     fork
+      reads_into_refresh(1);
       refresh_meets_read(4, 1);
       refresh_meets_read(5, 0);
       for (int round = 0; round < 45; round++) begin
@@ -1618,6 +1684,13 @@ module windsock_tb;
     if (windows_in_kernel == 0)
       fail("no window in the kernel after rst_ch2_n");
     finish_kernel();
+
+    // rst_ch0_n after the kernel. Presence waits for a zero completion
+    // count, so channel 0 returns only if the reset cleared its count.
+    reset_channel(0, 30);
+    wait_status(0, ST_PRESENT, 1'b1, 300, "channel 0 present after a reset that followed a kernel");
+    program_timing(0, t);
+    wait_sent(0);
 
     // Mid-save, with the scalar port contended
     set_traffic(1, 20, 0);
@@ -1923,14 +1996,14 @@ module windsock_tb;
           send(n, command(pre(b), 28'd0));
     end
     fork
-      timing_edges(0, t.rc);
-      timing_edges(1, t.rc);
-      timing_edges(2, t.rc);
-      timing_edges(3, t.rc);
-      timing_edges(4, t.rc);
-      timing_edges(5, t.rc);
-      timing_edges(6, t.rc);
-      timing_edges(7, t.rc);
+      timing_edges(0, t.rc, t.rrd);
+      timing_edges(1, t.rc, t.rrd);
+      timing_edges(2, t.rc, t.rrd);
+      timing_edges(3, t.rc, t.rrd);
+      timing_edges(4, t.rc, t.rrd);
+      timing_edges(5, t.rc, t.rrd);
+      timing_edges(6, t.rc, t.rrd);
+      timing_edges(7, t.rc, t.rrd);
     join
     pass();
   endtask
