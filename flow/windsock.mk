@@ -70,12 +70,8 @@ windsock-grt: windsock-cts
 windsock-route: windsock-grt
 	$(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) route
 
-# The flow's own analysis of VSS stops on the south row's rail, which no via
-# reaches (R22: PSM-0069, cells at y = 0 unconnected), so until the grid is
-# mended the final stage leaves VSS to sign-off's grid and ir checks, where
-# the miss stands in signoff/pending.
 windsock-final: windsock-route
-	$(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) GND_NETS_VOLTAGES= finish
+	$(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) finish
 
 # ----------------------------------------------------------------------------
 # Timing ECO

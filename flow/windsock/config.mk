@@ -129,6 +129,9 @@ export PLACE_DENSITY           = 0.60
 # first snapshot four times, so congestion is judged at global routing.
 export GPL_ROUTABILITY_DRIVEN  = 0
 export DONT_BUFFER_PORTS       = 1
+# Repair aims a quarter under the slew limit. With none (R22), 19 pins came
+# out up to 0.385 ns at SS against 0.32 once routed and extracted.
+export SLEW_MARGIN             = 25
 export PRE_GLOBAL_PLACE_TCL    = $(WINDSOCK_FLOW)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL   = $(WINDSOCK_FLOW)/post_global_place.tcl
 
@@ -176,7 +179,10 @@ export POST_CTS_TCL            = $(WINDSOCK_FLOW)/post_cts.tcl
 # margin, so it is 5 ps, and the few boundary paths that sign-off's
 # per-corner extraction finds short are mended by the ECO stage.
 export HOLD_SLACK_MARGIN       = 5
-export SETUP_SLACK_MARGIN      = 0
+# In R22 the long paths from a partition's outputs to the far save lanes
+# lost 39 ps between global and detailed routing (+4.0 ps at the global
+# route, -35.2 ps at sign-off), so repair aims 30 ps over.
+export SETUP_SLACK_MARGIN      = 30
 
 # Buffer removal is skipped: after an unbuffer move, repair_timing stopped
 # in CTS with ODB-1200 (InsertBufferBeforeLoads: load pin _33050_/SN not

@@ -29,11 +29,16 @@ foreach held $::windsock_held {
 # Root drivers
 # ----------------------------------------------------------------------------
 
-# A root mux is an AND-OR gate of the smallest drive. It gets a strong
-# buffer beside it, so the tree starts at the mux and not at the end of a
-# long weak wire.
+# A root mux, behind its port buffer, is an AND-OR gate of the smallest
+# drive. It gets a strong buffer beside it, so the tree starts at the mux
+# and not at the end of a long weak wire.
 foreach port {ck_ch0 ck_ch1 ck_ch2 ck_ch3 ck_ch4 ck_ch5 ck_ch6 ck_ch7 pim_clk} {
-    set mux    [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set port_buffer [$block findInst clock_port_$port]
+    foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set mux [$iterm getInst]
+        }
+    }
     set net    [[$mux findITerm Y] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_root_$port]
     set out    [odb::dbNet_create $block clock_root_${port}_net]

@@ -417,6 +417,90 @@ foreach inst $srams {
     record "$inst/clk" $targets [latencies_ps "$inst/clk" pim_clk] $count
 }
 
+# ----------------------------------------------------------------------------
+# Delay chains trimmed after legalization
+# ----------------------------------------------------------------------------
+
+# The delay cells go in at their pins, inside the SRAM halos and the
+# channels between partitions, and legalization carries them off. In R22's
+# routed database the SRAMs came 26 to 63 ps later against the registers
+# than this stage had measured. So the chains are legalized, measured
+# again, and cut back or lengthened beside their last cell.
+proc chain_cells {iterm} {
+    set prefix clock_delay_[tag_of [iterm_name $iterm]]_
+    set cells  {}
+    set net    [$iterm getNet]
+    while {1} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || [string first $prefix [$driver getName]] != 0} {
+            return $cells
+        }
+        set cells [linsert $cells 0 $driver]
+        set net   [[$driver findITerm A] getNet]
+    }
+}
+
+proc trim_pin {iterm clock targets} {
+    set name   [iterm_name $iterm]
+    set cells  [chain_cells $iterm]
+    set next   0
+    set errors [errors_ps [latencies_ps $name $clock] $targets]
+    while {1} {
+        set worst [worst_of $errors]
+        if {$worst > 6 && [llength $cells] > 0} {
+            set last  [lindex $cells end]
+            set point [$last getLocation]
+            unbuffer $last
+            set cells [lrange $cells 0 end-1]
+            set trial [errors_ps [latencies_ps $name $clock] $targets]
+            if {abs([worst_of $trial]) < abs($worst)} {
+                set errors $trial
+                continue
+            }
+            lappend cells [buffer_before [list $iterm] $::delay_cell clock_delay_[tag_of $name]_trim_$next $point]
+            incr next
+        } elseif {$worst < -6 && [llength $cells] < 16} {
+            if {[llength $cells] > 0} {
+                set point [[lindex $cells end] getLocation]
+            } else {
+                set point [iterm_xy $iterm]
+            }
+            set cell [buffer_before [list $iterm] $::delay_cell clock_delay_[tag_of $name]_trim_$next $point]
+            incr next
+            set trial [errors_ps [latencies_ps $name $clock] $targets]
+            if {abs([worst_of $trial]) < abs($worst)} {
+                lappend cells $cell
+                set errors $trial
+                continue
+            }
+            unbuffer $cell
+        }
+        break
+    }
+    return [llength $cells]
+}
+
+detailed_placement
+estimate_parasitics -placement
+set pim_mean    [mean_latencies_ps $pim_pins pim_clk]
+set pim_targets [pim_targets $pim_pins $pim_internal]
+record "pim_clk registers legalized" $pim_mean $pim_mean 0
+for {set n 0} {$n < 8} {incr n} {
+    set pin   [held_iterm channel_$n pim_clk]
+    set count [trim_pin $pin pim_clk $pim_targets]
+    record "channel_$n/pim_clk legalized" $pim_targets [latencies_ps channel_$n/pim_clk pim_clk] $count
+}
+foreach inst $srams {
+    set targets [lmap time $pim_mean offset $sram_offset {expr {$time + $offset}}]
+    set count   [trim_pin [held_iterm $inst clk] pim_clk $targets]
+    record "$inst/clk legalized" $targets [latencies_ps "$inst/clk" pim_clk] $count
+}
+
 close $::report
 
 # ----------------------------------------------------------------------------

@@ -87,9 +87,11 @@ proc root_mux {port} {
 # stays there. Where two clocks share a channel, the second takes the next
 # row in.
 set ::mux_rows {}
-proc place_root_mux {port} {
+proc place_root_mux {port {inst ""}} {
     set block [ord::get_db_block]
-    set inst  [root_mux $port]
+    if {$inst eq ""} {
+        set inst [root_mux $port]
+    }
     set pin   [[$block findBTerm $port] getBBox]
     set x     [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set north [expr {[$pin yMin] > [[$block getDieArea] yMax] / 2}]
@@ -120,14 +122,23 @@ proc place_root_mux {port} {
     $inst setPlacementStatus FIRM
     puts "windsock: [$inst getName] for $port at [expr {$left / double([$block getDbUnitsPerMicron])}]"
 
-    # The mux's other gates go beside it. Left to the placer, they landed
-    # in the next channel, and their nets crossed the partitions, where
-    # no horizontal track is free.
+    # The mux's other gates and its port buffer go beside it. Left to the
+    # placer, they landed in the next channel, and their nets crossed the
+    # partitions, where no horizontal track is free.
+    if {[string first / [$inst getName]] < 0} {
+        return
+    }
     set prefix [string range [$inst getName] 0 [string last / [$inst getName]]]
+    set others {}
+    foreach other [$block getInsts] {
+        if {$other ne $inst && [string first $prefix [$other getName]] == 0} {
+            lappend others $other
+        }
+    }
+    lappend others [buffer_port $port]
     set right  [expr {$left + $width + $site}]
     set lower  [expr {$left - $site}]
-    foreach other [$block getInsts] {
-        if {$other eq $inst || [string first $prefix [$other getName]] != 0} continue
+    foreach other $others {
         set size [[$other getMaster] getWidth]
         if {$right + $size <= [$box xMax] - 2 * $site} {
             set spot  $right
@@ -142,7 +153,23 @@ proc place_root_mux {port} {
     }
 }
 
+# A clock port drives one buffer, which drives the mux or muxes, so that no
+# port meets logic directly.
+proc buffer_port {port} {
+    set block  [ord::get_db_block]
+    set net    [[$block findBTerm $port] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clock_port_$port]
+    set out    [odb::dbNet_create $block clock_port_${port}_net]
+    foreach iterm [$net getITerms] {
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    return $buffer
+}
+
 for {set n 0} {$n < 8} {incr n} {
     place_root_mux ck_ch$n
 }
 place_root_mux pim_clk
+place_root_mux scan_clk [buffer_port scan_clk]
