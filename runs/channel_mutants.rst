@@ -55,7 +55,25 @@ rp_q reset changed (four draws)              nothing reads rp_q during the 64-cy
                                              hold, and the start-up PREA reloads all 32 counters
 boot hold term of the opportunistic refresh  during start-up every bank owes 8, so the forced
                                              target always wins
-save FIFO full flag stuck at 0               the lane never holds back a word, so at the
-                                             specified clock rates the FIFO is never full when
-                                             written
 ===========================================  ===================================================
+
+4 Second round
+==============
+
+The save FIFO's full flag stuck at 0 survived the first round, because at
+the specified clock rates the lane never holds back a word. The save test
+now stops ``pim_clk`` for 8 cycles after the 40th register read of a
+general save, so the FIFO fills and the tap must wait for room. The store
+image then differs under the mutant, and the run ``test=save,seed=8``
+catches it. Holds of 6 to 12 cycles catch it on six seeds. A hold of 16
+cycles makes the design itself hang (``transfer 0 not done: 128 reads``),
+because the reads already in flight overrun the tap's buffer, whose room
+check leaves them out. The specification allows this, as the lane takes a
+word every cycle (section 4.4), and it is listed as a weakness in the
+README.
+
+The run ``signoff run signoff/channel.toml --only lock,design,bench,mutants
+-j 4`` then caught 26 of 30 over all modules and 18 of 20 in control logic,
+with two more proved equivalent by the check. The survivors are the
+word-slot compare, four ``rp_q`` reset draws and the boot hold term of the
+table above.

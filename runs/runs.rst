@@ -96,3 +96,4 @@ title:
 * *Run record: channel, sign-off of the frozen RTL*: R6 and R7, the sign-off of the frozen partition.
 * *Run record: windsock, detailed routing at the TSV pins*: R20 and R21 of the top, markers at the TSV pins and the abutting host nets.
 * *Run record: windsock, first sign-off of the routed top*: R22, the south rails, the ECO and the sign-off's misses.
+* *Run record: windsock, mutants of the bench*: the top bench against the mutant check.
