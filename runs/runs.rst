@@ -23,6 +23,7 @@ R5   channel   02:08 snapshot     final       +12.8     0       +9.9       0    
 R6   channel   frozen             final       +27.8     0       +6.9       0         0    4,971 (64.8%)
 R7   channel   frozen             final       +27.8     0       +6.9       0         0    4,971 (64.8%)
 R8   channel   frozen             final       +27.8     0       +6.9       0         0    4,971 (64.8%)
+R9   channel   frozen             final       +27.8     0       +6.9       0         0    4,971 (64.8%)
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
@@ -79,6 +80,12 @@ hold +12.4 ps as sign-off timed them. R6, R7 and R8 figures are sign-off's; R7 g
 partition's flow from synthesis on a new build machine, at the same 4
 threads, and its whole sign-off run gave SIGNOFF PASS again with 28 checks
 passed (the record check among them) and the same figures.
+
+R9 rebuilt the partition from synthesis once more on a replaced build
+machine, at the same 4 threads, with the benches of the second mutant
+round. Its whole sign-off run (``signoff run signoff/channel.toml -j 4``)
+gave SIGNOFF PASS with 28 checks passed and the figures of R7 and R8:
+setup +27.8 ps, hold +6.9 ps and 4,970.7 um2 of cells.
 
 2 Records
 =========
