@@ -201,3 +201,4 @@ export SKIP_REPORT_METRICS     = 1
 # those 520 nets and the flow's check counted them unrouted (R21). Each gets
 # a segment inside the overlap before that check.
 export POST_DETAIL_ROUTE_TCL   = $(WINDSOCK_FLOW)/post_route.tcl
+export PRE_FINAL_REPORT_TCL    = $(WINDSOCK_FLOW)/pre_final_report.tcl

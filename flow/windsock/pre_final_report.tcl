@@ -1,0 +1,41 @@
+# ============================================================================
+# pre_final_report.tcl
+# Abutting host ports lengthened past the partition pins
+# ============================================================================
+
+# A host port as deep as the partition's pin lies wholly inside it, and
+# extraction then stops on the net's wire (ODB-0420, tmg_conn::detachTilePins:
+# tilepin inside iterm, run R23). Each such port is made one database unit
+# deeper than the pin. The nearest metal of another net below a host pin
+# in the partition's layout is 0.067 um away (host_cmd[36]), so the extra
+# unit meets nothing.
+set block [ord::get_db_block]
+set lengthened 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[[[lindex $iterms 0] getInst] getMaster] isBlock]} continue
+    set pin [[lindex $iterms 0] getBBox]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box xMin] < [$pin xMin] || [$box xMax] > [$pin xMax]
+                || [$box yMin] < [$pin yMin] || [$box yMax] > [$pin yMax]} continue
+            set layer [$box getTechLayer]
+            set area  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$box yMax] == [$pin yMax]} {
+                lset area 1 [expr {[$pin yMin] - 1}]
+            } else {
+                lset area 3 [expr {[$pin yMax] + 1}]
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer {*}$area
+            $bpin setPlacementStatus $status
+            incr lengthened
+            break
+        }
+    }
+}
+puts "windsock: $lengthened host ports lengthened one unit past their partition pins"
