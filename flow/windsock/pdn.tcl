@@ -87,7 +87,10 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # The flow runs pdngen after this file.
 
-# Three points along the M9 strap under each bump stand for its pad.
+# Three points along the M9 strap under each bump stand for its pad. An M9
+# strap ends at the last M8 strap of its net, which can lie half a strap
+# step under the die's top, so no point goes higher (R23: a VSS point at
+# 198.6 um lay beyond its strap's end at 194.8 um).
 set sources(VDD) {}
 set sources(VSS) {}
 for {set j 0} {$j < $rows} {incr j} {
@@ -101,7 +104,7 @@ for {set j 0} {$j < $rows} {incr j} {
             }
             if {$x < 1 || $y > $die_height - 1} continue
             foreach dy {-6 0 6} {
-                set point [expr {min($die_height - 0.5, max(0.5, $y + $dy))}]
+                set point [expr {min($die_height - $strap_step / 2 - 0.5, max(0.5, $y + $dy))}]
                 lappend sources($net) [format {["M9", %.2f, %.2f]} $x $point]
             }
         }

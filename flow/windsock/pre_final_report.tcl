@@ -1,14 +1,14 @@
 # ============================================================================
 # pre_final_report.tcl
-# Abutting host ports lengthened past the partition pins
+# Abutting host ports lengthened past the die edge
 # ============================================================================
 
 # A host port as deep as the partition's pin lies wholly inside it, and
 # extraction then stops on the net's wire (ODB-0420, tmg_conn::detachTilePins:
 # tilepin inside iterm, run R23). Each such port is made one database unit
-# deeper than the pin. The nearest metal of another net below a host pin
-# in the partition's layout is 0.067 um away (host_cmd[36]), so the extra
-# unit meets nothing.
+# longer than the pin, outward past the die's edge. Lengthened into the
+# partition instead, the port met the partition's obstruction under the
+# pin, which sign-off's routing check counted as 520 shorts in R23.
 set block [ord::get_db_block]
 set lengthened 0
 foreach bterm [$block getBTerms] {
@@ -24,9 +24,9 @@ foreach bterm [$block getBTerms] {
             set layer [$box getTechLayer]
             set area  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             if {[$box yMax] == [$pin yMax]} {
-                lset area 1 [expr {[$pin yMin] - 1}]
-            } else {
                 lset area 3 [expr {[$pin yMax] + 1}]
+            } else {
+                lset area 1 [expr {[$pin yMin] - 1}]
             }
             set status [$bpin getPlacementStatus]
             odb::dbBPin_destroy $bpin
@@ -38,4 +38,4 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-puts "windsock: $lengthened host ports lengthened one unit past their partition pins"
+puts "windsock: $lengthened host ports lengthened one unit past the die edge"

@@ -31,8 +31,9 @@ puts "windsock: $held half-adder output nets held from repair"
 # eight such nets. Merged back into one net each, they still crossed the
 # partitions (1,936 gcells). So the chains are taken out, and each north
 # mux gets its test inputs from a buffer in the spine at the foot of its
-# channel, which leaves one vertical net per channel. The nets are held
-# from repair.
+# channel, which leaves one vertical net per channel. The vertical nets are
+# held from repair. The source nets, which now lie in the spine, are left
+# to repair: held too, they came to 1.8 ns of slew at SS in R23.
 proc root_mux_pin {iterm} {
     set name [[$iterm getInst] getName]
     return [expr {[string match {*u_clock_mux/*} $name] || [string match {u_pim_clock_mux/*} $name]}]
@@ -106,7 +107,6 @@ dict for {name net} $merged {
         $out setDoNotTouch 1
         incr feeds
     }
-    $net setDoNotTouch 1
 }
 global_connect
 detailed_placement
