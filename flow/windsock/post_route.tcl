@@ -7,7 +7,7 @@
 # two shapes overlap at the north edge and the router lays no wire on the
 # net. The flow's check then counts the net as unrouted. Each such net gets
 # one short segment inside the overlap of the two shapes, which adds no
-# metal outside them.
+# metal outside them. A net that already has a wire is left as it is.
 set block [ord::get_db_block]
 
 proc pin_boxes {shapes} {
@@ -59,13 +59,17 @@ foreach net [$block getNets] {
         lappend left [$net getName]
         continue
     }
+    # A segment's ends reach half a width past its points, and past the
+    # pin they meet the partition's obstruction (520 shorts in sign-off's
+    # routing check of R23).
     lassign $overlap tech_layer ox0 oy0 ox1 oy1
-    set x [expr {($ox0 + $ox1) / 2}]
+    set x    [expr {($ox0 + $ox1) / 2}]
+    set half [expr {[$tech_layer getWidth] / 2}]
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
     $encoder newPath $tech_layer ROUTED
-    $encoder addPoint $x $oy0
-    $encoder addPoint $x $oy1
+    $encoder addPoint $x [expr {$oy0 + $half}]
+    $encoder addPoint $x [expr {$oy1 - $half}]
     $encoder end
     incr wired
 }
