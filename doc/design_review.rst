@@ -271,15 +271,17 @@ the following table with its reason and the runs that cover it.
 4 Findings measured on the routed top
 =====================================
 
-The first routed top, run R22, was measured against the two findings
-whose limits only the routed levels show (run record of the top's first
-sign-off, section 5). Both are missed there and stand in the pending
-list:
+The routed tops were measured against the two findings whose limits only
+the routed levels show (run records of the top's first sign-off, section
+5, and of the top's run R23, section 6). Both are missed and stand in the
+pending list:
 
-* DR-10: the two levels' ``pim_clk`` registers lie up to 50.0 ps apart at
-  SS and 40.9 ps at FF, and ``ck_chN`` up to 26.5 ps at SS, against
-  20 ps (``make flat-timing``).
-* DR-11: the SRAM clock offsets came out at -34.1 to +2.8 ps at SS and
-  -19.4 to +10.1 ps at FF against -60 and -35 ps planned, more than
-  20 ps off (``make skew-schedule``). The hold-buffer share, 4.48% of the
-  cell area, is within 8% (``make clock-targets-windsock``).
+* DR-10: in R22 the two levels' ``pim_clk`` registers lie up to 50.0 ps
+  apart at SS and 40.9 ps at FF, and ``ck_chN`` up to 26.5 ps at SS,
+  against 20 ps (``make flat-timing``). The check was not repeated on R23
+  to R25.
+* DR-11: in R23 the SRAM clock offsets came out at -23.4 to +4.8 ps at SS
+  and -18.9 to +11.7 ps at FF against -60 and -35 ps planned, more than
+  20 ps off (``make skew-schedule``), as in R22. The hold-buffer share,
+  3.98% of the cell area in R23, is within 8% (``make
+  clock-targets-windsock``).

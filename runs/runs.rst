@@ -38,6 +38,9 @@ R19  windsock  early abstract     clock tree  stopped   --      -3,938     --   
 R20  windsock  frozen views       det. route  +4.9      0       +5.0       0         920  n/k
 R21  windsock  frozen views       det. route  +4.0      0       +5.0       0         0    n/k
 R22  windsock  frozen views       final       -35.2     -347.1  -40.1      0         0    5,090
+R23  windsock  R9 views           final       +1.7      0       -49.4      0         0    5,047
+R24  windsock  R9 views           final       -3.6      -15.3   -41.3      0         0    5,050
+R25  windsock  R9 views           final       -3.6      -15.3   -41.3      --        0    5,050
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -75,6 +78,20 @@ sign-off's, from the whole run on the routed database before any ECO; the
 DRC column gives the router's markers (record: the top's first
 sign-off).
 
+R23 took the top from synthesis to GDS on the views of the partition's
+R9, with the mends that R22's sign-off asked for. Its first global route
+kept 1,106 gcells of overflow at the root muxes' test inputs, and its
+final report stopped in extraction. Both were mended in the run, which
+was then signed off whole (record: the top's run R23).
+
+R24 repeated R23 from its clock tree database with the hooks mended after
+R23's sign-off, and was signed off whole with ``--record``; its DRC column
+gives the router's markers. R25 took R24's routed database through the
+final stage again with the abutment segments kept inside the pins, and
+was checked by sign-off for routing, parasitics, LVS, slack and electrical
+only. Its timing is R24's; it is the database that the base variant of
+the flow now gives.
+
 R3 of the partition was also signed off as a trial, with setup +11.7 ps and
 hold +12.4 ps as sign-off timed them. R6, R7 and R8 figures are sign-off's; R7 gave SIGNOFF PASS. R8 repeated the
 partition's flow from synthesis on a new build machine, at the same 4
@@ -104,3 +121,4 @@ title:
 * *Run record: windsock, detailed routing at the TSV pins*: R20 and R21 of the top, markers at the TSV pins and the abutting host nets.
 * *Run record: windsock, first sign-off of the routed top*: R22, the south rails, the ECO and the sign-off's misses.
 * *Run record: windsock, mutants of the bench*: the top bench against the mutant check.
+* *Run record: windsock, R23 from the mended floorplan*: R23 and R24 of the top, the root muxes' test inputs, extraction at abutting ports, and the sign-off of both.

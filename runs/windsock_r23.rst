@@ -178,3 +178,30 @@ its whole outline on M1 to M6::
 The route hook now ends each segment half a width inside the pin's
 overlap, and the final stage lays the segments again, so R25 took R24's
 routed database through the final stage once more.
+
+8 Sign-off of R24 and R25
+=========================
+
+The following table compares the failing checks of the three whole or
+partial sign-off runs. R25 was checked for routing, parasitics, LVS,
+slack and electrical only; the other rows of its column are R24's.
+
+==========  ===========================  ===========================  ===========================
+Check       R23                          R24                          R25
+==========  ===========================  ===========================  ===========================
+setup       +1.7 ps (SS, func)           -3.6 ps, 8 endpoints         as R24
+hold, func  -49.4 ps at FF, 825          -41.3 ps at FF, 824          as R24
+hold, shift -246.4 ps at SS, 2,391       -182.4 ps at SS, 1,577       as R24
+slew        34 pins, worst 1.833 ns      none                         none
+ports       565 without a buffer         565                          565
+clock slew  88.7 ps at TT, 51 pins       90.0 ps at TT, 49 pins       not run
+ir          VDD 4.45%, VSS not run       VDD 4.45%, VSS 2.67%         not run
+routing     520 shorts                   520 shorts                   pass
+LVS, DRC    pass, pass                   pass, pass                   LVS pass, DRC not run
+==========  ===========================  ===========================  ===========================
+
+R25's DRC was not run: its GDS differs from R24's only in the abutment
+segments, which now lie inside the pin shapes. The own checks were run on
+R23 (clock targets and skew schedule) and on R24's netlist (scan shift:
+112 chains, 56,036 flops, 698 cycles, pass). Flat timing across the
+hierarchy was stopped unfinished on R23, and the scripted ECO was not run.

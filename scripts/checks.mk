@@ -31,6 +31,8 @@ clock_spef = $(if $(filter %/6_final.odb,$(1)),$(2)/parasitics/$(3))
 SRAM_LIBS         = $(foreach name,fakeram_256x128 fakeram7_64x256 fakeram_32x46 fakeram7_256x34, \
                       $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 CHANNEL_VIEW_DIR ?= $(BUILD)/channel/views
+# Run names of the measured databases for the skew schedule, as level and name pairs
+RUN_NAMES        ?=
 
 .PHONY: check-floorplan-channel check-floorplan-windsock scan-shift-channel scan-shift-windsock \
         clock-targets-channel clock-targets-windsock flat-timing skew-schedule
@@ -131,7 +133,7 @@ skew-schedule:
 	  EXTRA_LIBS_FAST="$(SRAM_LIBS) $(CHANNEL_VIEW_DIR)/channel_fast.lib" \
 	  RESULT=$(CHECKS)/skew_schedule/windsock.txt \
 	  $(OPENROAD_RUN) scripts/skew_schedule.tcl > $(CHECKS)/skew_schedule/windsock.log 2>&1 || status=1; \
-	STEP=document SKEW_PLAN=flow/skew_plan.csv DOC=doc/skew_schedule.rst \
+	STEP=document SKEW_PLAN=flow/skew_plan.csv DOC=doc/skew_schedule.rst RUN_NAMES="$(RUN_NAMES)" \
 	  RESULTS="$(CHECKS)/skew_schedule/channel.txt $(CHECKS)/skew_schedule/windsock.txt" \
 	  $(OPENROAD_RUN) scripts/skew_schedule.tcl > $(CHECKS)/skew_schedule/document.log 2>&1 || status=1; \
 	grep -hE '^skew schedule' $(CHECKS)/skew_schedule/*.log; exit $${status:-0}

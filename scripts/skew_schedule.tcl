@@ -150,16 +150,19 @@ proc write_datasheet {} {
   global offset_limit plan_limit
   set runs     {}
   set measured {}
+  set names    [expr {[info exists ::env(RUN_NAMES)] ? $::env(RUN_NAMES) : ""}]
   foreach result $::env(RESULTS) {
+    set level [file rootname [file tail $result]]
+    set name  [expr {[dict exists $names $level] ? [dict get $names $level] : "not named"}]
     if {![file exists $result]} {
-      lappend runs [list [file rootname [file tail $result]] "not run"]
+      lappend runs [list $level $name "not run"]
       continue
     }
     set file [open $result]
     set source [string range [gets $file] 2 end]
     while {[gets $file line] >= 0} { lappend measured [split $line \t] }
     close $file
-    lappend runs [list [file rootname [file tail $result]] $source]
+    lappend runs [list $level $name $source]
   }
 
   set groups {}
@@ -206,9 +209,10 @@ table, with its plan at each corner.
 ======
 
 The measured databases and their parasitics are given in the following
-table. A level that was not run has no rows above.
+table, with the run that made each. A level that was not run has no rows
+above.
 
-[rst_table {Level Source} $runs]"
+[rst_table {Level Run Source} $runs]"
   close $doc
 }
 
