@@ -280,8 +280,8 @@ pending list:
   apart at SS and 40.9 ps at FF, and ``ck_chN`` up to 26.5 ps at SS,
   against 20 ps (``make flat-timing``). The check was not repeated on R23
   to R25.
-* DR-11: in R23 the SRAM clock offsets came out at -23.4 to +4.8 ps at SS
-  and -18.9 to +11.7 ps at FF against -60 and -35 ps planned, more than
-  20 ps off (``make skew-schedule``), as in R22. The hold-buffer share,
-  3.98% of the cell area in R23, is within 8% (``make
+* DR-11: in R25 the SRAM clock offsets came out at -23.7 to +3.9 ps at SS
+  and -19.0 to +11.2 ps at FF against -60 and -35 ps planned, more than
+  20 ps off (``make skew-schedule``), as in R22 and R23. The hold-buffer
+  share, 3.98% of the cell area in R25, is within 8% (``make
   clock-targets-windsock``).

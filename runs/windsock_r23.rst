@@ -202,6 +202,10 @@ LVS, DRC    pass, pass                   pass, pass                   LVS pass, 
 
 R25's DRC was not run: its GDS differs from R24's only in the abutment
 segments, which now lie inside the pin shapes. The own checks were run on
-R23 (clock targets and skew schedule) and on R24's netlist (scan shift:
-112 chains, 56,036 flops, 698 cycles, pass). Flat timing across the
+R23 and R25 (clock targets and skew schedule) and on R24's netlist (scan
+shift: 112 chains, 56,036 flops, 698 cycles, pass). On R25 the clock
+targets pass (``pim_clk`` insertion 533.4 ps at SS, unscheduled skew at
+most 67.0 ps, hold buffers 3.98% of the cell area), and the SRAM offsets
+come out at -23.7 to +3.9 ps at SS and -19.0 to +11.2 ps at FF, as in
+R23. Flat timing across the
 hierarchy was stopped unfinished on R23, and the scripted ECO was not run.

@@ -32,10 +32,10 @@ typical-only timing views are estimates.
 | hold slack at FF and SS, 10 ps uncertainty | 0 | +6.9 ps | func -41.3 ps at FF (824 endpoints, SRAM write data), -11.5 ps at SS (2); shift -182.4 ps at SS (TSV read-data inputs); missed | `signoff run` |
 | port budgets and port-register skew | as locked | pass (port skew 35 ps) | pass (check sdc) | `signoff run` |
 | level clock mismatch (DR-10), flat timing across the hierarchy | 20 ps; slack 0 | | not repeated after R22 (R22, func SS: setup -31.9 ps, hold -12.1 ps, mismatch up to 50.0 ps) | `make flat-timing` |
-| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 161 / 123 ps (SS) | pim_clk 534.7 ps (SS), 345.0 ps (FF) in R23 | `make clock-targets-channel`, `make clock-targets-windsock` |
-| unscheduled skew | 80 ps partition, 100 ps hierarchy | 13.5 / 43.5 ps (SS) | 11.5 to 43.0 ps ck_chN, 63.7 ps pim_clk (SS) in R23 | same |
-| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | SRAMs planned -60 / -35 ps, routed -23.4 to +4.8 ps (SS) and -18.9 to +11.7 ps (FF) in R23; missed | `make skew-schedule` |
-| hold buffers | under 8% of cell area | 3.7% | 3.98% in R23 (2,755 buffers, 200.8 um2) | clock targets |
+| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 161 / 123 ps (SS) | pim_clk 533.4 ps (SS), 344.2 ps (FF) in R25 | `make clock-targets-channel`, `make clock-targets-windsock` |
+| unscheduled skew | 80 ps partition, 100 ps hierarchy | 13.5 / 43.5 ps (SS) | 11.5 to 42.1 ps ck_chN, 67.0 ps pim_clk (SS) in R25 | same |
+| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | SRAMs planned -60 / -35 ps, routed -23.7 to +3.9 ps (SS) and -19.0 to +11.2 ps (FF) in R25; missed | `make skew-schedule` |
+| hold buffers | under 8% of cell area | 3.7% | 3.98% in R25 (2,754 buffers, 200.8 um2) | clock targets |
 | SLVT cells | at most 35% | 0% | 0% | clock targets |
 | partition utilization at the floorplan | 62% ± 1 | 61.8% (64.3% after repair) | | `make check-floorplan-channel` |
 | channels between partitions | at most 10 µm | | 5.104 µm | `make check-floorplan-windsock`, clock targets |
@@ -134,8 +134,8 @@ tap's bounds that the specification asks the testbench to assert (section
 4.4) are not asserted, because a bench may not look inside the design. The
 typical-only timing views of the SRAMs make every top figure that rests on
 them an estimate. The SRAM clock offsets are set at the tree stage on
-placement estimates, which put the register tree 28 ps late and the SRAM
-branches 9 to 37 ps early against the routed database. The flow redoes an
+placement estimates, which in R23 put the register tree 28 ps late and
+the SRAM branches 9 to 37 ps early against the routed database. The flow redoes an
 ORFS stage when its input database, RTL or constraints change in content,
 but not when only a hook script or a setting of a later stage changes; such
 a change needs the stage's results removed by hand. Open items with their
