@@ -119,9 +119,10 @@ the make targets of each stage, but `make signoff` has not been run end to
 end as one command since the top reached GDS, and R24 and R25 were made as
 flow variants beside the base run, so the base variant that `make` builds
 now corresponds to R25 by construction, not by a repeated run. The flat
-timing across the hierarchy was not repeated on R23 to R25: its first mode
-and corner had not finished after 40 minutes beside the sign-off runs and
-was stopped.
+timing across the hierarchy was not repeated on R23 to R25: on R23 its first mode
+and corner had not finished after 40 minutes beside the sign-off runs, and
+on R25 its four runs side by side had not finished after 45 minutes; both
+were stopped.
 
 Known weaknesses are these. The kernel's limit of 255 commands after one ACT
 is a rule for kernel writers, which no hardware check enforces. The wait
