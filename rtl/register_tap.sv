@@ -303,9 +303,20 @@ module register_tap
   end
 
   // Tap bounds of the specification (section 4.4). Synthesis ignores them
-  // and the benches stop on a miss.
+  // and the benches stop on a miss. They hold once a reset of four cycles
+  // has ended, since a gate-level run's reset synchronizers start from
+  // random contents.
+`ifndef SYNTHESIS
+  logic [2:0] reset_run_q = '0;
+  logic       bounds_armed_q = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (reset_n && !pim_reset) begin
+    reset_run_q <= reset_n ? 3'd0 : reset_run_q + 3'(reset_run_q != 3'd4);
+    if (reset_n && reset_run_q == 3'd4) bounds_armed_q <= 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (bounds_armed_q && reset_n && !pim_reset) begin
       assert (buffered_q <= BUFFER_BITS'(BUFFER_WORDS))
         else $error("register_tap: %0d words buffered, room for %0d", buffered_q, BUFFER_WORDS);
       assert (!capture || 8'(buffered_q) + 8'(WORDS_PER_LINE) - 8'(push) <= 8'(BUFFER_WORDS))
@@ -317,6 +328,7 @@ module register_tap
         else $error("register_tap: %0d reads in flight without room", in_flight_q);
     end
   end
+`endif
 
   // ------------------------------------------------------------------
   // Restore writes
