@@ -86,7 +86,7 @@ ci-early:
 	$(SIGNOFF) run signoff/channel.toml --early $(CHANNEL_PLACED)
 	$(SIGNOFF) run signoff/windsock.toml --early $(WINDSOCK_SYNTH) -D views=build/channel/early
 
-ci-checks: depth-check xcheck scan-capture check-floorplan-channel
+ci-checks: depth-check xcheck scan-capture check-floorplan-channel port-buffers-fixture
 
 # ----------------------------------------------------------------------------
 # Hand-off views and sign-off
@@ -104,7 +104,7 @@ signoff: views
 	$(SIGNOFF) run signoff/channel.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/windsock.toml -j $(THREADS) || status=1; \
 	for check in xcheck depth-check scan-capture check-floorplan-channel check-floorplan-windsock scan-shift-channel scan-shift-windsock \
-	             clock-targets-channel clock-targets-windsock flat-timing skew-schedule; do \
+	             clock-targets-channel clock-targets-windsock flat-timing skew-schedule port-buffers; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

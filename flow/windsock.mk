@@ -124,23 +124,27 @@ $(WINDSOCK_BASE)/stage.final: $(WINDSOCK_BASE)/stage.route $(WINDSOCK_HOOKS)/pre
 # Timing ECO
 # ----------------------------------------------------------------------------
 
-# The last timing misses are mended on the routed database by a script, and
-# the result is the eco variant, which sign-off reads. The stage is redone
-# when the final database or the script changes in content. A database
-# with nothing to mend is taken over with its GDS as it is.
+# The clock chains are set to the routed arrivals and the last timing misses
+# are mended on the routed database by a script, and the result is the eco
+# variant, which sign-off reads. The stage is redone when the final database
+# or any file that the script reads changes in content. A database with
+# nothing to mend is taken over with its GDS as it is.
 WINDSOCK_ECO_RESULTS := $(WINDSOCK_WORK)/results/asap7/windsock/eco
 WINDSOCK_ECO_HOLD_MARGIN ?= 5
 
 windsock-eco: windsock-final
 	mkdir -p $(WINDSOCK_ECO_RESULTS) $(WINDSOCK_WORK)/logs/asap7/windsock/eco $(WINDSOCK_WORK)/reports/asap7/windsock/eco
 	cd $(WINDSOCK_WORK) && sha1sum results/asap7/windsock/base/6_final.odb src/flow/windsock/eco.tcl \
+	  src/flow/windsock/eco_shift.tcl src/flow/windsock/clock_procs.tcl src/flow/skew_plan.csv \
+	  src/constraints/windsock_shift.sdc src/channel/channel_slow_clock.txt src/channel/channel_fast_clock.txt \
 	  > eco_inputs.new
 	if ! cmp -s $(WINDSOCK_WORK)/eco_inputs.new $(WINDSOCK_WORK)/eco_inputs \
 	   || [ ! -f $(WINDSOCK_ECO_RESULTS)/6_final.gds ]; then \
 	  rm -f $(WINDSOCK_ECO_RESULTS)/6_* && \
 	  $(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_SOURCE=$(WINDSOCK_BASE) ECO_HOLD_MARGIN=$(WINDSOCK_ECO_HOLD_MARGIN) && \
+	    ECO_SOURCE=$(WINDSOCK_BASE) ECO_HOLD_MARGIN=$(WINDSOCK_ECO_HOLD_MARGIN) \
+	    ECO_SHIFT_CONSTRAINTS=$(WINDSOCK_SRC)/constraints/windsock_shift.sdc && \
 	  cp $(WINDSOCK_ECO_RESULTS)/6_1_fill.sdc $(WINDSOCK_ECO_RESULTS)/6_final.sdc && \
 	  if grep -q '^eco: .*passes unchanged' $(WINDSOCK_WORK)/logs/asap7/windsock/eco/6_0_eco.log; then \
 	    cp $(WINDSOCK_BASE)/6_final.odb $(WINDSOCK_BASE)/6_final.gds $(WINDSOCK_BASE)/6_final.v \
@@ -156,12 +160,11 @@ windsock-eco: windsock-final
 # ----------------------------------------------------------------------------
 
 # Each corner is written in a session of its own, because with both loaded
-# the fast Liberty would take the slow clock-to-output.
-# They are written from the routed database, since the ECO stage is not yet
-# usable (R22).
-windsock-views: windsock-final
+# the fast Liberty would take the slow clock-to-output. They are written
+# from the ECO variant, which sign-off reads.
+windsock-views: windsock-eco
 	mkdir -p $(WINDSOCK_VIEWS)
 	for corner in slow fast; do \
-	  $(WINDSOCK_ORFS) run RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/views.tcl \
+	  $(WINDSOCK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/views.tcl \
 	    WINDSOCK_VIEW_CORNER=$$corner WINDSOCK_VIEWS=$(WINDSOCK_VIEWS) || exit 1; \
 	done

@@ -11,9 +11,10 @@ STA_RUN          := sta -no_init -threads $(THREADS) -exit
 
 CHANNEL_RESULTS  := $(BUILD)/channel/results/asap7/channel/base
 WINDSOCK_RESULTS := $(BUILD)/windsock/results/asap7/windsock/base
-# The top's routed database (base variant); the ECO variant is not signed
-# off while its stage breaks the routing (R22).
-WINDSOCK_FINAL   := $(BUILD)/windsock/results/asap7/windsock/base
+# The top's routed database of the variant that sign-off reads: eco, the
+# routed database after the scripted clock and timing ECO.
+WINDSOCK_VARIANT ?= $(shell sed -n 's/^result *= *"\([a-z0-9]*\)".*/\1/p' signoff/windsock.toml)
+WINDSOCK_FINAL   := $(BUILD)/windsock/results/asap7/windsock/$(WINDSOCK_VARIANT)
 CHANNEL_SIGNOFF  ?= $(BUILD)/signoff/channel
 WINDSOCK_SIGNOFF ?= $(BUILD)/signoff/windsock
 SLOW_SPEF        ?= SS.spef
@@ -35,7 +36,8 @@ CHANNEL_VIEW_DIR ?= $(BUILD)/channel/views
 RUN_NAMES        ?=
 
 .PHONY: check-floorplan-channel check-floorplan-windsock scan-shift-channel scan-shift-windsock \
-        scan-capture clock-targets-channel clock-targets-windsock flat-timing skew-schedule
+        scan-capture clock-targets-channel clock-targets-windsock flat-timing skew-schedule \
+        port-buffers port-buffers-fixture
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed database
@@ -168,3 +170,19 @@ skew-schedule:
 	  RESULTS="$(CHECKS)/skew_schedule/channel.txt $(CHECKS)/skew_schedule/windsock.txt" \
 	  $(OPENROAD_RUN) scripts/skew_schedule.tcl > $(CHECKS)/skew_schedule/document.log 2>&1 || status=1; \
 	grep -hE '^skew schedule' $(CHECKS)/skew_schedule/*.log; exit $${status:-0}
+
+# ----------------------------------------------------------------------------
+# Port buffers behind partition pins
+# ----------------------------------------------------------------------------
+
+# Stands in for the part of sign-off's electrical check that cannot see a
+# buffer inside a partition (signoff/pending, windsock:electrical). The
+# fixture run shows the check failing on a partition pin without a buffer.
+port-buffers:
+	python3 scripts/port_buffers.py $(WINDSOCK_NETLIST) $(CHANNEL_NETLIST) channel
+
+port-buffers-fixture:
+	python3 scripts/port_buffers.py tests/port_buffers/top.v tests/port_buffers/channel_good.v channel
+	if python3 scripts/port_buffers.py tests/port_buffers/top.v tests/port_buffers/channel_bad.v channel; then \
+	  echo "port-buffers-fixture: the check passed a pin without a buffer"; exit 1; fi
+	echo "port-buffers-fixture: the check fails on a pin without a buffer"

@@ -10,10 +10,9 @@ patience = 4
 # The partition's hand-off views; CI points this at the early abstract.
 [vars]
 views  = "build/channel/views"
-# The flow variant signed off: base, the routed database, or eco, after the
-# scripted timing ECO. The ECO of R22 broke the routing (run record of the
-# top's sign-off), so base is signed off.
-result = "base"
+# The flow variant signed off: eco, the routed database after the scripted
+# clock and timing ECO (a copy of base where it finds nothing to mend).
+result = "eco"
 
 [files]
 synth = "build/windsock/results/asap7/windsock/base/1_2_yosys.v"

@@ -47,17 +47,20 @@ set_clock_latency -source 0 [all_clocks]
 # Views
 # ----------------------------------------------------------------------------
 
+write_timing_model -library_name channel_$view_corner -cell_name channel $views/channel_$view_corner.lib
+
 # The registers' mean clock arrival from each clock pin, which the top's
-# tree takes as the partition's own insertion at this corner.
+# tree takes as the partition's own insertion at this corner. It is taken
+# after the model is written, with the top's clock driver at each pin, since
+# the pin's slew adds 14 to 19 ps at SS to the arrival from an ideal edge.
 if {$final} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {ck_ch pim_clk}]
   set insertion [open $views/channel_${view_corner}_clock.txt w]
   foreach clock {ck_ch pim_clk} {
     puts $insertion [format "%-8s %7.1f" $clock [mean_clock_arrival $clock]]
   }
   close $insertion
 }
-
-write_timing_model -library_name channel_$view_corner -cell_name channel $views/channel_$view_corner.lib
 
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/channel.lef

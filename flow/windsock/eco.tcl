@@ -61,6 +61,151 @@ proc step_time {label} {
 report_state before $margin
 step_time "read and time"
 
+# ----------------------------------------------------------------------------
+# Clock chains against the routed arrivals
+# ----------------------------------------------------------------------------
+
+# The chains of the SRAM clocks and of the partitions' clock pins are set on
+# global-route parasitics, and the routed register trees then come earlier
+# than those estimated (R26 at SS: the pim_clk registers 29 ps, the SRAM
+# branches 2 to 19 ps). Each chain is measured here on the extracted
+# database and given whole delay cells, or loses them, where that brings the
+# worse corner nearer its target by more than a picosecond. The targets are
+# those of the tree stage: an SRAM its planned offset from the mean of the
+# top's pim_clk registers, a partition pin that mean, or the mean of its
+# channel's TSV port registers for ck_chN, less the partition's own
+# insertion from its views.
+set ::dbu [$block getDbUnitsPerMicron]
+set ::clock_procs_dir [file dirname [file normalize [info script]]]
+set ::parasitics -placement
+source $::clock_procs_dir/clock_procs.tcl
+
+set trim_tolerance 8.0
+set step           [delay_step]
+set pim_mean       [mean_latencies_ps [register_clock_pins pim_clk] pim_clk]
+set sram_offset    [sram_offsets]
+set pim_internal   [partition_latency pim_clk]
+set ck_internal    [partition_latency ck_ch]
+puts [format "eco: delay cell step %.1f ps slow, %.1f ps fast" {*}$step]
+
+# Each trim: kind, pin, targets, arrivals, cells that can go, change.
+proc plan_trim {kind name clock targets removable} {
+    global step trim_tolerance
+    set times  [latencies_ps $name $clock]
+    set errors [errors_ps $times $targets]
+    set change 0
+    if {abs([worst_of $errors]) > $trim_tolerance} {
+        set change [best_change $errors $step $removable]
+    }
+    puts [format "eco: clock %-48s target %6.1f %6.1f  routed %6.1f %6.1f  change %+d" $name \
+        {*}$targets {*}$times $change]
+    return [list $kind $name $targets $times $removable $change]
+}
+
+# Tree-side delay cells of ck_chN: on the root net, ahead of the tree.
+proc ck_tree_cells {n} {
+    set cells {}
+    set net [root_net_of ck_ch$n]
+    while {1} {
+        set next ""
+        foreach iterm [net_loads $net] {
+            if {[string match clock_delay_ck_ch${n}_tree_* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $cells
+        }
+        lappend cells $next
+        set net [[$next findITerm Y] getNet]
+    }
+}
+
+set trims {}
+foreach inst [sram_names] {
+    set targets [lmap time $pim_mean offset $sram_offset {expr {$time + $offset}}]
+    lappend trims [plan_trim sram "$inst/clk" pim_clk $targets [llength [sram_delay_cells $inst]]]
+}
+set pim_targets [lmap mean $pim_mean inside $pim_internal {expr {$mean - $inside}}]
+for {set n 0} {$n < 8} {incr n} {
+    lappend trims [plan_trim pim channel_$n/pim_clk pim_clk $pim_targets \
+        [llength [delay_cells_before [held_iterm channel_$n pim_clk]]]]
+}
+# For ck_chN a positive change delays the pin, a negative one the TSV port
+# registers (or takes the pin's cells out first).
+for {set n 0} {$n < 8} {incr n} {
+    set ck_mean    [mean_latencies_ps [register_clock_pins ck_ch$n] ck_ch$n]
+    set ck_targets [lmap mean $ck_mean inside $ck_internal {expr {$mean - $inside}}]
+    lappend trims [plan_trim ck channel_$n/ck_ch ck_ch$n $ck_targets 8]
+}
+set trim_count 0
+foreach trim $trims {
+    if {[lindex $trim 5] != 0} {
+        incr trim_count
+    }
+}
+puts "eco: $trim_count clock chains to trim"
+step_time "clock measurement"
+
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold
+# ----------------------------------------------------------------------------
+
+# This session holds the functional constraints, and shift-mode hold is
+# timed apart: in R26 the scan_clk feeds of the outer channel roots came up
+# to 180 ps after the mean arrival that the shift budgets count from, and
+# four scan inputs missed hold at their first flop by up to 58 ps. The
+# database is written and timed in shift by eco_shift.tcl, and each
+# endpoint under the margin needs delay buffers in front of its pin, as
+# many as the worse corner's miss takes at the delay cell's step in that
+# corner (the hold cell is the slower flavour of the same buffer).
+proc shift_hold_needs {{database ""}} {
+    global margin step source_dir
+    set shift_db  $database
+    set shift_out $::env(RESULTS_DIR)/6_0_eco_shift_hold.txt
+    if {$database eq ""} {
+        set shift_db $::env(RESULTS_DIR)/6_0_eco_shift.odb
+        write_db $shift_db
+    }
+    set ::env(ECO_SHIFT_DB)   $shift_db
+    set ::env(ECO_SHIFT_OUT)  $shift_out
+    set ::env(ECO_SHIFT_SDC)  $::env(ECO_SHIFT_CONSTRAINTS)
+    set ::env(ECO_SHIFT_SPEF) $source_dir/6_final.spef
+    file delete $shift_out
+    exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::clock_procs_dir/eco_shift.tcl \
+        >> $::env(LOG_DIR)/6_0_eco_shift.log 2>@1
+    if {$database eq ""} {
+        file delete $shift_db
+    }
+    if {![file exists $shift_out]} {
+        error "eco: the shift-mode timing wrote no $shift_out"
+    }
+    set hold_step [dict create slow [lindex $step 0] fast [lindex $step 1]]
+    set needs [dict create]
+    set handle [open $shift_out]
+    while {[gets $handle line] >= 0} {
+        lassign $line corner pin slack
+        set count [expr {int(ceil(($margin - $slack) / [dict get $hold_step $corner]))}]
+        if {![dict exists $needs $pin] || $count > [dict get $needs $pin]} {
+            dict set needs $pin $count
+        }
+    }
+    close $handle
+    return $needs
+}
+
+set shift_before [shift_hold_needs $source_dir/6_final.odb]
+puts "eco: [dict size $shift_before] shift hold endpoints under $margin ps before the ECO"
+step_time "shift timing"
+
+# ECO_STOP_AT = plan stops here, with the measurements and planned changes
+# printed and no database written; route stops ahead of routing. Both serve
+# trials on a copy.
+if {[env_var_equals ECO_STOP_AT plan]} {
+    exit
+}
+
 set clean 1
 dict for {corner figures} [dict get $summary before] {
     lassign $figures setup setup_count hold hold_count
@@ -68,8 +213,8 @@ dict for {corner figures} [dict get $summary before] {
         set clean 0
     }
 }
-if {$clean} {
-    puts "eco: no setup miss and no hold slack under $margin ps; the database passes unchanged"
+if {$clean && $trim_count == 0 && [dict size $shift_before] == 0} {
+    puts "eco: no setup miss, no hold slack under $margin ps in either mode and no clock chain to trim; the database passes unchanged"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     exit
@@ -112,6 +257,117 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Clock chains first, so that hold repair sees the clocks as they will be.
+# New cells stand beside the last cell of their chain; their short nets
+# carry no parasitics until the ECO is extracted.
+set eco_serial 0
+foreach trim $trims {
+    lassign $trim kind name targets times removable change
+    if {$change == 0} continue
+    lassign [split $name /] inst pin
+    switch $kind {
+        sram {
+            for {set k 0} {$k < -$change} {incr k} {
+                unbuffer [lindex [sram_delay_cells $inst] end] 0
+            }
+            for {set k 0} {$k < $change} {incr k} {
+                add_sram_delay $inst clock_delay_[tag_of $inst]_eco_[incr eco_serial] 0
+            }
+        }
+        pim {
+            set iterm [held_iterm $inst $pin]
+            for {set k 0} {$k < -$change} {incr k} {
+                unbuffer [lindex [delay_cells_before $iterm] end] 0
+            }
+            for {set k 0} {$k < $change} {incr k} {
+                buffer_before [list $iterm] $::delay_cell clock_delay_${inst}_pim_clk_eco_[incr eco_serial] \
+                    [iterm_xy $iterm] 0
+            }
+        }
+        ck {
+            set n     [string range $inst end end]
+            set iterm [held_iterm $inst $pin]
+            for {set k 0} {$k < $change} {incr k} {
+                set tree [ck_tree_cells $n]
+                if {[llength $tree]} {
+                    unbuffer [lindex $tree end] 0
+                } else {
+                    buffer_before [list $iterm] $::delay_cell clock_delay_${inst}_ck_ch_eco_[incr eco_serial] \
+                        [iterm_xy $iterm] 0
+                }
+            }
+            for {set k 0} {$k < -$change} {incr k} {
+                set cells [delay_cells_before $iterm]
+                if {[llength $cells]} {
+                    unbuffer [lindex $cells end] 0
+                } else {
+                    set root  [root_net_of ck_ch$n]
+                    set loads {}
+                    foreach load [net_loads $root] {
+                        if {[[$load getInst] getName] ne "clock_driver_${inst}_ck_ch"} {
+                            lappend loads $load
+                        }
+                    }
+                    buffer_before $loads $::delay_cell clock_delay_ck_ch${n}_tree_eco_[incr eco_serial] \
+                        [iterm_xy [lindex $loads 0]] 0
+                }
+            }
+        }
+    }
+    puts "eco: clock $name [format %+d $change] delay cells"
+}
+step_time "clock trim"
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Timing repair and the root muxes' clean-up take out the buffers that
+# placement gives the ports meeting top logic (R26: rst_chN_n, pim_status,
+# scan_en, test_mode), so they are put back here, where nothing removes
+# them. Held as dont_touch earlier, they stopped timing-driven placement
+# (RSZ-3006, a dont_touch load). Ports wired only to partition pins stay
+# unbuffered, because the partition buffers each pin (make port-buffers).
+set port_cell    BUFx4_ASAP7_75t_L
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set iterms   [$net getITerms]
+    set standard 0
+    foreach iterm $iterms {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            incr standard
+        }
+    }
+    if {$standard == 0} continue
+    if {[llength $iterms] == 1} {
+        set master [[[lindex $iterms 0] getInst] getMaster]
+        if {[string match BUF* [$master getName]] || [string match TIE* [$master getName]]} continue
+    }
+    set name   [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_cell] eco_port_buffer_$name]
+    set inner  [odb::dbNet_create $block eco_port_buffer_${name}_net]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm $iterms {
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "eco: port [$bterm getName] gets $port_cell"
+    incr port_buffers
+}
+global_connect
+puts "eco: $port_buffers port buffers"
+
 # Hold is mended first, at a small margin, so that setup repair sees the
 # delay cells it must live with. The FF corner sets the worst hold slack.
 lassign [dict get $summary before fast] setup setup_count hold hold_count
@@ -137,6 +393,18 @@ foreach pin [dict keys $left] {
 }
 puts "eco: $mended hold endpoints left by repair given a $hold_cell each"
 step_time "hold repair"
+
+set shift_needs [shift_hold_needs]
+set shift_buffers 0
+dict for {pin count} $shift_needs {
+    for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name eco_shift_hold_$shift_buffers
+        incr shift_buffers
+    }
+    puts "eco: shift hold at $pin: $count $hold_cell"
+}
+puts "eco: [dict size $shift_needs] shift hold endpoints, $shift_buffers buffers"
+step_time "shift hold"
 
 if {[lindex [slack_summary slow max 0] 0] < 0 || [lindex [slack_summary fast max 0] 0] < 0} {
     repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -verbose
@@ -164,8 +432,17 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] new or resized cells, [llength $held] unchanged cells locked"
 
-set max_displacement 30
-detailed_placement -max_displacement $max_displacement
+# New cells at the SRAM inputs can find no free site within 30 um, with
+# their neighbours locked (R26: DPL-0036 for 39 of 622 hold buffers), so
+# the limit widens twice before the stage stops.
+foreach max_displacement {30 80 200} {
+    if {![catch {detailed_placement -max_displacement $max_displacement} message]} break
+    puts "eco: legalization within $max_displacement um failed: $message"
+    if {$max_displacement == 200} {
+        error "eco: new cells found no legal site within 200 um"
+    }
+}
+puts "eco: new cells legalized within $max_displacement um"
 foreach entry $held {
     lassign $entry inst status
     $inst setPlacementStatus $status
@@ -220,6 +497,11 @@ foreach name [dict keys $changed] {
             dict set dirty [$net getName] $net
         }
     }
+}
+
+if {[env_var_equals ECO_STOP_AT route]} {
+    report_state legal $margin
+    exit
 }
 
 proc destroy_wires {nets} {

@@ -79,9 +79,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The SRAMs bring VDD and VSS on M4 rails. Each SRAM gets its own M5 pairs
 # over it, tied to the rails and to the core M6 straps. Left to the core's
 # M5 pitch of 5.4 um, the 6.08 um kernel store met one VDD strap (R25).
+# With pairs of 0.12 um the kernel store's VSS dropped 2.08% in R26, its
+# nearest VSS bump lying half a bump pitch north of it; the project's own
+# drop estimate on R25 put pairs of 0.216 um 0.22 points under those of
+# 0.12 um.
 define_pdn_grid -name sram -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} \
     -cells {fakeram_256x128 fakeram7_64x256 fakeram_32x46 fakeram7_256x34}
-add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.072 -pitch 1.344 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.344 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

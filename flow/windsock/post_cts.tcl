@@ -22,6 +22,52 @@ source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Registers on branch nets
+# ----------------------------------------------------------------------------
+
+# The tree builder can hang a few registers straight on a branch net, far
+# from its buffer: in R26 two reset synchronizer stages of channel 4 sat on
+# a level-2 net 34 um from its driver and saw 90 ps of clock slew at TT,
+# the only pins over the limit. Registers on a net that also drives the
+# tree's own buffers, whose slew at SS exceeds the tree's target, get a
+# buffer of the tree's list at their centre, one for each such net. This
+# runs before the macro pins are hung on the trees.
+proc branch_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc slow_branch_registers {limit} {
+    set found {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit && [branch_net [$iterm getNet]]} {
+            dict lappend found [[$iterm getNet] getName] $iterm
+        }
+    }
+    return $found
+}
+
+estimate_parasitics -placement
+set slow_pins    [slow_branch_registers $::env(CTS_MAX_SLEW_PS)]
+set slew_buffers 0
+dict for {name iterms} $slow_pins {
+    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+    buffer_before $iterms BUFx4_ASAP7_75t_L clock_slew_buffer_$slew_buffers [list [mean_of $xs] [mean_of $ys]] 0
+    puts "windsock: [llength $iterms] registers on branch net $name over $::env(CTS_MAX_SLEW_PS) ps at SS, behind clock_slew_buffer_$slew_buffers"
+    incr slew_buffers
+}
+estimate_parasitics -placement
+puts "windsock: $slew_buffers clock slew buffers, [dict size [slow_branch_registers $::env(CTS_MAX_SLEW_PS)]] branch nets left over the target"
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
@@ -286,8 +332,12 @@ foreach inst $srams {
 }
 
 # The chain's own delay is first taken as 60 ps at the slow corner, and the
-# nearest node leading by that much is tried, or the earliest node if none
-# leads by enough.
+# nearest node leading by that much and two delay cells more is tried, or
+# the earliest node if none leads by enough. The two cells are room for the
+# routed ECO to take out: in R26 the routed register tree came 10 to 27 ps
+# further ahead of the SRAM branches than estimated here, and the chains
+# that had no delay cell left could not be brought earlier.
+set sram_headroom 40.0
 proc pick_node {near need} {
     set best ""
     foreach entry $near {
@@ -311,7 +361,7 @@ set sram_best [dict create]
 set pending $srams
 for {set round 1} {$round <= 4 && [llength $pending]} {incr round} {
     foreach inst $pending {
-        set choice [pick_node [dict get $sram_near $inst] [dict get $chain_delay $inst]]
+        set choice [pick_node [dict get $sram_near $inst] [expr {[dict get $chain_delay $inst] + $sram_headroom}]]
         if {[$block findInst clock_driver_[tag_of $inst]] ne "NULL"} {
             drop_sram_chain $inst
         }
