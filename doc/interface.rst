@@ -784,8 +784,10 @@ channel that did not request         Takes part in phase 3 and holds its host
                                      commands until it sees the grant fall.
 windows back to back                 Host commands stay held through all of
                                      them, and so does an XFER queued behind
-                                     them. The wait from XFER to busy has no
-                                     bound.
+                                     them. The wait from XFER to busy is
+                                     then bounded only through the stall
+                                     count S (Windsock-PRA specification,
+                                     section 4.5).
 channel absent during a window       Its request and done flag are ignored.
                                      The window completes with the present
                                      channels. If the channel was a member,

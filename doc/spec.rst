@@ -591,10 +591,8 @@ Both counts are in ``pim_clk`` cycles, taken at the top's pins, and start
 in the cycle in which ``host_status_chN[2]`` (busy) rises. The save count
 (``FIGURE save_cycles``) ends when ``host_status_chN[3]`` (done) rises, and
 the restore count (``FIGURE restore_cycles``) at the 128th RWR on
-``tsv_cmd_chN``. The wait from the XFER write to busy has no bound,
-because host commands ahead of the XFER in the host queue can be held
-through windows that follow each other. It is reported separately
-(``FIGURE window_wait_cycles``) without a limit. Inside the window only a
+``tsv_cmd_chN``. The wait from the XFER write to busy comes before both
+counts and is derived at the end of this section. Inside the window only a
 host command of the start cycle can compete with the tap (see below), so
 its 128 commands take 128 x 4 = 512 cycles, and the rest of each count is pipeline and crossing.
 Every crossing is taken at its worst phase, so the sums are upper bounds.
@@ -654,6 +652,66 @@ At FIFO_DEPTH 4 both transfers run at about two thirds of a word per cycle,
 so 512 words take about 770 cycles and a transfer about 800 cycles, which is
 over the limit.
 
+The wait from the XFER write to busy (``FIGURE window_wait_cycles``) is
+counted in the same cycles, from the cycle in which the XFER is on
+``host_cmd_chN`` (cycle 0) to the first cycle of busy. An XFER is a
+partition write, so it is taken at the head of the host queue in the cycle
+in which it arrives there, in PIM mode and in a window as well. That is
+cycle T = 2 + S, where S counts the cycles with ``host_stall_chN`` at 1 from
+cycle 0 on, as in the issue-cycle equation of the Windsock-PRA interface,
+section 8.1. With the sequencer idle and no window open, busy then follows
+in the steps of the following table.
+
+========================================================  =======  ==========
+Step                                                      Cycles   Cycle
+========================================================  =======  ==========
+XFER on ``host_cmd_chN``                                           0
+port register, decode register: XFER taken at the head    2 + S    T = 2 + S
+transfer waiting, window request register                 2        T + 2
+request synchronizer with late resolution                 3        T + 5
+``spine_quiesce_req`` launch, sequencer input register    2        T + 7
+sequencer takes the request, grant register               2        T + 9
+grant synchronizer with late resolution, transfer start   3        T + 12
+busy on ``host_status_chN[2]``                            1        T + 13
+========================================================  =======  ==========
+
+A window that is granted before cycle T changes only the start of this
+sequence. If the partition has not yet raised done in it, the transfer
+starts in that window and busy follows in cycle T + 2. If the partition
+has already raised done, it raises its request only after it sees the
+grant fall, and its request register is set in cycle E + 5, where E is the
+first cycle with ``pim_status[1]`` at 0 after that window. The steps of the
+table then run as if the XFER had been taken in cycle E + 3. Outside a
+kernel, busy is therefore high at the latest in cycle
+
+  max(T, E + 3) + 13 = 15 + S + R,  with R = max(0, E + 3 - T),
+
+where E belongs to the last window granted before cycle T. This is the rule
+for the wait. The top testbench checks it for every transfer that no kernel
+overlaps, in every run, and fails the run on a miss. It allows one cycle
+more, because it reads the ``pim_clk`` count at ``ck_chN`` edges. The runs
+meet the testbench's bound with at least 3 cycles to spare.
+
+R is the rest of a window that other channels hold open. A window ends when
+its transfers and refreshes are done (section 2.5), and a transfer ends
+within a fixed number of cycles (the counts above at the reset values), so
+R is bounded for every supported REFI. S has no bound in general. Host
+commands ahead of the XFER wait in PIM mode until END, and they stay held
+through windows that follow each other whenever they cannot become legal in
+the few cycles between two windows. A read to a bank that the window
+closed, for example, needs its reopening ACT and then tRCD. The wait is
+therefore bounded exactly when S is. S is 0 when no host command ahead of
+the XFER is held, for example when the host sends the XFER after its
+earlier commands have issued. The host controller already counts S for the
+issue-cycle equation.
+
+A running kernel adds to R the rest of the instruction in progress and the
+completion of the commands already sent (section 2.3). After a window that
+the partition had already finished, the sequencer can also resume the
+kernel for one more instruction, because the partition's request follows
+its done by one cycle and can arrive after the sequencer has decided. The
+rule is therefore stated and checked outside a kernel only.
+
 The figures measured by the testbenches are given in the following table.
 Every figure is the largest over all transfers of the run, in which all
 eight channels save and restore general and scalar registers at once.
@@ -665,7 +723,7 @@ Figure                    Derived bound  Top testbench,             Sign-off run
 ``save_cycles``           550            546                        545             560
 ``restore_cycles``        527            523                        523             560
 ``host_latency_cycles``   4              4                          4               5
-``window_wait_cycles``    none           reported                   reported        none
+``window_wait_cycles``    15 + S + R     669                        622             15 + S + R
 ========================  =============  =========================  ==============  =======
 
 4.6 Crossing exceptions in scan shift

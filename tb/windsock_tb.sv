@@ -14,6 +14,11 @@ module windsock_tb;
   localparam int  SAVE_LIMIT  = 560;
   localparam int  RESET_TAIL  = 6;
 
+  // XFER acceptance to busy with the sequencer idle, and a window end to
+  // the partition's request, both at the worst phase
+  localparam int  XFER_HANDSHAKE = 13;
+  localparam int  GRANT_FALL     = 3;
+
   localparam int  PREA_EARLIEST = 64;
   localparam int  PREA_LATEST   = 76;
   localparam int  STARTUP_DEBT  = 8;
@@ -209,7 +214,16 @@ module windsock_tb;
   longint       xfer_start_pim [8];
   longint       xfer_busy_pim [8];
   bit           xfer_waiting  [8];
+  longint       xfer_sent     [8];
+  longint       xfer_sent_stalls [8];
+  longint       xfer_accept_pim [8];
+  longint       xfer_window_end [8];
+  bit           xfer_window_pending [8];
+  bit           xfer_in_kernel [8];
   int           window_wait_max;
+  int           window_wait_checked;
+  int           window_wait_slack;
+  longint       window_end_pim;
   int           save_cycles   [8];
   int           restore_cycles [8];
   int           save_max;
@@ -476,6 +490,10 @@ module windsock_tb;
       xfer_start_pim[n] = pim_cycle;
       xfer_busy_pim[n]  = -1;
       xfer_waiting[n]   = 1;
+      xfer_sent[n]        = cycle[n];
+      xfer_sent_stalls[n] = model[n].stall_total;
+      xfer_accept_pim[n]  = -1;
+      xfer_in_kernel[n]   = kernel_running;
       model[n].transfer_start(xfer_op[n], dram_general[n], dram_scalar[n]);
     end
   endfunction
@@ -512,14 +530,19 @@ module windsock_tb;
     save    = (xfer_op[n] == XFER_GENERAL_SAVE || xfer_op[n] == XFER_SCALAR_SAVE);
     general = (xfer_op[n] == XFER_GENERAL_SAVE || xfer_op[n] == XFER_GENERAL_RESTORE);
 
+    if (xfer_waiting[n]) begin
+      xfer_in_kernel[n] |= kernel_running;
+      if (xfer_accept_pim[n] < 0)
+        xfer_accepted(n);
+    end
+
     if (host_status[n][ST_BUSY] && !busy_last[n] && xfer_busy_pim[n] < 0) begin
       xfer_busy_pim[n] = pim_cycle;
       xfer_waiting[n]  = 0;
       model[n].transfer_snapshot(dram_general[n], dram_scalar[n]);
       if (!window_open)
         fail_channel(n, "transfer busy rose with no window open");
-      if (general && pim_cycle - xfer_start_pim[n] > window_wait_max)
-        window_wait_max = int'(pim_cycle - xfer_start_pim[n]);
+      window_wait(n, general);
     end
     if (model[n].xfer_next > 0 && xfer_busy_pim[n] < 0)
       fail_channel(n, "register tap command before transfer busy");
@@ -544,6 +567,49 @@ module windsock_tb;
 
     if (xfer_done_seen[n] && model[n].transfer_accesses_done() && model[n].capture_due.size() == 0)
       xfer_finished[n] = 1;
+  endfunction
+
+  // The XFER is a partition write, so it is taken at the head of the host
+  // queue in the cycle it gets there, 2 + S cycles after it was sent. At
+  // this edge stall_total holds the stalls up to two cycles back.
+  function automatic void xfer_accepted(int n);
+    longint head = cycle[n] - 1;
+    if (head - xfer_sent[n] - 2 != model[n].stall_total - xfer_sent_stalls[n])
+      return;
+    xfer_accept_pim[n]     = xfer_start_pim[n] + (head - xfer_sent[n]);
+    xfer_window_end[n]     = window_end_pim;
+    xfer_window_pending[n] = window_open;
+  endfunction
+
+  // Outside a kernel busy rises at most XFER_HANDSHAKE cycles after the
+  // later of the acceptance and GRANT_FALL cycles after the end of a window
+  // open at the acceptance. Cycles are counted at the pins, from the XFER on
+  // host_cmd to the first cycle of busy. One more cycle is allowed because
+  // pim_cycle is read here at ck_chN edges.
+  function automatic void window_wait(int n, bit general);
+    int delay;
+    int stalls;
+    int rest;
+    int limit;
+    delay = int'(xfer_busy_pim[n] - 1 - xfer_start_pim[n]);
+    if (general && delay > window_wait_max)
+      window_wait_max = delay;
+    if (xfer_in_kernel[n])
+      return;
+    if (xfer_accept_pim[n] < 0)
+      fail_channel(n, "transfer busy before its XFER reached the head of the host queue");
+
+    stalls = int'(xfer_accept_pim[n] - xfer_start_pim[n]) - 2;
+    rest   = int'(xfer_window_end[n] + GRANT_FALL - xfer_accept_pim[n]);
+    if (rest < 0)
+      rest = 0;
+    limit = 2 + stalls + XFER_HANDSHAKE + rest + 1;
+    if (delay > limit)
+      fail_channel(n, $sformatf("transfer busy %0d cycles after its XFER, bound %0d (S = %0d, R = %0d)", delay, limit,
+                                stalls, rest));
+    window_wait_checked++;
+    if (limit - delay < window_wait_slack)
+      window_wait_slack = limit - delay;
   endfunction
 
   // The limit holds at the reset RL and WL only
@@ -793,6 +859,16 @@ module windsock_tb;
     kernel_last    = kernel_running;
     window_open    = pim_status[1];
     kernel_running = pim_status[0];
+
+    // The grant was low in the cycle before this edge
+    if (window_last && !window_open) begin
+      window_end_pim = pim_cycle - 1;
+      for (int n = 0; n < 8; n++) begin
+        if (xfer_window_pending[n])
+          xfer_window_end[n] = window_end_pim;
+        xfer_window_pending[n] = 0;
+      end
+    end
     urgent_age = (host_status[0][7] | host_status[1][7] | host_status[2][7] | host_status[3][7] |
                   host_status[4][7] | host_status[5][7] | host_status[6][7] | host_status[7][7]) ? 0 : urgent_age + 1;
 
@@ -1076,6 +1152,9 @@ module windsock_tb;
     if (failed)
       return;
     $display("run %s: %0d windows (%0d in a kernel), %0d cycles", test, windows, windows_in_kernel, pim_cycle);
+    if (window_wait_checked > 0)
+      $display("window wait: %0d transfers within the bound, least slack %0d cycles", window_wait_checked,
+               window_wait_slack);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -2233,6 +2312,9 @@ module windsock_tb;
     restore_max  = 0;
     latency_max  = 0;
     window_wait_max = 0;
+    window_wait_checked = 0;
+    window_wait_slack   = 1000000;
+    window_end_pim      = -1000;
     kernel_armed = 0;
     failed       = 0;
     window_open  = 0;
@@ -2278,6 +2360,8 @@ module windsock_tb;
       xfer_counted[n]   = 0;
       xfer_busy_pim[n]  = -1;
       xfer_waiting[n]   = 0;
+      xfer_accept_pim[n] = -1;
+      xfer_window_pending[n] = 0;
       busy_last[n]      = 0;
       window_samples[n] = '0;
       startup_state[n]  = STARTUP_NONE;
