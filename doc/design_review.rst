@@ -289,8 +289,8 @@ list:
 
 A review of the routed top R24 and R25, read from the committed excerpts,
 records and scripts, gave the findings in the following table. Each has a
-fix and the run or test that shows it, with its result in run R26 (the
-partition R11, which gave the same views as R10).
+fix and the run or test that shows it, with its result in run R27 (the
+top after its two-round ECO, E5) on the partition R12.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +310,7 @@ partition R11, which gave the same views as R10).
        buffer, delay cells and a driver beside the macro. The chains and
        the partitions' ``pim_clk`` pads are set again on global-route
        parasitics.
-     - ``make skew-schedule``, sign-off slack: routed R26 offsets -24.6 to -52.6 ps at SS and -7.3 to -46.1 ps at FF against -60 and -35 ps, 3 of 11 within 20 ps (the routed register tree comes about 29 ps earlier than global routing estimates it); FF hold -24.8 ps at 287 endpoints, from -41.3 ps at 824; missed
+     - sign-off slack on R27 after the ECO: FF hold +4.1 ps in both modes, no miss; the ECO trimmed 25 chains on the routed database (SRAMs up to 38 ps late before it); skew schedule in section 4 and the run record of partition R12 and top R27
    * - CL-2
      - Flat timing never finished after R22, and the levels' ``pim_clk``
        registers lay up to 50 ps apart.
@@ -319,7 +319,7 @@ partition R11, which gave the same views as R10).
        from the partition's views. Flat timing found the transfer op
        crossing without its bound and hold exception (136 ps short), which
        the partition's crossing constraints now carry.
-     - ``make flat-timing`` on R26: func setup +26.2 ps and hold +8.7 ps at SS, hold -24.8 ps at FF inside the top and -0.4 ps at the boundary; level match 24.5 to 51.9 ps at SS and 4.3 to 34.6 ps at FF; missed
+     - ``make flat-timing`` on R27: see the run record of partition R12 and top R27; the views now give the insertion with the top's driver at the pin (R12: 165.2 and 106.7 ps at SS, against 145.7 and 94.2 ps from an ideal edge), and the ECO sets the partition pins to it on the routed database
    * - CL-3
      - Setup -3.6 ps from ``channel_7/spine_save_tag[1]`` to the scalar
        port. The partition drove its spine outputs through a minimum
@@ -340,41 +340,39 @@ partition R11, which gave the same views as R10).
        mux, and the host and TSV inputs are false paths in shift, since no
        flop captures D with SE at 1 (``make scan-capture``, which fails
        with SE at 0). The SDC checks every endpoint.
-     - sign-off slack, shift mode: the host and TSV inputs are no longer timed in shift (R26); the budgets counted from each channel's own registers failed sign-off's SDC check, which counts them from the mean over every register, and were set back after R26; shift hold -58.1 ps at SS on four scan hops; missed
+     - sign-off slack, shift mode: met at every corner on R27; the ECO times shift hold in a session of its own and buffered the four scan inputs (-59.2 ps before)
    * - CL-5
      - Clock slew 90 ps at TT (limit 60) on a save lane's leaf net that
        spread over 103 um.
      - The tree is built with clusters of 16 within 20 um and a clock
        transition limit of 60 ps at SS.
-     - sign-off clocks: 89.9 ps at TT at 6 of 6,878 pins, all on the reset synchronizers' own clock nets, which the tree builder skips as single-sink nets (49 pins in R24); missed
+     - sign-off clocks on R27: every item passes, the TT slew among them; the tree stage buffered three registers on branch nets and the ECO three leaf pins over 65 ps at SS (68.1 ps at TT before). The whole run's verdict lists clocks as failed only because the pending row was still present when the run read the list; ``signoff run --only clocks`` after its removal is in the run record
    * - CL-6
      - IR drop 4.45% (VDD) and 2.67% (VSS) at the kernel store.
      - Every SRAM has its own M5 straps, and M8 runs at half the M9 step
        (run record of the top's IR drop).
-     - sign-off ir: VDD 1.58%, VSS 2.08% at the kernel store (R26); the wider straps that the estimate put at 1.45% were not taken; missed
+     - sign-off ir on R27: pass (1.85% at most), with SRAM straps of 0.216 um
    * - CL-7
      - 565 ports met logic without a buffer.
      - Ports that meet logic get a buffer of their own beside the port.
        The ports wired only to partition pins stay unbuffered at the top.
-     - sign-off electrical: 564 ports (R26): the buffers that the placement hook gives were taken out later by repair and by the hook that clears the root muxes' test inputs, so none is left; missed
+     - sign-off electrical on R27: the 13 ports that meet top logic have a buffer, put in by the ECO; the 556 ports wired by abutment to partition pins are a 'tool:' row, each behind a single buffer inside the partition or unread (``make port-buffers``: 556 ports, 0 failed; its fixture fails on an unbuffered pin)
    * - CL-8
      - The scripted ECO legalized and rerouted far more than it changed.
      - Unchanged cells are locked, and only changed nets are rerouted
        (run record of the top's ECO).
-     - ECO test on R25: setup -3.6 to +3.5 ps, FF hold -41.3 to -7.9 ps,
-       0 unchanged cells moved, 0 DRC markers. Not run on R26.
+     - ECO on R27 (E4, E5): 0 unchanged cells moved, 0 markers in each round; FF hold -26.3 to +5.1 ps, setup +13.4 to +72.4 ps at SS; sign-off equivalence, RTL comparison, LVS and routing pass on the result
    * - CL-9
      - R24 and R25 were flow variants beside make's stage targets, and a
        hook change redid no stage.
      - Each top stage has a stamp keyed on the content of every hook,
        setting section and view that it reads.
-     - R26 was built by ``make windsock-*``; ``make signoff`` was not run
-       as one command.
+     - R12 and R27 were built by ``make channel-views`` and ``make windsock-views``; the second ECO round was run by its rule by hand, and ``make signoff`` was not run as one command
    * - CL-10
      - Func hold -11.5 ps at SS from ``scan_in[47]`` to ``channel_3``.
      - Hold is repaired again after the clock chains are trimmed at global
        routing.
-     - sign-off slack: no scan port among the misses at SS in func (R26); the SS misses are host ports into ``channel_2`` (-15.5 ps)
+     - sign-off slack on R27: no hold miss in either mode at any corner
    * - CL-11
      - The register tap's room check left out the reads in flight, so a
        lane stopped for more than about 12 cycles lost words.
@@ -394,4 +392,29 @@ partition R11, which gave the same views as R10).
        RTL. The six-line tap buffer of CL-11 adds 768 flops a partition.
      - None. At 62% utilization the partition is 80 x 112.32 um
        (8,985.6 um2) and the die 680.832 x 216 um (147,059.7 um2).
-     - sign-off goals: fail, listed in the pending list
+     - sign-off goals: open on R12 and R27, listed in the pending list
+   * - CL-14
+     - The top's gate-level runs stopped at the tap's bound assertions,
+       because the partition RTL they simulate starts from random register
+       contents and the synchronized reset read 1 before any reset had
+       acted (R26, 0 of 24 runs).
+     - The assertions are judged once a reset of four cycles has ended,
+       and sit with their reset-run counter under ``ifndef SYNTHESIS``.
+     - sign-off gatesim: 24 of 24 runs pass on R12 and on R27
+   * - CL-15
+     - The wait from an XFER write to busy had no stated bound.
+     - The specification (section 4.5) gives the wait as 15 + S + R cycles
+       outside a kernel, with S the host stall count and R the rest of a
+       window that other channels hold, and the top testbench fails a run
+       whose transfer waits longer.
+     - top testbench, every run: pass, with at least 3 cycles to spare
+       (longest wait 622 cycles in sign-off's run, almost all S); a copy
+       with the bound lowered by four cycles fails ``+test=phase``
+   * - CL-16
+     - The ECO's first port buffers moved each ``pim_status`` output onto
+       a new net, and the netlist writer merged the net of the port's name
+       with the port, so each buffer drove its own input (E3: sign-off
+       ``equiv``, ``rtl`` and ``structure`` failed).
+     - An output keeps the net of its name, and its driver and loads move
+       to the buffer's input net.
+     - sign-off equiv, rtl and structure: pass on R27 after E5

@@ -140,11 +140,13 @@ windsock-eco: windsock-final
 	  > eco_inputs.new
 	if ! cmp -s $(WINDSOCK_WORK)/eco_inputs.new $(WINDSOCK_WORK)/eco_inputs \
 	   || [ ! -f $(WINDSOCK_ECO_RESULTS)/6_final.gds ]; then \
-	  rm -f $(WINDSOCK_ECO_RESULTS)/6_* && \
+	  rm -rf $(WINDSOCK_ECO_RESULTS)/6_* $(WINDSOCK_ECO_RESULTS)/round1 && \
 	  $(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_SOURCE=$(WINDSOCK_BASE) ECO_HOLD_MARGIN=$(WINDSOCK_ECO_HOLD_MARGIN) \
 	    ECO_SHIFT_CONSTRAINTS=$(WINDSOCK_SRC)/constraints/windsock_shift.sdc && \
+	  if ! grep -q '^eco: .*passes unchanged' $(WINDSOCK_WORK)/logs/asap7/windsock/eco/6_0_eco.log; then \
+	    $(MAKE) -f flow/windsock.mk windsock-eco-round2; fi && \
 	  cp $(WINDSOCK_ECO_RESULTS)/6_1_fill.sdc $(WINDSOCK_ECO_RESULTS)/6_final.sdc && \
 	  if grep -q '^eco: .*passes unchanged' $(WINDSOCK_WORK)/logs/asap7/windsock/eco/6_0_eco.log; then \
 	    cp $(WINDSOCK_BASE)/6_final.odb $(WINDSOCK_BASE)/6_final.gds $(WINDSOCK_BASE)/6_final.v \
@@ -154,6 +156,22 @@ windsock-eco: windsock-final
 	  fi && \
 	  mv $(WINDSOCK_WORK)/eco_inputs.new $(WINDSOCK_WORK)/eco_inputs; \
 	fi
+
+# A second round starts from the first round's routed and extracted result.
+# Cells that the first round adds to clock nets carry no parasitics while
+# it repairs hold, so hold behind them is met only in the second round
+# (R27: FF hold -16.3 ps behind the clock slew buffers after one round).
+# A round with nothing to mend leaves the database as it is.
+.PHONY: windsock-eco-round2
+windsock-eco-round2:
+	mkdir -p $(WINDSOCK_ECO_RESULTS)/round1
+	mv $(WINDSOCK_ECO_RESULTS)/6_1_fill.odb $(WINDSOCK_ECO_RESULTS)/round1/6_final.odb
+	mv $(WINDSOCK_ECO_RESULTS)/6_1_fill.sdc $(WINDSOCK_ECO_RESULTS)/round1/6_final.sdc
+	mv $(WINDSOCK_ECO_RESULTS)/6_0_eco.spef $(WINDSOCK_ECO_RESULTS)/round1/6_final.spef
+	$(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_round2 \
+	  ECO_SOURCE=$(WINDSOCK_ECO_RESULTS)/round1 ECO_HOLD_MARGIN=$(WINDSOCK_ECO_HOLD_MARGIN) \
+	  ECO_SHIFT_CONSTRAINTS=$(WINDSOCK_SRC)/constraints/windsock_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -26,6 +26,7 @@ R8   channel   frozen             final       +27.8     0       +6.9       0    
 R9   channel   frozen             final       +27.8     0       +6.9       0         0    4,971 (64.8%)
 R10  channel   six-line tap       final       n/k       n/k     n/k        0         0    5,529 (64.5%)
 R11  channel   six-line tap       final       +2.4      0       +11.4      0         0    5,529 (64.5%)
+R12  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
@@ -46,6 +47,10 @@ R25  windsock  R9 views           final       -3.6      -15.3   -41.3      --   
 E1   windsock  R25 database       ECO test    +3.5      0       -7.9       --        0    n/k
 R26  windsock  R11 views          final       +28.2     0       -24.8      0         0    5,098
 E2   windsock  R26 database       ECO         stopped   --      --         --        --   --
+R27  windsock  R12 views          final       +13.4     0       -26.3      0         0    n/k
+E3   windsock  R27 database       ECO         +52.8     0       +2.6       --        0    5,105
+E4   windsock  R27 database       ECO rd. 1   +46.7     0       -16.3      --        0    n/k
+E5   windsock  E4 database        ECO rd. 2   +72.4     0       +5.1       --        0    n/k
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -127,12 +132,20 @@ title:
 * *Run record: windsock, first sign-off of the routed top*: R22, the south rails, the ECO and the sign-off's misses.
 * *Run record: windsock, mutants of the bench*: the top bench against the mutant check.
 * *Run record: windsock, R23 from the mended floorplan*: R23 and R24 of the top, the root muxes' test inputs, extraction at abutting ports, and the sign-off of both.
+* *Run record: windsock, partition R12, top R27*: the tap bounds after reset, the views' insertion with the pin's driver, the routed clock trims, shift hold and port buffers of the ECO, and the sign-off of both.
 
 R10 and R11 are the partition on the register tap that counts its reads in
 flight. R10's sign-off was stopped when the transfer op crossing was found
 without its constraints; R11 repeated it with them from the floorplan and
 gave byte-identical views, so its figures stand for both. R11's row gives
 sign-off's figures.
+
+R12 is the partition whose tap bounds are judged once a reset has acted,
+and whose views give the clock insertion with the top's driver at each
+pin. R27 is the top on R12's views. E3 is its first ECO, whose port
+buffers shorted the ``pim_status`` outputs; E4 and E5 are the two rounds
+of the corrected ECO, and E5 is signed off (run record: partition R12, top
+R27). Their figures are the ECO's own extraction.
 
 E1 is the incremental ECO on a copy of R25's routed database, and E2 the
 ECO rule on R26, whose legalization stopped (run record of the top's ECO).

@@ -15,11 +15,20 @@ partition `channel`, placed eight times along the north edge, and the top
 
 ![windsock top, routed (run R26): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
 
-The design is **not signed off**. The partition `channel` (run R11, on the
-register tap that counts its reads in flight) passes every sign-off check
-but the die-area goal; the top `windsock` (run R26, on R11's views) is
-routed to GDS and its whole sign-off run fails on the items in
-`signoff/pending`, as section 3 says.
+The design is **not signed off**. The partition `channel` (run R12) gives
+SIGNOFF OPEN, its only open item the die-area goal set at the frozen RTL.
+The top `windsock` (run R27, on R12's views, after the two-round routed
+ECO) passes every sign-off check but the die-area goal, the levels check
+(which reads the partition's OPEN) and the port-buffer item of the
+electrical check, a 'tool:' row with `make port-buffers` standing in
+(run record: partition R12, top R27). Its whole run ended FAIL only on a
+pending row for the clock check that was removed after the run had read
+the list, while every clock item passed. Setup is +72.4 ps and hold +4.1 ps
+(sign-off, both modes, every corner), IR drop 1.85%, and the skew schedule
+passes at both levels. Flat timing at SS still finds hold -16.4 ps inside
+the flat design and six `ck_chN` level mismatches of 21 to 23 ps against
+20 ps; `signoff/pending` lists every open item. The tables below still
+give R11 and R26 figures where R12 and R27 were not yet written into them.
 
 ## 1. Targets and results
 
