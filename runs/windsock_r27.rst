@@ -136,3 +136,38 @@ the result (section 4). The second round was run by its make rule
 (``windsock-eco-round2``) by hand, after the first round of ``make
 windsock-views``, and the final report and GDS of the eco variant by
 ORFS's own targets; ``make signoff`` runs both rounds in turn.
+
+4 Sign-off and own checks
+=========================
+
+The whole sign-off run on R27 after E5 (``signoff run
+signoff/windsock.toml -j 14 --record``, about 35 minutes) gave the
+following figures.
+
+==========================  ================================================
+Check                       R27
+==========================  ================================================
+setup                       +72.4 ps at SS in func, every mode and corner met
+hold                        +4.1 ps, every mode and corner met
+IR drop                     1.85% at most
+clock slew at TT            every pin within 60 ps
+equiv, rtl, structure       pass
+gate-level bench            24 of 24
+DRC, LVS, routing           pass
+mutants                     pass
+electrical                  556 ports at partition pins (tool: row)
+die area                    147,059.7 um2 (goal open)
+verdict                     FAIL, on the clocks pending row alone, which was
+                            removed after the run had read the list
+==========================  ================================================
+
+Own checks on R27: the skew schedule passes at both levels (make
+skew-schedule, doc/skew_schedule.rst), the floorplan check passes,
+``make port-buffers`` passes (556 ports, 0 failed), and the top's
+``pim_clk`` insertion is 537.1 ps at SS against 600 ps. Flat timing in
+func at SS gave setup +37.9 ps, boundary setup +72.6 ps and hold +0.7 ps,
+hold -16.4 ps inside the flat design, ``pim_clk`` level match within 8.1
+ps, and ``ck_chN`` mismatches of 10.2 to 23.1 ps, six partitions over 20
+ps. The other three flat runs, the top's scan shift and the rest of the
+top's clock targets did not finish within the session and are not
+reported.

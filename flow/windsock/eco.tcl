@@ -319,6 +319,34 @@ foreach trim $trims {
 step_time "clock trim"
 
 # ----------------------------------------------------------------------------
+# Clock slew at the registers
+# ----------------------------------------------------------------------------
+
+# The tree is built to 60 ps at SS, and routing then left three register
+# clock pins of a save lane at 68 ps at TT (R27). TT ran at 0.88 of SS at
+# the pins over the limit in R26, so register clock pins over 65 ps at SS
+# on the routed database get a clock buffer at their centre, one for each
+# net.
+set slew_limit   65.0
+set slew_buffers 0
+set slow_pins    {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] > $slew_limit} {
+        dict lappend slow_pins [[$iterm getNet] getName] $iterm
+    }
+}
+dict for {name iterms} $slow_pins {
+    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+    buffer_before $iterms BUFx4_ASAP7_75t_L eco_clock_slew_$slew_buffers [list [mean_of $xs] [mean_of $ys]] 0
+    puts "eco: [llength $iterms] register clock pins on $name over $slew_limit ps at SS, behind eco_clock_slew_$slew_buffers"
+    incr slew_buffers
+}
+puts "eco: $slew_buffers clock slew buffers"
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -326,8 +354,11 @@ step_time "clock trim"
 # placement gives the ports meeting top logic (R26: rst_chN_n, pim_status,
 # scan_en, test_mode), so they are put back here, where nothing removes
 # them. Held as dont_touch earlier, they stopped timing-driven placement
-# (RSZ-3006, a dont_touch load). Ports wired only to partition pins stay
-# unbuffered, because the partition buffers each pin (make port-buffers).
+# (RSZ-3006, a dont_touch load). An output keeps the net that bears the
+# port's name, since the netlist writer merges a net of that name with the
+# port (R27's first ECO shorted pim_status through its buffer). Ports wired
+# only to partition pins stay unbuffered, because the partition buffers
+# each pin (make port-buffers).
 set port_cell    BUFx4_ASAP7_75t_L
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -355,9 +386,11 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $inner
     } else {
-        $bterm connect $inner
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        foreach iterm $iterms {
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
