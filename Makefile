@@ -97,16 +97,28 @@ views:
 	$(MAKE) windsock-views PARTITION_VIEWS=build/channel/views
 
 # Both levels from RTL to GDS, both whole sign-off runs, then the project's
-# own checks. A failing step does not stop the later ones, so one run lists
-# every miss; the target fails if any step failed.
-signoff: views
+# own checks. The partition's sign-off runs beside the top's flow, on
+# SIGNOFF_THREADS cores, and the top's sign-off, which reads the
+# partition's verdict, waits for it. A failing step does not stop the later
+# ones, so one run lists every miss; the target fails if any step failed.
+SIGNOFF_THREADS ?= 4
+TOP_SIGNOFF_THREADS ?= 12
+OWN_CHECKS := xcheck depth-check scan-capture check-floorplan-channel check-floorplan-windsock \
+              scan-shift-channel scan-shift-windsock clock-targets-channel clock-targets-windsock \
+              flat-timing skew-schedule port-buffers
+
+signoff:
+	$(MAKE) channel-views
+	mkdir -p $(BUILD)
 	status=0; \
-	$(SIGNOFF) run signoff/channel.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/windsock.toml -j $(THREADS) || status=1; \
-	for check in xcheck depth-check scan-capture check-floorplan-channel check-floorplan-windsock scan-shift-channel scan-shift-windsock \
-	             clock-targets-channel clock-targets-windsock flat-timing skew-schedule port-buffers; do \
-	  $(MAKE) $$check || status=1; \
-	done; \
+	( $(SIGNOFF) run signoff/channel.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_channel.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_channel.rc ) & \
+	$(MAKE) windsock-views PARTITION_VIEWS=build/channel/views || status=1; \
+	wait; \
+	cat $(BUILD)/signoff_channel.log; \
+	[ "$$(cat $(BUILD)/signoff_channel.rc)" = 0 ] || status=1; \
+	$(SIGNOFF) run signoff/windsock.toml -j $(TOP_SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k -j 3 $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -47,3 +47,36 @@ proc require {what objects} {
   if {[llength $objects] == 0} { error "constraints: no $what found" }
   return $objects
 }
+
+# The words '-clock CLOCK -reference_pin PIN' that count the top's port
+# budgets. In the top's own timing every register of a clock is the top's,
+# and the words are at_mean_arrival's. Read flat, the partitions' registers
+# join the clock, so the mean and the register nearest it are taken over
+# the top's registers alone, by the same rule, and the ports keep the
+# budgets that the top is signed off with.
+proc top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set top {}
+  dict for {pin corners} $pins {
+    if {![regexp {^channel_\d+/} [get_full_name $pin]]} { dict set top $pin $corners }
+  }
+  if {[dict size $top] == [dict size $pins]} { return [at_mean_arrival $clock] }
+  if {![dict size $top]} { error "top_mean_arrival: $name reaches no register of the top" }
+  set sums {}
+  dict for {pin corners} $top {
+    dict for {corner time} $corners { dict lappend sums $corner $time }
+  }
+  set means [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $top {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} { error "top_mean_arrival: $name reaches every top register inverted" }
+  return [list -clock $name -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}

@@ -86,7 +86,7 @@ for {set n 0} {$n < $channels} {incr n} {
     set host_out   [get_ports "host_stall_ch$n host_status_ch$n\[*\]"]
     set tsv_in     [get_ports tsv_rdata_ch$n\[*\]]
     set tsv_out    [get_ports "tsv_cmd_ch$n\[*\] tsv_wdata_ch$n\[*\]"]
-    set reference  [at_mean_arrival ck_ch$n]
+    set reference  [top_mean_arrival ck_ch$n]
     dict set references ck_ch$n $reference
 
     set_input_delay  {*}$reference -max 445 $host_in
@@ -104,7 +104,7 @@ for {set n 0} {$n < $channels} {incr n} {
 # pim_clk: status port
 # ----------------------------------------------------------------------------
 
-set reference [at_mean_arrival pim_clk]
+set reference [top_mean_arrival pim_clk]
 dict set references pim_clk $reference
 set_output_delay {*}$reference -max 445 [get_ports {pim_status[*]}]
 set_output_delay {*}$reference -min 30  [get_ports {pim_status[*]}]

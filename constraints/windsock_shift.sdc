@@ -3,7 +3,16 @@
 # Scan shift mode constraints of the windsock top
 # ============================================================================
 
+# The flow reads a copy of this file, so it names the folder of the
+# originals.
+if {[info exists ::env(WINDSOCK_CONSTRAINTS)]} {
+    set constraints_dir $::env(WINDSOCK_CONSTRAINTS)
+} else {
+    set constraints_dir [file dirname [file normalize [info script]]]
+}
+
 source /opt/signoff/sdc.tcl
+source $constraints_dir/clock_domains.tcl
 
 set period      10000
 set channels    8
@@ -56,7 +65,7 @@ set_load 6 [get_ports {tsv_cmd_ch*[*] tsv_wdata_ch*[*]}]
 # scan_clk: scan ports
 # ----------------------------------------------------------------------------
 
-set reference [at_mean_arrival scan_clk]
+set reference [top_mean_arrival scan_clk]
 
 set_input_delay  {*}$reference -max 2000 [get_ports {scan_in[*]}]
 set_input_delay  {*}$reference -min 30   [get_ports {scan_in[*]}]

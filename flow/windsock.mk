@@ -76,7 +76,8 @@ $(WINDSOCK_BASE)/stage.synth: $(wildcard $(WINDSOCK_SRC)/rtl/*.sv) $(WINDSOCK_SR
 
 # Yosys reads no constraints, so a new SDC only repeats the step that loads
 # the netlist and writes the flow's own copy of the SDC.
-$(WINDSOCK_BASE)/stage.constraints: $(WINDSOCK_BASE)/stage.synth $(WINDSOCK_SRC)/constraints/windsock_func.sdc
+$(WINDSOCK_BASE)/stage.constraints: $(WINDSOCK_BASE)/stage.synth $(WINDSOCK_SRC)/constraints/windsock_func.sdc \
+                                    $(WINDSOCK_SRC)/constraints/clock_domains.tcl
 	cp $(WINDSOCK_SRC)/constraints/windsock_func.sdc $(WINDSOCK_BASE)/1_2_yosys.sdc
 	$(WINDSOCK_ORFS) do-1_synth
 	touch $@
@@ -136,7 +137,7 @@ windsock-eco: windsock-final
 	mkdir -p $(WINDSOCK_ECO_RESULTS) $(WINDSOCK_WORK)/logs/asap7/windsock/eco $(WINDSOCK_WORK)/reports/asap7/windsock/eco
 	cd $(WINDSOCK_WORK) && sha1sum results/asap7/windsock/base/6_final.odb src/flow/windsock/eco.tcl \
 	  src/flow/windsock/eco_shift.tcl src/flow/windsock/clock_procs.tcl src/flow/skew_plan.csv \
-	  src/constraints/windsock_shift.sdc src/channel/channel_slow_clock.txt src/channel/channel_fast_clock.txt \
+	  src/constraints/windsock_shift.sdc src/constraints/clock_domains.tcl src/channel/channel_slow_clock.txt src/channel/channel_fast_clock.txt \
 	  > eco_inputs.new
 	if ! cmp -s $(WINDSOCK_WORK)/eco_inputs.new $(WINDSOCK_WORK)/eco_inputs \
 	   || [ ! -f $(WINDSOCK_ECO_RESULTS)/6_final.gds ]; then \

@@ -232,12 +232,42 @@ step "boundary slack"
 # ----------------------------------------------------------------------------
 
 # Each partition's boundary registers against the top registers across the
-# boundary from them, clock by clock.
+# boundary from them, clock by clock. In shift every register takes
+# scan_clk, through the root mux of its functional clock; the registers
+# are then grouped by that root, as in the functional mode, since the
+# partition's Liberty is timed from its pin in both modes. A register's
+# root is the clock port whose fan-out, through every arc of the mux,
+# reaches its clock pin.
 proc register_clock_pin {pin} {
   foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
     if {[get_property $candidate is_register_clock]} { return $candidate }
   }
   return ""
+}
+
+set root_of {}
+if {$mode eq "shift"} {
+  foreach root [get_ports {ck_ch* pim_clk}] {
+    set name [get_full_name $root]
+    set count 0
+    foreach pin [get_fanout -from $root -flat -trace_arcs all] {
+      if {[get_property $pin is_register_clock]} {
+        dict set root_of [get_full_name $pin] $name
+        incr count
+      }
+    }
+    puts [format "flat timing: root %-8s reaches %6d register clock pins" $name $count]
+  }
+  step "shift roots"
+}
+
+# The group of a register clock pin under one clock: the clock itself, or
+# in shift the root behind the pin.
+proc group_of {clock_pin clock} {
+  if {$::mode ne "shift"} { return $clock }
+  set name [get_full_name $clock_pin]
+  if {![dict exists $::root_of $name]} { return "" }
+  return [dict get $::root_of $name]
 }
 
 proc add_arrivals {pins inside_prefix side} {
@@ -252,11 +282,18 @@ proc add_arrivals {pins inside_prefix side} {
     foreach clock [get_property $clock_pin clocks] {
       set times [pin_arrivals_ps $clock_pin [get_full_name $clock]]
       if {[dict size $times] == 0} continue
-      dict lappend groups [list [get_full_name $clock] $side] [lindex $times 1]
+      set group [group_of $clock_pin [get_full_name $clock]]
+      if {$group eq ""} {
+        puts "flat timing: [get_full_name $clock_pin] lies behind no clock root"
+        incr ::unrooted
+        continue
+      }
+      dict lappend groups [list $group $side] [lindex $times 1]
     }
   }
 }
 
+set unrooted 0
 foreach instance $partitions {
   set inputs  [data_pins $instance input]
   set outputs [data_pins $instance output]
@@ -282,6 +319,7 @@ foreach instance $partitions {
   }
   if {$compared == 0} { verdict "${instance}_mismatch_ps" - $match_limit 0 }
 }
+if {$unrooted} { verdict unrooted_registers $unrooted 0 0 }
 step "level match"
 
 finish

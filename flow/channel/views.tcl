@@ -51,13 +51,37 @@ write_timing_model -library_name channel_$view_corner -cell_name channel $views/
 
 # The registers' mean clock arrival from each clock pin, which the top's
 # tree takes as the partition's own insertion at this corner. It is taken
-# after the model is written, with the top's clock driver at each pin, since
-# the pin's slew adds 14 to 19 ps at SS to the arrival from an ideal edge.
+# after the model is written, with the top's clock driver at each pin, so
+# that the pin sees the driver's slew. STA puts the driver's delay on the
+# arc from the port to the cells of its net, and the top counts that delay
+# before the pin, so it is taken off: the mean arrival at those cells,
+# whose wire from the port adds under a picosecond, is subtracted (R12 at
+# SS: 20.6 ps on ck_ch, which the top had counted twice).
+proc port_driver_ps {port} {
+  set net   [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set times {}
+  foreach load $loads {
+    set found [::clock_arrival::at_vertex [lindex [$load vertices] 0] rise 1]
+    if {![dict exists $found $port]} {
+      error "views: no $port arrival at [get_full_name $load]"
+    }
+    lappend times [expr {[lindex [dict get $found $port] 1] * 1e12}]
+  }
+  if {![llength $times]} {
+    error "views: $port drives no cell"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 if {$final} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {ck_ch pim_clk}]
   set insertion [open $views/channel_${view_corner}_clock.txt w]
   foreach clock {ck_ch pim_clk} {
-    puts $insertion [format "%-8s %7.1f" $clock [mean_clock_arrival $clock]]
+    set mean   [mean_clock_arrival $clock]
+    set driver [port_driver_ps $clock]
+    puts [format "views: %s mean arrival %.1f ps, driver %.1f ps" $clock $mean $driver]
+    puts $insertion [format "%-8s %7.1f" $clock [expr {$mean - $driver}]]
   }
   close $insertion
 }
