@@ -418,3 +418,38 @@ top after its two-round ECO, E5) on the partition R12.
      - An output keeps the net of its name, and its driver and loads move
        to the buffer's input net.
      - sign-off equiv, rtl and structure: pass on R27 after E5
+   * - CL-17
+     - Flat timing on R27 put each partition's ``ck_ch`` registers 10 to
+       23 ps ahead of the top's TSV port registers at SS, while the top's
+       own timing set each partition pin to its target within 7 ps.
+     - The views took the partition's insertion with the top's BUFx4 at
+       the pin, and STA puts that driver's delay (22.2 ps on ``ck_ch``,
+       10.3 ps on ``pim_clk`` at SS) on the arc from the port into the
+       partition, so the top counted it twice. The views now subtract the
+       arrival at the port's first cells: on R12, 142.9 and 96.4 ps at SS,
+       86.7 and 57.4 ps at FF, against flat figures of about 148 and 100 ps
+       at SS.
+     - ``make flat-timing`` on the release run (run record of the release)
+   * - CL-18
+     - Flat hold -16.4 ps (func SS) and -13.4 ps (func FF) from the TSV
+       read-data inputs to the TSV port registers, which the top's
+       sign-off met with +4.1 ps.
+     - Read flat, ``at_mean_arrival ck_chN`` ranked the partition's
+       registers with the top's and took a reference register inside the
+       partition, which moved every TSV and host port budget. The top's
+       SDC now takes the reference over the top's registers alone
+       (``top_mean_arrival``), which in the top's own timing is
+       ``at_mean_arrival`` itself. On R27 the flat func SS hold is then
+       +4.1 ps, equal to the top's sign-off.
+     - ``make flat-timing`` on R27 (func SS) and on the release run
+   * - CL-19
+     - Flat shift timing reported level mismatches of up to 70.8 ps,
+       comparing each partition's boundary registers with every top
+       register on ``scan_clk``.
+     - In shift each register takes ``scan_clk`` through the root mux of
+       its functional clock, and the partition's Liberty is timed from
+       its pin in both modes. The script groups the registers by the root
+       port whose fan-out reaches each clock pin, and fails a register that
+       no root reaches. On R27 the shift FF groups give the functional
+       figures (at most 22.4 ps, on ``ck_ch3``).
+     - ``make flat-timing`` in shift on R27 and on the release run

@@ -100,7 +100,9 @@ clock-targets-channel:
 	$(call clock_targets,channel,fast,$(CHANNEL_CLOCK_ODB),$(CHANNEL_SIGNOFF),$(FAST_SPEF)) \
 	exit $${status:-0}
 
-clock-targets-windsock:
+# The top's insertion target adds the partition's figure from its log, so
+# the partition's targets run first.
+clock-targets-windsock: | clock-targets-channel
 	mkdir -p $(CHECKS)
 	$(call clock_targets,windsock,slow,$(WINDSOCK_CLOCK_ODB),$(WINDSOCK_SIGNOFF),$(SLOW_SPEF),$(call top_clock_libs,slow)) \
 	$(call clock_targets,windsock,fast,$(WINDSOCK_CLOCK_ODB),$(WINDSOCK_SIGNOFF),$(FAST_SPEF),$(call top_clock_libs,fast)) \
