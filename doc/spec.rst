@@ -11,10 +11,10 @@ pseudo-channels of 16. For every channel the block decodes the host command
 stream from the host-side PHY, keeps open-row state and timing counters for
 the 32 banks, schedules per-bank refresh and drives one row and one column
 command per cycle towards the TSVs. A lockstep PIM sequencer broadcasts
-all-bank commands to the eight channels, stops a running kernel at an
-instruction boundary when a channel must refresh or move its registers,
-and a save engine moves each channel's PIM register state between the DRAM
-dies and on-die SRAM.
+all-bank commands to the eight channels and stops a running kernel at an
+instruction boundary when a channel must refresh or move its registers. A
+save engine moves each channel's PIM register state between the DRAM dies
+and on-die SRAM.
 
 The block is built in ASAP7 at 900 MHz (period 1111 ps) as two hardened
 levels. The partition ``channel`` serves one channel and is placed eight
@@ -125,11 +125,11 @@ The loop reads, decides and writes the state of all 32 banks in one
 
 The loop must close on logic alone. Of the 1111 ps period, the 35 ps setup
 uncertainty, about 60 ps of clock to output and 25 ps of setup at SS leave
-about 990 ps, and the 5% late derate and local skew take a further 90 ps or
-so, which leaves about 900 ps of logic. An offset moves launch and capture
-of a self-loop alike, and the issue register is a port register, so neither
-the bank state nor the issue register takes a clock offset. Only the decode
-registers at n+2 may take an early offset. If that is not enough, a
+about 990 ps. The 5% late derate and local skew take a further 90 ps or so,
+which leaves about 900 ps of logic. Neither the bank state nor the issue
+register takes a clock offset, because an offset moves launch and capture
+of a self-loop alike and the issue register is a port register. Only the
+decode registers at n+2 may take an early offset. If that is not enough, a
 zero-offset output register is added after the issue register and the
 latency becomes 5, exactly the limit.
 
@@ -139,9 +139,9 @@ window), it sets the bank's reopen mark. The next host column command to a
 marked bank first makes the partition issue an ACT of the recorded row,
 timed as a host row command, and then the column command. The ACT waits
 while the bank owes 4 or more refreshes, so the bank's REFPB always comes
-first. A host PRE to a marked bank clears the mark and issues nothing. A host PREA closes every
-bank that the host holds, clears every mark, and issues only if some bank
-is open.
+first. A host PRE to a marked bank clears the mark and issues nothing. A
+host PREA closes every bank that the host holds, clears every mark, and
+issues only if some bank is open.
 
 Host and PIM commands never reach each other's rows. Host commands are held
 in PIM mode and during a window, an ACTAB is preceded by a PREA of any open
@@ -162,10 +162,10 @@ refresh, whether the scheduler or the host issued it. A bank that owes 1 or
 more is refreshed opportunistically when it is closed and idle, and one
 that owes 4 or more is forced and takes the highest priority, with a PRE
 first if the host holds it open. A refresh PRE goes only to a bank that is
-urgent in that cycle. While a forced refresh targets a bank,
-host column commands to that bank wait. A forced refresh goes to the
-lowest-numbered forced bank that can go in that cycle, or else waits for
-the lowest-numbered forced bank. An opportunistic refresh takes the
+urgent in that cycle. While a forced refresh targets a bank, host column
+commands to that bank wait. A forced refresh goes to the lowest-numbered
+forced bank that can go in that cycle, or else waits for the
+lowest-numbered forced bank. An opportunistic refresh takes the
 lowest-numbered eligible bank. With refresh disabled (POLICY bit 0) the
 partition neither accrues debt nor issues any refresh.
 
@@ -176,9 +176,9 @@ held. An ACTAB that waits for closed and ready banks lets one REFPB go
 ahead of it for each bank that was urgent when the ACTAB arrived. A bank
 that turns urgent while the ACTAB waits is left to the window that it
 requests (section 2.5). At a REFI below tRFCpb a new REFPB would otherwise
-always keep one bank busy, and the ACTAB would never issue. A bank
-that reaches a debt of 4 in PIM mode has 4 x 32 x REFI cycles (13,952 at
-reset) before it would exceed 8, against a window that opens within one
+always keep one bank busy, and the ACTAB would never issue. A bank that
+reaches a debt of 4 in PIM mode has 4 x 32 x REFI cycles (13,952 at reset)
+before it would exceed 8, against a window that opens within one
 instruction and the drain of the command FIFO. With the reset timing
 values, the longest instruction (a COL of 256 PIMAB at tCCD = 2) takes
 about 512 cycles.
@@ -193,10 +193,10 @@ expands each instruction into all-bank commands (ACTAB, PIMAB, PREAB, END)
 and sends each command in one ``pim_clk`` cycle to every member that is
 still present, on a single launch register shared by the eight channels
 with a valid for each. It sends only when every such channel has room, that
-is, when its count of sent minus completed commands is below FIFO_DEPTH,
-and a command counts as sent in the cycle it is launched. Completion counts
-are the credits, so no credit wire exists for commands. A channel that
-returns during a kernel receives nothing until the next KSTART.
+is, when its count of sent minus completed commands is below FIFO_DEPTH. A
+command counts as sent in the cycle in which it is launched. Completion
+counts are the credits, so no credit wire exists for commands. A channel
+that returns during a kernel receives nothing until the next KSTART.
 
 A kernel runs from the accepted KSTART until every member has completed
 END, and ``pim_status[0]`` is 1 for that whole time. A KSTART in that time
@@ -231,10 +231,10 @@ after it sees the grant until it sees the grant fall, and its refresh stays
 forced for that whole time, so that no debt is left when host traffic
 resumes. A partition that finishes early therefore waits for the slowest
 one, and a transfer in one channel holds the host in all eight. Each
-partition closes its open banks with one PREA, which is the only command
-that closes a bank inside a window, issues every refresh that it owes, runs
-its transfer if it has one, and raises done when no bank owes, none is open
-and the transfer is done. A window therefore ends only if new debt
+partition closes its open banks with one PREA, issues every refresh that it
+owes, runs its transfer if it has one, and raises done when no bank owes,
+none is open and the transfer is done. The PREA is the only command that
+closes a bank inside a window. A window therefore ends only if new debt
 arrives more slowly than the window clears it, which sets the smallest
 supported REFI (Windsock-PRA interface, section 4.2).
 
@@ -251,9 +251,9 @@ cycle late through an input register. The handshake is given in the
 Windsock-PRA interface, section 7.4.
 
 Every sent command is written to the 256x34 replay log at its sent count
-modulo 256, in the word shown in the following table. The log's 256
-entries limit the commands that a kernel may send after an ACT
-(Windsock-PRA interface, section 5).
+modulo 256. The log's 256 entries limit the commands that a kernel may send
+after an ACT (Windsock-PRA interface, section 5). The fields of a log word
+are shown in the following table.
 
 =======  =====================================================
 Bits     Field
@@ -439,10 +439,10 @@ no harm. The sequence on ``tsv_cmd`` is given in the Windsock-PRA
 interface, section 8.3.
 
 With the reset register values ``host_stall`` falls about 340 cycles after
-``rst_ch_n`` rises, as the following table shows. The forced refreshes
-sweep banks 0 to 31 in consecutive cycles, and each bank is ready again
-after tRFCpb = 32 cycles, just as its turn comes round, so the 256 REFPB
-take 256 cycles.
+``rst_ch_n`` rises. The forced refreshes sweep banks 0 to 31 in consecutive
+cycles, and each bank is ready again after tRFCpb = 32 cycles, just as its
+turn comes round, so the 256 REFPB take 256 cycles. The steps are shown in
+the following table.
 
 ==========================================  =======  =======
 Step                                        Cycles   Cycle
@@ -517,8 +517,8 @@ Cycle  Event
 =====  ====================================================================
 
 The loop is 4 cycles, and 4 credits cover it, so the lane sends one word per
-cycle as long as the FIFO accepts one per cycle. A longer skid loop would
-need more entries, so the RTL must keep it at 4 cycles or less.
+cycle as long as the FIFO accepts one per cycle. The RTL must keep the skid
+loop at 4 cycles or less, because a longer loop would need more entries.
 
 4.3 FIFO loop
 -------------
@@ -566,7 +566,7 @@ Read returns cannot be held back, so the tap issues a read only when the
 read's four words, the words of every read still in flight and the words
 in its buffer fit in its buffer and the save FIFO's free room together. A
 lane that stops taking words, for any number of cycles, therefore loses no
-word: the FIFO fills, the reads in flight land in the buffer, and the tap
+word. The FIFO fills, the reads in flight land in the buffer, and the tap
 waits. The buffer holds ``TAP_LINES`` = 6 lines of four words. At one read
 every four cycles a read's words are reserved from its grant to their
 write into the FIFO, about RL + 6 cycles, and a word written stays counted
@@ -576,13 +576,18 @@ value, so the tap keeps its pace of one read every four cycles there. At a
 larger RL the tap waits for room between some reads, and the save takes
 longer than section 4.5 gives.
 
-The register tap asserts its bounds in the RTL, where the benches run them
-and synthesis leaves them out: its buffer never holds more than 24 words,
-no returned line finds the buffer full, the save FIFO's write-side count
-stays within its depth, and the buffered, counted and in-flight words
-never exceed the 32 words of buffer and FIFO. The partition bench holds
-``pim_clk`` for 8 and for 300 cycles in the middle of a save and checks the
-saved image and that the tap waited for room (``test=save``).
+The register tap asserts the following bounds in the RTL. The benches run
+these assertions, and synthesis leaves them out.
+
+* Its buffer never holds more than 24 words.
+* No returned line finds the buffer full.
+* The save FIFO's write-side count stays within its depth.
+* The buffered, counted and in-flight words never exceed the 32 words of
+  buffer and FIFO.
+
+The partition bench holds ``pim_clk`` for 8 and for 300 cycles in the
+middle of a save and checks the saved image and that the tap waited for
+room (``test=save``).
 
 4.5 Save and restore cycle counts
 ---------------------------------
@@ -594,9 +599,9 @@ the restore count (``FIGURE restore_cycles``) at the 128th RWR on
 ``tsv_cmd_chN``. The wait from the XFER write to busy comes before both
 counts and is derived at the end of this section. Inside the window only a
 host command of the start cycle can compete with the tap (see below), so
-its 128 commands take 128 x 4 = 512 cycles, and the rest of each count is pipeline and crossing.
-Every crossing is taken at its worst phase, so the sums are upper bounds.
-The save count is shown in the following table.
+its 128 commands take 128 x 4 = 512 cycles. The rest of each count is
+pipeline and crossing. Every crossing is taken at its worst phase, so the
+sums are upper bounds. The save count is shown in the following table.
 
 ========================================================  =======  =======
 Step                                                      Cycles   Cycle
@@ -621,9 +626,9 @@ can still issue in the start cycle. The first RRD then waits for tWTR, up
 to tWTR - 1 cycles longer than the table shows. A save therefore takes at
 most 527 + RL + (tWTR - 1) cycles, which is 550 at the reset values of
 RL = 16 and tWTR = 8, 10 cycles under 560. Above RL = 16 the tap waits for
-room between reads (section 4.4), so the figure holds for RL up to 16. The
-restore count is shown in the following
-table.
+room between reads (section 4.4), so the figure holds for RL up to 16.
+
+The restore count is shown in the following table.
 
 ========================================================  =======  =======
 Step                                                      Cycles   Cycle
@@ -638,15 +643,15 @@ RWR in the issue register                                 1        526
 TSV port register: 128th RWR on ``tsv_cmd_chN``           1        527
 ========================================================  =======  =======
 
-A restore takes at most 527 cycles, which is 512 + 15, 33 under 560. The
+A restore takes at most 527 cycles (512 + 15), which is 33 under 560. The
 tap's own pace gives the same figure. Its first RWR reaches
 ``tsv_cmd_chN`` in cycle 19, four words after the first word is read from
-the FIFO, and 127 more at one every 4 cycles end in cycle
-19 + 508 = 527. The tap issues one RWR every max(4, WL) cycles, so each
-cycle of WL above 4 adds 127 cycles, and the restore meets 560 only for WL
-up to 4 (4 at reset). Both counts also assume tCCD of 4 or less (2 at
-reset). The general store read and the lane's launch register rest on the
-typical-only SRAM view, so those steps are estimates.
+the FIFO, and 127 more at one every 4 cycles end in cycle 19 + 508 = 527.
+The tap issues one RWR every max(4, WL) cycles, so each cycle of WL above 4
+adds 127 cycles, and the restore meets 560 only for WL up to 4 (4 at
+reset). Both counts also assume tCCD of 4 or less (2 at reset). The
+general store read and the lane's launch register rest on the typical-only
+SRAM view, so those steps are estimates.
 
 At FIFO_DEPTH 4 both transfers run at about two thirds of a word per cycle,
 so 512 words take about 770 cycles and a transfer about 800 cycles, which is
@@ -772,11 +777,11 @@ completion count never wraps past an uncompleted command.
 5.1 Port budgets
 ----------------
 
-The top's ports carry the budgets in the following table in ``func``. They
-count from the mean clock arrival at the registers, through
-``at_mean_arrival``. The top's only ``ck_chN`` registers are the TSV port
-registers, so they also give the reference for the host ports, and their
-tree is balanced to the partition's.
+The budgets of the top's ports count from the mean clock arrival at the
+registers, through ``at_mean_arrival``. The top's only ``ck_chN`` registers
+are the TSV port registers, so they also give the reference for the host
+ports, and their tree is balanced to the partition's. The budgets in
+``func`` are given in the following table.
 
 ===========================  =====  ============  ==============  ===================
 Ports                        Dir    Clock         Max / min (ps)  Driver, load
@@ -856,12 +861,12 @@ Planned offsets lie within 150 ps either way and each lands within 20 ps of
 plan. An offset made of cells or wire shrinks from the slow to the fast
 corner (a BUFx4 goes from about 43 ps to 25 ps), so every offset has a
 planned value at SS and at FF, and both are checked. A cell-built offset of
-more than about 46 ps drifts by more than 20 ps between the corners, which
-is why one value cannot serve both. Early offsets are made by taking clock
-pins from an earlier point of the tree, and late ones with
-``insert_buffer -load_pins`` after the tree, leaf net by leaf net. The first
-plan is given in the following table. The Windsock-PRA skew schedule keeps
-every register with its reason, planned offsets and routed arrivals.
+more than about 46 ps drifts by more than 20 ps between the corners, so one
+value cannot serve both. Early offsets are made by taking clock pins from an
+earlier point of the tree, and late ones with ``insert_buffer -load_pins``
+after the tree, leaf net by leaf net. The Windsock-PRA skew schedule keeps
+every register with its reason, planned offsets and routed arrivals. The
+first plan is given in the following table.
 
 ===============================  =======  ==============  ==============  ==========
 Group                            Level    SS (ps)         FF (ps)         Reason
@@ -927,8 +932,8 @@ to the pins they drive.
 7.2 Partition pins
 ------------------
 
-The partition's pins are on two edges, as the following table shows.
-East and west edges carry no pins.
+East and west edges of the partition carry no pins. The pins on the other
+two edges are listed in the following table.
 
 =====  ===========================================================  =====  =========
 Edge   Pins                                                         Count  Layers
@@ -955,7 +960,7 @@ which leaves the tracks between pins for access from inside.
 The die is 675.7 x 205.2 µm (run R12 of the top). Its width is eight
 partitions of 80 µm and seven channels of about 5.1 µm, which the placement
 grid of 0.432 µm sets. Its height is the partition's 101.5 µm over a spine
-of 103.7 µm. The general stores' height sets the spine's height: 84 µm of
+of 103.7 µm. The general stores set the spine's height. Their 84 µm of
 macro with a 4 µm halo above and below makes 92 µm, the band of TSV port
 registers along the south edge takes 8.64 µm, and the rest is left for the
 lane logic's outputs and the buffering of the TSV nets. The first estimate,
@@ -1052,10 +1057,11 @@ and LVT is unrestricted.
 8.4 Size
 --------
 
-Sizes are given in the following table. The locked ``cells`` figure is a
-ceiling on the synthesized count at twice the estimate, because synthesis
-settings alone move the count by half. Sign-off allows 1.5 times the locked
-figure. The outline follows the measured cell area, not the ceiling.
+The locked ``cells`` figure is a ceiling on the synthesized count at twice
+the estimate, because synthesis settings alone move the count by half.
+Sign-off allows 1.5 times the locked figure. The outline follows the
+measured cell area, not the ceiling. The estimates, locked figures and
+sign-off limits are given in the following table.
 
 =====================  ================  ================  ===================
 Level                  Estimate (cells)  Locked ``cells``  Allowed by sign-off
@@ -1132,8 +1138,8 @@ cycle. The workload run has all eight channels saving and restoring
 general and scalar registers at once and prints the figures of section
 4.5. The top's sign-off goals bound ``save_cycles``, ``restore_cycles`` and
 ``host_latency_cycles`` at 560, 560 and 5. The run also gives the activity
-for power. Every test of a reset asserts it alone in mid-kernel
-and mid-save traffic and makes an access in the first cycle after it ends.
+for power. Every test of a reset asserts it alone in mid-kernel and
+mid-save traffic and makes an access in the first cycle after it ends.
 What the two models leave out is listed in Model checking of the sequencer
 protocol and the issue loop, sections 2.3 and 3.3.
 
