@@ -1,6 +1,6 @@
-==========================
+======================
 Windsock-PRA interface
-==========================
+======================
 
 1 Overview
 ==========
@@ -16,7 +16,7 @@ Cycle numbers below count edges of the named clock, and cycle n is the cycle
 that follows edge n. A registered output changes in the cycle after the
 edge that loads it. The reset values in the port tables hold from the
 third edge of the port's clock after its reset is asserted until the logic
-leaves reset (the Windsock-PRA specification, section 3.2).
+leaves reset (Windsock-PRA specification, section 3.2).
 
 2 Ports
 =======
@@ -24,10 +24,10 @@ leaves reset (the Windsock-PRA specification, section 3.2).
 2.1 Partition ``channel``
 -------------------------
 
-The partition's ports are listed in the following table. Every ``spine_*``
-output is launched from a register, and every ``spine_*`` input is captured
-directly by logic without an input register. The ``pim_clk`` outputs take
-their reset values while either reset is asserted.
+Every ``spine_*`` output of the partition is launched from a register, and
+every ``spine_*`` input is captured directly by logic without an input
+register. The ``pim_clk`` outputs take their reset values while either
+reset is asserted. The partition's ports are listed in the following table.
 
 ==============================  ===  =====  ===========  =====  ==============================
 Port                            Dir  Width  Clock        Reset  Meaning
@@ -193,13 +193,13 @@ and ignored by the hub.
 4.2 Partition registers
 -----------------------
 
-The partition registers are listed in the following table. Timing values are
-in ``ck_ch`` cycles between commands on ``tsv_cmd``. A timing value below 2
-is stored as 2, and a 6-bit field stores a value above 63 as 63. REFI stores
-a value above 4095 as 4095. The floor of 2 applies to REFI, RL and WL as
-well. The smallest supported REFI is 12. Smaller values are stored, but a
-window may then never end, because a window ends only when no bank owes a
-refresh (section 7.4).
+Timing values are in ``ck_ch`` cycles between commands on ``tsv_cmd``. A
+timing value below 2 is stored as 2, and a 6-bit field stores a value above
+63 as 63. REFI stores a value above 4095 as 4095. The floor of 2 applies to
+REFI, RL and WL as well. The smallest supported REFI is 12. Smaller values
+are stored, but a window may then never end, because a window ends only
+when no bank owes a refresh (section 7.4). The partition registers are
+listed in the following table.
 
 =======  =============  =====  =====  ==========================================
 Address  Name           Bits   Reset  Meaning
@@ -260,8 +260,8 @@ Address  Name        Reset  Meaning
 =====================
 
 A kernel store entry holds one 46-bit instruction, with the opcode in bits
-[45:43]. The instructions are listed in the following table. Unused bits are
-zero.
+[45:43]. Unused bits are zero. The instructions are listed in the following
+table.
 
 ======  ======  ===========================================================
 Opcode  Name    Fields and commands
@@ -292,10 +292,10 @@ its level.
 A window can resume a kernel only while the ACTAB of its open row is still
 in the 256-entry replay log. A kernel must therefore send at most 255
 commands after an ACT before its next ACT, PRE or END. A COL of 256 PIMAB
-directly after an ACT breaks this rule. It is a rule for kernel writers,
-which no hardware check enforces. The top testbench's reference model
-holds every kernel that the testbench starts to it and fails the run on a
-kernel that breaks it.
+directly after an ACT breaks this rule. The rule binds kernel writers, and
+no hardware check enforces it. The reference model of the top testbench
+checks every kernel that the testbench starts against the rule and fails
+the run on a kernel that breaks it.
 
 6 Status
 ========
@@ -353,10 +353,10 @@ Bit  Name               Meaning
 
 The channels present when KSTART is accepted are the kernel's members. The
 sequencer sends an all-bank command by raising ``spine_cmd_valid`` for one
-``pim_clk`` cycle to every member that is still present, with the word in
-the following table on ``spine_cmd``. One launch register drives
-``spine_cmd`` to all eight partitions, and each has its own valid. Unused
-bits are zero.
+``pim_clk`` cycle to every member that is still present. One launch
+register drives ``spine_cmd`` to all eight partitions, and each has its own
+valid. The word on ``spine_cmd`` is shown in the following table, and its
+unused bits are zero.
 
 =======  ==========  ============================================  ===========
 [19:18]  Kind        Fields                                        Issued as
@@ -436,9 +436,9 @@ Phase  Event
 The tap issues a read only while its 24-word buffer and the save FIFO have
 room for the read's four words and for the words of every read still in
 flight (Windsock-PRA specification, section 4.4), so a lane that stops
-taking words loses nothing. The tap keeps one pending restore line, which is why a
-WL above 4 slows a restore. The partition does not store the restore tag
-and counts words instead.
+taking words loses nothing. The tap keeps one pending restore line, so a WL
+above 4 slows a restore. The partition does not store the restore tag and
+counts words instead.
 
 Words go in register order, register 0 bits [63:0] first, then [127:64],
 [191:128] and [255:192], then register 1. General store entry k holds words
@@ -508,10 +508,11 @@ Phase  Event
 Every partition holds its host commands, row and column, from the cycle
 after it sees the grant until it sees the grant fall, also outside PIM
 mode, and keeps its refresh forced for that whole time. Inside the window
-only the window's PREA closes banks. If END is the next instruction when a request arrives,
-END is sent, the sequencer goes idle, and the window is granted from idle.
-An idle sequencer grants a window as soon as no sent command is
-outstanding. Requests and done flags of absent channels are ignored.
+only the window's PREA closes banks. If END is the next instruction when a
+request arrives, END is sent, the sequencer goes idle, and the window is
+granted from idle. An idle sequencer grants a window as soon as no sent
+command is outstanding. Requests and done flags of absent channels are
+ignored.
 
 7.5 Configuration words
 -----------------------
@@ -584,11 +585,11 @@ where S is the number of cycles m with ``host_stall_chN`` at 1, counted
 from m = n up to the cycle before the command is on ``tsv_cmd_chN``. The
 send cycle n counts, because a stall seen in cycle n reports a hold that
 delays every slot behind the head, the one sent in cycle n included. With
-S = 0 this is the uncontended latency of 4. When the two
-halves of a command issue in different cycles, the equation gives the
-cycle of the column half, and the row half appears earlier. The host
-controller can thus work out when each read is issued and when its data
-returns, and the testbench checks the equation for every host command.
+S = 0 this is the uncontended latency of 4. When the two halves of a
+command issue in different cycles, the equation gives the cycle of the
+column half, and the row half appears earlier. The host controller can thus
+work out when each read is issued and when its data returns, and the
+testbench checks the equation for every host command.
 
 After a hold in cycle k the host sends its first NOP in cycle k+2, so the
 three slots sent in cycles k-1, k and k+1 are already on their way behind
@@ -836,10 +837,10 @@ transfer                             and WL it started with.
 9.6 Resets
 ----------
 
-The outcomes of a reset in the middle of a transfer or a kernel are listed
-in the following table. Either reset also clears the partition's skid
-buffer, ``spine_stage`` valid bits and register tap transfer state, and the
-partition ignores the returns of reads issued before the reset.
+Either reset clears the partition's skid buffer, ``spine_stage`` valid bits
+and register tap transfer state, and the partition ignores the returns of
+reads issued before the reset. The outcomes of a reset in the middle of a
+transfer or a kernel are listed in the following table.
 
 ===================================  =========================================
 Case                                 Outcome
