@@ -1,6 +1,6 @@
-=============================================================
+===========================================================
 Model checking of the sequencer protocol and the issue loop
-=============================================================
+===========================================================
 
 Two parts of Windsock-PRA carry ordering and replay rules that decide
 correctness. The first is the message protocol between the lockstep PIM
@@ -26,7 +26,7 @@ For each model the Makefile generates the verifier with
 ``rumur --threads 4``, compiles it with ``cc -O2 -mcx16`` and runs it, with
 the log in ``build/model/NAME.log``. The verifier that Rumur generates takes
 no options, so the thread count is fixed when it is generated. A run fails on
-a failed assertion or invariant, a liveness violation, a deadlock, and a cover
+a failed assertion or invariant, a liveness violation, a deadlock, or a cover
 that is never hit. The Makefile was seen to fail (exit status 2) on a copy of
 the message model with the credit check off by one.
 
@@ -62,7 +62,7 @@ following table.
        lost.
    * - Credits
      - The top's sent count, the partition's completion count and the top's
-       synchronised copy of it, all modulo 4. A command is sent only when
+       synchronized copy of it, all modulo 4. A command is sent only when
        every channel in the lockstep set has fewer than two outstanding.
    * - Count crossing
      - The top's copy steps towards the partition's count one value at a time.
@@ -209,9 +209,9 @@ are listed in the following table.
 3.2 Sizes and timing
 --------------------
 
-The sizes and timing values are given in the following table. Every timing
-parameter is at least 2 cycles, as the configuration registers enforce, and
-two of them are 3 so that a counter's look-ahead is exercised.
+Every timing parameter is at least 2 cycles, as the configuration registers
+enforce, and two of them are 3 so that a counter's look-ahead is exercised.
+The sizes and timing values are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -420,8 +420,8 @@ table.
 The message model spends 30 s on the state space and the rest on the liveness
 pass. The whole target took 3 min 48 s, generation and compilation included.
 A cycle model with tRP and tRFC at 3 as well has 6.9 million states and took
-about 240 s under similar load, too close to the limit of five minutes, so
-those two parameters stay at 2.
+about 240 s under similar load. That is too close to the limit of five
+minutes, so those two parameters stay at 2.
 
 
 6 Rules for the specification
@@ -454,7 +454,7 @@ source of each rule is given in brackets.
 7. When a partition sees ``pim_rst_n`` in PIM mode, it ends PIM mode as an END
    with abort would, with a PREA if a bank is open.
 8. The reset reaches each half of a crossing FIFO before a pointer written
-   after the reset can pass the pointer synchroniser.
+   after the reset can pass the pointer synchronizer.
 9. A quiesce request, once raised, stays until the partition raises done, also
    when PIM mode ends in between.
 10. A KSTART is taken only by the idle sequencer. One that arrives during a
@@ -467,7 +467,7 @@ source of each rule is given in brackets.
 13. An ACTAB does not change a bank's recorded row, and a reopen mark outlives
     PIM mode. The kernel's row is held once per channel (CE-2).
 14. No host column command is granted to a bank whose refresh is urgent,
-    that is with a debt of 4 or more, or with any debt once a window has
+    that is, with a debt of 4 or more, or with any debt once a window has
     precharged (CE-3).
 15. Refresh never precharges a bank that PIM holds open. Such a bank is
     refreshed in a window (CE-4).
@@ -631,7 +631,7 @@ kept. The following table gives the change, the first failure and the trace.
      - The top keeps a channel's counts while it is absent
      - outstanding commands within FIFO depth
      - ``rst_ch0_n`` garbles the count to 1, and the channel returns with a
-       sent count of 0 and a synchronised count of 1.
+       sent count of 0 and a synchronized count of 1.
      - ``rst_chN_n`` mid-kernel, then a kernel in the first cycles after
        presence returns. It must run at full credit and complete (DR-7).
    * - S10
