@@ -332,6 +332,10 @@ set slew_buffers 0
 set slow_pins    {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
+    # A partition's clock pin that a trim has just put behind a delay cell
+    # has no database pin in the timer until the next update (the second
+    # round of the release run stopped here). Partitions are skipped anyway.
+    if {$iterm eq "NULL"} continue
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     if {[get_property $pin slew_max] > $slew_limit} {
         dict lappend slow_pins [[$iterm getNet] getName] $iterm
