@@ -91,7 +91,7 @@ Item                           Run    Value
 =============================  =====  ============================================
 top die                        R26    680.832 x 216 µm
 top core                       R26    680.832 x 214.92 µm
-partition outline              R11    80.00 x 112.32 µm
+partition outline              R13    80.00 x 112.32 µm
 partition N                    R26    origin (85.104 N, 103.68) µm, orientation R0
 channels between partitions    R26    5.104 µm, and one more east of ``channel_7``
 spine                          R25    y = 1.08 to 103.68 µm, the full width
@@ -157,7 +157,7 @@ test and PIM ports take.
 3.3 Partition pins
 ------------------
 
-The partition's pins of R11, as its LEF view gives them, lie on three
+The partition's pins of R13, as its LEF view gives them, lie on three
 edges, as the following table shows. Positions are from the partition's
 origin.
 
@@ -223,12 +223,12 @@ specification, section 6.1.
 ==========================================  ========  ================  ================  ========  ======
 Tree                                        Run       SS (ps)           FF (ps)           Target    Result
 ==========================================  ========  ================  ================  ========  ======
-``ck_ch``, partition pin to registers       R11       158.2 to 170.8,   96.0 to 105.8,    350       pass
-                                                      mean 164.9        mean 101.0
-``pim_clk``, partition pin to registers     R11       72.8 to 115.6,    44.7 to 70.1,     200       pass
-                                                      mean 108.2        mean 64.4
-``ck_ch`` skew in the partition             R11       12.6              9.7               80        pass
-``pim_clk`` skew in the partition           R11       42.7              25.4              80        pass
+``ck_ch``, partition pin to registers       R13       158.7 to 170.9,   96.0 to 105.5,    350       pass
+                                                      mean 165.2        mean 101.2
+``pim_clk``, partition pin to registers     R13       70.2 to 112.3,    42.4 to 68.1,     200       pass
+                                                      mean 106.7        mean 63.8
+``ck_ch`` skew in the partition             R13       12.2              9.5               80        pass
+``pim_clk`` skew in the partition           R13       42.2              25.7              80        pass
 ``ck_chN``, top port to TSV port registers  R26       245.4 to 312.3,   152.4 to 198.5,   (match)
                                                       means 257.2       means 160.8
                                                       to 271.8          to 169.2
@@ -281,16 +281,17 @@ Clock              Registers                        SS (ps)  TT (ps)  FF (ps)
 The host ports abut the partition, whose host registers hang on the
 partition's own ``ck_ch`` tree, yet they count from the same TSV port
 registers, because those are the top's only ``ck_chN`` registers. A
-partition timed alone counts from its own port registers, 164.9 ps (SS),
-124.2 ps (TT) and 101.0 ps (FF) after its ``ck_ch`` pin and 108.2, 80.4 and
-64.4 ps after its ``pim_clk`` pin (R11 sign-off).
+partition timed alone counts from its own port registers, 165.2 ps (SS),
+124.3 ps (TT) and 101.2 ps (FF) after its ``ck_ch`` pin and 106.7, 79.4 and
+63.8 ps after its ``pim_clk`` pin (R13 sign-off).
 
 The top's tree takes the partition's insertion from the mean register
-arrival that the views session writes beside the Liberty views. For R11
-(identical to R10) it is 145.7, 112.7 and 93.8 ps for ``ck_ch`` and 94.2,
-71.2 and 58.4 ps for ``pim_clk`` at SS, TT and FF. At SS and FF these lie
-6.0 to 19.2 ps below the means of the clock-target check in section 4.2,
-and the difference has not been analysed.
+arrival that the views session writes beside the Liberty views. This
+arrival is taken from the pin with the slew of the top's BUFx4 driver at
+the pin and without the delay of that driver. For R13 it is 142.9, 107.2
+and 86.7 ps for ``ck_ch`` and 96.4, 71.6 and 57.4 ps for ``pim_clk`` at SS,
+TT and FF. At SS and FF these lie 6.4 to 22.3 ps below the means of the
+clock-target check in section 4.2, which include the driver's delay.
 
 5 Port budgets
 ==============
@@ -336,7 +337,7 @@ and late derate on cells and nets, 10% on the SRAMs, and 35 ps of setup and
 5.2 Partition boundary
 ----------------------
 
-The partition's budgets toward the top, as R11 was signed off with them,
+The partition's budgets toward the top, as R13 was signed off with them,
 are given in the following table. They leave each side of a boundary path
 (1111 - 35 - 20 - 30) / 2 = 513 ps (Windsock-PRA specification, section
 5.2).
@@ -469,11 +470,11 @@ in the following table.
 ==============================  ========  ======================================  ======
 Figure                          Run       Value                                   Result
 ==============================  ========  ======================================  ======
-partition IR drop, VDD          R11       0.20% (1.38 mV)                         pass
-partition IR drop, VSS          R11       0.20% (1.41 mV)                         pass
+partition IR drop, VDD          R13       0.18% (1.26 mV)                         pass
+partition IR drop, VSS          R13       0.23% (1.60 mV)                         pass
 top IR drop, VDD                R26       1.58% (11.1 mV) at the kernel store     pass
 top IR drop, VSS                R26       2.08% (14.6 mV) at the kernel store     fail
-partition power, TT             R11       12.17 mW (``test=host``)
+partition power, TT             R13       12.17 mW (``test=host``)
 top power, TT                   R26       178.0 mW (``test=workload``), of
                                           which 154.0 mW in macros
 ==============================  ========  ======================================  ======
@@ -501,8 +502,9 @@ fakeram_32x46      kernel store    1      1.5
 
 Scan shifts at 100 MHz with ``test_mode`` and ``scan_en`` at 1. Every clock
 root then selects ``scan_clk`` and every synchronized reset is held
-released. The chains of the R26 netlist, with the partition's R11 netlist,
-map to the scan ports as the following table shows.
+released. The chains of the R26 netlist, with the partition's R13 netlist,
+map to the scan ports as the following table shows. The floorplan check of
+R28 counts the same flops in each of the top's own chains.
 
 ==================  ===============================  ============  =============  =======
 Port bits           Chains                           Domain        Flops          Lockups
@@ -519,7 +521,7 @@ Port bits           Chains                           Domain        Flops        
 
 The 112 chains hold 62,244 flops. The scan shift simulation of R26 shifted
 a pattern through every chain in 711 ``scan_clk`` cycles and passed, and
-that of partition R11 passed on its 12 chains of 6,923 flops. The
+that of partition R13 passed on its 12 chains of 6,923 flops. The
 flops are SDFH cells with QN outputs, so a chain inverts once for each flop,
 and a chain of an odd length inverts its pattern. No chain needs a lockup
 latch, because the only planned clock offsets are on SRAM clock pins, which
@@ -581,8 +583,8 @@ top        R26    func    SS            ``host_cmd_ch2[13]`` into ``channel_2`` 
 top        R26    shift   SS            ``scan_in[102]`` into a TSV port register    -58.1 (4 of
                                         of ``channel_6``                             15,882)
 top        R26    shift   FF            same                                         -37.2 (259)
-partition  R11    func    FF            inside the register tap                      +11.4
-partition  R11    shift   FF            same                                         +11.4
+partition  R13    func    FF            inside the register tap                      +11.7
+partition  R13    shift   FF            same                                         +11.7
 =========  =====  ======  ============  ===========================================  =============
 
 At FF in ``func`` the worst host bit of R26 is ``host_cmd_ch2[13]`` at

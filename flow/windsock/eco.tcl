@@ -260,7 +260,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Clock chains first, so that hold repair sees the clocks as they will be.
 # New cells stand beside the last cell of their chain; their short nets
 # carry no parasitics until the ECO is extracted.
-set eco_serial 0
+# A second round's cells are numbered on from the first round's, whose
+# names are still in the database (release run: eco_clock_slew_0 again).
+proc last_serial {pattern} {
+    set last 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName] -> serial] && $serial > $last} {
+            set last $serial
+        }
+    }
+    return $last
+}
+set eco_serial [last_serial {_eco_(\d+)$}]
 foreach trim $trims {
     lassign $trim kind name targets times removable change
     if {$change == 0} continue
@@ -329,12 +340,10 @@ step_time "clock trim"
 # net.
 set slew_limit   65.0
 set slew_buffers 0
+set slew_serial  [last_serial {^eco_clock_slew_(\d+)$}]
 set slow_pins    {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    # A partition's clock pin that a trim has just put behind a delay cell
-    # has no database pin in the timer until the next update (the second
-    # round of the release run stopped here). Partitions are skipped anyway.
     if {$iterm eq "NULL"} continue
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     if {[get_property $pin slew_max] > $slew_limit} {
@@ -344,8 +353,9 @@ foreach pin [all_registers -clock_pins] {
 dict for {name iterms} $slow_pins {
     set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
     set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
-    buffer_before $iterms BUFx4_ASAP7_75t_L eco_clock_slew_$slew_buffers [list [mean_of $xs] [mean_of $ys]] 0
-    puts "eco: [llength $iterms] register clock pins on $name over $slew_limit ps at SS, behind eco_clock_slew_$slew_buffers"
+    set slew_name eco_clock_slew_[incr slew_serial]
+    buffer_before $iterms BUFx4_ASAP7_75t_L $slew_name [list [mean_of $xs] [mean_of $ys]] 0
+    puts "eco: [llength $iterms] register clock pins on $name over $slew_limit ps at SS, behind $slew_name"
     incr slew_buffers
 }
 puts "eco: $slew_buffers clock slew buffers"

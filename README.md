@@ -11,55 +11,20 @@ SRAM. The design is built in ASAP7 at 900 MHz as two hardened levels: the
 partition `channel`, placed eight times along the north edge, and the top
 `windsock`, whose spine holds the sequencer, the save engine and all 11 SRAMs.
 
-![channel partition, routed (run R7)](runs/channel.png)
+![windsock top, routed (release run, top R28): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
 
-![windsock top, routed (run R26): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
-
-The design is **not signed off**. The partition `channel` (run R12) gives
-SIGNOFF OPEN, its only open item the die-area goal set at the frozen RTL.
-The top `windsock` (run R27, on R12's views, after the two-round routed
-ECO) passes every sign-off check but the die-area goal, the levels check
-(which reads the partition's OPEN) and the port-buffer item of the
-electrical check, a 'tool:' row with `make port-buffers` standing in
-(run record: partition R12, top R27). Its whole run ended FAIL only on a
-pending row for the clock check that was removed after the run had read
-the list, while every clock item passed. Setup is +72.4 ps and hold +4.1 ps
-(sign-off, both modes, every corner), IR drop 1.85%, and the skew schedule
-passes at both levels. Flat timing at SS still finds hold -16.4 ps inside
-the flat design and six `ck_chN` level mismatches of 21 to 23 ps against
-20 ps; `signoff/pending` lists every open item. The tables below still
-give R11 and R26 figures where R12 and R27 were not yet written into them.
+This is **release 1.0**, and it is **not signed off**. @@STATUS@@
 
 ## 1. Targets and results
 
-The following table gives each target of the specification with the measured
-figure and the run that produced it. Figures that rest on the SRAMs'
-typical-only timing views are estimates.
+The following table gives each target of the specification with the
+figure of the release run (partition R13, top R28), built from an empty
+build folder by `make signoff` at commit 70054bc, with the top's second
+ECO round, report, views and sign-off completed at commit f54d8e5
+(section 3). Figures that rest on the SRAMs' typical-only timing views are
+estimates.
 
-| target | limit | `channel` (run R11) | `windsock` (run R26, routed, no ECO) | source |
-|---|---|---|---|---|
-| setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +2.4 ps | +28.2 ps (func at SS), shift met | `signoff run` |
-| hold slack at FF and SS, 10 ps uncertainty | 0 | +11.4 ps | func -24.8 ps at FF (287 endpoints, lane 0 SRAM write data), -15.5 ps at SS (44, host ports to `channel_2`); shift -58.1 ps at SS (4, `scan_in[102]`) and -37.2 ps at FF (259); missed | `signoff run` |
-| port budgets and port-register skew | as locked | pass (port skew 7 ps) | pass in func; in shift the whole run failed the host and TSV port budgets, and with the SDC set back after R26 `--only sdc` passes (29 of 29) | `signoff run` |
-| level clock mismatch (DR-10), flat timing across the hierarchy | 20 ps; slack 0 | | func at SS: setup +26.2 ps, hold +8.7 ps; at FF hold -24.8 ps (inside the top) and -0.4 ps at the boundary; level mismatch 24.5 to 51.9 ps (SS), 4.3 to 34.6 ps (FF); missed | `make flat-timing` |
-| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 165 / 108 ps mean (SS) | pim_clk 513.6 ps (SS), 324.0 ps (FF) | `make clock-targets-channel`, `make clock-targets-windsock` |
-| unscheduled skew | 80 ps partition, 100 ps hierarchy | 9.7 / 25.4 ps (SS) | 13.3 to 66.9 ps ck_chN, 90.9 ps pim_clk (SS) | same |
-| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | SRAMs planned -60 / -35 ps, routed -24.6 to -52.6 ps (SS) and -7.3 to -46.1 ps (FF); 3 of 11 within 20 ps; missed | `make skew-schedule` |
-| hold buffers | under 8% of cell area | 3.5% | 4.37% (3,053 buffers, 222.6 um2) | clock targets |
-| SLVT cells | at most 35% | 0% | 0% | clock targets |
-| partition utilization at the floorplan | 62% ± 1 | 62.0% (64.5% after repair) | | `make check-floorplan-channel` |
-| die area | 8,200 and 141,100 um2 (goals at the frozen RTL) | 8,985.6 um2; missed | 680.832 x 216 um, 147,059.7 um2; missed | `signoff run` |
-| channels between partitions | at most 10 µm | | 5.104 µm | `make check-floorplan-windsock`, clock targets |
-| static IR drop | 1% partition, 2% top | 0.20% | VDD 1.58%, VSS 2.08% at the kernel store; missed | `signoff run` |
-| clock slew at TT | 60 ps | 29.8 ps | 89.9 ps at 6 pins (reset synchronizers' own clock nets); missed | `signoff run` |
-| DRC, LVS, routing | no marker | pass, pass, pass | DRC pass (the deck's judged rules), LVS pass, routing pass | `signoff run` |
-| save and restore of the general registers | 560 pim_clk cycles | | 545 and 523 cycles | top bench, `+test=workload` |
-| host-to-TSV latency, uncontended | 5 cycles | | 4 cycles | top bench |
-| synthesized cells | 48,000 and 32,000 (sign-off allows 1.5 x) | 37,539 | 23,127 (own cells) | `signoff run` |
-| coverage | 90% of lines and branches | pass | pass | `signoff run` |
-| mutants caught | 26 of 30, 14 of 20 | 26, 18 | 28, 18 | `signoff run` |
-| gate-level bench | every run | pass | fails: the tap's bound assertions fire from a random start before reset (section 3); missed | `signoff run` |
-| scan shift through every chain | all chains | 12 chains, 6,923 flops, pass | 112 chains, 62,244 flops, 711 cycles, pass | `make scan-shift-channel`, `make scan-shift-windsock` |
+@@TABLE@@
 
 ## 2. Building and testing
 
@@ -90,7 +55,7 @@ and four-state checks. Other targets:
 | `make flat-timing`, `make skew-schedule`, `make clock-targets-channel` | own checks on the routed levels |
 | `make scan-capture` | shows from the Liberty functions that every scan flop ignores D with SE at 1, which the shift mode's false paths rest on |
 | `make windsock-eco` | the incremental timing ECO on the routed top, as the `eco` flow variant |
-| `make handoff RUN_NAMES="channel R11 windsock R26"` | copies each level's signed-off views (database, GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/handoff` with a manifest, and fails on a missing or changed file |
+| `make handoff RUN_NAMES="channel R13 windsock R28"` | copies each level's signed-off views (database, GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/handoff` with a manifest, and fails on a missing or changed file |
 
 ## 3. Status
 
