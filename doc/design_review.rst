@@ -367,7 +367,7 @@ top after its two-round ECO, E5) on the partition R12.
        hook change redid no stage.
      - Each top stage has a stamp keyed on the content of every hook,
        setting section and view that it reads.
-     - R12 and R27 were built by ``make channel-views`` and ``make windsock-views``; the second ECO round was run by its rule by hand, and ``make signoff`` was not run as one command
+     - release 1.0 (R13, R28): ``make signoff`` from an empty build folder ran to the top ECO's second round, which stopped on a cell name the first round had used; after the fix the rest ran by the make rules' commands in the same folder (run record of release 1.0)
    * - CL-10
      - Func hold -11.5 ps at SS from ``scan_in[47]`` to ``channel_3``.
      - Hold is repaired again after the clock chains are trimmed at global
@@ -429,7 +429,7 @@ top after its two-round ECO, E5) on the partition R12.
        arrival at the port's first cells: on R12, 142.9 and 96.4 ps at SS,
        86.7 and 57.4 ps at FF, against flat figures of about 148 and 100 ps
        at SS.
-     - ``make flat-timing`` on the release run (run record of the release)
+     - ``make flat-timing`` on R28 with R13: at SS the partitions' ``ck_ch`` registers lie within 1.4 to 15.7 ps of the top's on seven partitions; ``channel_4``, whose pin took a delay cell in the ECO's second round, is 28.2 ps late and open (run record of release 1.0)
    * - CL-18
      - Flat hold -16.4 ps (func SS) and -13.4 ps (func FF) from the TSV
        read-data inputs to the TSV port registers, which the top's
@@ -441,7 +441,7 @@ top after its two-round ECO, E5) on the partition R12.
        (``top_mean_arrival``), which in the top's own timing is
        ``at_mean_arrival`` itself. On R27 the flat func SS hold is then
        +4.1 ps, equal to the top's sign-off.
-     - ``make flat-timing`` on R27 (func SS) and on the release run
+     - ``make flat-timing`` on R27 (func SS, +4.1 ps) and on R28: the TSV input hold is met in flat timing; the one flat hold miss left (-9.9 ps at SS) is on ``channel_4``'s host inputs, under CL-17
    * - CL-19
      - Flat shift timing reported level mismatches of up to 70.8 ps,
        comparing each partition's boundary registers with every top
@@ -452,4 +452,4 @@ top after its two-round ECO, E5) on the partition R12.
        port whose fan-out reaches each clock pin, and fails a register that
        no root reaches. On R27 the shift FF groups give the functional
        figures (at most 22.4 ps, on ``ck_ch3``).
-     - ``make flat-timing`` in shift on R27 and on the release run
+     - ``make flat-timing`` in shift on R27 (at most 22.4 ps at FF) and on R28 (at most 20.0 ps at FF; 28.2 ps at SS on ``channel_4`` only)

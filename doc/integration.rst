@@ -14,15 +14,19 @@ PHY abuts the north edge, and the TSV drivers are reached through the south
 edge. The function, clocks and budgets are given in the Windsock-PRA
 specification, and the ports and registers in the Windsock-PRA interface.
 
-The partition's current run is R11, whose views are byte-identical to
-those of R10. It passes every sign-off check except its die-area goal
-(8985.6 µm² against at most 8200 µm²). The top's current run is R26, built
-on the views of R11. It is routed to GDS and is not signed off, and its
-misses are listed in the project's pending list. Every figure in this
-datasheet names its run. Most are from partition R11 and top R26, and a
-figure that those runs did not measure is kept from the earlier run that
-did (partition R9, top R24 and R25). A figure that no run has measured is
-marked as not yet measured.
+The partition's current run is R13, whose layout is byte-identical to
+that of R12. Its sign-off is open on the die-area goal alone (8985.6 µm²
+against at most 8200 µm²), and every other check passes. The top's current
+run is R28, built on the views of R13. It is routed to GDS and is not
+signed off, because its sign-off is open on three checks. The electrical
+check finds one pin over the slew limit at SS (0.340 ns against at most
+0.32 ns) and counts 554 top ports as meeting logic without a buffer. The
+levels check reads the partition's release report as a fail, and the die
+of 147,059.7 µm² misses its goal of at most 141,100 µm². Every figure in
+this datasheet names its run. Most are from partition R13 and top R28, and
+a figure that those runs did not measure is kept from the earlier run that
+did (top R25 and R26). A figure that no run has measured is marked as
+not yet measured.
 
 2 Hand-off views
 ================
@@ -69,10 +73,10 @@ the two levels are timed flat. Every timing figure that passes through an
 SRAM rests on typical-only SRAM views derated by 10%, so those figures are
 estimates.
 
-The top's LEF and Liberty views are written from R26's routed database.
-The hand-off of partition R11 and top R26 wrote 20 and 18 files with none
-missing and no content mismatch, and it records that neither level's
-sign-off verdict is a pass.
+The top's LEF and Liberty views are written from R28's routed database.
+The hand-off of the release is collected by ``make handoff`` with
+``RUN_NAMES="channel R13 windsock R28"``, which wrote 20 files of the
+partition and 18 of the top, with none missing.
 
 3 Floorplan
 ===========
@@ -89,8 +93,8 @@ was 205.2 µm high.
 =============================  =====  ============================================
 Item                           Run    Value
 =============================  =====  ============================================
-top die                        R26    680.832 x 216 µm
-top core                       R26    680.832 x 214.92 µm
+top die                        R28    680.832 x 216 µm
+top core                       R28    680.832 x 214.92 µm
 partition outline              R13    80.00 x 112.32 µm
 partition N                    R26    origin (85.104 N, 103.68) µm, orientation R0
 channels between partitions    R26    5.104 µm, and one more east of ``channel_7``
@@ -229,29 +233,30 @@ Tree                                        Run       SS (ps)           FF (ps) 
                                                       mean 106.7        mean 63.8
 ``ck_ch`` skew in the partition             R13       12.2              9.5               80        pass
 ``pim_clk`` skew in the partition           R13       42.2              25.7              80        pass
-``ck_chN``, top port to TSV port registers  R26       245.4 to 312.3,   152.4 to 198.5,   (match)
-                                                      means 257.2       means 160.8
-                                                      to 271.8          to 169.2
-``ck_chN`` skew in the top                  R26       13.3 to 66.9      12.4 to 44.9      100       pass
-``pim_clk``, top port to top registers      R26       422.7 to 513.6,   249.7 to 324.0,
-                                                      mean 445.4        mean 270.9
-``pim_clk`` insertion in the top            R26       513.6             324.0             600       pass
-``pim_clk`` skew in the top                 R26       90.9              74.2              100       pass
+``ck_chN``, top port to TSV port registers  R28       236.4 to 296.8,   150.5 to 188.6,   (match)
+                                                      means 246.2       means 157.4
+                                                      to 268.1          to 165.2
+``ck_chN`` skew in the top                  R28       17.2 to 48.7      12.6 to 35.5      100       pass
+``pim_clk``, top port to top registers      R28       425.9 to 520.0,   251.7 to 316.7,
+                                                      mean 452.0        mean 274.6
+``pim_clk`` insertion in the top            R28       520.0             316.7             600       pass
+``pim_clk`` skew in the top                 R28       94.1              65.0              100       pass
 ==========================================  ========  ================  ================  ========  ======
 
 The ``ck_chN`` tree of the top is built so that the partition's registers
 and the TSV port registers of the same channel arrive together, and the two
 levels' arrivals at the registers on either side of a boundary path must
-lie within 20 ps at SS and at FF. The flat timing of R26 with R11 found
-them 24.5 to 51.9 ps apart at SS and 4.3 to 34.6 ps apart at FF, with the
-partition's registers later in every channel, so the match fails at both
-corners (all 16 ``ck_chN`` and ``pim_clk`` pairs at SS, and 5 of them at
-FF). The arrival at the partitions' clock pins is not measured in R26.
+lie within 20 ps at SS and at FF. The flat timing of R28 with R13 found
+them 0.5 to 28.2 ps apart at SS and 0.5 to 19.9 ps apart at FF. The match
+fails for ``ck_ch4`` at SS, whose partition registers arrive 28.2 ps after
+the top's, and holds for the other 15 pairs at SS and for all 16 at FF.
+The arrival at the partitions' clock pins is not reported by R28's sign-off
+or clock-target check.
 
 The SRAM clock pins are planned 60 ps early at SS and 35 ps early at FF.
-In R26 they came out at -24.6 to -52.6 ps at SS and -7.3 to -46.1 ps at FF.
-Eight of the 11 SRAMs are more than 20 ps off plan at one corner or both,
-as the Windsock-PRA skew schedule lists.
+In R28 they came out at -42.5 to -66.1 ps at SS and -18.6 to -50.6 ps at
+FF, and every SRAM lies within 20 ps of plan at both corners, as the
+Windsock-PRA skew schedule lists.
 
 4.3 Reference arrivals
 ----------------------
@@ -259,23 +264,23 @@ as the Windsock-PRA skew schedule lists.
 Every port budget counts from the mean clock arrival at the block's own
 port registers of that clock, so the PHY and the TSV drivers must launch
 and capture on their clock delayed by that arrival. The arrivals after the
-clock port are given in the following table. SS and FF are from the
-clock-target check of R26 and TT from the sign-off run of R26. The
-``scan_clk`` row is from R26's sign-off at every corner.
+clock port are given in the following table, from the sign-off run of R28
+at every corner. At SS and FF they equal the means of the clock-target
+check of R28.
 
 =================  ===============================  =======  =======  =======
 Clock              Registers                        SS (ps)  TT (ps)  FF (ps)
 =================  ===============================  =======  =======  =======
-``ck_ch0``         TSV port registers of channel 0  257.2    197.6    163.2
-``ck_ch1``         same, channel 1                  259.9    198.9    163.6
-``ck_ch2``         same, channel 2                  261.7    198.3    161.7
-``ck_ch3``         same, channel 3                  262.8    201.6    166.1
-``ck_ch4``         same, channel 4                  271.8    206.7    169.2
-``ck_ch5``         same, channel 5                  260.8    197.3    160.8
-``ck_ch6``         same, channel 6                  260.4    200.2    165.0
-``ck_ch7``         same, channel 7                  260.9    199.5    164.0
-``pim_clk``        the top's ``pim_clk`` registers  445.4    334.5    270.9
-``scan_clk``       every register (``shift``)       528.4    411.2    341.4
+``ck_ch0``         TSV port registers of channel 0  254.1    192.9    157.4
+``ck_ch1``         same, channel 1                  260.0    199.8    164.8
+``ck_ch2``         same, channel 2                  263.7    200.3    163.8
+``ck_ch3``         same, channel 3                  246.2    190.2    157.9
+``ck_ch4``         same, channel 4                  268.1    202.8    165.2
+``ck_ch5``         same, channel 5                  262.6    199.5    163.1
+``ck_ch6``         same, channel 6                  257.5    195.6    159.8
+``ck_ch7``         same, channel 7                  263.6    201.0    165.0
+``pim_clk``        the top's ``pim_clk`` registers  452.0    339.3    274.6
+``scan_clk``       every register (``shift``)       531.7    413.3    342.9
 =================  ===============================  =======  =======  =======
 
 The host ports abut the partition, whose host registers hang on the
@@ -472,10 +477,10 @@ Figure                          Run       Value                                 
 ==============================  ========  ======================================  ======
 partition IR drop, VDD          R13       0.18% (1.26 mV)                         pass
 partition IR drop, VSS          R13       0.23% (1.60 mV)                         pass
-top IR drop, VDD                R26       1.58% (11.1 mV) at the kernel store     pass
-top IR drop, VSS                R26       2.08% (14.6 mV) at the kernel store     fail
+top IR drop, VDD                R28       1.39% (9.76 mV) at the kernel store     pass
+top IR drop, VSS                R28       1.85% (12.9 mV) at the kernel store     pass
 partition power, TT             R13       12.17 mW (``test=host``)
-top power, TT                   R26       178.0 mW (``test=workload``), of
+top power, TT                   R28       177.9 mW (``test=workload``), of
                                           which 154.0 mW in macros
 ==============================  ========  ======================================  ======
 
@@ -502,9 +507,8 @@ fakeram_32x46      kernel store    1      1.5
 
 Scan shifts at 100 MHz with ``test_mode`` and ``scan_en`` at 1. Every clock
 root then selects ``scan_clk`` and every synchronized reset is held
-released. The chains of the R26 netlist, with the partition's R13 netlist,
-map to the scan ports as the following table shows. The floorplan check of
-R28 counts the same flops in each of the top's own chains.
+released. The chains of the R28 netlist, with the partition's R13 netlist,
+map to the scan ports as the following table shows.
 
 ==================  ===============================  ============  =============  =======
 Port bits           Chains                           Domain        Flops          Lockups
@@ -519,7 +523,7 @@ Port bits           Chains                           Domain        Flops        
 111                 the top's own                    ``pim_clk``   284            none
 ==================  ===============================  ============  =============  =======
 
-The 112 chains hold 62,244 flops. The scan shift simulation of R26 shifted
+The 112 chains hold 62,244 flops. The scan shift simulation of R28 shifted
 a pattern through every chain in 711 ``scan_clk`` cycles and passed, and
 that of partition R13 passed on its 12 chains of 6,923 flops. The
 flops are SDFH cells with QN outputs, so a chain inverts once for each flop,
@@ -531,64 +535,62 @@ hold no chain. Only ``shift`` is signed off, and capture timing is not.
 ===================
 
 The worst hold slack at FF of each port group is given in the following
-table, from the sign-off reports of partition R9 and top R25. A port group
-lists the worst bit over all channels. The reports of R11 and R26 list only
-the worst paths of each clock, so the table has not been measured again.
+table, from the sign-off reports of top R28 and partition R13. Each row is
+the worst endpoint slack that the sign-off lists for paths from or to the
+group, and a port group of the top lists the worst bit over all channels.
 
 ============================  =====  ===================  ===================
 Ports                         Dir    ``func`` (ps)        ``shift`` (ps)
 ============================  =====  ===================  ===================
-**top, R25**
-``host_cmd_chN``              in     +12.4                -131.5 (252 of 336)
-``host_stall_chN``            out    +85.5                +37.9
-``host_status_chN``           out    +82.8                +35.2
-``tsv_cmd_chN``               out    +82.3                +32.7
-``tsv_rdata_chN``             in     +3.9                 -140.0 (1536 of
-                                                          2048)
-``tsv_wdata_chN``             out    +74.7                +14.0
-``pim_status``                out    +95.3                +60.6
-``scan_in``                   in     +8.3                 -63.6 (4 of 112)
-``scan_out``                  out    +105.8               +55.1
-**partition, R9**
-``host_cmd``                  in     +16.7                +12.5
-``host_stall``                out    +79.0                +53.2
-``host_status``               out    +76.6                +50.8
-``tsv_cmd``                   out    +48.4                +52.6
-``tsv_rdata``                 in     +21.9                +17.7
-``tsv_wdata``                 out    +47.8                +52.0
-``spine_*`` inputs            in     +36.1                no check
-``spine_*`` outputs           out    +49.1                +29.8
-``scan_in``                   in     +15.7                +11.5
-``scan_out``                  out    +46.1                +34.7
+**top, R28**
+``host_cmd_chN``              in     +8.2                 false path
+``host_stall_chN``            out    +93.9                +36.1
+``host_status_chN``           out    +77.7                +20.0
+``tsv_cmd_chN``               out    +83.0                +13.3
+``tsv_rdata_chN``             in     +6.8                 false path
+``tsv_wdata_chN``             out    +75.2                +3.8
+``pim_status``                out    +104.2               +59.0
+``scan_in``                   in     +18.2                +11.0
+``scan_out``                  out    +98.1                +48.6
+**partition, R13**
+``host_cmd``                  in     +18.8                +14.2
+``host_stall``                out    +88.2                +62.8
+``host_status``               out    +72.1                +46.7
+``tsv_cmd``                   out    +56.8                +61.4
+``tsv_rdata``                 in     +32.6                +28.0
+``tsv_wdata``                 out    +45.5                +50.1
+``spine_*`` inputs            in     +29.4                no check
+``spine_*`` outputs           out    +42.5                +12.0
+``scan_in``                   in     +14.9                +21.3
+``scan_out``                  out    +45.6                +15.2
 ============================  =====  ===================  ===================
 
-A negative slack is followed by the number of failing bits. The host and
-TSV inputs are now false paths in ``shift`` (section 5.1), so the R25
-``shift`` figures of ``host_cmd_chN`` and ``tsv_rdata_chN`` no longer
-apply. The ``spine_*`` inputs in ``shift`` and every input that reaches a
+No port group of either level fails. The host and TSV inputs of the top
+are false paths in ``shift`` (section 5.1). The ``spine_*`` inputs in ``shift`` and every input that reaches a
 synchronizer carry no hold check, because their crossings are bounded by a
 max delay and a hold false path.
 
-The worst hold slacks of the current runs are given in the following
-table, with the number of failing endpoints of that mode and corner in
-parentheses. The top's ``shift`` rows are from the partial sign-off that
-read the current shift SDC, and they equal those of the full R26 run.
+The worst hold slacks of top R28 and partition R13 are given in the
+following table. No endpoint of either level fails in these modes and
+corners.
 
 =========  =====  ======  ============  ===========================================  =============
 Level      Run    Mode    Corner        Worst path                                   Slack (ps)
 =========  =====  ======  ============  ===========================================  =============
-top        R26    func    FF            lane 0 SRAM write data                       -24.8 (287 of
-                                                                                     18,266)
-top        R26    func    SS            ``host_cmd_ch2[13]`` into ``channel_2``      -15.5 (44)
-top        R26    shift   SS            ``scan_in[102]`` into a TSV port register    -58.1 (4 of
-                                        of ``channel_6``                             15,882)
-top        R26    shift   FF            same                                         -37.2 (259)
+top        R28    func    FF            scan input inside save lane 5                +3.8
+top        R28    func    SS            ``tsv_rdata_ch1[137]`` into a TSV port       +4.8
+                                        register
+top        R28    shift   SS            ``tsv_wdata_ch3[136]`` from a TSV port       +9.6
+                                        register
+top        R28    shift   FF            same                                         +3.8
 partition  R13    func    FF            inside the register tap                      +11.7
 partition  R13    shift   FF            same                                         +11.7
 =========  =====  ======  ============  ===========================================  =============
 
-At FF in ``func`` the worst host bit of R26 is ``host_cmd_ch2[13]`` at
--4.8 ps. The top's hold misses stand in the pending list.
+At FF in ``func`` the worst host bit of R28 is ``host_cmd_ch4[15]`` at
++8.2 ps. The flat timing of R28 with R13 finds -9.9 ps on the same bit at
+SS in ``func``, into the port register of ``channel_4``, which the top's
+sign-off does not time flat.
 
 10 Restrictions
 ===============

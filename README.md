@@ -13,7 +13,22 @@ partition `channel`, placed eight times along the north edge, and the top
 
 ![windsock top, routed (release run, top R28): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
 
-This is **release 1.0**, and it is **not signed off**. @@STATUS@@
+This is **release 1.0**, and it is **not signed off**. The partition `channel` (R13) gives SIGNOFF OPEN, with the
+die-area goal set at the frozen RTL as its only open item. The top
+`windsock` (R28, on R13's views, after the scripted two-round ECO on the
+routed database) gives SIGNOFF OPEN. Its open items are the die-area goal,
+the levels check (which reads the partition's OPEN), the port-buffer item
+of the electrical check (a 'tool:' row, with `make port-buffers` standing
+in) and one real slew miss at SS, 339.8 ps against 320 ps on the inverter
+that drives the spine net `spine_restore_data[408]`. Setup, hold, IR drop,
+clocks, DRC, LVS, routing, equivalence and the gate-level runs pass. Flat
+timing across both levels meets setup in both modes and hold at FF, and
+misses hold at SS by 9.9 ps on `host_cmd_ch4` into `channel_4`, whose
+`ck_ch` registers lie 28.2 ps after the top's (limit 20 ps). `signoff run
+--release` fails on the partition on its open goal, as a release allows
+no open item.
+Every open item, with its figure and cause, stands in `signoff/pending` and
+in section 3.
 
 ## 1. Targets and results
 
@@ -24,7 +39,31 @@ ECO round, report, views and sign-off completed at commit f54d8e5
 (section 3). Figures that rest on the SRAMs' typical-only timing views are
 estimates.
 
-@@TABLE@@
+| target | limit | `channel` (R13) | `windsock` (R28, after the ECO) | source |
+|---|---|---|---|---|
+| setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +0.8 ps | +57.0 ps (func SS); shift +622.0 ps | `signoff run` |
+| hold slack at FF and SS, 10 ps uncertainty, both modes | 0 | +11.7 ps | +3.8 ps (func FF), +4.8 ps (func SS); shift +3.8 ps (FF), +9.6 ps (SS) | `signoff run` |
+| port budgets and port-register skew | as locked | pass (port skew 53.3 ps) | pass | `signoff run` (sdc, clocks) |
+| level clock match and flat slack across the hierarchy | 20 ps; slack 0 | | setup met in both modes; hold +2.5 ps (func FF), +9.6 and +3.8 ps (shift SS, FF), -9.9 ps (func SS, `host_cmd_ch4` into `channel_4`); match within 20.0 ps at FF and 15.7 ps at SS except `channel_4` `ck_ch`, 28.2 ps at SS; missed | `make flat-timing` |
+| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 170.9 / 112.3 ps (SS) | pim_clk 520.0 ps (SS), 316.7 ps (FF) | `make clock-targets-channel`, `make clock-targets-windsock` |
+| unscheduled skew | 80 ps partition, 100 ps hierarchy | 12.2 / 42.2 ps (SS) | 17.2 to 48.7 ps ck_chN, 94.1 ps pim_clk (SS) | same |
+| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | SRAMs planned -60 / -35 ps, routed -42.5 to -66.1 ps (SS) and -18.6 to -50.6 ps (FF); all 11 within 20 ps | `make skew-schedule` |
+| hold buffers | under 8% of cell area | 3.36% | 4.34% (3,037 buffers, 221.4 um2) | clock targets |
+| SLVT cells | at most 35% | 0% | 0% | clock targets |
+| partition utilization at the floorplan | 62% ± 1 | 62.02% (64.6% after repair) | | `make check-floorplan-channel` |
+| die area | 8,200 and 141,100 um2 (goals at the frozen RTL) | 8,985.6 um2; missed | 680.832 x 216 um, 147,059.7 um2; missed | `signoff run` |
+| channels between partitions | at most 10 µm | | 5.104 µm | clock targets |
+| static IR drop | 1% partition, 2% top | 0.23% | 1.85% | `signoff run` |
+| clock slew at TT | 60 ps | pass | pass | `signoff run` (clocks) |
+| slew and capacitance | Liberty's limits | pass | one pin at 339.8 ps against 320 ps at SS (`_25242_/Y`); missed | `signoff run` (electrical) |
+| DRC, LVS, routing | no marker | pass, pass, pass | pass (the deck's judged rules), pass, pass | `signoff run` |
+| save and restore of the general registers | 560 pim_clk cycles | | 545 and 523 cycles | top bench, `+test=workload` |
+| host-to-TSV latency, uncontended | 5 cycles | | 4 cycles | top bench |
+| synthesized cells | 48,000 and 32,000 (sign-off allows 1.5 x) | 37,730 | 23,127 (own cells) | `signoff run` |
+| coverage | 90% of lines and branches | 99.5% / 99.6% | pass | `signoff run` |
+| mutants caught | 26 of 30, 14 of 20 | pass | 28 of 30, 18 of 20 | `signoff run` |
+| gate-level bench | every run | 24 of 24 | 24 of 24 | `signoff run` |
+| scan shift through every chain | all chains | 12 chains, 6,923 flops, pass | 112 chains, 62,244 flops, 711 cycles, pass | `make scan-shift-channel`, `make scan-shift-windsock` |
 
 ## 2. Building and testing
 
@@ -60,69 +99,62 @@ and four-state checks. Other targets:
 ## 3. Status
 
 The RTL was frozen at commit 4543477. One change has been made since, which
-a review finding asked for: the register tap now counts the reads in
-flight in its room check, holds six buffer lines instead of three, and
-asserts its bounds (specification, section 4.4). The partition testbench
-holds the lane for 300 cycles in mid-save and checks the image; with the
-old check that run fails on the tap's reservation assertion. The top
-testbench's reference model also holds every kernel to the rule of at most
-255 commands after an ACT.
+a review finding asked for: the register tap counts the reads in flight in
+its room check, holds six buffer lines instead of three, and asserts its
+bounds (specification, section 4.4). The partition testbench holds the lane
+for 300 cycles in mid-save and checks the image, and with the old check that
+run fails on the tap's reservation assertion.
 
-The partition `channel` was built as R10 and, after the transfer op
-crossing got its bound and hold exception, as R11; both gave the same
-views. R11's whole sign-off run passes 27 checks, and its figures were
-recorded in `runs/signoff.csv`. It misses the die-area goal, which was set
-at the frozen RTL: the six-line tap adds 768 flops, and at 62% utilization
-the outline grows from 80 x 101.52 um to 80 x 112.32 um. Setup came to
-+2.4 ps, against +27.8 ps before, because the spine outputs now have a
-budget of 150 ps from the clock to the pin. The partition's own checks
-(clock targets, scan shift through its 12 chains, floorplan, the four-state,
-FIFO-depth and scan-capture checks) pass on R11.
+Release 1.0 comes from one `make signoff` in a fresh clone at commit
+70054bc with an empty build folder (run record of release 1.0). The
+partition R13 came out identical to R12 and its sign-off gives OPEN on the
+die-area goal alone. The top's flow, built on R13's views, routed with no
+overflow and no marker. Its scripted ECO's second round then stopped on a
+cell name that the first round had already used, which ended the make
+target. The naming was fixed (commit 8a5ed88), and the second round, the
+final report, the GDS, the views, the top's sign-off and its own checks
+were run by the make rules' commands in the same build folder. The release
+is therefore not one unbroken `make signoff`. A rebuild at the current
+commit runs the whole sequence as one command.
 
-The top `windsock` was built as R26 from synthesis on R11's views, by the
-make targets of each stage, which are now keyed on the content of every
-file and setting that a stage reads. Its fixes follow the closure findings
-of the design review (section 5): SRAM clocks taken from the register
-tree or the partitions' trunk and trimmed at global routing, the TT clock
-slew target, SRAM power straps, the shift constraints and the partition's
-spine output budget. Global routing had no overflow and detailed routing
-ended with no marker. The whole sign-off run (`runs/signoff.csv`) passes
-the grid, equivalence, the RTL comparison, LVS, routing, the crossings,
-the constraints, the exceptions, coverage, mutants and the bench, and setup
-in both modes. Its misses stand in `signoff/pending`:
+The views now give the partition's clock insertion from its pin without
+the top driver's own delay, and the top's port budgets keep the top's own
+reference registers when the design is read flat (design review, CL-17 and
+CL-18). With both, flat timing of R28 finds the partitions' `ck_ch`
+registers within 15.7 ps of the top's at SS on seven partitions (R27: up
+to 23.1 ps on six), and hold inside the flat design met at FF. The one
+exception is `channel_4`, whose pin took one delay cell in the ECO's second
+round and whose registers came 34 ps later than the other partitions'. That
+gives a flat hold miss of 9.9 ps at SS on its host inputs, which the top's
+sign-off does not see through the partition's Liberty.
 
-* hold at FF on the lane 0 SRAM's write data (-24.8 ps, 287 endpoints),
-  at SS from the host ports into `channel_2` (-15.5 ps) and in shift on a
-  few scan hops;
-* the SRAM clock offsets, which land 8 to 35 ps short of plan once routed,
-  because the routed register tree comes about 29 ps earlier than global
-  routing estimates it;
-* VSS drop of 2.08% at the kernel store (VDD 1.58%);
-* clock slew at TT on the reset synchronizers' own clock nets (6 pins);
-* 564 ports without a buffer: the port buffers of `rst_chN_n`,
-  `pim_status[0]`, `scan_en` and `test_mode` were inserted and later taken
-  out by repair and by the hook that clears the root muxes' test inputs;
-* the shift port budgets, which sign-off's SDC check wants from the mean
-  arrival over every register; the SDC was set back to that after R26, the
-  host and TSV inputs stay false paths in shift, and a sign-off run of the
-  SDC and slack checks alone on R26 then passed the SDC check;
-* the gate-level bench: the tap's bound assertions, in the partition's RTL
-  that the top's gate-level runs simulate, fire from a random start before
-  a reset has acted (the fix changes the partition's synthesis and needs a
-  rebuild of both levels);
-* the die-area goals of both levels.
+The open items are these, each with its row in `signoff/pending`:
 
-The scripted ECO is now incremental: on a copy of R25 it moved no
-unchanged cell and ended with no marker (run record of the top's ECO). On
-R26 its legalization stopped on 39 of 622 hold buffers at the SRAM inputs,
-so R26 is signed off without an ECO. `make signoff` was not run as one
-command this round.
+* the die-area goals of both levels (8,985.6 and 147,059.7 um2 against
+  8,200 and 141,100), which were set at the frozen RTL before the tap grew
+  by 768 flops a partition;
+* the top's levels check, which reads the partition's OPEN;
+* 554 top ports wired by abutment to partition pins, which the electrical
+  check reads as meeting logic. Each is behind a single buffer inside the
+  partition (442) or unread (112). This is a 'tool:' row, tried again with
+  signoff 1.6d, and `make port-buffers` stands in;
+* one slew miss at SS (339.8 ps against 320 ps) on the inverter that
+  drives `spine_restore_data[408]`, a design miss that R28's run counted
+  under the electrical row of R27;
+* the flat-timing misses on `channel_4` described above;
+* `signoff run --release` on the top, which was not run. On the partition it
+  fails on the open goal, as the release bar allows no open item.
 
-Known weaknesses are these. The wait from an XFER to its window has no
-bound. The typical-only timing views of the SRAMs make every top figure
-that rests on them an estimate. Above a read latency of 16 the register
-tap waits for room between reads, and a save then takes longer than 560
-cycles. Open items with their figures stand in `signoff/pending`.
+Known weaknesses are these. The typical-only timing views of the SRAMs make
+every top figure that rests on them an estimate. Above a read latency of 16
+the register tap waits for room between reads, and a save then takes longer
+than 560 cycles.
+
+The hand-off files are collected from the release run by `make handoff
+RUN_NAMES="channel R13 windsock R28"` (section 2): each level's routed
+database, GDS, LEF, Liberty at SS, TT and FF (the top's TT only where its
+views wrote one), netlist, SPEF at each corner and the SDC of each mode as
+sign-off read it, with a manifest.
 
 ## 4. Repository
 
