@@ -13,7 +13,9 @@ partition `channel`, placed eight times along the north edge, and the top
 
 ![windsock top, routed (release run, top R28): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
 
-This is **release 1.0**, and it is **not signed off**. The partition `channel` (R13) gives SIGNOFF OPEN, with the
+This is **release 1.0**, and it is **not signed off**.
+
+The partition `channel` (R13) gives SIGNOFF OPEN, with the
 die-area goal set at the frozen RTL as its only open item. The top
 `windsock` (R28, on R13's views, after the scripted two-round ECO on the
 routed database) gives SIGNOFF OPEN. Its open items are the die-area goal,
@@ -35,7 +37,7 @@ in section 3.
 The following table gives each target of the specification with the
 figure of the release run (partition R13, top R28), built from an empty
 build folder by `make signoff` at commit 70054bc, with the top's second
-ECO round, report, views and sign-off completed at commit f54d8e5
+ECO round, report, views and sign-off completed at commit 8a5ed88
 (section 3). Figures that rest on the SRAMs' typical-only timing views are
 estimates.
 
