@@ -104,7 +104,10 @@ release bar allows no open item.
 the partition and 18 of the top, with none missing and every signed file
 equal to what sign-off read.
 
-The top's `signoff run --release` is given below once it ends.
+``signoff run signoff/windsock.toml --release`` (12 cores, 31 minutes)
+passed 28 checks and gave SIGNOFF FAIL on electrical, levels and goals,
+the items that the whole run had left open, since a release bar allows no
+open item.
 
 4 Own checks
 ============

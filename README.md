@@ -27,8 +27,8 @@ clocks, DRC, LVS, routing, equivalence and the gate-level runs pass. Flat
 timing across both levels meets setup in both modes and hold at FF, and
 misses hold at SS by 9.9 ps on `host_cmd_ch4` into `channel_4`, whose
 `ck_ch` registers lie 28.2 ps after the top's (limit 20 ps). `signoff run
---release` fails on the partition on its open goal, as a release allows
-no open item.
+--release` gives SIGNOFF FAIL at both levels, on the open items alone, as
+a release allows none.
 Every open item, with its figure and cause, stands in `signoff/pending` and
 in section 3.
 
@@ -144,8 +144,9 @@ The open items are these, each with its row in `signoff/pending`:
   drives `spine_restore_data[408]`, a design miss that R28's run counted
   under the electrical row of R27;
 * the flat-timing misses on `channel_4` described above;
-* `signoff run --release` on the top, which was not run. On the partition it
-  fails on the open goal, as the release bar allows no open item.
+* `signoff run --release` at both levels, which fails on the items above
+  (partition: goals; top: electrical, levels, goals), as the release bar
+  allows no open item.
 
 Known weaknesses are these. The typical-only timing views of the SRAMs make
 every top figure that rests on them an estimate. Above a read latency of 16
