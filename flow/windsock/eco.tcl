@@ -199,6 +199,56 @@ set shift_before [shift_hold_needs $source_dir/6_final.odb]
 puts "eco: [dict size $shift_before] shift hold endpoints under $margin ps before the ECO"
 step_time "shift timing"
 
+# ----------------------------------------------------------------------------
+# Slew at signal drivers
+# ----------------------------------------------------------------------------
+
+# The flow meets the Liberty slew limit on global-route parasitics, and the
+# routed spine wires can take a small driver past it (R28: _25242_, an
+# INVx1 on spine_restore_data[408], 339.8 ps against 320 ps at SS). Each
+# signal driver over 90% of the limit is resized within its family and
+# threshold voltage, to the smallest cell that brings it under that mark.
+set slew_limit_ps 320.0
+set slew_mark     [expr {0.9 * $slew_limit_ps}]
+
+proc slew_ps {pin} {
+    return [expr {[get_property $pin slew_max] * 1.0}]
+}
+
+proc cell_family {master} {
+    if {![regexp {^([A-Z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?f?)_(ASAP7_75t_[A-Z]+)$} $master -> family size flavour]} {
+        return ""
+    }
+    return [list $family $flavour]
+}
+
+proc family_cells {master} {
+    set family [cell_family $master]
+    if {$family eq ""} {
+        return {}
+    }
+    lassign $family base flavour
+    set cells {}
+    foreach cell [get_lib_cells */${base}x*_$flavour] {
+        set name [get_name $cell]
+        if {[cell_family $name] eq $family} {
+            lappend cells [list $name [get_property $cell area]]
+        }
+    }
+    return [lmap entry [lsort -real -index 1 [lsort -unique -index 0 $cells]] {lindex $entry 0}]
+}
+
+set slow_drivers {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    if {[slew_ps $pin] > $slew_mark} {
+        lappend slow_drivers [get_full_name $pin]
+    }
+}
+
 # ECO_STOP_AT = plan stops here, with the measurements and planned changes
 # printed and no database written; route stops ahead of routing. Both serve
 # trials on a copy.
@@ -213,8 +263,8 @@ dict for {corner figures} [dict get $summary before] {
         set clean 0
     }
 }
-if {$clean && $trim_count == 0 && [dict size $shift_before] == 0} {
-    puts "eco: no setup miss, no hold slack under $margin ps in either mode and no clock chain to trim; the database passes unchanged"
+if {$clean && $trim_count == 0 && [dict size $shift_before] == 0 && [llength $slow_drivers] == 0} {
+    puts "eco: no setup miss, no hold slack under $margin ps in either mode, no clock chain to trim and no slow driver; the database passes unchanged"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     exit
@@ -272,6 +322,20 @@ proc last_serial {pattern} {
     return $last
 }
 set eco_serial [last_serial {_eco_(\d+)$}]
+
+# A new cell ahead of a partition pin stands beside the pin's present
+# driver, which the tree stage legalized outside the partition. Placed at
+# the pin itself, inside the partition's outline, it is legalized wherever
+# the locked neighbours leave room. A ck_ch pin keeps its own driver, and
+# its cells go ahead of that driver, as at the tree stage.
+proc driver_xy {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [[$other getInst] getLocation]
+        }
+    }
+    error "eco: no driver on the net of [iterm_name $iterm]"
+}
 foreach trim $trims {
     lassign $trim kind name targets times removable change
     if {$change == 0} continue
@@ -292,12 +356,12 @@ foreach trim $trims {
             }
             for {set k 0} {$k < $change} {incr k} {
                 buffer_before [list $iterm] $::delay_cell clock_delay_${inst}_pim_clk_eco_[incr eco_serial] \
-                    [iterm_xy $iterm] 0
+                    [driver_xy $iterm] 0
             }
         }
         ck {
             set n     [string range $inst end end]
-            set iterm [held_iterm $inst $pin]
+            set iterm [[$block findInst clock_driver_${inst}_ck_ch] findITerm A]
             for {set k 0} {$k < $change} {incr k} {
                 set tree [ck_tree_cells $n]
                 if {[llength $tree]} {
@@ -457,6 +521,37 @@ if {[lindex [slack_summary slow max 0] 0] < 0 || [lindex [slack_summary fast max
     repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -verbose
 }
 step_time "setup repair"
+
+# ----------------------------------------------------------------------------
+# Slew at signal drivers
+# ----------------------------------------------------------------------------
+
+set resized 0
+foreach pin_name $slow_drivers {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        error "eco: slow driver $pin_name is gone after repair"
+    }
+    set inst     [[sta::sta_to_db_pin $pin] getInst]
+    set name     [$inst getName]
+    set original [[$inst getMaster] getName]
+    set before   [slew_ps $pin]
+    set cells    [family_cells $original]
+    set larger   [lrange $cells [expr {[lsearch -exact $cells $original] + 1}] end]
+    if {[lsearch -exact $cells $original] < 0 || ![llength $larger]} {
+        puts [format "eco: slew %s (%s) %.1f ps, no larger cell in its family" [get_full_name $pin] $original $before]
+        continue
+    }
+    foreach cell $larger {
+        replace_cell $name $cell
+        if {[slew_ps $pin] <= $slew_mark} break
+    }
+    puts [format "eco: slew %s %.1f ps as %s, %.1f ps as %s" [get_full_name $pin] $before $original \
+        [slew_ps $pin] [[$inst getMaster] getName]]
+    incr resized
+}
+puts "eco: [llength $slow_drivers] signal drivers over $slew_mark ps, $resized resized"
+step_time "driver slew"
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells

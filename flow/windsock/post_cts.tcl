@@ -153,6 +153,10 @@ proc pad_pin {iterm clock targets} {
 # whichever side is early on the mean of the corners. A cell stays only if
 # it makes the worse corner's error smaller: run R16 swung between the two
 # sides for sixteen cells and left the pin of channel_0 120 ps late.
+# The pin's cells go ahead of its driver, because the partition's views
+# take their insertion with that driver at the pin. Behind a delay cell the
+# pin saw a weaker slew, and in R28 channel_4's registers came 18.6 ps later
+# in flat timing than its pin arrival and views predicted.
 proc ck_errors {n clock pins internal} {
     set pin_times [latencies_ps channel_$n/ck_ch $clock]
     set targets   [lmap time $pin_times inside $internal {expr {$time + $inside}}]
@@ -167,6 +171,7 @@ for {set n 0} {$n < 8} {incr n} {
     set loads [net_loads $root]
     set pin   [held_iterm channel_$n ck_ch]
     $pin connect [buffer_from $root $::driver_cell clock_driver_channel_${n}_ck_ch [iterm_xy $pin]]
+    set feed  [[$block findInst clock_driver_channel_${n}_ck_ch] findITerm A]
     estimate_parasitics -placement
 
     set count  0
@@ -175,7 +180,8 @@ for {set n 0} {$n < 8} {incr n} {
         if {[mean_of $errors] < 0} {
             set cell [buffer_before $loads $::delay_cell clock_delay_${clock}_tree_$count]
         } else {
-            set cell [buffer_before [list $pin] $::delay_cell clock_delay_channel_${n}_ck_ch_$count]
+            set cell [buffer_before [list $feed] $::delay_cell clock_delay_channel_${n}_ck_ch_$count \
+                          [iterm_xy $feed]]
         }
         set next [ck_errors $n $clock $pins $ck_internal]
         if {abs([worst_of $next]) >= abs([worst_of $errors])} {
