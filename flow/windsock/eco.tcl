@@ -535,18 +535,18 @@ foreach pin_name $slow_drivers {
     set inst     [[sta::sta_to_db_pin $pin] getInst]
     set name     [$inst getName]
     set original [[$inst getMaster] getName]
-    set before   [slew_ps $pin]
+    set measured [slew_ps $pin]
     set cells    [family_cells $original]
     set larger   [lrange $cells [expr {[lsearch -exact $cells $original] + 1}] end]
     if {[lsearch -exact $cells $original] < 0 || ![llength $larger]} {
-        puts [format "eco: slew %s (%s) %.1f ps, no larger cell in its family" [get_full_name $pin] $original $before]
+        puts [format "eco: slew %s (%s) %.1f ps, no larger cell in its family" [get_full_name $pin] $original $measured]
         continue
     }
     foreach cell $larger {
         replace_cell $name $cell
         if {[slew_ps $pin] <= $slew_mark} break
     }
-    puts [format "eco: slew %s %.1f ps as %s, %.1f ps as %s" [get_full_name $pin] $before $original \
+    puts [format "eco: slew %s %.1f ps as %s, %.1f ps as %s" [get_full_name $pin] $measured $original \
         [slew_ps $pin] [[$inst getMaster] getName]]
     incr resized
 }
@@ -573,6 +573,13 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [dict size $changed] new or resized cells, [llength $held] unchanged cells locked"
+
+# A round changes some hundred cells. Far more means that the snapshot was
+# lost, and every net would be routed again (R29's first round, where the
+# slew pass reused the snapshot's variable name).
+if {[dict size $changed] > 0.05 * [llength [$block getInsts]]} {
+    error "eco: [dict size $changed] cells count as changed, over 5% of the design"
+}
 
 # New cells at the SRAM inputs can find no free site within 30 um, with
 # their neighbours locked (R26: DPL-0036 for 39 of 622 hold buffers), so
