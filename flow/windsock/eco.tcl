@@ -690,7 +690,7 @@ for {set attempt 1} {1} {incr attempt} {
     set pins {}
     set handle [open $route_log]
     foreach line [split [read $handle] "\n"] {
-        if {[regexp {DRT-1231\].*?Pin (\S+)} $line -> pin]} {
+        if {[regexp {DRT-1231\] Pin ([^ ]+) does not have access point} $line -> pin]} {
             lappend pins $pin
         }
     }
