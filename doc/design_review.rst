@@ -453,3 +453,39 @@ top after its two-round ECO, E5) on the partition R12.
        no root reaches. On R27 the shift FF groups give the functional
        figures (at most 22.4 ps, on ``ck_ch3``).
      - ``make flat-timing`` in shift on R27 (at most 22.4 ps at FF) and on R28 (at most 20.0 ps at FF; 28.2 ps at SS on ``channel_4`` only)
+   * - CL-20
+     - Flat timing on R28 put ``channel_4``'s ``ck_ch`` registers 28.2 ps
+       after the top's TSV port registers at SS (limit 20 ps), after the
+       ECO had put one delay cell between the pin's driver and the pin
+       for a 10.5 ps shortfall. The views take the partition's insertion
+       with a BUFx4 at the pin, and behind a delay cell placed at the pin
+       the partition saw a weaker driver at the end of a wire that
+       legalization chose.
+     - The pin keeps its BUFx4 driver. Delay cells of a ``ck_ch`` pin go
+       ahead of that driver at the tree stage and in the ECO, and a new
+       ECO cell ahead of a ``pim_clk`` pin stands beside the pin's present
+       driver instead of inside the partition's outline.
+     - ``make flat-timing`` on R29 with R14 (run record of R29)
+   * - CL-21
+     - One signal driver over the Liberty slew limit at SS in R28's
+       sign-off, ``_25242_/Y`` (INVx1 on ``spine_restore_data[408]``),
+       339.8 ps against 320 ps. The flow meets the limit on global-route
+       parasitics, and the routed spine wire is longer.
+     - The ECO resizes every signal driver over 90% of the limit (288 ps)
+       within its family and threshold voltage, to the smallest cell that
+       brings it under that mark. R29's first round resized seven (for
+       example ``_25461_`` INVx1 to INVx2, 313.0 to 175.9 ps).
+     - sign-off electrical on R29: the slew items of both modes and
+       corners pass
+   * - CL-22
+     - The ECO stage of R29 stopped twice. The slew pass first reused the
+       name of the placement snapshot, so every cell counted as changed
+       and every net was routed again, which left nets unrouted. Then a
+       pin without access point (DRT-1231) was read from the router's
+       line by a lazy match that took only its first letter.
+     - The slew pass has its own variable, a round that counts over 5% of
+       the cells as changed stops, and the DRT-1231 pin is read whole.
+       The first round's retry after DRT-1231 ended with 242 markers,
+       which the second round's routing cleared.
+     - R29's ECO: 160 and 258 changed cells, 0 unchanged cells moved,
+       0 markers after the second round (run record of R29)

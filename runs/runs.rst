@@ -28,6 +28,7 @@ R10  channel   six-line tap       final       n/k       n/k     n/k        0    
 R11  channel   six-line tap       final       +2.4      0       +11.4      0         0    5,529 (64.5%)
 R12  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
 R13  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
+R14  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
@@ -55,6 +56,11 @@ E5   windsock  E4 database        ECO rd. 2   +72.4     0       +5.1       --   
 R28  windsock  R13 views          final       +36.4     0       -32.3      0         0    n/k
 E6   windsock  R28 database       ECO rd. 1   +56.9     0       -23.4      --        0    n/k
 E7   windsock  E6 database        ECO rd. 2   +57.0     0       +3.8       --        0    5,096
+R29  windsock  R14 views          final       +41.8     0       -28.4      0         0    n/k
+E8   windsock  R29 database       ECO rd. 1   stopped   --      --         --        --   --
+E9   windsock  R29 database       ECO rd. 1   stopped   --      --         --        --   --
+E10  windsock  R29 database       ECO rd. 1   +65.7     0       -22.4      --        242  n/k
+E11  windsock  E10 database       ECO rd. 2   +65.0     0       +4.3       --        0    5,135
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -138,6 +144,7 @@ title:
 * *Run record: windsock, R23 from the mended floorplan*: R23 and R24 of the top, the root muxes' test inputs, extraction at abutting ports, and the sign-off of both.
 * *Run record: windsock, partition R12, top R27*: the tap bounds after reset, the views' insertion with the pin's driver, the routed clock trims, shift hold and port buffers of the ECO, and the sign-off of both.
 * *Run record: release 1.0, partition R13, top R28*: the release run from an empty build folder, the views' insertion without the driver's delay, the ECO's second round that stopped on a used cell name, and the sign-off and own checks of both levels.
+* *Run record: closure run, partition R14, top R29*: the partition pins' delay cells ahead of their driver, the ECO's driver slew pass, its two stops, and the sign-off and own checks of both levels.
 
 R10 and R11 are the partition on the register tap that counts its reads in
 flight. R10's sign-off was stopped when the transfer op crossing was found
@@ -156,6 +163,13 @@ R13 and R28 are the release run (run record of release 1.0). R13 came out
 identical to R12. R28's row gives the routed figures before the ECO from
 the ECO's own extraction, and E6 and E7 are the two ECO rounds on it; E7 is
 signed off.
+
+R14 and R29 are the closure run (run record of R29). R14 came out
+identical to R13. R29's row gives the routed figures before the ECO from
+the ECO's own extraction. E8 stopped with nets unrouted after its slew
+pass had lost the placement snapshot, and E9 on a DRT-1231 pin name that
+it misread. E10 and E11 are the two rounds of the corrected ECO, and E11
+is signed off.
 
 E1 is the incremental ECO on a copy of R25's routed database, and E2 the
 ECO rule on R26, whose legalization stopped (run record of the top's ECO).
