@@ -465,7 +465,7 @@ top after its two-round ECO, E5) on the partition R12.
        ahead of that driver at the tree stage and in the ECO, and a new
        ECO cell ahead of a ``pim_clk`` pin stands beside the pin's present
        driver instead of inside the partition's outline.
-     - ``make flat-timing`` on R29 with R14 (run record of R29)
+     - ``make flat-timing`` on R29 with R14: every ``ck_ch`` match within 16.0 ps at SS and FF, flat hold +4.0 ps at SS (run record of the closure run)
    * - CL-21
      - One signal driver over the Liberty slew limit at SS in R28's
        sign-off, ``_25242_/Y`` (INVx1 on ``spine_restore_data[408]``),
@@ -488,4 +488,4 @@ top after its two-round ECO, E5) on the partition R12.
        The first round's retry after DRT-1231 ended with 242 markers,
        which the second round's routing cleared.
      - R29's ECO: 160 and 258 changed cells, 0 unchanged cells moved,
-       0 markers after the second round (run record of R29)
+       0 markers after the second round (run record of the closure run)

@@ -165,5 +165,18 @@ repaired in this run and stands open in the pending list.
 5 Sign-off with the corrected pending list
 ==========================================
 
-See the README's status section for the verdict of the second top
-sign-off run, which read the pending list without the slew row.
+The top's second sign-off run (10 cores beside the own checks, 34
+minutes) read the list without the slew row and ended::
+
+  OPEN  levels       0 of 1 items passed, 0 s
+  OPEN  goals        3 of 4 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN windsock (not signed off): 28 passed; open: electrical, levels, goals; not applicable: frozen, antenna, rebuilt
+
+The electrical item left open is the port-buffer 'tool:' row, tried again
+with signoff 1.6d and unchanged (554 ports). ``make handoff
+RUN_NAMES="channel R14 windsock R29"`` then wrote 20 files of the
+partition and 18 of the top, with none missing. The top's manifest
+gives the verdict of the first sign-off run (FAIL), whose folder the
+hand-off reads; the second run's folder holds the OPEN. ``signoff run
+--release`` was not run on this run, since it fails on any open item.
