@@ -710,6 +710,21 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: DRT-1231 on [llength $pins] pins; [destroy_wires $nets] more wires taken out"
 }
 set markers [detailed_route_num_drvs]
+
+# A route that ends with markers is routed again from where it stopped, at
+# most twice (R29's first round ended with 242 markers after the DRT-1231
+# retry, which were left to the second round).
+for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
+    puts "eco: detailed routing left $markers markers; routing again, pass $pass"
+    utl::teeFileBegin $route_log.again_$pass
+    set failed [catch {detailed_route {*}$route_args} message]
+    utl::teeFileEnd
+    if {$failed} {
+        puts "eco: detailed routing again failed on pass $pass: $message"
+        break
+    }
+    set markers [detailed_route_num_drvs]
+}
 puts "eco: detailed routing ends with $markers markers, [llength [lsort -unique $freed]] unchanged nets rerouted for pin access"
 if {![design_is_routed]} {
     error "eco: nets left unrouted"

@@ -206,27 +206,62 @@ for {set n 0} {$n < 8} {incr n} {
 # above it, and from there one chain runs west and one east, with a buffer
 # under each partition's pin that drives the pin and the next buffer out.
 # On the register tree the far partitions came 245 ps late.
+#
+# No trunk wire runs further than the repeat span without a buffer. With
+# one buffer a partition (85 um) and the 100 um rise from the root, wire
+# was 98 ps of channel_7's 362 ps at SS and 97 of 248 ps at FF in R29's
+# routed database, since a wire's delay does not shrink at the fast corner
+# as a cell's does; its pin then came 35 ps late at FF and 12 ps at SS, and
+# no count of delay cells could meet both. In R29 the tree builder spaced
+# its own trunk buffers 41 to 48 um apart, and a register's arrival at FF
+# was 0.61 of that at SS.
 set pim_root       [root_net_of pim_clk]
 set pim_pins       [register_clock_pins pim_clk]
 set register_loads [net_loads $pim_root]
 set pim_internal   $::env(CHANNEL_PIM_LATENCY_PS)
+set ::repeat_span  [expr {50 * $::dbu}]
+
+# Buffers from a net to a point, the repeaters evenly spaced along the
+# straight run, the last at the point. Returns the last buffer's net.
+proc trunk_run {net from to name} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length  [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set repeats [expr {int(ceil($length / double($::repeat_span) - 0.05)) - 1}]
+    for {set k 1} {$k <= $repeats} {incr k} {
+        set fraction [expr {$k / double($repeats + 1)}]
+        set point [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+        set net [buffer_from $net $::trunk_cell ${name}_repeat_$k $point]
+    }
+    return [buffer_from $net $::trunk_cell $name $to]
+}
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spine_top  [[[$block findInst channel_0] getBBox] yMin]
 lassign [iterm_xy [[$block findInst clock_root_pim_clk] findITerm Y]] root_x root_y
+set split_xy   [list $root_x [expr {$spine_top - 2 * $row_height}]]
 set branch_net [buffer_from $pim_root $::trunk_cell clock_branch_pim_clk [list $root_x $root_y]]
-set split_net  [buffer_from $branch_net $::trunk_cell clock_split_pim_clk \
-                   [list $root_x [expr {$spine_top - 2 * $row_height}]]]
+set split_net  [trunk_run $branch_net [list $root_x $root_y] $split_xy clock_split_pim_clk]
 
+set trunk_repeaters 0
 foreach order {{3 2 1 0} {4 5 6 7}} {
     set feed $split_net
+    set from $split_xy
     foreach n $order {
         set pin [held_iterm channel_$n pim_clk]
         lassign [iterm_xy $pin] x y
-        set feed [buffer_from $feed $::trunk_cell clock_trunk_pim_clk_$n [list $x [expr {$y - 2 * $row_height}]]]
+        set to   [list $x [expr {$y - 2 * $row_height}]]
+        set feed [trunk_run $feed $from $to clock_trunk_pim_clk_$n]
+        set from $to
         $pin connect $feed
     }
 }
+foreach inst [$block getInsts] {
+    if {[string match clock_*_pim_clk*_repeat_* [$inst getName]]} {
+        incr trunk_repeaters
+    }
+}
+puts "windsock: $trunk_repeaters repeaters on the partitions' pim_clk trunk, at most [expr {$::repeat_span / $::dbu}] um apart"
 estimate_parasitics -placement
 
 # The trunk's far ends cannot come early enough for the register tree as
@@ -331,43 +366,60 @@ foreach inst $srams {
     foreach node $nodes {
         lassign [iterm_xy [$node findITerm Y]] node_x node_y
         set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
-        set lead [expr {[lindex $targets 0] - [lindex [dict get $node_times [$node getName]] 0]}]
+        set lead [lmap target $targets time [dict get $node_times [$node getName]] {expr {$target - $time}}]
         lappend near [list $lead $distance $node]
     }
-    dict set sram_near $inst [lsort -real -index 0 $near]
+    dict set sram_near $inst $near
 }
 
-# The chain's own delay is first taken as 60 ps at the slow corner, and the
-# nearest node leading by that much and two delay cells more is tried, or
-# the earliest node if none leads by enough. The two cells are room for the
-# routed ECO to take out: in R26 the routed register tree came 10 to 27 ps
-# further ahead of the SRAM branches than estimated here, and the chains
-# that had no delay cell left could not be brought earlier.
-set sram_headroom 40.0
+# The chain's own delay is first taken as 60 ps at the slow corner and 36
+# ps at the fast one, and the nearest node leading by that much and two
+# delay cells more in both corners is tried, or the node nearest to such a
+# lead if none has it. The two cells are room for the routed ECO to take
+# out: in R26 the routed register tree came 10 to 27 ps further ahead of
+# the SRAM branches than estimated here, and the chains that had no delay
+# cell left could not be brought earlier. Both corners count, because a
+# node whose path is mostly wire leads at the slow corner by more than at
+# the fast one: in R29 the lane 6 and lane 7 stores, clocked from the
+# partitions' trunk under channel_6 for its slow-corner lead, came 26 and
+# 34 ps late at FF once routed.
+if {[catch {delay_step} sram_step]} {
+    error "windsock: no delay cell to size the SRAM chains' headroom from: $sram_step"
+}
+set sram_headroom [lmap step $sram_step {expr {2 * $step}}]
+proc shortfall {lead need} {
+    return [tcl::mathfunc::max {*}[lmap have $lead want $need {expr {$want - $have}}]]
+}
 proc pick_node {near need} {
-    set best ""
+    set best  ""
+    set least ""
     foreach entry $near {
         lassign $entry lead distance node
-        if {$lead < $need} continue
+        set short [shortfall $lead $need]
+        if {$least eq "" || $short < [lindex $least 0]} {
+            set least [list $short $entry]
+        }
+        if {$short > 0} continue
         if {$best eq "" || $distance < [lindex $best 1]} {
             set best $entry
         }
     }
     if {$best eq ""} {
-        set best [lindex $near end]
+        set best [lindex $least 1]
     }
     return $best
 }
 
 set chain_delay [dict create]
 foreach inst $srams {
-    dict set chain_delay $inst 60.0
+    dict set chain_delay $inst {60.0 36.0}
 }
 set sram_best [dict create]
 set pending $srams
 for {set round 1} {$round <= 4 && [llength $pending]} {incr round} {
     foreach inst $pending {
-        set choice [pick_node [dict get $sram_near $inst] [expr {[dict get $chain_delay $inst] + $sram_headroom}]]
+        set need   [lmap delay [dict get $chain_delay $inst] room $sram_headroom {expr {$delay + $room}}]
+        set choice [pick_node [dict get $sram_near $inst] $need]
         if {[$block findInst clock_driver_[tag_of $inst]] ne "NULL"} {
             drop_sram_chain $inst
         }
@@ -379,15 +431,15 @@ for {set round 1} {$round <= 4 && [llength $pending]} {incr round} {
     foreach inst $pending {
         lassign [dict get $sram_choice $inst] lead distance node
         set times [latencies_ps "$inst/clk" pim_clk]
-        set delay [expr {[lindex $times 0] - [lindex [dict get $node_times [$node getName]] 0]}]
+        set delay [lmap time $times start [dict get $node_times [$node getName]] {expr {$time - $start}}]
         set error [worst_of [errors_ps $times [dict get $sram_targets $inst]]]
-        puts [format "windsock: %s round %d from %s, lead %.1f ps, chain %.1f ps, error %+.1f ps" \
-                  $inst $round [$node getName] $lead $delay $error]
+        puts [format "windsock: %s round %d from %s, lead %.1f %.1f ps, chain %.1f %.1f ps, error %+.1f ps" \
+                  $inst $round [$node getName] {*}$lead {*}$delay $error]
         if {![dict exists $sram_best $inst] || $error < [lindex [dict get $sram_best $inst] 0]} {
             dict set sram_best $inst [list $error [dict get $sram_choice $inst]]
         }
         if {$error > 6} {
-            dict set chain_delay $inst [expr {$delay + 3}]
+            dict set chain_delay $inst [lmap value $delay {expr {$value + 3}}]
             lappend late $inst
         }
     }
