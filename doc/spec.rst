@@ -849,8 +849,10 @@ Tree                                              Target
 
 Unscheduled skew is at most 80 ps within a partition and 100 ps through the
 hierarchy, for each clock. Trees use LVT buffers on M5 and M6, with double
-spacing on trunks. The ``pim_clk`` root is at the centre of the top's south
-edge, with a trunk along the spine. The test clock mux of ``ck_chN`` sits at
+spacing on the tree builder's root nets. The ``pim_clk`` root is at the
+centre of the top's south edge, with a trunk along the spine to the
+partitions' pins, repeated at most every 50 um so that its delay is mostly
+cell delay and scales between the corners as the register tree does. The test clock mux of ``ck_chN`` sits at
 the north end of a channel beside partition N, so that the partition's pin
 and the spine's TSV port registers of that channel hang on one root.
 

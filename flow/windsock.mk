@@ -138,16 +138,22 @@ windsock-eco: windsock-final
 	cd $(WINDSOCK_WORK) && sha1sum results/asap7/windsock/base/6_final.odb src/flow/windsock/eco.tcl \
 	  src/flow/windsock/eco_shift.tcl src/flow/windsock/clock_procs.tcl src/flow/skew_plan.csv \
 	  src/constraints/windsock_shift.sdc src/constraints/clock_domains.tcl src/channel/channel_slow_clock.txt src/channel/channel_fast_clock.txt \
-	  > eco_inputs.new
+	  $(abspath flow/windsock.mk) > eco_inputs.new
 	if ! cmp -s $(WINDSOCK_WORK)/eco_inputs.new $(WINDSOCK_WORK)/eco_inputs \
 	   || [ ! -f $(WINDSOCK_ECO_RESULTS)/6_final.gds ]; then \
-	  rm -rf $(WINDSOCK_ECO_RESULTS)/6_* $(WINDSOCK_ECO_RESULTS)/round1 && \
+	  rm -rf $(WINDSOCK_ECO_RESULTS)/6_* $(WINDSOCK_ECO_RESULTS)/round* && \
 	  $(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_SOURCE=$(WINDSOCK_BASE) ECO_HOLD_MARGIN=$(WINDSOCK_ECO_HOLD_MARGIN) \
 	    ECO_SHIFT_CONSTRAINTS=$(WINDSOCK_SRC)/constraints/windsock_shift.sdc && \
 	  if ! grep -q '^eco: .*passes unchanged' $(WINDSOCK_WORK)/logs/asap7/windsock/eco/6_0_eco.log; then \
-	    $(MAKE) -f flow/windsock.mk windsock-eco-round2; fi && \
+	    $(MAKE) -f flow/windsock.mk windsock-eco-round ECO_ROUND=2 ECO_PREVIOUS=1 && \
+	    round=2 && \
+	    while [ $$round -lt $(WINDSOCK_ECO_ROUNDS) ] && \
+	          grep -qE '^eco: after .*(setup|hold) +-[0-9]' $(WINDSOCK_WORK)/logs/asap7/windsock/eco/6_0_eco_round$$round.log; do \
+	      $(MAKE) -f flow/windsock.mk windsock-eco-round ECO_ROUND=$$((round + 1)) ECO_PREVIOUS=$$round || exit 1; \
+	      round=$$((round + 1)); \
+	    done; fi && \
 	  cp $(WINDSOCK_ECO_RESULTS)/6_1_fill.sdc $(WINDSOCK_ECO_RESULTS)/6_final.sdc && \
 	  if grep -q '^eco: .*passes unchanged' $(WINDSOCK_WORK)/logs/asap7/windsock/eco/6_0_eco.log; then \
 	    cp $(WINDSOCK_BASE)/6_final.odb $(WINDSOCK_BASE)/6_final.gds $(WINDSOCK_BASE)/6_final.v \
@@ -159,19 +165,24 @@ windsock-eco: windsock-final
 	fi
 
 # A second round starts from the first round's routed and extracted result.
-# Cells that the first round adds to clock nets carry no parasitics while
-# it repairs hold, so hold behind them is met only in the second round
-# (R27: FF hold -16.3 ps behind the clock slew buffers after one round).
+# Cells that a round adds to clock nets carry no parasitics while it repairs
+# hold, so hold behind them is met only in the round after (R27: FF hold
+# -16.3 ps behind the clock slew buffers after one round; R31: -5.4 ps at
+# FF after the second round, which had put one delay cell on an SRAM
+# clock). So rounds go on while the last one ends with a setup or hold
+# slack under zero in either corner, WINDSOCK_ECO_ROUNDS in all at most.
 # A round with nothing to mend leaves the database as it is.
-.PHONY: windsock-eco-round2
-windsock-eco-round2:
-	mkdir -p $(WINDSOCK_ECO_RESULTS)/round1
-	mv $(WINDSOCK_ECO_RESULTS)/6_1_fill.odb $(WINDSOCK_ECO_RESULTS)/round1/6_final.odb
-	mv $(WINDSOCK_ECO_RESULTS)/6_1_fill.sdc $(WINDSOCK_ECO_RESULTS)/round1/6_final.sdc
-	mv $(WINDSOCK_ECO_RESULTS)/6_0_eco.spef $(WINDSOCK_ECO_RESULTS)/round1/6_final.spef
+WINDSOCK_ECO_ROUNDS ?= 4
+
+.PHONY: windsock-eco-round
+windsock-eco-round:
+	mkdir -p $(WINDSOCK_ECO_RESULTS)/round$(ECO_PREVIOUS)
+	mv $(WINDSOCK_ECO_RESULTS)/6_1_fill.odb $(WINDSOCK_ECO_RESULTS)/round$(ECO_PREVIOUS)/6_final.odb
+	mv $(WINDSOCK_ECO_RESULTS)/6_1_fill.sdc $(WINDSOCK_ECO_RESULTS)/round$(ECO_PREVIOUS)/6_final.sdc
+	mv $(WINDSOCK_ECO_RESULTS)/6_0_eco.spef $(WINDSOCK_ECO_RESULTS)/round$(ECO_PREVIOUS)/6_final.spef
 	$(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) FLOW_VARIANT=eco run \
-	  RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_round2 \
-	  ECO_SOURCE=$(WINDSOCK_ECO_RESULTS)/round1 ECO_HOLD_MARGIN=$(WINDSOCK_ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_round$(ECO_ROUND) \
+	  ECO_SOURCE=$(WINDSOCK_ECO_RESULTS)/round$(ECO_PREVIOUS) ECO_HOLD_MARGIN=$(WINDSOCK_ECO_HOLD_MARGIN) \
 	  ECO_SHIFT_CONSTRAINTS=$(WINDSOCK_SRC)/constraints/windsock_shift.sdc
 
 # ----------------------------------------------------------------------------
