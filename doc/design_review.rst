@@ -489,3 +489,37 @@ top after its two-round ECO, E5) on the partition R12.
        which the second round's routing cleared.
      - R29's ECO: 160 and 258 changed cells, 0 unchanged cells moved,
        0 markers after the second round (run record of the closure run)
+   * - CL-23
+     - The east end of the ``pim_clk`` tree missed its targets at FF in
+       R29: ``channel_7``'s registers 30.8 ps from the top's in flat
+       timing, and the lane 6 and lane 7 stores 26.4 and 34.3 ps from
+       plan. In R29's routed database 98 ps of the 362 ps from the root
+       to ``channel_7``'s pin at SS, and 97 of 248 ps at FF, was wire
+       delay, which does not shrink at the fast corner as a cell's does,
+       on a trunk with one BUFx16f a partition (85 um) and a 100 um rise
+       from the root. No count of delay cells could meet both corners,
+       and the two stores hung on that trunk for its lead at SS alone.
+     - The partitions' trunk is repeated at most every 50 um (eight
+       repeaters), as the tree builder spaced its own trunk (41 to 48
+       um in R29). An SRAM's clock node must lead its chain and two
+       delay cells at both corners.
+     - R31 (run record of R31): at global route each partition pin's FF
+       error less its SS error lies between -9.8 and +17.5 ps (R29: up
+       to +22.6 ps, at ``channel_7``); ``make flat-timing`` on R31 with
+       R15: every ``pim_clk`` match within 18.7 ps (``channel_7`` 12.7 ps,
+       R29 30.8 ps); ``make skew-schedule``: all 11 SRAMs within 18.0 ps
+       of plan at SS and FF (lane 7 13.6 ps at FF, R29 34.3 ps)
+   * - CL-24
+     - The ECO stage ran exactly two rounds, and a round that ended with
+       markers left them to the next round or to sign-off. R31's second
+       round put one delay cell on an SRAM clock, whose new net carried
+       no parasitics while hold was repaired, and ended at -5.4 ps hold
+       at FF (59 endpoints under the 5 ps margin).
+     - Rounds go on while the last one's extracted result has a setup or
+       hold slack under zero in either corner, four rounds at most, and
+       the stage is keyed on the flow's make file as well. A route that
+       ends with markers is routed again, twice at most.
+     - R31's restarted ECO: three rounds, the third ending at +5.0 ps
+       hold at FF and +5.2 ps at SS, and sign-off hold +5.1 ps at FF; no
+       round ended with markers, so the route-again pass has not run
+       (run record of R31)

@@ -14,19 +14,19 @@ PHY abuts the north edge, and the TSV drivers are reached through the south
 edge. The function, clocks and budgets are given in the Windsock-PRA
 specification, and the ports and registers in the Windsock-PRA interface.
 
-The partition's current run is R13, whose layout is byte-identical to
-that of R12. Its sign-off is open on the die-area goal alone (8985.6 µm²
-against at most 8200 µm²), and every other check passes. The top's current
-run is R28, built on the views of R13. It is routed to GDS and is not
-signed off, because its sign-off is open on three checks. The electrical
-check finds one pin over the slew limit at SS (0.340 ns against at most
-0.32 ns) and counts 554 top ports as meeting logic without a buffer. The
-levels check reads the partition's release report as a fail, and the die
-of 147,059.7 µm² misses its goal of at most 141,100 µm². Every figure in
-this datasheet names its run. Most are from partition R13 and top R28, and
-a figure that those runs did not measure is kept from the earlier run that
-did (top R25 and R26). A figure that no run has measured is marked as
-not yet measured.
+The partition's current run is R15, whose layout is byte-identical to
+that of R13 and R12. Its sign-off is open on the die-area goal alone
+(8985.6 µm² against at most 8200 µm²), and every other check passes. The
+top's current run is R31, built on the views of R15. It is routed to GDS
+and is not signed off, because its sign-off is open on three checks. The
+electrical check counts 554 top ports as meeting logic without a buffer,
+the levels check reads the partition's open report, and the die of
+147,059.7 µm² misses its goal of at most 141,100 µm². Every figure in this
+datasheet names its run. The clock figures of section 4 are from R15 and
+R31; the others are from partition R13 and top R28, whose floorplan,
+pins, budgets and power grid R31 keeps, and a figure that those runs did
+not measure is kept from the earlier run that did (top R25 and R26). A
+figure that no run has measured is marked as not yet measured.
 
 2 Hand-off views
 ================
@@ -233,28 +233,27 @@ Tree                                        Run       SS (ps)           FF (ps) 
                                                       mean 106.7        mean 63.8
 ``ck_ch`` skew in the partition             R13       12.2              9.5               80        pass
 ``pim_clk`` skew in the partition           R13       42.2              25.7              80        pass
-``ck_chN``, top port to TSV port registers  R28       236.4 to 296.8,   150.5 to 188.6,   (match)
-                                                      means 246.2       means 157.4
-                                                      to 268.1          to 165.2
-``ck_chN`` skew in the top                  R28       17.2 to 48.7      12.6 to 35.5      100       pass
-``pim_clk``, top port to top registers      R28       425.9 to 520.0,   251.7 to 316.7,
-                                                      mean 452.0        mean 274.6
-``pim_clk`` insertion in the top            R28       520.0             316.7             600       pass
-``pim_clk`` skew in the top                 R28       94.1              65.0              100       pass
+``ck_chN``, top port to TSV port registers  R31       240.1 to 297.0,   153.8 to 189.2,   (match)
+                                                      means 251.8       means 159.2
+                                                      to 266.4          to 166.3
+``ck_chN`` skew in the top                  R31       18.4 to 46.0      13.3 to 33.3      100       pass
+``pim_clk``, top port to top registers      R31       481.8 to 572.9,   282.8 to 345.2,
+                                                      mean 508.0        mean 305.7
+``pim_clk`` insertion in the top            R31       572.9             345.2             600       pass
+``pim_clk`` skew in the top                 R31       91.2              62.4              100       pass
 ==========================================  ========  ================  ================  ========  ======
 
 The ``ck_chN`` tree of the top is built so that the partition's registers
 and the TSV port registers of the same channel arrive together, and the two
 levels' arrivals at the registers on either side of a boundary path must
-lie within 20 ps at SS and at FF. The flat timing of R28 with R13 found
-them 0.5 to 28.2 ps apart at SS and 0.5 to 19.9 ps apart at FF. The match
-fails for ``ck_ch4`` at SS, whose partition registers arrive 28.2 ps after
-the top's, and holds for the other 15 pairs at SS and for all 16 at FF.
-The arrival at the partitions' clock pins is not reported by R28's sign-off
-or clock-target check.
+lie within 20 ps at SS and at FF. The flat timing of R31 with R15 found
+every pair within 17.0 ps at SS and 18.7 ps at FF (``channel_0``'s
+``pim_clk`` registers, 18.7 ps after the top's at FF). The arrival at the
+partitions' clock pins is not reported by R31's sign-off or clock-target
+check.
 
 The SRAM clock pins are planned 60 ps early at SS and 35 ps early at FF.
-In R28 they came out at -42.5 to -66.1 ps at SS and -18.6 to -50.6 ps at
+In R31 they came out at -42.0 to -73.1 ps at SS and -21.4 to -47.8 ps at
 FF, and every SRAM lies within 20 ps of plan at both corners, as the
 Windsock-PRA skew schedule lists.
 
@@ -264,23 +263,23 @@ Windsock-PRA skew schedule lists.
 Every port budget counts from the mean clock arrival at the block's own
 port registers of that clock, so the PHY and the TSV drivers must launch
 and capture on their clock delayed by that arrival. The arrivals after the
-clock port are given in the following table, from the sign-off run of R28
+clock port are given in the following table, from the sign-off run of R31
 at every corner. At SS and FF they equal the means of the clock-target
-check of R28.
+check of R31.
 
 =================  ===============================  =======  =======  =======
 Clock              Registers                        SS (ps)  TT (ps)  FF (ps)
 =================  ===============================  =======  =======  =======
-``ck_ch0``         TSV port registers of channel 0  254.1    192.9    157.4
-``ck_ch1``         same, channel 1                  260.0    199.8    164.8
-``ck_ch2``         same, channel 2                  263.7    200.3    163.8
-``ck_ch3``         same, channel 3                  246.2    190.2    157.9
-``ck_ch4``         same, channel 4                  268.1    202.8    165.2
-``ck_ch5``         same, channel 5                  262.6    199.5    163.1
-``ck_ch6``         same, channel 6                  257.5    195.6    159.8
-``ck_ch7``         same, channel 7                  263.6    201.0    165.0
-``pim_clk``        the top's ``pim_clk`` registers  452.0    339.3    274.6
-``scan_clk``       every register (``shift``)       531.7    413.3    342.9
+``ck_ch0``         TSV port registers of channel 0  255.8    194.7    159.2
+``ck_ch1``         same, channel 1                  258.1    197.8    163.0
+``ck_ch2``         same, channel 2                  263.7    200.5    164.1
+``ck_ch3``         same, channel 3                  251.8    195.4    162.8
+``ck_ch4``         same, channel 4                  265.5    200.9    163.5
+``ck_ch5``         same, channel 5                  266.4    202.9    166.3
+``ck_ch6``         same, channel 6                  260.6    198.6    162.7
+``ck_ch7``         same, channel 7                  263.9    200.7    164.3
+``pim_clk``        the top's ``pim_clk`` registers  508.0    379.7    305.7
+``scan_clk``       every register (``shift``)       557.2    432.5    358.1
 =================  ===============================  =======  =======  =======
 
 The host ports abut the partition, whose host registers hang on the

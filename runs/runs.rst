@@ -29,6 +29,7 @@ R11  channel   six-line tap       final       +2.4      0       +11.4      0    
 R12  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
 R13  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
 R14  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
+R15  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
@@ -61,6 +62,13 @@ E8   windsock  R29 database       ECO rd. 1   stopped   --      --         --   
 E9   windsock  R29 database       ECO rd. 1   stopped   --      --         --        --   --
 E10  windsock  R29 database       ECO rd. 1   +65.7     0       -22.4      --        242  n/k
 E11  windsock  E10 database       ECO rd. 2   +65.0     0       +4.3       --        0    5,135
+R30  windsock  R29 placement      global rt.  n/k       n/k     n/k        0         --   --
+R31  windsock  R15 views          final       +22.8     0       -28.8      0         0    n/k
+E12  windsock  R31 database       ECO rd. 1   +55.1     0       -14.5      --        0    n/k
+E13  windsock  E12 database       ECO rd. 2   +55.3     0       -5.4       --        0    n/k
+E14  windsock  R31 database       ECO rd. 1   +55.1     0       -14.5      --        0    n/k
+E15  windsock  E14 database       ECO rd. 2   +55.3     0       -5.4       --        0    n/k
+E16  windsock  E15 database       ECO rd. 3   +55.2     0       +5.0       --        0    5,100
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -145,6 +153,7 @@ title:
 * *Run record: windsock, partition R12, top R27*: the tap bounds after reset, the views' insertion with the pin's driver, the routed clock trims, shift hold and port buffers of the ECO, and the sign-off of both.
 * *Run record: release 1.0, partition R13, top R28*: the release run from an empty build folder, the views' insertion without the driver's delay, the ECO's second round that stopped on a used cell name, and the sign-off and own checks of both levels.
 * *Run record: closure run, partition R14, top R29*: the partition pins' delay cells ahead of their driver, the ECO's driver slew pass, its two stops, and the sign-off and own checks of both levels.
+* *Run record: partition R15, top R31*: the repeated ``pim_clk`` trunk and the SRAM node chosen at both corners, the trial R30, the ECO's hold miss after two rounds and its rounds until no slack is negative, and the sign-off and own checks of both levels.
 
 R10 and R11 are the partition on the register tap that counts its reads in
 flight. R10's sign-off was stopped when the transfer op crossing was found
@@ -170,6 +179,15 @@ the ECO's own extraction. E8 stopped with nets unrouted after its slew
 pass had lost the placement snapshot, and E9 on a DRT-1231 pin name that
 it misread. E10 and E11 are the two rounds of the corrected ECO, and E11
 is signed off.
+
+R15 and R31 are the run of the repeated ``pim_clk`` trunk (run record of
+R31). R15 came out byte-identical to R14. R30 is a trial of R31's tree
+stage on a copy of R29's placed database, whose tree stage and global
+route gave R31's figures; it was stopped in detailed routing. R31's row
+gives the routed figures before the ECO from the ECO's own extraction.
+E12 and E13 are the ECO's first pass, stopped after its second round left
+a hold miss at FF; E14 to E16 are the rounds of the stage as changed to go
+on while a slack is negative, and E16 is signed off.
 
 E1 is the incremental ECO on a copy of R25's routed database, and E2 the
 ECO rule on R26, whose legalization stopped (run record of the top's ECO).

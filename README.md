@@ -11,51 +11,51 @@ SRAM. The design is built in ASAP7 at 900 MHz as two hardened levels: the
 partition `channel`, placed eight times along the north edge, and the top
 `windsock`, whose spine holds the sequencer, the save engine and all 11 SRAMs.
 
-![windsock top, routed (closure run, top R29): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
+![windsock top, routed (top R31): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
 
 This is **release 1.0**, and it is **not signed off**. The figures below
-come from the closure run that followed it (partition R14, top R29).
+come from the latest run of both levels (partition R15, top R31), made
+after the release.
 
-The partition `channel` (R14) gives SIGNOFF OPEN, with the die-area goal
-set at the frozen RTL as its only open item. The top `windsock` (R29, on
-R14's views, after the scripted two-round ECO on the routed database)
-passes setup, hold, slew, IR drop, clocks, DRC, LVS, routing, equivalence
-and the gate-level runs. Its open items are the die-area goal, the levels
-check (which reads the partition's OPEN) and the port-buffer item of the
-electrical check (a 'tool:' row, with `make port-buffers` standing in).
-Flat timing across both levels meets setup and hold in both modes at SS
-and FF, and the `ck_ch` level match is within 16.0 ps, but the `pim_clk`
-match misses at FF on `channel_6` (25.0 ps) and `channel_7` (30.8 ps), and
-the skew schedule misses on the lane 6 and lane 7 stores (up to 34.3 ps
-from plan), all at the east end of the `pim_clk` tree.
-Every open item, with its figure and cause, stands in `signoff/pending` and
-in section 3.
+The partition `channel` (R15) gives SIGNOFF OPEN, with the die-area goal
+set at the frozen RTL as its only open item. The top `windsock` (R31, on
+R15's views, after the scripted three-round ECO on the routed database)
+gives SIGNOFF OPEN: it passes setup, hold, slew, IR drop, clocks, DRC,
+LVS, routing, equivalence and the gate-level runs, and its open items are
+the die-area goal, the levels check (which reads the partition's OPEN) and
+the port-buffer item of the electrical check (a 'tool:' row, with `make
+port-buffers` standing in). Every own check of the project passes: flat
+timing across both levels meets setup and hold in both modes at SS and FF
+with every level clock match within 18.7 ps, and all 11 SRAMs lie within
+18.0 ps of their planned offsets at SS and FF. The run was restarted once
+in the top's ECO stage (section 3). Every open item, with its figure and
+cause, stands in `signoff/pending` and in section 3.
 
 ## 1. Targets and results
 
 The following table gives each target of the specification with the
-figure of the closure run (partition R14, top R29), built from an empty
-build folder by `make signoff` at commit 6d7e056, with the top's ECO and
-the stages after it redone at commit 1e94513 (section 3). Figures that
-rest on the SRAMs' typical-only timing views are estimates.
+figure of the run R15 and R31, built from an empty build folder by `make
+signoff` at commit 6d337a4, with the top's ECO and the stages after it
+redone at commit e8575df (section 3). Figures that rest on the SRAMs'
+typical-only timing views are estimates.
 
-| target | limit | `channel` (R14) | `windsock` (R29, after the ECO) | source |
+| target | limit | `channel` (R15) | `windsock` (R31, after the ECO) | source |
 |---|---|---|---|---|
-| setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +0.8 ps | +65.0 ps (func SS); shift +679.4 ps | `signoff run` |
-| hold slack at FF and SS, 10 ps uncertainty, both modes | 0 | +11.7 ps | +4.3 ps (func FF), +4.6 ps (func SS); shift +3.3 ps (FF), +19.6 ps (SS) | `signoff run` |
+| setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +0.8 ps | +55.2 ps (func SS); shift +595.4 ps | `signoff run` |
+| hold slack at FF and SS, 10 ps uncertainty, both modes | 0 | +11.7 ps | +5.1 ps (func FF), +5.3 ps (func SS); shift +5.1 ps (FF), +7.1 ps (SS) | `signoff run` |
 | port budgets and port-register skew | as locked | pass (port skew 53.3 ps) | pass | `signoff run` (sdc, clocks) |
-| level clock match and flat slack across the hierarchy | 20 ps; slack 0 | | setup and hold met in both modes at SS and FF (func hold +4.0 ps at SS, +8.3 ps at FF at the boundary); `ck_ch` match within 16.0 ps; `pim_clk` match 25.0 ps (`channel_6`) and 30.8 ps (`channel_7`) at FF; missed | `make flat-timing` |
-| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 170.9 / 112.3 ps (SS) | pim_clk 517.8 ps (SS), 317.1 ps (FF) | `make clock-targets-channel`, `make clock-targets-windsock` |
-| unscheduled skew | 80 ps partition, 100 ps hierarchy | 12.2 / 42.2 ps (SS) | 17.5 to 49.3 ps ck_chN, 94.7 ps pim_clk (SS) | same |
-| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | SRAMs planned -60 / -35 ps; nine within 20 ps at SS and FF; lane 6 store -8.6 ps and lane 7 store -0.7 ps at FF, lane 7 -34.8 ps at SS; missed | `make skew-schedule` |
-| hold buffers | under 8% of cell area | 3.36% | 5.12% (3,609 buffers, 263.1 um2) | clock targets |
+| level clock match and flat slack across the hierarchy | 20 ps; slack 0 | | setup and hold met in both modes at SS and FF (func hold +1.9 ps at SS, +5.1 ps at FF); every match within 17.0 ps at SS and 18.7 ps at FF (`channel_0` `pim_clk`) | `make flat-timing` |
+| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 170.9 / 112.3 ps (SS) | pim_clk 572.9 ps (SS), 345.2 ps (FF) | `make clock-targets-channel`, `make clock-targets-windsock` |
+| unscheduled skew | 80 ps partition, 100 ps hierarchy | 12.2 / 42.2 ps (SS) | 18.4 to 46.0 ps ck_chN, 91.2 ps pim_clk (SS) | same |
+| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | SRAMs planned -60 / -35 ps; all 11 within 18.0 ps at SS and FF (kernel store -42.0 ps at SS) | `make skew-schedule` |
+| hold buffers | under 8% of cell area | 3.36% | 4.35% (3,046 buffers, 222.1 um2) | clock targets |
 | SLVT cells | at most 35% | 0% | 0% | clock targets |
-| partition utilization at the floorplan | 62% ± 1 | 62.02% (64.2% after repair) | | `make check-floorplan-channel` |
+| partition utilization at the floorplan | 62% ± 1 | 62.02% (64.6% after repair) | | `make check-floorplan-channel` |
 | die area | 8,200 and 141,100 um2 (goals at the frozen RTL) | 8,985.6 um2; missed | 680.832 x 216 um, 147,059.7 um2; missed | `signoff run` |
 | channels between partitions | at most 10 µm | | 5.104 µm | clock targets |
 | static IR drop | 1% partition, 2% top | 0.23% | 1.85% | `signoff run` |
-| clock slew at TT | 60 ps | pass | 49.3 ps | `signoff run` (clocks) |
-| slew and capacitance | Liberty's limits | pass | pass (worst 300 ps against 320 ps at SS) | `signoff run` (electrical) |
+| clock slew at TT | 60 ps | 27.8 ps | 49.8 ps | `signoff run` (clocks) |
+| slew and capacitance | Liberty's limits | pass | pass | `signoff run` (electrical) |
 | DRC, LVS, routing | no marker | pass, pass, pass | pass (the deck's judged rules), pass, pass | `signoff run` |
 | save and restore of the general registers | 560 pim_clk cycles | | 545 and 523 cycles | top bench, `+test=workload` |
 | host-to-TSV latency, uncontended | 5 cycles | | 4 cycles | top bench |
@@ -94,7 +94,7 @@ and four-state checks. Other targets:
 | `make flat-timing`, `make skew-schedule`, `make clock-targets-channel` | own checks on the routed levels |
 | `make scan-capture` | shows from the Liberty functions that every scan flop ignores D with SE at 1, which the shift mode's false paths rest on |
 | `make windsock-eco` | the incremental timing ECO on the routed top, as the `eco` flow variant |
-| `make handoff RUN_NAMES="channel R14 windsock R29"` | copies each level's signed-off views (database, GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/handoff` with a manifest, and fails on a missing or changed file |
+| `make handoff RUN_NAMES="channel R15 windsock R31"` | copies each level's signed-off views (database, GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/handoff` with a manifest, and fails on a missing or changed file |
 
 ## 3. Status
 
@@ -107,31 +107,32 @@ run fails on the tap's reservation assertion.
 
 Release 1.0 came from one `make signoff` in a fresh clone at commit
 70054bc (run record of release 1.0), whose top ECO stopped in its second
-round. The closure run that followed (run record of the closure run, R14
-and R29) started `make signoff` in a fresh clone at commit 6d7e056 with an
-empty build folder. It kept each partition's `ck_ch` pin behind its own
-driver, with the pin's delay cells ahead of it, and resized the signal
-drivers near the slew limit in the ECO (design review, CL-20 and CL-21).
-The top ECO's first round stopped twice, on a variable name that the new
-slew pass reused and on a misread router message (CL-22). Each time the
-clone was brought to the fix and `make signoff` was started again in the
-same build folder, which redid only the ECO and the stages after it. The
-run is therefore not one unbroken `make signoff`.
+round. The closure run R14 and R29 (run record of the closure run) met
+every sign-off item but the open ones below, and missed the `pim_clk`
+level match and the skew schedule at the east end of the top's tree at
+FF.
 
-The partition R14 came out identical to R13. The top R29 routed with no
-overflow and no marker, and its ECO ended with setup +65.0 ps and hold
-+4.3 ps. Its first whole sign-off gave FAIL on the electrical check
-because the pending list still held R28's slew row, under which nothing
-failed any longer. The row was taken out and the top's sign-off was run
-again on the same build folder (`--out build/signoff/windsock.rerun`);
-it gave SIGNOFF OPEN, with 28 checks passed and the electrical
-(port buffers), levels and goals items open. Flat timing now puts every partition's
-`ck_ch` registers within 16.0 ps of the top's and meets hold across the
-boundary, which R28 missed on `channel_4`. The east end of the `pim_clk`
-tree came out later at FF than the tree stage estimated, and the ECO had
-no delay cell left to take out there, so `channel_6` and `channel_7`
-miss the `pim_clk` match at FF and the lane 6 and lane 7 stores miss
-their planned offsets.
+The latest run, R15 and R31 (run record of R31), started `make signoff`
+in a fresh clone at commit 6d337a4 with an empty build folder. In R29
+98 ps of the 362 ps from the `pim_clk` root to `channel_7`'s pin at SS,
+and 97 of 248 ps at FF, was wire delay, which does not shrink at the fast
+corner as a cell's does, so no count of delay cells could meet both
+corners there. The partitions' `pim_clk` trunk is now repeated at most
+every 50 um, and an SRAM's clock node must lead its chain at both corners
+(design review, CL-23). The top's ECO then ended its second round at
+-5.4 ps hold at FF behind a delay cell that the round had put on an SRAM
+clock, and the stage ran exactly two rounds. The run was stopped, the ECO
+was changed to go on while a round ends with a negative slack (four
+rounds at most), and `make signoff` was started again in the same build
+folder at commit e8575df (CL-24). Every stage is keyed on the content of
+its inputs, so the partition and the top's flow were taken as built and
+only the ECO and the stages after it were redone; its third round ended
+clean. The run is therefore not one unbroken `make signoff`.
+
+The partition R15 came out byte-identical to R14. The top R31 routed with
+no overflow and no marker, and its sign-off gave SIGNOFF OPEN with 28
+checks passed. The `make signoff` target ended with exit status 0: every
+own check passed, flat timing and the skew schedule included.
 
 The open items are these, each with its row in `signoff/pending`:
 
@@ -142,25 +143,28 @@ The open items are these, each with its row in `signoff/pending`:
 * 554 top ports wired by abutment to partition pins, which the electrical
   check reads as meeting logic. Each is behind a single buffer inside the
   partition (442) or unread (112). This is a 'tool:' row, tried again in
-  R29 with signoff 1.6d, and `make port-buffers` stands in;
-* the `pim_clk` level match at FF on `channel_6` and `channel_7` (25.0 and
-  30.8 ps against 20 ps) in flat timing;
-* the skew schedule on the lane 6 and lane 7 stores (26.4 and 34.3 ps
-  from plan at FF, and lane 7 25.2 ps at SS);
-* the run itself, which was restarted twice in the ECO stage.
+  R31 with signoff 1.6d, and `make port-buffers` stands in;
+* the run itself, which was restarted once in the top's ECO stage.
 
 Known weaknesses are these. The typical-only timing views of the SRAMs make
 every top figure that rests on them an estimate. Above a read latency of 16
 the register tap waits for room between reads, and a save then takes longer
-than 560 cycles. An ECO round does not stop when its routing ends with
-markers (R29's first round ended with 242 after a DRT-1231 retry), and
-only the next round or sign-off finds them.
+than 560 cycles. Some margins of R31 are small: the flat `pim_clk` match of
+`channel_0` is 18.7 ps at FF and the kernel store lies 18.0 ps from its plan
+at SS, against 20 ps, and the top's `pim_clk` insertion is 572.9 ps against
+600 ps since the repeated trunk made the register tree wait longer. The
+ECO trims a clock chain by whole delay cells against an 8 ps tolerance and
+keeps no memory of the last round, so a chain can swing by one cell from
+round to round (the lane 0 store in R31's second and third rounds). The
+ECO's route-again pass for a route that ends with markers has not run on
+any database, as no round has ended with markers since it was written.
 
-The hand-off files are collected from the closure run by `make handoff
-RUN_NAMES="channel R14 windsock R29"` (section 2): each level's routed
+The hand-off files are collected from R15 and R31 by `make handoff
+RUN_NAMES="channel R15 windsock R31"` (section 2): each level's routed
 database, GDS, LEF, Liberty at SS, TT and FF (the top's TT only where its
 views wrote one), netlist, SPEF at each corner and the SDC of each mode as
-sign-off read it, with a manifest.
+sign-off read it, with a manifest. The partition's metal layers are drawn
+in `runs/channel.png` from R15's GDS.
 
 ## 4. Repository
 
