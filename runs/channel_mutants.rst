@@ -142,3 +142,127 @@ which the bench already checks and which these mutants leave as it is. The
 bench also holds twelve runs, the most that sign-off allows, so any new
 stimulus would have to go into an existing run. No test was added in this
 round.
+
+6 Fourth round
+==============
+
+6.1 Run
+-------
+
+The check was run again on the same RTL and bench, with coverage, on two
+cores.
+
+.. code-block:: sh
+
+   signoff run signoff/channel.toml --only bench,coverage,mutants -j 2 \
+       --out build/signoff_channel_mut
+
+Bench, coverage and mutants passed with the figures of the third round and
+the same six survivors. The following lines are from the report.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 123 s
+   PASS  coverage     3 of 3 items passed, 124 s
+   PASS  mutants      2 of 2 items passed, 396 s
+   lines     99.518 % (at least 90), 619 of 622 covered
+   branches  99.578 % (at least 90), 236 of 237 covered
+   all       86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   control   90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+In the check's netlist the four ``rp_q`` mutants change the reset write of
+one bank each. Mutants 26 and 28 send the reset of bank 30 and bank 0 to
+banks 26 and 16. Mutant 29 enables the reset write of bank 25 out of reset,
+where the counting write that follows it in the same process overrides it,
+and mutant 90 removes the reset write of bank 12. Each therefore leaves one
+bank's tRP count as it was through ``rst_ch_n``.
+
+6.2 Comparison at the ports
+---------------------------
+
+Each survivor was written into a scratch copy of its module, as the check
+places it. A scratch copy of the partition testbench held that partition
+beside ``dut``, driven by the same inputs, and compared every output port
+at each falling edge of ``ck_ch`` and ``pim_clk``. It ran the twelve runs of
+the bench, a second seed of ``chreset`` and ``save``, and three seeds of a
+stress run of ten channel resets. Each reset of the stress run follows an
+ACT or a PRE of banks 0, 9, 12, 25, 27 and 30 with tRCD, tRP, tRC and tRFC
+set to 63. Every run started from all-ones contents, as the check's runs do.
+The copies were not kept in the repository. The results are given in the
+following table.
+
+==============  =====================  ==========================================
+Mutant          Port differences       Internal differences seen
+==============  =====================  ==========================================
+17              none in 17 runs        ``assembly_q`` in 64 to 1,203 cycles of
+                                       each run with a restore, never while the
+                                       line is full. ``pending_q`` never.
+26, 28, 29, 90  none in 17 runs        ready flag in 60 cycles after power-up
+                                       and 305 to 320 cycles of each stress run.
+                                       For bank 0 (mutant 28) also the refresh
+                                       target, up to 182 cycles, never later
+                                       than the first cycle after the hold.
+106             none in 17 runs        none, the opportunistic REFPB never
+                                       differs
+==============  =====================  ==========================================
+
+The comparison itself was checked on two faulty copies. A tap that never
+writes word slot 3 differed at the ports in 1,372 to 15,638 cycles of every
+run with a restore. An opportunistic refresh that ignores ``host_hold``
+differed in 4 cycles of the ``quiesce`` run.
+
+6.3 Reasons
+-----------
+
+The reasons below follow the RTL cycle by cycle, and the comparison agrees
+with them.
+
+The kept ``rp_q`` count is at most 63. ``boot_count_q`` leaves every reset
+at 63 and counts down once in every cycle out of reset, and the start-up
+PREA issues in the cycle in which it is 0. The kept count has then reached 0
+as well, and the PREA loads tRP into every ``rp_q``. Until the PREA the
+mutant changes only ``act_ready_q`` of its bank. In the boot hold every
+grant that reads that flag is off. ``forced_busy`` blocks the host row slot
+and the ACTAB, and both REFPB grants are gated by the hold. The column slot
+needs a bank that the host holds or an open kernel row, and both are
+cleared by the reset. The flag also reaches the refresh scheduler, whose
+target can differ up to the first cycle after the hold. In that cycle the
+PREA has cleared every ready and open flag, so the forced PRE, both REFPBs
+and the wait of host column commands do not act on the target. The next
+pick finds no ready bank and takes the lowest bank that owes, which is the
+same in both designs. Debt, the start-up flag and the interval count do
+not depend on the target.
+
+The opportunistic REFPB (mutant 106) needs ``refresh_valid`` high and
+``refresh_force`` low. Both leave reset low, and from the second cycle out
+of reset ``refresh_force`` follows ``startup_q``. That flag stays 1 until no
+bank owes. Every bank leaves reset owing 8, and only a REFPB lowers the
+debt. In the hold the forced and the host REFPB are blocked by the hold and
+the opportunistic one by ``refresh_force``, so no REFPB issues and the
+``~boot_hold`` term never decides the grant.
+
+Word slot 3 of the tap (mutant 17) also takes word 1 of each line.
+``pending_q`` loads the line only at the RWR grant, which needs
+``assembly_full_q``. That flag rises in the cycle after word 3 is popped,
+which overwrites slot 3, and falls at the grant. While it is high, only
+word 0 of the next line can be popped, in the grant cycle. Both resets clear
+the word count and the flag, so a partial line is never written, and
+``tsv_wdata`` cannot differ.
+
+6.4 Formal attempt
+------------------
+
+Two miters were also given to SymbiYosys, with every other input free and
+all flops starting at 0. The first joins two copies of the issue loop and
+the refresh scheduler and compares every signal that the rest of the
+partition reads from them. The second joins two copies of the register tap,
+whose grant follows its own request. A faulty copy of each failed within 3
+and 9 cycles. PDR reached no verdict on the ``rp_q`` mutant in 30 minutes or
+on the tap mutant in 40 minutes. Bounded model checking of the tap found no
+difference within 17 cycles, which covers two lines of a restore. The
+issue-loop miter did not pass cycle 5 within its time, which is too short
+for a reset and its hold. The reasons of section 6.3 therefore stand as
+argued, backed by the comparison, and not as proved.
+
+No test was added in this round, because no port shows any of the six
+survivors under legal stimulus.
