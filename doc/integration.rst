@@ -13,20 +13,25 @@ configuration hub, all 11 SRAMs and the TSV port registers. The host-side
 PHY abuts the north edge, and the TSV drivers are reached through the south
 edge. The function, clocks and budgets are given in the Windsock-PRA
 specification, and the ports and registers in the Windsock-PRA interface.
+Every figure in this datasheet is read from the current runs, partition
+R15 and top R31, and names its run. No figure is kept from an earlier run.
 
 The partition's current run is R15, whose layout is byte-identical to
-that of R13 and R12. Its sign-off is open on the die-area goal alone
-(8985.6 µm² against at most 8200 µm²), and every other check passes. The
-top's current run is R31, built on the views of R15. It is routed to GDS
-and is not signed off, because its sign-off is open on three checks. The
-electrical check counts 554 top ports as meeting logic without a buffer,
-the levels check reads the partition's open report, and the die of
-147,059.7 µm² misses its goal of at most 141,100 µm². Every figure in this
-datasheet names its run. The clock figures of section 4 are from R15 and
-R31; the others are from partition R13 and top R28, whose floorplan,
-pins, budgets and power grid R31 keeps, and a figure that those runs did
-not measure is kept from the earlier run that did (top R25 and R26). A
-figure that no run has measured is marked as not yet measured.
+that of R14 (run record of partition R15 and top R31). Its sign-off is
+open on the die-area goal alone (8985.6 µm² against at most 8200 µm²), and
+every other check passes. The top's current run is R31, built on the views
+of R15. It is routed to GDS and is not signed off, because its sign-off is
+open on three checks. The electrical check counts 554 top ports as meeting
+logic without a buffer, the levels check reads the partition's open
+report, and the die of 147,059.7 µm² misses its goal of at most
+141,100 µm². The top's figures are read from the database after the ECO
+(the ``eco`` variant), which is the one that R31's sign-off read and the
+hand-off lists. The figures of the floorplan, the pins, the power grid and
+the hold margin by port group were extracted by
+``scripts/integration_figures.tcl`` from the routed databases of both
+levels and from sign-off's endpoint slacks. The others are quoted from
+sign-off's reports, the project's own checks and the hand-off manifest of
+R15 and R31.
 
 2 Hand-off views
 ================
@@ -73,10 +78,12 @@ the two levels are timed flat. Every timing figure that passes through an
 SRAM rests on typical-only SRAM views derated by 10%, so those figures are
 estimates.
 
-The top's LEF and Liberty views are written from R28's routed database.
-The hand-off of the release is collected by ``make handoff`` with
-``RUN_NAMES="channel R13 windsock R28"``, which wrote 20 files of the
-partition and 18 of the top, with none missing.
+The top's LEF and Liberty views of R31 are written from its routed
+database after the ECO. The hand-off of R15 and R31 was collected by
+``make handoff`` with ``RUN_NAMES="channel R15 windsock R31"``, which wrote
+20 files of the partition and 18 of the top, with none missing and no
+content mismatch. Its manifest gives the verdict OPEN for both levels, and
+the three SPEF files of each level carry one SHA-256.
 
 3 Floorplan
 ===========
@@ -84,28 +91,29 @@ partition and 18 of the top, with none missing.
 3.1 Outlines
 ------------
 
-The outlines and placements are given in the following table. The
-partitions' origins of R26 follow from the host pins of its LEF view,
-which lie on the partitions' own pin shapes. The spine and the TSV port
-register bands have not been read from R26 and are those of R25, whose die
-was 205.2 µm high.
+The outlines and placements of R31 are given in the following table, as
+its routed database holds them. The spine is taken from the core's south
+edge to the partitions' south edge, and a TSV port register band is the
+box around the cells of one channel's ``u_tsv_port_stage``.
 
 =============================  =====  ============================================
 Item                           Run    Value
 =============================  =====  ============================================
-top die                        R28    680.832 x 216 µm
-top core                       R28    680.832 x 214.92 µm
-partition outline              R13    80.00 x 112.32 µm
-partition N                    R26    origin (85.104 N, 103.68) µm, orientation R0
-channels between partitions    R26    5.104 µm, and one more east of ``channel_7``
-spine                          R25    y = 1.08 to 103.68 µm, the full width
-TSV port register bands        R25    y = 1.35 to 5.94 µm, under each partition
+top die                        R31    680.832 x 216 µm
+top core                       R31    680.832 x 214.92 µm, from y = 1.08 µm
+partition outline              R15    80.00 x 112.32 µm
+partition N                    R31    origin (85.104 N, 103.68) µm, orientation R0
+channels between partitions    R31    5.104 µm, and one more east of ``channel_7``
+spine                          R31    y = 1.08 to 103.68 µm, the full width
+TSV port register bands        R31    y = 1.35 to 5.94 µm, under each partition
 =============================  =====  ============================================
 
-The SRAMs of R25 are placed as the following table shows, and their places
-in R26 have not been read. Each general store lies under its partition,
-and the other three SRAMs sit at the centre of the spine, under
-``channel_3`` and ``channel_4``.
+The SRAMs of R31 are placed as the following table shows. Origins are the
+lower-left corners of the placed macros. Each general store lies under its
+partition, and the other three SRAMs sit at the centre of the spine, under
+``channel_3`` and ``channel_4``. The general stores of lanes 0 to 3, the
+replay log and the kernel store are mirrored (MY), and the other five
+SRAMs stand at R0.
 
 =====================  =====================================================  ===============  ==================  ==============
 SRAM                   Instance                                               Macro            Origin (µm)         Size (µm)
@@ -122,15 +130,14 @@ kernel store           ``u_pim_sequencer.u_kernel_store.u_ram``               fa
 3.2 Top pins
 ------------
 
-The top's signal pins of R26, as its LEF view gives them, lie on the north
-and south edges, as the following table shows. East and west edges carry
-no pins. Positions are pin centres.
+The top's signal pins of R31, as its database and LEF view give them, lie
+on the north and south edges, as the following table shows. East and west
+edges carry no pins. Positions are pin centres.
 
 ==========================  =====  ==========  ======================================================
 Pins                        Edge   Layers      Placement
 ==========================  =====  ==========  ======================================================
 ``host_cmd_chN`` (56)       north  M3, M5      over partition N, on the partition's own pin shapes
-                                               and exactly as deep
 ``host_status_chN`` (8)     north  M3, M5      same
 ``host_stall_chN``          north  M5          same
 ``ck_chN``                  north  M5          in the channel east of partition N, x = 82.092 +
@@ -151,7 +158,10 @@ Pins                        Edge   Layers      Placement
 ==========================  =====  ==========  ======================================================
 
 The partitions sit flush with the north edge, and their host pins are the
-block's host pins. The host-side PHY abuts that edge directly, with each
+block's host pins. Each of the 520 host pins of R31 matches its
+partition's pin in layer, x extent and south end, and reaches 1 nm further
+north, to y = 216.001 µm, which is 1 nm beyond the block's 216 µm outline in
+the LEF view too. The host-side PHY abuts that edge directly, with each
 channel's drivers over its partition and in the partition's pin order. No
 routing channel separates the PHY from the partitions, so the host budgets
 of section 5 apply at the PHY's own pins. The TSV pins of ``channel_3`` and
@@ -161,9 +171,10 @@ test and PIM ports take.
 3.3 Partition pins
 ------------------
 
-The partition's pins of R13, as its LEF view gives them, lie on three
+The partition's pins of R15, as its LEF view gives them, lie on three
 edges, as the following table shows. Positions are from the partition's
-origin.
+origin. The LEF that R31 was built with is identical to R15's view, and
+R15's own database places every pin where the view does.
 
 ===================================================  =====  ==========  =================================
 Pins                                                 Edge   Layers      Position
@@ -193,17 +204,19 @@ section 7.2, plans.
 4.1 Clock ports and roots
 -------------------------
 
-Every clock enters through a port buffer (``clock_port_<clock>``, BUFx4),
-passes the test clock mux of its root (wrapper ``clock_mux``) and drives
-its tree from a root buffer (``clock_root_<clock>``, BUFx12f) beside the
-mux. With ``test_mode`` at 1 every mux selects ``scan_clk``. The roots of
-R25 are given in the following table, and their places in R26 have not
-been read.
+Every clock enters through a port buffer (``clock_port_<clock>``), passes
+the test clock mux of its root (wrapper ``clock_mux``) and drives its tree
+from a root buffer (``clock_root_<clock>``, BUFx12f) beside the mux. The
+port buffers are BUFx4 cells, except that of ``scan_clk``, which is a BUFx8
+in R31. With ``test_mode`` at 1 every mux selects ``scan_clk``. The roots
+of R31 are given in the following table. The root buffers of
+``channel_4`` and ``channel_5`` stand 0.108 µm west of the position that
+the table gives.
 
 =============  ==================================  ==================================  ======================
 Clock          Mux                                 Root buffer at (µm)                 Drives
 =============  ==================================  ==================================  ======================
-``ck_chN``     ``channel_root[N].u_clock_mux``     (82.40 + 85.104 N, 204.5 to 204.8)  ``channel_N/ck_ch``
+``ck_chN``     ``channel_root[N].u_clock_mux``     (82.40 + 85.104 N, 215.3 to 215.6)  ``channel_N/ck_ch``
                                                                                        and the TSV port
                                                                                        registers of N
 ``pim_clk``    ``u_pim_clock_mux``                 (340.85, 1.49)                      the spine, the SRAMs
@@ -227,12 +240,12 @@ specification, section 6.1.
 ==========================================  ========  ================  ================  ========  ======
 Tree                                        Run       SS (ps)           FF (ps)           Target    Result
 ==========================================  ========  ================  ================  ========  ======
-``ck_ch``, partition pin to registers       R13       158.7 to 170.9,   96.0 to 105.5,    350       pass
+``ck_ch``, partition pin to registers       R15       158.7 to 170.9,   96.0 to 105.5,    350       pass
                                                       mean 165.2        mean 101.2
-``pim_clk``, partition pin to registers     R13       70.2 to 112.3,    42.4 to 68.1,     200       pass
+``pim_clk``, partition pin to registers     R15       70.2 to 112.3,    42.4 to 68.1,     200       pass
                                                       mean 106.7        mean 63.8
-``ck_ch`` skew in the partition             R13       12.2              9.5               80        pass
-``pim_clk`` skew in the partition           R13       42.2              25.7              80        pass
+``ck_ch`` skew in the partition             R15       12.2              9.5               80        pass
+``pim_clk`` skew in the partition           R15       42.2              25.7              80        pass
 ``ck_chN``, top port to TSV port registers  R31       240.1 to 297.0,   153.8 to 189.2,   (match)
                                                       means 251.8       means 159.2
                                                       to 266.4          to 166.3
@@ -287,12 +300,12 @@ partition's own ``ck_ch`` tree, yet they count from the same TSV port
 registers, because those are the top's only ``ck_chN`` registers. A
 partition timed alone counts from its own port registers, 165.2 ps (SS),
 124.3 ps (TT) and 101.2 ps (FF) after its ``ck_ch`` pin and 106.7, 79.4 and
-63.8 ps after its ``pim_clk`` pin (R13 sign-off).
+63.8 ps after its ``pim_clk`` pin (R15 sign-off).
 
 The top's tree takes the partition's insertion from the mean register
 arrival that the views session writes beside the Liberty views. This
 arrival is taken from the pin with the slew of the top's BUFx4 driver at
-the pin and without the delay of that driver. For R13 it is 142.9, 107.2
+the pin and without the delay of that driver. For R15 it is 142.9, 107.2
 and 86.7 ps for ``ck_ch`` and 96.4, 71.6 and 57.4 ps for ``pim_clk`` at SS,
 TT and FF. At SS and FF these lie 6.4 to 22.3 ps below the means of the
 clock-target check in section 4.2, which include the driver's delay.
@@ -303,9 +316,8 @@ clock-target check in section 4.2, which include the driver's delay.
 5.1 Top ports
 -------------
 
-The top's budgets as sign-off read them for R26 are given in the following
-table. The ``shift`` column is the current shift SDC, which a later partial
-sign-off of R26 (slack and SDC checks only) read. Max and min are external
+The top's budgets as R31's sign-off read them, in its effective SDC of
+each mode, are given in the following table. Max and min are external
 delays in ps from the reference arrival of section 4.3. Every data input is
 driven by a BUFx4_ASAP7_75t_L, and the clock ports carry the same driver in
 timing but not in the Liberty views.
@@ -341,7 +353,7 @@ and late derate on cells and nets, 10% on the SRAMs, and 35 ps of setup and
 5.2 Partition boundary
 ----------------------
 
-The partition's budgets toward the top, as R13 was signed off with them,
+The partition's budgets toward the top, as R15 was signed off with them,
 are given in the following table. They leave each side of a boundary path
 (1111 - 35 - 20 - 30) / 2 = 513 ps (Windsock-PRA specification, section
 5.2).
@@ -441,7 +453,9 @@ before its ``host_stall`` falls.
 --------
 
 The block has one supply, ``VDD`` (0.7 V nominal), and ``VSS``. The grid
-layers of both levels are given in the following table.
+layers of both levels, as the routed databases of R15 and R31 hold them,
+are given in the following table. A pitch is measured between straps of
+one net. The SRAMs' M4 rails are those of their LEF views.
 
 =====  ================  ===========  ===========  ==========================================
 Layer  Use               Width (µm)   Pitch (µm)   Level
@@ -450,19 +464,22 @@ M1     rails             0.018        0.54         both, on the standard-cell ro
 M2     rails             0.018        0.54         both
 M4     SRAM rails        macro's own               top, joined by the M5 straps
 M5     straps            0.12         5.4          both
+M5     SRAM straps       0.216        1.344        top, over each SRAM
 M6     straps            0.288        5.4          both, the partition's supply pins
 M7     straps            0.544        10.8         top, joined to the partitions' M6 pins
-M8     mesh              1.6          20.0         top
+M8     mesh              1.6          10.0         top
 M9     mesh, bumps       1.6          20.0         top
 =====  ================  ===========  ===========  ==========================================
 
-VDD and VSS bumps each repeat at a 40 µm pitch in both directions, with the
-VSS set shifted by a quarter pitch west and half a pitch north, so that
-every bump lands on an M9 strap of its own net. R26's die holds 85 bumps of
-each net, in 17 columns and 5 rows. Sign-off takes each bump as three points
-on its M9 strap, 6 µm apart, as the sources of the static IR analysis, so
-the drop in the package and bumps is the integrator's. The block uses every
-layer up to M9, and no chip wiring may cross it below the pad layer.
+The VDD and VSS straps of M8 alternate every 5 µm and those of M9 every
+10 µm. VDD and VSS bumps each repeat at a 40 µm pitch in both directions,
+with the VSS set shifted by a quarter pitch west and half a pitch north,
+so that every bump lands on an M9 strap of its own net. R31's die holds 85
+bumps of each net, in 17 columns and 5 rows. Sign-off takes each bump as
+three points on its M9 strap, 6 µm apart, as the sources of the static IR
+analysis, so the drop in the package and bumps is the integrator's. The
+block uses every layer up to M9, and no chip wiring may cross it below the
+pad layer.
 
 7.2 IR drop and power
 ---------------------
@@ -474,12 +491,12 @@ in the following table.
 ==============================  ========  ======================================  ======
 Figure                          Run       Value                                   Result
 ==============================  ========  ======================================  ======
-partition IR drop, VDD          R13       0.18% (1.26 mV)                         pass
-partition IR drop, VSS          R13       0.23% (1.60 mV)                         pass
-top IR drop, VDD                R28       1.39% (9.76 mV) at the kernel store     pass
-top IR drop, VSS                R28       1.85% (12.9 mV) at the kernel store     pass
-partition power, TT             R13       12.17 mW (``test=host``)
-top power, TT                   R28       177.9 mW (``test=workload``), of
+partition IR drop, VDD          R15       0.18% (1.26 mV)                         pass
+partition IR drop, VSS          R15       0.23% (1.60 mV)                         pass
+top IR drop, VDD                R31       1.39% (9.76 mV) at the kernel store     pass
+top IR drop, VSS                R31       1.85% (12.9 mV) at the kernel store     pass
+partition power, TT             R15       12.17 mW (``test=host``)
+top power, TT                   R31       178.0 mW (``test=workload``), of
                                           which 154.0 mW in macros
 ==============================  ========  ======================================  ======
 
@@ -490,7 +507,8 @@ at what its Liberty view and the macro powers of the following table
 state, so the top's power and IR figures are estimates. The cause of the
 top's IR drop at the kernel store has not yet been analysed.
 
-The macro powers that sign-off uses are given in the following table.
+The macro powers that R31's sign-off used are given in the following
+table.
 
 =================  ==============  =====  ==============
 Macro              Use             Count  Power (mW)
@@ -506,8 +524,8 @@ fakeram_32x46      kernel store    1      1.5
 
 Scan shifts at 100 MHz with ``test_mode`` and ``scan_en`` at 1. Every clock
 root then selects ``scan_clk`` and every synchronized reset is held
-released. The chains of the R28 netlist, with the partition's R13 netlist,
-map to the scan ports as the following table shows.
+released. The chains of R31's final netlist, with the partition's R15
+netlist, map to the scan ports as the following table shows.
 
 ==================  ===============================  ============  =============  =======
 Port bits           Chains                           Domain        Flops          Lockups
@@ -522,9 +540,9 @@ Port bits           Chains                           Domain        Flops        
 111                 the top's own                    ``pim_clk``   284            none
 ==================  ===============================  ============  =============  =======
 
-The 112 chains hold 62,244 flops. The scan shift simulation of R28 shifted
+The 112 chains hold 62,244 flops. The scan shift simulation of R31 shifted
 a pattern through every chain in 711 ``scan_clk`` cycles and passed, and
-that of partition R13 passed on its 12 chains of 6,923 flops. The
+that of partition R15 passed on its 12 chains of 6,923 flops. The
 flops are SDFH cells with QN outputs, so a chain inverts once for each flop,
 and a chain of an odd length inverts its pattern. No chain needs a lockup
 latch, because the only planned clock offsets are on SRAM clock pins, which
@@ -534,24 +552,24 @@ hold no chain. Only ``shift`` is signed off, and capture timing is not.
 ===================
 
 The worst hold slack at FF of each port group is given in the following
-table, from the sign-off reports of top R28 and partition R13. Each row is
-the worst endpoint slack that the sign-off lists for paths from or to the
+table, from the sign-off of top R31 and partition R15. Each row is the
+worst endpoint slack that the sign-off lists for paths from or to the
 group, and a port group of the top lists the worst bit over all channels.
 
 ============================  =====  ===================  ===================
 Ports                         Dir    ``func`` (ps)        ``shift`` (ps)
 ============================  =====  ===================  ===================
-**top, R28**
-``host_cmd_chN``              in     +8.2                 false path
-``host_stall_chN``            out    +93.9                +36.1
-``host_status_chN``           out    +77.7                +20.0
-``tsv_cmd_chN``               out    +83.0                +13.3
-``tsv_rdata_chN``             in     +6.8                 false path
-``tsv_wdata_chN``             out    +75.2                +3.8
-``pim_status``                out    +104.2               +59.0
-``scan_in``                   in     +18.2                +11.0
-``scan_out``                  out    +98.1                +48.6
-**partition, R13**
+**top, R31**
+``host_cmd_chN``              in     +12.7                false path
+``host_stall_chN``            out    +94.2                +36.2
+``host_status_chN``           out    +78.1                +20.1
+``tsv_cmd_chN``               out    +83.8                +17.8
+``tsv_rdata_chN``             in     +6.2                 false path
+``tsv_wdata_chN``             out    +75.1                +6.7
+``pim_status``                out    +109.3               +78.8
+``scan_in``                   in     +13.4                +8.8
+``scan_out``                  out    +102.4               +45.8
+**partition, R15**
 ``host_cmd``                  in     +18.8                +14.2
 ``host_stall``                out    +88.2                +62.8
 ``host_status``               out    +72.1                +46.7
@@ -565,31 +583,32 @@ Ports                         Dir    ``func`` (ps)        ``shift`` (ps)
 ============================  =====  ===================  ===================
 
 No port group of either level fails. The host and TSV inputs of the top
-are false paths in ``shift`` (section 5.1). The ``spine_*`` inputs in ``shift`` and every input that reaches a
-synchronizer carry no hold check, because their crossings are bounded by a
-max delay and a hold false path.
+are false paths in ``shift`` (section 5.1). The ``spine_*`` inputs in
+``shift`` and every input that reaches a synchronizer carry no hold check,
+because their crossings are bounded by a max delay and a hold false path.
 
-The worst hold slacks of top R28 and partition R13 are given in the
+The worst hold slacks of top R31 and partition R15 are given in the
 following table. No endpoint of either level fails in these modes and
 corners.
 
 =========  =====  ======  ============  ===========================================  =============
 Level      Run    Mode    Corner        Worst path                                   Slack (ps)
 =========  =====  ======  ============  ===========================================  =============
-top        R28    func    FF            scan input inside save lane 5                +3.8
-top        R28    func    SS            ``tsv_rdata_ch1[137]`` into a TSV port       +4.8
+top        R31    func    FF            scan input inside the configuration hub      +5.1
+top        R31    func    SS            ``tsv_rdata_ch1[137]`` into a TSV port       +5.3
                                         register
-top        R28    shift   SS            ``tsv_wdata_ch3[136]`` from a TSV port       +9.6
+top        R31    shift   SS            ``tsv_wdata_ch3[136]`` from a TSV port       +7.1
                                         register
-top        R28    shift   FF            same                                         +3.8
-partition  R13    func    FF            inside the register tap                      +11.7
-partition  R13    shift   FF            same                                         +11.7
+top        R31    shift   FF            scan input inside the configuration hub      +5.1
+partition  R15    func    FF            inside the register tap                      +11.7
+partition  R15    shift   FF            same                                         +11.7
 =========  =====  ======  ============  ===========================================  =============
 
-At FF in ``func`` the worst host bit of R28 is ``host_cmd_ch4[15]`` at
-+8.2 ps. The flat timing of R28 with R13 finds -9.9 ps on the same bit at
-SS in ``func``, into the port register of ``channel_4``, which the top's
-sign-off does not time flat.
+At FF in ``func`` the worst host bit of R31 is ``host_cmd_ch4[15]`` at
++12.7 ps. The flat timing of R31 with R15 finds its worst hold path on
+``host_cmd_ch2[15]`` at SS in ``func``, +1.9 ps into the port register of
+``channel_2`` (``host_cmd_ch4[15]`` +4.4 ps), which the top's sign-off does
+not time flat.
 
 10 Restrictions
 ===============
