@@ -367,7 +367,7 @@ top after its two-round ECO, E5) on the partition R12.
        hook change redid no stage.
      - Each top stage has a stamp keyed on the content of every hook,
        setting section and view that it reads.
-     - release 1.0 (R13, R28): ``make signoff`` from an empty build folder ran to the top ECO's second round, which stopped on a cell name the first round had used; after the fix the rest ran by the make rules' commands in the same folder (run record of release 1.0)
+     - release 1.0 (R16, R32): one unbroken ``make signoff`` from an empty build folder at aab8302 built both levels to GDS, the top's three ECO rounds included, ran both sign-offs and every own check, and ended with exit status 0; it repeated R15 and R31 byte for byte (run record of release 1.0). The first release run (R13, R28) had stopped in the top ECO's second round on a cell name the first round had used (run record of the first release run)
    * - CL-10
      - Func hold -11.5 ps at SS from ``scan_in[47]`` to ``channel_3``.
      - Hold is repaired again after the clock chains are trimmed at global

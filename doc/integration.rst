@@ -13,8 +13,11 @@ configuration hub, all 11 SRAMs and the TSV port registers. The host-side
 PHY abuts the north edge, and the TSV drivers are reached through the south
 edge. The function, clocks and budgets are given in the Windsock-PRA
 specification, and the ports and registers in the Windsock-PRA interface.
-Every figure in this datasheet is read from the current runs, partition
-R15 and top R31, and names its run. No figure is kept from an earlier run.
+Every figure in this datasheet is read from partition R15 and top R31,
+and names its run. No figure is kept from an earlier run. The release run
+of release 1.0, partition R16 and top R32, rebuilt both levels from an
+empty build folder and repeated the databases of R15 and R31 byte for byte
+(run record of release 1.0), so every figure here stands for the release.
 
 The partition's current run is R15, whose layout is byte-identical to
 that of R14 (run record of partition R15 and top R31). Its sign-off is
@@ -79,8 +82,8 @@ SRAM rests on typical-only SRAM views derated by 10%, so those figures are
 estimates.
 
 The top's LEF and Liberty views of R31 are written from its routed
-database after the ECO. The hand-off of R15 and R31 was collected by
-``make handoff`` with ``RUN_NAMES="channel R15 windsock R31"``, which wrote
+database after the ECO. The hand-off of the release was collected by
+``make handoff`` with ``RUN_NAMES="channel R16 windsock R32"``, which wrote
 20 files of the partition and 18 of the top, with none missing and no
 content mismatch. Its manifest gives the verdict OPEN for both levels, and
 the three SPEF files of each level carry one SHA-256.

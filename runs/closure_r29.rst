@@ -7,7 +7,7 @@ Run record: closure run, partition R14, top R29
 
 The run was built by ``make signoff`` from a fresh clone at commit
 6d7e056, with an empty build folder, started at 21:39 UTC. It differs
-from release 1.0 (R13, R28) in two places:
+from the first release run (R13, R28) in two places:
 
 * A partition's ``ck_ch`` pin keeps its BUFx4 driver, and the pin's delay
   cells go ahead of that driver, at the tree stage and in the ECO. A new

@@ -30,6 +30,7 @@ R12  channel   tap bound reset    final       +0.8      0       +11.7      0    
 R13  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
 R14  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
 R15  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
+R16  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
@@ -69,6 +70,10 @@ E13  windsock  E12 database       ECO rd. 2   +55.3     0       -5.4       --   
 E14  windsock  R31 database       ECO rd. 1   +55.1     0       -14.5      --        0    n/k
 E15  windsock  E14 database       ECO rd. 2   +55.3     0       -5.4       --        0    n/k
 E16  windsock  E15 database       ECO rd. 3   +55.2     0       +5.0       --        0    5,100
+R32  windsock  R16 views          final       +22.8     0       -28.8      0         0    n/k
+E17  windsock  R32 database       ECO rd. 1   +55.1     0       -14.5      --        0    n/k
+E18  windsock  E17 database       ECO rd. 2   +55.3     0       -5.4       --        0    n/k
+E19  windsock  E18 database       ECO rd. 3   +55.2     0       +5.0       --        0    5,100
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -151,9 +156,10 @@ title:
 * *Run record: windsock, mutants of the bench*: the top bench against the mutant check.
 * *Run record: windsock, R23 from the mended floorplan*: R23 and R24 of the top, the root muxes' test inputs, extraction at abutting ports, and the sign-off of both.
 * *Run record: windsock, partition R12, top R27*: the tap bounds after reset, the views' insertion with the pin's driver, the routed clock trims, shift hold and port buffers of the ECO, and the sign-off of both.
-* *Run record: release 1.0, partition R13, top R28*: the release run from an empty build folder, the views' insertion without the driver's delay, the ECO's second round that stopped on a used cell name, and the sign-off and own checks of both levels.
+* *Run record: first release run, partition R13, top R28*: the first release run from an empty build folder, the views' insertion without the driver's delay, the ECO's second round that stopped on a used cell name, and the sign-off and own checks of both levels.
 * *Run record: closure run, partition R14, top R29*: the partition pins' delay cells ahead of their driver, the ECO's driver slew pass, its two stops, and the sign-off and own checks of both levels.
 * *Run record: partition R15, top R31*: the repeated ``pim_clk`` trunk and the SRAM node chosen at both corners, the trial R30, the ECO's hold miss after two rounds and its rounds until no slack is negative, and the sign-off and own checks of both levels.
+* *Run record: release 1.0, partition R16, top R32*: the release run, one unbroken ``make signoff`` from an empty build folder that repeated R15 and R31 byte for byte, ``signoff run --release`` at both levels, and the own checks.
 
 R10 and R11 are the partition on the register tap that counts its reads in
 flight. R10's sign-off was stopped when the transfer op crossing was found
@@ -168,7 +174,8 @@ buffers shorted the ``pim_status`` outputs; E4 and E5 are the two rounds
 of the corrected ECO, and E5 is signed off (run record: partition R12, top
 R27). Their figures are the ECO's own extraction.
 
-R13 and R28 are the release run (run record of release 1.0). R13 came out
+R13 and R28 are the first release run (run record of the first release
+run). R13 came out
 identical to R12. R28's row gives the routed figures before the ECO from
 the ECO's own extraction, and E6 and E7 are the two ECO rounds on it; E7 is
 signed off.
@@ -188,6 +195,11 @@ gives the routed figures before the ECO from the ECO's own extraction.
 E12 and E13 are the ECO's first pass, stopped after its second round left
 a hold miss at FF; E14 to E16 are the rounds of the stage as changed to go
 on while a slack is negative, and E16 is signed off.
+
+R16 and R32 are the release run (run record of release 1.0), one unbroken
+``make signoff`` at commit aab8302 from an empty build folder. R16 is
+byte-identical to R15, and R32's routed database and its three ECO rounds
+E17 to E19 repeat R31 and E14 to E16 to the byte. E19 is signed off.
 
 E1 is the incremental ECO on a copy of R25's routed database, and E2 the
 ECO rule on R26, whose legalization stopped (run record of the top's ECO).

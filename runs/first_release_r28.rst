@@ -1,12 +1,12 @@
-===============================================
-Run record: release 1.0, partition R13, top R28
-===============================================
+=====================================================
+Run record: first release run, partition R13, top R28
+=====================================================
 
 1 The run
 =========
 
-Release 1.0 was built by ``make signoff`` from a fresh clone at commit
-70054bc, with an empty build folder, started at 15:46 UTC. Its inputs
+The first release run was built by ``make signoff`` from a fresh clone at
+commit 70054bc, with an empty build folder, started at 15:46 UTC. Its inputs
 differ from R12 and R27 in two places:
 
 * The partition's views give the clock insertion from the pin without the
