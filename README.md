@@ -11,15 +11,17 @@ SRAM. The design is built in ASAP7 at 900 MHz as two hardened levels: the
 partition `channel`, placed eight times along the north edge, and the top
 `windsock`, whose spine holds the sequencer, the save engine and all 11 SRAMs.
 
-![windsock top, routed (top R31): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
+![windsock top, routed (top R32): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
 
-This is **release 1.0**, and it is **not signed off**. The figures below
-come from the latest run of both levels (partition R15, top R31), made
-after the release.
+This is **release 1.0**, made at commit aab8302, and it is **not signed
+off**. Its release run (partition R16, top R32) is one unbroken `make
+signoff` from a fresh clone with an empty build folder, which ended with
+exit status 0, and `signoff run --release` at both levels on its results,
+which fails on the open items below.
 
-The partition `channel` (R15) gives SIGNOFF OPEN, with the die-area goal
-set at the frozen RTL as its only open item. The top `windsock` (R31, on
-R15's views, after the scripted three-round ECO on the routed database)
+The partition `channel` (R16) gives SIGNOFF OPEN, with the die-area goal
+set at the frozen RTL as its only open item. The top `windsock` (R32, on
+R16's views, after the scripted three-round ECO on the routed database)
 gives SIGNOFF OPEN: it passes setup, hold, slew, IR drop, clocks, DRC,
 LVS, routing, equivalence and the gate-level runs, and its open items are
 the die-area goal, the levels check (which reads the partition's OPEN) and
@@ -27,19 +29,17 @@ the port-buffer item of the electrical check (a 'tool:' row, with `make
 port-buffers` standing in). Every own check of the project passes: flat
 timing across both levels meets setup and hold in both modes at SS and FF
 with every level clock match within 18.7 ps, and all 11 SRAMs lie within
-18.0 ps of their planned offsets at SS and FF. The run was restarted once
-in the top's ECO stage (section 3). Every open item, with its figure and
-cause, stands in `signoff/pending` and in section 3.
+18.0 ps of their planned offsets at SS and FF. Every open item, with its
+figure and cause, stands in `signoff/pending` and in section 3.
 
 ## 1. Targets and results
 
 The following table gives each target of the specification with the
-figure of the run R15 and R31, built from an empty build folder by `make
-signoff` at commit 6d337a4, with the top's ECO and the stages after it
-redone at commit e8575df (section 3). Figures that rest on the SRAMs'
-typical-only timing views are estimates.
+figure of the release run R16 and R32, built from an empty build folder by
+`make signoff` at commit aab8302 (run record of release 1.0). Figures that
+rest on the SRAMs' typical-only timing views are estimates.
 
-| target | limit | `channel` (R15) | `windsock` (R31, after the ECO) | source |
+| target | limit | `channel` (R16) | `windsock` (R32, after the ECO) | source |
 |---|---|---|---|---|
 | setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +0.8 ps | +55.2 ps (func SS); shift +595.4 ps | `signoff run` |
 | hold slack at FF and SS, 10 ps uncertainty, both modes | 0 | +11.7 ps | +5.1 ps (func FF), +5.3 ps (func SS); shift +5.1 ps (FF), +7.1 ps (SS) | `signoff run` |
@@ -94,7 +94,7 @@ and four-state checks. Other targets:
 | `make flat-timing`, `make skew-schedule`, `make clock-targets-channel` | own checks on the routed levels |
 | `make scan-capture` | shows from the Liberty functions that every scan flop ignores D with SE at 1, which the shift mode's false paths rest on |
 | `make windsock-eco` | the incremental timing ECO on the routed top, as the `eco` flow variant |
-| `make handoff RUN_NAMES="channel R15 windsock R31"` | copies each level's signed-off views (database, GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/handoff` with a manifest, and fails on a missing or changed file |
+| `make handoff RUN_NAMES="channel R16 windsock R32"` | copies each level's signed-off views (database, GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/handoff` with a manifest, and fails on a missing or changed file |
 
 ## 3. Status
 
@@ -105,34 +105,31 @@ bounds (specification, section 4.4). The partition testbench holds the lane
 for 300 cycles in mid-save and checks the image, and with the old check that
 run fails on the tap's reservation assertion.
 
-Release 1.0 came from one `make signoff` in a fresh clone at commit
-70054bc (run record of release 1.0), whose top ECO stopped in its second
-round. The closure run R14 and R29 (run record of the closure run) met
+Release 1.0 comes from one unbroken `make signoff` in a fresh clone at
+commit aab8302 with an empty build folder (run record of release 1.0). It
+started at 10:29:59 UTC and ended with exit status 0 at 14:07:37 UTC,
+3 h 37 min later: 39 minutes for the partition to its views, 72 for the
+top's flow to the routed database, 64 for the ECO's three rounds and the
+GDS, 28 for the top's views and sign-off and 14 for the own checks. The
+partition R16 is byte-identical to R15, and the top's routed database and
+its three ECO rounds repeat R31's to the byte, so every sign-off figure of
+R16 and R32 equals that of R15 and R31 (run record of R31). Run on the
+same results, `signoff run --release` gave SIGNOFF FAIL at both levels,
+with 28 checks passed at each. The partition failed on its die-area goal
+alone, and the top on the port-buffer item, the levels check and its
+die-area goal. CI (`.ci/run` with an empty home folder) passed on a fresh
+clone of commit 3a79b8f in 30 minutes.
+
+Earlier runs led there. The first release run R13 and R28 (commit 70054bc)
+stopped in the top ECO's second round. The closure run R14 and R29 met
 every sign-off item but the open ones below, and missed the `pim_clk`
 level match and the skew schedule at the east end of the top's tree at
-FF.
-
-The latest run, R15 and R31 (run record of R31), started `make signoff`
-in a fresh clone at commit 6d337a4 with an empty build folder. In R29
-98 ps of the 362 ps from the `pim_clk` root to `channel_7`'s pin at SS,
-and 97 of 248 ps at FF, was wire delay, which does not shrink at the fast
-corner as a cell's does, so no count of delay cells could meet both
-corners there. The partitions' `pim_clk` trunk is now repeated at most
-every 50 um, and an SRAM's clock node must lead its chain at both corners
-(design review, CL-23). The top's ECO then ended its second round at
--5.4 ps hold at FF behind a delay cell that the round had put on an SRAM
-clock, and the stage ran exactly two rounds. The run was stopped, the ECO
-was changed to go on while a round ends with a negative slack (four
-rounds at most), and `make signoff` was started again in the same build
-folder at commit e8575df (CL-24). Every stage is keyed on the content of
-its inputs, so the partition and the top's flow were taken as built and
-only the ECO and the stages after it were redone; its third round ended
-clean. The run is therefore not one unbroken `make signoff`.
-
-The partition R15 came out byte-identical to R14. The top R31 routed with
-no overflow and no marker, and its sign-off gave SIGNOFF OPEN with 28
-checks passed. The `make signoff` target ended with exit status 0: every
-own check passed, flat timing and the skew schedule included.
+FF, where about 98 ps of the 362 ps from the root to `channel_7`'s pin at
+SS was wire delay. R15 and R31 repeated the partitions' `pim_clk` trunk at
+most every 50 um and chose each SRAM's clock node at both corners
+(design review, CL-23), and let the ECO go on while a round ends with a
+negative slack, four rounds at most (CL-24). R31 was restarted once in
+its ECO stage for that change, which R32 no longer needed.
 
 The open items are these, each with its row in `signoff/pending`:
 
@@ -143,28 +140,37 @@ The open items are these, each with its row in `signoff/pending`:
 * 554 top ports wired by abutment to partition pins, which the electrical
   check reads as meeting logic. Each is behind a single buffer inside the
   partition (442) or unread (112). This is a 'tool:' row, tried again in
-  R31 with signoff 1.6d, and `make port-buffers` stands in;
-* the run itself, which was restarted once in the top's ECO stage.
+  R32 with signoff 1.6d, and `make port-buffers` stands in.
 
 Known weaknesses are these. The typical-only timing views of the SRAMs make
 every top figure that rests on them an estimate. Above a read latency of 16
 the register tap waits for room between reads, and a save then takes longer
-than 560 cycles. Some margins of R31 are small: the flat `pim_clk` match of
+than 560 cycles. Some margins of R32 are small: the flat `pim_clk` match of
 `channel_0` is 18.7 ps at FF and the kernel store lies 18.0 ps from its plan
 at SS, against 20 ps, and the top's `pim_clk` insertion is 572.9 ps against
 600 ps since the repeated trunk made the register tree wait longer. The
 ECO trims a clock chain by whole delay cells against an 8 ps tolerance and
 keeps no memory of the last round, so a chain can swing by one cell from
-round to round (the lane 0 store in R31's second and third rounds). The
+round to round (the lane 0 store in the second and third rounds). The
 ECO's route-again pass for a route that ends with markers has not run on
-any database, as no round has ended with markers since it was written.
+any database, as no round has ended with markers since it was written. The
+mutant check leaves six survivors in the partition and four at the top.
+No test kills them, because none was seen to change an output port: each
+was run beside the real design in every run of its bench and compared at
+every port, and the mutant records give the argument for each. A formal
+proof of the same reached no verdict, so they rest on that argument and
+on simulation. Two faults of the top's hand-off LEF were found
+while the integration notes were read from R31 and are not mended: its 520
+host pins end at y = 216.001 um, 1 nm past the 216 um outline, and its
+VDD and VSS pins are drawn on M1, M2, M6 and M8 but not on M9, where the
+bumps land.
 
-The hand-off files are collected from R15 and R31 by `make handoff
-RUN_NAMES="channel R15 windsock R31"` (section 2): each level's routed
+The hand-off files are collected from R16 and R32 by `make handoff
+RUN_NAMES="channel R16 windsock R32"` (section 2): each level's routed
 database, GDS, LEF, Liberty at SS, TT and FF (the top's TT only where its
 views wrote one), netlist, SPEF at each corner and the SDC of each mode as
 sign-off read it, with a manifest. The partition's metal layers are drawn
-in `runs/channel.png` from R15's GDS.
+in `runs/channel.png` from R16's GDS.
 
 ## 4. Repository
 
