@@ -396,9 +396,10 @@ from the routed top R31.
        (8,985.6 um2) and the die 680.832 x 216 um (147,059.7 um2).
      - sign-off goals: open on R12 and R27 and on every run since, listed
        in the pending list; trial A1 (ABC's area script) gives
-       8,899.2 um2, and trial A2 (the three-line buffer) 8,078.4 um2 with
-       7 of 12 partition bench runs failing on the tap's pace (run record
-       of the die-area trials A1 and A2)
+       8,899.2 um2, trial A2 (the three-line buffer) 8,078.4 um2 with
+       7 of 12 partition bench runs failing on the tap's pace, and trial
+       A3 (every buffer taken out of A1's netlist) at least 8,510.4 um2
+       (run record of the die-area trials A1 to A3)
    * - CL-14
      - The top's gate-level runs stopped at the tap's bound assertions,
        because the partition RTL they simulate starts from random register

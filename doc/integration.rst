@@ -79,10 +79,12 @@ Each Liberty view is written in a session that loads one corner only, from
 an SDC without a driving cell on the clock ports. With several corners
 loaded every view gets the slow clock to output, and a driving cell on the
 clock port would be counted into every arc (about 25 ps in ASAP7). The
-partition's SPEF is read with ``-path channel_N`` for each instance when
-the two levels are timed flat. Every timing figure that passes through an
-SRAM rests on typical-only SRAM views derated by 10%, so those figures are
-estimates.
+rise delays of the 424 clock-to-output arcs in R17's views span 112.6 to
+325.2 ps at FF, 144.6 to 450.3 ps at TT and 201.0 to 677.2 ps at SS, so
+each view carries its own corner. The partition's SPEF is read with
+``-path channel_N`` for each instance when the two levels are timed flat.
+Every timing figure that passes through an SRAM rests on typical-only SRAM
+views derated by 10%, so those figures are estimates.
 
 The top's LEF and Liberty views of R31 are written from its routed
 database after the ECO. The hand-off of the release was collected by

@@ -1,5 +1,5 @@
 =====================================================
-Run record: channel, die-area goal trials A1 and A2
+Run record: channel, die-area goal trials A1 to A3
 =====================================================
 
 1 The goal
@@ -19,7 +19,8 @@ design review CL-11 account for 768 flops.
 
 Two trials were run on the partition, each in a build folder of its own
 and taken only through synthesis and the floorplan's outline. Neither
-changed a committed file.
+changed a committed file. A third trial computes the least outline that
+any mapping of the netlist can give.
 
 2 Trial A1, area mapping
 ========================
@@ -76,8 +77,43 @@ section 4.4). Three lines and the FIFO hold 20, so the tap waits for room
 between reads. The goal is therefore met only by a
 buffer that the specification's save pace excludes.
 
-4 Options not run
-=================
+4 Trial A3, the area bound
+==========================
+
+A3 asks whether any synthesis setting could meet the goal with the six
+lines. ``scripts/area_breakdown.tcl`` reads a synthesized database, counts
+each flop as its scan twin, sorts the cells by class and sizes the outline
+as the floorplan hook does. It then takes out every buffer that synthesis
+put in, which placement repair would partly add back, so the second die
+figure is a bound that no mapping of the netlist gets below. It was run on
+R17's and on A1's synthesized databases, and on A2's to show the other
+verdict. The following table gives its output.
+
+=============================  ==============  ==============  ==============
+Figure                         R17             A1              A2
+=============================  ==============  ==============  ==============
+flops after scan               2,523.4 um2     2,523.4 um2     2,241.7 um2
+buffers                        277.9 um2       251.1 um2       244.2 um2
+inverters                      146.7 um2       170.9 um2       133.3 um2
+other logic                    2,366.9 um2     2,315.3 um2     2,132.3 um2
+die at 62%, as synthesized     8,985.6 um2     8,899.2 um2     8,078.4 um2
+die at 62%, no buffers         8,553.6 um2     8,510.4 um2     7,646.4 um2
+verdict against 8,200 um2      misses          misses          meets
+=============================  ==============  ==============  ==============
+
+With every buffer gone, the six-line partition still needs 8,510 um2,
+3.8% over the goal. The flops alone, which no mapping changes, take
+2,523 um2, and the goal leaves 4,821 um2 of cells at 62% for the whole
+partition. The command for one database is::
+
+  AREA_DB=build/channel/results/asap7/channel/base/1_synth.odb AREA_GOAL=8200 \
+    openroad -exit -no_splash scripts/area_breakdown.tcl
+
+The script stops with an error and exit status 1 when a variable is unset
+or the database can't be read (seen with a missing file).
+
+5 Options not run
+==================
 
 The following ways to hold the six lines in less area were weighed and
 not built, each for the reason given.
@@ -92,9 +128,11 @@ not built, each for the reason given.
   then begin while an RWR's data still waits for its write latency, so
   the XFER-to-busy bound of section 4.5 would need an interlock.
 
-5 Result
+6 Result
 ========
 
 The partition's die-area goal stays open in the pending list with these
 figures. The goal was set before the six-line buffer that the room check
-needs for the specification's save pace, and no trial met both.
+needs for the specification's save pace. No trial met both, and A3 shows
+that no synthesis setting can, while utilization stays at the
+specification's 62%.

@@ -45,8 +45,15 @@ own checks                           20:28        19
 
 The partition's sign-off ran on 4 cores beside the top's flow and ended
 at 17:19 UTC. The ECO took 15 minutes and the top's views and sign-off 9
-minutes longer than in release 1.0 for the same work. Their cause was not
-looked into. The own checks ran beside the top's release run.
+minutes longer than in release 1.0 for the same work. The logs were read
+afterwards for the cause. The final report after the ECO runs on one
+thread and logged the same lines in both runs, with 309 s of user time in
+R34 against 242 s in R32 (28% more). The ECO rounds' detailed routes used
+25 to 43% more processor time (3 h 44 min against 2 h 59 min in the first
+round), while the main detailed route used 5% more. No other job wrote a
+file on the machine between 18:12 and 20:10 UTC. The same work took more
+processor time, so the machine ran slower in that window, and the flow's
+work did not grow. The own checks ran beside the top's release run.
 
 3 Comparison with release 1.0
 =============================

@@ -34,6 +34,7 @@ R16  channel   tap bound reset    final       +0.8      0       +11.7      0    
 R17  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
 A1   channel   tap bound reset    floorplan   --        --      --         --        --   5,261 after scan
 A2   channel   three-line tap     floorplan   --        --      --         --        --   4,751 after scan
+A3   channel   tap bound reset    synthesis   --        --      --         --        --   5,010 no buffers
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
@@ -169,7 +170,7 @@ title:
 * *Run record: partition R15, top R31*: the repeated ``pim_clk`` trunk and the SRAM node chosen at both corners, the trial R30, the ECO's hold miss after two rounds and its rounds until no slack is negative, and the sign-off and own checks of both levels.
 * *Run record: release 1.0, partition R16, top R32*: the release run, one unbroken ``make signoff`` from an empty build folder that repeated R15 and R31 byte for byte, ``signoff run --release`` at both levels, and the own checks.
 * *Run record: release 1.0.1, partition R17, top R34*: the release run at commit 271fd35 with the top's M9 supply pins, compared with release 1.0, and ``signoff run --release`` at both levels.
-* *Run record: channel, die-area goal trials A1 and A2*: the partition's outline with ABC's area script and with the frozen RTL's three-line tap buffer, whose bench fails the tap's pace.
+* *Run record: channel, die-area goal trials A1 to A3*: the partition's outline with ABC's area script, with the frozen RTL's three-line tap buffer, whose bench fails the tap's pace, and the least outline of any mapping.
 
 R10 and R11 are the partition on the register tap that counts its reads in
 flight. R10's sign-off was stopped when the transfer op crossing was found
@@ -217,11 +218,14 @@ R26 is the top on R11's views, built by the stage targets; its figures
 are sign-off's, and its overflow and DRC columns the global and detailed
 router's (run record of the top's run R26).
 
-A1 and A2 are the partition's die-area trials (run record of trials A1
-and A2), taken through synthesis and the outline only. A1 maps the R16
-RTL with ABC's area script. A2 is a copy of the RTL with the frozen RTL's
-three-line tap buffer. Its outline meets the goal and its bench fails 7
-of 12 runs on the tap's pace.
+A1 to A3 are the partition's die-area trials (run record of trials A1
+to A3). A1 and A2 were taken through synthesis and the outline only. A1
+maps the R16 RTL with ABC's area script. A2 is a copy of the RTL with the
+frozen RTL's three-line tap buffer. Its outline meets the goal and its
+bench fails 7 of 12 runs on the tap's pace. A3 reads A1's and R17's
+synthesized databases and sizes the outline with every buffer taken out,
+which gives at least 8,510.4 um2. Its row gives A1's cell area after scan
+without buffers.
 
 R33 repeated R32's floorplan and placement on a copy of its build folder,
 with the hook that makes the M9 straps supply pins. Its 50,001 placed

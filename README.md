@@ -141,12 +141,17 @@ The open items are these, each with its row in `signoff/pending`:
   8,200 and 141,100), which were set at the frozen RTL before the tap grew
   by 768 flops a partition. ABC's area script gives 8,899.2 um2 (trial
   A1), and the old three-line buffer meets the goal at 8,078.4 um2 but
-  fails 7 of 12 partition bench runs on the tap's pace (trial A2);
+  fails 7 of 12 partition bench runs on the tap's pace (trial A2). With
+  every buffer taken out of the synthesized netlist the partition still
+  needs 8,510.4 um2 at 62% (trial A3), so no synthesis setting meets the
+  goal;
 * the top's levels check, which reads the partition's OPEN;
 * 554 top ports wired by abutment to partition pins, which the electrical
   check reads as meeting logic. Each is behind a single buffer inside the
-  partition (442) or unread (112). This is a 'tool:' row, tried again in
-  R34 with signoff 1.6d, and `make port-buffers` stands in.
+  partition (442) or unread (112). This is a 'tool:' row, tried again on
+  R34's routed database with signoff 1.6d in the release run and once more
+  in an electrical run of its own, with the same 554 ports both times, and
+  `make port-buffers` stands in.
 
 Known weaknesses are these. The typical-only timing views of the SRAMs make
 every top figure that rests on them an estimate. Above a read latency of 16
