@@ -19,8 +19,8 @@ design review CL-11 account for 768 flops.
 
 Two trials were run on the partition, each in a build folder of its own
 and taken only through synthesis and the floorplan's outline. Neither
-changed a committed file. A third trial computes the least outline that
-any mapping of the netlist can give.
+changed a committed file. A third trial computes the outline that the
+synthesized netlists give with every buffer taken out.
 
 2 Trial A1, area mapping
 ========================
@@ -80,12 +80,12 @@ buffer that the specification's save pace excludes.
 4 Trial A3, the area bound
 ==========================
 
-A3 asks whether any synthesis setting could meet the goal with the six
-lines. ``scripts/area_breakdown.tcl`` reads a synthesized database, counts
-each flop as its scan twin, sorts the cells by class and sizes the outline
-as the floorplan hook does. It then takes out every buffer that synthesis
+A3 asks whether taking out the buffers of synthesis could meet the goal
+with the six lines. ``scripts/area_breakdown.tcl`` reads a synthesized
+database, counts each flop as its scan twin, sorts the cells by class and
+sizes the outline as the floorplan hook does. It then takes out every buffer that synthesis
 put in, which placement repair would partly add back, so the second die
-figure is a bound that no mapping of the netlist gets below. It was run on
+figure is a bound for these mappings with no buffer at all. It was run on
 R17's and on A1's synthesized databases, and on A2's to show the other
 verdict. The following table gives its output.
 
@@ -102,9 +102,11 @@ verdict against 8,200 um2      misses          misses          meets
 =============================  ==============  ==============  ==============
 
 With every buffer gone, the six-line partition still needs 8,510 um2,
-3.8% over the goal. The flops alone, which no mapping changes, take
-2,523 um2, and the goal leaves 4,821 um2 of cells at 62% for the whole
-partition. The command for one database is::
+3.8% over the goal. The goal leaves 4,821 um2 of cells at 62% for the whole
+partition. The flops after scan, which no mapping changes, take 2,523 um2,
+so logic and inverters would have to shrink from A1's 2,486 um2 to
+2,298 um2 (7.6% less) with no buffer at all, where the area script saved
+27 um2 (1.1%) of them against the speed script. The command for one database is::
 
   AREA_DB=build/channel/results/asap7/channel/base/1_synth.odb AREA_GOAL=8200 \
     openroad -exit -no_splash scripts/area_breakdown.tcl
@@ -134,5 +136,5 @@ not built, each for the reason given.
 The partition's die-area goal stays open in the pending list with these
 figures. The goal was set before the six-line buffer that the room check
 needs for the specification's save pace. No trial met both, and A3 shows
-that no synthesis setting can, while utilization stays at the
-specification's 62%.
+that taking out the buffers of synthesis is not enough, while utilization
+stays at the specification's 62%.

@@ -170,7 +170,7 @@ title:
 * *Run record: partition R15, top R31*: the repeated ``pim_clk`` trunk and the SRAM node chosen at both corners, the trial R30, the ECO's hold miss after two rounds and its rounds until no slack is negative, and the sign-off and own checks of both levels.
 * *Run record: release 1.0, partition R16, top R32*: the release run, one unbroken ``make signoff`` from an empty build folder that repeated R15 and R31 byte for byte, ``signoff run --release`` at both levels, and the own checks.
 * *Run record: release 1.0.1, partition R17, top R34*: the release run at commit 271fd35 with the top's M9 supply pins, compared with release 1.0, and ``signoff run --release`` at both levels.
-* *Run record: channel, die-area goal trials A1 to A3*: the partition's outline with ABC's area script, with the frozen RTL's three-line tap buffer, whose bench fails the tap's pace, and the least outline of any mapping.
+* *Run record: channel, die-area goal trials A1 to A3*: the partition's outline with ABC's area script, with the frozen RTL's three-line tap buffer, whose bench fails the tap's pace, and the outline with every synthesized buffer taken out.
 
 R10 and R11 are the partition on the register tap that counts its reads in
 flight. R10's sign-off was stopped when the transfer op crossing was found

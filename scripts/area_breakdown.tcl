@@ -11,7 +11,7 @@
 # even number of 0.27 um rows at 62% utilization of the core. Each flop
 # counts as its scan twin. The bound takes out every buffer that synthesis
 # put in (BUF* masters), which placement repair would partly add back, so
-# the die it gives is the least that any mapping of this netlist reaches.
+# the die it gives is a bound for that mapping with no buffer at all.
 
 source [file join [file dirname [info script]] .. flow common scan_cells.tcl]
 

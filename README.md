@@ -143,8 +143,7 @@ The open items are these, each with its row in `signoff/pending`:
   A1), and the old three-line buffer meets the goal at 8,078.4 um2 but
   fails 7 of 12 partition bench runs on the tap's pace (trial A2). With
   every buffer taken out of the synthesized netlist the partition still
-  needs 8,510.4 um2 at 62% (trial A3), so no synthesis setting meets the
-  goal;
+  needs 8,510.4 um2 at 62% (trial A3);
 * the top's levels check, which reads the partition's OPEN;
 * 554 top ports wired by abutment to partition pins, which the electrical
   check reads as meeting logic. Each is behind a single buffer inside the
