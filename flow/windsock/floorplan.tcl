@@ -36,12 +36,18 @@ set partition_pitch  [expr {round($::env(PARTITION_PITCH_UM) * $dbu)}]
 
 # The partition brings ck_ch and rst_ch_n on its east edge, which faces the
 # channel east of it; the die ends one channel east of the last partition.
+#
+# Each partition stands one database unit below the north edge. A host port
+# that ends at the die's edge then reaches one unit past the partition's
+# pin, outside its obstruction. A port wholly inside the pin stops
+# extraction (ODB-0420, R23).
+set partition_y [expr {$die_top - $partition_height - 1}]
 foreach inst $partitions {
     set n [regsub {\D*} [$inst getName] {}]
     $inst setOrient R0
-    $inst setLocation [expr {$n * $partition_pitch}] [expr {$die_top - $partition_height}]
+    $inst setLocation [expr {$n * $partition_pitch}] $partition_y
     $inst setPlacementStatus FIRM
-    puts "windsock: [$inst getName] at [um [expr {$n * $partition_pitch}]] [um [expr {$die_top - $partition_height}]]"
+    puts "windsock: [$inst getName] at [um [expr {$n * $partition_pitch}]] [um $partition_y]"
 }
 
 # ----------------------------------------------------------------------------
