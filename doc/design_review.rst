@@ -358,7 +358,7 @@ from the routed top R31.
      - 565 ports met logic without a buffer.
      - Ports that meet logic get a buffer of their own beside the port.
        The ports wired only to partition pins stay unbuffered at the top.
-     - sign-off electrical on R27: the 13 ports that meet top logic have a buffer, put in by the ECO; the 556 ports wired by abutment to partition pins are a 'tool:' row, each behind a single buffer inside the partition or unread (``make port-buffers``: 556 ports, 0 failed; its fixture fails on an unbuffered pin)
+     - sign-off electrical on R27: the 13 ports that meet top logic have a buffer, put in by the ECO; the 556 ports wired only to partition pins (the host ports by abutment, scan ports of ``channel_3`` and ``channel_4`` by a routed wire) are a 'tool:' row, each behind a single buffer inside the partition or unread (``make port-buffers``: 556 ports, 0 failed; its fixture fails on an unbuffered pin)
    * - CL-8
      - The scripted ECO legalized and rerouted far more than it changed.
      - Unchanged cells are locked, and only changed nets are rerouted
@@ -541,9 +541,15 @@ from the routed top R31.
    * - CL-26
      - The top's 520 host ports end at y = 216.001 um, 1 nm past the
        216 um outline, in the database, the GDS and the LEF view.
-     - None. The final stage makes each abutting port one database unit
-       longer than its partition pin, outward, because extraction stops
-       on a port that lies wholly inside a partition pin (ODB-0420, R23),
-       and any metal further inside meets the partition's obstruction.
-     - listed as a weakness in the README and in the integration notes
-       (section 3.2)
+     - None in the release. The final stage makes each abutting port one
+       database unit longer than its partition pin, outward, because
+       extraction stops on a port that lies wholly inside a partition pin
+       (ODB-0420, R23), and any metal further inside meets the
+       partition's obstruction. Trial R36 placed the partitions one M4
+       track below the edge instead, which ended every port at the edge,
+       and was reverted.
+     - R36: routed clean and extracted, with the release's sign-off
+       verdict, but flat timing missed the ``pim_clk`` level match
+       (21.9 ps at SS, 20.9 ps at FF) and flat hold at SS (-2.2 ps),
+       which R34 met (run record of R35 and R36); listed as a weakness in
+       the README and in the integration notes (section 3.2)

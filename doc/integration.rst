@@ -172,7 +172,9 @@ north, to y = 216.001 µm, which is 1 nm beyond the block's 216 µm outline in
 the GDS and the LEF view too. The final stage lengthens each such port by
 one database unit outward, because extraction stops on a port that lies
 wholly inside a partition pin (ODB-0420), and the partition's obstruction
-leaves no room inward. The host-side PHY abuts that edge directly, with each
+leaves no room inward. A trial with the partitions one M4 track below the
+edge ended every port at the edge, but missed the flat timing targets and
+was not kept (run record of R35 and R36). The host-side PHY abuts that edge directly, with each
 channel's drivers over its partition and in the partition's pin order. No
 routing channel separates the PHY from the partitions, so the host budgets
 of section 5 apply at the PHY's own pins. The TSV pins of ``channel_3`` and

@@ -83,6 +83,10 @@ R34  windsock  R17 views          final       +22.8     0       -28.8      0    
 E20  windsock  R34 database       ECO rd. 1   +55.1     0       -14.5      --        0    n/k
 E21  windsock  E20 database       ECO rd. 2   +55.3     0       -5.4       --        0    n/k
 E22  windsock  E21 database       ECO rd. 3   +55.2     0       +5.0       --        0    5,100
+R35  windsock  R17 views          clock tree  --        --      --         --        --   --
+R36  windsock  R17 views          final       +19.5     0       -23.8      0         0    n/k
+E23  windsock  R36 database       ECO rd. 1   +49.6     0       -6.4       --        0    n/k
+E24  windsock  E23 database       ECO rd. 2   +50.6     0       +3.1       --        0    5,113
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -170,6 +174,7 @@ title:
 * *Run record: partition R15, top R31*: the repeated ``pim_clk`` trunk and the SRAM node chosen at both corners, the trial R30, the ECO's hold miss after two rounds and its rounds until no slack is negative, and the sign-off and own checks of both levels.
 * *Run record: release 1.0, partition R16, top R32*: the release run, one unbroken ``make signoff`` from an empty build folder that repeated R15 and R31 byte for byte, ``signoff run --release`` at both levels, and the own checks.
 * *Run record: release 1.0.1, partition R17, top R34*: the release run at commit 271fd35 with the top's M9 supply pins, compared with release 1.0, and ``signoff run --release`` at both levels.
+* *Run record: windsock R35 and R36, partitions below the north edge*: the partitions placed 1 nm and 48 nm below the edge so that the host ports end at it, the pin-access stop of R35, and R36's flat timing misses, after which the change was reverted.
 * *Run record: channel, die-area goal trials A1 to A3*: the partition's outline with ABC's area script, with the frozen RTL's three-line tap buffer, whose bench fails the tap's pace, and the outline with every synthesized buffer taken out.
 
 R10 and R11 are the partition on the register tap that counts its reads in
@@ -236,3 +241,12 @@ R17 and R34 are the release run of release 1.0.1 (run record of release
 build folder. R17 is byte-identical to R16. R34 is R32 with the M9 supply
 pins, its routed DEF equal to R32's outside the PINS section, and the ECO
 rounds E20 to E22 logged the lines of E17 to E19. E22 is signed off.
+
+R35 and R36 rebuilt the top from its floorplan on R17's views, in a copy
+of the release run's build folder, with the partitions placed below the
+north edge (run record of R35 and R36). R35, 1 nm below, stopped at the
+start of global routing on the partition's M4 clock pin. R36, one M4
+track below, was routed and signed off with the release's open items, and
+E23 and E24 are its ECO rounds. Its flat timing missed the ``pim_clk``
+level match and flat hold at SS, and the change was reverted.
+

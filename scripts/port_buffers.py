@@ -2,8 +2,9 @@
 """Port buffers behind partition pins.
 
 Sign-off's electrical check asks for a buffer or pad at every top port that
-switches. A top port wired by abutment to a partition pin meets the
-partition's Liberty cell, whose buffer the check cannot see. This check
+switches. A top port wired only to a partition pin, by abutment or by a
+routed wire, meets the partition's Liberty cell, whose buffer the check
+cannot see. This check
 reads both final netlists and passes when every such port's net has exactly
 one connection, the partition pin, and the partition's netlist puts one
 buffer at that pin (an input's single load, an output's driver), a tie cell

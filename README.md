@@ -145,7 +145,8 @@ The open items are these, each with its row in `signoff/pending`:
   every buffer taken out of the synthesized netlist the partition still
   needs 8,510.4 um2 at 62% (trial A3);
 * the top's levels check, which reads the partition's OPEN;
-* 554 top ports wired by abutment to partition pins, which the electrical
+* 554 top ports wired only to partition pins (the 520 host ports by
+  abutment, 34 scan ports by a routed wire), which the electrical
   check reads as meeting logic. Each is behind a single buffer inside the
   partition (442) or unread (112). This is a 'tool:' row, tried again on
   R34's routed database with signoff 1.6d in the release run and once more
@@ -173,7 +174,14 @@ on simulation. The top's 520 host pins end at y = 216.001 um, 1 nm past
 the 216 um outline, in the database, the GDS and the LEF view. The final
 stage lengthens each abutting port by one database unit outward, because
 extraction stops on a port that lies wholly inside a partition pin
-(design review, CL-26).
+(design review, CL-26). Trial R36, after the release, placed the
+partitions one M4 track below the edge so that the ports end at it. It
+routed clean with the release's sign-off verdict, but its flat timing
+missed the `pim_clk` level match (21.9 ps at SS, 20.9 ps at FF) and flat
+hold at SS (-2.2 ps), and the change was reverted (run record of R35 and
+R36). The level match and flat hold therefore have too little margin to
+absorb a change of the floorplan: the ECO trims the partitions' clock
+pins in whole delay cells of 10 to 19 ps against an 8 ps tolerance.
 
 The hand-off files are collected from R17 and R34 by `make handoff
 RUN_NAMES="channel R17 windsock R34"` (section 2): each level's routed
