@@ -1,6 +1,6 @@
 # ============================================================================
 # area_breakdown.tcl
-# Partition cell area after scan by class, and the die it gives at 62%
+# Partition cell area by class and its outline
 # ============================================================================
 
 # Usage: openroad -exit -no_splash scripts/area_breakdown.tcl
