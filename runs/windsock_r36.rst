@@ -80,13 +80,13 @@ the host inputs of ``channel_7``::
   flat timing: hold  path  1      -2.2 ps  top>channel_7   host_cmd_ch7[15] -> channel_7/u_host_port.port_q[15]$_DFF_P_/D
 
 The ECO sets the clock at each partition's ``pim_clk`` and ``ck_ch`` pin
-in whole delay cells (18.7 ps at SS and 10.3 ps at FF in R36) against an
-8 ps tolerance, at both corners at once, and R34 met the 20 ps match with
+in whole delay cells (18.7 ps at SS and 10.3 ps at FF in R36) against an 8
+ps tolerance, at both corners at once, and R34 met the 20 ps match with
 1.3 ps to spare. A 48 nm move of the partitions changed placement and the
-tree enough to take two of the sixteen ``pim_clk`` matches past 20 ps. At SS the
-mean clock of ``channel_7``'s ``ck_ch7`` registers came 35.5 ps later than
-in R34 (296.9 against 261.4 ps), 19.6 ps after the top's registers of that
-clock, which took the host inputs' flat hold below zero.
+tree enough to take two of the sixteen ``pim_clk`` matches past 20 ps. At
+SS the mean clock of ``channel_7``'s ``ck_ch7`` registers came 35.5 ps
+later than in R34 (296.9 against 261.4 ps), 19.6 ps after the top's
+registers of that clock, which took the host inputs' flat hold below zero.
 
 4 Result
 ========
