@@ -162,7 +162,8 @@ verdict                     FAIL, on the clocks pending row alone, which was
 ==========================  ================================================
 
 Own checks on R27: the skew schedule passes at both levels (make
-skew-schedule, doc/skew_schedule.rst), the floorplan check passes,
+skew-schedule, which writes the Windsock-PRA skew schedule), the
+floorplan check passes,
 ``make port-buffers`` passes (556 ports, 0 failed), and the top's
 ``pim_clk`` insertion is 537.1 ps at SS against 600 ps. Flat timing
 (``make flat-timing``, four runs of 210 to 320 s) gave the following
