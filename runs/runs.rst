@@ -35,6 +35,7 @@ R17  channel   tap bound reset    final       +0.8      0       +11.7      0    
 A1   channel   tap bound reset    floorplan   --        --      --         --        --   5,261 after scan
 A2   channel   three-line tap     floorplan   --        --      --         --        --   4,751 after scan
 A3   channel   tap bound reset    synthesis   --        --      --         --        --   5,010 no buffers
+R18  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
@@ -87,6 +88,10 @@ R35  windsock  R17 views          clock tree  --        --      --         --   
 R36  windsock  R17 views          final       +19.5     0       -23.8      0         0    n/k
 E23  windsock  R36 database       ECO rd. 1   +49.6     0       -6.4       --        0    n/k
 E24  windsock  E23 database       ECO rd. 2   +50.6     0       +3.1       --        0    5,113
+R37  windsock  R18 views          final       +22.8     0       -28.8      0         0    n/k
+E25  windsock  R37 database       ECO rd. 1   +55.1     0       -14.5      --        0    n/k
+E26  windsock  E25 database       ECO rd. 2   +55.3     0       -5.4       --        0    n/k
+E27  windsock  E26 database       ECO rd. 3   +55.2     0       +5.0       --        0    5,100
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -176,6 +181,7 @@ title:
 * *Run record: release 1.0.1, partition R17, top R34*: the release run at commit 271fd35 with the top's M9 supply pins, compared with release 1.0, and ``signoff run --release`` at both levels.
 * *Run record: windsock R35 and R36, partitions below the north edge*: the partitions placed 1 nm and 48 nm below the edge so that the host ports end at it, the pin-access stop of R35, and R36's flat timing misses, after which the change was reverted.
 * *Run record: channel, die-area goal trials A1 to A3*: the partition's outline with ABC's area script, with the frozen RTL's three-line tap buffer, whose bench fails the tap's pace, and the outline with every synthesized buffer taken out.
+* *Run record: partition R18, top R37, release run on a replaced machine*: the release run repeated by one ``make signoff`` from committed files on a new build machine, compared with release 1.0.1, and the port-buffer 'tool:' row tried again.
 
 R10 and R11 are the partition on the register tap that counts its reads in
 flight. R10's sign-off was stopped when the transfer op crossing was found
@@ -249,4 +255,11 @@ start of global routing on the partition's M4 clock pin. R36, one M4
 track below, was routed and signed off with the release's open items, and
 E23 and E24 are its ECO rounds. Its flat timing missed the ``pim_clk``
 level match and flat hold at SS, and the change was reverted.
+
+R18 and R37 repeat the release run of release 1.0.1 on a replaced build
+machine, one unbroken ``make signoff`` at commit ff7c85c from an empty
+build folder (run record of R18 and R37). R18's figures are R17's, and
+R37's routed database read as R34's did. E25 to E27 are its ECO rounds,
+which changed the cells and reached the slacks of E20 to E22, and E27 is
+signed off.
 

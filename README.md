@@ -119,8 +119,19 @@ DEF differs from R32's only in the 68 new pins, and every sign-off figure of
 R17 and R34 equals that of R16 and R32. Run on the same results, `signoff
 run --release` gave SIGNOFF FAIL on the partition, on its die-area goal
 alone with 28 checks passed, and on the top, on the port-buffer item, the
-levels check and its die-area goal with 28 checks passed. CI (`.ci/run` with an empty home folder) passed on a fresh clone of
-the release commit 271fd35 in 30 minutes, beside the top's release run.
+levels check and its die-area goal with 28 checks passed. CI (`.ci/run`
+with an empty home folder) passed on a fresh clone of the release commit
+271fd35 in 30 minutes, beside the top's release run.
+
+The release run was repeated on a replaced build machine from committed
+files alone (partition R18, top R37; run record of R18 and R37): one
+unbroken `make signoff` from a fresh clone of commit ff7c85c, whose flow
+is that of 271fd35, with an empty build folder, from 03:05:53 to 06:54:42
+UTC (3 h 49 min) with exit status 0. Its sign-off verdicts, figures, ECO
+rounds, own checks, worst-path excerpts, skew schedule and layout pictures
+equal those of release 1.0.1, and `signoff run --release` on the partition
+again failed on its die-area goal alone. CI passed on the same commit in
+30 minutes on the new machine.
 
 Earlier runs led there. The first release run R13 and R28 (commit 70054bc)
 stopped in the top ECO's second round. The closure run R14 and R29 met
@@ -150,8 +161,8 @@ The open items are these, each with its row in `signoff/pending`:
   check reads as meeting logic. Each is behind a single buffer inside the
   partition (442) or unread (112). This is a 'tool:' row, tried again on
   R34's routed database with signoff 1.6d in the release run and once more
-  in an electrical run of its own, with the same 554 ports both times, and
-  `make port-buffers` stands in.
+  in an electrical run of its own, and on R37 in its repeat, with the same
+  554 ports each time, and `make port-buffers` stands in.
 
 Known weaknesses are these. The typical-only timing views of the SRAMs make
 every top figure that rests on them an estimate. Above a read latency of 16
