@@ -127,9 +127,9 @@ The release run was repeated on a replaced build machine from committed
 files alone (partition R18, top R37; run record of R18 and R37): one
 unbroken `make signoff` from a fresh clone of commit ff7c85c, whose flow
 is that of 271fd35, with an empty build folder, from 03:05:53 to 06:54:42
-UTC (3 h 49 min) with exit status 0. Its sign-off verdicts, figures, ECO
-rounds, own checks, worst-path excerpts, skew schedule and layout pictures
-equal those of release 1.0.1, and `signoff run --release` on the partition
+UTC (3 h 49 min) with exit status 0. Its sign-off verdicts, the figures
+of the targets table, the ECO rounds, own checks, worst-path excerpts, skew
+schedule and layout pictures equal those of release 1.0.1, and `signoff run --release` on the partition
 again failed on its die-area goal alone. CI passed on the same commit in
 30 minutes on the new machine.
 
