@@ -495,7 +495,10 @@ from the routed top R31.
        The first round's retry after DRT-1231 ended with 242 markers,
        which the second round's routing cleared.
      - R29's ECO: 160 and 258 changed cells, 0 unchanged cells moved,
-       0 markers after the second round (run record of the closure run)
+       0 markers after the second round (run record of the closure run).
+       The 5% stop on a bad input, a first round on R37's routed
+       database with a hold margin of 15 ps: stopped at 4,884 changed
+       cells (run record of R18 and R37, section 8)
    * - CL-23
      - The east end of the ``pim_clk`` tree missed its targets at FF in
        R29: ``channel_7``'s registers 30.8 ps from the top's in flat

@@ -1,6 +1,6 @@
-====================================================================
+=====================================================================
 Run record: partition R18, top R37, release run on a replaced machine
-====================================================================
+=====================================================================
 
 1 Purpose
 =========
@@ -121,7 +121,30 @@ R37 at 06:08:16 UTC, with its own output folder, beside the whole sign-off
 and the own checks. It had passed every check up to the gate-level runs
 when this record was first written, with the mutant check still running.
 
-8 What stays open
+8 The ECO's stop on too many changed cells
+==========================================
+
+A round of the ECO stops when over 5% of the design's cells count as new
+or resized (design review, CL-22), since a round that far from a few
+hundred changes has lost its snapshot and would route every net again. No
+round since the stop was written had come near it. It was run once on a
+bad input (E30): the ECO's first round on R37's routed database, which it
+reads without writing, with its results in a flow variant of its own, on 8
+threads, and with the hold margin raised from 5 ps to 15 ps, so that hold
+repair has far more to mend. Its other inputs were those of E25. Hold
+repair found 4,662 endpoints under the margin and added 4,851 buffers, and
+the round stopped ahead of legalization::
+
+  eco: 4884 new or resized cells, 37572 unchanged cells locked
+  Error: eco.tcl, 582 eco: 4884 cells count as changed, over 5% of the design
+
+Two earlier tries with margins of 80 ps and 35 ps (E28, E29) stopped
+earlier, in hold repair, on OpenROAD's own limit of buffers (``RSZ-0060
+Max buffer count reached`` after 10,740 and 10,739 buffers), and so did
+not reach the stop. The route-again pass for a route that ends with
+markers still has not run on any database.
+
+9 What stays open
 =================
 
 The open items are those of release 1.0.1: the die-area goals of both

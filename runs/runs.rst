@@ -92,6 +92,9 @@ R37  windsock  R18 views          final       +22.8     0       -28.8      0    
 E25  windsock  R37 database       ECO rd. 1   +55.1     0       -14.5      --        0    n/k
 E26  windsock  E25 database       ECO rd. 2   +55.3     0       -5.4       --        0    n/k
 E27  windsock  E26 database       ECO rd. 3   +55.2     0       +5.0       --        0    5,100
+E28  windsock  R37 database       ECO test    stopped   --      --         --        --   --
+E29  windsock  R37 database       ECO test    stopped   --      --         --        --   --
+E30  windsock  R37 database       ECO test    stopped   --      --         --        --   --
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -262,4 +265,9 @@ build folder (run record of R18 and R37). R18's figures are R17's, and
 R37's routed database read as R34's did. E25 to E27 are its ECO rounds,
 which changed the cells and reached the slacks of E20 to E22, and E27 is
 signed off.
+E28 to E30 are the ECO's first round on R37's database with the hold
+margin raised to 80, 35 and 15 ps, a bad input for the stop on over 5% of
+the cells changed. E28 and E29 stopped in hold repair on OpenROAD's
+buffer limit, and E30 at the stop, with 4,884 changed cells (run record
+of R18 and R37, section 8).
 

@@ -175,7 +175,9 @@ ECO trims a clock chain by whole delay cells against an 8 ps tolerance and
 keeps no memory of the last round, so a chain can swing by one cell from
 round to round (the lane 0 store in the second and third rounds). The
 ECO's route-again pass for a route that ends with markers has not run on
-any database, as no round has ended with markers since it was written. The
+any database, as no round has ended with markers since it was written. Its
+stop on a round that changes over 5% of the cells was seen to fire once, on
+a bad input (R37's database with a hold margin of 15 ps, 4,884 cells). The
 mutant check leaves six survivors in the partition and four at the top.
 No test kills them, because none was seen to change an output port: each
 was run beside the real design in every run of its bench and compared at
