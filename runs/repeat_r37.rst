@@ -117,9 +117,15 @@ bad input, as intended.
 ========================
 
 ``signoff run signoff/windsock.toml --release`` was started on 4 cores on
-R37 at 06:08:16 UTC, with its own output folder, beside the whole sign-off
-and the own checks. It had passed every check up to the gate-level runs
-when this record was first written, with the mutant check still running.
+R37 at 06:08:16 UTC, with its own output folder, beside the whole sign-off,
+the own checks and the ECO trials of section 8, and ended at 07:24:53 UTC
+(77 min). Every pending row counts as a failure there. The result was::
+
+  SIGNOFF FAIL windsock (not signed off): 28 passed; failed: electrical, levels, goals; not applicable: frozen, antenna, rebuilt
+
+This is release 1.0.1's result: the top fails on the port-buffer item of
+the electrical check, the levels check and its die-area goal, and every
+other check passed.
 
 8 The ECO's stop on too many changed cells
 ==========================================

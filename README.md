@@ -125,13 +125,15 @@ with an empty home folder) passed on a fresh clone of the release commit
 
 The release run was repeated on a replaced build machine from committed
 files alone (partition R18, top R37; run record of R18 and R37): one
-unbroken `make signoff` from a fresh clone of commit ff7c85c, whose flow
-is that of 271fd35, with an empty build folder, from 03:05:53 to 06:54:42
-UTC (3 h 49 min) with exit status 0. Its sign-off verdicts, the figures
-of the targets table, the ECO rounds, own checks, worst-path excerpts, skew
-schedule and layout pictures equal those of release 1.0.1, and `signoff run --release` on the partition
-again failed on its die-area goal alone. CI passed on the same commit in
-30 minutes on the new machine.
+unbroken `make signoff` from a fresh clone of commit ff7c85c, whose flow is
+that of 271fd35, with an empty build folder, from 03:05:53 to 06:54:42 UTC
+(3 h 49 min) with exit status 0. Its sign-off verdicts, the figures of the
+targets table, the ECO rounds, own checks, worst-path excerpts, skew
+schedule and layout pictures equal those of release 1.0.1, and `signoff run
+--release` failed on the same items at both levels (the partition on its
+die-area goal alone, the top on the port-buffer item, the levels check and
+its die-area goal, each with 28 checks passed). CI passed on the same
+commit in 30 minutes on the new machine.
 
 Earlier runs led there. The first release run R13 and R28 (commit 70054bc)
 stopped in the top ECO's second round. The closure run R14 and R29 met
