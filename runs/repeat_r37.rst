@@ -54,7 +54,7 @@ figures that release 1.0.1's record gives.
 
 * The partition's clock insertion files give ``ck_ch`` 142.9, 107.2 and
   86.7 ps and ``pim_clk`` 96.4, 71.6 and 57.4 ps at SS, TT and FF, as in
-  the integration notes (section on the partition's clocks).
+  the integration notes (section 4.3, reference arrivals).
 * The ECO's first round read the routed top at +22.8 ps setup at SS and
   -28.8 ps hold at FF, R34's row. Its rounds E25, E26 and E27 changed 201,
   135 and 11 cells and ended at -14.5, -5.4 and +5.0 ps hold at FF, the
