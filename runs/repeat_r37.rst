@@ -112,6 +112,8 @@ and the port-buffer check.
 ff7c85c, from 03:06:00 to 03:35:48 UTC (30 min), with exit status 0. The
 port-buffer fixture's FAIL lines in its log are the check failing on its
 bad input, as intended.
+It passed again on a fresh clone of commit d14b498, which adds this
+record and its documents, from 07:26:00 to 07:52:16 UTC (26 min).
 
 7 Release run of the top
 ========================
