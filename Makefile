@@ -86,7 +86,7 @@ ci-early:
 	$(SIGNOFF) run signoff/channel.toml --early $(CHANNEL_PLACED)
 	$(SIGNOFF) run signoff/windsock.toml --early $(WINDSOCK_SYNTH) -D views=build/channel/early
 
-ci-checks: depth-check xcheck scan-capture check-floorplan-channel port-buffers-fixture
+ci-checks: depth-check xcheck scan-capture check-floorplan-channel port-buffers-fixture pins-inside-fixture
 
 # ----------------------------------------------------------------------------
 # Hand-off views and sign-off
@@ -101,23 +101,25 @@ views:
 # SIGNOFF_THREADS cores, and the top's sign-off, which reads the
 # partition's verdict, waits for it. A failing step does not stop the later
 # ones, so one run lists every miss; the target fails if any step failed.
+# SIGNOFF_FLAGS=--release holds both runs to the release bars.
 SIGNOFF_THREADS ?= 4
 TOP_SIGNOFF_THREADS ?= 12
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := xcheck depth-check scan-capture check-floorplan-channel check-floorplan-windsock \
               scan-shift-channel scan-shift-windsock clock-targets-channel clock-targets-windsock \
-              flat-timing skew-schedule port-buffers
+              flat-timing skew-schedule port-buffers pins-inside
 
 signoff:
 	$(MAKE) channel-views
 	mkdir -p $(BUILD)
 	status=0; \
-	( $(SIGNOFF) run signoff/channel.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_channel.log 2>&1; \
+	( $(SIGNOFF) run signoff/channel.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_channel.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff_channel.rc ) & \
 	$(MAKE) windsock-views PARTITION_VIEWS=build/channel/views || status=1; \
 	wait; \
 	cat $(BUILD)/signoff_channel.log; \
 	[ "$$(cat $(BUILD)/signoff_channel.rc)" = 0 ] || status=1; \
-	$(SIGNOFF) run signoff/windsock.toml -j $(TOP_SIGNOFF_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/windsock.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k -j 3 $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -67,8 +67,8 @@ $(CHANNEL_RUN)/stage.floorplan: $(CHANNEL_RUN)/stage.constraints $(SETTINGS)/flo
 	$(CHANNEL_ORFS) do-floorplan
 	touch $@
 
-$(CHANNEL_RUN)/stage.place: $(CHANNEL_RUN)/stage.floorplan $(SETTINGS)/placement.mk \
-                            $(COMMON)/scan_stitch.tcl $(COMMON)/supplies.tcl
+$(CHANNEL_RUN)/stage.place: $(CHANNEL_RUN)/stage.floorplan $(SETTINGS)/placement.mk $(HOOKS)/post_global_place.tcl \
+                            $(COMMON)/scan_stitch.tcl $(COMMON)/spare_cells.tcl $(COMMON)/supplies.tcl
 	$(CHANNEL_ORFS) do-place
 	touch $@
 

@@ -93,8 +93,9 @@ $(WINDSOCK_BASE)/stage.floorplan: $(WINDSOCK_BASE)/stage.constraints $(WINDSOCK_
 	touch $@
 
 $(WINDSOCK_BASE)/stage.place: $(WINDSOCK_BASE)/stage.floorplan $(WINDSOCK_SETTINGS)/placement.mk \
-                              $(addprefix $(WINDSOCK_HOOKS)/, global_place.tcl post_global_place.tcl parasitics.tcl) \
-                              $(WINDSOCK_COMMON)/scan_stitch.tcl $(WINDSOCK_COMMON)/supplies.tcl
+                              $(addprefix $(WINDSOCK_HOOKS)/, global_place.tcl post_global_place.tcl ports.tcl parasitics.tcl) \
+                              $(WINDSOCK_COMMON)/scan_stitch.tcl $(WINDSOCK_COMMON)/spare_cells.tcl \
+                              $(WINDSOCK_COMMON)/supplies.tcl
 	$(WINDSOCK_ORFS) do-place
 	touch $@
 
@@ -137,7 +138,7 @@ WINDSOCK_ECO_HOLD_MARGIN ?= 5
 windsock-eco: windsock-final
 	mkdir -p $(WINDSOCK_ECO_RESULTS) $(WINDSOCK_WORK)/logs/asap7/windsock/eco $(WINDSOCK_WORK)/reports/asap7/windsock/eco
 	cd $(WINDSOCK_WORK) && sha1sum results/asap7/windsock/base/6_final.odb src/flow/windsock/eco.tcl \
-	  src/flow/windsock/eco_shift.tcl src/flow/windsock/clock_procs.tcl src/flow/skew_plan.csv \
+	  src/flow/windsock/eco_shift.tcl src/flow/windsock/clock_procs.tcl src/flow/windsock/ports.tcl src/flow/skew_plan.csv \
 	  src/constraints/windsock_shift.sdc src/constraints/clock_domains.tcl src/channel/channel_slow_clock.txt src/channel/channel_fast_clock.txt \
 	  $(abspath flow/windsock.mk) > eco_inputs.new
 	if ! cmp -s $(WINDSOCK_WORK)/eco_inputs.new $(WINDSOCK_WORK)/eco_inputs \
@@ -151,7 +152,8 @@ windsock-eco: windsock-final
 	    $(MAKE) -f flow/windsock.mk windsock-eco-round ECO_ROUND=2 ECO_PREVIOUS=1 && \
 	    round=2 && \
 	    while [ $$round -lt $(WINDSOCK_ECO_ROUNDS) ] && \
-	          grep -qE '^eco: after .*(setup|hold) +-[0-9]' $(WINDSOCK_WORK)/logs/asap7/windsock/eco/6_0_eco_round$$round.log; do \
+	          grep -qE '^eco: (after .*(setup|hold) +-[0-9]|[1-9][0-9]* clock chains to trim)' \
+	            $(WINDSOCK_WORK)/logs/asap7/windsock/eco/6_0_eco_round$$round.log; do \
 	      $(MAKE) -f flow/windsock.mk windsock-eco-round ECO_ROUND=$$((round + 1)) ECO_PREVIOUS=$$round || exit 1; \
 	      round=$$((round + 1)); \
 	    done; fi && \
@@ -171,8 +173,10 @@ windsock-eco: windsock-final
 # -16.3 ps behind the clock slew buffers after one round; R31: -5.4 ps at
 # FF after the second round, which had put one delay cell on an SRAM
 # clock). So rounds go on while the last one ends with a setup or hold
-# slack under zero in either corner, WINDSOCK_ECO_ROUNDS in all at most.
-# A round with nothing to mend leaves the database as it is.
+# slack under zero in either corner, or changed a clock chain by whole delay
+# cells, whose new nets the next round's fine trim measures with their
+# parasitics; WINDSOCK_ECO_ROUNDS in all at most. A round with nothing to
+# mend leaves the database as it is.
 WINDSOCK_ECO_ROUNDS ?= 4
 
 .PHONY: windsock-eco-round

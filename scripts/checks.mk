@@ -32,12 +32,13 @@ clock_spef = $(if $(filter %/6_final.odb,$(1)),$(2)/parasitics/$(3))
 SRAM_LIBS         = $(foreach name,fakeram_256x128 fakeram7_64x256 fakeram_32x46 fakeram7_256x34, \
                       $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 CHANNEL_VIEW_DIR ?= $(BUILD)/channel/views
+WINDSOCK_VIEWS_DIR ?= $(BUILD)/windsock/views
 # Run names of the measured databases for the skew schedule, as level and name pairs
 RUN_NAMES        ?=
 
 .PHONY: check-floorplan-channel check-floorplan-windsock scan-shift-channel scan-shift-windsock \
         scan-capture clock-targets-channel clock-targets-windsock flat-timing skew-schedule \
-        port-buffers port-buffers-fixture
+        port-buffers port-buffers-fixture pins-inside pins-inside-fixture
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed database
@@ -188,3 +189,37 @@ port-buffers-fixture:
 	if python3 scripts/port_buffers.py tests/port_buffers/top.v tests/port_buffers/channel_bad.v channel; then \
 	  echo "port-buffers-fixture: the check passed a pin without a buffer"; exit 1; fi
 	echo "port-buffers-fixture: the check fails on a pin without a buffer"
+
+# ----------------------------------------------------------------------------
+# Pins inside the outline
+# ----------------------------------------------------------------------------
+
+# Every pin shape of each level's LEF and DEF, and every shape of its GDS,
+# lies inside the level's outline (design review, CL-26). Both levels run
+# before the target fails.
+PYTHON_EXE ?= python3
+PINS_INSIDE = $(PYTHON_EXE) scripts/pins_inside.py
+
+pins-inside:
+	mkdir -p $(CHECKS)
+	$(PINS_INSIDE) --lef $(CHANNEL_VIEW_DIR)/channel.lef --macro channel --def $(CHANNEL_RESULTS)/6_final.def \
+	  --gds $(CHANNEL_VIEW_DIR)/channel.gds > $(CHECKS)/pins_inside_channel.log 2>&1 || status=1; \
+	$(PINS_INSIDE) --lef $(WINDSOCK_VIEWS_DIR)/windsock.lef --macro windsock --def $(WINDSOCK_FINAL)/6_final.def \
+	  --gds $(WINDSOCK_FINAL)/6_final.gds > $(CHECKS)/pins_inside_windsock.log 2>&1 || status=1; \
+	cat $(CHECKS)/pins_inside_channel.log $(CHECKS)/pins_inside_windsock.log; exit $${status:-0}
+
+# The check passes on a macro whose pins end at its edges and fails on one
+# whose pin ends one database unit past it, in each of LEF, DEF and GDS.
+pins-inside-fixture:
+	mkdir -p $(CHECKS)/pins_inside
+	$(PYTHON_EXE) tests/pins_inside/make_gds.py $(CHECKS)/pins_inside
+	$(PINS_INSIDE) --lef tests/pins_inside/good.lef --macro block --def tests/pins_inside/good.def \
+	  --gds $(CHECKS)/pins_inside/good.gds
+	for file in lef def gds; do \
+	  lef=tests/pins_inside/good.lef; def=tests/pins_inside/good.def; gds=$(CHECKS)/pins_inside/good.gds; \
+	  case $$file in lef) lef=tests/pins_inside/bad.lef;; def) def=tests/pins_inside/bad.def;; \
+	    gds) gds=$(CHECKS)/pins_inside/bad.gds;; esac; \
+	  if $(PINS_INSIDE) --lef $$lef --macro block --def $$def --gds $$gds; then \
+	    echo "pins-inside-fixture: the check passed a pin past the outline in the $$file"; exit 1; fi; \
+	done
+	echo "pins-inside-fixture: the check fails on a pin past the outline in each of LEF, DEF and GDS"

@@ -47,8 +47,8 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
 
-# Outline at the specification's 62% utilization (80 x 101.52 um at the
-# frozen RTL), with 1% allowance
+# Outline at the specification's 62% utilization (80 x 112.32 um with the
+# register tap's six buffer lines), with 1% allowance
 [[goal]]
 figure = "die_area_um2"
-max = 8200
+max = 9075

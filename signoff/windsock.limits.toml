@@ -87,8 +87,8 @@ figure = "bench_host_latency_cycles"
 max = 5
 
 # Outline from eight partitions at 62% utilization in one row, their
-# channels and the spine (680.8 x 205.2 um at the frozen RTL), with 1%
-# allowance
+# channels and the spine (680.832 x 216 um with the register tap's six
+# buffer lines), with 1% allowance
 [[goal]]
 figure = "die_area_um2"
-max = 141100
+max = 148500

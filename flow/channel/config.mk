@@ -76,7 +76,10 @@ export MIN_CLK_ROUTING_LAYER   = M5
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY           = 0.66
-export POST_GLOBAL_PLACE_TCL   = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL   = $(CHANNEL_FLOW)/post_global_place.tcl
+# Spare cells, 1% of the cells, on an even grid over the core
+export SPARE_FRACTION          = 0.01
+export SPARE_KEEPOUT_UM        = 3
 
 # Placement repair adds buffers after the grid was connected, so their supply
 # pins are joined before the placed database is written.

@@ -135,6 +135,10 @@ export DONT_BUFFER_PORTS       = 1
 export SLEW_MARGIN             = 25
 export PRE_GLOBAL_PLACE_TCL    = $(WINDSOCK_FLOW)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL   = $(WINDSOCK_FLOW)/post_global_place.tcl
+# Spare cells, 1% of the top's cells, on an even grid over the spine's rows,
+# 3 um clear of the SRAMs and the partitions
+export SPARE_FRACTION          = 0.01
+export SPARE_KEEPOUT_UM        = 3
 
 # Placement repair adds buffers after the grid was connected, so their supply
 # pins are joined before the placed database is written, as in the

@@ -79,6 +79,7 @@ set ::dbu [$block getDbUnitsPerMicron]
 set ::clock_procs_dir [file dirname [file normalize [info script]]]
 set ::parasitics -placement
 source $::clock_procs_dir/clock_procs.tcl
+source $::clock_procs_dir/ports.tcl
 
 set trim_tolerance 8.0
 set step           [delay_step]
@@ -145,6 +146,16 @@ foreach trim $trims {
     }
 }
 puts "eco: $trim_count clock chains to trim"
+# Chains that keep their whole cells but lie more than the fine trim's
+# tolerance from target are set finer further down.
+set fine_wanted 0
+foreach trim $trims {
+    lassign $trim kind name targets times removable change
+    if {$change == 0 && abs([worst_of [errors_ps $times $targets]]) > 2.0} {
+        incr fine_wanted
+    }
+}
+puts "eco: $fine_wanted clock chains to set finer"
 step_time "clock measurement"
 
 
@@ -263,8 +274,8 @@ dict for {corner figures} [dict get $summary before] {
         set clean 0
     }
 }
-if {$clean && $trim_count == 0 && [dict size $shift_before] == 0 && [llength $slow_drivers] == 0} {
-    puts "eco: no setup miss, no hold slack under $margin ps in either mode, no clock chain to trim and no slow driver; the database passes unchanged"
+if {$clean && $trim_count == 0 && $fine_wanted == 0 && [dict size $shift_before] == 0 && [llength $slow_drivers] == 0} {
+    puts "eco: no setup miss, no hold slack under $margin ps in either mode, no clock chain to trim or set finer and no slow driver; the database passes unchanged"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     exit
@@ -394,6 +405,109 @@ foreach trim $trims {
 step_time "clock trim"
 
 # ----------------------------------------------------------------------------
+# Fine clock trim
+# ----------------------------------------------------------------------------
+
+# A whole delay cell is 18.7 ps at SS and 10.3 ps at FF (R36), more than the
+# 8 ps tolerance, and in R34 and R36 the worst pim_clk level match and
+# kernel store lay 1.3 to 2 ps inside the 20 ps limit. So each chain that
+# kept its whole cells in this round is set finer: the cell that drives its
+# pin alone, then the chain's last delay cell, take whichever buffer of
+# fine_cells leaves the worse corner nearest its target, by more than half
+# a picosecond. A swap keeps every net, so both corners are timed on their
+# extracted parasitics. The cells chosen stay in the database, so the next
+# round starts from them. A chain that changed by whole cells carries new
+# nets without parasitics; it is set in the next round, which that change
+# starts (flow/windsock.mk).
+set fine_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R
+                BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+proc trim_clock_of {kind name} {
+    if {$kind eq "ck"} {
+        return ck_ch[string index [lindex [split $name /] 0] end]
+    }
+    return pim_clk
+}
+
+# The errors of a trim's pin against targets taken again, since the TSV
+# port registers that set ck_chN's target share its root.
+proc trim_errors {kind name targets} {
+    global ck_internal
+    set clock [trim_clock_of $kind $name]
+    if {$kind eq "ck"} {
+        set ck_mean [mean_latencies_ps [register_clock_pins $clock] $clock]
+        set targets [lmap mean $ck_mean inside $ck_internal {expr {$mean - $inside}}]
+    }
+    return [errors_ps [latencies_ps $name $clock] $targets]
+}
+
+# The cells that may change size: the driver of the pin's net when that net
+# has no other load, and the last delay cell ahead of the driver.
+proc fine_knobs {name} {
+    lassign [split $name /] inst pin
+    set iterm [held_iterm $inst $pin]
+    set net   [$iterm getNet]
+    set knobs {}
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver eq "" || [llength [net_loads $net]] != 1} {
+        return $knobs
+    }
+    lappend knobs $driver
+    set cells [delay_cells_before [$driver findITerm A]]
+    if {[llength $cells] && [lindex $cells end] ne $driver} {
+        lappend knobs [lindex $cells end]
+    }
+    return $knobs
+}
+
+set fine_tolerance 2.0
+set fine_count     0
+foreach trim $trims {
+    lassign $trim kind name targets times removable change
+    if {$change != 0} continue
+    set errors [trim_errors $kind $name $targets]
+    if {abs([worst_of $errors]) <= $fine_tolerance} continue
+    set first $errors
+    foreach knob [fine_knobs $name] {
+        set knob_name [$knob getName]
+        set original  [[$knob getMaster] getName]
+        set best      [list $original $errors]
+        set options   {}
+        foreach cell $fine_cells {
+            if {$cell eq $original} {
+                lappend options [list $cell {*}$errors]
+                continue
+            }
+            replace_cell $knob_name $cell
+            set trial [trim_errors $kind $name $targets]
+            lappend options [list $cell {*}$trial]
+            if {abs([worst_of $trial]) < abs([worst_of [lindex $best 1]]) - 0.5} {
+                set best [list $cell $trial]
+            }
+        }
+        if {[[$knob getMaster] getName] ne [lindex $best 0]} {
+            replace_cell $knob_name [lindex $best 0]
+        }
+        set errors [lindex $best 1]
+        foreach option [lsort -real -index 1 $options] {
+            puts [format "eco: fine option %-48s %-20s error %6.1f %6.1f" $knob_name {*}$option]
+        }
+    }
+    set after [trim_errors $kind $name $targets]
+    puts [format "eco: fine clock %-48s error %6.1f %6.1f -> %6.1f %6.1f" $name {*}$first {*}$after]
+    if {abs([worst_of $after]) < abs([worst_of $first])} {
+        incr fine_count
+    }
+}
+puts "eco: $fine_count clock pins set finer"
+step_time "fine clock trim"
+
+# ----------------------------------------------------------------------------
 # Clock slew at the registers
 # ----------------------------------------------------------------------------
 
@@ -434,9 +548,10 @@ puts "eco: $slew_buffers clock slew buffers"
 # them. Held as dont_touch earlier, they stopped timing-driven placement
 # (RSZ-3006, a dont_touch load). An output keeps the net that bears the
 # port's name, since the netlist writer merges a net of that name with the
-# port (R27's first ECO shorted pim_status through its buffer). Ports wired
-# only to partition pins stay unbuffered, because the partition buffers
-# each pin (make port-buffers).
+# port (R27's first ECO shorted pim_status through its buffer). Ports that
+# abut their partition pin stay unbuffered, because the partition buffers
+# each pin (make port-buffers); a port wired to a partition pin by a route
+# gets a buffer at the port, as in placement.
 set port_cell    BUFx4_ASAP7_75t_L
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -449,7 +564,7 @@ foreach bterm [$block getBTerms] {
             incr standard
         }
     }
-    if {$standard == 0} continue
+    if {$standard == 0 && [port_abuts $bterm]} continue
     if {[llength $iterms] == 1} {
         set master [[[lindex $iterms 0] getInst] getMaster]
         if {[string match BUF* [$master getName]] || [string match TIE* [$master getName]]} continue

@@ -36,12 +36,21 @@ set partition_pitch  [expr {round($::env(PARTITION_PITCH_UM) * $dbu)}]
 
 # The partition brings ck_ch and rst_ch_n on its east edge, which faces the
 # channel east of it; the die ends one channel east of the last partition.
+#
+# Each partition stands one M4 track below the north edge, so that its
+# ck_ch and rst_ch_n pins on M4 stay on the top's tracks. A host port that
+# ends at the die's edge then reaches past the partition's pin, outside its
+# obstruction. A port wholly inside the pin stops extraction (ODB-0420,
+# R23), and one that ends past the die's edge lies outside the block.
+set m4_grid     [$block findTrackGrid [$tech findLayer M4]]
+set setback     [lindex [$m4_grid getGridPatternY 0] 2]
+set partition_y [expr {$die_top - $partition_height - $setback}]
 foreach inst $partitions {
     set n [regsub {\D*} [$inst getName] {}]
     $inst setOrient R0
-    $inst setLocation [expr {$n * $partition_pitch}] [expr {$die_top - $partition_height}]
+    $inst setLocation [expr {$n * $partition_pitch}] $partition_y
     $inst setPlacementStatus FIRM
-    puts "windsock: [$inst getName] at [um [expr {$n * $partition_pitch}]] [um [expr {$die_top - $partition_height}]]"
+    puts "windsock: [$inst getName] at [um [expr {$n * $partition_pitch}]] [um $partition_y]"
 }
 
 # ----------------------------------------------------------------------------
@@ -112,18 +121,19 @@ foreach inst $partitions {
     foreach port $ports {
         regsub "_ch$n" $port {} inner
         lassign [pin_shape $inst $inner] layer x low high
-        if {$layer ni {M3 M5 M7} || $high < [um $die_top] - 0.01} {
+        if {$layer ni {M3 M5 M7} || $high < [um [expr {$partition_y + $partition_height}]] - 0.01} {
             set abut 0
         }
         lappend shapes [list $port $layer $x $low $high]
     }
-    # An abutting port is exactly as deep as the partition's pin. Deeper
-    # (R22), it reached the partition's own wires under an unread pin, and
-    # LVS found host_cmd_chN[36] shorted to host_cmd_chN[42].
+    # An abutting port runs from the die's edge to the south end of the
+    # partition's pin. Deeper (R22), it reached the partition's own wires
+    # under an unread pin, and LVS found host_cmd_chN[36] shorted to
+    # host_cmd_chN[42].
     if {$abut} {
         foreach shape $shapes {
             lassign $shape port layer x low high
-            put_pin $port $layer $x north [expr {$high - $low}]
+            put_pin $port $layer $x north [expr {[um $die_top] - $low}]
         }
         continue
     }

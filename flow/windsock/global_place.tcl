@@ -13,10 +13,13 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 
 # buffer_ports skips inputs under case analysis (scan_en, test_mode), nets
-# that also reach a partition pin (rst_chN_n), and in R24 repair had taken
-# the buffers of pim_status[0] and [1] out again. Each such port gets a
-# buffer of its own beside it, which repair may not remove. Ports wired only
-# to partition pins stay as they are, since the partition buffers them.
+# that also reach a partition pin (rst_chN_n), and ports wired only to
+# partition pins, and in R24 repair had taken the buffers of pim_status[0]
+# and [1] out again. Each such port gets a buffer of its own beside it,
+# which repair may not remove. Ports that abut their partition pin stay as
+# they are, since the partition buffers them; the scan ports of the middle
+# partitions, wired to their pins by a route across the spine, get one.
+source [file join [file dirname [info script]] ports.tcl]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -32,7 +35,7 @@ foreach bterm [$block getBTerms] {
             set buffered 1
         }
     }
-    if {$standard == 0 || $buffered} continue
+    if {$buffered || ($standard == 0 && [port_abuts $bterm])} continue
 
     set name   [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_buffer_$name]

@@ -1,6 +1,6 @@
 # ============================================================================
 # post_global_place.tcl
-# Band release and the top's own scan chains
+# Band release, the top's own scan chains and its spare cells
 # ============================================================================
 
 foreach inst $::windsock_band_cells {
@@ -8,3 +8,4 @@ foreach inst $::windsock_band_cells {
 }
 
 source $::env(COMMON_FLOW)/scan_stitch.tcl
+source $::env(COMMON_FLOW)/spare_cells.tcl
