@@ -1022,8 +1022,11 @@ placement after global placement. A chain holds one clock domain and at
 most 600 flops, and no chain ends on a synchronizer's first stage, so that
 no scan output is driven from a flop with an asynchronous functional input.
 Scan ports stand in the RTL, with outputs tied low until stitching, and are
-listed as inserted. Clock gates use ICGx with SE on ``scan_en``. The planned
-chains are given in the following table.
+listed as inserted. Neither level has a clock gate. Both flows keep ICG
+cells out of synthesis and repair, so every flop is clocked in every
+cycle. A later power change that gates clocks would use ICGx cells with SE
+on ``scan_en``, so that shift reaches every flop. The planned chains are
+given in the following table.
 
 =========  =======  ===========  =================  ==========
 Level      Chains   Domain       Flops (estimate)   Per chain
@@ -1075,6 +1078,35 @@ windsock (own cells)   16,000            32,000            48,000
 The top's own cells are estimated at about 3,100 µm². The 4,544 TSV port
 registers and about 2,400 ``pim_clk`` flops take about 2,500 µm², and about
 9,000 other cells take about 600 µm².
+
+8.5 Spare cells
+---------------
+
+Each level carries spare cells for a metal-only logic change, about 1% of
+its cells, added after global placement so that the floorplan's
+utilization stays that of the synthesized logic. They come in groups of 12,
+each with its own tie-low cell, on an even grid over the partition's core
+and over the top's spine, at least 3 µm from a macro or partition. The mix
+of one group is given in the following table.
+
+========================  =====  ==============================================
+Cell                      Count  Use
+========================  =====  ==============================================
+INVx2                     2      inversion, and the select of an AO22 mux
+BUFx2                     2      buffering, or a delay on a hold path
+NAND2x1, NOR2x1           2, 2   two-input logic
+AOI21x1, OAI21x1          1, 1   and-or and or-and terms
+AO22x1                    1      two-input multiplexer with an inverter
+DFFHQNx1                  1      one more state bit
+TIELOx1                   1      holds every input of the group low
+========================  =====  ==============================================
+
+The cells are RVT, since they only leak until they are used. Every input of
+a group, the flop's clock among them, is held low by its tie cell, so no
+spare switches and none is on a clock network. The gates, buffers and tie
+cells are kept by dont_touch. The flops are left free, because a
+dont_touch flop stops the clock tree builder. A change connects a spare by
+its outputs and inputs in metal, and leaves the rest of the group tied.
 
 9 Verification plan
 ===================

@@ -223,3 +223,29 @@ pins-inside-fixture:
 	    echo "pins-inside-fixture: the check passed a pin past the outline in the $$file"; exit 1; fi; \
 	done
 	echo "pins-inside-fixture: the check fails on a pin past the outline in each of LEF, DEF and GDS"
+
+# ----------------------------------------------------------------------------
+# Route-again pass of the ECO
+# ----------------------------------------------------------------------------
+
+# One ECO round on the routed database with its first detailed route stopped
+# after ECO_FIRST_ROUTE_END_ITER iterations, in a variant of its own, so that
+# the pass that routes again from the markers left runs once. It must end
+# with no marker. The target is defined here, outside the top's flow, so
+# that the ECO's inputs do not change with it.
+ECO_FIRST_ROUTE_END_ITER ?= 1
+
+.PHONY: windsock-eco-route-again
+windsock-eco-route-again:
+	mkdir -p $(WINDSOCK_WORK)/results/asap7/windsock/route_again $(WINDSOCK_WORK)/logs/asap7/windsock/route_again \
+	  $(WINDSOCK_WORK)/reports/asap7/windsock/route_again
+	rm -f $(WINDSOCK_WORK)/results/asap7/windsock/route_again/6_*
+	$(WINDSOCK_ORFS) NUM_CORES=$(WINDSOCK_ROUTE_THREADS) FLOW_VARIANT=route_again run \
+	  RUN_SCRIPT=$(abspath tests/eco_route_again/capped_route.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/eco.tcl ECO_FIRST_ROUTE_END_ITER=$(ECO_FIRST_ROUTE_END_ITER) \
+	  ECO_SOURCE=$(WINDSOCK_BASE) ECO_HOLD_MARGIN=$(WINDSOCK_ECO_HOLD_MARGIN) \
+	  ECO_SHIFT_CONSTRAINTS=$(WINDSOCK_SRC)/constraints/windsock_shift.sdc
+	grep -q '^eco: detailed routing left [1-9][0-9]* markers; routing again, pass 1' \
+	  $(WINDSOCK_WORK)/logs/asap7/windsock/route_again/6_0_eco.log
+	grep -q '^eco: detailed routing ends with 0 markers' $(WINDSOCK_WORK)/logs/asap7/windsock/route_again/6_0_eco.log
+	echo "windsock-eco-route-again: the route-again pass ran and ended with no marker"
