@@ -5,8 +5,9 @@
 
 # Usage: $PYTHON_EXE scripts/layout_picture.py IN.gds|IN.odb OUT.png WIDTH_PIXELS
 # A GDS is drawn as its metals M2 to M7 (kit layers 20 to 70, datatype 0).
-# A database of the top is drawn as its floorplan, from the boxes that
-# layout_picture.tcl reads with OpenROAD.
+# A database is drawn as its floorplan, from the boxes that layout_picture.tcl
+# reads with OpenROAD: the top with its partitions and SRAMs, the partition
+# with its units, pins and clock roots, and both with their spare cells.
 
 import os
 import re
@@ -45,7 +46,7 @@ def draw_metals():
 
 
 # ----------------------------------------------------------------------------
-# Floorplan view of the top
+# Boxes of a database
 # ----------------------------------------------------------------------------
 
 def read_boxes():
@@ -58,15 +59,94 @@ def read_boxes():
         if result.returncode != 0 or not os.path.isfile(boxes):
             sys.exit(f"layout_picture: OpenROAD did not read {source}\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
         with open(boxes) as lines:
-            records = [line.split() for line in lines if line.strip()]
+            return [line.split() for line in lines if line.strip()]
 
+
+def spare_groups(records):
+    groups = {}
+    for record in records:
+        if record[0] != "spare":
+            continue
+        match = re.fullmatch(r"spare_(\d+)_(\d+|tie)", record[1])
+        if not match:
+            sys.exit(f"layout_picture: spare cell {record[1]} in {source} is not named spare_<group>_<k>")
+        groups.setdefault(int(match.group(1)), []).append([float(value) for value in record[2:6]])
+    if not groups:
+        sys.exit(f"layout_picture: no spare cells in {source}")
+    return groups
+
+
+def centre(boxes):
+    x0 = min(box[0] for box in boxes)
+    y0 = min(box[1] for box in boxes)
+    x1 = max(box[2] for box in boxes)
+    y1 = max(box[3] for box in boxes)
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def spare_legend(groups):
+    sizes = {len(cells) for cells in groups.values()}
+    if len(sizes) == 1:
+        return f"spare group, {len(groups)} of {sizes.pop() - 1} cells and a tie cell (spare_*)"
+    return f"spare group, {len(groups)} groups (spare_*)"
+
+
+def save_picture(layout, layers, styles, frame):
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-font", "2")
+    view.set_config("apply-text-trans", "true")
+    view.set_config("text-color", "#202020")
+    index = view.show_layout(layout, False)
+    view.clear_layers()
+    for name, fill, outline, dither, line in styles:
+        props = lay.LayerPropertiesNode()
+        props.source = f"{layout.get_info(layers[name]).layer}/0@{index + 1}"
+        props.fill_color = fill
+        props.frame_color = outline
+        props.dither_pattern = dither
+        props.width = line
+        view.insert_layer(view.end_layers(), props)
+    view.max_hier()
+    height = max(1, int(width * frame.height() / frame.width()))
+    view.save_image_with_options(picture, width, height, 0, 2, 0, frame, False)
+
+
+class Drawing:
+    def __init__(self, name, styles):
+        self.layout = db.Layout()
+        self.layout.dbu = 0.001
+        self.top = self.layout.create_cell(name)
+        self.styles = styles
+        self.layers = {style[0]: self.layout.layer(number + 1, 0) for number, style in enumerate(styles)}
+
+    def box(self, layer, x0, y0, x1, y1):
+        self.top.shapes(self.layers[layer]).insert(db.DBox(float(x0), float(y0), float(x1), float(y1)))
+
+    def label(self, text, x, y, size, upright=False, left=False):
+        turn = db.DTrans.R90 if upright else db.DTrans.R0
+        shape = db.DText(text, db.DTrans(turn, db.DVector(x, y)))
+        shape.size = size
+        shape.halign = db.HAlign.HAlignLeft if left else db.HAlign.HAlignCenter
+        shape.valign = db.VAlign.VAlignCenter
+        self.top.shapes(self.layers["label"]).insert(shape)
+
+    def save(self, frame):
+        save_picture(self.layout, self.layers, self.styles, frame)
+
+
+# ----------------------------------------------------------------------------
+# Floorplan view of the top
+# ----------------------------------------------------------------------------
+
+def check_top(records):
     # A picture that lacks part of the floorplan is refused
     expected = {"die": 1, "core": 1, "partition": 8, "sram": 11, "root": 9, "band": 8}
     for kind, count in expected.items():
         found = sum(1 for record in records if record[0] == kind)
         if found != count:
             sys.exit(f"layout_picture: {found} {kind} boxes in {source}, expected {count}")
-    return records
 
 
 def sram_role(name):
@@ -78,33 +158,21 @@ def sram_role(name):
     sys.exit(f"layout_picture: SRAM {name} has no known role")
 
 
-def draw_floorplan():
-    records = read_boxes()
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("windsock")
+def draw_floorplan(records):
+    check_top(records)
+    groups = spare_groups(records)
 
     # Later layers are drawn over earlier ones
-    styles = [("die", 0xffffff, 0x404040, 1, 2),
-              ("spine", 0xf7f4ea, 0x9e9a8a, 0, 1),
-              ("partition", 0xdce8f6, 0x2a5599, 0, 2),
-              ("strap", 0xa8a8a8, 0xa8a8a8, 3, 0),
-              ("band", 0x7cc47c, 0x2e7d32, 0, 1),
-              ("sram", 0xf2c88a, 0xa05a00, 0, 2),
-              ("root", 0xd01010, 0x800000, 0, 1),
-              ("label", 0x202020, 0x202020, 0, 1)]
-    layers = {name: layout.layer(number + 1, 0) for number, (name, *_) in enumerate(styles)}
-
-    def box(layer, x0, y0, x1, y1):
-        top.shapes(layers[layer]).insert(db.DBox(float(x0), float(y0), float(x1), float(y1)))
-
-    def label(text, x, y, size, upright=False, left=False):
-        turn = db.DTrans.R90 if upright else db.DTrans.R0
-        shape = db.DText(text, db.DTrans(turn, db.DVector(x, y)))
-        shape.size = size
-        shape.halign = db.HAlign.HAlignLeft if left else db.HAlign.HAlignCenter
-        shape.valign = db.VAlign.VAlignCenter
-        top.shapes(layers["label"]).insert(shape)
+    drawing = Drawing("windsock", [("die", 0xffffff, 0x404040, 1, 2),
+                                   ("spine", 0xf7f4ea, 0x9e9a8a, 0, 1),
+                                   ("partition", 0xdce8f6, 0x2a5599, 0, 2),
+                                   ("strap", 0xa8a8a8, 0xa8a8a8, 3, 0),
+                                   ("band", 0x7cc47c, 0x2e7d32, 0, 1),
+                                   ("sram", 0xf2c88a, 0xa05a00, 0, 2),
+                                   ("spare", 0xffffff, 0x7b1fa2, 1, 2),
+                                   ("root", 0xd01010, 0x800000, 0, 1),
+                                   ("label", 0x202020, 0x202020, 0, 1)])
+    box, label = drawing.box, drawing.label
 
     die = [float(value) for value in next(r for r in records if r[0] == "die")[1:]]
     core_bottom = float(next(r for r in records if r[0] == "core")[2])
@@ -141,6 +209,10 @@ def draw_floorplan():
             north = y > (die[1] + die[3]) / 2
             label(record[1].replace("clock_root_", ""), x, y + (7 if north else -7), 5.5)
 
+    for cells in groups.values():
+        x, y = centre(cells)
+        box("spare", x - 2.5, y - 2.5, x + 2.5, y + 2.5)
+
     # Free spots of this floorplan, west of general store 3 and over the band
     band_top = max(float(r[6]) for r in records if r[0] == "band")
     label("TSV port registers", 52, band_top + 3.5, 4.5)
@@ -149,36 +221,163 @@ def draw_floorplan():
     # Legend below the die
     x, y = die[0], die[1] - 20
     for layer, text in (("partition", "partition"), ("sram", "SRAM"), ("band", "TSV port registers"),
-                        ("root", "clock root buffer (clock_root_*)"), ("strap", "M8 and M9 power straps")):
+                        ("root", "clock root buffer (clock_root_*)"), ("spare", "spare group (spare_*)"),
+                        ("strap", "M8 and M9 power straps")):
         box(layer, x, y - 2.5, x + 5, y + 2.5)
         label(text, x + 7, y, 5, left=True)
         x += 16 + 4.2 * len(text)
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-font", "2")
-    view.set_config("apply-text-trans", "true")
-    view.set_config("text-color", "#202020")
-    index = view.show_layout(layout, False)
-    view.clear_layers()
-    for name, fill, frame, dither, line in styles:
-        props = lay.LayerPropertiesNode()
-        props.source = f"{layout.get_info(layers[name]).layer}/0@{index + 1}"
-        props.fill_color = fill
-        props.frame_color = frame
-        props.dither_pattern = dither
-        props.width = line
-        view.insert_layer(view.end_layers(), props)
-    view.max_hier()
+    drawing.save(db.DBox(die[0] - 14, die[1] - 26, die[2] + 14, die[3] + 16))
 
-    frame = db.DBox(die[0] - 14, die[1] - 26, die[2] + 14, die[3] + 16)
-    height = max(1, int(width * frame.height() / frame.width()))
-    view.save_image_with_options(picture, width, height, 0, 2, 0, frame, False)
+
+# ----------------------------------------------------------------------------
+# Floorplan view of the partition
+# ----------------------------------------------------------------------------
+
+# Pin families, first match wins
+interfaces = [("host_*",                   r"host_.*",              0x1565c0),
+              ("tsv_*",                    r"tsv_.*",               0x2e7d32),
+              ("spine_cfg_*",              r"spine_cfg_.*",         0xef6c00),
+              ("spine_save_*, _restore_*", r"spine_(save|restore)_.*", 0x8d6e63),
+              ("other spine_*",            r"spine_.*",             0xf9a825),
+              ("pim_clk, pim_rst_n",       r"pim_(clk|rst_n)",      0xc2185b),
+              ("ck_ch, rst_ch_n",          r"ck_ch|rst_ch_n",       0xd01010),
+              ("scan_*, test_mode",        r"scan_.*|test_mode",    0x6a1b9a)]
+
+unit_colours = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0x9467bd, 0x8c564b, 0xe377c2, 0xbcbd22, 0x17becf,
+                0x393b79, 0xad494a, 0x637939, 0xe7ba52, 0x7b4173, 0x3182bd, 0x31a354, 0xfd8d3c]
+
+
+def check_partition(records):
+    kinds = {record[0] for record in records}
+    for kind in ("die", "core", "cell", "pin", "clock"):
+        if kind not in kinds:
+            sys.exit(f"layout_picture: no {kind} boxes in {source}")
+    for clock in (record[1] for record in records if record[0] == "clock"):
+        if not any(record[0] == "root" and record[1] == clock for record in records):
+            sys.exit(f"layout_picture: no root buffer on clock port {clock} in {source}")
+
+
+def edge_side(box, die):
+    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    distances = {"west": x - die[0], "south": y - die[1], "east": die[2] - x, "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def draw_partition(records):
+    check_partition(records)
+    groups = spare_groups(records)
+
+    units = {}
+    for record in records:
+        if record[0] == "cell":
+            units.setdefault(record[1], []).append([float(value) for value in record[2:6]])
+    units = sorted(units.items(), key=lambda item: -len(item[1]))
+    if len(units) > len(unit_colours):
+        sys.exit(f"layout_picture: {len(units)} units in {source}, colours for {len(unit_colours)}")
+
+    pins = {name: [] for name, _, _ in interfaces}
+    die = [float(value) for value in next(r for r in records if r[0] == "die")[1:]]
+    for record in records:
+        if record[0] != "pin":
+            continue
+        family = next((name for name, pattern, _ in interfaces if re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", record[1]))), None)
+        if family is None:
+            sys.exit(f"layout_picture: pin {record[1]} in {source} belongs to no interface")
+        pins[family].append([float(value) for value in record[2:6]])
+
+    # Later layers are drawn over earlier ones
+    styles = [("die", 0xffffff, 0x404040, 1, 2), ("logic", 0xdcdcdc, 0xdcdcdc, 0, 0)]
+    styles += [(unit, colour, colour, 0, 0) for (unit, _), colour in zip(units, unit_colours)]
+    styles += [(name, colour, colour, 0, 0) for name, _, colour in interfaces]
+    styles += [("spare", 0xffffff, 0x000000, 1, 2), ("root", 0xff1744, 0x000000, 0, 2),
+               ("label", 0x202020, 0x202020, 0, 1)]
+    drawing = Drawing("channel", styles)
+    box, label = drawing.box, drawing.label
+
+    box("die", *die)
+    for record in records:
+        if record[0] == "logic":
+            box("logic", *record[1:5])
+    for unit, cells in units:
+        for cell in cells:
+            box(unit, *cell)
+
+    # Pins stand out from the edge, and the few clock and reset pins further
+    sides = {}
+    for family, boxes in pins.items():
+        reach = 4.0 if len(boxes) <= 4 else 2.0
+        for pin in boxes:
+            side = edge_side(pin, die)
+            sides.setdefault(family, {}).setdefault(side, 0)
+            sides[family][side] += 1
+            if side in ("north", "south"):
+                x = (pin[0] + pin[2]) / 2
+                span = max(0.15, (pin[2] - pin[0]) / 2)
+                y = die[3] if side == "north" else die[1]
+                box(family, x - span, y, x + span, y + (reach if side == "north" else -reach))
+            else:
+                y = (pin[1] + pin[3]) / 2
+                span = max(0.15, (pin[3] - pin[1]) / 2)
+                x = die[2] if side == "east" else die[0]
+                box(family, x, y - span, x + (reach if side == "east" else -reach), y + span)
+
+    for cells in groups.values():
+        x, y = centre(cells)
+        box("spare", x - 1.3, y - 1.3, x + 1.3, y + 1.3)
+
+    roots = [record for record in records if record[0] == "root"]
+    for record in roots:
+        x0, y0, x1, y1 = map(float, record[4:8])
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        box("root", x - 1.2, y - 1.2, x + 1.2, y + 1.2)
+        label(record[1], x, y + 3, 2.4)
+
+    # Legend east of the outline
+    x, y, step = die[2] + 10, die[3] - 1, 3.4
+    label(f"channel, {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", x, y, 3, left=True)
+    y -= 1.6 * step
+    label("registers by RTL unit", x, y, 2.6, left=True)
+    for unit, cells in units:
+        y -= step
+        box(unit, x, y - 1.1, x + 3, y + 1.1)
+        label(f"{unit} ({len(cells)})", x + 4.5, y, 2.4, left=True)
+    y -= step
+    box("logic", x, y - 1.1, x + 3, y + 1.1)
+    label("logic with flattened names", x + 4.5, y, 2.4, left=True)
+
+    y -= 1.6 * step
+    label("pins by interface", x, y, 2.6, left=True)
+    for family, _, _ in interfaces:
+        if not pins[family]:
+            continue
+        y -= step
+        where = ", ".join(f"{count} {side}" for side, count in sorted(sides[family].items()))
+        box(family, x, y - 1.1, x + 3, y + 1.1)
+        label(f"{family} ({where})", x + 4.5, y, 2.4, left=True)
+
+    y -= 1.6 * step
+    box("root", x + 0.3, y - 1.2, x + 2.7, y + 1.2)
+    label("clock root buffer", x + 4.5, y, 2.4, left=True)
+    for record in roots:
+        y -= step
+        label(f"{record[1]}: {record[2]} ({record[3]})", x + 4.5, y, 2.2, left=True)
+    y -= 1.2 * step
+    box("spare", x + 0.2, y - 1.3, x + 2.8, y + 1.3)
+    label(spare_legend(groups), x + 4.5, y, 2.4, left=True)
+
+    drawing.save(db.DBox(die[0] - 6, min(die[1], y - 3) - 6, die[2] + 78, die[3] + 6))
 
 
 if source.endswith(".odb"):
-    draw_floorplan()
+    boxes = read_boxes()
+    level = boxes[0][1] if boxes and boxes[0][0] == "block" else None
+    if level == "channel":
+        draw_partition(boxes)
+    elif level == "windsock":
+        draw_floorplan(boxes)
+    else:
+        sys.exit(f"layout_picture: {source} holds neither the partition nor the top")
 else:
     draw_metals()
 print(f"layout picture: {picture}, {width} pixels wide, from {source}")

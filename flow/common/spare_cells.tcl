@@ -56,16 +56,16 @@ set spare_groups [expr {int(ceil($::env(SPARE_FRACTION) * $spare_logic / double(
 # A point is free when it lies in a row, at least SPARE_KEEPOUT_UM from any
 # macro or partition.
 set spare_keepout [expr {round($::env(SPARE_KEEPOUT_UM) * $spare_dbu)}]
-set spare_rows {}
+set ::spare_rows {}
 foreach row [$spare_block getRows] {
     set box [$row getBBox]
-    lappend spare_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::spare_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set spare_blocks {}
+set ::spare_blocks {}
 foreach inst [$spare_block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    lappend spare_blocks [list [expr {[$box xMin] - $spare_keepout}] [expr {[$box yMin] - $spare_keepout}] \
+    lappend ::spare_blocks [list [expr {[$box xMin] - $spare_keepout}] [expr {[$box yMin] - $spare_keepout}] \
                                [expr {[$box xMax] + $spare_keepout}] [expr {[$box yMax] + $spare_keepout}]]
 }
 proc spare_inside {x y boxes} {
@@ -83,10 +83,10 @@ proc spare_free {x y} {
 
 # The row area's bounding box, and the grid step that gives at least one
 # free point per group, from a square grid over it.
-set spare_x0 [tcl::mathfunc::min {*}[lmap r $spare_rows {lindex $r 0}]]
-set spare_y0 [tcl::mathfunc::min {*}[lmap r $spare_rows {lindex $r 1}]]
-set spare_x1 [tcl::mathfunc::max {*}[lmap r $spare_rows {lindex $r 2}]]
-set spare_y1 [tcl::mathfunc::max {*}[lmap r $spare_rows {lindex $r 3}]]
+set spare_x0 [tcl::mathfunc::min {*}[lmap r $::spare_rows {lindex $r 0}]]
+set spare_y0 [tcl::mathfunc::min {*}[lmap r $::spare_rows {lindex $r 1}]]
+set spare_x1 [tcl::mathfunc::max {*}[lmap r $::spare_rows {lindex $r 2}]]
+set spare_y1 [tcl::mathfunc::max {*}[lmap r $::spare_rows {lindex $r 3}]]
 set spare_step [expr {sqrt(double($spare_x1 - $spare_x0) * ($spare_y1 - $spare_y0) / $spare_groups)}]
 while {1} {
     set spare_points {}
