@@ -6,8 +6,7 @@
 # Usage: $PYTHON_EXE scripts/layout_picture.py IN.gds|IN.odb OUT.png WIDTH_PIXELS
 # A GDS is drawn as its metals M2 to M7 (kit layers 20 to 70, datatype 0).
 # A database is drawn as its floorplan, from the boxes that layout_picture.tcl
-# reads with OpenROAD: the top with its partitions and SRAMs, the partition
-# with its units, pins and clock roots, and both with their spare cells.
+# reads with OpenROAD. The block's name tells the top from the partition.
 
 import os
 import re
@@ -84,14 +83,7 @@ def centre(boxes):
     return (x0 + x1) / 2, (y0 + y1) / 2
 
 
-def spare_legend(groups):
-    sizes = {len(cells) for cells in groups.values()}
-    if len(sizes) == 1:
-        return f"spare group, {len(groups)} of {sizes.pop() - 1} cells and a tie cell (spare_*)"
-    return f"spare group, {len(groups)} groups (spare_*)"
-
-
-def save_picture(layout, layers, styles, frame):
+def save_picture(layout, layers, styles, frame, oversampling):
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -110,7 +102,7 @@ def save_picture(layout, layers, styles, frame):
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
     height = max(1, int(width * frame.height() / frame.width()))
-    view.save_image_with_options(picture, width, height, 0, 2, 0, frame, False)
+    view.save_image_with_options(picture, width, height, 0, oversampling, 0, frame, False)
 
 
 class Drawing:
@@ -132,8 +124,8 @@ class Drawing:
         shape.valign = db.VAlign.VAlignCenter
         self.top.shapes(self.layers["label"]).insert(shape)
 
-    def save(self, frame):
-        save_picture(self.layout, self.layers, self.styles, frame)
+    def save(self, frame, oversampling=2):
+        save_picture(self.layout, self.layers, self.styles, frame, oversampling)
 
 
 # ----------------------------------------------------------------------------
@@ -234,25 +226,27 @@ def draw_floorplan(records):
 # Floorplan view of the partition
 # ----------------------------------------------------------------------------
 
-# Pin families, first match wins
-interfaces = [("host_*",                   r"host_.*",              0x1565c0),
-              ("tsv_*",                    r"tsv_.*",               0x2e7d32),
-              ("spine_cfg_*",              r"spine_cfg_.*",         0xef6c00),
-              ("spine_save_*, _restore_*", r"spine_(save|restore)_.*", 0x8d6e63),
-              ("other spine_*",            r"spine_.*",             0xf9a825),
-              ("pim_clk, pim_rst_n",       r"pim_(clk|rst_n)",      0xc2185b),
-              ("ck_ch, rst_ch_n",          r"ck_ch|rst_ch_n",       0xd01010),
-              ("scan_*, test_mode",        r"scan_.*|test_mode",    0x6a1b9a)]
+# Pin families of the bus names, first match wins
+interfaces = [("host_*",             r"host_.*",           0x1565c0),
+              ("tsv_*",              r"tsv_.*",            0x2e7d32),
+              ("spine_cfg_*",        r"spine_cfg_.*",      0x00897b),
+              ("other spine_*",      r"spine_.*",          0xf9a825),
+              ("pim_clk, pim_rst_n", r"pim_(clk|rst_n)",   0xc2185b),
+              ("ck_ch, rst_ch_n",    r"ck_ch|rst_ch_n",    0xd01010),
+              ("scan_*, test_mode",  r"scan_.*|test_mode", 0x6a1b9a)]
 
-unit_colours = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0x9467bd, 0x8c564b, 0xe377c2, 0xbcbd22, 0x17becf,
-                0x393b79, 0xad494a, 0x637939, 0xe7ba52, 0x7b4173, 0x3182bd, 0x31a354, 0xfd8d3c]
+# Units by falling cell count, the small ones last in dark colours
+unit_colours = [0x0067a5, 0xf38400, 0x008856, 0x875692, 0x882d17, 0xe68fac, 0xdcd300, 0xa1caf1,
+                0x604e97, 0xc2b280, 0x8db600, 0xf99379, 0x2b3d26, 0xb3446c, 0x654522, 0xf3c300]
+small_unit = 20
 
 
 def check_partition(records):
+    # A picture that lacks part of the floorplan is refused
     kinds = {record[0] for record in records}
-    for kind in ("die", "core", "cell", "pin", "clock"):
+    for kind, meaning in (("die", "die area"), ("cell", "unit cells"), ("pin", "pins"), ("clock", "clock ports")):
         if kind not in kinds:
-            sys.exit(f"layout_picture: no {kind} boxes in {source}")
+            sys.exit(f"layout_picture: no {meaning} in {source}")
     for clock in (record[1] for record in records if record[0] == "clock"):
         if not any(record[0] == "root" and record[1] == clock for record in records):
             sys.exit(f"layout_picture: no root buffer on clock port {clock} in {source}")
@@ -276,12 +270,13 @@ def draw_partition(records):
     if len(units) > len(unit_colours):
         sys.exit(f"layout_picture: {len(units)} units in {source}, colours for {len(unit_colours)}")
 
-    pins = {name: [] for name, _, _ in interfaces}
     die = [float(value) for value in next(r for r in records if r[0] == "die")[1:]]
+    pins = {name: [] for name, _, _ in interfaces}
     for record in records:
         if record[0] != "pin":
             continue
-        family = next((name for name, pattern, _ in interfaces if re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", record[1]))), None)
+        bus = re.sub(r"\[\d+\]$", "", record[1])
+        family = next((name for name, pattern, _ in interfaces if re.fullmatch(pattern, bus)), None)
         if family is None:
             sys.exit(f"layout_picture: pin {record[1]} in {source} belongs to no interface")
         pins[family].append([float(value) for value in record[2:6]])
@@ -290,7 +285,8 @@ def draw_partition(records):
     styles = [("die", 0xffffff, 0x404040, 1, 2), ("logic", 0xdcdcdc, 0xdcdcdc, 0, 0)]
     styles += [(unit, colour, colour, 0, 0) for (unit, _), colour in zip(units, unit_colours)]
     styles += [(name, colour, colour, 0, 0) for name, _, colour in interfaces]
-    styles += [("spare", 0xffffff, 0x000000, 1, 2), ("root", 0xff1744, 0x000000, 0, 2),
+    styles += [("plate", 0xffffff, 0xffffff, 0, 0), ("spare", 0xffffff, 0x000000, 1, 2),
+               ("root", 0xff1744, 0x000000, 0, 2),
                ("label", 0x202020, 0x202020, 0, 1)]
     drawing = Drawing("channel", styles)
     box, label = drawing.box, drawing.label
@@ -299,28 +295,33 @@ def draw_partition(records):
     for record in records:
         if record[0] == "logic":
             box("logic", *record[1:5])
-    for unit, cells in units:
-        for cell in cells:
-            box(unit, *cell)
 
-    # Pins stand out from the edge, and the few clock and reset pins further
-    sides = {}
+    # A unit of a few cells is drawn with each cell grown to 1.2 um, so that it can be found
+    for unit, cells in units:
+        for x0, y0, x1, y1 in cells:
+            if len(cells) < small_unit:
+                x, y = (x0 + x1) / 2, (y0 + y1) / 2
+                x0, y0, x1, y1 = x - 0.6, y - 0.6, x + 0.6, y + 0.6
+            box(unit, x0, y0, x1, y1)
+
+    # Pins stand out from the edge, the few clock and reset pins further
+    sides = {family: {} for family in pins}
     for family, boxes in pins.items():
         reach = 4.0 if len(boxes) <= 4 else 2.0
-        for pin in boxes:
-            side = edge_side(pin, die)
-            sides.setdefault(family, {}).setdefault(side, 0)
-            sides[family][side] += 1
-            if side in ("north", "south"):
-                x = (pin[0] + pin[2]) / 2
-                span = max(0.15, (pin[2] - pin[0]) / 2)
-                y = die[3] if side == "north" else die[1]
-                box(family, x - span, y, x + span, y + (reach if side == "north" else -reach))
+        for x0, y0, x1, y1 in boxes:
+            side = edge_side((x0, y0, x1, y1), die)
+            sides[family][side] = sides[family].get(side, 0) + 1
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            across = max(0.15, (x1 - x0) / 2)
+            along = max(0.15, (y1 - y0) / 2)
+            if side == "north":
+                box(family, x - across, die[3], x + across, die[3] + reach)
+            elif side == "south":
+                box(family, x - across, die[1] - reach, x + across, die[1])
+            elif side == "east":
+                box(family, die[2], y - along, die[2] + reach, y + along)
             else:
-                y = (pin[1] + pin[3]) / 2
-                span = max(0.15, (pin[3] - pin[1]) / 2)
-                x = die[2] if side == "east" else die[0]
-                box(family, x, y - span, x + (reach if side == "east" else -reach), y + span)
+                box(family, die[0] - reach, y - along, die[0], y + along)
 
     for cells in groups.values():
         x, y = centre(cells)
@@ -331,42 +332,53 @@ def draw_partition(records):
         x0, y0, x1, y1 = map(float, record[4:8])
         x, y = (x0 + x1) / 2, (y0 + y1) / 2
         box("root", x - 1.2, y - 1.2, x + 1.2, y + 1.2)
+        half = 0.5 * 0.95 * 2.4 * len(record[1]) + 0.5
+        box("plate", x - half, y + 1.6, x + half, y + 4.4)
         label(record[1], x, y + 3, 2.4)
 
     # Legend east of the outline
-    x, y, step = die[2] + 10, die[3] - 1, 3.4
-    label(f"channel, {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um", x, y, 3, left=True)
+    x, y, step, size = die[2] + 10, die[3] - 1, 3.4, 2.3
+    texts = []
+
+    def entry(layer, text, grow=1.1):
+        if layer:
+            box(layer, x + 1.5 - grow, y - grow, x + 1.5 + grow, y + grow)
+        label(text, x + 4.5, y, size, left=True)
+        texts.append(text)
+
+    title = f"channel, {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um"
+    label(title, x, y, 3, left=True)
     y -= 1.6 * step
     label("registers by RTL unit", x, y, 2.6, left=True)
     for unit, cells in units:
         y -= step
-        box(unit, x, y - 1.1, x + 3, y + 1.1)
-        label(f"{unit} ({len(cells)})", x + 4.5, y, 2.4, left=True)
+        entry(unit, f"{unit} ({len(cells)})")
     y -= step
-    box("logic", x, y - 1.1, x + 3, y + 1.1)
-    label("logic with flattened names", x + 4.5, y, 2.4, left=True)
+    entry("logic", "logic with flattened names")
 
     y -= 1.6 * step
     label("pins by interface", x, y, 2.6, left=True)
     for family, _, _ in interfaces:
-        if not pins[family]:
-            continue
-        y -= step
-        where = ", ".join(f"{count} {side}" for side, count in sorted(sides[family].items()))
-        box(family, x, y - 1.1, x + 3, y + 1.1)
-        label(f"{family} ({where})", x + 4.5, y, 2.4, left=True)
+        if pins[family]:
+            y -= step
+            where = ", ".join(f"{count} {side}" for side, count in sorted(sides[family].items()))
+            entry(family, f"{family} ({where})")
 
     y -= 1.6 * step
-    box("root", x + 0.3, y - 1.2, x + 2.7, y + 1.2)
-    label("clock root buffer", x + 4.5, y, 2.4, left=True)
+    entry("root", "clock root buffer", 1.2)
     for record in roots:
         y -= step
-        label(f"{record[1]}: {record[2]} ({record[3]})", x + 4.5, y, 2.2, left=True)
+        entry(None, f"{record[2]} ({record[1]})")
     y -= 1.2 * step
-    box("spare", x + 0.2, y - 1.3, x + 2.8, y + 1.3)
-    label(spare_legend(groups), x + 4.5, y, 2.4, left=True)
+    entry("spare", f"spare group ({len(groups)} groups)", 1.3)
+    y -= step
+    sizes = {len(cells) for cells in groups.values()}
+    cells = sum(len(group) for group in groups.values())
+    entry(None, f"{sizes.pop() - 1} cells and a tie cell each" if len(sizes) == 1 else f"{cells} cells in all")
 
-    drawing.save(db.DBox(die[0] - 6, min(die[1], y - 3) - 6, die[2] + 78, die[3] + 6))
+    # One sample a pixel keeps the cell pattern free of blended colours, so the PNG stays small
+    right = max(x + 4.5 + 0.95 * size * max(len(text) for text in texts), x + 0.95 * 3 * len(title)) + 2
+    drawing.save(db.DBox(die[0] - 6, min(die[1], y - 3) - 6, right, die[3] + 6), oversampling=1)
 
 
 if source.endswith(".odb"):

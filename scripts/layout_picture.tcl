@@ -41,8 +41,9 @@ foreach inst [$block getInsts] {
 if {$partition} {
     foreach inst [$block getInsts] {
         set name   [string map {\\ {}} [$inst getName]]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(TAP|FILL|DECAP)} $master] || [string match spare_* $name]} continue
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isEndCap]} continue
+        if {[string match spare_* $name]} continue
         if {[regexp {^([A-Za-z]\w*)\.} $name -> unit]} {
             puts $out "cell $unit [microns [$inst getBBox]]"
         } else {
