@@ -564,7 +564,7 @@ foreach bterm [$block getBTerms] {
             incr standard
         }
     }
-    if {$standard == 0 && [port_abuts $bterm]} continue
+    if {[llength $iterms] == 0 || ($standard == 0 && [port_abuts $bterm])} continue
     if {[llength $iterms] == 1} {
         set master [[[lindex $iterms 0] getInst] getMaster]
         if {[string match BUF* [$master getName]] || [string match TIE* [$master getName]]} continue

@@ -19,23 +19,29 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # which repair may not remove. Ports that abut their partition pin stay as
 # they are, since the partition buffers them; the scan ports of the middle
 # partitions, wired to their pins by a route across the spine, get one.
+# The top's own scan ports meet no cell until the chains are stitched after
+# global placement, and are left to that step.
 source [file join [file dirname [info script]] ports.tcl]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set standard 0
+    set blocks   0
     set buffered 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock]} {
+            incr blocks
+            continue
+        }
         incr standard
         if {([string match BUF* [$master getName]] && [llength [$net getITerms]] == 1)
             || [string match TIE* [$master getName]]} {
             set buffered 1
         }
     }
-    if {$buffered || ($standard == 0 && [port_abuts $bterm])} continue
+    if {$buffered || ($standard == 0 && ($blocks == 0 || [port_abuts $bterm]))} continue
 
     set name   [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_buffer_$name]
