@@ -118,6 +118,7 @@ for {set g 0} {$g < $spare_groups} {incr g} {
 # ----------------------------------------------------------------------------
 
 set spare_count 0
+set spare_held  {}
 set g 0
 foreach point $spare_picked {
     lassign $point x y
@@ -130,7 +131,7 @@ foreach point $spare_picked {
     }
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
-    $tie setDoNotTouch 1
+    lappend spare_held $tie
     set k 0
     foreach {master count} $spare_mix {
         for {set c 0} {$c < $count} {incr c} {
@@ -143,7 +144,7 @@ foreach point $spare_picked {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             if {![string match DFF* $master]} {
-                $inst setDoNotTouch 1
+                lappend spare_held $inst
             }
             incr k
             incr spare_count
@@ -151,7 +152,13 @@ foreach point $spare_picked {
     }
     incr g
 }
+# Supply pins are joined before dont_touch is set, because global_connect
+# skips a dont_touch instance (ODB-0383), and the first release attempt
+# left 372 spares of the partition on no supply net.
 global_connect
+foreach inst $spare_held {
+    $inst setDoNotTouch 1
+}
 puts [format "spare cells: %d groups of %d cells (%d spares, %.2f%% of %d cells), grid step %.1f um" \
     $spare_groups $spare_per_group $spare_count [expr {100.0 * $spare_count / $spare_logic}] $spare_logic \
     [expr {$spare_step / $spare_dbu}]]
