@@ -556,3 +556,97 @@ from the routed top R31.
        (21.9 ps at SS, 20.9 ps at FF) and flat hold at SS (-2.2 ps),
        which R34 met (run record of R35 and R36); listed as a weakness in
        the README and in the integration notes (section 3.2)
+
+6 Review of release 1.0.1
+=========================
+
+Release 1.0.1 (partition R17, top R34) was reviewed from its committed
+records, excerpts, pictures, constraints and scripts, and no flow was run
+for the review. Each finding in the following table gives the case that
+fails, the change that answers it, and the run or test that shows the
+result in the release run of release 1.0.2 (partition R21, top R40).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - Id
+     - Finding
+     - Fix
+     - Covered by, result
+   * - RV-1
+     - The top's 520 host pins end at y = 216.001 um, 1 nm past the
+       216 um outline, in the database, the GDS and the LEF view
+       (CL-26). A chip's abstract check flags every pin that leaves the
+       macro's boundary.
+     - The partitions stand one M4 track (48 nm) below the north edge,
+       as in R36, so that each abutting port runs from the die's edge
+       to the south end of its partition pin, and the final stage no
+       longer lengthens the ports. ``make pins-inside`` checks every pin
+       shape of both levels' LEF and DEF, and every shape of their GDS,
+       against the outline.
+     - FIGURE_RV1
+   * - RV-2
+     - The ECO trims a clock pin in whole delay cells of 10 to 19 ps
+       against an 8 ps tolerance and takes no account of the last
+       round, so the ``pim_clk`` level match (18.7 ps at FF in R34) and
+       the kernel store (18.0 ps from plan at SS) sit near the 20 ps
+       limit, and R36's 48 nm change of the floorplan took the match to
+       21.9 ps and flat hold at SS to -2.2 ps.
+     - After the whole-cell trim, each chain that kept its cells is set
+       finer by the size of the cell that drives its pin and of its last
+       delay cell, from eight buffers (BUFx2 to BUFx8, LVT and RVT),
+       whichever leaves the worse of SS and FF nearest target. The cells
+       chosen stay in the database for the next round, and a round that
+       changed a chain by whole cells starts another.
+     - FIGURE_RV2
+   * - RV-3
+     - The SRAM leads do not scale with the corners as the plan's -60 ps
+       at SS and -35 ps at FF do (kernel store -42.0 / -43.9 ps, lane
+       stores -73.1 to -48.9 ps at SS), because part of each lead is
+       wire or the register tree's delay line at its root, so one trim
+       cannot fit both corners.
+     - Not changed in this release. The fine trim of RV-2 sets each SRAM
+       chain's driver and last cell at the worse corner. Building each
+       lead from a node of the register tree and cells of the same kind
+       needs a change of the tree stage and a full top run of its own.
+     - FIGURE_RV3
+   * - RV-4
+     - Neither level has spare cells, so a late logic fix cannot be made
+       in metal alone.
+     - Groups of 12 spare cells and a tie cell, about 1% of each level's
+       cells, are placed after global placement on an even grid over the
+       partition's core and the top's spine (specification, section
+       8.5; integration notes, section 3.4).
+     - FIGURE_RV4
+   * - RV-5
+     - 34 scan ports of ``channel_3`` and ``channel_4`` reach their
+       partition pins by a routed wire across the spine with no buffer
+       at the top's port, and the port-buffer 'tool:' row counted them
+       with the abutting host ports.
+     - The ECO gives every port that is wired to a partition pin by a
+       route, rather than by abutment, a BUFx4 at the port, as it does
+       for ports that meet top logic.
+     - FIGURE_RV5
+   * - RV-6
+     - The ECO's route-again pass for a detailed route that ends with
+       markers has never run.
+     - ``make windsock-eco-route-again`` runs one ECO round on the routed
+       database with its first detailed route stopped early, so that the
+       pass must run, and fails unless it ends with no marker.
+     - FIGURE_RV6
+   * - RV-7
+     - The partition's picture showed only metal.
+     - ``scripts/layout_picture.py`` draws the partition from its routed
+       database as it draws the top: register regions by RTL unit, pins
+       by interface and side, the clock root buffers and the spare
+       groups.
+     - FIGURE_RV7
+   * - RV-8
+     - The specification said that clock gates use ICGx with SE on
+       ``scan_en``, but both flows forbid ICG cells and neither level has
+       a clock gate, so every flop is clocked in every cycle.
+     - The specification (section 8.1) says that neither level has a
+       clock gate. ``make power-split`` gives sign-off's power of each
+       level by group as the baseline for a later power change.
+     - FIGURE_RV8

@@ -211,6 +211,30 @@ end, which faces the channel that carries the top's ``ck_chN`` pin, and not
 at the east end of the south edge as the Windsock-PRA specification,
 section 7.2, plans.
 
+3.4 Spare cells
+---------------
+
+Both levels carry spare groups for a metal-only change, placed after
+global placement on an even grid and legalized near their grid points. The
+mix of a group is given in the Windsock-PRA specification, section 8.5.
+Each group's instances are named ``spare_<group>_<k>`` (k = 0 to 11, in
+the order INVx2, INVx2, BUFx2, BUFx2, NAND2x1, NAND2x1, NOR2x1, NOR2x1,
+AOI21x1, OAI21x1, AO22x1, DFFHQNx1) and its tie cell ``spare_<group>_tie``,
+whose net ``spare_<group>_tie_net`` holds every input of the group. The
+counts and places of the release run are given in the following table.
+
+=========  =====  ======  ======  ============================  ==============================
+Level      Run    Groups  Spares  Share of the level's cells    Grid
+=========  =====  ======  ======  ============================  ==============================
+channel    R21    FIGURE  FIGURE  FIGURE                        FIGURE
+windsock   R40    FIGURE  FIGURE  FIGURE                        FIGURE
+=========  =====  ======  ======  ============================  ==============================
+
+A change takes the group nearest its logic, disconnects the inputs it
+needs from the tie net, and wires them and the cell's output in metal. The
+spare flop's clock must then be taken off the tie net and joined to a
+register tree's leaf net in the same metal change.
+
 4 Clocks
 ========
 
