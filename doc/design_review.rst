@@ -647,6 +647,7 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        ``scan_en``, but both flows forbid ICG cells and neither level has
        a clock gate, so every flop is clocked in every cycle.
      - The specification (section 8.1) says that neither level has a
-       clock gate. ``make power-split`` gives sign-off's power of each
-       level by group as the baseline for a later power change.
+       clock gate. The README gives sign-off's power of each level and
+       its split by group, from sign-off's own power report, as the
+       baseline for a later power change.
      - FIGURE_RV8

@@ -36,6 +36,9 @@ A1   channel   tap bound reset    floorplan   --        --      --         --   
 A2   channel   three-line tap     floorplan   --        --      --         --        --   4,751 after scan
 A3   channel   tap bound reset    synthesis   --        --      --         --        --   5,010 no buffers
 R18  channel   tap bound reset    final       +0.8      0       +11.7      0         0    5,499 (64.6%)
+R19  channel   tap bound reset    placement   stopped   --      --         --        --   --
+R20  channel   tap bound reset    final       n/k       n/k     n/k        0         0    n/k
+R21  channel   tap bound reset    final       +1.8      0       +10.5      0         0    5,543 (65%)
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747

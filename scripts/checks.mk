@@ -250,18 +250,3 @@ windsock-eco-route-again:
 	grep -q '^eco: detailed routing ends with 0 markers' $(WINDSOCK_WORK)/logs/asap7/windsock/route_again/6_0_eco.log
 	echo "windsock-eco-route-again: the route-again pass ran and ended with no marker"
 
-# ----------------------------------------------------------------------------
-# Power by group
-# ----------------------------------------------------------------------------
-
-# Sign-off's power of each level, from the inputs of its own power run,
-# split into registers, logic, clock tree and macros with their leakage.
-.PHONY: power-split
-power-split:
-	mkdir -p $(CHECKS)
-	for level in channel windsock; do \
-	  POWER_DIR=$(abspath $(BUILD)/signoff/$$level/power) $(OPENROAD_RUN) scripts/power_split.tcl \
-	    > $(CHECKS)/power_split_$$level.log 2>&1 || status=1; \
-	  grep -q '^power split: PASS' $(CHECKS)/power_split_$$level.log || status=1; \
-	  echo "power split: $$level"; sed -n '/^Group/,/^power split/p' $(CHECKS)/power_split_$$level.log; \
-	done; exit $${status:-0}

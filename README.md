@@ -11,59 +11,26 @@ SRAM. The design is built in ASAP7 at 900 MHz as two hardened levels: the
 partition `channel`, placed eight times along the north edge, and the top
 `windsock`, whose spine holds the sequencer, the save engine and all 11 SRAMs.
 
-![windsock top, routed (top R34): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
+![windsock top, routed (top R40): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine, the clock root buffers and the spare groups, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
 
-This is **release 1.0.1**, made at commit 271fd35, and it is **not signed
-off**. Its release run (partition R17, top R34) is one unbroken `make
-signoff` from a fresh clone with an empty build folder, which ended
-without a make error, and `signoff run --release` at both levels on its results,
-which fails on the open items below.
+This is **release 1.0.2**, made at commit FIGURE_COMMIT. Its release run (partition
+R21, top R40, run record of release 1.0.2) built both levels from a fresh
+clone with an empty build folder, and was carried on in the same folder
+after three stops, each mended by a commit (section 3).
 
-The partition `channel` (R17) gives SIGNOFF OPEN, with the die-area goal
-set at the frozen RTL as its only open item. The top `windsock` (R34, on
-R17's views, after the scripted three-round ECO on the routed database)
-gives SIGNOFF OPEN: it passes setup, hold, slew, IR drop, clocks, DRC,
-LVS, routing, equivalence and the gate-level runs, and its open items are
-the die-area goal, the levels check (which reads the partition's OPEN) and
-the port-buffer item of the electrical check (a 'tool:' row, with `make
-port-buffers` standing in). Every own check of the project passes: flat
-timing across both levels meets setup and hold in both modes at SS and FF
-with every level clock match within 18.7 ps, and all 11 SRAMs lie within
-18.0 ps of their planned offsets at SS and FF. Every open item, with its
-figure and cause, stands in `signoff/pending` and in section 3.
+The partition `channel` (R21) gives **SIGNOFF PASS** in `signoff run
+--release`, with 29 checks passed. FIGURE_TOP_VERDICT
+
+![channel partition, routed (R21): register regions by RTL unit, pins by interface and side, the clock root buffers and the 31 spare groups; drawn by scripts/layout_picture.py](runs/channel.png)
 
 ## 1. Targets and results
 
 The following table gives each target of the specification with the
-figure of the release run R17 and R34, built from an empty build folder by
-`make signoff` at commit 271fd35 (run record of release 1.0.1). Figures that
-rest on the SRAMs' typical-only timing views are estimates.
+figure of the release run, partition R21 and top R40 (run record of release
+1.0.2). Figures that rest on the SRAMs' typical-only timing views are
+estimates.
 
-| target | limit | `channel` (R17) | `windsock` (R34, after the ECO) | source |
-|---|---|---|---|---|
-| setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +0.8 ps | +55.2 ps (func SS); shift +595.4 ps | `signoff run` |
-| hold slack at FF and SS, 10 ps uncertainty, both modes | 0 | +11.7 ps | +5.1 ps (func FF), +5.3 ps (func SS); shift +5.1 ps (FF), +7.1 ps (SS) | `signoff run` |
-| port budgets and port-register skew | as locked | pass (port skew 53.3 ps) | pass | `signoff run` (sdc, clocks) |
-| level clock match and flat slack across the hierarchy | 20 ps; slack 0 | | setup and hold met in both modes at SS and FF (func hold +1.9 ps at SS, +5.1 ps at FF); every match within 17.0 ps at SS and 18.7 ps at FF (`channel_0` `pim_clk`) | `make flat-timing` |
-| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 170.9 / 112.3 ps (SS) | pim_clk 572.9 ps (SS), 345.2 ps (FF) | `make clock-targets-channel`, `make clock-targets-windsock` |
-| unscheduled skew | 80 ps partition, 100 ps hierarchy | 12.2 / 42.2 ps (SS) | 18.4 to 46.0 ps ck_chN, 91.2 ps pim_clk (SS) | same |
-| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | SRAMs planned -60 / -35 ps; all 11 within 18.0 ps at SS and FF (kernel store -42.0 ps at SS) | `make skew-schedule` |
-| hold buffers | under 8% of cell area | 3.36% | 4.35% (3,046 buffers, 222.1 um2) | clock targets |
-| SLVT cells | at most 35% | 0% | 0% | clock targets |
-| partition utilization at the floorplan | 62% ± 1 | 62.02% (64.6% after repair) | | `make check-floorplan-channel` |
-| die area | 8,200 and 141,100 um2 (goals at the frozen RTL) | 8,985.6 um2; missed | 680.832 x 216 um, 147,059.7 um2; missed | `signoff run` |
-| channels between partitions | at most 10 µm | | 5.104 µm | clock targets |
-| static IR drop | 1% partition, 2% top | 0.23% | 1.85% | `signoff run` |
-| clock slew at TT | 60 ps | 27.8 ps | 49.8 ps | `signoff run` (clocks) |
-| slew and capacitance | Liberty's limits | pass | pass | `signoff run` (electrical) |
-| DRC, LVS, routing | no marker | pass, pass, pass | pass (the deck's judged rules), pass, pass | `signoff run` |
-| save and restore of the general registers | 560 pim_clk cycles | | 545 and 523 cycles | top bench, `+test=workload` |
-| host-to-TSV latency, uncontended | 5 cycles | | 4 cycles | top bench |
-| synthesized cells | 48,000 and 32,000 (sign-off allows 1.5 x) | 37,730 | 23,127 (own cells) | `signoff run` |
-| coverage | 90% of lines and branches | 99.5% / 99.6% | 99.3% / 98.7% | `signoff run` |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 28 of 30, 18 of 20 | `signoff run` |
-| gate-level bench | every run | 24 of 24 | 24 of 24 | `signoff run` |
-| scan shift through every chain | all chains | 12 chains, 6,923 flops, pass | 112 chains, 62,244 flops, 711 cycles, pass | `make scan-shift-channel`, `make scan-shift-windsock` |
+FIGURE_TABLE
 
 ## 2. Building and testing
 
@@ -81,12 +48,14 @@ runs through `.ci/run`, is:
 
 It runs the sign-off checks of both benches with coverage and mutants, the partition's
 flow through placement with its early abstract, the top's synthesis,
-`signoff run --early` on both levels, and the project's floorplan, FIFO-depth
-and four-state checks. Other targets:
+`signoff run --early` on both levels, and the project's floorplan, FIFO-depth,
+four-state, port-buffer and pin-outline checks (the last two on fixtures
+that must pass and fail). The pin-outline check reads GDS through KLayout's
+Python module, which `$PYTHON_EXE` must provide. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from RTL to GDS, hand-off views, both whole sign-off runs and the project's own checks |
+| `make signoff` | both levels from RTL to GDS, hand-off views, both whole sign-off runs and the project's own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` to both sign-off runs |
 | `make channel-views`, `make windsock-views` | one level's flow up to its hand-off views (stages restart by content) |
 | `make model` | the Murphi models of the sequencer protocol and the issue loop (outside CI) |
 | `make xcheck` | four-state simulation (Icarus): no control output unknown after reset |
@@ -94,6 +63,9 @@ and four-state checks. Other targets:
 | `make flat-timing`, `make skew-schedule`, `make clock-targets-channel` | own checks on the routed levels |
 | `make scan-capture` | shows from the Liberty functions that every scan flop ignores D with SE at 1, which the shift mode's false paths rest on |
 | `make windsock-eco` | the incremental timing ECO on the routed top, as the `eco` flow variant |
+| `make pins-inside` | every pin shape of both levels' LEF and DEF, and every shape of their GDS, inside the level's outline |
+| `make port-buffers` | every top port wired only to a partition pin meets one buffer or tie cell behind that pin, or is unread there; stands in for the port-buffer 'tool:' row |
+| `make windsock-eco-route-again` | one ECO round whose first detailed route stops early, so that the pass that routes again must run and end with no marker |
 | `make handoff RUN_NAMES="channel R17 windsock R34"` | copies each level's signed-off views (database, GDS, LEF, Liberty, netlist, SPEF, SDC) to `build/handoff` with a manifest, and fails on a missing or changed file |
 
 ## 3. Status
