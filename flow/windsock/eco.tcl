@@ -429,16 +429,13 @@ proc trim_clock_of {kind name} {
     return pim_clk
 }
 
-# The errors of a trim's pin against targets taken again, since the TSV
-# port registers that set ck_chN's target share its root.
+# The errors of a trim's pin against the targets of this round. A ck_chN
+# target, the mean of the channel's TSV port registers, is not taken again
+# after each swap: the swapped cells drive the partition pin alone, and
+# timing the 568 registers again took about six minutes a pin (R40's second
+# ECO round).
 proc trim_errors {kind name targets} {
-    global ck_internal
-    set clock [trim_clock_of $kind $name]
-    if {$kind eq "ck"} {
-        set ck_mean [mean_latencies_ps [register_clock_pins $clock] $clock]
-        set targets [lmap mean $ck_mean inside $ck_internal {expr {$mean - $inside}}]
-    }
-    return [errors_ps [latencies_ps $name $clock] $targets]
+    return [errors_ps [latencies_ps $name [trim_clock_of $kind $name]] $targets]
 }
 
 # The cells that may change size: the driver of the pin's net when that net
