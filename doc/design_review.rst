@@ -585,7 +585,10 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        longer lengthens the ports. ``make pins-inside`` checks every pin
        shape of both levels' LEF and DEF, and every shape of their GDS,
        against the outline.
-     - FIGURE_RV1
+     - ``make pins-inside-fixture`` (in CI): passes on a macro whose pins end
+       at its edges and fails on one whose pin ends one database unit
+       past the outline in its LEF, its DEF and its GDS. R40: not yet
+       signed off at this commit
    * - RV-2
      - The ECO trims a clock pin in whole delay cells of 10 to 19 ps
        against an 8 ps tolerance and takes no account of the last
@@ -599,7 +602,10 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        whichever leaves the worse of SS and FF nearest target. The cells
        chosen stay in the database for the next round, and a round that
        changed a chain by whole cells starts another.
-     - FIGURE_RV2
+     - R40's second ECO round (E34): 25 of 27 chains set finer, neighbouring
+       sizes of a last delay cell 0.3 to 7.0 ps apart at SS against
+       18.9 ps for a whole cell; the level match and skew schedule of
+       R40 are not yet run at this commit
    * - RV-3
      - The SRAM leads do not scale with the corners as the plan's -60 ps
        at SS and -35 ps at FF do (kernel store -42.0 / -43.9 ps, lane
@@ -610,7 +616,10 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        chain's driver and last cell at the worse corner. Building each
        lead from a node of the register tree and cells of the same kind
        needs a change of the tree stage and a full top run of its own.
-     - FIGURE_RV3
+     - Not closed. After R40's second ECO round (E34) the kernel store, replay
+       log and scalar store lay +8.3 / -12.5, +12.0 / -12.4 and +11.2 /
+       -11.3 ps from target at SS / FF, late at one corner and early at
+       the other
    * - RV-4
      - Neither level has spare cells, so a late logic fix cannot be made
        in metal alone.
@@ -618,7 +627,10 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        cells, are placed after global placement on an even grid over the
        partition's core and the top's spine (specification, section
        8.5; integration notes, section 3.4).
-     - FIGURE_RV4
+     - R21: 372 spares in 31 groups (1.03% of its cells), and its release
+       sign-off passes with them (structure, equivalence, LVS, IR). R40:
+       348 spares in 29 groups (1.03%). The own floorplan check failed on
+       R20, whose spares were on no supply net (744 supply pins)
    * - RV-5
      - 34 scan ports of ``channel_3`` and ``channel_4`` reach their
        partition pins by a routed wire across the spine with no buffer
@@ -627,21 +639,29 @@ result in the release run of release 1.0.2 (partition R21, top R40).
      - The ECO gives every port that is wired to a partition pin by a
        route, rather than by abutment, a BUFx4 at the port, as it does
        for ports that meet top logic.
-     - FIGURE_RV5
+     - R40's first ECO round (E33): a BUFx4 at each of the 36 routed scan ports
+       (``scan_in[36]`` to ``[47]``, ``scan_out[36]`` to ``[59]``) among
+       its 49 port buffers; sign-off's port count of R40 is not yet run at
+       this commit
    * - RV-6
      - The ECO's route-again pass for a detailed route that ends with
        markers has never run.
      - ``make windsock-eco-route-again`` runs one ECO round on the routed
        database with its first detailed route stopped early, so that the
        pass must run, and fails unless it ends with no marker.
-     - FIGURE_RV6
+     - Not run. The target is written, but the release run's top took the
+       build machine's cores until the end of the session
    * - RV-7
      - The partition's picture showed only metal.
      - ``scripts/layout_picture.py`` draws the partition from its routed
        database as it draws the top: register regions by RTL unit, pins
        by interface and side, the clock root buffers and the spare
        groups.
-     - FIGURE_RV7
+     - ``runs/channel.png``, drawn from R21's routed database: 16 units,
+       seven pin families, the roots ``clkbuf_0_ck_ch`` and
+       ``clkbuf_0_pim_clk``, 31 spare groups. The script refuses a
+       partition database without units, pins, a root on each clock
+       port or spare cells
    * - RV-8
      - The specification said that clock gates use ICGx with SE on
        ``scan_en``, but both flows forbid ICG cells and neither level has
@@ -650,4 +670,6 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        clock gate. The README gives sign-off's power of each level and
        its split by group, from sign-off's own power report, as the
        baseline for a later power change.
-     - FIGURE_RV8
+     - R21: 12.18 mW at TT on the workload, of which registers 7.84, clock
+       tree 4.02 and logic 0.32 mW, and 0.028 mW leakage (sign-off's
+       power report); R40 not yet run at this commit

@@ -110,9 +110,9 @@ Item                           Run    Value
 top die                        R31    680.832 x 216 µm
 top core                       R31    680.832 x 214.92 µm, from y = 1.08 µm
 partition outline              R15    80.00 x 112.32 µm
-partition N                    R31    origin (85.104 N, 103.68) µm, orientation R0
+partition N                    R40    origin (85.104 N, 103.632) µm, orientation R0
 channels between partitions    R31    5.104 µm, and one more east of ``channel_7``
-spine                          R31    y = 1.08 to 103.68 µm, the full width
+spine                          R40    y = 1.08 to 103.632 µm, the full width
 TSV port register bands        R31    y = 1.35 to 5.94 µm, under each partition
 =============================  =====  ============================================
 
@@ -165,16 +165,16 @@ Pins                        Edge   Layers      Placement
 ``scan_out`` (112)          south  M5, M7      x = 341.0 to 352.4 µm
 ==========================  =====  ==========  ======================================================
 
-The partitions sit flush with the north edge, and their host pins are the
-block's host pins. Each of the 520 host pins of R31 matches its
-partition's pin in layer, x extent and south end, and reaches 1 nm further
-north, to y = 216.001 µm, which is 1 nm beyond the block's 216 µm outline in
-the GDS and the LEF view too. The final stage lengthens each such port by
-one database unit outward, because extraction stops on a port that lies
-wholly inside a partition pin (ODB-0420), and the partition's obstruction
-leaves no room inward. A trial with the partitions one M4 track below the
-edge ended every port at the edge, but missed the flat timing targets and
-was not kept (run record of R35 and R36). The host-side PHY abuts that edge directly, with each
+In R40 the partitions stand one M4 track (48 nm) below the north edge, at
+y = 103.632 µm, and their host pins are the block's host pins. Each of the
+520 host pins matches its partition's pin in layer and x extent, and runs
+from the block's edge at y = 216 µm to the south end of the partition's
+pin, so that it reaches past the pin outside the partition. A port that
+lies wholly inside a partition pin stops extraction (ODB-0420), and the
+partition's obstruction leaves no room further inward. Every pin shape of
+R40's database, GDS and LEF view lies inside the 680.832 x 216 µm outline
+(``make pins-inside``). Up to release 1.0.1 the partitions sat flush with
+the edge and each port was lengthened 1 nm past it. The host-side PHY abuts that edge directly, with each
 channel's drivers over its partition and in the partition's pin order. No
 routing channel separates the PHY from the partitions, so the host budgets
 of section 5 apply at the PHY's own pins. The TSV pins of ``channel_3`` and
@@ -226,8 +226,8 @@ counts and places of the release run are given in the following table.
 =========  =====  ======  ======  ============================  ==============================
 Level      Run    Groups  Spares  Share of the level's cells    Grid
 =========  =====  ======  ======  ============================  ==============================
-channel    R21    FIGURE  FIGURE  FIGURE                        FIGURE
-windsock   R40    FIGURE  FIGURE  FIGURE                        FIGURE
+channel    R21    31      372     1.03% of 36,243               15.0 µm, over the core
+windsock   R40    29      348     1.03% of 33,778               34.6 µm, over the spine
 =========  =====  ======  ======  ============================  ==============================
 
 A change takes the group nearest its logic, disconnects the inputs it

@@ -79,4 +79,70 @@ thread counts were those of the Makefile: 8 for the partition, 4 for the
 top to the clock tree and 14 for its routing and ECO, with OpenROAD 26Q2,
 Yosys 0.69+post and signoff 1.6d.
 
-FIGURE_STAGES
+The last ``make signoff`` was stopped once more in the top's second ECO
+round, at 16:25 UTC, because the fine trim of each ``ck_chN`` pin timed
+the channel's 568 TSV port registers again after every swap and took
+about six minutes a pin. The trim then measured each pin against its
+round's target (commit 4e1f98e), and the top was carried on from its
+routed database by ``make windsock-views``, which redid the ECO from its
+first round, then the top's whole sign-off with ``--record`` and the own
+checks, as ``make signoff`` runs them. The partition's sign-off was not
+run again, since its inputs had not changed after its release run.
+
+The stages ended at the times given in the following table, from the
+result files and the logs.
+
+===========================================  ===========
+Stage                                        Ended (UTC)
+===========================================  ===========
+partition synthesis and floorplan (R20)      12:30
+partition placement, R21                     13:38
+partition clock tree                         13:40
+partition routing and final                  14:06
+partition views                              14:09
+partition sign-off with ``--record``         14:28
+partition ``signoff run --release``          14:46
+top synthesis and floorplan                  14:10
+top placement                                14:15
+top clock tree                               14:38
+top global route                             14:51
+top detailed route and final                 15:28
+top ECO round 1 (E31), first start          16:01
+top ECO round 2 (E32), stopped by hand       16:25
+top ECO round 1 again (E33)                  17:03
+top ECO round 2 (E34)                        17:33
+===========================================  ===========
+
+3 Partition R21
+===============
+
+R21 placed 31 spare groups, 372 spares and 31 tie cells, 1.03% of the
+36,243 cells at global placement, on a 15.0 um grid (integration notes,
+section 3.4). Its release run gave::
+
+  SIGNOFF PASS channel: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+
+Its figures are compared with release 1.0.1's R17 in the following table,
+from sign-off's reports.
+
+=================================  ===============  ===============
+Figure                             R17              R21
+=================================  ===============  ===============
+setup, SS                          +0.8 ps          +1.8 ps
+hold, FF                           +11.7 ps         +10.5 ps
+cell area                          5,499.4 um2      5,543.3 um2
+utilization after repair           64.6%            65.2%
+wire length                        183,893 um       184,110 um
+power, TT, workload                12.17 mW         12.18 mW
+static IR drop                     0.23%            0.22%
+die area (goal at most 9,075)      8,985.6 um2      8,985.6 um2
+=================================  ===============  ===============
+
+The sign-off with ``--record`` before it failed on one item, the pending
+row of the die-area goal, which no longer failed::
+
+  fail pending/*: nothing fails under the pending row channel:goals: remove the row
+
+The row was taken out of the pending list, with the top's die-area and
+levels rows, before the release run.
+

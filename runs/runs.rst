@@ -98,6 +98,13 @@ E27  windsock  E26 database       ECO rd. 3   +55.2     0       +5.0       --   
 E28  windsock  R37 database       ECO test    stopped   --      --         --        --   --
 E29  windsock  R37 database       ECO test    stopped   --      --         --        --   --
 E30  windsock  R37 database       ECO test    stopped   --      --         --        --   --
+R38  windsock  R20 views          placement   stopped   --      --         --        --   --
+R39  windsock  R20 views          clock tree  stopped   --      --         --        --   --
+R40  windsock  R21 views          final       +11.3     0       -24.8      0         0    n/k
+E31  windsock  R40 database       ECO rd. 1   +20.9     0       -9.7       --        0    n/k
+E32  windsock  E31 database       ECO rd. 2   stopped   --      --         --        --   --
+E33  windsock  R40 database       ECO rd. 1   +20.9     0       -9.7       --        0    n/k
+E34  windsock  E33 database       ECO rd. 2   -5.2      n/k     +1.8       --        0    n/k
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -188,6 +195,16 @@ title:
 * *Run record: windsock R35 and R36, partitions below the north edge*: the partitions placed 1 nm and 48 nm below the edge so that the host ports end at it, the pin-access stop of R35, and R36's flat timing misses, after which the change was reverted.
 * *Run record: channel, die-area goal trials A1 to A3*: the partition's outline with ABC's area script, with the frozen RTL's three-line tap buffer, whose bench fails the tap's pace, and the outline with every synthesized buffer taken out.
 * *Run record: partition R18, top R37, release run on a replaced machine*: the release run repeated by one ``make signoff`` from committed files on a new build machine, compared with release 1.0.1, and the port-buffer 'tool:' row tried again.
+* *Run record: release 1.0.2, partition R21, top R40*: the release run of release 1.0.2 with the partitions below the north edge, the fine clock trim, spare cells and routed-port buffers, its four stops and their mends (R19, R20, R38, R39, E32), and the sign-off of both levels.
+
+R19 to R21 and R38 to R40 are release 1.0.2's run, made in one build
+folder and carried on after each stop (run record of release 1.0.2). R19
+stopped in placement and R38 in the top's placement on hook errors, R20
+reached its views with its spare cells on no supply net, and R39 was
+stopped in its tree stage for that fault. E32 was stopped by hand in the
+fine trim of the ECO's second round, and E33 repeated E31 exactly from
+the mended script. R21's row gives sign-off's figures, and R40's those
+of the ECO's first reading of the routed database.
 
 R10 and R11 are the partition on the register tap that counts its reads in
 flight. R10's sign-off was stopped when the transfer op crossing was found

@@ -11,26 +11,56 @@ SRAM. The design is built in ASAP7 at 900 MHz as two hardened levels: the
 partition `channel`, placed eight times along the north edge, and the top
 `windsock`, whose spine holds the sequencer, the save engine and all 11 SRAMs.
 
-![windsock top, routed (top R40): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine, the clock root buffers and the spare groups, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
+![windsock top, routed (top R34 of release 1.0.1): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
 
-This is **release 1.0.2**, made at commit FIGURE_COMMIT. Its release run (partition
-R21, top R40, run record of release 1.0.2) built both levels from a fresh
-clone with an empty build folder, and was carried on in the same folder
-after three stops, each mended by a commit (section 3).
-
+Release 1.0.2 is being made, and is **not yet signed off**. Its release
+run (partition R21, top R40, run record of release 1.0.2) built both levels
+from a fresh clone with an empty build folder, and was carried on in the
+same folder after each stop, with the commit that mended it (section 3).
 The partition `channel` (R21) gives **SIGNOFF PASS** in `signoff run
---release`, with 29 checks passed. FIGURE_TOP_VERDICT
+--release`, with 29 checks passed. The top `windsock` (R40) is in the third
+round of its ECO at this commit, and its sign-off has not run. Until it
+has, release 1.0.1 (commit 271fd35, partition R17 and top R34) is the
+current release, and its figures stand in its run record.
 
 ![channel partition, routed (R21): register regions by RTL unit, pins by interface and side, the clock root buffers and the 31 spare groups; drawn by scripts/layout_picture.py](runs/channel.png)
 
 ## 1. Targets and results
 
 The following table gives each target of the specification with the
-figure of the release run, partition R21 and top R40 (run record of release
-1.0.2). Figures that rest on the SRAMs' typical-only timing views are
+figure of release 1.0.2's partition R21, from its release sign-off. The
+top's column and the own checks of both levels are filled in once R40 is
+signed off. Figures that rest on the SRAMs' typical-only timing views are
 estimates.
 
-FIGURE_TABLE
+| target | limit | `channel` (R21) | `windsock` (R40, after the ECO) | source |
+|---|---|---|---|---|
+| setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +1.8 ps; shift +302.2 ps | not yet run | `signoff run` |
+| hold slack at FF and SS, 10 ps uncertainty, both modes | 0 | +12.6 ps (func FF), +16.0 ps (func SS); shift +10.5 ps (FF), +25.8 ps (SS) | not yet run | `signoff run` |
+| port budgets and port-register skew | as locked | pass (port skew 53.0 ps) | not yet run | `signoff run` (sdc, clocks) |
+| level clock match and flat slack across the hierarchy | 20 ps; slack 0 | | not yet run | `make flat-timing` |
+| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | not yet run | not yet run | `make clock-targets-channel`, `make clock-targets-windsock` |
+| unscheduled skew | 80 ps partition, 100 ps hierarchy | not yet run | not yet run | same |
+| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | not yet run | `make skew-schedule` |
+| hold buffers | under 8% of cell area | not yet run | not yet run | clock targets |
+| SLVT cells | at most 35% | 0% | 0% | clock targets |
+| partition utilization at the floorplan | 62% ± 1 | not yet run | | `make check-floorplan-channel` |
+| die area | at most 9,075 and 148,500 um2 (goals of the tapped outline) | 80 x 112.32 um, 8,985.6 um2 | 680.832 x 216 um, 147,059.7 um2 | `signoff run` |
+| pins inside the outline | every shape | not yet run | not yet run | `make pins-inside` |
+| spare cells | about 1% of cells | 372 in 31 groups (1.03%) | 348 in 29 groups (1.03%) | placement log |
+| channels between partitions | at most 10 µm | | 5.104 µm | clock targets |
+| static IR drop | 1% partition, 2% top | 0.22% | not yet run | `signoff run` |
+| clock slew at TT | 60 ps | 27.9 ps | not yet run | `signoff run` (clocks) |
+| slew and capacitance | Liberty's limits | pass | not yet run | `signoff run` (electrical) |
+| DRC, LVS, routing | no marker | pass, pass, pass | not yet run | `signoff run` |
+| power at TT on the bench's workload | none (baseline) | 12.18 mW | not yet run | `signoff run` (power) |
+| save and restore of the general registers | 560 pim_clk cycles | | 545 and 523 cycles | top bench, `+test=workload` |
+| host-to-TSV latency, uncontended | 5 cycles | | 4 cycles | top bench |
+| synthesized cells | 48,000 and 32,000 (sign-off allows 1.5 x) | 37,730 | not yet run | `signoff run` |
+| coverage | 90% of lines and branches | 99.5% / 99.6% | not yet run | `signoff run` |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | not yet run | `signoff run` |
+| gate-level bench | every run | 24 of 24 | not yet run | `signoff run` |
+| scan shift through every chain | all chains | not yet run | not yet run | `make scan-shift-channel`, `make scan-shift-windsock` |
 
 ## 2. Building and testing
 
@@ -77,105 +107,74 @@ bounds (specification, section 4.4). The partition testbench holds the lane
 for 300 cycles in mid-save and checks the image, and with the old check that
 run fails on the tap's reservation assertion.
 
-Release 1.0.1 comes from one unbroken `make signoff` in a fresh clone at
-commit 271fd35 with an empty build folder (run record of release 1.0.1). It
-started at 16:21:25 UTC and wrote its last line at 20:28:43 UTC, 4 h 07 min
-later, with no make error: 40 minutes for the partition to its views, 72
-for the top's flow to the routed database, 79 for the ECO's three rounds
-and the GDS, 37 for the top's views and sign-off and 19 for the own checks.
-It differs from release 1.0 (commit aab8302, R16 and R32) in one change:
-each M9 strap of the top is a VDD or VSS pin, so the top's LEF view carries
-its supply pins where the bumps land (design review, CL-25). R17 is
-byte-identical to R16. R34 placed every instance where R32 did, its routed
-DEF differs from R32's only in the 68 new pins, and every sign-off figure of
-R17 and R34 equals that of R16 and R32. Run on the same results, `signoff
-run --release` gave SIGNOFF FAIL on the partition, on its die-area goal
-alone with 28 checks passed, and on the top, on the port-buffer item, the
-levels check and its die-area goal with 28 checks passed. CI (`.ci/run`
-with an empty home folder) passed on a fresh clone of the release commit
-271fd35 in 30 minutes, beside the top's release run.
+Release 1.0.2 was built in one build folder, from a fresh clone of commit
+f427f17 with an empty build folder, and carried on in that folder after
+each of four stops, with the commit that mended it (run record of release
+1.0.2, section 2). It is therefore not one unbroken `make signoff`. Make
+redid every stage whose inputs had changed in content, so the results are
+those that the release commit's files give. The stops were a hook variable
+that ORFS's procedure scope hid (partition placement, R19), spare cells
+that global_connect skips because they are dont_touch (the partition's IR
+check, R20, found by the own floorplan check too), a new port buffer on
+the top's own scan ports before stitching (top placement, R38), and a fine
+clock trim that timed 568 registers again after each swap (the top's
+second ECO round, R40). Sign-off does not record in a release run, so each
+level was signed off with `--record` first and then with `--release`.
 
-The release run was repeated on a replaced build machine from committed
-files alone (partition R18, top R37; run record of R18 and R37): one
-unbroken `make signoff` from a fresh clone of commit ff7c85c, whose flow is
-that of 271fd35, with an empty build folder, from 03:05:53 to 06:54:42 UTC
-(3 h 49 min) with exit status 0. Its sign-off verdicts, the figures of the
-targets table, the ECO rounds, own checks, worst-path excerpts, skew
-schedule and layout pictures equal those of release 1.0.1, and `signoff run
---release` failed on the same items at both levels (the partition on its
-die-area goal alone, the top on the port-buffer item, the levels check and
-its die-area goal, each with 28 checks passed). CI passed on the same
-commit in 30 minutes on the new machine.
+Release 1.0.2 makes these changes for the review of release 1.0.1 (design
+review, section 6). Those of the top are shown by R40 once it is signed
+off.
 
-Earlier runs led there. The first release run R13 and R28 (commit 70054bc)
-stopped in the top ECO's second round. The closure run R14 and R29 met
-every sign-off item but the open ones below, and missed the `pim_clk`
-level match and the skew schedule at the east end of the top's tree at
-FF, where about 98 ps of the 362 ps from the root to `channel_7`'s pin at
-SS was wire delay. R15 and R31 repeated the partitions' `pim_clk` trunk at
-most every 50 um and chose each SRAM's clock node at both corners
-(design review, CL-23), and let the ECO go on while a round ends with a
-negative slack, four rounds at most (CL-24). R31 was restarted once in
-its ECO stage for that change, which R32 no longer needed. Release 1.0,
-from R16 and R32 at commit aab8302, repeated R15 and R31 byte for byte
-(run record of release 1.0).
+* The locked die-area goals are those of the tapped outline, which both
+  levels meet, and their rows and the top's levels row left the pending
+  list.
+* The partitions stand one M4 track below the north edge, so every host
+  port ends at the die's edge (RV-1, CL-26).
+* The ECO sets each clock chain finer than a delay cell (RV-2).
+ 
+* Both levels carry spare groups, about 1% of their cells (RV-4).
+* Every top port wired to a partition pin by a route has a buffer at the
+  port (RV-5).
+* The partition's picture shows its floorplan (RV-7), and the
+  specification says that neither level has a clock gate (RV-8).
 
-The open items are these, each with its row in `signoff/pending`:
+Sign-off's power at TT on the top bench's workload is the baseline for a
+later power change. Each group's figure holds its internal, switching and
+leakage power, and the leakage of the whole level is given apart. The
+figures are given in the following table, from sign-off's power reports of
+R21 and R40.
 
-* the die-area goals of both levels (8,985.6 and 147,059.7 um2 against
-  8,200 and 141,100), which were set at the frozen RTL before the tap grew
-  by 768 flops a partition. ABC's area script gives 8,899.2 um2 (trial
-  A1), and the old three-line buffer meets the goal at 8,078.4 um2 but
-  fails 7 of 12 partition bench runs on the tap's pace (trial A2). With
-  every buffer taken out of the synthesized netlist the partition still
-  needs 8,510.4 um2 at 62% (trial A3);
-* the top's levels check, which reads the partition's OPEN;
-* 554 top ports wired only to partition pins (the 520 host ports by
-  abutment, 34 scan ports by a routed wire), which the electrical
-  check reads as meeting logic. Each is behind a single buffer inside the
-  partition (442) or unread (112). This is a 'tool:' row, tried again on
-  R34's routed database with signoff 1.6d in the release run and once more
-  in an electrical run of its own, and on R37 in its repeat, with the same
-  554 ports each time, and `make port-buffers` stands in.
+| group | `channel` (R21) | `windsock` (R40, own cells and macros) |
+|---|---|---|
+| registers | 7.84 mW | not yet run |
+| clock tree | 4.02 mW | not yet run |
+| logic | 0.32 mW | not yet run |
+| macros | 0 | not yet run |
+| total (`power_mw`) | 12.18 mW | not yet run |
+| leakage within the total | 0.028 mW | not yet run |
 
-Known weaknesses are these. The typical-only timing views of the SRAMs make
-every top figure that rests on them an estimate. Above a read latency of 16
-the register tap waits for room between reads, and a save then takes longer
-than 560 cycles. Some margins of R34 are small: the flat `pim_clk` match of
-`channel_0` is 18.7 ps at FF and the kernel store lies 18.0 ps from its plan
-at SS, against 20 ps, and the top's `pim_clk` insertion is 572.9 ps against
-600 ps since the repeated trunk made the register tree wait longer. The
-ECO trims a clock chain by whole delay cells against an 8 ps tolerance and
-keeps no memory of the last round, so a chain can swing by one cell from
-round to round (the lane 0 store in the second and third rounds). The
-ECO's route-again pass for a route that ends with markers has not run on
-any database, as no round has ended with markers since it was written. Its
-stop on a round that changes over 5% of the cells was seen to fire once, on
-a bad input (R37's database with a hold margin of 15 ps, 4,884 cells). The
-mutant check leaves six survivors in the partition and four at the top.
-No test kills them, because none was seen to change an output port: each
-was run beside the real design in every run of its bench and compared at
-every port, and the mutant records give the argument for each. A formal
-proof of the same reached no verdict, so they rest on that argument and
-on simulation. The top's 520 host pins end at y = 216.001 um, 1 nm past
-the 216 um outline, in the database, the GDS and the LEF view. The final
-stage lengthens each abutting port by one database unit outward, because
-extraction stops on a port that lies wholly inside a partition pin
-(design review, CL-26). Trial R36, after the release, placed the
-partitions one M4 track below the edge so that the ports end at it. It
-routed clean with the release's sign-off verdict, but its flat timing
-missed the `pim_clk` level match (21.9 ps at SS, 20.9 ps at FF) and flat
-hold at SS (-2.2 ps), and the change was reverted (run record of R35 and
-R36). The level match and flat hold therefore have too little margin to
-absorb a change of the floorplan: the ECO trims the partitions' clock
-pins in whole delay cells of 10 to 19 ps against an 8 ps tolerance.
+The open items and known weaknesses of release 1.0.2 are given once its
+top is signed off. Those known now are these. The ECO's route-again pass
+(RV-6) has not run on a bad input, since the release run's top took the
+build machine's cores. The SRAM leads (RV-3) were not rebuilt from the
+register tree's own stages, and after the second ECO round the kernel
+store, replay log and scalar store were 8 to 12 ps late at SS and 11 to
+13 ps early at FF at once, which no single trim can mend. The mutant check
+leaves survivors that rest on argument and simulation, as in release
+1.0.1.
 
-The hand-off files are collected from R17 and R34 by `make handoff
-RUN_NAMES="channel R17 windsock R34"` (section 2): each level's routed
+Releases before 1.0.2 are described in their run records: release 1.0
+(R16 and R32, commit aab8302), release 1.0.1 (R17 and R34, commit 271fd35)
+and its repeat on a replaced machine (R18 and R37). Release 1.0.1 was open
+on the die-area goals, set at the frozen RTL before the tap grew by 768
+flops a partition (trials A1 to A3 are recorded), on the levels check and
+on the port-buffer item.
+
+The hand-off files are collected from R21 and R40 by `make handoff
+RUN_NAMES="channel R21 windsock R40"` (section 2): each level's routed
 database, GDS, LEF, Liberty at SS, TT and FF (the top's TT only where its
 views wrote one), netlist, SPEF at each corner and the SDC of each mode as
-sign-off read it, with a manifest. The partition's metal layers are drawn
-in `runs/channel.png` from R17's GDS.
+sign-off read it, with a manifest.
 
 ## 4. Repository
 
