@@ -13,14 +13,20 @@ configuration hub, all 11 SRAMs and the TSV port registers. The host-side
 PHY abuts the north edge, and the TSV drivers are reached through the south
 edge. The function, clocks and budgets are given in the Windsock-PRA
 specification, and the ports and registers in the Windsock-PRA interface.
-Every figure in this datasheet is read from partition R15 and top R31,
-and names its run. No figure is kept from an earlier run. The release run
-of release 1.0, partition R16 and top R32, rebuilt both levels from an
-empty build folder and repeated the databases of R15 and R31 byte for byte
+The figures of release 1.0.2's partition R21 and top R40 are given where
+a section names them: the partitions' origins and the spine (section 3.1),
+the host pins (section 3.2) and the spare cells (section 3.4). Every other
+figure is read from partition R15 and top R31 and names its run, and was
+not extracted again for release 1.0.2. The floorplan of R40 differs from
+R31's in the partitions' 48 nm setback and the spare cells, and its clock
+chains were set by the fine trim, so the clock, budget, grid and hold
+figures of sections 4 to 9 are R31's and not R40's. The release run of
+release 1.0, partition R16 and top R32, rebuilt both levels from an empty
+build folder and repeated the databases of R15 and R31 byte for byte
 (run record of release 1.0). The release run of release 1.0.1, partition
 R17 and top R34, repeated R16 byte for byte and R32 in every placed cell,
 wire and sign-off figure, and added the M9 supply pins of section 7.1 (run
-record of release 1.0.1), so every figure here stands for release 1.0.1.
+record of release 1.0.1).
 
 The partition's current run is R15, whose layout is byte-identical to
 that of R14 (run record of partition R15 and top R31). Its sign-off is

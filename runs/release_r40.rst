@@ -111,6 +111,7 @@ top ECO round 1 (E31), first start          16:01
 top ECO round 2 (E32), stopped by hand       16:25
 top ECO round 1 again (E33)                  17:03
 top ECO round 2 (E34)                        17:33
+top ECO round 3 (E35)                        18:03
 ===========================================  ===========
 
 3 Partition R21

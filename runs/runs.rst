@@ -105,6 +105,7 @@ E31  windsock  R40 database       ECO rd. 1   +20.9     0       -9.7       --   
 E32  windsock  E31 database       ECO rd. 2   stopped   --      --         --        --   --
 E33  windsock  R40 database       ECO rd. 1   +20.9     0       -9.7       --        0    n/k
 E34  windsock  E33 database       ECO rd. 2   -5.2      n/k     +1.8       --        0    n/k
+E35  windsock  E34 database       ECO rd. 3   +7.3      0       -1.9       --        0    n/k
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the

@@ -18,7 +18,7 @@ run (partition R21, top R40, run record of release 1.0.2) built both levels
 from a fresh clone with an empty build folder, and was carried on in the
 same folder after each stop, with the commit that mended it (section 3).
 The partition `channel` (R21) gives **SIGNOFF PASS** in `signoff run
---release`, with 29 checks passed. The top `windsock` (R40) is in the third
+--release`, with 29 checks passed. The top `windsock` (R40) is in the fourth
 round of its ECO at this commit, and its sign-off has not run. Until it
 has, release 1.0.1 (commit 271fd35, partition R17 and top R34) is the
 current release, and its figures stand in its run record.
