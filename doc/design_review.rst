@@ -587,8 +587,12 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        against the outline.
      - ``make pins-inside-fixture`` (in CI): passes on a macro whose pins end
        at its edges and fails on one whose pin ends one database unit
-       past the outline in its LEF, its DEF and its GDS. R40: not yet
-       signed off at this commit
+       past the outline in its LEF, its DEF and its GDS. ``make
+       pins-inside``: R21 passes; R40's 520 host ports lie inside, but the
+       check fails on two VSS pin shapes at the north-east corner (to
+       y = 216.009 um) and on the northmost row's rails, wells and cells
+       in the GDS (to 216.040 um), since the core's north edge is the
+       die's. Open, in the pending list
    * - RV-2
      - The ECO trims a clock pin in whole delay cells of 10 to 19 ps
        against an 8 ps tolerance and takes no account of the last
@@ -602,10 +606,11 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        whichever leaves the worse of SS and FF nearest target. The cells
        chosen stay in the database for the next round, and a round that
        changed a chain by whole cells starts another.
-     - R40's second ECO round (E34): 25 of 27 chains set finer, neighbouring
-       sizes of a last delay cell 0.3 to 7.0 ps apart at SS against
-       18.9 ps for a whole cell; the level match and skew schedule of
-       R40 are not yet run at this commit
+     - R40's ECO: 25 of 27 chains set finer in E34, neighbouring sizes of a
+       last delay cell 0.3 to 7.0 ps apart at SS against 18.9 ps for a
+       whole cell. The four rounds did not converge (setup at SS +20.9,
+       -5.2, +7.3, -19.3 ps), and R40's sign-off fails setup and hold
+       (run record of release 1.0.2, section 4). FIGURE_FLAT
    * - RV-3
      - The SRAM leads do not scale with the corners as the plan's -60 ps
        at SS and -35 ps at FF do (kernel store -42.0 / -43.9 ps, lane
@@ -641,8 +646,11 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        for ports that meet top logic.
      - R40's first ECO round (E33): a BUFx4 at each of the 36 routed scan ports
        (``scan_in[36]`` to ``[47]``, ``scan_out[36]`` to ``[59]``) among
-       its 49 port buffers; sign-off's port count of R40 is not yet run at
-       this commit
+       its 49 port buffers. Sign-off's port-buffer item of R40 counts the
+       520 host ports alone (408 behind a BUFx2, 112 unread, ``make
+       port-buffers``). Two of the new buffers see 441.6 ps of slew at SS
+       against 320 ps, since the partition pin drives the whole route to
+       the port, and stand in the pending list
    * - RV-6
      - The ECO's route-again pass for a detailed route that ends with
        markers has never run.
@@ -650,7 +658,7 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        database with its first detailed route stopped early, so that the
        pass must run, and fails unless it ends with no marker.
      - Not run. The target is written, but the release run's top took the
-       build machine's cores until the end of the session
+       build machine's cores until the end of the session. Open
    * - RV-7
      - The partition's picture showed only metal.
      - ``scripts/layout_picture.py`` draws the partition from its routed
@@ -672,4 +680,4 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        baseline for a later power change.
      - R21: 12.18 mW at TT on the workload, of which registers 7.84, clock
        tree 4.02 and logic 0.32 mW, and 0.028 mW leakage (sign-off's
-       power report); R40 not yet run at this commit
+       power report). FIGURE_POWER

@@ -107,11 +107,12 @@ top placement                                14:15
 top clock tree                               14:38
 top global route                             14:51
 top detailed route and final                 15:28
-top ECO round 1 (E31), first start          16:01
+top ECO round 1 (E31), first start           16:01
 top ECO round 2 (E32), stopped by hand       16:25
 top ECO round 1 again (E33)                  17:03
 top ECO round 2 (E34)                        17:33
 top ECO round 3 (E35)                        18:03
+top ECO round 4 (E36) and GDS                18:28
 ===========================================  ===========
 
 3 Partition R21
@@ -147,3 +148,100 @@ row of the die-area goal, which no longer failed::
 The row was taken out of the pending list, with the top's die-area and
 levels rows, before the release run.
 
+4 Top R40
+=========
+
+R40 placed the partitions at y = 103.632 um, and its 520 host ports run
+from the die's edge to their partition pins' south ends. Placement added
+29 spare groups, 348 spares and 29 tie cells, 1.03% of the 33,778 cells at
+global placement, on a 34.6 um grid over the spine. The routed database
+ended detailed routing with no marker, and the ECO read it at +11.3 ps
+setup at SS and -24.8 ps hold at FF, against R37's +22.8 and -28.8 ps.
+
+The ECO ran its four rounds, given in the following table with the
+figures of its own extraction after each round. E31 and E32 are the first
+start, which was stopped in E32's fine trim. E33 repeated E31 exactly.
+
+=====  ==============================  ===========  ============  ============  =========  =======
+Round  Clock chains                    Changed      Setup SS      Hold FF       Hold SS    Markers
+                                       cells        (ps)          (ps)          (ps)
+=====  ==============================  ===========  ============  ============  =========  =======
+E33    25 by whole cells, 2 finer      279          +20.9         -9.7          -12.9      0
+E34    25 finer                        177          -5.2          +1.8          +5.0       0
+E35    4 finer                         48           +7.3          -1.9          +5.0       0
+E36    none                            61           -19.3         -1.5          +5.1       0
+=====  ==============================  ===========  ============  ============  =========  =======
+
+E33 gave a BUFx4 to 49 ports, among them the 36 scan ports of
+``channel_3`` and ``channel_4`` that reach their partition pins by a
+routed wire (``scan_in[36]`` to ``[47]``, ``scan_out[36]`` to ``[59]``).
+
+The fine trim chose among eight buffer sizes for the cell that drives each
+pin and for its last delay cell. Neighbouring sizes of a last delay cell
+lie 0.3 to 7.0 ps apart at SS, and of a driver 1.7 to 21.6 ps, against
+18.9 ps (SS) and 10.4 ps (FF) for a whole delay cell. The options of the
+replay log's last delay cell in E31 show the step::
+
+  eco: fine option clock_delay_u_pim_sequencer_u_replay_log_u_ram_13 BUFx3_ASAP7_75t_L    error   12.1  -11.9
+  eco: fine option clock_delay_u_pim_sequencer_u_replay_log_u_ram_13 BUFx6f_ASAP7_75t_L   error   12.6  -11.5
+  eco: fine option clock_delay_u_pim_sequencer_u_replay_log_u_ram_13 BUFx2_ASAP7_75t_L    error   13.5  -11.3
+
+A step this fine does not help where a pin is late at one corner and early
+at the other, as the three SRAMs at the spine's centre were after E34::
+
+  eco: fine clock u_pim_sequencer.u_kernel_store.u_ram/clk         error    1.7  -16.8 ->    8.3  -12.5
+  eco: fine clock u_pim_sequencer.u_replay_log.u_ram/clk           error   10.7  -13.0 ->   12.0  -12.4
+  eco: fine clock u_save_engine.u_scalar_port.u_store.u_ram/clk    error   11.2  -11.3 ->   11.2  -11.3
+
+Their leads do not scale with the corners as the plan's do (design
+review, RV-3), and only building the lead from the register tree's own
+stages can mend that.
+
+The rounds did not converge. Each round's hold and shift-hold buffers are
+timed on estimated wires while they are chosen, and the extracted result
+took setup at SS below zero after E34 and E36. R40 came out of routing
+with half of R37's setup margin at SS, and the fine trims of E34 moved 25
+clock pins at once. The stage stops after four rounds, so R40's final
+database ends at -19.3 ps setup at SS and -1.5 ps hold at FF by the ECO's
+own extraction.
+
+5 Sign-off of R40
+=================
+
+The top's whole sign-off with ``--record`` on 12 cores failed on three
+checks, whose items are these::
+
+  fail setup/func/SS: -0.019343 ns (at least 0), u_pim_sequencer.room_q[6]$_SDFF_PP1_/QN to u_pim_sequencer.sent_q[0]$_SDFFE_PP0P_/D; 7 of 18298 endpoints miss
+  fail hold/func/FF: -0.001523 ns (at least 0), u_save_engine.lane[6].u_lane.entry_valid_q$_SDFF_PP0_/QN to u_save_engine.lane[6].u_lane.credit_q[0]$_SDFF_PP0_/D; 1 of 18266 endpoints miss
+  fail slew/func/TT: 73.275 ps (at most 60), u_save_engine.lane[6].u_lane.credit_q[0]$_SDFF_PP0_/CLK; 14 of 6878 pins over
+  fail slew/func/SS: 4 pins over; worst eco_port_buffer_scan_out_54_/A 0.4416 ns (at most 0.32)
+  fail port_buffers: 520 ports meet logic with no buffer or pad between
+
+The shift mode repeats the hold and slew misses. The port-buffer item is
+the 'tool:' row, now on the 520 abutting host ports alone (``make
+port-buffers``: 408 behind a BUFx2 in the partition, 112 unread). The new
+port buffers of the routed scan ports stand at the port, so
+``channel_4``'s scan-out pins drive the whole route across the spine to
+them, and two of them see 441.6 ps at SS. Each miss stands in the pending
+list with its figure. FIGURE_REST
+
+Because the top failed, its ``signoff run --release`` was not run, and
+``make handoff`` was not run for R21 and R40.
+
+6 Own checks
+============
+
+FIGURE_OWN
+
+7 What stays open
+=================
+
+* The ECO does not converge on R40. Each round's hold and shift-hold
+  buffers are chosen on estimated wires, and the routed top came out with
+  half of R37's setup margin at SS. The fine trim also moved 25 clock pins
+  at once in E34. A fine trim only past the 8 ps tolerance, and hold
+  repair that keeps a setup margin, are the next changes.
+* The top's northmost row reaches past the outline (``make pins-inside``),
+  because the core's north edge is the die's.
+* The SRAM leads (RV-3) and the route-again test (RV-6) were not done.
+* The release run was not one unbroken ``make signoff``.

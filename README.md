@@ -11,17 +11,21 @@ SRAM. The design is built in ASAP7 at 900 MHz as two hardened levels: the
 partition `channel`, placed eight times along the north edge, and the top
 `windsock`, whose spine holds the sequencer, the save engine and all 11 SRAMs.
 
-![windsock top, routed (top R34 of release 1.0.1): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine and the clock root buffers, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
+![windsock top, routed (top R40): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine, the clock root buffers and the 29 spare groups, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
 
-Release 1.0.2 is being made, and is **not yet signed off**. Its release
-run (partition R21, top R40, run record of release 1.0.2) built both levels
-from a fresh clone with an empty build folder, and was carried on in the
-same folder after each stop, with the commit that mended it (section 3).
-The partition `channel` (R21) gives **SIGNOFF PASS** in `signoff run
---release`, with 29 checks passed. The top `windsock` (R40) is in the fourth
-round of its ECO at this commit, and its sign-off has not run. Until it
-has, release 1.0.1 (commit 271fd35, partition R17 and top R34) is the
-current release, and its figures stand in its run record.
+The latest release is **release 1.0.1** (commit 271fd35, partition R17 and
+top R34, run record of release 1.0.1), which is **not signed off**: its
+sign-off was open on the die-area goals, set at the frozen RTL, on the
+top's levels check and on the port-buffer 'tool:' row.
+
+**Release 1.0.2 was not reached.** Its release run (partition R21, top R40,
+run record of release 1.0.2) gives the partition `channel` **SIGNOFF PASS**
+in `signoff run --release`, with 29 checks passed, on the locked goals of
+the tapped outline. The top `windsock` gives **SIGNOFF FAIL**: its ECO's
+four rounds did not converge and left -19.3 ps setup at SS and -1.5 ps hold
+at FF, and the new buffers at two routed scan ports see 441.6 ps of slew
+at SS against 320 ps. Each miss stands in `signoff/pending` with its figure
+and cause, and section 3 gives what 1.0.2 closed and what it did not.
 
 ![channel partition, routed (R21): register regions by RTL unit, pins by interface and side, the clock root buffers and the 31 spare groups; drawn by scripts/layout_picture.py](runs/channel.png)
 
@@ -121,22 +125,35 @@ clock trim that timed 568 registers again after each swap (the top's
 second ECO round, R40). Sign-off does not record in a release run, so each
 level was signed off with `--record` first and then with `--release`.
 
-Release 1.0.2 makes these changes for the review of release 1.0.1 (design
-review, section 6). Those of the top are shown by R40 once it is signed
-off.
+Release 1.0.2's run answered the review of release 1.0.1 (design review,
+section 6) as follows.
 
 * The locked die-area goals are those of the tapped outline, which both
-  levels meet, and their rows and the top's levels row left the pending
-  list.
-* The partitions stand one M4 track below the north edge, so every host
-  port ends at the die's edge (RV-1, CL-26).
-* The ECO sets each clock chain finer than a delay cell (RV-2).
- 
-* Both levels carry spare groups, about 1% of their cells (RV-4).
+  levels meet (8,985.6 and 147,059.7 um2 against 9,075 and 148,500), and
+  their rows and the top's levels row left the pending list.
+* The partitions stand one M4 track below the north edge, and all 520
+  host ports end at the die's edge (RV-1, CL-26). `make pins-inside`
+  passes on the partition and fails on the top: two VSS pin shapes at the
+  north-east corner end at y = 216.009 um, and the rails, wells and cells
+  of the top's northmost row reach up to 216.040 um in the GDS, because
+  the core's north edge is the die's.
+* The ECO sets each clock chain finer than a delay cell (RV-2), with
+  neighbouring sizes of a last delay cell 0.3 to 7.0 ps apart at SS
+  against 18.9 ps for a whole cell. Its four rounds did not converge
+  (setup at SS +20.9, -5.2, +7.3 and -19.3 ps after each round), and the
+  three SRAMs at the spine's centre stayed late at SS and early at FF at
+  once, which no trim can mend (RV-3, not done).
+* Both levels carry spare groups, about 1% of their cells (RV-4), and the
+  partition's release sign-off passes with them.
 * Every top port wired to a partition pin by a route has a buffer at the
-  port (RV-5).
+  port (RV-5), so the port-buffer 'tool:' row counts the 520 abutting host
+  ports alone. Two of the new buffers see 441.6 ps of slew at SS, since
+  the partition pin drives the whole route to them.
 * The partition's picture shows its floorplan (RV-7), and the
   specification says that neither level has a clock gate (RV-8).
+* The ECO's route-again pass (RV-6) has still not run. Its test target is
+  written, and was not run because the release run's top took the build
+  machine's cores until the end of the session.
 
 Sign-off's power at TT on the top bench's workload is the baseline for a
 later power change. Each group's figure holds its internal, switching and
