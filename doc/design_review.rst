@@ -610,7 +610,11 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        last delay cell 0.3 to 7.0 ps apart at SS against 18.9 ps for a
        whole cell. The four rounds did not converge (setup at SS +20.9,
        -5.2, +7.3, -19.3 ps), and R40's sign-off fails setup and hold
-       (run record of release 1.0.2, section 4). FIGURE_FLAT
+       (run record of release 1.0.2, section 4). ``make flat-timing`` on
+       R40 at SS: every level clock match within 16.9 ps (R34: 17.0 ps),
+       and setup -19.3 ps on the top's own path. The pins' fine trim does
+       not help where a chain is late at one corner and early at the
+       other. Open
    * - RV-3
      - The SRAM leads do not scale with the corners as the plan's -60 ps
        at SS and -35 ps at FF do (kernel store -42.0 / -43.9 ps, lane
@@ -680,4 +684,5 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        baseline for a later power change.
      - R21: 12.18 mW at TT on the workload, of which registers 7.84, clock
        tree 4.02 and logic 0.32 mW, and 0.028 mW leakage (sign-off's
-       power report). FIGURE_POWER
+       power report). R40: 178.15 mW, of which macros 154.03, registers
+       9.64, logic 8.47 and clock tree 6.01 mW, and 1.45 mW leakage

@@ -223,7 +223,14 @@ port-buffers``: 408 behind a BUFx2 in the partition, 112 unread). The new
 port buffers of the routed scan ports stand at the port, so
 ``channel_4``'s scan-out pins drive the whole route across the spine to
 them, and two of them see 441.6 ps at SS. Each miss stands in the pending
-list with its figure. FIGURE_REST
+list with its figure.
+
+Every other check passed, DRC, LVS, routing, IR drop (1.86%), the benches
+on RTL and netlists, equivalence, coverage (99.3% of lines, 98.7% of
+branches) and mutants (28 of 30, 18 of 20) among them. The goals and the
+levels check pass on the tapped outline and R21's release report::
+
+  SIGNOFF FAIL windsock (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, record
 
 Because the top failed, its ``signoff run --release`` was not run, and
 ``make handoff`` was not run for R21 and R40.
@@ -231,7 +238,27 @@ Because the top failed, its ``signoff run --release`` was not run, and
 6 Own checks
 ============
 
-FIGURE_OWN
+The own checks ran after the top's sign-off, and those read before this
+record was written gave the following results.
+
+* ``make check-floorplan-channel`` and ``check-floorplan-windsock``: pass
+  (62.02% at the floorplan, every supply pin on a net).
+* ``make clock-targets-channel``: pass (ck_ch 170.1 ps and pim_clk 112.6
+  ps at SS, hold buffers 3.37%).
+* ``make clock-targets-windsock``: fail, pim_clk insertion 698.3 ps at SS
+  against 600 and pim_clk skew 217.7 ps at SS and 141.6 ps at FF against
+  100 (R34: 572.9 and 91.2 ps); hold buffers 5.13%.
+* ``make flat-timing``, functional mode at SS: fail on setup -19.3 ps, the
+  top's own path; every level clock match within 16.9 ps; boundary setup
+  +57.6 ps and hold +1.2 ps. The other three runs had not ended when this
+  record was written.
+* ``make pins-inside``: the partition passes; the top fails on two VSS pin
+  shapes at the north-east corner (to y = 216.009 um) and on its
+  northmost row's rails, wells and cells in the GDS (to 216.040 um).
+* ``make port-buffers``: pass, 520 ports (408 buffer, 112 unread).
+
+The skew schedule and the scan shift runs had not ended when this record
+was written, and are not quoted.
 
 7 What stays open
 =================

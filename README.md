@@ -32,39 +32,38 @@ and cause, and section 3 gives what 1.0.2 closed and what it did not.
 ## 1. Targets and results
 
 The following table gives each target of the specification with the
-figure of release 1.0.2's partition R21, from its release sign-off. The
-top's column and the own checks of both levels are filled in once R40 is
-signed off. Figures that rest on the SRAMs' typical-only timing views are
-estimates.
+figure of release 1.0.2's run, partition R21 (from its release sign-off)
+and top R40 (from its whole sign-off with `--record`, after the ECO).
+Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | target | limit | `channel` (R21) | `windsock` (R40, after the ECO) | source |
 |---|---|---|---|---|
-| setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +1.8 ps; shift +302.2 ps | not yet run | `signoff run` |
-| hold slack at FF and SS, 10 ps uncertainty, both modes | 0 | +12.6 ps (func FF), +16.0 ps (func SS); shift +10.5 ps (FF), +25.8 ps (SS) | not yet run | `signoff run` |
-| port budgets and port-register skew | as locked | pass (port skew 53.0 ps) | not yet run | `signoff run` (sdc, clocks) |
-| level clock match and flat slack across the hierarchy | 20 ps; slack 0 | | not yet run | `make flat-timing` |
-| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | not yet run | not yet run | `make clock-targets-channel`, `make clock-targets-windsock` |
-| unscheduled skew | 80 ps partition, 100 ps hierarchy | not yet run | not yet run | same |
-| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | not yet run | `make skew-schedule` |
-| hold buffers | under 8% of cell area | not yet run | not yet run | clock targets |
+| setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +1.8 ps; shift +302.2 ps | -19.3 ps (func SS, 7 endpoints), missed; shift +601.5 ps | `signoff run` |
+| hold slack at FF and SS, 10 ps uncertainty, both modes | 0 | +12.6 ps (func FF), +16.0 ps (func SS); shift +10.5 ps (FF), +25.8 ps (SS) | -1.5 ps (func FF, 1 endpoint), missed; +5.3 ps (func SS); shift -1.5 ps (FF), +3.2 ps (SS) | `signoff run` |
+| port budgets and port-register skew | as locked | pass (port skew 53.0 ps) | pass (port skew 141.2 ps) | `signoff run` (sdc, clocks) |
+| level clock match and flat slack across the hierarchy | 20 ps; slack 0 | | func SS: every match within 16.9 ps, setup -19.3 ps (the top's own path), missed; boundary setup +57.6 ps, hold +1.2 ps; FF and shift runs not read before this commit | `make flat-timing` |
+| insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 170.1 / 112.6 ps (SS) | pim_clk 698.3 ps (SS), 425.7 ps (FF), missed at SS | `make clock-targets-channel`, `make clock-targets-windsock` |
+| unscheduled skew | 80 ps partition, 100 ps hierarchy | 10.7 / 42.8 ps (SS) | 7.6 to 58.8 ps ck_chN, 217.7 ps pim_clk (SS), missed for pim_clk at SS and FF (141.6 ps) | same |
+| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | not read before this commit; the ECO's own measure after E34 put all 11 SRAMs within 12.5 ps of target | `make skew-schedule` |
+| hold buffers | under 8% of cell area | 3.37% | 5.13% (3,650 buffers, 266.1 um2) | clock targets |
 | SLVT cells | at most 35% | 0% | 0% | clock targets |
-| partition utilization at the floorplan | 62% ± 1 | not yet run | | `make check-floorplan-channel` |
+| partition utilization at the floorplan | 62% ± 1 | 62.02% (64.67% after repair) | | `make check-floorplan-channel` |
 | die area | at most 9,075 and 148,500 um2 (goals of the tapped outline) | 80 x 112.32 um, 8,985.6 um2 | 680.832 x 216 um, 147,059.7 um2 | `signoff run` |
-| pins inside the outline | every shape | not yet run | not yet run | `make pins-inside` |
+| pins inside the outline | every shape | pass | 520 host ports inside; two VSS pin shapes and the northmost row's rails and cells reach 9 to 40 nm past, missed | `make pins-inside` |
 | spare cells | about 1% of cells | 372 in 31 groups (1.03%) | 348 in 29 groups (1.03%) | placement log |
 | channels between partitions | at most 10 µm | | 5.104 µm | clock targets |
-| static IR drop | 1% partition, 2% top | 0.22% | not yet run | `signoff run` |
-| clock slew at TT | 60 ps | 27.9 ps | not yet run | `signoff run` (clocks) |
-| slew and capacitance | Liberty's limits | pass | not yet run | `signoff run` (electrical) |
-| DRC, LVS, routing | no marker | pass, pass, pass | not yet run | `signoff run` |
-| power at TT on the bench's workload | none (baseline) | 12.18 mW | not yet run | `signoff run` (power) |
+| static IR drop | 1% partition, 2% top | 0.22% | 1.86% | `signoff run` |
+| clock slew at TT | 60 ps | 27.9 ps | 73.3 ps at 14 of 6,878 pins, missed | `signoff run` (clocks) |
+| slew and capacitance | Liberty's limits | pass | slew 441.6 ps at SS at two new scan-port buffers against 320 ps, missed | `signoff run` (electrical) |
+| DRC, LVS, routing | no marker | pass, pass, pass | pass (the deck's judged rules), pass, pass | `signoff run` |
+| power at TT on the bench's workload | none (baseline) | 12.18 mW | 178.15 mW (macros 154.03 mW) | `signoff run` (power) |
 | save and restore of the general registers | 560 pim_clk cycles | | 545 and 523 cycles | top bench, `+test=workload` |
 | host-to-TSV latency, uncontended | 5 cycles | | 4 cycles | top bench |
-| synthesized cells | 48,000 and 32,000 (sign-off allows 1.5 x) | 37,730 | not yet run | `signoff run` |
-| coverage | 90% of lines and branches | 99.5% / 99.6% | not yet run | `signoff run` |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | not yet run | `signoff run` |
-| gate-level bench | every run | 24 of 24 | not yet run | `signoff run` |
-| scan shift through every chain | all chains | not yet run | not yet run | `make scan-shift-channel`, `make scan-shift-windsock` |
+| synthesized cells | 48,000 and 32,000 (sign-off allows 1.5 x) | 37,730 | 23,127 (own cells) | `signoff run` |
+| coverage | 90% of lines and branches | 99.5% / 99.6% | 99.3% / 98.7% | `signoff run` |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 28 of 30, 18 of 20 | `signoff run` |
+| gate-level bench | every run | 24 of 24 | 24 of 24 | `signoff run` |
+| scan shift through every chain | all chains | not read before this commit | not read before this commit | `make scan-shift-channel`, `make scan-shift-windsock` |
 
 ## 2. Building and testing
 
@@ -163,22 +162,39 @@ R21 and R40.
 
 | group | `channel` (R21) | `windsock` (R40, own cells and macros) |
 |---|---|---|
-| registers | 7.84 mW | not yet run |
-| clock tree | 4.02 mW | not yet run |
-| logic | 0.32 mW | not yet run |
-| macros | 0 | not yet run |
-| total (`power_mw`) | 12.18 mW | not yet run |
-| leakage within the total | 0.028 mW | not yet run |
+| registers | 7.84 mW | 9.64 mW |
+| clock tree | 4.02 mW | 6.01 mW |
+| logic | 0.32 mW | 8.47 mW |
+| macros | 0 | 154.03 mW |
+| total (`power_mw`) | 12.18 mW | 178.15 mW |
+| leakage within the total | 0.028 mW | 1.45 mW |
 
-The open items and known weaknesses of release 1.0.2 are given once its
-top is signed off. Those known now are these. The ECO's route-again pass
-(RV-6) has not run on a bad input, since the release run's top took the
-build machine's cores. The SRAM leads (RV-3) were not rebuilt from the
-register tree's own stages, and after the second ECO round the kernel
-store, replay log and scalar store were 8 to 12 ps late at SS and 11 to
-13 ps early at FF at once, which no single trim can mend. The mutant check
-leaves survivors that rest on argument and simulation, as in release
-1.0.1.
+The open items of release 1.0.2's run are these, each with its row in
+`signoff/pending`:
+
+* the top's setup at SS (-19.3 ps), hold at FF (-1.5 ps) and clock slew at
+  TT (73.3 ps), after an ECO whose four rounds did not converge;
+* slew at two new scan-port buffers (441.6 ps at SS), which stand at the
+  port instead of near the partition pin;
+* the port-buffer 'tool:' row of signoff 1.6d, now on the 520 abutting
+  host ports alone, with `make port-buffers` standing in;
+* the own checks `make pins-inside` (the top's northmost row), `make
+  clock-targets-windsock` (pim_clk insertion 698.3 ps at SS against 600,
+  pim_clk skew 217.7 ps against 100) and `make flat-timing` (the setup
+  miss above).
+
+Known weaknesses are these. The typical-only timing views of the SRAMs make
+every top figure that rests on them an estimate. Above a read latency of 16
+the register tap waits for room between reads, and a save then takes longer
+than 560 cycles. The SRAM leads do not scale with the corners as the plan
+does (RV-3), and the three SRAMs at the spine's centre stay late at SS and
+early at FF at once. The ECO's route-again pass has never run (RV-6). The
+mutant check leaves survivors (4 of 30 and 2 of 20 in the partition, 2 of
+30 and 2 of 20 at the top) that rest on argument and simulation, as in
+release 1.0.1. The integration notes give R40's floorplan, host pins and
+spare cells, and R31's figures elsewhere. `signoff run` does not combine
+`--release` with `--record`, so each level needs a recording run before its
+release run.
 
 Releases before 1.0.2 are described in their run records: release 1.0
 (R16 and R32, commit aab8302), release 1.0.1 (R17 and R34, commit 271fd35)
