@@ -611,8 +611,11 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        whole cell. The four rounds did not converge (setup at SS +20.9,
        -5.2, +7.3, -19.3 ps), and R40's sign-off fails setup and hold
        (run record of release 1.0.2, section 4). ``make flat-timing`` on
-       R40 at SS: every level clock match within 16.9 ps (R34: 17.0 ps),
-       and setup -19.3 ps on the top's own path. The pins' fine trim does
+       R40: every level clock match within 16.9 ps at SS and 16.1 ps at
+       FF (R34: 17.0 and 18.7 ps), setup -19.3 ps at SS on the top's own
+       path and hold -5.1 ps at FF on a boundary path. ``make
+       skew-schedule``: all 11 SRAMs within 13.0 ps of plan (R34: 18.0
+       ps). The pins' fine trim does
        not help where a chain is late at one corner and early at the
        other. Open
    * - RV-3
@@ -628,7 +631,9 @@ result in the release run of release 1.0.2 (partition R21, top R40).
      - Not closed. After R40's second ECO round (E34) the kernel store, replay
        log and scalar store lay +8.3 / -12.5, +12.0 / -12.4 and +11.2 /
        -11.3 ps from target at SS / FF, late at one corner and early at
-       the other
+       the other; ``make skew-schedule`` on R40 gives the kernel store
+       -52.6 / -48.0 ps against -60 / -35 ps, within 20 ps but not with
+       the plan's ratio
    * - RV-4
      - Neither level has spare cells, so a late logic fix cannot be made
        in metal alone.

@@ -248,17 +248,23 @@ record was written gave the following results.
 * ``make clock-targets-windsock``: fail, pim_clk insertion 698.3 ps at SS
   against 600 and pim_clk skew 217.7 ps at SS and 141.6 ps at FF against
   100 (R34: 572.9 and 91.2 ps); hold buffers 5.13%.
-* ``make flat-timing``, functional mode at SS: fail on setup -19.3 ps, the
-  top's own path; every level clock match within 16.9 ps; boundary setup
-  +57.6 ps and hold +1.2 ps. The other three runs had not ended when this
-  record was written.
+* ``make flat-timing``, functional mode: fail on setup -19.3 ps at SS, the
+  top's own path, and on hold -5.1 ps at FF, from ``channel_5``'s
+  ``spine_save_valid`` register into the lane 5 store's count. Every level
+  clock match lies within 16.9 ps at SS and 16.1 ps at FF (R34: 17.0 and
+  18.7 ps). The shift-mode runs had not ended when this record was
+  written.
+* ``make skew-schedule``: pass. All 11 SRAMs lie within 13.0 ps of plan at
+  SS and FF (R34: 18.0 ps); the kernel store is -52.6 / -48.0 ps and the
+  replay log -48.9 / -47.8 ps against -60 / -35 ps.
+* ``make scan-shift-channel``: pass, 12 chains, 6,923 flops.
 * ``make pins-inside``: the partition passes; the top fails on two VSS pin
   shapes at the north-east corner (to y = 216.009 um) and on its
   northmost row's rails, wells and cells in the GDS (to 216.040 um).
 * ``make port-buffers``: pass, 520 ports (408 buffer, 112 unread).
 
-The skew schedule and the scan shift runs had not ended when this record
-was written, and are not quoted.
+The top's scan shift run had not ended when this record was written, and
+is not quoted.
 
 7 What stays open
 =================

@@ -41,10 +41,10 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +1.8 ps; shift +302.2 ps | -19.3 ps (func SS, 7 endpoints), missed; shift +601.5 ps | `signoff run` |
 | hold slack at FF and SS, 10 ps uncertainty, both modes | 0 | +12.6 ps (func FF), +16.0 ps (func SS); shift +10.5 ps (FF), +25.8 ps (SS) | -1.5 ps (func FF, 1 endpoint), missed; +5.3 ps (func SS); shift -1.5 ps (FF), +3.2 ps (SS) | `signoff run` |
 | port budgets and port-register skew | as locked | pass (port skew 53.0 ps) | pass (port skew 141.2 ps) | `signoff run` (sdc, clocks) |
-| level clock match and flat slack across the hierarchy | 20 ps; slack 0 | | func SS: every match within 16.9 ps, setup -19.3 ps (the top's own path), missed; boundary setup +57.6 ps, hold +1.2 ps; FF and shift runs not read before this commit | `make flat-timing` |
+| level clock match and flat slack across the hierarchy | 20 ps; slack 0 | | every match within 16.9 ps at SS and 16.1 ps at FF; func setup -19.3 ps at SS (the top's own path) and hold -5.1 ps at FF (`channel_5/spine_save_valid` to the lane 5 store's count), missed; shift runs not read before this commit | `make flat-timing` |
 | insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 170.1 / 112.6 ps (SS) | pim_clk 698.3 ps (SS), 425.7 ps (FF), missed at SS | `make clock-targets-channel`, `make clock-targets-windsock` |
 | unscheduled skew | 80 ps partition, 100 ps hierarchy | 10.7 / 42.8 ps (SS) | 7.6 to 58.8 ps ck_chN, 217.7 ps pim_clk (SS), missed for pim_clk at SS and FF (141.6 ps) | same |
-| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | not read before this commit; the ECO's own measure after E34 put all 11 SRAMs within 12.5 ps of target | `make skew-schedule` |
+| scheduled offsets | within 150 ps, within 20 ps of plan | none planned | all 11 SRAMs within 13.0 ps of plan at SS and FF (kernel store -48.0 ps at FF against -35) | `make skew-schedule` |
 | hold buffers | under 8% of cell area | 3.37% | 5.13% (3,650 buffers, 266.1 um2) | clock targets |
 | SLVT cells | at most 35% | 0% | 0% | clock targets |
 | partition utilization at the floorplan | 62% ± 1 | 62.02% (64.67% after repair) | | `make check-floorplan-channel` |
@@ -63,7 +63,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | coverage | 90% of lines and branches | 99.5% / 99.6% | 99.3% / 98.7% | `signoff run` |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 28 of 30, 18 of 20 | `signoff run` |
 | gate-level bench | every run | 24 of 24 | 24 of 24 | `signoff run` |
-| scan shift through every chain | all chains | not read before this commit | not read before this commit | `make scan-shift-channel`, `make scan-shift-windsock` |
+| scan shift through every chain | all chains | 12 chains, 6,923 flops, 711 cycles, pass | not read before this commit | `make scan-shift-channel`, `make scan-shift-windsock` |
 
 ## 2. Building and testing
 
@@ -181,7 +181,8 @@ The open items of release 1.0.2's run are these, each with its row in
 * the own checks `make pins-inside` (the top's northmost row), `make
   clock-targets-windsock` (pim_clk insertion 698.3 ps at SS against 600,
   pim_clk skew 217.7 ps against 100) and `make flat-timing` (the setup
-  miss above).
+  miss above, and -5.1 ps hold at FF on a path from `channel_5` into the
+  lane 5 store).
 
 Known weaknesses are these. The typical-only timing views of the SRAMs make
 every top figure that rests on them an estimate. Above a read latency of 16
