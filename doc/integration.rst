@@ -28,17 +28,14 @@ R17 and top R34, repeated R16 byte for byte and R32 in every placed cell,
 wire and sign-off figure, and added the M9 supply pins of section 7.1 (run
 record of release 1.0.1).
 
-The partition's current run is R15, whose layout is byte-identical to
-that of R14 (run record of partition R15 and top R31). Its sign-off is
-open on the die-area goal alone (8985.6 µm² against at most 8200 µm²), and
-every other check passes. The top's current run is R31, built on the views
-of R15. It is routed to GDS and is not signed off, because its sign-off is
-open on three checks. The electrical check counts 554 top ports as meeting
-logic without a buffer, the levels check reads the partition's open
-report, and the die of 147,059.7 µm² misses its goal of at most
-141,100 µm². The top's figures are read from the database after the ECO
-(the ``eco`` variant), which is the one that R31's sign-off read and the
-hand-off lists. The figures of the floorplan, the pins, the power grid and
+The partition's current run is R21, whose release sign-off gives SIGNOFF
+PASS. The top's current run is R40, built on the views of R21. It is
+routed to GDS and is not signed off, because its sign-off fails on setup
+at SS (-19.3 ps), hold at FF (-1.5 ps), clock slew at TT (73.3 ps) and
+slew at two scan-port buffers, besides the port-buffer 'tool:' row of the
+520 abutting host ports (run record of release 1.0.2). Release 1.0.1's
+top R34, which these notes' other figures follow through R31, is the last
+top whose sign-off was open on no timing item. The figures of the floorplan, the pins, the power grid and
 the hold margin by port group were extracted by
 ``scripts/integration_figures.tcl`` from the routed databases of both
 levels and from sign-off's endpoint slacks. The others are quoted from

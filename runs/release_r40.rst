@@ -257,14 +257,13 @@ record was written gave the following results.
 * ``make skew-schedule``: pass. All 11 SRAMs lie within 13.0 ps of plan at
   SS and FF (R34: 18.0 ps); the kernel store is -52.6 / -48.0 ps and the
   replay log -48.9 / -47.8 ps against -60 / -35 ps.
-* ``make scan-shift-channel``: pass, 12 chains, 6,923 flops.
+* ``make scan-shift-channel`` and ``scan-shift-windsock``: pass, 12
+  chains with 6,923 flops and 112 chains with 62,244 flops.
 * ``make pins-inside``: the partition passes; the top fails on two VSS pin
   shapes at the north-east corner (to y = 216.009 um) and on its
   northmost row's rails, wells and cells in the GDS (to 216.040 um).
 * ``make port-buffers``: pass, 520 ports (408 buffer, 112 unread).
 
-The top's scan shift run had not ended when this record was written, and
-is not quoted.
 
 7 What stays open
 =================

@@ -63,7 +63,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | coverage | 90% of lines and branches | 99.5% / 99.6% | 99.3% / 98.7% | `signoff run` |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | 28 of 30, 18 of 20 | `signoff run` |
 | gate-level bench | every run | 24 of 24 | 24 of 24 | `signoff run` |
-| scan shift through every chain | all chains | 12 chains, 6,923 flops, 711 cycles, pass | not read before this commit | `make scan-shift-channel`, `make scan-shift-windsock` |
+| scan shift through every chain | all chains | 12 chains, 6,923 flops, 711 cycles, pass | 112 chains, 62,244 flops, 711 cycles, pass | `make scan-shift-channel`, `make scan-shift-windsock` |
 
 ## 2. Building and testing
 
