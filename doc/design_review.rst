@@ -554,8 +554,9 @@ from the routed top R31.
      - R36: routed clean and extracted, with the release's sign-off
        verdict, but flat timing missed the ``pim_clk`` level match
        (21.9 ps at SS, 20.9 ps at FF) and flat hold at SS (-2.2 ps),
-       which R34 met (run record of R35 and R36); listed as a weakness in
-       the README and in the integration notes (section 3.2)
+       which R34 met (run record of R35 and R36). Release 1.0.2 placed
+       the partitions so again, and R40's host ports all lie inside the
+       outline (RV-1, section 6)
 
 6 Review of release 1.0.1
 =========================

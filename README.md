@@ -121,8 +121,12 @@ that global_connect skips because they are dont_touch (the partition's IR
 check, R20, found by the own floorplan check too), a new port buffer on
 the top's own scan ports before stitching (top placement, R38), and a fine
 clock trim that timed 568 registers again after each swap (the top's
-second ECO round, R40). Sign-off does not record in a release run, so each
-level was signed off with `--record` first and then with `--release`.
+second ECO round, R40). Sign-off does not record in a release run, so the
+partition was signed off with `--record` first and then with `--release`,
+and the top, which failed its recording run, was not given a release run.
+CI (`.ci/run` with an empty home folder) passed on commit 5bf97bf, whose
+flow differs from the release commit's only in the ECO's fine trim of the
+`ck_chN` pins.
 
 Release 1.0.2's run answered the review of release 1.0.1 (design review,
 section 6) as follows.
