@@ -229,4 +229,4 @@ sign-off read it, with a manifest.
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | specification, interface, integration notes, design review, model checks, skew schedule |
 | `runs/` | run table, run records, layout pictures and report excerpts |
-| `tests/` | the four-state bench and planted faults for the own checks |
+| `tests/` | the four-state bench, planted faults and fixtures of the own checks, and the ECO's route-again test |
