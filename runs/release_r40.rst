@@ -252,8 +252,8 @@ record was written gave the following results.
   top's own path, and on hold -5.1 ps at FF, from ``channel_5``'s
   ``spine_save_valid`` register into the lane 5 store's count. Every level
   clock match lies within 16.9 ps at SS and 16.1 ps at FF (R34: 17.0 and
-  18.7 ps). The shift-mode runs had not ended when this record was
-  written.
+  18.7 ps). In shift mode the same boundary path misses hold by 5.1 ps
+  at FF, and setup passes (+309.7 ps at SS).
 * ``make skew-schedule``: pass. All 11 SRAMs lie within 13.0 ps of plan at
   SS and FF (R34: 18.0 ps); the kernel store is -52.6 / -48.0 ps and the
   replay log -48.9 / -47.8 ps against -60 / -35 ps.

@@ -41,7 +41,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | setup slack at SS, 5% OCV, 35 ps uncertainty, both modes | 0 at 1111 ps | +1.8 ps; shift +302.2 ps | -19.3 ps (func SS, 7 endpoints), missed; shift +601.5 ps | `signoff run` |
 | hold slack at FF and SS, 10 ps uncertainty, both modes | 0 | +12.6 ps (func FF), +16.0 ps (func SS); shift +10.5 ps (FF), +25.8 ps (SS) | -1.5 ps (func FF, 1 endpoint), missed; +5.3 ps (func SS); shift -1.5 ps (FF), +3.2 ps (SS) | `signoff run` |
 | port budgets and port-register skew | as locked | pass (port skew 53.0 ps) | pass (port skew 141.2 ps) | `signoff run` (sdc, clocks) |
-| level clock match and flat slack across the hierarchy | 20 ps; slack 0 | | every match within 16.9 ps at SS and 16.1 ps at FF; func setup -19.3 ps at SS (the top's own path) and hold -5.1 ps at FF (`channel_5/spine_save_valid` to the lane 5 store's count), missed; shift runs not read before this commit | `make flat-timing` |
+| level clock match and flat slack across the hierarchy | 20 ps; slack 0 | | every match within 16.9 ps at SS and 16.1 ps at FF; func setup -19.3 ps at SS (the top's own path) and hold -5.1 ps at FF (`channel_5/spine_save_valid` to the lane 5 store's count), missed; shift setup +309.7 ps (SS), hold -5.1 ps (FF, the same path), missed | `make flat-timing` |
 | insertion delay before offsets | 350 ps ck_ch, 200 ps pim_clk in the partition, 600 ps pim_clk at the top | 170.1 / 112.6 ps (SS) | pim_clk 698.3 ps (SS), 425.7 ps (FF), missed at SS | `make clock-targets-channel`, `make clock-targets-windsock` |
 | unscheduled skew | 80 ps partition, 100 ps hierarchy | 10.7 / 42.8 ps (SS) | 7.6 to 58.8 ps ck_chN, 217.7 ps pim_clk (SS), missed for pim_clk at SS and FF (141.6 ps) | same |
 | scheduled offsets | within 150 ps, within 20 ps of plan | none planned | all 11 SRAMs within 13.0 ps of plan at SS and FF (kernel store -48.0 ps at FF against -35) | `make skew-schedule` |
