@@ -208,11 +208,12 @@ on the die-area goals, set at the frozen RTL before the tap grew by 768
 flops a partition (trials A1 to A3 are recorded), on the levels check and
 on the port-buffer item.
 
-The hand-off files are collected from R21 and R40 by `make handoff
-RUN_NAMES="channel R21 windsock R40"` (section 2): each level's routed
-database, GDS, LEF, Liberty at SS, TT and FF (the top's TT only where its
-views wrote one), netlist, SPEF at each corner and the SDC of each mode as
-sign-off read it, with a manifest.
+`make handoff` (section 2) collects each level's routed database, GDS,
+LEF, Liberty at SS, TT and FF (the top's TT only where its views wrote
+one), netlist, SPEF at each corner and the SDC of each mode as sign-off
+read it, with a manifest, for the runs that `RUN_NAMES` names. It was not
+run on release 1.0.2's run, whose top failed its sign-off, so release
+1.0.1's hand-off (R17 and R34) is the latest.
 
 ## 4. Repository
 
