@@ -124,9 +124,9 @@ clock trim that timed 568 registers again after each swap (the top's
 second ECO round, R40). Sign-off does not record in a release run, so the
 partition was signed off with `--record` first and then with `--release`,
 and the top, which failed its recording run, was not given a release run.
-CI (`.ci/run` with an empty home folder) passed on commit 5bf97bf, whose
-flow differs from the release commit's only in the ECO's fine trim of the
-`ck_chN` pins.
+CI (`.ci/run` with an empty home folder) passed on commit 5bf97bf and
+again on commit 3fd2954 (19:15 to 19:45 UTC), whose flow and checks are
+those of this commit.
 
 Release 1.0.2's run answered the review of release 1.0.1 (design review,
 section 6) as follows.
