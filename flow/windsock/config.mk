@@ -91,9 +91,17 @@ export DIE_AREA               := $(shell echo $(CHANNEL_SIZE) | awk -v pitch=$(P
 # stacks off the two southmost rails, whose M5 straps were then trimmed to
 # the third rail: VSS was cut off at 1,002 pins and VDD dropped 33.9%. Four
 # rows keep the rails' order and the SRAMs and partitions on whole rows.
+#
+# The core ends two rows below the north edge. On the edge (R40), the
+# northmost row's rails, wells and cells reached 9 to 40 nm past the
+# outline in the GDS, and the rails' corner pins past it in the LEF and DEF
+# (make pins-inside). Two rows keep an even row count, so that the rails
+# keep their order; the partitions stand above the core there, as before.
 export CORE_SOUTH_INSET_UM     = 1.08
-export CORE_AREA              := $(shell echo $(DIE_AREA) | awk -v inset=$(CORE_SOUTH_INSET_UM) \
-                                   '{ printf "%s %.3f %s %s", $$1, $$2 + inset, $$3, $$4 }')
+export CORE_NORTH_INSET_UM     = 0.54
+export CORE_AREA              := $(shell echo $(DIE_AREA) | awk -v south=$(CORE_SOUTH_INSET_UM) \
+                                   -v north=$(CORE_NORTH_INSET_UM) \
+                                   '{ printf "%s %.3f %s %.3f", $$1, $$2 + south, $$3, $$4 - north }')
 
 export FOOTPRINT_TCL           = $(WINDSOCK_FLOW)/floorplan.tcl
 export COMMON_FLOW
