@@ -511,29 +511,84 @@ step_time "fine clock trim"
 # The tree is built to 60 ps at SS, and routing then left three register
 # clock pins of a save lane at 68 ps at TT (R27). TT ran at 0.88 of SS at
 # the pins over the limit in R26, so register clock pins over 65 ps at SS
-# on the routed database get a clock buffer at their centre, one for each
-# net.
+# on the routed database are mended, one net at a time.
+#
+# The net's driver is first swapped for a larger clock buffer of the tree's
+# threshold voltage, one size at a time, until every register clock pin on
+# it is at or under the mark. A swap keeps the wires, so each size is timed
+# on the extracted parasitics, and the pins come a little earlier rather
+# than later. Only a net whose largest driver still leaves a pin over the
+# mark gets a new buffer, a BUFx8 like the tree's leaves, in front of its
+# slow pins. Until R40 each such net got a BUFx4, which drove 14 registers
+# at 83 ps; every later round put another BUFx4 in front of the last one,
+# and after four rounds those registers were clocked 104 ps later than
+# their neighbours (sign-off: setup -19.3 ps at SS, hold -1.5 ps at FF,
+# clock slew 73.3 ps at TT on the same 14 pins). A net driven by a buffer
+# of this pass is only ever resized.
 set slew_limit   65.0
+set slew_cells   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                  BUFx16f_ASAP7_75t_L}
 set slew_buffers 0
+set slew_resized 0
 set slew_serial  [last_serial {^eco_clock_slew_(\d+)$}]
-set slow_pins    {}
-foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} continue
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    if {[get_property $pin slew_max] > $slew_limit} {
-        dict lappend slow_pins [[$iterm getNet] getName] $iterm
+
+proc slow_clock_pins {limit} {
+    set slow {}
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        if {[get_property $pin slew_max] > $limit} {
+            dict lappend slow [[$iterm getNet] getName] $iterm
+        }
     }
+    return $slow
 }
-dict for {name iterms} $slow_pins {
-    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
-    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+
+proc worst_clock_slew {net} {
+    set worst 0.0
+    foreach iterm [net_loads $net] {
+        set pin [get_pins [iterm_name $iterm]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+dict for {name iterms} [slow_clock_pins $slew_limit] {
+    set net    [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set slew_before [worst_clock_slew $net]
+    if {$driver ne "" && [lsearch -exact $slew_cells [[$driver getMaster] getName]] >= 0} {
+        set original [[$driver getMaster] getName]
+        foreach cell [lrange $slew_cells [expr {[lsearch -exact $slew_cells $original] + 1}] end] {
+            replace_cell [$driver getName] $cell
+            if {[worst_clock_slew $net] <= $slew_limit} break
+        }
+        puts [format "eco: clock net %s: driver %s %s -> %s, worst register clock slew %.1f -> %.1f ps at SS" \
+            $name [$driver getName] $original [[$driver getMaster] getName] $slew_before [worst_clock_slew $net]]
+        incr slew_resized
+        if {[worst_clock_slew $net] <= $slew_limit || [string match eco_clock_slew_* [$driver getName]]} continue
+    }
+    set slow {}
+    foreach iterm [net_loads $net] {
+        if {[get_property [get_pins [iterm_name $iterm]] slew_max] > $slew_limit} {
+            lappend slow $iterm
+        }
+    }
+    if {![llength $slow]} continue
+    set xs [lmap iterm $slow {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $slow {lindex [iterm_xy $iterm] 1}]
     set slew_name eco_clock_slew_[incr slew_serial]
-    buffer_before $iterms BUFx4_ASAP7_75t_L $slew_name [list [mean_of $xs] [mean_of $ys]] 0
-    puts "eco: [llength $iterms] register clock pins on $name over $slew_limit ps at SS, behind $slew_name"
+    buffer_before $slow BUFx8_ASAP7_75t_L $slew_name [list [mean_of $xs] [mean_of $ys]] 0
+    puts "eco: [llength $slow] register clock pins on $name over $slew_limit ps at SS, behind $slew_name"
     incr slew_buffers
 }
-puts "eco: $slew_buffers clock slew buffers"
+puts "eco: $slew_resized clock drivers resized, $slew_buffers clock slew buffers"
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -549,8 +604,25 @@ puts "eco: $slew_buffers clock slew buffers"
 # abut their partition pin stay unbuffered, because the partition buffers
 # each pin (make port-buffers); a port wired to a partition pin by a route
 # gets a buffer at the port, as in placement.
-set port_cell    BUFx4_ASAP7_75t_L
-set port_buffers 0
+set port_cell      BUFx4_ASAP7_75t_L
+set port_buffers   0
+set port_repeaters 0
+set port_repeat_um 50.0
+
+# A point 1 um outside the instance's outline, beside its pin, on the side
+# that the pin lies nearest.
+proc outside_pin {iterm} {
+    set pin   [$iterm getBBox]
+    set inst  [[$iterm getInst] getBBox]
+    set x     [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y     [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gap   $::dbu
+    set sides [list [list [expr {$x - [$inst xMin]}] [expr {[$inst xMin] - $gap - 2 * $gap}] $y] \
+                    [list [expr {[$inst xMax] - $x}] [expr {[$inst xMax] + $gap}] $y] \
+                    [list [expr {$y - [$inst yMin]}] $x [expr {[$inst yMin] - $gap - 2 * $gap}]] \
+                    [list [expr {[$inst yMax] - $y}] $x [expr {[$inst yMax] + $gap}]]]
+    return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -587,7 +659,30 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     puts "eco: port [$bterm getName] gets $port_cell"
     incr port_buffers
+    # An output that a partition pin drives across the spine gets a second
+    # buffer by that pin, so that the partition's own driver sees a short
+    # wire. In R40, channel_4's scan_out[5..11] drove 175 um of wire to
+    # their new port buffers, whose inputs then had 397 to 442 ps of slew
+    # at SS against the 320 ps limit.
+    if {[$bterm getIoType] eq "OUTPUT" && $standard == 0 && [llength $iterms] == 1} {
+        set pin_iterm [lindex $iterms 0]
+        set pin_box   [$pin_iterm getBBox]
+        set reach     [expr {(abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])) / double($::dbu)}]
+        if {$reach > $port_repeat_um} {
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $port_cell] eco_port_repeater_$name]
+            set near     [odb::dbNet_create $block eco_port_repeater_${name}_net]
+            $pin_iterm connect $near
+            [$repeater findITerm A] connect $near
+            [$repeater findITerm Y] connect $inner
+            $repeater setLocation {*}[outside_pin $pin_iterm]
+            $repeater setPlacementStatus PLACED
+            puts [format "eco: port %s gets %s by %s, %.1f um from the port" [$bterm getName] $port_cell \
+                [iterm_name $pin_iterm] $reach]
+            incr port_repeaters
+        }
+    }
 }
+puts "eco: $port_repeaters port repeaters by partition pins"
 global_connect
 puts "eco: $port_buffers port buffers"
 
@@ -597,6 +692,38 @@ lassign [dict get $summary before fast] setup setup_count hold hold_count
 lassign [dict get $summary before slow] slow_setup slow_setup_count slow_hold slow_hold_count
 if {min($hold, $slow_hold) < $margin} {
     repair_timing -hold -hold_margin $margin -verbose
+}
+
+# The pin that a hold buffer goes in front of. An endpoint that is an
+# output port (the TSV ports of the port stages) is reached through the
+# buffer that drives the port, so that the port keeps its net. Until R40 a
+# port's name went to get_pins, which found nothing, and insert_buffer only
+# warned (RSZ-3015): 518 of the first round's 528 shift hold buffers were
+# never made. A port that a partition pin drives, abutting it, is left:
+# the partition buffers that pin itself, and the top has no room between
+# them. A name that resolves to none of these stops the stage.
+proc hold_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        return $pin
+    }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        error "eco: hold endpoint $name is neither one pin nor an output port"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                return [get_pins [iterm_name [$driver findITerm A]]]
+            }
+            if {[[$driver getMaster] isBlock]} {
+                return {}
+            }
+            error "eco: output port $name is driven by [[$driver getMaster] getName], not a buffer"
+        }
+    }
+    error "eco: output port $name has no driver"
 }
 
 # Endpoints that hold repair leaves (RSZ-0064) get a buffer of their own
@@ -610,8 +737,14 @@ foreach corner {fast slow} {
     }
 }
 set mended 0
+set hold_serial [last_serial {^eco_hold_(\d+)$}]
 foreach pin [dict keys $left] {
-    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name eco_hold_$mended
+    set load [hold_pin $pin]
+    if {$load eq ""} {
+        puts "eco: hold at $pin: driven by a partition pin, left"
+        continue
+    }
+    insert_buffer -buffer_cell $hold_cell -load_pins $load -buffer_name eco_hold_[incr hold_serial]
     incr mended
 }
 puts "eco: $mended hold endpoints left by repair given a $hold_cell each"
@@ -619,14 +752,22 @@ step_time "hold repair"
 
 set shift_needs [shift_hold_needs]
 set shift_buffers 0
+set shift_serial  [last_serial {^eco_shift_hold_(\d+)$}]
+set shift_left    0
 dict for {pin count} $shift_needs {
+    set load [hold_pin $pin]
+    if {$load eq ""} {
+        puts "eco: shift hold at $pin: driven by a partition pin, left"
+        incr shift_left
+        continue
+    }
     for {set k 0} {$k < $count} {incr k} {
-        insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name eco_shift_hold_$shift_buffers
+        insert_buffer -buffer_cell $hold_cell -load_pins $load -buffer_name eco_shift_hold_[incr shift_serial]
         incr shift_buffers
     }
-    puts "eco: shift hold at $pin: $count $hold_cell"
+    puts "eco: shift hold at $pin ([get_full_name $load]): $count $hold_cell"
 }
-puts "eco: [dict size $shift_needs] shift hold endpoints, $shift_buffers buffers"
+puts "eco: [dict size $shift_needs] shift hold endpoints, $shift_buffers buffers, $shift_left at partition-driven ports left"
 step_time "shift hold"
 
 if {[lindex [slack_summary slow max 0] 0] < 0 || [lindex [slack_summary fast max 0] 0] < 0} {
