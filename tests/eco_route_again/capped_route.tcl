@@ -16,8 +16,12 @@ proc detailed_route {args} {
         puts "eco route-again test: first detailed route ends after iteration $::env(ECO_FIRST_ROUTE_END_ITER)"
         return [eco_detailed_route {*}$args -droute_end_iter $::env(ECO_FIRST_ROUTE_END_ITER)]
     }
+    # The router keeps the last -droute_end_iter it was given: without one,
+    # the second call of the first trial (on R40's database) ran two
+    # iterations again and ended with 246 markers. Later calls name the
+    # router's full count.
     puts "eco route-again test: detailed route call $::eco_route_calls runs in full"
-    return [eco_detailed_route {*}$args]
+    return [eco_detailed_route {*}$args -droute_end_iter 64]
 }
 
 source $::env(ECO_SCRIPT)
