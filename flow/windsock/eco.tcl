@@ -964,11 +964,52 @@ for {set attempt 1} {1} {incr attempt} {
 }
 set markers [detailed_route_num_drvs]
 
-# A route that ends with markers is routed again from where it stopped, at
-# most twice (R29's first round ended with 242 markers after the DRT-1231
-# retry, which were left to the second round).
+# A route that ends with markers is routed again, at most twice (R29's
+# first round ended with 242 markers after the DRT-1231 retry, which were
+# left to the second round). Each signal net that the router's report names
+# at a marker loses its wire first and keeps its guide: routed again as it
+# stood, R42's first round kept all of its 95 markers through both passes
+# (metal spacing and shorts to the rails beside new and resized cells,
+# every one on a signal net).
+proc marker_nets {report} {
+    if {![file exists $report]} {
+        error "eco: the router wrote no marker report $report"
+    }
+    set handle [open $report]
+    set nets {}
+    set markers 0
+    while {[gets $handle line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        # Split on blanks rather than read as a Tcl list, which would eat
+        # the backslashes of escaped names.
+        foreach source [split [string trim $sources] " \t"] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [[ord::get_db_block] findNet $name]
+                if {$net eq "NULL"} {
+                    error "eco: the marker report names net $name, which the database does not hold"
+                }
+                if {[$net getSigType] ni {POWER GROUND}} {
+                    dict set nets $name $net
+                }
+            }
+        }
+    }
+    close $handle
+    return [list $markers [dict values $nets]]
+}
+
 for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
-    puts "eco: detailed routing left $markers markers; routing again, pass $pass"
+    lassign [marker_nets $::env(REPORTS_DIR)/6_0_eco_drc.rpt] reported marked
+    if {$reported != $markers} {
+        error "eco: the router counts $markers markers and its report lists $reported"
+    }
+    foreach net $marked {
+        lappend freed [$net getName]
+    }
+    puts "eco: detailed routing left $markers markers on [llength $marked] signal nets, whose wires are taken out ([destroy_wires $marked]); routing again, pass $pass"
     utl::teeFileBegin $route_log.again_$pass
     set failed [catch {detailed_route {*}$route_args} message]
     utl::teeFileEnd
