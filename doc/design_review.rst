@@ -593,7 +593,14 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        check fails on two VSS pin shapes at the north-east corner (to
        y = 216.009 um) and on the northmost row's rails, wells and cells
        in the GDS (to 216.040 um), since the core's north edge is the
-       die's. Open, in the pending list
+       die's. Since commit 53ce327 the top's core ends two rows below
+       the north edge. ``scripts/pins_inside.py`` on R42's routed
+       database before its ECO (an abstract LEF written from it, its DEF
+       and its GDS): 7,246 pin shapes in the LEF and DEF and every GDS
+       layer inside the outline, PASS (run record of release 1.0.2,
+       second run). ``make pins-inside`` reads the ECO's result and its
+       views, which R42 did not reach, so the row stays open in the
+       pending list with R40's figures
    * - RV-2
      - The ECO trims a clock pin in whole delay cells of 10 to 19 ps
        against an 8 ps tolerance and takes no account of the last
@@ -618,7 +625,13 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        skew-schedule``: all 11 SRAMs within 13.0 ps of plan (R34: 18.0
        ps). The pins' fine trim does
        not help where a chain is late at one corner and early at the
-       other. Open
+       other. R40's sign-off misses and its ``pim_clk`` insertion
+       (698.3 ps) and skew (217.7 ps) came from the ECO's clock slew
+       pass, not from the trim: each round put another BUFx4 in front of
+       the last round's, and 14 registers of lane 6 ended 104 ps late.
+       Since commit 9d01631 the pass resizes the net's driver instead
+       (R42's first round: two leaf drivers resized, one BUFx8 added).
+       Open until a release run's sign-off and own checks show it
    * - RV-3
      - The SRAM leads do not scale with the corners as the plan's -60 ps
        at SS and -35 ps at FF do (kernel store -42.0 / -43.9 ps, lane
@@ -660,15 +673,33 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        520 host ports alone (408 behind a BUFx2, 112 unread, ``make
        port-buffers``). Two of the new buffers see 441.6 ps of slew at SS
        against 320 ps, since the partition pin drives the whole route to
-       the port, and stand in the pending list
+       the port, and stand in the pending list. Since commit 9d01631 an
+       output port that a partition pin drives from over 50 um away gets
+       a second BUFx4 beside that pin: 24 in R42's first ECO round (E43,
+       ``scan_out[36]`` to ``[59]``, 116 and 175 um). Not yet judged by
+       sign-off. Open
    * - RV-6
      - The ECO's route-again pass for a detailed route that ends with
        markers has never run.
      - ``make windsock-eco-route-again`` runs one ECO round on the routed
        database with its first detailed route stopped early, so that the
        pass must run, and fails unless it ends with no marker.
-     - Not run. The target is written, but the release run's top took the
-       build machine's cores until the end of the session. Open
+     - Not run to its end. Its first trial (E41, on R40's database)
+       reached the pass: the capped route left 123 markers, and the pass
+       ran two iterations only, since the router keeps the last
+       ``-droute_end_iter`` it was given; the test now names the full
+       count for later calls (commit 3e2d7f7). Its second trial was
+       stopped to keep memory free for the release run. The pass itself
+       ran on a real input in R42's first ECO round: the route ended with
+       95 markers, and two passes that routed the database again as it
+       stood (E42), then two that first took out the 92 marked nets'
+       wires (E43, commit db78b58), each ended with the same 95. The
+       markers come from the placement of the round's new cells (46 in
+       the TSV band at the south edge, where the shift hold buffers now
+       stand, 39 in the spine beside the clock roots' double-spaced
+       wires, 10 on the ``ck_ch`` root nets of four partitions between
+       y = 211.7 and 215.0 um, beside the rails of the core's new
+       northmost rows), which another route does not change. Open
    * - RV-7
      - The partition's picture showed only metal.
      - ``scripts/layout_picture.py`` draws the partition from its routed

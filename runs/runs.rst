@@ -39,6 +39,7 @@ R18  channel   tap bound reset    final       +0.8      0       +11.7      0    
 R19  channel   tap bound reset    placement   stopped   --      --         --        --   --
 R20  channel   tap bound reset    final       n/k       n/k     n/k        0         0    n/k
 R21  channel   tap bound reset    final       +1.8      0       +10.5      0         0    5,543 (65%)
+R22  channel   tap bound reset    final       +1.8      0       +10.5      0         0    5,543 (65%)
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
@@ -106,6 +107,17 @@ E32  windsock  E31 database       ECO rd. 2   stopped   --      --         --   
 E33  windsock  R40 database       ECO rd. 1   +20.9     0       -9.7       --        0    n/k
 E34  windsock  E33 database       ECO rd. 2   -5.2      n/k     +1.8       --        0    n/k
 E35  windsock  E34 database       ECO rd. 3   +7.3      0       -1.9       --        0    n/k
+E36  windsock  E35 database       ECO rd. 4   -19.3     n/k     -1.5       --        0    n/k
+E37  windsock  R40 database       ECO test    stopped   --      --         --        --   --
+E38  windsock  R40 database       ECO test    stopped   --      --         --        --   --
+E39  windsock  R40 database       ECO test    stopped   --      --         --        --   --
+E40  windsock  R40 database       ECO test    stopped   --      --         --        --   --
+E41  windsock  R40 database       ECO test    stopped   --      --         --        --   --
+R41  windsock  R40 netlist        placement   n/k       n/k     n/k        --        --   n/k
+R42  windsock  R22 views          final       +16.0     0       -26.9      0         0    n/k
+E42  windsock  R42 database       ECO rd. 1   stopped   --      --         --        95   --
+E43  windsock  R42 database       ECO rd. 1   +31.5     0       -15.0      --        95   n/k
+E44  windsock  E43 database       ECO rd. 2   stopped   --      --         --        --   --
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -197,6 +209,7 @@ title:
 * *Run record: channel, die-area goal trials A1 to A3*: the partition's outline with ABC's area script, with the frozen RTL's three-line tap buffer, whose bench fails the tap's pace, and the outline with every synthesized buffer taken out.
 * *Run record: partition R18, top R37, release run on a replaced machine*: the release run repeated by one ``make signoff`` from committed files on a new build machine, compared with release 1.0.1, and the port-buffer 'tool:' row tried again.
 * *Run record: release 1.0.2, partition R21, top R40*: the release run of release 1.0.2 with the partitions below the north edge, the fine clock trim, spare cells and routed-port buffers, its four stops and their mends (R19, R20, R38, R39, E32), and the sign-off of both levels.
+* *Run record: release 1.0.2, second run, partition R22, top R42*: the top's core two rows below the north edge, the ECO's clock slew pass by resizing, hold buffers at ports and repeaters by far partition pins, the 95 route markers of its first round, and the sign-off trial of that round.
 
 R19 to R21 and R38 to R40 are release 1.0.2's run, made in one build
 folder and carried on after each stop (run record of release 1.0.2). R19
@@ -286,6 +299,34 @@ build folder (run record of R18 and R37). R18's figures are R17's, and
 R37's routed database read as R34's did. E25 to E27 are its ECO rounds,
 which changed the cells and reached the slacks of E20 to E22, and E27 is
 signed off.
+E36 is the fourth round of R40's ECO, whose figures R40's sign-off
+repeats (run record of release 1.0.2). E37 to E41 are trials of the
+mended ECO script on a copy of R40's routed database (run record of
+release 1.0.2, second run). E37 to E40 stopped before routing: E37 on a
+clock view path (the script was run from outside a build folder), E38 on
+a procedure that OpenROAD does not have, E39 on a shift hold endpoint at
+a host port that a partition pin drives, and E40 at the stop on over 5%
+of the cells changed, since the new clock slew pass had reused the
+snapshot's variable name (55,332 cells). E41 is the route-again test on
+the mended script; its capped first route left 123 markers, and its
+route-again pass ran two iterations only, because the router kept the
+first call's iteration limit, and was stopped. R41 is the top's floorplan
+and placement on R40's netlist and R21's views with the core two rows
+below the north edge (794 rows); ``make check-floorplan-windsock`` passes
+on it.
+
+R22 and R42 are release 1.0.2's second run (run record of release 1.0.2,
+second run), from a fresh clone with an empty build folder. R22's views
+are byte-identical to R21's, and its row gives sign-off's figures; it
+passed ``signoff run --release``. R42's row gives the routed figures
+before the ECO from the ECO's own extraction. E42 is the ECO's first
+round with the route-again pass that routes the database as it stood;
+its three routes each ended with 95 markers, and it was stopped in the
+last. E43 repeated the round with the pass that first takes out the
+marked nets' wires, and ended with the same 95 markers; its timing
+figures are its own extraction after the round. E44, its second round,
+was stopped in its shift timing.
+
 E28 to E30 are the ECO's first round on R37's database with the hold
 margin raised to 80, 35 and 15 ps, a bad input for the stop on over 5% of
 the cells changed. E28 and E29 stopped in hold repair on OpenROAD's

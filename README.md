@@ -26,6 +26,11 @@ four rounds did not converge and left -19.3 ps setup at SS and -1.5 ps hold
 at FF, and the new buffers at two routed scan ports see 441.6 ps of slew
 at SS against 320 ps. Each miss stands in `signoff/pending` with its figure
 and cause, and section 3 gives what 1.0.2 closed and what it did not.
+A second run (partition R22, top R42, run record of release 1.0.2, second
+run) mended those causes: R22 again gives **SIGNOFF PASS** in `signoff run
+--release`, and every pin of R42's routed top lies inside its outline, but
+the top's ECO now ends its detailed route with 95 markers that routing
+again does not remove, so release 1.0.2 is still not reached.
 
 ![channel partition, routed (R21): register regions by RTL unit, pins by interface and side, the clock root buffers and the 31 spare groups; drawn by scripts/layout_picture.py](runs/channel.png)
 
@@ -154,9 +159,45 @@ section 6) as follows.
   the partition pin drives the whole route to them.
 * The partition's picture shows its floorplan (RV-7), and the
   specification says that neither level has a clock gate (RV-8).
-* The ECO's route-again pass (RV-6) has still not run. Its test target is
-  written, and was not run because the release run's top took the build
-  machine's cores until the end of the session.
+* The ECO's route-again pass (RV-6) had not run in release 1.0.2's first
+  run. It ran in the second run's first ECO round on 95 real markers and
+  did not remove them (above). Its test target has not run to its end:
+  its first trial showed that the router keeps the capped iteration count
+  (mended in the test), and its second was stopped to free memory for the
+  release run.
+
+A second run followed from a fresh clone of commit 53ce327 with an empty
+build folder (run record of release 1.0.2, second run). R40's sign-off
+misses were traced to the ECO: its clock slew pass put another BUFx4 in
+front of the last round's in each round, so that 14 registers of lane 6
+were clocked 104 ps late, which made the setup, hold and clock slew misses
+and the `pim_clk` insertion and skew of `make clock-targets-windsock`; and
+its hold buffers had never reached an output port (518 of the first
+round's 528 shift hold buffers were not made). The run carries these
+changes:
+
+* the top's core ends two rows below the north edge; on R42's routed
+  database, LEF, DEF and GDS lie inside the outline (`scripts/pins_inside.py`,
+  PASS), which closes the rest of RV-1 once a release run's views show it;
+* the clock slew pass resizes the slow net's driver (R42's first round:
+  two leaf drivers to BUFx16f and one BUFx8 for the pin left);
+* hold buffers reach an output port through its driving buffer;
+* an output port that a partition pin drives from over 50 um away gets a
+  second BUFx4 beside the pin (24 scan outputs, RV-5);
+* a route that ends with markers takes out the marked nets' wires before
+  it routes again (RV-6 pass).
+
+R22 is byte-identical to R21 in its views and passed `signoff run
+--release` again (29 passed). R42 routed with no overflow and no marker.
+Its ECO's first round (E43) gave +31.5 ps setup at SS and -15.0 ps hold at
+FF by its own extraction, but its route ended with 95 markers (46 in the
+TSV band at the south edge, mostly beside the new shift hold buffers at
+the TSV ports, 39 in the spine beside the clock roots and the rails, 10 on
+the `ck_ch` roots by the core's new north rows), and two passes with the
+marked nets' wires taken out ended with the same 95. The markers follow
+from where the round's new cells stand, so the next change is in how the
+ECO places them, not in routing. The ECO's second round was stopped, and
+the top's release sign-off was not run on R42.
 
 Sign-off's power at TT on the top bench's workload is the baseline for a
 later power change. Each group's figure holds its internal, switching and
@@ -173,8 +214,9 @@ R21 and R40.
 | total (`power_mw`) | 12.18 mW | 178.15 mW |
 | leakage within the total | 0.028 mW | 1.45 mW |
 
-The open items of release 1.0.2's run are these, each with its row in
-`signoff/pending`:
+The open items of release 1.0.2's first run, the last whose top was
+signed off, are these, each with its row in `signoff/pending` (which also
+says what the second run changed):
 
 * the top's setup at SS (-19.3 ps), hold at FF (-1.5 ps) and clock slew at
   TT (73.3 ps), after an ECO whose four rounds did not converge;
@@ -193,7 +235,8 @@ every top figure that rests on them an estimate. Above a read latency of 16
 the register tap waits for room between reads, and a save then takes longer
 than 560 cycles. The SRAM leads do not scale with the corners as the plan
 does (RV-3), and the three SRAMs at the spine's centre stay late at SS and
-early at FF at once. The ECO's route-again pass has never run (RV-6). The
+early at FF at once. The ECO's route-again pass does not remove markers
+that come from where its new cells stand (RV-6, second run). The
 mutant check leaves survivors (4 of 30 and 2 of 20 in the partition, 2 of
 30 and 2 of 20 at the top) that rest on argument and simulation, as in
 release 1.0.1. The integration notes give R40's floorplan, host pins and
