@@ -598,9 +598,10 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        database before its ECO (an abstract LEF written from it, its DEF
        and its GDS): 7,246 pin shapes in the LEF and DEF and every GDS
        layer inside the outline, PASS (run record of release 1.0.2,
-       second run). ``make pins-inside`` reads the ECO's result and its
-       views, which R42 did not reach, so the row stays open in the
-       pending list with R40's figures
+       second run). ``make pins-inside`` on the second run, with the
+       top's views written from its first ECO round (E43): PASS on both
+       levels (partition 899 pin shapes, top 7,246, every GDS layer).
+       Closed; its pending row is removed
    * - RV-2
      - The ECO trims a clock pin in whole delay cells of 10 to 19 ps
        against an 8 ps tolerance and takes no account of the last

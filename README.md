@@ -11,7 +11,7 @@ SRAM. The design is built in ASAP7 at 900 MHz as two hardened levels: the
 partition `channel`, placed eight times along the north edge, and the top
 `windsock`, whose spine holds the sequencer, the save engine and all 11 SRAMs.
 
-![windsock top, routed (top R40): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine, the clock root buffers and the 29 spare groups, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
+![windsock top, routed (top R42 after its first ECO round, E43): floorplan from the routed database with the eight partitions, the 11 SRAMs by role, the TSV port register bands, the spine, the clock root buffers and the 29 spare groups, M8 and M9 straps faint; drawn by scripts/layout_picture.py](runs/windsock.png)
 
 The latest release is **release 1.0.1** (commit 271fd35, partition R17 and
 top R34, run record of release 1.0.1), which is **not signed off**: its
@@ -54,7 +54,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | SLVT cells | at most 35% | 0% | 0% | clock targets |
 | partition utilization at the floorplan | 62% ± 1 | 62.02% (64.67% after repair) | | `make check-floorplan-channel` |
 | die area | at most 9,075 and 148,500 um2 (goals of the tapped outline) | 80 x 112.32 um, 8,985.6 um2 | 680.832 x 216 um, 147,059.7 um2 | `signoff run` |
-| pins inside the outline | every shape | pass | 520 host ports inside; two VSS pin shapes and the northmost row's rails and cells reach 9 to 40 nm past, missed | `make pins-inside` |
+| pins inside the outline | every shape | pass | R40: 520 host ports inside; two VSS pin shapes and the northmost row's rails and cells reach 9 to 40 nm past, missed. R42 after E43 (second run): pass | `make pins-inside` |
 | spare cells | about 1% of cells | 372 in 31 groups (1.03%) | 348 in 29 groups (1.03%) | placement log |
 | channels between partitions | at most 10 µm | | 5.104 µm | clock targets |
 | static IR drop | 1% partition, 2% top | 0.22% | 1.86% | `signoff run` |
@@ -176,9 +176,9 @@ its hold buffers had never reached an output port (518 of the first
 round's 528 shift hold buffers were not made). The run carries these
 changes:
 
-* the top's core ends two rows below the north edge; on R42's routed
-  database, LEF, DEF and GDS lie inside the outline (`scripts/pins_inside.py`,
-  PASS), which closes the rest of RV-1 once a release run's views show it;
+* the top's core ends two rows below the north edge, and `make
+  pins-inside` passes on both levels of the second run (R22, and R42's
+  LEF, DEF and GDS after its first ECO round), which closes RV-1;
 * the clock slew pass resizes the slow net's driver (R42's first round:
   two leaf drivers to BUFx16f and one BUFx8 for the pin left);
 * hold buffers reach an output port through its driving buffer;
@@ -224,7 +224,8 @@ says what the second run changed):
   port instead of near the partition pin;
 * the port-buffer 'tool:' row of signoff 1.6d, now on the 520 abutting
   host ports alone, with `make port-buffers` standing in;
-* the own checks `make pins-inside` (the top's northmost row), `make
+* the own checks `make pins-inside` (the top's northmost row; it passes
+  on the second run, and its row has left the pending list), `make
   clock-targets-windsock` (pim_clk insertion 698.3 ps at SS against 600,
   pim_clk skew 217.7 ps against 100) and `make flat-timing` (the setup
   miss above, and -5.1 ps hold at FF on a path from `channel_5` into the
