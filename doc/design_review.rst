@@ -632,7 +632,9 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        the last round's, and 14 registers of lane 6 ended 104 ps late.
        Since commit 9d01631 the pass resizes the net's driver instead
        (R42's first round: two leaf drivers resized, one BUFx8 added).
-       Open until a release run's sign-off and own checks show it
+       Sign-off of that round (E43, not a release run): setup +31.5 ps
+       at SS and clock slew at TT pass. Open until a release run's
+       sign-off and own checks show the level match and skew schedule
    * - RV-3
      - The SRAM leads do not scale with the corners as the plan's -60 ps
        at SS and -35 ps at FF do (kernel store -42.0 / -43.9 ps, lane
@@ -677,8 +679,10 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        the port, and stand in the pending list. Since commit 9d01631 an
        output port that a partition pin drives from over 50 um away gets
        a second BUFx4 beside that pin: 24 in R42's first ECO round (E43,
-       ``scan_out[36]`` to ``[59]``, 116 and 175 um). Not yet judged by
-       sign-off. Open
+       ``scan_out[36]`` to ``[59]``, 116 and 175 um). Sign-off of that
+       round: slew passes at every corner, and the six slew rows left the
+       pending list. Closed in the flow; a release run still has to
+       carry it
    * - RV-6
      - The ECO's route-again pass for a detailed route that ends with
        markers has never run.

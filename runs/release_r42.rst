@@ -119,12 +119,18 @@ The 95 markers are 48 metal spacing, 29 shorts, 9 end-of-line keep-outs,
 net. By place:
 
 * 46 lie in the TSV band along the south edge (y under 6 um), mostly
-  shorts on M2 between an existing net and a net of the round's new shift
-  hold buffers, which now reach the TSV output ports (section 1);
-* 39 lie in the spine, where signal wires beside the clock roots'
-  double-spaced wires (``clknet_0_clock_root_ck_chN_net``) or beside new
-  cells' pins come too near the M1 and M2 rails, and three where the new
-  scan port buffers' nets cross existing wires;
+  shorts on M2 between an existing net and a net of the round's new hold
+  buffers: shift hold buffers ahead of the TSV output buffers (for
+  example ``eco_shift_hold_18524269`` into ``output4101``), which now
+  reach the TSV output ports (section 1), and functional hold buffers
+  from ``repair_timing`` ahead of the TSV input buffers (``hold24017``
+  into ``input2230``);
+* 39 lie in the spine: the nets from the ``ck_ch`` roots' wire repeaters
+  to their first tree buffers (``wire21408`` into
+  ``clkbuf_0_clock_root_ck_ch1_net``) and the double-spaced root nets
+  come too near the M1 and M2 rails, chains of functional hold buffers
+  short on M2, and three new scan port buffers' nets cross existing
+  wires;
 * 10 lie on the ``ck_ch`` root nets of ``channel_2``, ``channel_4``,
   ``channel_5`` and ``channel_7`` between y = 211.7 and 215.0 um, beside
   the rails of the core's new northmost rows.
@@ -196,9 +202,41 @@ PASS with 28 checks passed and wrote R21's figures again to
 The top's release sign-off was not run, since its ECO did not finish.
 A whole sign-off run of E43's database (``signoff run
 signoff/windsock.toml -j 12`` in a folder of its own, without ``--record``)
-was started at 00:57 UTC after the ECO's report, GDS and views had been
-written from E43 by the stage's own steps; its result follows in this
-section once it ends.
+ran from 00:57 to 01:31 UTC, after the ECO's report, GDS and views had
+been written from E43 by the stage's own steps, as ``make windsock-views``
+writes them. It judged the pending list of R40, and its last line was::
+
+    SIGNOFF FAIL windsock (not signed off): 27 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt
+
+=====================================  =====================================
+Item                                   E43
+=====================================  =====================================
+setup at SS (func)                     +31.5 ps (R40: -19.3 ps)
+hold at FF (func and shift)            -15.0 ps, 64 endpoints, lane 0's
+                                       ``low_word_q[18]`` to its store's
+                                       ``wd_in[18]``: one ECO round only
+clock slew at TT                       passes (R40: 73.3 ps)
+port skew, ``ck_ch4`` at SS            61.7 ps against 55.6 ps, one of 569
+                                       port registers (R40: passed)
+slew at the scan port buffers          passes (R40: 441.6 ps)
+port-buffer 'tool:' row                unchanged: 520 host ports
+drc                                    passes (304 of 1,518 windows)
+routing, LVS, IR, equivalence          pass
+cell area, power                       5,106.7 um2, 177.88 mW
+record                                 fails: the figures differ from R40's
+                                       recorded ones, since this run did not
+                                       record
+=====================================  =====================================
+
+Every pending row of R40 whose check now passed was named by the run
+(``nothing fails under the pending row ...: remove the row``): the six
+slew rows of the electrical group, the setup row and the two clock slew
+rows. They were removed, the hold rows were restated with E43's figures,
+and the port skew of ``ck_ch4`` was added. Sign-off's DRC passing does not
+answer the router's 95 markers: its deck runs on a sample of windows and
+leaves 18 rules unjudged, and the router's markers stand until a route
+ends without them. The top's excerpts under ``runs/excerpts`` are
+generated from this run.
 
 6 Own checks
 ============

@@ -28,9 +28,11 @@ at SS against 320 ps. Each miss stands in `signoff/pending` with its figure
 and cause, and section 3 gives what 1.0.2 closed and what it did not.
 A second run (partition R22, top R42, run record of release 1.0.2, second
 run) mended those causes: R22 again gives **SIGNOFF PASS** in `signoff run
---release`, and every pin of R42's routed top lies inside its outline, but
-the top's ECO now ends its detailed route with 95 markers that routing
-again does not remove, so release 1.0.2 is still not reached.
+--release`, every pin of R42's routed top lies inside its outline, and
+sign-off of the top after one ECO round no longer misses setup, clock
+slew or slew; but the top's ECO now ends its detailed route with 95
+markers that routing again does not remove, and its second round was not
+run, so release 1.0.2 is still not reached.
 
 ![channel partition, routed (R21): register regions by RTL unit, pins by interface and side, the clock root buffers and the 31 spare groups; drawn by scripts/layout_picture.py](runs/channel.png)
 
@@ -190,7 +192,12 @@ changes:
 R22 is byte-identical to R21 in its views and passed `signoff run
 --release` again (29 passed). R42 routed with no overflow and no marker.
 Its ECO's first round (E43) gave +31.5 ps setup at SS and -15.0 ps hold at
-FF by its own extraction, but its route ended with 95 markers (46 in the
+FF. A whole sign-off run of that round (not a release run) gave SIGNOFF
+FAIL with 27 checks passed: setup, clock slew and the scan-port slew now
+pass, while hold at FF (-15.0 ps, 64 endpoints, which a second round
+mends), the port skew of one `ck_ch4` port register (61.7 ps against
+55.6) and the port-buffer 'tool:' row (retried with signoff 1.6d,
+unchanged) fail. But the round's route ended with 95 markers (46 in the
 TSV band at the south edge, mostly beside the new shift hold buffers at
 the TSV ports, 39 in the spine beside the clock roots and the rails, 10 on
 the `ck_ch` roots by the core's new north rows), and two passes with the
