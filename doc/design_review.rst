@@ -633,8 +633,11 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        Since commit 9d01631 the pass resizes the net's driver instead
        (R42's first round: two leaf drivers resized, one BUFx8 added).
        Sign-off of that round (E43, not a release run): setup +31.5 ps
-       at SS and clock slew at TT pass. Open until a release run's
-       sign-off and own checks show the level match and skew schedule
+       at SS and clock slew at TT pass; ``make clock-targets-windsock``
+       passes (``pim_clk`` 572.4 ps), ``make skew-schedule`` gives all 11
+       SRAMs within 17.1 ps of plan, and ``make flat-timing`` misses
+       ``channel_6``'s ``pim_clk`` level match by 0.2 ps (20.2 ps at SS).
+       Open
    * - RV-3
      - The SRAM leads do not scale with the corners as the plan's -60 ps
        at SS and -35 ps at FF do (kernel store -42.0 / -43.9 ps, lane

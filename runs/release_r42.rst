@@ -253,8 +253,30 @@ E43 (00:57 UTC)::
     PINS GDS  build/windsock/results/asap7/windsock/eco/6_final.gds    shapes     52 outside    0  ... PASS
     pins inside: PASS
 
-The other own checks that read the top wait for E43's sign-off run, since
-they read its netlist and parasitics.
+The own checks that read the top's netlist and parasitics ran on E43's
+sign-off run (``make -k -j 3 port-buffers clock-targets-windsock
+skew-schedule flat-timing scan-shift-windsock
+WINDSOCK_SIGNOFF=<E43's sign-off folder>``, 01:31 to 01:45 UTC):
+
+* ``make clock-targets-windsock``: PASS, ``pim_clk`` insertion 572.4 ps at
+  SS against 600 (R40: 698.3 ps, missed); the partition's targets pass too.
+* ``make skew-schedule``: PASS at both levels; the 11 SRAMs lie within
+  17.1 ps of plan (the scalar store, -52.1 ps at FF against -35; the
+  kernel store -57.6 / -50.9 ps at SS / FF against -60 / -35).
+* ``make flat-timing``: FAIL. Hold -15.0 ps at FF in both modes, the top's
+  own path that sign-off reports; ``channel_6``'s ``pim_clk`` level match
+  20.2 ps at SS and 20.1 ps at FF against 20 ps (partition 513.3 ps, top
+  493.1 ps at SS); every other match within 19.4 ps; flat setup +26.4 ps
+  and hold +3.6 ps at SS, and the boundary paths pass in both modes.
+* ``make scan-shift-windsock``: PASS, 112 chains, 62,244 flops, 711
+  cycles.
+* ``make port-buffers``: PASS, 520 top ports wired only to partition pins
+  (408 behind a buffer, 112 unread).
+
+The pending list follows: the ``clock-targets-windsock`` row was removed
+and the ``flat-timing`` row restated with E43's figures. The skew-schedule
+check rewrote the skew schedule document in the run's clone only; the
+committed one keeps R21's and R40's figures.
 
 The top's picture (``runs/windsock.png``) is drawn from E43's database by
 ``scripts/layout_picture.py``.

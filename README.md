@@ -197,7 +197,12 @@ FAIL with 27 checks passed: setup, clock slew and the scan-port slew now
 pass, while hold at FF (-15.0 ps, 64 endpoints, which a second round
 mends), the port skew of one `ck_ch4` port register (61.7 ps against
 55.6) and the port-buffer 'tool:' row (retried with signoff 1.6d,
-unchanged) fail. But the round's route ended with 95 markers (46 in the
+unchanged) fail. On that round, `make clock-targets-windsock` passes
+(`pim_clk` insertion 572.4 ps against 600), `make skew-schedule` passes
+(all 11 SRAMs within 17.1 ps of plan), `make scan-shift-windsock` and
+`make pins-inside` pass, and `make flat-timing` fails on the same hold
+miss and on `channel_6`'s `pim_clk` level match (20.2 ps against 20). But
+the round's route ended with 95 markers (46 in the
 TSV band at the south edge, mostly beside the new shift hold buffers at
 the TSV ports, 39 in the spine beside the clock roots and the rails, 10 on
 the `ck_ch` roots by the core's new north rows), and two passes with the
@@ -234,7 +239,8 @@ says what the second run changed):
 * the own checks `make pins-inside` (the top's northmost row; it passes
   on the second run, and its row has left the pending list), `make
   clock-targets-windsock` (pim_clk insertion 698.3 ps at SS against 600,
-  pim_clk skew 217.7 ps against 100) and `make flat-timing` (the setup
+  pim_clk skew 217.7 ps against 100; it passes on the second run, and its
+  row has left the pending list) and `make flat-timing` (the setup
   miss above, and -5.1 ps hold at FF on a path from `channel_5` into the
   lane 5 store).
 
