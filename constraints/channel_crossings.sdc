@@ -4,9 +4,15 @@
 # ============================================================================
 
 # Written on pins, so they hold in shift too, where both sides of every
-# crossing run on scan_clk. Each bound is one period of either clock, taken
-# from the launching clock pin, and the hold check of a crossing means nothing.
-set crossing_bound 1111
+# crossing run on scan_clk. Each bound is half a period, taken from the
+# launching clock pin, and the hold check of a crossing means nothing. A
+# crossing that enters at a port keeps 200 ps of the 500 inside the
+# partition on top of the port's input delay, and the top keeps 300 ps to
+# the pin. Flat timing reads these bounds for whole paths and sets
+# crossings_flat to leave the port shares out.
+set crossing_bound 500
+set crossing_share 200
+set port_shares    [expr {![info exists ::crossings_flat]}]
 
 # The scan swap rebuilds every flop, which drops it from any exception made
 # before and would leave that exception on every path. The bounds are set
@@ -29,6 +35,12 @@ set sync_inputs [require sync_inputs [get_pins -of_objects $sync_stages -filter 
 set_max_delay $crossing_bound -ignore_clock_latency -to $sync_inputs
 # A synchronizer first stage has no meaningful hold check.
 set_false_path -hold -to $sync_inputs
+
+# Grants and the transfer done enter their synchronizers from the spine pins
+if {$port_shares} {
+  set spine_inputs [get_ports spine_* -filter "direction == input"]
+  set_max_delay [expr {$boundary_max + $crossing_share}] -ignore_clock_latency -from $spine_inputs -to $sync_inputs
+}
 
 # ----------------------------------------------------------------------------
 # FIFO storage to read side
@@ -70,3 +82,8 @@ set reset_pins [require reset_pins [get_pins -quiet -of_objects [get_cells -quie
 set_max_delay $crossing_bound -ignore_clock_latency -to $reset_pins
 # Reset removal is timed by the synchronizer, not at its async pins.
 set_false_path -hold -to $reset_pins
+
+# Reset ports carry no input delay, so their share is the bound itself
+if {$port_shares} {
+  set_max_delay $crossing_share -ignore_clock_latency -from [get_ports {rst_ch_n pim_rst_n}] -to $reset_pins
+}

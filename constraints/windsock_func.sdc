@@ -14,8 +14,10 @@ if {[info exists ::env(WINDSOCK_CONSTRAINTS)]} {
 source /opt/signoff/sdc.tcl
 source $constraints_dir/clock_domains.tcl
 
-set period      1111
-set channels    8
+set period         1111
+set crossing_bound 500
+set crossing_top   300
+set channels       8
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -123,13 +125,16 @@ if {![info exists ::env(WINDSOCK_SCAN_FREE)]} {
 
 # Resets are asserted asynchronously and released through reset_sync in
 # each domain. The input delay only gives each port a clock, and the bound
-# keeps the release inside one cycle.
+# is the 500 ps of every crossing, of which the top keeps 300 ps up to a
+# partition pin.
 set_input_delay -clock pim_clk 0 [get_ports pim_rst_n]
 for {set n 0} {$n < $channels} {incr n} {
     set_input_delay -clock ck_ch$n 0 [get_ports rst_ch${n}_n]
 }
 set resets [get_ports {rst_ch*_n pim_rst_n}]
-set_max_delay $period -ignore_clock_latency -from $resets
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
+# The partition keeps 200 ps of the bound behind its reset pins
+set_max_delay $crossing_top -ignore_clock_latency -from $resets -to [get_pins {channel_*/rst_ch_n channel_*/pim_rst_n}]
 # Asynchronous assertion has no hold relation to any clock
 set_false_path -hold -from $resets
 
@@ -228,4 +233,4 @@ set grants [require grants [get_pins {channel_*/spine_scalar_grant channel_*/spi
 # Both grants enter a ck_ch synchronizer in the partition, so the path from
 # the top's pim_clk register is a crossing. The partition's model has no
 # hold check on them.
-set_max_delay $period -ignore_clock_latency -to $grants
+set_max_delay $crossing_top -ignore_clock_latency -to $grants

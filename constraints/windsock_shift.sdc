@@ -130,11 +130,13 @@ set_input_delay  {*}$reference -min 30  [get_ports {ck_ch* pim_clk}]
 # ----------------------------------------------------------------------------
 
 # Resets are asserted asynchronously and released through reset_sync. The
-# input delay only gives each port a clock, and the bound is the functional
-# period, which shift also meets.
+# input delay only gives each port a clock, and the bounds are the
+# functional ones, which shift also meets.
 set resets [get_ports {rst_ch*_n pim_rst_n}]
 set_input_delay -clock scan_clk 0 $resets
-set_max_delay 1111 -ignore_clock_latency -from $resets
+set_max_delay 500 -ignore_clock_latency -from $resets
+# The partition keeps 200 ps of the bound behind its reset pins
+set_max_delay 300 -ignore_clock_latency -from $resets -to [get_pins {channel_*/rst_ch_n channel_*/pim_rst_n}]
 # Asynchronous assertion has no hold relation to scan_clk
 set_false_path -hold -from $resets
 

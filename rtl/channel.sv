@@ -165,6 +165,8 @@ module channel
   logic [BANK_BITS-1:0]          refresh_index;
   logic [BANKS-1:0]              refresh_done;
   logic                          refresh_urgent;
+  logic                          refresh_critical;
+  logic                          pim_break;
   logic [BANKS-1:0]              bank_urgent;
   logic                          any_owed;
   logic                          startup;
@@ -275,6 +277,7 @@ module channel
     .host_row_refpb (head_row_refpb),
     .host_row_mrw   (head_row_mrw),
     .host_row_local (head_row_local),
+    .host_row_local_done (mode_write),
     .host_row_bank  (head_row_bank),
     .host_row_word  (head_row_word),
     .host_col_rd    (head_col_rd),
@@ -299,6 +302,9 @@ module channel
     .refresh_target (refresh_target),
     .refresh_index  (refresh_index),
     .bank_urgent    (bank_urgent),
+    .refresh_critical (refresh_critical),
+    .refresh_owed   (any_owed),
+    .pim_break      (pim_break),
     .refresh_done   (refresh_done),
     .tap_read       (tap_read),
     .tap_write      (tap_write),
@@ -319,6 +325,7 @@ module channel
     .pim_mode       (pim_mode),
     .pim_actab      (pim_actab),
     .window         (window),
+    .pim_break      (pim_break),
     .host_hold      (host_hold),
     .bank_open      (bank_open),
     .bank_reopen    (bank_reopen),
@@ -331,6 +338,7 @@ module channel
     .target_index   (refresh_index),
     .bank_urgent    (bank_urgent),
     .urgent         (refresh_urgent),
+    .critical       (refresh_critical),
     .any_owed       (any_owed),
     .startup        (startup)
   );

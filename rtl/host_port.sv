@@ -73,6 +73,7 @@ module host_port
   logic [2:0]          col_op;
   logic                row_keep;
   logic                col_keep;
+  logic                port_bad;
   logic [CMD_BITS-1:0] port_entry;
 
   assign row_op = port_q[ROW_OP_MSB:ROW_OP_LSB];
@@ -82,8 +83,10 @@ module host_port
                     row_op == ROW_REFPB || row_op == ROW_MRW;
   assign col_keep = col_op == COL_RD || col_op == COL_WR;
 
-  // Opcodes the host may not send are dropped half by half
-  assign protocol_error = port_slot_q & (row_op == ROW_ACTAB || row_op == 3'd7 || col_op > COL_WR);
+  // Opcodes the host may not send are dropped half by half. The word keeps
+  // a mark through the queue and raises the error when it leaves the head,
+  // in order with the errors of the bank state and with a STATUS clear.
+  assign port_bad = row_op == ROW_ACTAB || row_op == 3'd7 || col_op > COL_WR;
 
   // Fields a command does not use are cleared before it is queued
   always_comb begin
@@ -136,6 +139,9 @@ module host_port
   // Every slot takes one cycle at the head, NOPs included, so a command's
   // delay is exactly the number of held cycles ahead of it.
   logic [CMD_BITS-1:0]   queue_q [HOST_QUEUE];
+  logic [HOST_QUEUE-1:0] queue_bad_q;
+  logic                  next_bad;
+  logic                  head_bad_q;
   logic [QUEUE_BITS-1:0] queue_read_q;
   logic [QUEUE_BITS-1:0] queue_write_q;
   logic [QUEUE_BITS:0]   queue_count_q;
@@ -158,16 +164,20 @@ module host_port
 
   always_comb begin
     next_entry = '0;
+    next_bad   = 1'b0;
     if (queue_filled) begin
       next_entry = queue_q[queue_read_q];
+      next_bad   = queue_bad_q[queue_read_q];
     end else if (port_slot_q) begin
       next_entry = port_entry;
+      next_bad   = port_bad;
     end
   end
 
   always_ff @(posedge clock) begin
     if (queue_push) begin
-      queue_q[queue_write_q] <= port_entry;
+      queue_q[queue_write_q]     <= port_entry;
+      queue_bad_q[queue_write_q] <= port_bad;
     end
   end
 
@@ -213,6 +223,7 @@ module host_port
       head_col_wr    <= 1'b0;
       head_col_bank  <= '0;
       head_col_word  <= '0;
+      head_bad_q     <= 1'b0;
     end else if (!held) begin
       head_row_act   <= next_row_op == ROW_ACT;
       head_row_pre   <= next_row_op == ROW_PRE;
@@ -226,6 +237,7 @@ module host_port
       head_col_wr    <= next_col_op == COL_WR;
       head_col_bank  <= BANKS'(1) << next_entry[COL_BANK_MSB:COL_BANK_LSB];
       head_col_word  <= next_entry[CMD_BITS-1:HALF_BITS];
+      head_bad_q     <= next_bad;
     end else begin
       if (row_done || local_done) begin
         head_row_act   <= 1'b0;
@@ -241,6 +253,8 @@ module host_port
       end
     end
   end
+
+  assign protocol_error = head_bad_q & ~held;
 
   // ------------------------------------------------------------------
   // Stall

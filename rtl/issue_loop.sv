@@ -30,6 +30,7 @@ module issue_loop
   input  logic                    host_row_refpb,
   input  logic                    host_row_mrw,
   input  logic                    host_row_local,
+  input  logic                    host_row_local_done,
   input  logic [BANKS-1:0]        host_row_bank,
   input  logic [HALF_BITS-1:0]    host_row_word,
   input  logic                    host_col_rd,
@@ -56,6 +57,9 @@ module issue_loop
   input  logic [BANKS-1:0]        refresh_target,
   input  logic [BANK_BITS-1:0]    refresh_index,
   input  logic [BANKS-1:0]        bank_urgent,
+  input  logic                    refresh_critical,
+  input  logic                    refresh_owed,
+  output logic                    pim_break,
   output logic [BANKS-1:0]        refresh_done,
 
   input  logic                    tap_read,
@@ -157,6 +161,9 @@ module issue_loop
   logic                  any_open;
   logic                  all_open;
   logic                  kernel_row_q;
+  logic [ROW_BITS-1:0]   kernel_address_q;
+  logic                  break_q;
+  logic                  break_open_q;
   logic                  all_act_ready;
   logic                  all_pre_ready;
   logic                  all_col_ready;
@@ -209,6 +216,8 @@ module issue_loop
   logic forced_pre;
   logic forced_refpb;
   logic window_prea;
+  logic break_prea;
+  logic break_activate;
   logic forced_busy;
   logic row_pending;
   logic pim_prea;
@@ -239,10 +248,21 @@ module issue_loop
   // is a cycle old and may still carry the force of a window that has just
   // ended, so the bank itself must be urgent for a PRE.
   assign window_prea  = window & any_open & all_pre_ready;
+
+  // A refresh break pays the debt of a kernel whose instruction outlasts the
+  // margin of the window, which opens only between instructions. From a
+  // debt of OWED_BREAK with the kernel's row open, the partition holds its
+  // all-bank command, closes every bank with one PREA, issues every refresh
+  // it owes and opens the kernel's row again with an ACTAB. A window, or an
+  // all-bank command that closes or opens rows itself, ends the break.
+  assign break_prea     = break_q & ~break_open_q & ~window & ~boot_hold & any_open & all_pre_ready;
+  assign break_activate = break_open_q & ~window & ~boot_hold & ~any_open & all_act_ready & act_slot_ready &
+                          ~pim_actab & ~pim_close & ~forced_busy;
+  assign pim_break      = break_q & ~break_open_q;
   assign forced_pre   = refresh_valid & refresh_force & ~pim_mode & ~window & target_open & target_pre_ready &
                         target_urgent;
   assign forced_refpb = refresh_valid & refresh_force & ~target_open & target_act_ready;
-  assign forced_busy  = boot_hold | window_prea | forced_pre | forced_refpb;
+  assign forced_busy  = boot_hold | window_prea | break_prea | forced_pre | forced_refpb;
   assign row_pending  = host_row_act | host_row_pre | host_row_prea | host_row_refpb | host_row_mrw |
                         host_row_local;
 
@@ -290,23 +310,25 @@ module issue_loop
   logic grant_reopen;
   logic grant_pim_prea;
   logic grant_pim_activate;
+  logic grant_break_activate;
   logic grant_any_act;
   logic partition_close;
 
   assign grant_refresh_pre    = forced_pre & ~boot_hold & ~window_prea;
-  assign grant_refpb          = (forced_refpb & ~boot_hold & ~window_prea) | spare_refpb;
+  assign grant_refpb          = (forced_refpb & ~boot_hold & ~window_prea & ~break_prea) | spare_refpb;
   assign grant_pim_prea       = pim_prea;
   assign grant_pim_activate   = pim_activate;
+  assign grant_break_activate = break_activate;
   assign grant_host_act       = host_row_go & host_act;
   assign grant_host_pre       = host_row_go & host_pre;
   assign grant_host_refpb     = host_row_go & host_refpb;
   assign grant_host_word      = host_row_go & (host_act | host_pre | host_refpb | host_row_mrw);
   assign grant_host_prea_done = (host_row_go & host_prea) | (~host_hold & host_prea_skip);
   assign grant_reopen         = host_row_go & ~host_row_ready & host_reopen;
-  assign grant_prea           = boot_prea | window_prea | grant_pim_prea | (host_row_go & host_prea);
-  assign grant_activate       = grant_pim_activate;
-  assign grant_any_act        = grant_host_act | grant_reopen | grant_pim_activate;
-  assign partition_close      = window_prea | grant_pim_prea;
+  assign grant_prea           = boot_prea | window_prea | break_prea | grant_pim_prea | (host_row_go & host_prea);
+  assign grant_activate       = grant_pim_activate | grant_break_activate;
+  assign grant_any_act        = grant_host_act | grant_reopen | grant_pim_activate | grant_break_activate;
+  assign partition_close      = window_prea | break_prea | grant_pim_prea;
 
   // ------------------------------------------------------------------
   // Column slot
@@ -315,6 +337,8 @@ module issue_loop
   logic pim_column_go;
   logic pim_column_skip;
   logic host_col_free;
+  logic row_leaves;
+  logic row_blocks_col;
   logic host_col_error;
   logic host_rd;
   logic host_wr;
@@ -330,10 +354,18 @@ module issue_loop
 
   // A PIMAB computes only on the kernel's own row. Rows that the host
   // opened never take one, so it completes without a command there.
-  assign pim_column_go   = pim_pimab & kernel_row_q & all_open & all_col_ready & ccd_ready_q & wtr_ready_q;
-  assign pim_column_skip = pim_pimab & ~(kernel_row_q & all_open);
+  assign pim_column_go   = pim_pimab & ~break_q & kernel_row_q & all_open & all_col_ready & ccd_ready_q &
+                           wtr_ready_q;
+  assign pim_column_skip = pim_pimab & ~(kernel_row_q & all_open) & ~break_q;
 
-  assign host_col_free  = ~column_hold & ~row_pending;
+  // The column half goes in the cycle its row half leaves, unless the row
+  // half closes or opens the column's bank (or every bank). A partition
+  // write in the row half acts at the end of that cycle, so the column half
+  // is timed with the values before it.
+  assign row_leaves     = host_row_done | host_row_local_done;
+  assign row_blocks_col = host_row_prea |
+                          ((host_row_act | host_row_pre | host_row_refpb) & |(host_row_bank & host_col_bank));
+  assign host_col_free  = ~column_hold & (~row_pending | (row_leaves & ~row_blocks_col));
   assign host_col_error = host_col_free & (host_col_rd | host_col_wr) & ~col_held;
   assign host_rd        = host_col_rd & col_held & ~col_reopen & col_ready & ccd_ready_q & wtr_ready_q &
                           ~target_conflict;
@@ -375,7 +407,7 @@ module issue_loop
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       load_act[b]     = (grant_host_act & host_row_bank[b]) | (grant_reopen & host_col_bank[b]) |
-                        grant_pim_activate;
+                        grant_activate;
       load_refpb[b]   = (grant_refpb & refresh_target[b]) | (grant_host_refpb & host_row_bank[b]);
       load_pre[b]     = (grant_host_pre & host_row_bank[b]) | boot_prea |
                         (((grant_refresh_pre & refresh_target[b]) | grant_prea) & open_q[b]);
@@ -397,7 +429,28 @@ module issue_loop
     if (!reset_n) begin
       kernel_row_q <= 1'b0;
     end else begin
-      kernel_row_q <= grant_pim_activate | (kernel_row_q & ~|load_pre);
+      kernel_row_q <= grant_activate | (kernel_row_q & ~|load_pre);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (grant_pim_activate) begin
+      kernel_address_q <= pim_row;
+    end
+  end
+
+  // Refresh break: closing and paying, then opening the kernel's row
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      break_q      <= 1'b0;
+      break_open_q <= 1'b0;
+    end else if (window || grant_break_activate || (pim_done && (pim_actab || pim_close))) begin
+      break_q      <= 1'b0;
+      break_open_q <= 1'b0;
+    end else if (!break_q) begin
+      break_q      <= pim_mode & kernel_row_q & refresh_critical;
+    end else if (!break_open_q) begin
+      break_open_q <= ~any_open & ~refresh_owed;
     end
   end
 
@@ -536,7 +589,7 @@ module issue_loop
     refpb_word[ROW_BANK_MSB:ROW_BANK_LSB] = refresh_index;
 
     actab_word[ROW_OP_MSB:ROW_OP_LSB]     = ROW_ACTAB;
-    actab_word[ROW_ADDR_MSB:ROW_ADDR_LSB] = pim_row;
+    actab_word[ROW_ADDR_MSB:ROW_ADDR_LSB] = (break_open_q & ~pim_actab) ? kernel_address_q : pim_row;
 
     reopen_word[ROW_OP_MSB:ROW_OP_LSB]     = ROW_ACT;
     reopen_word[ROW_BANK_MSB:ROW_BANK_LSB] = col_bank_index;

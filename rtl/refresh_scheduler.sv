@@ -14,6 +14,7 @@ module refresh_scheduler
   input  logic                   pim_mode,
   input  logic                   pim_actab,
   input  logic                   window,
+  input  logic                   pim_break,
   input  logic                   host_hold,
 
   input  logic [BANKS-1:0]       bank_open,
@@ -28,6 +29,7 @@ module refresh_scheduler
   output logic [BANK_BITS-1:0]   target_index,
   output logic [BANKS-1:0]       bank_urgent,
   output logic                   urgent,
+  output logic                   critical,
   output logic                   any_owed,
   output logic                   startup
 );
@@ -68,9 +70,10 @@ module refresh_scheduler
   logic [BANKS-1:0]     owes;
   logic [BANKS-1:0]     owes_urgent;
 
-  // The count saturates at the hard limit. Reaching it means a window was
-  // not granted in time, which the DRAM-side check reports. The DRAM kept
-  // counting through our reset, so every bank leaves reset owing the limit.
+  // The count never passes the limit: a window or a refresh break
+  // (issue_loop) pays a bank long before its debt could exceed it. The DRAM
+  // kept counting through our reset, so every bank leaves reset owing the
+  // limit.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -87,15 +90,23 @@ module refresh_scheduler
     end
   end
 
+  // With refresh disabled the debt is kept, and a host REFPB still pays it,
+  // but it counts as none: no bank is urgent or owes, so no window, done,
+  // forced refresh or re-activation waits for a refresh that will not come.
+  // It is paid once refresh is enabled again.
+  logic [BANKS-1:0] owes_break;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      owes[b]        = owed_q[b] != '0;
-      owes_urgent[b] = owed_q[b] >= OWED_BITS'(OWED_URGENT);
+      owes[b]        = refresh_enable && owed_q[b] != '0;
+      owes_urgent[b] = refresh_enable && owed_q[b] >= OWED_BITS'(OWED_URGENT);
+      owes_break[b]  = refresh_enable && owed_q[b] >= OWED_BITS'(OWED_BREAK);
     end
   end
 
-  assign bank_urgent = owes_urgent & {BANKS{refresh_enable}};
+  assign bank_urgent = owes_urgent;
   assign urgent      = |owes_urgent;
+  assign critical    = |owes_break;
   assign any_owed    = |owes;
 
   // ------------------------------------------------------------------
@@ -150,8 +161,8 @@ module refresh_scheduler
   assign urgent_set   = actab_waits ? (owes_urgent & ahead_q) : owes_urgent;
 
   assign refreshable  = (~bank_open & bank_act_ready) | (bank_open & bank_pre_ready & {BANKS{~pim_mode & ~window}});
-  assign force_now    = urgent | window | startup_q;
-  assign forced_set   = (window | startup_q) ? owes : urgent_set;
+  assign force_now    = urgent | window | pim_break | startup_q;
+  assign forced_set   = (window | pim_break | startup_q) ? owes : urgent_set;
   assign forced_ready = forced_set & refreshable & ~target;
   assign spare_set    = owes & ~bank_open & ~bank_reopen & bank_act_ready & ~target & {BANKS{~host_hold}};
 

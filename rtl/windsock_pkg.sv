@@ -41,6 +41,7 @@ package windsock_pkg;
   localparam int OWED_BITS       = 4;
   localparam int OWED_MAX        = 8;
   localparam int OWED_URGENT     = 4;
+  localparam int OWED_BREAK      = 6;
   localparam int GENERAL_REGS    = 128;
   localparam int SCALAR_REGS     = 8;
   localparam int KERNEL_ENTRIES  = 32;

@@ -86,6 +86,7 @@ step annotated
 set sdc_file [dict get $input_files SDC]
 set sdc_dir  [file dirname [file normalize $sdc_file]]
 set ::clock_tree_built 1
+set ::crossings_flat 1
 read_sdc $sdc_file
 foreach instance $partitions {
   current_instance $instance
