@@ -837,14 +837,37 @@ if {[dict size $changed] > 0.05 * [llength [$block getInsts]]} {
 # New cells at the SRAM inputs can find no free site within 30 um, with
 # their neighbours locked (R26: DPL-0036 for 39 of 622 hold buffers), so
 # the limit widens twice before the stage stops.
-foreach max_displacement {30 80 200} {
-    if {![catch {detailed_placement -max_displacement $max_displacement} message]} break
-    puts "eco: legalization within $max_displacement um failed: $message"
-    if {$max_displacement == 200} {
-        error "eco: new cells found no legal site within 200 um"
+proc legalize {} {
+    foreach max_displacement {30 80 200} {
+        if {![catch {detailed_placement -max_displacement $max_displacement} message]} break
+        puts "eco: legalization within $max_displacement um failed: $message"
+        if {$max_displacement == 200} {
+            error "eco: new cells found no legal site within 200 um"
+        }
+    }
+    return $max_displacement
+}
+
+# A new cell keeps a free site on either side. Packed against locked
+# neighbours in the TSV bands and beside the spine's clock roots, R42's
+# new cells left 95 markers (shorts and spacing on M1 and M2) that two
+# routes of their nets did not clear.
+# set_placement_padding takes names, which the brackets of bus and
+# generate names would turn into patterns, so the database call is used.
+proc pad {insts sites} {
+    foreach inst $insts {
+        dpl::set_padding_inst $inst $sites $sites
     }
 }
-puts "eco: new cells legalized within $max_displacement um"
+set new_cells {}
+foreach name [dict keys $changed] {
+    if {![dict exists $before $name]} {
+        lappend new_cells [$block findInst $name]
+    }
+}
+pad $new_cells 1
+puts "eco: new cells legalized within [legalize] um, [llength $new_cells] of them with a free site on either side"
+pad $new_cells 0
 foreach entry $held {
     lassign $entry inst status
     $inst setPlacementStatus $status
@@ -932,7 +955,8 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
 
 # A pin whose access points are lost to a neighbour's new wires stops the
 # router (DRT-1231) even on a net that was not changed. That net loses its
-# wire as well, and the router runs again.
+# wire as well, and the router runs again, up to six times (R42's first
+# round used three attempts, one pin each).
 set route_log $::env(LOG_DIR)/6_0_eco_route.log
 set freed {}
 for {set attempt 1} {1} {incr attempt} {
@@ -948,7 +972,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
     close $handle
-    if {$attempt >= 3 || [llength $pins] == 0} {
+    if {$attempt >= 6 || [llength $pins] == 0} {
         error "eco: detailed routing failed on attempt $attempt: $message"
     }
     set nets {}
@@ -964,30 +988,37 @@ for {set attempt 1} {1} {incr attempt} {
 }
 set markers [detailed_route_num_drvs]
 
-# A route that ends with markers is routed again, at most twice (R29's
-# first round ended with 242 markers after the DRT-1231 retry, which were
-# left to the second round). Each signal net that the router's report names
-# at a marker loses its wire first and keeps its guide: routed again as it
-# stood, R42's first round kept all of its 95 markers through both passes
-# (metal spacing and shorts to the rails beside new and resized cells,
-# every one on a signal net).
-proc marker_nets {report} {
+# A route that ends with markers is routed again, at most three times
+# (R29's first round ended with 242 markers after the DRT-1231 retry). Each
+# signal net that the router's report names at a marker loses its wire
+# first and keeps its guide. Routed again as they stood, R42's first round
+# kept all of its 95 markers through two passes, every one beside a new or
+# resized cell. So from the second pass on, the changed cells within 1 um
+# of a marker are legalized again with two free sites on either side, and
+# their nets are routed anew.
+proc marker_report {report} {
     if {![file exists $report]} {
         error "eco: the router wrote no marker report $report"
     }
-    set handle [open $report]
-    set nets {}
+    set block   [ord::get_db_block]
+    set handle  [open $report]
+    set nets    {}
+    set boxes   {}
     set markers 0
     while {[gets $handle line] >= 0} {
         if {[string match "violation type:*" [string trim $line]]} {
             incr markers
+        }
+        if {[regexp {bbox\s*=\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)} \
+                 $line -> x1 y1 x2 y2]} {
+            lappend boxes [list $x1 $y1 $x2 $y2]
         }
         if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
         # Split on blanks rather than read as a Tcl list, which would eat
         # the backslashes of escaped names.
         foreach source [split [string trim $sources] " \t"] {
             if {[regexp {^net:(.+)$} $source -> name]} {
-                set net [[ord::get_db_block] findNet $name]
+                set net [$block findNet $name]
                 if {$net eq "NULL"} {
                     error "eco: the marker report names net $name, which the database does not hold"
                 }
@@ -998,18 +1029,82 @@ proc marker_nets {report} {
         }
     }
     close $handle
-    return [list $markers [dict values $nets]]
+    if {[llength $boxes] != $markers} {
+        error "eco: the marker report lists $markers markers and [llength $boxes] boxes"
+    }
+    return [list $markers [dict values $nets] $boxes]
 }
 
-for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
-    lassign [marker_nets $::env(REPORTS_DIR)/6_0_eco_drc.rpt] reported marked
+# Changed cells whose outline comes within 1 um of a marker box.
+proc cells_at_markers {boxes changed} {
+    set block [ord::get_db_block]
+    set unit  [$block getDbUnitsPerMicron]
+    set near  {}
+    foreach name [dict keys $changed] {
+        set inst [$block findInst $name]
+        set box  [$inst getBBox]
+        set x1 [expr {[$box xMin] / double($unit) - 1}]
+        set y1 [expr {[$box yMin] / double($unit) - 1}]
+        set x2 [expr {[$box xMax] / double($unit) + 1}]
+        set y2 [expr {[$box yMax] / double($unit) + 1}]
+        foreach marker $boxes {
+            lassign $marker mx1 my1 mx2 my2
+            if {$mx1 <= $x2 && $mx2 >= $x1 && $my1 <= $y2 && $my2 >= $y1} {
+                lappend near $inst
+                break
+            }
+        }
+    }
+    return $near
+}
+
+for {set pass 1} {$markers > 0 && $pass <= 3} {incr pass} {
+    lassign [marker_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt] reported marked boxes
     if {$reported != $markers} {
         error "eco: the router counts $markers markers and its report lists $reported"
+    }
+    set replaced {}
+    if {$pass >= 2} {
+        set replaced [cells_at_markers $boxes $changed]
+    }
+    if {[llength $replaced]} {
+        set moving {}
+        foreach inst $replaced {
+            dict set moving [$inst getName] 1
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+                lappend locked [list $inst [$inst getPlacementStatus]]
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        global_route -start_incremental
+        pad $replaced 2
+        set reach [legalize]
+        pad $replaced 0
+        foreach entry $locked {
+            lassign $entry inst status
+            $inst setPlacementStatus $status
+        }
+        foreach inst $replaced {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $marked $net] < 0} {
+                    lappend marked $net
+                }
+            }
+        }
+        set destroyed [destroy_wires $marked]
+        global_route -end_incremental
+        puts "eco: [llength $replaced] changed cells at markers legalized again within $reach um with two free sites on either side"
+    } else {
+        set destroyed [destroy_wires $marked]
     }
     foreach net $marked {
         lappend freed [$net getName]
     }
-    puts "eco: detailed routing left $markers markers on [llength $marked] signal nets, whose wires are taken out ([destroy_wires $marked]); routing again, pass $pass"
+    puts "eco: detailed routing left $markers markers on [llength $marked] signal nets, whose wires are taken out ($destroyed); routing again, pass $pass"
     utl::teeFileBegin $route_log.again_$pass
     set failed [catch {detailed_route {*}$route_args} message]
     utl::teeFileEnd
