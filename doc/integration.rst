@@ -356,11 +356,10 @@ clock-target check in section 4.2, which include the driver's delay.
 5.1 Top ports
 -------------
 
-The top's budgets as R31's sign-off read them, in its effective SDC of
-each mode, are given in the following table. Max and min are external
-delays in ps from the reference arrival of section 4.3. Every data input is
-driven by a BUFx4_ASAP7_75t_L, and the clock ports carry the same driver in
-timing but not in the Liberty views.
+The top's budgets in the SDC of each mode are given in the following table.
+Max and min are external delays in ps from the reference arrival of section
+4.3. Every data input is driven by a BUFx4_ASAP7_75t_L, and the clock ports
+carry the same driver in timing but not in the Liberty views.
 
 =============================  =====  ============  ===============  ===============  =========
 Ports                          Dir    Clock         ``func``         ``shift``        Load (fF)
@@ -377,18 +376,19 @@ Ports                          Dir    Clock         ``func``         ``shift``  
 ``scan_out[111:0]``            out    chain's       100 / 30         2000 / 40        3
 ``scan_clk``                   in     ``pim_clk``   100 / 30         clock
 ``ck_ch*``, ``pim_clk``        in                   clocks           100 / 30
-``rst_chN_n``, ``pim_rst_n``   in     own domain    bound 1111       bound 1111
+``rst_chN_n``, ``pim_rst_n``   in     own domain    bound 500        bound 500
 =============================  =====  ============  ===============  ===============  =========
 
 In ``shift`` every budget counts from the ``scan_clk`` arrival of section
 4.3, the mean over every register. The host and TSV inputs are false paths
-in ``shift``, because ``scan_en`` at 1 makes every scan flop load SI, so
-no register captures them. The scan ports of a chain are timed on the
-chain's own clock in ``func``, where the tester holds them still. The
-resets are asserted asynchronously, so they carry a max delay of one period
-that ignores clock latency and no hold check. Both modes apply a 5% early
-and late derate on cells and nets, 10% on the SRAMs, and 35 ps of setup and
-10 ps of hold uncertainty.
+in ``shift``, because ``scan_en`` at 1 makes every scan flop load SI, so no
+register captures them. The scan ports of a chain are timed on the chain's
+own clock in ``func``, where the tester holds them still. The resets are
+asserted asynchronously, so they carry no hold check and the crossing bound
+of 500 ps, a max delay that ignores clock latency. Of it the top keeps
+300 ps up to a partition's reset pin (Windsock-PRA specification, section
+4.1). Both modes apply a 5% early and late derate on cells and nets, 10% on the
+SRAMs, and 35 ps of setup and 10 ps of hold uncertainty.
 
 5.2 Partition boundary
 ----------------------
@@ -448,15 +448,16 @@ Signal           Requirement
 The clocks must run before any reset is released, and every reset is held
 low from power-up until its clock runs. The resets may then be released in
 any order, and each may be asserted again alone at any time. A domain sees
-its reset at the third edge of its clock after the reset falls and leaves
-it at the fifth edge after it rises. The host must send no command from
-the cycle in which it asserts ``rst_chN_n``, because ``host_stall`` rises
-only when the reset reaches the logic. After the release ``host_stall``
-stays at 1 while the partition brings the DRAM to a known state, about 338
-cycles with the reset register values (Windsock-PRA specification, section
-3.3), and every bank is closed when it falls. The host controller works
-out the issue cycle of each command, and so the return of each read, from
-``host_stall`` alone (Windsock-PRA interface, section 8.1).
+its reset at the third edge of its clock after the reset falls and leaves it
+at the fifth edge after it rises. The host must send no command from the
+cycle in which it asserts ``rst_chN_n``, because ``host_stall`` rises only
+when the reset reaches the logic. After the release ``host_stall`` stays at
+1 while the partition brings the DRAM to a known state. With the reset
+register values it falls in cycle 351, counted from the cycle in which
+``rst_chN_n`` rises (Windsock-PRA specification, section 3.3), and every
+bank is closed when it falls. The host controller works out the issue cycle
+of each command, and so the return of each read, from ``host_stall`` alone
+(Windsock-PRA interface, section 8.1).
 
 6.3 One domain alone
 --------------------
@@ -664,7 +665,7 @@ not time flat.
 The integrator must not do any of the following.
 
 * Put ``ck_chN`` and ``pim_clk`` in clock groups, or declare full false
-  paths between them. Every crossing keeps the delivered bound
+  paths between them. Every crossing keeps the delivered bound of 500 ps
   (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``).
 * Time two ``ck_chN`` clocks as synchronous, or join two channels' domains
   through logic outside the block.

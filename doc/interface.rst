@@ -180,15 +180,17 @@ Address      Handling
 0xC0-0xFF    global registers, intercepted and forwarded to the top
 ===========  ===============================================================
 
-Partition and global writes pass through the host queue like other
-commands and act when they reach its head. A partition write is consumed
-there in the same cycle, in PIM mode and during a window as well, so
-commands ahead of it are timed with the old value and commands behind it
-with the new one. A global write waits at the head for room in the
-configuration FIFO, and in PIM mode or a window it waits like any other
+Partition and global writes pass through the host queue like other commands
+and act when they reach its head. A partition write is consumed there in the
+same cycle, in PIM mode and during a window as well, so commands ahead of it
+are timed with the old value and commands behind it with the new one. The
+column half of the word that carries the write is timed with the old value,
+and a wait that is already running keeps the value loaded at the grant of
+the command that started it. A global write waits at the head for room in
+the configuration FIFO, and in PIM mode or a window it waits like any other
 host command. A write to an unused partition address (0x92 to 0xBF) is
-ignored. A global write to an unused address (0xC5 to 0xFF) is forwarded
-and ignored by the hub.
+ignored. A global write to an unused address (0xC5 to 0xFF) is forwarded and
+ignored by the hub.
 
 4.2 Partition registers
 -----------------------
@@ -207,8 +209,9 @@ Address  Name           Bits   Reset  Meaning
 0x80     tRCD           6      14     ACT to RD or WR of the bank
 0x81     tRP            6      14     PRE to ACT or REFPB of the bank
 0x82     tRAS           6      33     ACT to PRE of the bank
-0x83     tRC            6      47     ACT to ACT of the bank
-0x84     tRRD           6      4      ACT to ACT of two different banks
+0x83     tRC            6      47     ACT to ACT or REFPB of the bank
+0x84     tRRD           6      4      ACT to ACT of any two banks, the same
+                                      bank included
 0x85     tFAW           6      16     at most 4 ACT in any tFAW cycles
 0x86     tCCD           6      2      column command to column command
 0x87     tWTR           6      8      write to read
@@ -216,7 +219,10 @@ Address  Name           Bits   Reset  Meaning
 0x89     tRTP           6      5      RD to PRE of the bank
 0x8A     tWR            6      16     WR to PRE of the bank
 0x8B     tRFCpb         6      32     REFPB to ACT or REFPB of the bank
-0x8C     REFI           12     109    cycles between refresh slots
+0x8C     REFI           12     109    cycles between refresh slots, applied
+                                      from the next slot, so the interval
+                                      running when the write acts keeps its
+                                      length
 0x8D     RL             6      16     RRD to its data on ``tsv_rdata``
 0x8E     WL             6      4      RWR to its data on ``tsv_wdata``
 0x8F     POLICY         1      1      bit 0 refresh enable
@@ -323,8 +329,14 @@ Bit  Name               Kind    Set by
 6    protocol error     sticky  a reserved or all-bank opcode, a host ACT or
                                 REFPB to a bank that the host holds open, or a
                                 host RD or WR to a bank it holds closed
-7    refresh urgent     live    some bank owes 4 or more refreshes
+7    refresh urgent     live    some bank owes 4 or more refreshes, with refresh
+                                enabled
 ===  =================  ======  =================================================
+
+The protocol error flag is set by the offending word in the cycle in which
+it leaves the head of the host queue, so it is set and cleared in order
+with STATUS clear writes. The error of a word that carries a STATUS clear
+stays set.
 
 A save ends when the lane has reported ``spine_xfer_done`` and every save
 word has been pushed. A restore ends when the data of its last RWR is
@@ -568,9 +580,9 @@ higher priority
 host column command to a marked bank while the  held
 re-activation ACT goes ahead of it
 command whose row half has issued and whose     held
-column half has not
+column half could not go with it
 any other command in PIM mode or during a       held until END, or until
-window                                          the partition sees the
+window, a host PRE to a marked bank included    the partition sees the
                                                 grant fall
 global MRW while the configuration FIFO is      held
 full
@@ -585,11 +597,12 @@ where S is the number of cycles m with ``host_stall_chN`` at 1, counted
 from m = n up to the cycle before the command is on ``tsv_cmd_chN``. The
 send cycle n counts, because a stall seen in cycle n reports a hold that
 delays every slot behind the head, the one sent in cycle n included. With
-S = 0 this is the uncontended latency of 4. When the two halves of a
-command issue in different cycles, the equation gives the cycle of the
-column half, and the row half appears earlier. The host controller can thus
-work out when each read is issued and when its data returns, and the
-testbench checks the equation for every host command.
+S = 0 this is the uncontended latency of 4, for both halves of a word
+that has two (ACT of bank 8 with RD of bank 7, for example). When the two
+halves of a command issue in different cycles, the equation gives the cycle
+of the column half, and the row half appears earlier. The host controller
+can thus work out when each read is issued and when its data returns, and
+the testbench checks the equation for every host command.
 
 After a hold in cycle k the host sends its first NOP in cycle k+2, so the
 three slots sent in cycles k-1, k and k+1 are already on their way behind
@@ -599,14 +612,17 @@ the head. The four queue entries hold them with one to spare.
 --------------------
 
 Host commands issue in order, with at most one row and one column command in
-a cycle. A command's row half issues before its column half or in the same
-cycle, and never before the column half of the command ahead of it. When
-the halves cannot go together they issue in separate cycles, row first. A
-column grant blocks a row command to the same bank in the same cycle.
-Every command on ``tsv_cmd`` obeys the timing values of section 4.2. An
-uncontended host command on ``host_cmd_chN`` in cycle n is on
-``tsv_cmd_chN`` in cycle n+4, which the workload run reports as
-``FIGURE host_latency_cycles``.
+a cycle. A command's row half never issues before the column half of the
+command ahead of it. The column half can be granted in the cycle in which
+its row half leaves the head, whether the row half issues, completes without
+a command, or is a partition write, and never earlier. It waits for a later
+cycle when the row half is a PREA or an ACT, PRE or REFPB of the column
+half's own bank. The re-activation ACT of a marked bank needs the row slot,
+so it issues no earlier than the cycle after the word's row half. A column
+grant blocks a row command to the same bank in the same cycle. Every command
+on ``tsv_cmd`` obeys the timing values of section 4.2. An uncontended host
+command on ``host_cmd_chN`` in cycle n is on ``tsv_cmd_chN`` in cycle n+4,
+which the workload run reports as ``FIGURE host_latency_cycles``.
 
 A host MRW to 0x00-0x7F appears on ``tsv_cmd`` in order with the other
 commands. It waits only for a free row slot, and no timing value applies
@@ -667,13 +683,15 @@ consecutive cycles                   or tRC), because ready flags are masked
 host column command to a bank        The partition issues ACT of the recorded
 marked for reopening                 row, then the column command. The ACT
                                      waits while the bank owes 4 or more
-                                     refreshes, so its REFPB comes first.
+                                     refreshes and refresh is enabled, so its
+                                     REFPB comes first.
 host PRE to a marked bank            The mark is cleared and nothing is issued.
 host PREA                            Every bank that the host holds is closed
                                      and every mark cleared. The PREA is
                                      issued only if some bank is open.
 host PRE to a closed bank without a  Issued unchanged, the DRAM takes it as a
-mark                                 NOP.
+mark                                 NOP. The bank's next ACT or REFPB still
+                                     waits tRP.
 host ACT or REFPB to a bank that     Dropped, protocol error flag set.
 the host holds open
 host REFPB to a bank that owes       Issued, the debt stays 0.
@@ -708,8 +726,14 @@ host ACT during a kernel             Waits until END, so no host row replaces
                                      a kernel row.
 PIMAB with no row of the kernel      Completes and is counted without a DRAM
 open                                 command.
-refresh in PIM mode outside a        Only REFPB of a closed bank, never a PRE.
-window                               No opportunistic refresh.
+refresh in PIM mode outside a        Only REFPB of a closed bank, never a
+window                               single-bank PRE, and no opportunistic
+                                     refresh. A bank that owes 6 while the
+                                     kernel's row is open starts a refresh
+                                     break, which holds the PIMABs, closes
+                                     and refreshes the banks and opens the
+                                     kernel's row again (Windsock-PRA
+                                     specification, section 2.3).
 banks turn urgent while an ACTAB     Each bank that was urgent when the ACTAB
 waits for closed banks               arrived gets one REFPB ahead of it. A bank
                                      that turns urgent later waits for the

@@ -261,9 +261,21 @@ The cycle model leaves out the following.
 * Rumur's liveness pass, which ran at about 3,000 states per second on this
   model and would take hours. Bounded waits replace it (section 4).
 
-The model differs from the Windsock-PRA specification (section 2.3) in one
-point. It lets opportunistic refresh run on closed banks in PIM mode, where
-the specification has none.
+The model differs from the Windsock-PRA specification (sections 2.1 to 2.3)
+and the RTL in the following points.
+
+* It lets opportunistic refresh run on closed banks in PIM mode, where the
+  specification has none.
+* It holds a host column command to any urgent bank. The RTL holds a host
+  RD or WR only for the bank that a forced refresh targets (rule 14).
+* It sends the column half of a host command with its row half only in a
+  cycle with no urgent debt and no window, because it grants the column
+  slot before the row slot. The RTL decides both in one cycle and sends the
+  halves together whenever the row half leaves the head, unless the row
+  half is a PREA or an ACT, PRE or REFPB of the column half's bank.
+* It has no refresh break, since its kernel's COL of two PIMAB never
+  outlasts the window's margin, and no refresh enable, so its debt always
+  counts.
 
 
 4 Properties
@@ -466,31 +478,35 @@ source of each rule is given in brackets.
     the END, as fast as credit allows (CE-6).
 13. An ACTAB does not change a bank's recorded row, and a reopen mark outlives
     PIM mode. The kernel's row is held once per channel (CE-2).
-14. No host column command is granted to a bank whose refresh is urgent,
-    that is, with a debt of 4 or more, or with any debt once a window has
-    precharged (CE-3).
-15. Refresh never precharges a bank that PIM holds open. Such a bank is
-    refreshed in a window (CE-4).
+14. A host RD or WR waits while a forced refresh targets its bank, and the
+    re-activation ACT of a marked bank waits while the bank owes 4 or more
+    refreshes, so that host reads never hold off an urgent refresh (CE-3).
+15. Refresh never precharges a single bank that PIM holds open. Such a bank
+    is refreshed in a window, or in a refresh break, which holds the PIMABs
+    and opens the kernel's row again before the next one (CE-4).
 16. The host queue is held during a quiesce window, also outside PIM mode
     (CE-5).
-17. The column half of a host command goes out together with its row half
-    only in a cycle with no urgent refresh debt and no window. Otherwise it
-    goes out after the row half (I17).
+17. The column half of a host command goes out in the cycle in which its
+    row half leaves the head or later, never earlier (I17).
 18. A host PRE to a marked bank clears the mark and completes in that cycle
-    without a DRAM command, whichever source takes the row slot.
+    without a DRAM command, whichever source takes the row slot. In PIM mode
+    or during a window it is held like any other host command, until END or
+    until the partition sees the grant fall.
 19. A grant masks, in the next cycle, the three ready flags of every bank it
     touches, the tRRD flag if it is an ACT or ACTAB, and the tCCD flag if it
-    is a column command.
+    is a column command. A PRE to a closed bank, which the DRAM takes as a
+    NOP, is not held by a grant to that bank in the cycle before.
 
 The model gives the lowest-numbered bank priority among refresh requests of
 one class. Other orders were not checked.
 
-In the model, rules 14 and 16 and the holds of PIM mode together keep every
-row command away from a bank that has a host read in the same cycle, so the
-column-blocks-row rule never acts there (I4 passes, I4b fails). The rule
-stays as the Windsock-PRA specification (section 2.2) gives it. The reopen
-mark, the grant mask and rule 14 each prevent a host read of a bank that the
-partition has just closed (I12b).
+In the model, its hold of host reads to urgent banks, rule 16 and the holds
+of PIM mode together keep every row command away from a bank that has a host
+read in the same cycle, so the column-blocks-row rule never acts there (I4
+passes, I4b fails). The rule stays as the Windsock-PRA specification
+(section 2.2) gives it. The reopen mark, the grant mask and the hold of host
+reads each prevent a host read of a bank that the partition has just closed
+(I12b).
 
 
 7 Counterexamples
@@ -804,4 +820,5 @@ kept. The following table gives the change, the first failure and the trace.
      - refresh owed above the limit
      - A kernel holds its rows open and the debt of bank 0 reaches 5.
      - A kernel that holds a row open for more than four refresh intervals of
-       one bank. The window must come before the debt passes 8.
+       one bank. A window or a refresh break must pay the debt before it
+       passes 8.

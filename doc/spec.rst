@@ -61,8 +61,8 @@ Size estimate                          24,000 cells per partition, 16,000 own
 A host command is a 56-bit word with a row half and a column half, whose
 fields are given in the Windsock-PRA interface, section 3. A command that
 arrives uncontended on ``host_cmd_chN`` in cycle n appears on
-``tsv_cmd_chN`` in cycle n+4, one cycle inside the limit of 5. The stages are
-shown in the following table.
+``tsv_cmd_chN`` in cycle n+4, with both halves if it has two, one cycle
+inside the limit of 5. The stages are shown in the following table.
 
 =====  ======================================================  ==============
 Cycle  Stage                                                   Register
@@ -84,11 +84,13 @@ consumed. The host controller can therefore work out when each of its
 commands issues, and no command is lost. The rule and the issue-cycle
 equation are given in the Windsock-PRA interface, section 8.1.
 
-Host commands issue in order. A command's row half issues before its column
-half or in the same cycle, and it never issues before the column half of
-the command ahead of it. Mode-register writes to the reserved range 0x80 to
-0xFF act when they reach the head of the queue and never reach
-``tsv_cmd``.
+Host commands issue in order, and a command's row half never issues
+before the column half of the command ahead of it. The column half of a
+word issues with its row half when both are legal in that cycle, unless
+the row half is a PREA or an ACT, PRE or REFPB of the column half's bank.
+Otherwise it follows in a later cycle (Windsock-PRA interface, section
+8.2). Mode-register writes to the reserved range 0x80 to 0xFF act when they
+reach the head of the queue and never reach ``tsv_cmd``.
 
 2.2 Issue loop
 --------------
@@ -116,6 +118,8 @@ The loop reads, decides and writes the state of all 32 banks in one
 * Ready flags are computed a cycle ahead from the counters and masked with
   the previous cycle's grants. Two grants therefore never reach one bank in
   consecutive cycles, and two ACTs never break tRRD in consecutive cycles.
+  A PRE to a closed bank, which the DRAM takes as a NOP, is the exception,
+  since a grant to that bank in the cycle before does not hold it.
 * A column grant blocks a row command to the same bank in the same cycle.
 * Every timing parameter is at least 2 cycles, which the configuration
   registers enforce by storing smaller values as 2. The registers hold each
@@ -135,13 +139,13 @@ latency becomes 5, exactly the limit.
 
 When the partition itself closes a bank that the host holds open (the PRE
 of a forced refresh, the PREA before an ACTAB, or the PREA of a quiesce
-window), it sets the bank's reopen mark. The next host column command to a
-marked bank first makes the partition issue an ACT of the recorded row,
-timed as a host row command, and then the column command. The ACT waits
-while the bank owes 4 or more refreshes, so the bank's REFPB always comes
-first. A host PRE to a marked bank clears the mark and issues nothing. A
-host PREA closes every bank that the host holds, clears every mark, and
-issues only if some bank is open.
+window or a refresh break), it sets the bank's reopen mark. The next host
+column command to a marked bank first makes the partition issue an ACT of
+the recorded row, timed as a host row command, and then the column command.
+The ACT waits while the bank owes 4 or more refreshes and refresh is
+enabled, so the bank's REFPB comes first. A host PRE to a marked bank clears
+the mark and issues nothing. A host PREA closes every bank that the host
+holds, clears every mark, and issues only if some bank is open.
 
 Host and PIM commands never reach each other's rows. Host commands are held
 in PIM mode and during a window, an ACTAB is preceded by a PREA of any open
@@ -156,32 +160,64 @@ kernel opened.
 
 Every REFI cycles (mode register 0x8C, 109 at reset) the next bank in
 round-robin order 0 to 31 owes one more refresh, so each bank accrues one
-refresh every 32 x REFI cycles (3,488 cycles, or 3.9 µs, at reset). A bank's
-debt lies between 0 and 8 and never exceeds 8. A REFPB clears one owed
-refresh, whether the scheduler or the host issued it. A bank that owes 1 or
-more is refreshed opportunistically when it is closed and idle, and one
-that owes 4 or more is forced and takes the highest priority, with a PRE
-first if the host holds it open. A refresh PRE goes only to a bank that is
-urgent in that cycle. While a forced refresh targets a bank, host column
-commands to that bank wait. A forced refresh goes to the lowest-numbered
-forced bank that can go in that cycle, or else waits for the
-lowest-numbered forced bank. An opportunistic refresh takes the
-lowest-numbered eligible bank. With refresh disabled (POLICY bit 0) the
-partition neither accrues debt nor issues any refresh.
+refresh every 32 x REFI cycles (3,488 cycles, or 3.9 µs, at reset). A REFPB
+clears one owed refresh, whether the scheduler or the host issued it. A
+bank that owes 1 or more is refreshed opportunistically when it is closed
+and idle, and one that owes 4 or more is forced and takes the highest
+priority, with a PRE first if the host holds it open. A refresh PRE goes
+only to a bank that is urgent in that cycle. While a forced refresh targets
+a bank, host column commands to that bank wait.
+
+The scheduler chooses its target a cycle ahead. A forced refresh goes to
+the lowest-numbered forced bank, other than the bank chosen for the cycle
+before, that can go in that cycle, or else waits for the lowest-numbered
+forced bank. An opportunistic refresh takes the lowest-numbered eligible
+bank other than the bank chosen for the cycle before. A bank whose cycle
+another row command took (a host ACT, for example) is therefore passed over
+once.
+
+With refresh disabled (POLICY bit 0 at 0) the partition accrues no debt and
+issues no refresh, except that a refresh chosen before the write may still
+issue in the next cycle. The debt that each bank holds is kept, a host
+REFPB still clears one owed refresh, and the rest is paid once refresh is
+enabled again. Until then the debt counts as none. No bank is urgent
+(``host_status[7]`` is 0), no window is requested for it, a window's done
+does not wait for it, and the re-activation ACT of a marked bank does not
+wait for its REFPB.
 
 In PIM mode a bank holds the kernel's row. Outside a window the partition
-then refreshes only closed banks with REFPB, never issues a PRE for
+then refreshes only closed banks with REFPB, issues no single-bank PRE for
 refresh, and makes no opportunistic refresh, because host commands are
 held. An ACTAB that waits for closed and ready banks lets one REFPB go
 ahead of it for each bank that was urgent when the ACTAB arrived. A bank
 that turns urgent while the ACTAB waits is left to the window that it
 requests (section 2.5). At a REFI below tRFCpb a new REFPB would otherwise
-always keep one bank busy, and the ACTAB would never issue. A bank that
-reaches a debt of 4 in PIM mode has 4 x 32 x REFI cycles (13,952 at reset)
-before it would exceed 8, against a window that opens within one
-instruction and the drain of the command FIFO. With the reset timing
-values, the longest instruction (a COL of 256 PIMAB at tCCD = 2) takes
-about 512 cycles.
+always keep one bank busy, and the ACTAB would never issue.
+
+A bank that turns urgent in PIM mode requests a quiesce window, which opens
+at the next instruction boundary once the command FIFO has drained
+(section 2.5). The window is the normal path. A bank takes at least
+32 x REFI cycles to go from a debt of 4 to 6, and only a long instruction
+outlasts that, such as a COL at a large tCCD (256 PIMAB at tCCD = 63 take
+about 16,000 cycles). The partition therefore also pays its debt inside an
+instruction, in a refresh break. A break starts when a bank owes 6 or more
+while the kernel's row is open, from its ACTAB to the first precharge, and
+refresh is enabled. The partition holds its PIMABs, closes every bank with
+one PREA as soon as tRAS and tRTP allow, and forces the refresh of every
+bank that owes, as in a window. When no bank is open and none owes, it
+issues an ACTAB of the row of the kernel's last ACTAB, which it keeps, and
+then lets the held PIMAB go. The kernel does not stop, and no window is
+needed. A window, or an ACTAB, PREAB or END that completes at the head of
+the command FIFO, ends a break without the partition's ACTAB.
+
+From a debt of 6 a bank needs at least 2 x 32 x REFI cycles to exceed 8,
+which is 768 cycles at the smallest supported REFI of 12. At the largest
+legal timing values a break reaches the bank's first REFPB within about
+320 cycles. The PREA takes at most 1 + max(tRAS, tRTP) cycles and the REFPB
+tRP more, 127 in all, and the lower-numbered banks may take up to 6
+refreshes each first when tRFCpb is small. A bank's debt therefore lies
+between 0 and 8 and never exceeds 8, for every legal register value and
+kernel.
 
 2.4 PIM mode
 ------------
@@ -210,6 +246,8 @@ queue until END. Before an ACTAB the partition issues PREA if any bank is
 open. END issues PREA only if a bank is open and then leaves PIM mode. END,
 and a PREAB that finds every bank closed, complete without a DRAM command.
 Every spine command counts once in the completion count when it is done.
+The sequencer sees a refresh break (section 2.3) only as later
+completions.
 
 When a member is lost, because of its channel reset or an absent link, the
 sequencer sets ``pim_status[2]``, drops the channel from the members and
@@ -229,8 +267,8 @@ Every partition joins a granted window, whether it asked or not, also
 outside PIM mode. It holds host commands, row and column, from the cycle
 after it sees the grant until it sees the grant fall, and its refresh stays
 forced for that whole time, so that no debt is left when host traffic
-resumes. A partition that finishes early therefore waits for the slowest
-one, and a transfer in one channel holds the host in all eight. Each
+resumes, unless refresh is disabled (section 2.3). A partition that
+finishes early therefore waits for the slowest one, and a transfer in one channel holds the host in all eight. Each
 partition closes its open banks with one PREA, issues every refresh that it
 owes, runs its transfer if it has one, and raises done when no bank owes,
 none is open and the transfer is done. The PREA is the only command that
@@ -404,7 +442,11 @@ Reset asserted            Effect
                           in PIM mode leaves it as on an aborted END and sets
                           its kernel aborted flag. Saves, restores and
                           forwarded writes are refused, and each sets the PIM
-                          reset error flag.
+                          reset error flag. The kernel store, the general
+                          stores and the scalar store keep their contents. A
+                          forwarded write that a partition took at its head
+                          shortly before the reset may be lost, without the
+                          PIM reset error flag.
 ========================  =====================================================
 
 After either reset the partition ignores the returns of reads that were
@@ -438,21 +480,29 @@ reset. A bank that owed less receives refreshes it did not need, which do
 no harm. The sequence on ``tsv_cmd`` is given in the Windsock-PRA
 interface, section 8.3.
 
-With the reset register values ``host_stall`` falls about 340 cycles after
-``rst_ch_n`` rises. The forced refreshes sweep banks 0 to 31 in consecutive
-cycles, and each bank is ready again after tRFCpb = 32 cycles, just as its
-turn comes round, so the 256 REFPB take 256 cycles. The steps are shown in
-the following table.
+The steps at the top's pins with the reset register values are shown in the
+following table, with cycles counted from the one in which ``rst_chN_n``
+rises. The target of a forced refresh is chosen a cycle ahead, and one that
+finds no forced bank ready waits for the lowest-numbered one (section 2.3).
+With tRFCpb = 32 each bank is ready again just as its turn comes round, so
+every round after the first loses one cycle after its REFPB of bank 0, and
+the 256 REFPB take 263 cycles. Banks 1 to 3 accrue a refresh during the
+sequence and each gets a ninth REFPB.
 
 ==========================================  =======  =======
 Step                                        Cycles   Cycle
 ==========================================  =======  =======
-``rst_ch_n`` rises                                   0
+``rst_chN_n`` rises                                  0
 synchronizer release                        4        4
 wait before the PREA                        64       68
-PREA to the first REFPB (tRP)               14       82
-256 REFPB, one per cycle                    256      338
+TSV port register: PREA on ``tsv_cmd_chN``  1        69
+PREA to the first REFPB (tRP)               14       83
+256th REFPB, eight to every bank            262      345
+ninth REFPB of banks 1 to 3                 5        350
+``host_stall_chN`` falls                    1        351
 ==========================================  =======  =======
+
+These cycles are the same in every channel.
 
 The DRAM keeps accruing refreshes through the reset, so a long
 ``rst_chN_n`` uses up the margin that a bank has left below 8.
@@ -489,11 +539,19 @@ resets                into each                          ``reset_sync``
                       domain
 ====================  ===============  ================  ==========================
 
-Every crossing path is bounded to 500 ps with
+Every crossing path, resets included, is bounded to 500 ps with
 ``set_max_delay -ignore_clock_latency`` and has
 ``set_false_path -hold``. Half a period keeps the bits of a Gray pointer
 within one receiving cycle of each other, and it keeps each pointer inside
 one cycle of the receiving clock, which the loops below assume.
+
+A crossing that enters the partition at a pin is bounded in two shares.
+These are the quiesce and scalar grants from the top's ``pim_clk``
+registers and the resets ``rst_ch_n`` and ``pim_rst_n``. The top keeps
+300 ps up to the partition pin, and the partition keeps 200 ps from the pin
+to the synchronizer, on top of the pin's input delay. A reset port of the
+top keeps the whole 500 ps to the top's own ``reset_sync`` stages. Flat
+timing checks each of these paths against the whole 500 ps.
 
 4.2 Restore skid loop
 ---------------------
@@ -592,8 +650,9 @@ room (``test=save``).
 4.5 Save and restore cycle counts
 ---------------------------------
 
-Both counts are in ``pim_clk`` cycles, taken at the top's pins, and start
-in the cycle in which ``host_status_chN[2]`` (busy) rises. The save count
+Both counts are in ``pim_clk`` cycles at equal ``ck_chN`` and ``pim_clk``
+frequencies, taken at the top's pins, and start in the cycle in which
+``host_status_chN[2]`` (busy) rises. The save count
 (``FIGURE save_cycles``) ends when ``host_status_chN[3]`` (done) rises, and
 the restore count (``FIGURE restore_cycles``) at the 128th RWR on
 ``tsv_cmd_chN``. The wait from the XFER write to busy comes before both
@@ -643,13 +702,17 @@ RWR in the issue register                                 1        526
 TSV port register: 128th RWR on ``tsv_cmd_chN``           1        527
 ========================================================  =======  =======
 
-A restore takes at most 527 cycles (512 + 15), which is 33 under 560. The
-tap's own pace gives the same figure. Its first RWR reaches
-``tsv_cmd_chN`` in cycle 19, four words after the first word is read from
-the FIFO, and 127 more at one every 4 cycles end in cycle 19 + 508 = 527.
-The tap issues one RWR every max(4, WL) cycles, so each cycle of WL above 4
-adds 127 cycles, and the restore meets 560 only for WL up to 4 (4 at
-reset). Both counts also assume tCCD of 4 or less (2 at reset). The
+The table gives 527 cycles (512 + 15). The tap's own pace gives the same
+figure. Its first RWR reaches ``tsv_cmd_chN`` in cycle 19, four words after
+the first word is read from the FIFO, and 127 more at one every 4 cycles
+end in cycle 19 + 508 = 527. As for a save, a host command can still issue
+in the start cycle. A host RD there is on ``tsv_cmd_chN`` in cycle 1 and
+holds the first RWR until cycle 1 + tRTW. A restore therefore takes at most
+527 + max(0, tRTW - 18) cycles, which is 527 at the reset value of
+tRTW = 6, 33 under 560, and 572 at tRTW = 63. It meets 560 for tRTW up to
+51. The tap issues one RWR every max(4, WL) cycles, so each cycle of WL
+above 4 adds 127 cycles, and the restore meets 560 only for WL up to 4 (4
+at reset). Both counts also assume tCCD of 4 or less (2 at reset). The
 general store read and the lane's launch register rest on the typical-only
 SRAM view, so those steps are estimates.
 
@@ -692,10 +755,11 @@ kernel, busy is therefore high at the latest in cycle
   max(T, E + 3) + 13 = 15 + S + R,  with R = max(0, E + 3 - T),
 
 where E belongs to the last window granted before cycle T. This is the rule
-for the wait. The top testbench checks it for every transfer that no kernel
-overlaps, in every run, and fails the run on a miss. It allows one cycle
-more, because it reads the ``pim_clk`` count at ``ck_chN`` edges. The runs
-meet the testbench's bound with at least 3 cycles to spare.
+for the wait at equal clock frequencies. The top testbench checks it for
+every transfer that no kernel overlaps, in every run, and fails the run on a
+miss. It allows one cycle more, because it reads the ``pim_clk`` count at
+``ck_chN`` edges. The runs meet the testbench's bound with at least 3 cycles
+to spare.
 
 R is the rest of a window that other channels hold open. A window ends when
 its transfers and refreshes are done (section 2.5), and a transfer ends
@@ -717,9 +781,10 @@ kernel for one more instruction, because the partition's request follows
 its done by one cycle and can arrive after the sequencer has decided. The
 rule is therefore stated and checked outside a kernel only.
 
-The figures measured by the testbenches are given in the following table.
-Every figure is the largest over all transfers of the run, in which all
-eight channels save and restore general and scalar registers at once.
+The figures measured by the testbenches are given in the following table,
+with the derived bounds at the reset register values. Every figure is the
+largest over all transfers of the run, in which all eight channels save and
+restore general and scalar registers at once.
 
 ========================  =============  =========================  ==============  =======
 Figure                    Derived bound  Top testbench,             Sign-off run    Limit
