@@ -86,7 +86,8 @@ ci-early:
 	$(SIGNOFF) run signoff/channel.toml --early $(CHANNEL_PLACED)
 	$(SIGNOFF) run signoff/windsock.toml --early $(WINDSOCK_SYNTH) -D views=build/channel/early
 
-ci-checks: depth-check xcheck scan-capture check-floorplan-channel port-buffers-fixture pins-inside-fixture
+ci-checks: depth-check xcheck scan-capture check-floorplan-channel port-buffers-fixture pins-inside-fixture \
+           hold-buffers-fixture flat-skew-fixture
 
 # ----------------------------------------------------------------------------
 # Hand-off views and sign-off

@@ -38,7 +38,8 @@ RUN_NAMES        ?=
 
 .PHONY: check-floorplan-channel check-floorplan-windsock scan-shift-channel scan-shift-windsock \
         scan-capture clock-targets-channel clock-targets-windsock flat-timing skew-schedule \
-        port-buffers port-buffers-fixture pins-inside pins-inside-fixture
+        port-buffers port-buffers-fixture pins-inside pins-inside-fixture hold-buffers-fixture \
+        flat-skew-fixture
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed database
@@ -86,9 +87,16 @@ scan-shift-windsock:
 # Clock tree, cell mix and outline targets
 # ----------------------------------------------------------------------------
 
+# The database that a level's sign-off reads, as its configuration names
+# it, under BUILD. The hold-buffer share is judged on that database alone,
+# which at the top is the ECO's.
+signoff_odb = $(patsubst build/%,$(BUILD)/%,$(subst $$result,$(WINDSOCK_VARIANT), \
+  $(shell sed -n 's/^odb *= *"\([^"]*\)".*/\1/p' signoff/$(1).toml)))
+
 # One session per corner. Both corners run before the target fails.
 clock_targets = LEVEL=$(1) CORNER=$(2) ODB=$(3) SPEF=$(call clock_spef,$(3),$(4),$(5)) \
   SDC=constraints/$(1)_func.sdc RC_FILE=flow/$(1)/parasitics.tcl SKEW_PLAN=flow/skew_plan.csv $(6) \
+  SIGNOFF_ODB=$(call signoff_odb,$(1)) \
   $(OPENROAD_RUN) scripts/clock_targets.tcl > $(CHECKS)/clock_targets_$(1)_$(2).log 2>&1 || status=1; \
   grep -E '^(TARGET|clock targets)' $(CHECKS)/clock_targets_$(1)_$(2).log;
 
@@ -114,7 +122,8 @@ clock-targets-windsock: | clock-targets-channel
 # ----------------------------------------------------------------------------
 
 # Flat timing of both levels, one session per mode and corner, each stopped
-# and failed at FLAT_TIMEOUT. A run without a PASS line fails.
+# and failed at FLAT_TIMEOUT. A run without a PASS line fails. The func
+# runs also judge each clock's skew through the hierarchy.
 FLAT_TIMEOUT     ?= 15m
 FLAT_MODES       ?= func shift
 FLAT_CORNERS     ?= slow fast
@@ -130,6 +139,7 @@ flat-timing:
 	    log=$(FLAT_LOGS)/flat_timing_$${mode}_$$corner.log; \
 	    start=$$(date +%s); \
 	    CORNER=$$corner MODE=$$mode SDC=$(FLAT_CONSTRAINTS)/windsock_$$mode.sdc PATH_COUNT=$(FLAT_PATHS) \
+	      SKEW_PLAN=flow/skew_plan.csv \
 	      TOP_NETLIST=$(WINDSOCK_NETLIST) CHANNEL_NETLIST=$(CHANNEL_NETLIST) \
 	      TOP_SPEF=$(WINDSOCK_SIGNOFF)/parasitics/$$spef CHANNEL_SPEF=$(CHANNEL_SIGNOFF)/parasitics/$$spef \
 	      timeout -k 30 $(FLAT_TIMEOUT) $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1 && code=0 || code=$$?; \
@@ -147,6 +157,58 @@ flat-timing:
 	    echo "flat timing: $$mode $$corner ran $$seconds s"; \
 	  done; \
 	done; exit $${status:-0}
+
+# ----------------------------------------------------------------------------
+# Hold-buffer share and hierarchy skew fixtures
+# ----------------------------------------------------------------------------
+
+# The share passes on a database whose hold buffers of every kind take
+# 5.0% of cell area beside 7.8 um2 of other ECO and clock buffers. It fails
+# on one whose ECO shift hold buffers bring the share to 9.1%, of which
+# repair's own are 2.1%, and on a database that sign-off does not read.
+HOLD_FIXTURE := $(CHECKS)/hold_buffers
+hold_share = LEVEL=windsock CORNER=slow ODB=$(HOLD_FIXTURE)/$(1).odb SIGNOFF_ODB=$(HOLD_FIXTURE)/$(2).odb \
+  ONLY=cell_mix $(OPENROAD_RUN) scripts/clock_targets.tcl > $(HOLD_FIXTURE)/$(1)_on_$(2).log 2>&1
+
+hold-buffers-fixture:
+	mkdir -p $(HOLD_FIXTURE)
+	for name in good bad; do \
+	  CELL_LISTS="tests/hold_buffers/base.txt tests/hold_buffers/$$name.txt" ODB=$(HOLD_FIXTURE)/$$name.odb \
+	    $(OPENROAD_RUN) tests/hold_buffers/make_db.tcl > $(HOLD_FIXTURE)/make_$$name.log 2>&1 || exit 1; \
+	done
+	$(call hold_share,good,good) || { cat $(HOLD_FIXTURE)/good_on_good.log; exit 1; }
+	grep -E '^(TARGET|clock targets)' $(HOLD_FIXTURE)/good_on_good.log
+	for case in bad,bad good,bad; do \
+	  odb=$${case%,*}; signoff=$${case#*,}; log=$(HOLD_FIXTURE)/$${odb}_on_$$signoff.log; \
+	  if $(call hold_share,$${odb},$${signoff}); then \
+	    echo "hold-buffers-fixture: the check passed $$odb.odb with $$signoff.odb signed off"; exit 1; fi; \
+	  grep -q '^TARGET hold_buffer_share_pct .* FAIL$$' $$log || { cat $$log; exit 1; }; \
+	  grep -E '^(TARGET hold|clock targets: (hold buffers|FAIL|PASS))' $$log; \
+	done
+	echo "hold-buffers-fixture: the check fails on ECO hold buffers past the share and off the signed-off database"
+
+# The skew through the hierarchy passes on a fixture whose partition
+# registers lie between the top's, with the top's SRAM about 100 ps early
+# by its planned offset. It fails at SS when the partition's parasitics put
+# two of its registers 118 ps after the earliest top register, while each
+# level alone spreads less than 80 ps.
+flat_skew = CORNER=$(2) MODE=func ONLY=hierarchy_skew SDC=tests/flat_skew/windsock_func.sdc \
+  SKEW_PLAN=tests/flat_skew/skew_plan.csv TOP_NETLIST=tests/flat_skew/top.v CHANNEL_NETLIST=tests/flat_skew/channel.v \
+  TOP_SPEF=tests/flat_skew/top.spef CHANNEL_SPEF=tests/flat_skew/channel_$(1).spef \
+  $(STA_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_skew/$(1)_$(2).log 2>&1
+
+flat-skew-fixture:
+	mkdir -p $(CHECKS)/flat_skew
+	for corner in slow fast; do \
+	  $(call flat_skew,good,$$corner) || { cat $(CHECKS)/flat_skew/good_$$corner.log; exit 1; }; \
+	  grep -E '^(FLAT .*pim_clk|flat timing: (skew pim_clk  [0-9]|PASS|FAIL))' $(CHECKS)/flat_skew/good_$$corner.log; \
+	done
+	if $(call flat_skew,bad,slow); then \
+	  echo "flat-skew-fixture: the check passed partition registers 118 ps after the earliest top register"; exit 1; fi
+	grep -q '^FLAT func  slow  pim_clk_hierarchy_skew_ps .* FAIL$$' $(CHECKS)/flat_skew/bad_slow.log || \
+	  { cat $(CHECKS)/flat_skew/bad_slow.log; exit 1; }
+	grep -E '^(FLAT .*pim_clk|flat timing: (skew pim_clk|PASS|FAIL))' $(CHECKS)/flat_skew/bad_slow.log
+	echo "flat-skew-fixture: the check fails on a clock spread past 100 ps through the hierarchy"
 
 # ----------------------------------------------------------------------------
 # Skew schedule
@@ -245,7 +307,7 @@ windsock-eco-route-again:
 	  ECO_SCRIPT=$(WINDSOCK_SRC)/flow/windsock/eco.tcl ECO_FIRST_ROUTE_END_ITER=$(ECO_FIRST_ROUTE_END_ITER) \
 	  ECO_SOURCE=$(WINDSOCK_BASE) ECO_HOLD_MARGIN=$(WINDSOCK_ECO_HOLD_MARGIN) \
 	  ECO_SHIFT_CONSTRAINTS=$(WINDSOCK_SRC)/constraints/windsock_shift.sdc
-	grep -q '^eco: detailed routing left [1-9][0-9]* markers; routing again, pass 1' \
+	grep -q '^eco: detailed routing left [1-9][0-9]* markers on .*routing again, pass 1' \
 	  $(WINDSOCK_WORK)/logs/asap7/windsock/route_again/6_0_eco.log
 	grep -q '^eco: detailed routing ends with 0 markers' $(WINDSOCK_WORK)/logs/asap7/windsock/route_again/6_0_eco.log
 	echo "windsock-eco-route-again: the route-again pass ran and ended with no marker"

@@ -10,9 +10,12 @@ set corner      $::env(CORNER)
 set mode        $::env(MODE)
 set partitions  {channel_0 channel_1 channel_2 channel_3 channel_4 channel_5 channel_6 channel_7}
 set match_limit 20.0
+set skew_limit  100.0
 set path_count  [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 10}]
+set only        [expr {[info exists ::env(ONLY)] ? $::env(ONLY) : ""}]
 set failures    0
 set start_time  [clock seconds]
+if {$only ni {"" hierarchy_skew}} { error "ONLY is hierarchy_skew or unset, not $only" }
 
 proc verdict {name value limit pass} {
   global failures
@@ -40,7 +43,7 @@ proc finish {} {
 # Every input is checked before the long read, so that a missing one fails
 # at once instead of after minutes of timing.
 set input_files {}
-foreach name {TOP_NETLIST CHANNEL_NETLIST TOP_SPEF CHANNEL_SPEF SDC} {
+foreach name {TOP_NETLIST CHANNEL_NETLIST TOP_SPEF CHANNEL_SPEF SDC SKEW_PLAN} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     set path [expr {[info exists ::env($name)] ? $::env($name) : "(not set)"}]
     puts "flat timing: no file for $name: $path"
@@ -97,18 +100,122 @@ foreach instance $partitions {
 step constrained
 
 # ----------------------------------------------------------------------------
+# Skew through the hierarchy
+# ----------------------------------------------------------------------------
+
+# The partition a pin belongs to, or top.
+proc owner {name} {
+  if {[regexp {^(channel_\d+)/} $name -> instance]} { return $instance }
+  return top
+}
+
+# The clocks that enter a partition by one of its clock pins, read at the
+# leaf pins inside, because a hierarchical pin carries no clock.
+proc entering_clocks {instance port} {
+  set clocks {}
+  set connected [[get_pins $instance/$port] connected_pin_iterator]
+  while {[$connected has_next]} {
+    set leaf [$connected next]
+    if {[$leaf is_hierarchical] || [get_property $leaf is_port]} continue
+    if {![string match $instance/* [get_full_name $leaf]]} continue
+    foreach clock [get_property $leaf clocks] { lappend clocks [get_full_name $clock] }
+  }
+  $connected finish
+  return [lsort -unique $clocks]
+}
+
+# Each clock's spread of arrival over the registers of both levels that the
+# skew plan gives no offset at this corner. The registers are every
+# register clock pin of the flat design (flip-flops, latches and SRAMs,
+# without clock gates), and the SRAMs fall out by their planned offsets. A
+# partition's register is looked up in the partition's rows by its name
+# inside the partition, under the name of the partition pin that its clock
+# enters by, since the partition's constraints name each clock after its
+# pin. In shift every register runs on scan_clk through the functional
+# trees below the root muxes, so the figure is taken in func alone.
+if {$mode ne "func"} {
+  puts "flat timing: skew through the hierarchy is not judged in shift, which runs scan_clk on the functional trees"
+} else {
+  set top_rows       [read_skew_plan [dict get $input_files SKEW_PLAN] windsock]
+  set partition_rows [read_skew_plan [dict get $input_files SKEW_PLAN] channel]
+
+  set entering  {}
+  set unclocked 0
+  foreach instance $partitions {
+    foreach port {ck_ch pim_clk} {
+      set clocks [entering_clocks $instance $port]
+      if {[llength $clocks] == 0} {
+        puts "flat timing: $instance/$port carries no clock"
+        incr unclocked
+      }
+      foreach clock $clocks { dict set entering $instance $clock $port }
+    }
+  }
+  if {$unclocked} { verdict unclocked_partition_pins $unclocked 0 0 }
+
+  set arrivals [clock_arrivals]
+  set clocks   [lsort [lmap clock [get_clocks -quiet * -filter "is_virtual == 0"] {get_full_name $clock}]]
+  if {[llength $clocks] == 0} { verdict hierarchy_skew_ps - $skew_limit 0 }
+  foreach clock $clocks {
+    set levels  {}
+    set offsets 0
+    if {[dict exists $arrivals $clock]} {
+      dict for {pin times} [dict get $arrivals $clock] {
+        set level [owner $pin]
+        set row   ""
+        if {$level eq "top"} {
+          set row [plan_row_of $top_rows $pin $clock]
+        } elseif {[dict exists $entering $level $clock]} {
+          set row [plan_row_of $partition_rows [string range $pin [string length $level/] end] \
+                     [dict get $entering $level $clock]]
+        }
+        if {[planned_offset $row $corner] != 0} {
+          incr offsets
+          continue
+        }
+        dict lappend levels $level [list [lindex $times 1] $pin]
+      }
+    }
+
+    # The top and every partition that the clock enters must hold registers.
+    set missing {}
+    foreach level [concat top $partitions] {
+      if {$level ne "top" && ![dict exists $entering $level $clock]} continue
+      if {![dict exists $levels $level]} { lappend missing $level }
+    }
+    if {[llength $missing]} {
+      puts "flat timing: skew $clock has no register without offset in [join $missing {, }]"
+      verdict ${clock}_hierarchy_skew_ps - $skew_limit 0
+      continue
+    }
+
+    set all {}
+    foreach level [concat top $partitions] {
+      if {![dict exists $levels $level]} continue
+      set registers [lsort -real -index 0 [dict get $levels $level]]
+      lappend all {*}$registers
+      puts [format "flat timing: skew %-8s %-9s %6d registers %7.1f to %7.1f ps" $clock $level \
+        [llength $registers] [lindex $registers 0 0] [lindex $registers end 0]]
+    }
+    set all [lsort -real -index 0 $all]
+    lassign [lindex $all 0] early early_pin
+    lassign [lindex $all end] late late_pin
+    puts [format "flat timing: skew %-8s %d registers, earliest %s %.1f ps, latest %s %.1f ps, %d with a planned offset left out" \
+      $clock [llength $all] $early_pin $early $late_pin $late $offsets]
+    set skew [expr {$late - $early}]
+    verdict ${clock}_hierarchy_skew_ps [format %.1f $skew] $skew_limit [expr {$skew <= $skew_limit}]
+  }
+}
+step "hierarchy skew"
+if {$only eq "hierarchy_skew"} finish
+
+# ----------------------------------------------------------------------------
 # Whole design
 # ----------------------------------------------------------------------------
 
 proc slack_ps {value} {
   if {![string is double -strict $value] || abs($value) > 1e9} { return "" }
   return $value
-}
-
-# The partition a pin belongs to, or top.
-proc owner {name} {
-  if {[regexp {^(channel_\d+)/} $name -> instance]} { return $instance }
-  return top
 }
 
 foreach {check side} {setup max hold min} {
