@@ -71,3 +71,14 @@ set_input_delay {*}$shift_clock 0 [get_ports {rst_ch_n pim_rst_n}]
 # ----------------------------------------------------------------------------
 
 source $constraints_dir/channel_crossings.sdc
+
+# The shift input delays count from scan_clk's mean arrival at the
+# registers, which the ck_ch tree sets, so the partition's share of a
+# crossing that enters at a port counts from that arrival too.
+if {[info exists sync_inputs] && $port_shares} {
+  set shift_latency [mean_clock_arrival scan_clk]
+  set_max_delay [expr {$boundary_max + $shift_latency + $crossing_share}] -ignore_clock_latency \
+    -from $spine_inputs -to $sync_inputs
+  set_max_delay [expr {$shift_latency + $crossing_share}] -ignore_clock_latency \
+    -from [get_ports {rst_ch_n pim_rst_n}] -to $reset_pins
+}
