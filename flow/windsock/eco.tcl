@@ -701,10 +701,16 @@ if {min($hold, $slow_hold) < $margin} {
 # warned (RSZ-3015): 518 of the first round's 528 shift hold buffers were
 # never made. A port that a partition pin drives, abutting it, is left:
 # the partition buffers that pin itself, and the top has no room between
-# them. A name that resolves to none of these stops the stage.
+# them. So is a partition pin on a net that the clock tree stage kept from
+# repair, between an input port and the pin it abuts. A name that resolves
+# to none of these stops the stage.
 proc hold_pin {name} {
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 1} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            return {}
+        }
         return $pin
     }
     set bterm [[ord::get_db_block] findBTerm $name]
@@ -741,7 +747,7 @@ set hold_serial [last_serial {^eco_hold_(\d+)$}]
 foreach pin [dict keys $left] {
     set load [hold_pin $pin]
     if {$load eq ""} {
-        puts "eco: hold at $pin: driven by a partition pin, left"
+        puts "eco: hold at $pin: a port abutting its partition pin, left"
         continue
     }
     insert_buffer -buffer_cell $hold_cell -load_pins $load -buffer_name eco_hold_[incr hold_serial]
@@ -757,7 +763,7 @@ set shift_left    0
 dict for {pin count} $shift_needs {
     set load [hold_pin $pin]
     if {$load eq ""} {
-        puts "eco: shift hold at $pin: driven by a partition pin, left"
+        puts "eco: shift hold at $pin: a port abutting its partition pin, left"
         incr shift_left
         continue
     }

@@ -575,6 +575,27 @@ global_connect
 estimate_parasitics -placement
 report_clock_skew
 
+# A port that abuts its partition pin leaves no room for a cell between
+# them. R43's repair put a hold buffer on host_cmd_ch4[7] in the channel
+# between two partitions, whose nets then crossed channel_4 at the north
+# edge and left 270 overflows in global routing. Such nets are kept from
+# repair, and the partition meets the hold of its own pins.
+set abutting 0
+foreach net [$block getNets] {
+    set bterms [$net getBTerms]
+    set iterms [$net getITerms]
+    if {[llength $bterms] != 1 || [llength $iterms] != 1} continue
+    set iterm [lindex $iterms 0]
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set port [[lindex $bterms 0] getBBox]
+    set pin  [$iterm getBBox]
+    if {[$port xMax] < [$pin xMin] - $::dbu || [$port xMin] > [$pin xMax] + $::dbu ||
+        [$port yMax] < [$pin yMin] - $::dbu || [$port yMin] > [$pin yMax] + $::dbu} continue
+    $net setDoNotTouch 1
+    incr abutting
+}
+puts "windsock: $abutting nets between a port and its abutting partition pin kept from repair"
+
 # The hold endpoints that repair meets, by group, for the run's record.
 report_checks -path_delay min -format end -group_path_count 40
 repair_timing_helper
