@@ -201,6 +201,7 @@ module channel_tb;
     .read_latency      (dram_read_latency),
     .write_latency     (dram_write_latency),
     .refresh_check     (refresh_check),
+    .refresh_enable    (regs[R_POL] != 0),
     .fill              (dram_fill),
     .fill_seed         (32'(seed)),
     .bank_open         (dram_bank_open),
@@ -393,10 +394,14 @@ module channel_tb;
     bit          latency;
     bit          exact;
     bit          twin;
+    bit          paired;
   } item_t;
 
   item_t       items [$];
   longint      last_item_issue = 0;
+  longint      last_item_sent  = 0;
+  longint      last_row_issue  = 0;
+  longint      last_col_issue  = 0;
   int          items_issued    = 0;
   int          reopen_acts     = 0;
   int          silent_pres     = 0;
@@ -463,6 +468,7 @@ module channel_tb;
     logic [2:0]  row_op   = row_half[27:25];
     logic [2:0]  col_op   = col_half[27:25];
     bit          twin     = col_op inside {COL_RD, COL_WR};
+    bit          paired;
     int          bank;
     int          address;
     int          data;
@@ -479,15 +485,23 @@ module channel_tb;
           dropped = 1;
           protocol_drops++;
         end else
-          items.push_back('{row_half, 0, sent, next.latency, next.exact, twin});
+          items.push_back('{row_half, 0, sent, next.latency, next.exact, twin, 0});
       end
-      ROW_PRE, ROW_PREA, ROW_REFPB:
-        items.push_back('{row_half, 0, sent, next.latency, next.exact, twin});
+      ROW_REFPB: begin
+        bank = row_half[24:20];
+        if (gen_view_open(bank)) begin
+          dropped = 1;
+          protocol_drops++;
+        end else
+          items.push_back('{row_half, 0, sent, next.latency, next.exact, twin, 0});
+      end
+      ROW_PRE, ROW_PREA:
+        items.push_back('{row_half, 0, sent, next.latency, next.exact, twin, 0});
       ROW_MRW: begin
         address = row_half[24:17];
         data    = row_half[16:1];
         if (address < 'h80)
-          items.push_back('{row_half, 0, sent, next.latency, next.exact, twin});
+          items.push_back('{row_half, 0, sent, next.latency, next.exact, twin, 0});
         else if (address == MR_XFER) begin
           xfer_words++;
           if (pim_rst_n !== 1'b1)
@@ -509,15 +523,22 @@ module channel_tb;
       default: protocol_drops++;
     endcase
 
+    sent_view_update(row_half, dropped);
+
+    // The column half goes in the cycle its row half leaves unless the row
+    // half closes or opens its bank, and is dropped if its bank is closed
     case (col_op)
       COL_NOP: ;
-      // Row first is allowed, so a two-half word times its row half alone
-      COL_RD, COL_WR:
-        items.push_back('{col_half, 1, sent, next.latency && row_op == ROW_NOP, next.exact && row_op == ROW_NOP, 0});
+      COL_RD, COL_WR: begin
+        bank   = col_half[24:20];
+        paired = !(row_op == ROW_PREA || (row_op inside {ROW_ACT, ROW_PRE, ROW_REFPB} && row_half[24:20] == bank));
+        if (!gen_view_open(bank))
+          protocol_drops++;
+        else
+          items.push_back('{col_half, 1, sent, next.latency && paired, next.exact && paired, 0, paired});
+      end
       default: protocol_drops++;
     endcase
-
-    sent_view_update(row_half, dropped);
   endtask
 
   // View at the host's own send point, used to spot deliberate errors
@@ -807,6 +828,9 @@ module channel_tb;
   int          urgent_seen    = 0;
   longint      refresh_log [$];
   int          refresh_bank_log [$];
+  bit          refresh_on     = 1;
+  int          policy_age     = 0;
+  bit          limit_reported = 0;
 
   function automatic int max_owed();
     int value = 0;
@@ -828,10 +852,16 @@ module channel_tb;
     refresh_strict  = 0;
     sync_candidate  = 0;
     first_bank_zero = 1;
+    refresh_on      = 1;
   endtask
 
+  // With refresh disabled no slot accrues and the debt is kept. The model
+  // stops when the POLICY write is sent, a cycle or two ahead of the
+  // partition, so it may miss a slot but never counts one too many.
   task automatic refresh_tick();
-    if (refresh_synced && cyc == next_tick) begin
+    bit over = 0;
+    policy_age = refresh_on ? 0 : policy_age + 1;
+    if (refresh_synced && refresh_on && cyc == next_tick) begin
       owed[next_bank]++;
       next_bank = (next_bank + 1) % BANKS;
       next_tick = cyc + regs[R_REFI];
@@ -839,8 +869,12 @@ module channel_tb;
     if (max_owed() > max_owed_seen)
       max_owed_seen = max_owed();
     for (int b = 0; b < bank_count; b++)
-      if (owed[b] > OWED_MAX)
-        fail($sformatf("bank %0d owes %0d refreshes", b, owed[b]));
+      if (owed[b] > OWED_MAX) begin
+        if (!limit_reported)
+          fail($sformatf("bank %0d owes %0d refreshes", b, owed[b]));
+        over = 1;
+      end
+    limit_reported = over;
   endtask
 
   task automatic refresh_done(int bank, bit by_host);
@@ -851,6 +885,8 @@ module channel_tb;
         owed[bank]--;
       return;
     end
+    if (policy_age > 6)
+      fail($sformatf("refresh of bank %0d with refresh disabled", bank));
     if (first_bank_zero && bank != 0)
       fail($sformatf("first refresh after reset went to bank %0d", bank));
     first_bank_zero = 0;
@@ -891,6 +927,10 @@ module channel_tb;
   int          ends_matched    = 0;
   int          actab_matched   = 0;
   int          pimab_matched   = 0;
+  int          kernel_row      = 0;
+  bit          in_break        = 0;
+  int          breaks          = 0;
+  int          break_owed_max  = 0;
 
   function automatic bit skippable(item_t item);
     if (item.column)
@@ -951,6 +991,8 @@ module channel_tb;
     if (item.exact) begin
       exact_checks++;
       expected = latest(item.sent + 3, latest(earliest, last_item_issue + 1));
+      if (item.paired && item.sent == last_item_sent)
+        expected = latest(item.sent + 3, latest(earliest, last_item_issue));
       if (cyc != expected)
         fail($sformatf("host %s issued at %0d, first legal cycle %0d", name, cyc, expected));
     end
@@ -965,6 +1007,11 @@ module channel_tb;
     if (spine_quiesce_grant === 1'b1 && grant_age > 4 && spine_quiesce_done !== 1'b1 && window_issue == 0)
       window_issue = cyc;
     last_item_issue = cyc;
+    last_item_sent  = item.sent;
+    if (item.column)
+      last_col_issue = cyc;
+    else
+      last_row_issue = cyc;
     items_issued++;
   endtask
 
@@ -1027,6 +1074,10 @@ module channel_tb;
           pim_ok = 1;
         end else if (top_side.quiesce_grant || spine_quiesce_done || cyc < pim_flush_until)
           pim_ok = 1;
+        else if (pim_active && !in_break && all_open() && dram_row[0] == kernel_row) begin
+          break_begin();
+          pim_ok = 1;
+        end
         if (pim_ok)
           for (int b = 0; b < bank_count; b++)
             if (dram_open[b])
@@ -1056,14 +1107,19 @@ module channel_tb;
       end
 
       ROW_ACTAB: begin
-        pim_drop_optional(SPINE_ACTAB, {5'b0, half[19:5]});
-        if (pim_expect.size() == 0 || pim_expect[0].word[19:18] != SPINE_ACTAB)
-          fail("unexpected ACTAB");
+        if (in_break && (pim_expect.size() == 0 || pim_expect[0].word[19:18] != SPINE_ACTAB))
+          break_end(half[19:5]);
         else begin
-          if (pim_expect[0].word[14:0] != half[19:5])
-            fail($sformatf("ACTAB row %0h, sent %0h", half[19:5], pim_expect[0].word[14:0]));
-          actab_matched++;
-          pim_take();
+          pim_drop_optional(SPINE_ACTAB, {5'b0, half[19:5]});
+          if (pim_expect.size() == 0 || pim_expect[0].word[19:18] != SPINE_ACTAB)
+            fail("unexpected ACTAB");
+          else begin
+            if (pim_expect[0].word[14:0] != half[19:5])
+              fail($sformatf("ACTAB row %0h, sent %0h", half[19:5], pim_expect[0].word[14:0]));
+            kernel_row = half[19:5];
+            actab_matched++;
+            pim_take();
+          end
         end
       end
 
@@ -1089,6 +1145,10 @@ module channel_tb;
       end
 
       COL_PIMAB: begin
+        if (in_break)
+          fail("PIMAB inside a refresh break, before the kernel's row was opened again");
+        if (dram_row[0] != kernel_row)
+          fail($sformatf("PIMAB on row %0h, the kernel's row is %0h", dram_row[0], kernel_row));
         pim_drop_optional(SPINE_PIMAB, {8'b0, half[19:13], half[12:10]});
         if (pim_expect.size() == 0 || pim_expect[0].word[19:18] != SPINE_PIMAB)
           fail("unexpected PIMAB");
@@ -1107,10 +1167,37 @@ module channel_tb;
     endcase
   endtask
 
+  localparam int BREAK_DEBT = 6;
+
+  // Refresh break. A PREA that closes the kernel's row under its PIMAB must
+  // come from a debt of BREAK_DEBT, and the break reopens that row only once
+  // every owed refresh has issued. The model may trail the partition by one
+  // slot, so each bound allows one refresh.
+  task automatic break_begin();
+    if (!refresh_on)
+      fail("refresh break with refresh disabled");
+    else if (refresh_synced && max_owed() < BREAK_DEBT - 1)
+      fail($sformatf("refresh break with at most %0d refreshes owed", max_owed()));
+    if (max_owed() > break_owed_max)
+      break_owed_max = max_owed();
+    in_break = 1;
+    breaks++;
+  endtask
+
+  task automatic break_end(logic [14:0] row);
+    if (row != 15'(kernel_row))
+      fail($sformatf("ACTAB of a refresh break opens row %0h, the kernel's row is %0h", row, kernel_row));
+    if (refresh_synced && refresh_on && max_owed() > 1)
+      fail($sformatf("refresh break reopened the kernel's row with a bank owing %0d", max_owed()));
+    in_break = 0;
+  endtask
+
   // PIM expectations
   task automatic pim_take();
     pim_item_t item = pim_expect.pop_front();
     pim_matched++;
+    if (item.word[19:18] != SPINE_PIMAB)
+      in_break = 0;
     pim_active = !item.optional;
     if (item.word[19:18] == SPINE_END) begin
       pim_active = 0;
@@ -1258,6 +1345,11 @@ module channel_tb;
         refresh_tick();
         pim_silent();
         skip_silent();
+
+        // A window ends a refresh break, and done shows that it opened
+        if (spine_quiesce_done === 1'b1)
+          in_break = 0;
+
         legal         = head_legal() && host_status[ST_PIM_MODE] !== 1'b1;
         issued_before = items_issued;
         dram_row_check(row_half);
@@ -1305,6 +1397,7 @@ module channel_tb;
   // ==================================================================
 
   int     urgent_age  = 0;
+  bit     disabled_urgent = 0;
   int     owed_recent = 0;
   int     idle_age    = 0;
   int     absent_age  = 0;
@@ -1323,12 +1416,18 @@ module channel_tb;
         if (refresh_synced && owed_recent == 0)
           fail("refresh urgent shown with no bank owing 4");
       end
-      if (refresh_synced && max_owed() >= OWED_URGENT && !host_status[ST_URGENT])
+      if (refresh_synced && refresh_on && max_owed() >= OWED_URGENT && !host_status[ST_URGENT])
         urgent_age++;
       else
         urgent_age = 0;
-      if (urgent_age > 3)
+      if (urgent_age == 4)
         fail("a bank owes 4 refreshes and refresh urgent is low");
+      if (policy_age > 6 && host_status[ST_URGENT] && !disabled_urgent) begin
+        fail($sformatf("refresh urgent shown with refresh disabled, a bank owing %0d", max_owed()));
+        disabled_urgent = 1;
+      end
+      if (refresh_on)
+        disabled_urgent = 0;
 
       // Idle stall
       if (host_out.size() == 0 && items.size() == 0 && cfg_expect.size() == 0 && !pim_active
@@ -1376,6 +1475,7 @@ module channel_tb;
     pim_expect.delete();
     cfg_expect.delete();
     pim_active   = 0;
+    in_break     = 0;
     xfer_running = 0;
     last_item_issue = 0;
   endtask
@@ -1828,6 +1928,8 @@ module channel_tb;
         if (spine_quiesce_req && !req_before && refresh_synced && !xfer_running
             && max_owed() < OWED_URGENT - 1)
           fail($sformatf("quiesce request with no transfer and at most %0d refreshes owed", max_owed()));
+        if (spine_quiesce_req && !req_before && !xfer_running && policy_age > 6)
+          fail($sformatf("quiesce request with no transfer and refresh disabled, a bank owing %0d", max_owed()));
         // Host commands wait for the end of a window, which the done flag
         // shows a few cycles late.
         if (spine_quiesce_done && !done_before) begin
@@ -1835,7 +1937,7 @@ module channel_tb;
           if (window_issue != 0 && cyc - window_issue > 6)
             fail($sformatf("host command issued at %0d inside a window", window_issue));
           window_issue = 0;
-          if (refresh_synced && max_owed() > 1)
+          if (refresh_synced && refresh_on && max_owed() > 1)
             fail($sformatf("quiesce done with a bank owing %0d", max_owed()));
         end
       end
@@ -1892,6 +1994,7 @@ module channel_tb;
     foreach (pim_expect[i])
       pim_expect[i].optional = 1;
     pim_active      = 0;
+    in_break        = 0;
     pim_flush_until = 64'h7fff_ffff_ffff;
   endtask
 
@@ -1999,7 +2102,87 @@ module channel_tb;
       gen_open[b] = 0;
   endtask
 
+  // ------------------------------------------------------------------
+  // Word halves
+  // ------------------------------------------------------------------
+
+  // Wait for a refresh and then out its tRFCpb, so that the next slot is
+  // most of an interval away and no REFPB meets the word under test
+  task automatic refresh_gap();
+    int logged = refresh_log.size();
+    int waited = 0;
+    while (refresh_log.size() == logged && waited < regs[R_REFI] + 40) begin
+      @(posedge ck_ch);
+      waited++;
+    end
+    cycles(regs[R_TRFC] + 2);
+  endtask
+
+  // One word alone in the queue. Its column half is expected at n + column
+  // (0 when it is dropped), with the given stalls and protocol error.
+  task automatic word_halves(string what, logic [55:0] word, int column, int stalls, bit error);
+    int     target;
+    longint sent;
+    longint held;
+    longint col_before = last_col_issue;
+
+    refresh_gap();
+    if (host_status[ST_PROTOCOL] !== 1'b0)
+      clear_status(1 << ST_PROTOCOL);
+    target = host_words + host_out.size() + 1;
+    host_send(word, 1);
+    while (host_words < target)
+      @(posedge ck_ch);
+    sent = last_host_send;
+    drain_host();
+    cycles(10);
+
+    held = stalls_between(sent - 1, cyc - 1);
+    if (held != stalls)
+      fail($sformatf("%s: host_stall high for %0d cycles, expected %0d", what, held, stalls));
+    if ((word[27:25] inside {ROW_ACT, ROW_PRE, ROW_PREA} || (word[27:25] == ROW_MRW && !word[24])) &&
+        last_row_issue != sent + 3)
+      fail($sformatf("%s: row half at n+%0d, expected n+3 (n+4 at the top's pins)", what, last_row_issue - sent));
+    if (column == 0 && last_col_issue != col_before)
+      fail($sformatf("%s: column half issued at n+%0d, expected it dropped", what, last_col_issue - sent));
+    if (column != 0 && last_col_issue != sent + column)
+      fail($sformatf("%s: column half at n+%0d, expected n+%0d", what,
+                     last_col_issue > col_before ? last_col_issue - sent : -1, column));
+    if (host_status[ST_PROTOCOL] !== error)
+      fail($sformatf("%s: protocol error %b, expected %b", what, host_status[ST_PROTOCOL], error));
+    if (error)
+      clear_status(1 << ST_PROTOCOL);
+  endtask
+
+  task automatic halves_together();
+    int trcd = regs[R_TRCD];
+
+    // Together, at n+4 at the top's pins and with no stall
+    host_send(act_word(7, 70));
+    gen_open[7] = 1;
+    quiet(80);
+    word_halves("ACT bank 8 with RD bank 7", act_word(8, 80) | rd_word(7, 5), 3, 0, 0);
+    gen_open[8] = 1;
+    word_halves("PRE bank 8 with WR bank 7", pre_word(8) | wr_word(7, 6), 3, 0, 0);
+    gen_open[8] = 0;
+    word_halves("DRAM MRW with RD bank 7", mrw_word('h21, 'h0c0c) | rd_word(7, 7), 3, 0, 0);
+    word_halves("partition MRW with RD bank 7", mrw_word(MR_REFI, regs[R_REFI]) | rd_word(7, 8), 3, 0, 0);
+    word_halves("ACT bank 9 with RD to closed bank 10", act_word(9, 90) | rd_word(10, 9), 0, 0, 1);
+    gen_open[9] = 1;
+
+    // Split, the column half a cycle after its row half
+    word_halves("REFPB to open bank 7 with RD bank 7", row_word(ROW_REFPB, 7, 0) | rd_word(7, 10), 4, 1, 1);
+    word_halves("PRE bank 9 with RD bank 9", pre_word(9) | rd_word(9, 11), 0, 1, 1);
+    gen_open[9] = 0;
+    word_halves("ACT bank 9 with RD bank 9", act_word(9, 91) | rd_word(9, 12), 3 + trcd, trcd, 0);
+    gen_open[9] = 1;
+    word_halves("PREA with RD bank 7", row_word(ROW_PREA, 0, 0) | rd_word(7, 13), 0, 1, 1);
+    for (int b = 0; b < bank_count; b++)
+      gen_open[b] = 0;
+  endtask
+
   task automatic run_host();
+    halves_together();
     write_register(R_REFI, 4095);
     quiet(150);
 
@@ -2061,6 +2244,74 @@ module channel_tb;
     clear_status(1 << ST_PROTOCOL);
     expect_status(ST_PROTOCOL, 0, "protocol error clear");
     close_all();
+
+    clear_then_error();
+  endtask
+
+  // A STATUS clear acts at the head, in order with the errors of the words
+  // around it. An RD held for tRCD keeps the clear queued while a reserved
+  // opcode enters the port behind it.
+  task automatic clear_then_error();
+    int     trcd = regs[R_TRCD];
+    longint rise = 0;
+
+    quiet(8);
+    if (host_status[ST_PROTOCOL] !== 1'b0)
+      fail("protocol error set before the STATUS clear sequence");
+    host_send(mrw_word(MR_TRCD, 40));
+    host_send(act_word(4, 1));
+    host_send(rd_word(4, 2));
+    host_send(mrw_word(MR_CLEAR, 1 << ST_PROTOCOL));
+    host_send(row_word(3'd7, 0, 0));
+    regs[R_TRCD] = 40;
+    gen_open[4]  = 1;
+    while (host_out.size() != 0 || items.size() != 0) begin
+      @(posedge ck_ch);
+      if (host_status[ST_PROTOCOL] !== 1'b0) begin
+        fail("protocol error shown before the STATUS clear ahead of its word reached the head");
+        break;
+      end
+    end
+    drain_host();
+    cycles(6);
+    if (host_status[ST_PROTOCOL] !== 1'b1)
+      fail("protocol error of the word behind a STATUS clear is lost");
+    write_register(R_TRCD, trcd);
+
+    // A bad word held at the head for tRP raises its error when it leaves
+    clear_status(1 << ST_PROTOCOL);
+    host_pre(4);
+    host_send(act_word(4, 3) | col_word(3'd6, 0, 2));
+    gen_open[4] = 1;
+    for (int i = 0; i < 40 && rise == 0; i++) begin
+      @(posedge ck_ch);
+      if (host_status[ST_PROTOCOL] === 1'b1)
+        rise = cyc;
+    end
+    drain_host();
+    if (rise == 0)
+      fail("no protocol error for a bad word held at the head");
+    else if (rise < last_row_issue)
+      fail($sformatf("protocol error shown %0d cycles before its held word left the head", last_row_issue - rise));
+
+    // The clear and the error in one word, so set wins
+    if (host_status[ST_PROTOCOL] !== 1'b1) begin
+      host_send(row_word(3'd7, 0, 0));
+      expect_status(ST_PROTOCOL, 1, "protocol error");
+    end
+    host_send(mrw_word(MR_CLEAR, 1 << ST_PROTOCOL) | col_word(3'd7, 0, 1));
+    for (int i = 0; i < 10; i++) begin
+      @(posedge ck_ch);
+      if (host_status[ST_PROTOCOL] !== 1'b1) begin
+        fail("a STATUS clear erased the protocol error of its own word");
+        break;
+      end
+    end
+
+    host_pre(4);
+    drain_host();
+    clear_status(1 << ST_PROTOCOL);
+    expect_status(ST_PROTOCOL, 0, "protocol error clear");
   endtask
 
   task automatic run_stall();
@@ -2185,6 +2436,151 @@ module channel_tb;
     end
   endtask
 
+  // POLICY bit 0. The model stops at the send, a few cycles ahead of the
+  // partition, so a refresh of the last slot may still follow and the
+  // model is no longer strict. After an enable it takes a new slot phase.
+  task automatic set_policy(bit enable);
+    drain_host();
+    refresh_on     = enable;
+    refresh_strict = 0;
+    if (enable) begin
+      refresh_synced = 0;
+      refresh_armed  = 0;
+    end
+    host_send(mrw_word(MR_POLICY, enable));
+    cycles(8);
+    regs[R_POL] = enable;
+  endtask
+
+  // A window granted while the partition waits must end once its PREA and
+  // any transfer are done
+  task automatic window_ends(string what, int grant_limit, int end_limit);
+    int waited = 0;
+    while (top_side.quiesce_grant !== 1'b1) begin
+      @(posedge ck_ch);
+      if (++waited > grant_limit) begin
+        fail($sformatf("%s: no grant %0d cycles after the request", what, grant_limit));
+        return;
+      end
+    end
+    waited = 0;
+    while (top_side.quiesce_grant === 1'b1) begin
+      @(posedge ck_ch);
+      if (++waited > end_limit) begin
+        fail($sformatf("%s never ended: no done %0d cycles after the grant, %0d REFPBs since", what, end_limit,
+                       refresh_log.size() - disabled_refreshes));
+        return;
+      end
+    end
+  endtask
+
+  // Refresh disabled while banks owe. A kernel requests a window at the
+  // urgent level and refresh is disabled before the grant. That window and
+  // a transfer's window must end with no REFPB, no further request may
+  // follow, and once refresh is enabled again the kept debt is paid.
+  int disabled_refreshes = 0;
+
+  task automatic disabled_with_debt();
+    int tccd = regs[R_TCCD];
+    int kept [BANKS];
+    int paid [BANKS];
+    int first;
+    int most = 0;
+
+    max_cycles += 20000;
+    write_register(R_TCCD, 20);
+    open_host_banks(4);
+    kernel(3, 100, 1);
+    expect_status(ST_URGENT, 1, "refresh urgent in a long kernel", 3000);
+    set_policy(0);
+    disabled_refreshes = refresh_log.size();
+    for (int b = 0; b < bank_count; b++)
+      if (owed[b] > most)
+        most = owed[b];
+    if (most < OWED_URGENT - 1)
+      fail($sformatf("refresh disabled with at most %0d refreshes owed", most));
+    window_ends("window of a kernel with refresh disabled", 2500, 400);
+    drain_pim(8000);
+    touch_open_banks();
+    drain_host();
+    write_register(R_TCCD, tccd);
+
+    if (host_status[ST_XFER_DONE])
+      clear_status(1 << ST_XFER_DONE);
+    start_transfer(XFER_GENERAL_SAVE);
+    fork
+      finish_transfer(XFER_GENERAL_SAVE, 0);
+      window_ends("window of a save with refresh disabled", 100, 1500);
+    join
+    touch_open_banks();
+    close_all();
+    if (refresh_log.size() != disabled_refreshes)
+      fail($sformatf("%0d REFPBs with refresh disabled", refresh_log.size() - disabled_refreshes));
+
+    // The kept debt is paid once refresh is enabled
+    for (int b = 0; b < bank_count; b++) begin
+      kept[b] = owed[b];
+      paid[b] = 0;
+    end
+    first = refresh_log.size();
+    set_policy(1);
+    cycles(400);
+    for (int i = first; i < refresh_log.size(); i++)
+      paid[refresh_bank_log[i]]++;
+    for (int b = 0; b < bank_count; b++)
+      if (paid[b] < kept[b])
+        fail($sformatf("bank %0d kept %0d refreshes with refresh disabled, %0d issued after enable", b, kept[b],
+                       paid[b]));
+    resync_refresh(100);
+    wait_refresh_sync(100);
+    $display("channel_tb: refresh disabled at a debt of %0d, DRAM-side debt %0d after enable", most,
+             dram.max_debt());
+    dram.paid_check(2);
+
+    disabled_in_break();
+  endtask
+
+  // Refresh disabled inside a refresh break. The break must reopen the
+  // kernel's row without the refreshes it was due to pay, and the debt of
+  // 6 that it leaves may start no other break until refresh is enabled.
+  task automatic disabled_in_break();
+    int tccd          = regs[R_TCCD];
+    int breaks_before = breaks;
+    int pimabs_before = pimab_matched;
+    int waited        = 0;
+    int most          = 0;
+
+    write_register(R_TCCD, 63);
+    top_side.push_act('h0024);
+    top_side.push_col(0, 2, 120);
+    top_side.push_pre();
+    top_side.push_end(0);
+    while (breaks == breaks_before && waited < 5000) begin
+      @(posedge ck_ch);
+      waited++;
+    end
+    if (breaks == breaks_before)
+      fail("no refresh break 5,000 cycles into a COL at tCCD 63");
+    most = max_owed();
+    set_policy(0);
+    disabled_refreshes = refresh_log.size();
+    drain_pim(8000);
+    if (pimab_matched != pimabs_before + 120)
+      fail($sformatf("%0d of 120 PIMABs issued", pimab_matched - pimabs_before));
+    if (breaks != breaks_before + 1)
+      fail($sformatf("%0d refresh breaks after refresh was disabled", breaks - breaks_before - 1));
+    write_register(R_TCCD, tccd);
+    quiet(100);
+    if (refresh_log.size() > disabled_refreshes + 1)
+      fail($sformatf("%0d REFPBs with refresh disabled", refresh_log.size() - disabled_refreshes));
+    set_policy(1);
+    resync_refresh(400);
+    wait_refresh_sync(100);
+    $display("channel_tb: refresh disabled in a break at a debt of %0d, DRAM-side debt %0d after enable", most,
+             dram.max_debt());
+    dram.paid_check(2);
+  endtask
+
   task automatic run_refresh();
     int held [$];
     int bank;
@@ -2224,15 +2620,16 @@ module channel_tb;
 
     // Refresh disabled, once every debt is paid
     quiet(300);
-    write_register(R_POL, 0);
+    set_policy(0);
     logged = refresh_log.size();
     cycles(200);
     if (refresh_log.size() != logged)
       fail($sformatf("%0d refreshes with refresh disabled", refresh_log.size() - logged));
-    refresh_strict = 0;
-    write_register(R_POL, 1);
+    set_policy(1);
     resync_refresh(400);
     wait_refresh_sync(100);
+
+    disabled_with_debt();
 
     // Interval below the floor, idle only since REFI under 12 is unsupported
     set_refi(1);
@@ -2437,6 +2834,89 @@ module channel_tb;
       fail("no window after the kernel's END");
     touch_open_banks();
     close_all();
+
+    break_meets_window();
+    long_column(63, regs[R_TRTP]);
+    long_column(20, 63);
+  endtask
+
+  // A kernel that leaves its row open with nothing queued reaches a debt of
+  // 6 while the spine holds its grant back. A window granted inside the
+  // refresh break ends it, so the row comes back through the spine's
+  // replayed ACTAB alone. A tRFCpb of 2 lets an ACTAB of the break itself
+  // go before the replay reaches the partition.
+  task automatic break_meets_window();
+    int trfc           = regs[R_TRFC];
+    int breaks_before  = breaks;
+    int replays_before = top_side.replays;
+    int actabs_before  = actab_matched;
+    int waited         = 0;
+
+    max_cycles += 6000;
+    write_register(R_TRFC, 2);
+    top_side.auto_grant = 0;
+    top_side.push_act('h0055);
+    top_side.push_col(0, 1, 4);
+    while (breaks == breaks_before && waited < 4000) begin
+      @(posedge ck_ch);
+      waited++;
+    end
+    top_side.auto_grant = 1;
+    if (breaks == breaks_before)
+      fail("no refresh break with the kernel's row open and the grant held back");
+    waited = 0;
+    while (top_side.replays == replays_before && waited < 1000) begin
+      @(posedge ck_ch);
+      waited++;
+    end
+    if (top_side.replays == replays_before)
+      fail("no window inside a refresh break");
+    top_side.push_col(8, 1, 2);
+    top_side.push_pre();
+    top_side.push_end(0);
+    drain_pim();
+    if (actab_matched != actabs_before + 2)
+      fail($sformatf("%0d ACTABs for a kernel and one replay", actab_matched - actabs_before));
+    write_register(R_TRFC, trfc);
+  endtask
+
+  // One COL of 255 PIMABs at REFI 12 lasts 16,065 cycles at tCCD 63, far
+  // beyond the margin of a window, which opens only between instructions.
+  // Refresh breaks must keep every debt within the limit, and every slot
+  // that accrued must reach the DRAM. At tCCD 20 under a tRTP of 63 the
+  // break's PREA can go only because the PIMABs stop.
+  task automatic long_column(int tccd, int trtp);
+    int tccd_before   = regs[R_TCCD];
+    int trtp_before   = regs[R_TRTP];
+    int breaks_before = breaks;
+    int pimabs_before = pimab_matched;
+
+    max_cycles += 255 * tccd + 10000;
+    write_register(R_TCCD, tccd);
+    write_register(R_TRTP, trtp);
+    top_side.push_act('h0003);
+    top_side.push_col(0, 1, 255);
+    top_side.push_pre();
+    top_side.push_end(0);
+    drain_pim(255 * tccd + 8000);
+    if (pimab_matched != pimabs_before + 255)
+      fail($sformatf("%0d of 255 PIMABs issued", pimab_matched - pimabs_before));
+    if (breaks == breaks_before)
+      fail($sformatf("no refresh break in a COL of %0d cycles", 255 * tccd));
+    $display("channel_tb: 255 PIMABs at tCCD %0d and tRTP %0d with %0d refresh breaks", tccd, trtp,
+             breaks - breaks_before);
+    write_register(R_TCCD, tccd_before);
+    write_register(R_TRTP, trtp_before);
+
+    // The DRAM side alone judges what was lost
+    refresh_strict = 0;
+    refresh_synced = 0;
+    refresh_armed  = 0;
+    quiet(600);
+    $display("channel_tb: DRAM-side debt %0d after the kernel", dram.max_debt());
+    dram.paid_check(2);
+    resync_refresh(60);
+    wait_refresh_sync(200);
   endtask
 
   task automatic run_save();
@@ -2635,7 +3115,8 @@ module channel_tb;
              host_words, items_issued, reopen_acts, silent_pres);
     $display("channel_tb: %0d latency, %0d first-legal-cycle and %0d stall-count checks, %0d protocol drops",
              latency_checks, exact_checks, equation_checks, protocol_drops);
-    $display("channel_tb: max owed %0d", max_owed_seen);
+    $display("channel_tb: max owed %0d, %0d refresh breaks, a break began at a debt of at most %0d", max_owed_seen,
+             breaks, break_owed_max);
     $display("channel_tb: %0d all-bank commands matched, %0d windows, %0d replays, %0d forwarded writes",
              pim_matched, top_side.windows, top_side.replays, cfg_forwarded);
     foreach (command_count[name])

@@ -30,6 +30,7 @@ module dram_model #(
   input  logic [5:0]    read_latency,
   input  logic [5:0]    write_latency,
   input  logic          refresh_check,
+  input  logic          refresh_enable,
 
   input  logic          fill,
   input  logic [31:0]   fill_seed,
@@ -111,6 +112,7 @@ module dram_model #(
   longint late_next;
   int     interval;
   logic   debt_reported [32];
+  logic   slots_paused;
 
   logic   reset_seen;
   logic   reset_acted;
@@ -380,6 +382,18 @@ module dram_model #(
   // A refresh counts while the early stream says the bank may owe, and the
   // limit is checked against the late stream.
   task automatic refresh_slots();
+    // With refresh disabled the host owns refresh and no slot accrues. On
+    // enable both streams restart as they do on a release.
+    if (!refresh_enable) begin
+      slots_paused = 1'b1;
+      return;
+    end
+    if (slots_paused) begin
+      slots_paused = 1'b0;
+      early_next   = cycle + 1;
+      late_next    = cycle + interval + REFRESH_SLACK;
+    end
+
     if (int'(refresh_interval) != interval) begin
       interval = int'(refresh_interval);
       if (early_next > cycle + 1)
@@ -409,6 +423,24 @@ module dram_model #(
       end
     end
   endtask
+
+  // Every slot that surely accrued must reach the DRAM as a REFPB. Once the
+  // partition has had time to pay, a bank still owing more than the slack
+  // has lost refreshes.
+  task automatic paid_check(int slack);
+    for (int b = 0; b < 32; b++)
+      if (certain_ticks[b] - refreshes[b] > slack)
+        fail($sformatf("bank %0d: %0d refreshes accrued, %0d issued, %0d never reached the DRAM", b,
+                       certain_ticks[b], refreshes[b], certain_ticks[b] - refreshes[b]));
+  endtask
+
+  function automatic int max_debt();
+    int value = 0;
+    for (int b = 0; b < 32; b++)
+      if (certain_ticks[b] - refreshes[b] > value)
+        value = certain_ticks[b] - refreshes[b];
+    return value;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Register returns and captures
@@ -457,6 +489,7 @@ module dram_model #(
     reset_acted  = 1'b0;
     running      = 1'b0;
     slots_on     = 1'b0;
+    slots_paused = 1'b0;
     reset_cycles = 0;
     run_cycles   = 0;
     prea_owed    = 1'b0;
