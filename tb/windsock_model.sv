@@ -324,6 +324,25 @@ package windsock_model;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Refresh debt and the head of the host queue
+  // --------------------------------------------------------------------------
+
+  localparam int OWED_URGENT   = 4;
+  localparam int OWED_BREAK    = 6;
+  localparam int OWED_MAX      = 8;
+  localparam int SLOT_SLACK    = 8;
+  localparam int STATUS_SETTLE = 4;
+
+  // A partition write or a word with a protocol error, acting at the head
+  typedef struct {
+    int     address;
+    int     data;
+    bit     error;
+    longint sent;
+    longint stalls;
+  } head_event_t;
+
+  // --------------------------------------------------------------------------
   // Channel checker
   // --------------------------------------------------------------------------
 
@@ -342,6 +361,11 @@ package windsock_model;
     int           reactivations;
     int           meeting_window;
 
+    // Two-half words
+    int           pair_number;
+    longint       pair_row_cycle;
+    bit           pair_together;
+
     // Issue-cycle equation
     longint       stall_total;
     bit           relaxed;
@@ -349,14 +373,43 @@ package windsock_model;
     int           delayed;
     int           longest_delay;
 
-    // Window state, set by the bench every cycle
+    // Window state and column readiness, set by the bench every cycle
     bit           window_settled;
     bit           transfer_busy;
+    bit           column_free;
 
     // Bank state seen on tsv_cmd
     bit           dram_open [32];
     int           dram_row  [32];
     bit           kernel_rows;
+
+    // Refresh debt bounds. The partition's slot phase is not visible, so an
+    // early and a late slot stream bound it, as in the DRAM model, and each
+    // bank's debt lies between debt_low and debt_high. debt_sure is the low
+    // bound without the limit of 8, which the partition may reach only in
+    // its start-up.
+    bit           refresh_on;
+    longint       policy_cycle;
+    int           refi;
+    longint       early_next;
+    longint       late_next;
+    int           early_bank;
+    int           late_bank;
+    int           debt_high [32];
+    int           debt_low  [32];
+    int           debt_sure [32];
+    int           debt_peak;
+    bit           starting;
+    int           low_urgent_run;
+    int           high_calm_run;
+    longint       late_skip;
+    longint       break_wait;
+    int           break_limit;
+
+    // Head of the host queue
+    head_event_t  head_events [$];
+    bit           protocol_flag;
+    longint       protocol_cycle;
 
     // Kernel
     kernel_item_t items [$];
@@ -367,6 +420,11 @@ package windsock_model;
     int           row;
     bit           replay_owed;
     int           replays;
+    int           breaks;
+    bit           break_open;
+    bit           break_window;
+    bit           reopen_maybe;
+    int           maybe_index;
     int           window_preas;
     longint       first_pimab;
     longint       last_pimab;
@@ -407,6 +465,10 @@ package windsock_model;
       longest_delay  = 0;
       window_settled = 0;
       transfer_busy  = 0;
+      column_free    = 0;
+      debt_peak      = 0;
+      break_limit    = 41;
+      refi           = 109;
       reset_link();
       active       = 0;
       aborted      = 0;
@@ -426,7 +488,13 @@ package windsock_model;
       end
       kernel_rows = 0;
       replay_owed = 0;
+      break_open  = 0;
+      reopen_maybe = 0;
       row_open    = 0;
+      pair_number = -1;
+      head_events.delete();
+      protocol_flag  = 0;
+      protocol_cycle = -1000;
       xfer_op     = -1;
       xfer_cut    = 0;
       capture_due.delete();
@@ -440,8 +508,9 @@ package windsock_model;
     // Host side
     // ------------------------------------------------------------------
 
-    function void host_sent(logic [55:0] cmd, longint cycle);
-      host_item_t item;
+    function void host_sent(logic [55:0] cmd, longint cycle, bit error = 0);
+      host_item_t  item;
+      head_event_t event_item;
       logic [27:0] row_half;
       logic [27:0] col_half;
       row_half = cmd[27:0];
@@ -449,6 +518,14 @@ package windsock_model;
       item.command_number = command_number;
       item.sent     = cycle;
       item.stalls   = stall_total;
+      if (error || (row_half[27:25] == ROW_MRW && row_half[24])) begin
+        event_item.address = (row_half[27:25] == ROW_MRW && row_half[24]) ? int'(row_half[24:17]) : -1;
+        event_item.data    = int'(row_half[16:1]);
+        event_item.error   = error;
+        event_item.sent    = cycle;
+        event_item.stalls  = stall_total;
+        head_events.push_back(event_item);
+      end
       if (row_half[27:25] != ROW_NOP && !(row_half[27:25] == ROW_MRW && row_half[24])) begin
         item.is_row = 1;
         item.last   = (col_half[27:25] == COL_NOP);
@@ -569,6 +646,219 @@ package windsock_model;
     endfunction
 
     // ------------------------------------------------------------------
+    // Head of the host queue
+    // ------------------------------------------------------------------
+
+    // Partition writes and protocol errors act when their word leaves the
+    // head, 2 + S cycles after it was sent. A STATUS clear and an error in
+    // one word leave the error set.
+    function void head_step(longint head);
+      while (head_events.size() > 0 &&
+             head - head_events[0].sent - 2 >= stall_total - head_events[0].stalls) begin
+        head_event_t event_item;
+        event_item = head_events.pop_front();
+        if (event_item.address == MR_POLICY)
+          policy_written(head, event_item.data[0]);
+        if (event_item.address == MR_REFI)
+          interval_written(head, stored_interval(event_item.data));
+        if (event_item.address == MR_CLEAR && event_item.data[ST_PROTOCOL] && protocol_flag) begin
+          protocol_flag  = 0;
+          protocol_cycle = head;
+        end
+        if (event_item.error && !protocol_flag) begin
+          protocol_flag  = 1;
+          protocol_cycle = head;
+        end
+      end
+    endfunction
+
+    function string protocol_check(longint now, logic flag);
+      if (now - protocol_cycle <= STATUS_SETTLE || flag === protocol_flag)
+        return "";
+      if (protocol_flag)
+        return "protocol error flag not set after the erroneous word left the head of the host queue";
+      return "protocol error flag set with no erroneous word past the head since the last STATUS clear";
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Refresh debt
+    // ------------------------------------------------------------------
+
+    // The partition leaves reset owing the limit on every bank and restarts
+    // its slot round at bank 0 with refresh enabled at REFI 109.
+    function void refresh_restart(longint cycle);
+      refi           = 109;
+      refresh_on     = 1;
+      policy_cycle   = cycle;
+      early_bank     = 0;
+      late_bank      = 0;
+      early_next     = cycle;
+      late_next      = cycle + refi + SLOT_SLACK;
+      starting       = 1;
+      late_skip      = cycle;
+      low_urgent_run = 0;
+      high_calm_run  = 0;
+      break_wait     = -1;
+      for (int b = 0; b < 32; b++) begin
+        debt_high[b] = OWED_MAX;
+        debt_low[b]  = OWED_MAX;
+        debt_sure[b] = OWED_MAX;
+      end
+    endfunction
+
+    // Start-up ends a few cycles after the last bank has paid, so a bank
+    // owes at most one slot then. The late stream still carries slots that
+    // the start-up may have absorbed at the limit, and they are not counted.
+    function void startup_done(longint cycle);
+      starting  = 0;
+      late_skip = cycle + refi + SLOT_SLACK + 4;
+      for (int b = 0; b < 32; b++) begin
+        if (debt_high[b] > 1)
+          debt_high[b] = 1;
+        debt_sure[b] = debt_low[b];
+      end
+    endfunction
+
+    // With refresh disabled no slot accrues and the debt is kept. On enable
+    // the early stream may count at once and the late one a full interval on.
+    function void policy_written(longint head, bit enable);
+      if (enable && !refresh_on) begin
+        early_next = head + 1;
+        late_next  = head + refi + SLOT_SLACK;
+      end
+      if (enable != refresh_on)
+        policy_cycle = head;
+      refresh_on = enable;
+    endfunction
+
+    // A new interval is loaded at the next slot
+    function void interval_written(longint head, int value);
+      refi = value;
+      if (late_next < head + value + 2)
+        late_next = head + value + 2;
+    endfunction
+
+    function void slot_step(longint cycle);
+      if (!refresh_on)
+        return;
+      while (early_next <= cycle) begin
+        debt_high[early_bank]++;
+        early_bank = (early_bank + 1) % 32;
+        early_next += refi;
+      end
+      while (late_next <= cycle) begin
+        if (!starting && cycle >= late_skip) begin
+          if (debt_low[late_bank] < OWED_MAX)
+            debt_low[late_bank]++;
+          debt_sure[late_bank]++;
+          if (debt_sure[late_bank] > debt_peak)
+            debt_peak = debt_sure[late_bank];
+        end
+        late_bank = (late_bank + 1) % 32;
+        late_next += refi;
+      end
+    endfunction
+
+    // A partition REFPB pays a bank that owes. A host REFPB pays only if the
+    // bank owes, so each bound moves only as far as it surely may. The low
+    // bounds are not held at zero, because a slot that the late stream has
+    // yet to count may be the one being paid.
+    function void refresh_paid(int bank, bit host);
+      bit surely = !host || debt_low[bank] > 0;
+      bit maybe  = !host || debt_high[bank] > 0;
+      if (surely)
+        debt_high[bank]--;
+      if (maybe) begin
+        debt_low[bank]--;
+        debt_sure[bank]--;
+      end
+    endfunction
+
+    function int most_owed(bit high);
+      int value = 0;
+      for (int b = 0; b < 32; b++) begin
+        if (high && debt_high[b] > value)
+          value = (debt_high[b] > OWED_MAX) ? OWED_MAX : debt_high[b];
+        if (!high && debt_low[b] > value)
+          value = debt_low[b];
+      end
+      return value;
+    endfunction
+
+    function bit refresh_settled(longint now);
+      return now - policy_cycle > STATUS_SETTLE;
+    endfunction
+
+    function void refresh_step(longint cycle);
+      slot_step(cycle);
+      head_step(cycle - 1);
+    endfunction
+
+    // host_status[7] against the debt, once the REFPB of this cycle is paid.
+    // With refresh disabled the debt counts as none.
+    function string refresh_check(longint cycle, logic urgent);
+      longint now = cycle - 1;
+      for (int b = 0; b < 32; b++)
+        if (!starting && debt_sure[b] > OWED_MAX)
+          return $sformatf("bank %0d owes %0d refreshes, more than %0d, so refreshes were lost", b, debt_sure[b],
+                           OWED_MAX);
+      if (!refresh_settled(now))
+        return "";
+      if (!refresh_on) begin
+        low_urgent_run = 0;
+        high_calm_run  = 0;
+        if (urgent === 1'b1)
+          return "host_status[7] urgent with refresh disabled";
+        return "";
+      end
+      low_urgent_run = (most_owed(0) >= OWED_URGENT) ? low_urgent_run + 1 : 0;
+      high_calm_run  = (most_owed(1) <  OWED_URGENT) ? high_calm_run + 1 : 0;
+      if (low_urgent_run > STATUS_SETTLE && urgent !== 1'b1)
+        return $sformatf("host_status[7] not urgent while a bank owes at least %0d", most_owed(0));
+      if (high_calm_run > STATUS_SETTLE && urgent !== 1'b0)
+        return $sformatf("host_status[7] urgent while every bank owes at most %0d", most_owed(1));
+      return "";
+    endfunction
+
+    // A bank that owes OWED_BREAK with the kernel's row open, outside a
+    // window, must see the break's PREA once tRAS, tRTP and tWR allow.
+    function string break_watch(longint now, bit window, bit pim_now);
+      if (!(kernel_rows && pim_now && !window && refresh_on && refresh_settled(now) &&
+            most_owed(0) >= OWED_BREAK)) begin
+        break_wait = -1;
+        return "";
+      end
+      if (break_wait < 0)
+        break_wait = now;
+      if (now - break_wait > break_limit)
+        return $sformatf("a bank owes %0d with the kernel's row open and no refresh break for %0d cycles",
+                         most_owed(0), now - break_wait);
+      return "";
+    endfunction
+
+    function bit break_possible();
+      return refresh_on && kernel_rows && row_open && !aborted && most_owed(1) >= OWED_BREAK;
+    endfunction
+
+    // Refreshes before the ACTAB that ends a break leave no bank owing, and
+    // a slot may have come since.
+    function string break_paid();
+      for (int b = 0; b < 32; b++)
+        if (debt_low[b] > 1)
+          return $sformatf("refresh break reopened row %h with bank %0d owing %0d", row, b, debt_low[b]);
+      return "";
+    endfunction
+
+    function void reopened();
+      if (break_open && !break_window)
+        breaks++;
+      else
+        replays++;
+      break_open   = 0;
+      break_window = 0;
+    endfunction
+
+    // ------------------------------------------------------------------
     // Kernel side
     // ------------------------------------------------------------------
 
@@ -580,6 +870,10 @@ package windsock_model;
       row_open     = 0;
       replay_owed  = 0;
       replays      = 0;
+      breaks       = 0;
+      break_open   = 0;
+      break_window = 0;
+      reopen_maybe = 0;
       window_preas = 0;
       first_pimab  = -1;
       last_pimab   = -1;
@@ -631,10 +925,32 @@ package windsock_model;
       if (replay_owed) begin
         if (r == row) begin
           replay_owed = 0;
-          replays++;
-          return "";
+          if (break_open && !break_window)
+            kernel_actab = break_paid();
+          reopened();
+          return kernel_actab;
         end
-        return $sformatf("ACTAB row %h after a window, expected the replay of row %h", r, row);
+        return $sformatf("ACTAB row %h after a %s, expected row %h again", r,
+                         break_open ? "refresh break" : "window", row);
+      end
+
+      // The PREA before a PREAB or END was the kernel's own unless the
+      // kernel's row opens again, which a break or a window replay does.
+      if (reopen_maybe) begin
+        reopen_maybe = 0;
+        j = maybe_index + 1;
+        while (j < items.size() && !(items[j].kind == K_ACTAB || (items[j].kind == K_PIMAB && !items[j].silent)))
+          j++;
+        if (r == row && !(j < items.size() && items[j].kind == K_ACTAB && items[j].row == r)) begin
+          if (break_open && !break_window)
+            kernel_actab = break_paid();
+          reopened();
+          return kernel_actab;
+        end
+        break_open   = 0;
+        break_window = 0;
+        index    = maybe_index + 1;
+        row_open = 0;
       end
       j = next_hard();
       if (j < 0)
@@ -683,6 +999,13 @@ package windsock_model;
       while (j < items.size() && items[j].kind == K_PIMAB && items[j].silent)
         j++;
       if (j < items.size() && (items[j].kind == K_PREAB || items[j].kind == K_END)) begin
+        if (break_possible()) begin
+          reopen_maybe = 1;
+          maybe_index  = j;
+          break_open   = 1;
+          break_window = 0;
+          return "";
+        end
         index = j + 1;
         row_open = 0;
         return "";
@@ -691,7 +1014,17 @@ package windsock_model;
         return "";
       if (items[j].kind == K_ACTAB)
         return "";
-      return $sformatf("PREA outside a window before %s", item_text(items[j]));
+
+      // A refresh break holds the PIMAB at the head
+      if (!row_open || !refresh_on)
+        return $sformatf("PREA outside a window before %s", item_text(items[j]));
+      if (most_owed(1) < OWED_BREAK)
+        return $sformatf("PREA outside a window before %s while every bank owes at most %0d", item_text(items[j]),
+                         most_owed(1));
+      replay_owed  = 1;
+      break_open   = 1;
+      break_window = 0;
+      return "";
     endfunction
 
     // ------------------------------------------------------------------
@@ -871,6 +1204,10 @@ package windsock_model;
           return message;
       end
 
+      // A break issues only REFPBs between its PREA and its ACTAB
+      if (break_open && !break_window && !(op inside {ROW_NOP, ROW_REFPB, ROW_ACTAB}))
+        return $sformatf("%s during a refresh break", half_text(1, half));
+
       case (op)
         ROW_NOP: ;
         ROW_ACT: begin
@@ -908,6 +1245,13 @@ package windsock_model;
           kernel_rows = 0;
         end
         ROW_REFPB: begin
+          if (!host && !relaxed && refresh_settled(now)) begin
+            if (!refresh_on)
+              return $sformatf("REFPB of bank %0d with refresh disabled", bank);
+            if (debt_high[bank] == 0)
+              return $sformatf("REFPB of bank %0d, which owes no refresh", bank);
+          end
+          refresh_paid(bank, host);
           refresh_close[bank] = 0;
           refresh_time[bank]  = cycle;
         end
@@ -928,6 +1272,13 @@ package windsock_model;
         default: return $sformatf("reserved row opcode %0d on tsv_cmd", op);
       endcase
 
+      if (host && !expected[0].last && expected.size() > 1 && !expected[1].is_row &&
+          expected[1].command_number == expected[0].command_number) begin
+        pair_number    = expected[0].command_number;
+        pair_row_cycle = now;
+        pair_together  = column_free && !row_blocks_column(half, expected[1].half);
+      end
+
       if (host) begin
         message = host_issued(now);
         if (message != "")
@@ -935,6 +1286,14 @@ package windsock_model;
       end
       skip_silent();
       return "";
+    endfunction
+
+    // The column half of a word waits for the next cycle only behind a PREA
+    // or a row command to its own bank
+    function bit row_blocks_column(logic [27:0] row_half, logic [27:0] col_half);
+      if (row_half[27:25] == ROW_PREA)
+        return 1;
+      return row_half[27:25] inside {ROW_ACT, ROW_PRE, ROW_REFPB} && row_half[24:20] == col_half[24:20];
     endfunction
 
     function string col_half_seen(logic [55:0] cmd, longint cycle, bit pim_mode);
@@ -988,6 +1347,8 @@ package windsock_model;
     // command's, so the column goes first when it is the oldest host half.
     function string observe(logic [55:0] cmd, longint cycle, bit window, bit pim_mode, bit pim_now);
       string message;
+      if (window && break_open)
+        break_window = 1;
       skip_silent();
       if (cmd[55:53] inside {COL_RD, COL_WR} && next_is(0, 0, cmd[55:28])) begin
         message = col_half_seen(cmd, cycle, pim_mode);
@@ -997,6 +1358,12 @@ package windsock_model;
         message = row_half_seen(cmd, cycle, window, pim_mode, pim_now);
         if (message == "")
           message = col_half_seen(cmd, cycle, pim_mode);
+      end
+      if (message == "" && pair_number >= 0) begin
+        if (pair_together && expected.size() > 0 && !expected[0].is_row && expected[0].command_number == pair_number)
+          message = $sformatf("host command %0d: %s not issued with its row half in cycle %0d", pair_number,
+                              half_text(0, expected[0].half), pair_row_cycle);
+        pair_number = -1;
       end
       if (message == "")
         message = overdue(cycle - 1);

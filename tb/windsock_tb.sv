@@ -199,6 +199,8 @@ module windsock_tb;
   logic [3:0]   pim_history  [8];
   logic         done_last    [8];
 
+  logic         refresh_on    [8];
+  logic [3:0]   urgent_history [8];
   int           refreshes_seen [8][32];
   int           host_refreshes [8][32];
   int           releases      [8];
@@ -241,7 +243,7 @@ module windsock_tb;
   int           windows_after_kernel;
   logic [3:0]   pim_seen;
   logic [3:0]   pim_last;
-  int           urgent_age;
+  bit           request_seen;
   bit           urgent_in_last;
 
   // --------------------------------------------------------------------------
@@ -440,6 +442,9 @@ module windsock_tb;
     model[n].write_latency  = t.wl;
     model[n].read_latency   = t.rl;
     model[n].meeting_window = t.rfc + 4;
+    model[n].break_limit    = t.ras + 8;
+    if (t.rtp > t.ras || t.wr > t.ras)
+      model[n].break_limit = ((t.rtp > t.wr) ? t.rtp : t.wr) + 8;
   endfunction
 
   // Bookkeeping for a word the host drives in this cycle
@@ -454,8 +459,8 @@ module windsock_tb;
       kept[27:0] = '0;
     if (item.drop[1])
       kept[55:28] = '0;
-    if (kept != '0)
-      model[n].host_sent(kept, cycle[n]);
+    if (kept != '0 || item.drop != 2'b00)
+      model[n].host_sent(kept, cycle[n], item.drop != 2'b00);
     if (first_after_reset[n] < 0 && cmd != '0)
       first_after_reset[n] = cycle[n];
 
@@ -669,6 +674,7 @@ module windsock_tb;
       startup_span[n]  = since;
       stall_fall[n]    = cycle[n];
       startup_state[n] = STARTUP_NONE;
+      model[n].startup_done(cycle[n]);
     end
   endfunction
 
@@ -720,6 +726,7 @@ module windsock_tb;
       .read_latency      (6'(timing_now[n].rl)),
       .write_latency     (6'(timing_now[n].wl)),
       .refresh_check     (1'b1),
+      .refresh_enable    (refresh_on[n]),
       .fill              (fill[n]),
       .fill_seed         (fill_seed[n]),
       .bank_open         (dram_banks[n]),
@@ -773,6 +780,8 @@ module windsock_tb;
           release_cycle[n] = cycle[n];
           first_after_reset[n] = -1;
           model[n].reset_link();
+          model[n].refresh_restart(cycle[n]);
+          refresh_on[n] = 1'b1;
           model[n].kernel_finish();
           model[n].relaxed = 0;
           model[n].write_latency = timing_next[n].wl;
@@ -807,11 +816,46 @@ module windsock_tb;
 
         startup_monitor(n);
 
+        urgent_history[n] = {urgent_history[n][2:0], host_status[n][ST_URGENT]};
+        model[n].refresh_step(cycle[n]);
+        refresh_on[n] = model[n].refresh_on;
+
         model[n].window_settled = (window_samples[n] == 8'hFF);
         model[n].transfer_busy  = host_status[n][ST_BUSY];
+        model[n].column_free    = 0;
+
+        // Whether the host column half behind the row half at the head could
+        // issue in this cycle. The DRAM model may or may not have counted
+        // this edge yet, so every timing is met with a cycle to spare.
+        if (model[n].expected.size() > 1 && !model[n].relaxed && model[n].expected[0].is_row &&
+            !model[n].expected[1].is_row &&
+            model[n].expected[1].command_number == model[n].expected[0].command_number &&
+            window_samples[n] == '0 && pim_history[n] == '0 && !host_status[n][ST_BUSY] && urgent_history[n] == '0 &&
+            cycle[n] >= timing_apply[n] + 4 && tsv_cmd[n][55:53] == COL_NOP) begin
+          logic [27:0] half;
+          int          bank;
+          longint      now;
+          half = model[n].expected[1].half;
+          bank = int'(half[24:20]);
+          now  = u_dram.cycle;
+          model[n].column_free = model[n].dram_open[bank] && model[n].dram_row[bank] == model[n].host_row[bank] &&
+                                 now - u_dram.act_time[bank] >= timing_now[n].rcd + 1 &&
+                                 now - u_dram.last_col >= timing_now[n].ccd + 1 &&
+                                 ((half[27:25] == COL_RD) ? now - u_dram.last_wr >= timing_now[n].wtr + 1
+                                                          : now - u_dram.last_rd >= timing_now[n].rtw + 1);
+        end
         message = model[n].observe(tsv_cmd[n], cycle[n], window_open, &pim_history[n], pim_history[n][0]);
         if (message != "")
           fail_channel(n, message);
+        if (started) begin
+          message = model[n].refresh_check(cycle[n], host_status[n][ST_URGENT]);
+          if (message == "")
+            message = model[n].protocol_check(cycle[n] - 1, host_status[n][ST_PROTOCOL]);
+          if (message == "")
+            message = model[n].break_watch(cycle[n] - 1, window_open, pim_history[n][0]);
+          if (message != "")
+            fail_channel(n, message);
+        end
         message = model[n].write_capture(cycle[n], tsv_wdata[n]);
         if (message != "")
           fail_channel(n, message);
@@ -869,19 +913,23 @@ module windsock_tb;
         xfer_window_pending[n] = 0;
       end
     end
-    urgent_age = (host_status[0][7] | host_status[1][7] | host_status[2][7] | host_status[3][7] |
-                  host_status[4][7] | host_status[5][7] | host_status[6][7] | host_status[7][7]) ? 0 : urgent_age + 1;
+    for (int n = 0; n < 8; n++)
+      if (host_status[n][ST_URGENT] === 1'b1 && host_status[n][ST_PIM_MODE] === 1'b1)
+        request_seen = 1;
 
-    // A window is granted only for a request, and the requesting bank stays
-    // urgent until the window refreshes it, or the XFER waits for it.
-    // Count windows only once started: until the reset reaches the sequencer
-    // on the third pim_clk edge, pim_status shows its flops' power-up values.
+    // A window is granted only for a request: a bank urgent in PIM mode
+    // since the last window opened, or a waiting XFER. The request stays
+    // raised after a refresh break has paid its bank or refresh has been
+    // disabled. Count windows only once started: until the reset reaches
+    // the sequencer on the third pim_clk edge, pim_status shows its flops'
+    // power-up values.
     if (started && window_open && !window_last) begin
       bit transfer_waits = 0;
       for (int n = 0; n < 8; n++)
         transfer_waits |= xfer_waiting[n];
-      if (urgent_age > 8 && !transfer_waits)
-        fail($sformatf("window opened with no urgent bank and no waiting XFER for %0d cycles", urgent_age));
+      if (!request_seen && !transfer_waits)
+        fail("window opened with no bank urgent in PIM mode since the last window and no waiting XFER");
+      request_seen = 0;
       windows++;
       if (kernel_running)
         windows_in_kernel++;
@@ -1030,7 +1078,9 @@ module windsock_tb;
     write_register(n, MR_XFER, op, TAG_XFER + op);
   endtask
 
-  task automatic wait_transfer(int n, int limit = 1500);
+  // The limit only guards against a hang. A host command held ahead of the
+  // XFER through windows that follow each other delays it by whole windows.
+  task automatic wait_transfer(int n, int limit = 3000);
     wait_sent(n);
     for (int i = 0; i < limit; i++) begin
       @(posedge ck_ch[n]);
@@ -1353,9 +1403,10 @@ module windsock_tb;
     write_register(n, MR_TRC, rc);
     wait_idle(n, 4000);
 
-    // A tRRD above its reset value spaces ACTs in consecutive slots. The
-    // write is left to take effect before the first ACT.
-    write_register(n, MR_TRRD, 9);
+    // A tRRD of 20 spaces ACTs in consecutive slots and uses the top bit
+    // of the tRRD counter. The write is left to take effect before the
+    // first ACT.
+    write_register(n, MR_TRRD, 20);
     wait_idle(n);
     repeat (16) @(posedge ck_ch[n]);
     for (int b = 0; b < 4; b++)
@@ -1442,6 +1493,180 @@ module windsock_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Refresh and host queue cases
+  // --------------------------------------------------------------------------
+
+  task automatic set_policy(int value);
+    for (int n = 0; n < 8; n++)
+      write_register(n, MR_POLICY, value);
+    for (int n = 0; n < 8; n++)
+      wait_sent(n);
+  endtask
+
+  // Every bank open under the host for long enough to owe at REFI 12
+  task automatic open_all_banks(int row);
+    for (int n = 0; n < 8; n++)
+      for (int b = 0; b < 32; b++)
+        send(n, command(act(b, row + b), 28'd0));
+    for (int n = 0; n < 8; n++)
+      wait_idle(n, 4000);
+    wait_cycles(500);
+  endtask
+
+  task automatic close_all_banks();
+    for (int n = 0; n < 8; n++)
+      send(n, command(prea(), 28'd0));
+    for (int n = 0; n < 8; n++)
+      wait_idle(n);
+  endtask
+
+  // A window in which refresh is disabled ends once its PREA and its
+  // transfer are done, with banks still owing, and host traffic resumes.
+  task automatic window_without_refresh(int n, bit policy_first);
+    if (policy_first) begin
+      set_policy(0);
+      wait_cycles(100);
+      transfer(n, XFER_GENERAL_SAVE);
+      wait_pim_status(1, 1'b1, 400, "window for the save");
+    end else begin
+      transfer(n, XFER_GENERAL_SAVE);
+      wait_pim_status(1, 1'b1, 400, "window for the save");
+      set_policy(0);
+    end
+    wait_pim_status(1, 1'b0, SAVE_LIMIT + 300, "window with refresh disabled closed");
+    begin
+      int owed = 0;
+      for (int m = 0; m < 8; m++)
+        owed += model[m].most_owed(0);
+      if (owed == 0)
+        fail("no bank surely owed a refresh in the window with refresh disabled");
+    end
+    wait_transfer(n);
+    close_all_banks();
+    set_policy(1);
+  endtask
+
+  // Refresh disabled by every channel once a bank turns urgent in a
+  // kernel. The window already requested ends, the kernel resumes and ends,
+  // and no window is requested for the debt that is kept.
+  task automatic kernel_without_refresh();
+    kernel_program_t kernel = blank_kernel();
+    int requested;
+    kernel[0] = k_act('h0041);
+    kernel[1] = k_col(1, 0, 100);
+    kernel[2] = k_loop(0, 11);
+    kernel[3] = k_pre();
+    kernel[4] = k_end();
+    load_kernel(0, kernel, 5);
+    start_kernel(0, kernel);
+    wait_pim_status(0, 1'b1, 400, "kernel running");
+    begin
+      bit urgent = 0;
+      for (int i = 0; i < 4000 && !urgent; i++) begin
+        @(posedge pim_clk);
+        for (int n = 0; n < 8; n++)
+          urgent |= (host_status[n][ST_URGENT] === 1'b1);
+      end
+      if (!urgent)
+        fail("no bank turned urgent in the kernel");
+    end
+    requested = windows_in_kernel + 1;
+    set_policy(0);
+    wait_kernel(4000);
+    if (windows_in_kernel > requested)
+      fail($sformatf("%0d windows in the kernel with refresh disabled, at most %0d requested", windows_in_kernel,
+                     requested));
+    $display("window: refresh disabled in a kernel, %0d windows in it", windows_in_kernel);
+    finish_kernel();
+    set_policy(1);
+  endtask
+
+  // One long COL at tCCD 63 and REFI 12. Refresh breaks keep every bank at
+  // or below 8, and once idle every slot has reached the DRAM as a REFPB.
+  task automatic long_column(int repeats);
+    kernel_program_t kernel = blank_kernel();
+    int least_breaks = 1000;
+    int most_debt    = 0;
+    kernel[0] = k_act(3);
+    kernel[1] = k_col(1, 0, repeats);
+    kernel[2] = k_pre();
+    kernel[3] = k_end();
+    load_kernel(0, kernel, 4);
+    start_kernel(0, kernel);
+    wait_kernel(repeats * 63 + 3000);
+    for (int n = 0; n < 8; n++) begin
+      if (model[n].breaks < least_breaks)
+        least_breaks = model[n].breaks;
+      if (model[n].debt_peak > most_debt)
+        most_debt = model[n].debt_peak;
+    end
+    finish_kernel();
+    wait_cycles(800);
+    for (int n = 0; n < 8; n++)
+      for (int b = 0; b < 32; b++)
+        if (model[n].debt_sure[b] > 1)
+          fail_channel(n, $sformatf("bank %0d: %0d accrued refreshes never reached the DRAM", b,
+                                    model[n].debt_sure[b]));
+    if (least_breaks == 0)
+      fail("a channel took no refresh break in the long COL");
+    $display("last_instruction: long COL of %0d PIMABs, at least %0d refresh breaks per channel, debt up to %0d",
+             repeats + 1, least_breaks, most_debt);
+  endtask
+
+  // Channel 3 with every timing met: the two halves of one word issue
+  // together, four cycles after the word (S = 0), and the host is never
+  // stalled.
+  task automatic word_halves(int n);
+    logic [55:0] word;
+    bit          seen;
+    word = command(act(8, 80), rd(7, 5));
+    send(n, command(act(7, 70), 28'd0));
+    repeat (80)
+      send(n, '0);
+    send(n, word, 2'b00, TAG_MARK);
+    wait_sent(n);
+    seen = 0;
+    for (int i = 0; i < 12 && !seen; i++) begin
+      @(posedge ck_ch[n]);
+      if (host_stall[n] !== 1'b0)
+        fail_channel(n, "host_stall rose for a word with both halves ready");
+      if (tsv_cmd[n][55:28] == word[55:28]) begin
+        seen = 1;
+        if (tsv_cmd[n][27:0] != word[27:0])
+          fail_channel(n, $sformatf("%s | %s on tsv_cmd, expected both halves of the word together",
+                                    half_text(1, tsv_cmd[n][27:0]), half_text(0, tsv_cmd[n][55:28])));
+      end
+    end
+    if (!seen)
+      fail_channel(n, "column half of the two-half word never issued");
+    send(n, command(pre(7), 28'd0));
+    send(n, command(pre(8), 28'd0));
+    wait_idle(n);
+    if (delay_of(n, marked_command[n]) != 0)
+      fail_channel(n, $sformatf("two-half word issued %0d cycles late", delay_of(n, marked_command[n])));
+  endtask
+
+  // A STATUS clear queued behind a held RD acts at the head, and the
+  // erroneous word behind the clear sets the protocol error again.
+  task automatic clear_then_error(int n, int rcd);
+    write_register(n, MR_TRCD, 40);
+    send(n, command(act(4, 1), 28'd0));
+    send(n, command(28'd0, rd(4, 2)));
+    write_register(n, MR_CLEAR, 1 << ST_PROTOCOL);
+    send(n, command({ROW_RSVD, 25'd0}, 28'd0), DROP_ROW);
+    repeat (8)
+      send(n, '0);
+    wait_idle(n);
+    repeat (8) @(posedge ck_ch[n]);
+    if (host_status[n][ST_PROTOCOL] !== 1'b1)
+      fail_channel(n, "protocol error of the word behind a STATUS clear was lost");
+    send(n, command(pre(4), 28'd0));
+    write_register(n, MR_TRCD, rcd);
+    wait_idle(n);
+    clear_status(n, 1 << ST_PROTOCOL);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
 
@@ -1459,6 +1684,7 @@ module windsock_tb;
         latency_max = host_latency[n];
     end
     $display("workload: uncontended host latency %0d cycles, worst over channels", latency_max);
+    word_halves(3);
 
     set_traffic(1, 30, 1);
     wait_cycles(150);
@@ -1504,6 +1730,14 @@ module windsock_tb;
   task automatic run_window();
     kernel_program_t kernel;
     configure(refresh_timing(12));
+
+    // Refresh disabled before the save and once its window is open
+    open_all_banks('h0100);
+    window_without_refresh(2, 1);
+    open_all_banks('h0200);
+    window_without_refresh(0, 0);
+    kernel_without_refresh();
+
     set_traffic(1, 30, 1);
     wait_cycles(200);
     kernel = window_kernel();
@@ -1536,6 +1770,12 @@ module windsock_tb;
   task automatic run_last_instruction();
     timing_t t = refresh_timing(12);
     kernel_program_t kernel = blank_kernel();
+    t.ccd = 63;
+    configure(t);
+    long_column(80);
+    windows_in_kernel = 0;
+    urgent_in_last    = 0;
+
     t.ccd = 10;
     configure(t);
     kernel[0] = k_act('h0BBB);
@@ -1973,6 +2213,7 @@ module windsock_tb;
     bit refused;
     t.rl = 20; t.wl = 7; t.faw = 100; t.rrd = 1; t.refi = 12; t.rfc = 4;
     configure(t);
+    clear_then_error(0, t.rcd);
     for (int n = 0; n < 8; n++)
       if (!host_status[n][ST_PRESENT])
         fail_channel(n, "not present after configuration");
@@ -2085,6 +2326,12 @@ module windsock_tb;
         if (gen_open[n][b])
           send(n, command(pre(b), 28'd0));
     end
+
+    // A timing write reaches only the counters loaded after it, so the last
+    // ACT of the traffic must be a full tRC old before tRC changes
+    for (int n = 0; n < 8; n++)
+      wait_idle(n);
+    wait_cycles(64);
     fork
       timing_edges(0, t.rc, t.rrd);
       timing_edges(1, t.rc, t.rrd);
@@ -2326,7 +2573,7 @@ module windsock_tb;
     windows_after_kernel = 0;
     pim_seen     = '0;
     pim_last     = '0;
-    urgent_age   = 1000;
+    request_seen = 0;
     urgent_in_last = 0;
     for (int n = 0; n < 8; n++) begin
       model[n]        = new(n);
@@ -2338,6 +2585,8 @@ module windsock_tb;
       fill_seed[n]      = '0;
       host_cmd[n]       = '0;
       host_next[n]      = '0;
+      refresh_on[n]     = 1'b1;
+      urgent_history[n] = '0;
       traffic[n]        = 0;
       columns[n]        = 1;
       closed_page[n]    = 0;
