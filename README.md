@@ -89,8 +89,8 @@ runs through `.ci/run`, is:
 It runs the sign-off checks of both benches with coverage and mutants, the partition's
 flow through placement with its early abstract, the top's synthesis,
 `signoff run --early` on both levels, and the project's floorplan, FIFO-depth,
-four-state, port-buffer and pin-outline checks (the last two on fixtures
-that must pass and fail). The pin-outline check reads GDS through KLayout's
+four-state, port-buffer, pin-outline, hold-buffer and hierarchy-skew checks
+(the last four on fixtures that must pass and fail). The pin-outline check reads GDS through KLayout's
 Python module, which `$PYTHON_EXE` must provide. Other targets:
 
 | target | what it does |
@@ -100,7 +100,8 @@ Python module, which `$PYTHON_EXE` must provide. Other targets:
 | `make model` | the Murphi models of the sequencer protocol and the issue loop (outside CI) |
 | `make xcheck` | four-state simulation (Icarus): no control output unknown after reset |
 | `make depth-check` | shows that a FIFO depth of 12 stops elaboration |
-| `make flat-timing`, `make skew-schedule`, `make clock-targets-channel` | own checks on the routed levels |
+| `make flat-timing`, `make skew-schedule`, `make clock-targets-channel` | own checks on the routed levels; flat timing also takes each clock's skew over the registers of both levels |
+| `make hold-buffers-fixture`, `make flat-skew-fixture` | the hold-buffer share and the skew through the hierarchy on small fixtures that must pass and fail |
 | `make scan-capture` | shows from the Liberty functions that every scan flop ignores D with SE at 1, which the shift mode's false paths rest on |
 | `make windsock-eco` | the incremental timing ECO on the routed top, as the `eco` flow variant |
 | `make pins-inside` | every pin shape of both levels' LEF and DEF, and every shape of their GDS, inside the level's outline |
