@@ -565,7 +565,7 @@ Release 1.0.1 (partition R17, top R34) was reviewed from its committed
 records, excerpts, pictures, constraints and scripts, and no flow was run
 for the review. Each finding in the following table gives the case that
 fails, the change that answers it, and the run or test that shows the
-result in the release run of release 1.0.2 (partition R21, top R40).
+result in release 1.0.2's third run (partition R23, top R44).
 
 .. list-table::
    :header-rows: 1
@@ -589,19 +589,11 @@ result in the release run of release 1.0.2 (partition R21, top R40).
      - ``make pins-inside-fixture`` (in CI): passes on a macro whose pins end
        at its edges and fails on one whose pin ends one database unit
        past the outline in its LEF, its DEF and its GDS. ``make
-       pins-inside``: R21 passes; R40's 520 host ports lie inside, but the
-       check fails on two VSS pin shapes at the north-east corner (to
-       y = 216.009 um) and on the northmost row's rails, wells and cells
-       in the GDS (to 216.040 um), since the core's north edge is the
-       die's. Since commit 53ce327 the top's core ends two rows below
-       the north edge. ``scripts/pins_inside.py`` on R42's routed
-       database before its ECO (an abstract LEF written from it, its DEF
-       and its GDS): 7,246 pin shapes in the LEF and DEF and every GDS
-       layer inside the outline, PASS (run record of release 1.0.2,
-       second run). ``make pins-inside`` on the second run, with the
-       top's views written from its first ECO round (E43): PASS on both
-       levels (partition 899 pin shapes, top 7,246, every GDS layer).
-       Closed; its pending row is removed
+       pins-inside`` on release 1.0.2's third run: PASS on both levels
+       (partition R23, 899 pin shapes; top R44 after its ECO, 7,250 pin
+       shapes, every GDS layer inside). The top's core ends two rows
+       below the north edge, and the partitions one M4 track below it.
+       Closed
    * - RV-2
      - The ECO trims a clock pin in whole delay cells of 10 to 19 ps
        against an 8 ps tolerance and takes no account of the last
@@ -615,29 +607,15 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        whichever leaves the worse of SS and FF nearest target. The cells
        chosen stay in the database for the next round, and a round that
        changed a chain by whole cells starts another.
-     - R40's ECO: 25 of 27 chains set finer in E34, neighbouring sizes of a
-       last delay cell 0.3 to 7.0 ps apart at SS against 18.9 ps for a
-       whole cell. The four rounds did not converge (setup at SS +20.9,
-       -5.2, +7.3, -19.3 ps), and R40's sign-off fails setup and hold
-       (run record of release 1.0.2, section 4). ``make flat-timing`` on
-       R40: every level clock match within 16.9 ps at SS and 16.1 ps at
-       FF (R34: 17.0 and 18.7 ps), setup -19.3 ps at SS on the top's own
-       path and hold -5.1 ps at FF on a boundary path. ``make
-       skew-schedule``: all 11 SRAMs within 13.0 ps of plan (R34: 18.0
-       ps). The pins' fine trim does
-       not help where a chain is late at one corner and early at the
-       other. R40's sign-off misses and its ``pim_clk`` insertion
-       (698.3 ps) and skew (217.7 ps) came from the ECO's clock slew
-       pass, not from the trim: each round put another BUFx4 in front of
-       the last round's, and 14 registers of lane 6 ended 104 ps late.
-       Since commit 9d01631 the pass resizes the net's driver instead
-       (R42's first round: two leaf drivers resized, one BUFx8 added).
-       Sign-off of that round (E43, not a release run): setup +31.5 ps
-       at SS and clock slew at TT pass; ``make clock-targets-windsock``
-       passes (``pim_clk`` 572.4 ps), ``make skew-schedule`` gives all 11
-       SRAMs within 17.1 ps of plan, and ``make flat-timing`` misses
-       ``channel_6``'s ``pim_clk`` level match by 0.2 ps (20.2 ps at SS).
-       Open
+     - R44's ECO (E45 to E48): 24 chains trimmed by whole cells in the
+       first round and two or three pins set finer in each later round.
+       ``make flat-timing`` on R44: every level clock match within 19.8
+       ps at SS and 15.8 ps at FF; ``make skew-schedule``: all 11 SRAMs
+       within 12.3 ps of plan; ``make clock-targets-windsock``:
+       ``pim_clk`` insertion 559.2 ps at SS. The match of ``ck_ch2`` at
+       19.8 ps, the partition's registers late, leaves flat hold at SS
+       -16.2 ps on the host ports into ``channel_2``, which the trim does
+       not weigh. Open
    * - RV-3
      - The SRAM leads do not scale with the corners as the plan's -60 ps
        at SS and -35 ps at FF do (kernel store -42.0 / -43.9 ps, lane
@@ -648,12 +626,10 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        chain's driver and last cell at the worse corner. Building each
        lead from a node of the register tree and cells of the same kind
        needs a change of the tree stage and a full top run of its own.
-     - Not closed. After R40's second ECO round (E34) the kernel store, replay
-       log and scalar store lay +8.3 / -12.5, +12.0 / -12.4 and +11.2 /
-       -11.3 ps from target at SS / FF, late at one corner and early at
-       the other; ``make skew-schedule`` on R40 gives the kernel store
-       -52.6 / -48.0 ps against -60 / -35 ps, within 20 ps but not with
-       the plan's ratio
+     - Not closed. ``make skew-schedule`` on R44 gives the kernel store
+       -48.9 / -46.9 ps, the replay log -45.7 / -47.0 ps and the scalar
+       store -48.2 / -47.3 ps at SS / FF against -60 / -35 ps, within
+       20 ps but not with the plan's ratio
    * - RV-4
      - Neither level has spare cells, so a late logic fix cannot be made
        in metal alone.
@@ -661,10 +637,11 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        cells, are placed after global placement on an even grid over the
        partition's core and the top's spine (specification, section
        8.5; integration notes, section 3.4).
-     - R21: 372 spares in 31 groups (1.03% of its cells), and its release
-       sign-off passes with them (structure, equivalence, LVS, IR). R40:
-       348 spares in 29 groups (1.03%). The own floorplan check failed on
-       R20, whose spares were on no supply net (744 supply pins)
+     - R23: 372 spares in 31 groups (1.01% of its cells), and its
+       sign-off passes structure, equivalence, LVS and IR with them. R44:
+       336 spares in 28 groups (1.00%). The own floorplan check fails on
+       a level whose spares are on no supply net, as R20's were (744
+       supply pins)
    * - RV-5
      - 34 scan ports of ``channel_3`` and ``channel_4`` reach their
        partition pins by a routed wire across the spine with no buffer
@@ -673,48 +650,37 @@ result in the release run of release 1.0.2 (partition R21, top R40).
      - The ECO gives every port that is wired to a partition pin by a
        route, rather than by abutment, a BUFx4 at the port, as it does
        for ports that meet top logic.
-     - R40's first ECO round (E33): a BUFx4 at each of the 36 routed scan ports
-       (``scan_in[36]`` to ``[47]``, ``scan_out[36]`` to ``[59]``) among
-       its 49 port buffers. Sign-off's port-buffer item of R40 counts the
-       520 host ports alone (408 behind a BUFx2, 112 unread, ``make
-       port-buffers``). Two of the new buffers see 441.6 ps of slew at SS
-       against 320 ps, since the partition pin drives the whole route to
-       the port, and stand in the pending list. Since commit 9d01631 an
-       output port that a partition pin drives from over 50 um away gets
-       a second BUFx4 beside that pin: 24 in R42's first ECO round (E43,
-       ``scan_out[36]`` to ``[59]``, 116 and 175 um). Sign-off of that
-       round: slew passes at every corner, and the six slew rows left the
-       pending list. Closed in the flow; a release run still has to
-       carry it
+     - R44's first ECO round (E45): a BUFx4 at each of the 48 ports wired
+       by a route, and a second BUFx4 beside the partition pin of the 24
+       that a pin drives from over 50 um away (``scan_out[36]`` to
+       ``[59]``, up to 175 um). Sign-off of R44 after its ECO: slew passes
+       at every pin but the port buffer of ``scan_out[50]``, 328.6 ps at
+       SS against 320 ps behind its repeater 174.9 um away, which stands
+       in the pending list. The port-buffer item counts the 520 abutting
+       host ports alone (``make port-buffers`` passes). Open
    * - RV-6
      - The ECO's route-again pass for a detailed route that ends with
        markers has never run.
      - ``make windsock-eco-route-again`` runs one ECO round on the routed
        database with its first detailed route stopped early, so that the
        pass must run, and fails unless it ends with no marker.
-     - Not run to its end. Its first trial (E41, on R40's database)
-       reached the pass: the capped route left 123 markers, and the pass
-       ran two iterations only, since the router keeps the last
-       ``-droute_end_iter`` it was given; the test now names the full
-       count for later calls (commit 3e2d7f7). Its second trial was
-       stopped to keep memory free for the release run. The pass itself
-       ran on a real input in R42's first ECO round: the route ended with
-       95 markers, and two passes that routed the database again as it
-       stood (E42), then two that first took out the 92 marked nets'
-       wires (E43, commit db78b58), each ended with the same 95. The
-       markers come from the placement of the round's new cells (46 in
-       the TSV band at the south edge, where the shift hold buffers now
-       stand, 39 in the spine beside the clock roots' double-spaced
-       wires, 10 on the ``ck_ch`` root nets of four partitions between
-       y = 211.7 and 215.0 um, beside the rails of the core's new
-       northmost rows), which another route does not change. Open
+     - Not run to its end. The test names the full iteration count for
+       the router's later calls, since the router keeps the last
+       ``-droute_end_iter`` it was given. R42's first ECO round ended with
+       95 markers beside its new cells, packed against locked neighbours,
+       which two passes did not remove. Since commit 6cee8bf new cells
+       are legalized with a free site on either side, and from the second
+       pass the changed cells at a marker are legalized again with two.
+       R44's four ECO rounds each ended their route with no marker (E45:
+       276 new or resized cells), so the pass did not run on a real
+       input. Open
    * - RV-7
      - The partition's picture showed only metal.
      - ``scripts/layout_picture.py`` draws the partition from its routed
        database as it draws the top: register regions by RTL unit, pins
        by interface and side, the clock root buffers and the spare
        groups.
-     - ``runs/channel.png``, drawn from R21's routed database: 16 units,
+     - ``runs/channel.png``, drawn from R23's routed database: 16 units,
        seven pin families, the roots ``clkbuf_0_ck_ch`` and
        ``clkbuf_0_pim_clk``, 31 spare groups. The script refuses a
        partition database without units, pins, a root on each clock
@@ -727,7 +693,7 @@ result in the release run of release 1.0.2 (partition R21, top R40).
        clock gate. The README gives sign-off's power of each level and
        its split by group, from sign-off's own power report, as the
        baseline for a later power change.
-     - R21: 12.18 mW at TT on the workload, of which registers 7.84, clock
-       tree 4.02 and logic 0.32 mW, and 0.028 mW leakage (sign-off's
-       power report). R40: 178.15 mW, of which macros 154.03, registers
-       9.64, logic 8.47 and clock tree 6.01 mW, and 1.45 mW leakage
+     - R23: 12.24 mW at TT on the workload, of which registers 7.87, clock
+       tree 4.05 and logic 0.31 mW, and 0.026 mW leakage (sign-off's
+       power report). R44: 178.37 mW, of which macros 154.48, registers
+       9.60, logic 8.27 and clock tree 6.02 mW, and 1.45 mW leakage

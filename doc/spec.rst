@@ -781,20 +781,20 @@ kernel for one more instruction, because the partition's request follows
 its done by one cycle and can arrive after the sequencer has decided. The
 rule is therefore stated and checked outside a kernel only.
 
-The figures measured by the testbenches are given in the following table,
-with the derived bounds at the reset register values. Every figure is the
-largest over all transfers of the run, in which all eight channels save and
-restore general and scalar registers at once.
+The figures measured by the top testbench's workload run in R44's
+sign-off are given in the following table, with the derived bounds at the
+reset register values. Every figure is the largest over all transfers of
+the run, in which all eight channels save and restore general and scalar
+registers at once.
 
-========================  =============  =========================  ==============  =======
-Figure                    Derived bound  Top testbench,             Sign-off run    Limit
-                                         ``+test=workload``         of the bench
-========================  =============  =========================  ==============  =======
-``save_cycles``           550            546                        545             560
-``restore_cycles``        527            523                        523             560
-``host_latency_cycles``   4              4                          4               5
-``window_wait_cycles``    15 + S + R     669                        622             15 + S + R
-========================  =============  =========================  ==============  =======
+========================  =============  =================  =============
+Figure                    Derived bound  Top testbench      Limit
+========================  =============  =================  =============
+``save_cycles``           550            539                560
+``restore_cycles``        527            523                560
+``host_latency_cycles``   4              4                  5
+``window_wait_cycles``    15 + S + R     637                15 + S + R
+========================  =============  =================  =============
 
 4.6 Crossing exceptions in scan shift
 -------------------------------------

@@ -40,6 +40,7 @@ R19  channel   tap bound reset    placement   stopped   --      --         --   
 R20  channel   tap bound reset    final       n/k       n/k     n/k        0         0    n/k
 R21  channel   tap bound reset    final       +1.8      0       +10.5      0         0    5,543 (65%)
 R22  channel   tap bound reset    final       +1.8      0       +10.5      0         0    5,543 (65%)
+R23  channel   refresh break      final       -2.7      -2.7    +12.1      0         0    5,621 (66%)
 R2   windsock  early abstract     placement   diverged  --      --         --        --   --
 R3   windsock  early abstract     placement   crashed   --      --         --        --   --
 R7   windsock  early abstract     placement   -33.4     -33.4   -322.5     --        --   4,747
@@ -118,6 +119,12 @@ R42  windsock  R22 views          final       +16.0     0       -26.9      0    
 E42  windsock  R42 database       ECO rd. 1   stopped   --      --         --        95   --
 E43  windsock  R42 database       ECO rd. 1   +31.5     0       -15.0      --        95   n/k
 E44  windsock  E43 database       ECO rd. 2   stopped   --      --         --        --   --
+R43  windsock  R23 views          global rt.  n/k       n/k     n/k        270       --   n/k
+R44  windsock  R23 views          final       +22.6     0       -23.0      0         0    n/k
+E45  windsock  R44 database       ECO rd. 1   +14.9     0       -4.0       --        0    n/k
+E46  windsock  E45 database       ECO rd. 2   +14.9     0       +4.6       --        0    n/k
+E47  windsock  E46 database       ECO rd. 3   +14.9     0       +5.0       --        0    n/k
+E48  windsock  E47 database       ECO rd. 4   +14.9     0       +4.6       --        0    n/k
 ===  ========  =================  ==========  ========  ======  =========  ========  ===  ==================
 
 The top's rows R14, R15 and R16 are the flow runs that the records and the
@@ -210,6 +217,7 @@ title:
 * *Run record: partition R18, top R37, release run on a replaced machine*: the release run repeated by one ``make signoff`` from committed files on a new build machine, compared with release 1.0.1, and the port-buffer 'tool:' row tried again.
 * *Run record: release 1.0.2, partition R21, top R40*: the release run of release 1.0.2 with the partitions below the north edge, the fine clock trim, spare cells and routed-port buffers, its four stops and their mends (R19, R20, R38, R39, E32), and the sign-off of both levels.
 * *Run record: release 1.0.2, second run, partition R22, top R42*: the top's core two rows below the north edge, the ECO's clock slew pass by resizing, hold buffers at ports and repeaters by far partition pins, the 95 route markers of its first round, and the sign-off trial of that round.
+* *Run record: release 1.0.2, third run, partition R23, top R44*: the partition's RTL mends and the 500 ps crossing bound in a new layout of both levels, the top's global route stopped by a hold buffer at an abutting host pin (R43), the ECO's padded cells and re-placement at markers, and the sign-off and own checks of both levels.
 
 R19 to R21 and R38 to R40 are release 1.0.2's run, made in one build
 folder and carried on after each stop (run record of release 1.0.2). R19
@@ -326,6 +334,19 @@ last. E43 repeated the round with the pass that first takes out the
 marked nets' wires, and ended with the same 95 markers; its timing
 figures are its own extraction after the round. E44, its second round,
 was stopped in its shift timing.
+
+R23 and R44 are release 1.0.2's third run (run record of release 1.0.2,
+third run), a new layout of both levels after the partition's RTL mends
+and the 500 ps crossing bound. R23's row gives sign-off's figures: one
+spine output misses its budget by 2.7 ps. R43 is the top's first run on
+R23's views, stopped in global routing with 270 overflows behind a hold
+buffer between a host port and the partition pin it abuts. R44 redid the
+top from its clock tree stage with such nets kept from repair, and its
+row gives the routed figures before the ECO from the ECO's own
+extraction. E45 to E48 are its ECO's four rounds, each ending its route
+with no marker; their hold column is the FF corner, and at SS each round
+after the first left -0.6 to -1.0 ps on ``channel_5/host_cmd[7]``, an
+abutting host pin that the top does not buffer.
 
 E28 to E30 are the ECO's first round on R37's database with the hold
 margin raised to 80, 35 and 15 ps, a bad input for the stop on over 5% of
