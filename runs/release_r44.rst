@@ -112,7 +112,7 @@ top ECO report, GDS and views                13:24
 partition sign-off with ``--record`` again   13:31
 top sign-off with ``--record``               14:01
 own checks                                   14:17
-@@TOPEND@@
+top sign-off with ``--record`` again          14:45
 ===========================================  ===========
 
 3 Partition R23
@@ -229,9 +229,9 @@ Slack and clocks failed only on pending rows under which nothing failed
 any more (hold at FF in both modes and the port skew of ``ck_ch4``). The
 rows were removed, the slew of one scan port buffer was added, and the
 top was signed off again with ``--record`` in a folder of its own
-(14:02 UTC), whose last line was::
+(14:02 to 14:45 UTC), whose last line was::
 
-    @@TOPLINE@@
+    SIGNOFF OPEN windsock (not signed off): 28 passed; open: electrical, levels; not applicable: frozen, antenna, rebuilt, record
 
 The figures of the top are given in the following table, from that run.
 
