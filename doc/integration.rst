@@ -28,15 +28,16 @@ R17 and top R34, repeated R16 byte for byte and R32 in every placed cell,
 wire and sign-off figure, and added the M9 supply pins of section 7.1 (run
 record of release 1.0.1).
 
-The partition's current run is R21, whose release sign-off gives SIGNOFF
-PASS. The top's current run is R40, built on the views of R21. It is
-routed to GDS and is not signed off, because its sign-off fails on setup
-at SS (-19.3 ps), hold at FF (-1.5 ps), clock slew at TT (73.3 ps) and
-slew at two scan-port buffers, besides the port-buffer 'tool:' row of the
-520 abutting host ports (run record of release 1.0.2). Release 1.0.1's
-top R34, which these notes' other figures follow through R31, is the last
-top whose sign-off was open on no timing item. The figures of the floorplan, the pins, the power grid and
-the hold margin by port group were extracted by
+The current runs are partition R23 and top R44, release 1.0.2's third
+run, a new layout of both levels after the partition's RTL mends. Both
+give SIGNOFF OPEN: the partition on one spine output 2.7 ps over its
+budget, the top on the slew of one scan port buffer (328.6 ps at SS) and
+the port-buffer 'tool:' row (run record of release 1.0.2, third run).
+The figures in these notes were not extracted again from R23 and R44.
+Release 1.0.1's top R34, which these notes' other figures follow through
+R31, is the last top whose sign-off was open on no timing item. The
+figures of the floorplan, the pins, the power grid and the hold margin by
+port group were extracted by
 ``scripts/integration_figures.tcl`` from the routed databases of both
 levels and from sign-off's endpoint slacks. The others are quoted from
 sign-off's reports, the project's own checks and the hand-off manifest of
