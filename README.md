@@ -111,8 +111,8 @@ Python module, which `$PYTHON_EXE` must provide. Other targets:
 Release 1.0.2's third run (partition R23, top R44 with its ECO, run
 record of release 1.0.2, third run) was built and signed off from the
 files of commit e4adb5e. The partition gives **SIGNOFF OPEN** (27 checks
-passed, open on slack), and the top gives **SIGNOFF OPEN** (28 checks passed, open on
-electrical and, through the partition, levels). Release
+passed, open on slack), and the top gives **SIGNOFF OPEN** (28 checks
+passed, open on electrical and, through the partition, levels). Release
 1.0.2 is therefore **not reached**: a release needs `signoff run
 --release` to pass at both levels, and the items below stay open in
 `signoff/pending`, each with its figure.
@@ -184,16 +184,27 @@ The typical-only timing views of the SRAMs make every top figure that
 rests on them an estimate. Above a read latency of 16 the register tap
 waits for room between reads, and a save then takes longer than 560
 cycles; a restore takes at most 527 + max(0, tRTW - 18) cycles and meets
-560 for tRTW up to 51 (specification, section 4.5). The SRAM leads do not
-scale with the corners as the plan does (RV-3). The hold-buffer count
-recognizes hold buffers by the names that repair and the ECO give them.
+560 for tRTW up to 51 (specification, section 4.5). The SRAM leads do
+not scale with the corners as the plan does (RV-3). The ECO's level trim
+of each partition's `ck_chN` pin does not weigh the hold of the host
+ports into the partition, which flat timing misses at SS. An ECO round
+whose only miss lies at a partition pin that abuts its port changes
+nothing and still routes the design again (15 minutes in E48). The ECO's
+route-again pass and its re-placement at markers have not met a real
+marker since they were changed (RV-6). The hold-buffer count recognizes
+hold buffers by the names that repair and the ECO give them.
+
 The mutant check leaves survivors that rest on argument and simulation:
-3 of 30 and 2 of 20 in the partition (the reset and address of `rp_q`, the boot term of the opportunistic refresh), 2 of 30 and 2 of 20 at the top (one member bit of the sequencer's room, the replay log's clock, the resets of two issue-loop counters), none of them in a line changed since the freeze. The model-check record lists where the Murphi models differ
-from the RTL, the refresh break and the refresh-enable gating among them.
-The integration notes give R40's floorplan, host pins and spare cells,
-and R31's figures elsewhere. `signoff run` does not combine `--release`
-with `--record`, so each level needs a recording run before its release
-run.
+3 of 30 and 2 of 20 in the partition (the reset and address of `rp_q`,
+the boot term of the opportunistic refresh), and 2 of 30 and 2 of 20 at
+the top (one member bit of the sequencer's room, the replay log's clock,
+the resets of two issue-loop counters), none of them in a line changed
+since the freeze. The model-check record lists where the Murphi models
+differ from the RTL, the refresh break and the refresh-enable gating
+among them. The integration notes give R40's floorplan, host pins and
+spare cells, and R31's figures elsewhere. `signoff run` does not combine
+`--release` with `--record`, so each level needs a recording run before
+its release run.
 
 ### 3.5 Earlier releases and hand-off
 
@@ -206,7 +217,8 @@ signed off.
 `make handoff` (section 2) collects each level's routed database, GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC
 of each mode as sign-off read it, with a manifest, for the runs that
-`RUN_NAMES` names. It was not run on release 1.0.2, whose levels are not signed off, so release 1.0.1's hand-off (R17 and R34) is the latest.
+`RUN_NAMES` names. It was not run on release 1.0.2, whose levels are not
+signed off, so release 1.0.1's hand-off (R17 and R34) is the latest.
 
 ## 4. Repository
 
