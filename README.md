@@ -140,8 +140,8 @@ The run was made in one build folder from a fresh clone of commit
 sign-off reads and the flow does not, and the top's clock tree hook,
 after which make redid the top from its clock tree stage. Every stage's
 inputs are therefore those of commit e4adb5e. CI (`.ci/run` with an
-empty home folder) passed on commit 9fc6514 (11:51 to 12:30 UTC), whose
-flow, benches and checks are those of commit e4adb5e.
+empty home folder) passed on commit bb81618 (14:45 to 15:13 UTC), whose
+flow, benches, checks and pending list are those of this commit.
 
 ### 3.2 RTL since the freeze
 
